@@ -1,0 +1,454 @@
+Fragment merging unit interface
+===============================
+
+The fragment merging unit (``fmu``) takes groups of four 2x2 quads from the
+rasterizer, joins the coverage of consecutive edge-adjacent primitives that
+fall on the same quad into one pixel-rate invocation, and sends the
+invocations to shader dispatch in primitive order. This document gives
+everything that can be seen at the ports and registers. You can verify the
+block from it alone.
+
+The block has four quad lanes (``LANES`` = 4). Every port is registered at
+the block boundary, and every ready signal comes straight from a flip-flop.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 58
+
+   * - Port
+     - Dir
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     -
+     - Core clock, 880 MHz (1.136 ns). 100 MHz in scan shift.
+   * - ``rst_n``
+     - in
+     - ``clk``
+     - Block reset, synchronous, active low.
+   * - ``rast_valid``
+     - in
+     - ``clk``
+     - A quad group is offered on ``rast_data``.
+   * - ``rast_ready``
+     - out
+     - ``clk``
+     - The block takes the group in this cycle if ``rast_valid`` is high.
+   * - ``rast_data[639:0]``
+     - in
+     - ``clk``
+     - Four 160-bit lanes. Lane ``i`` is ``rast_data[160*i+159:160*i]``.
+   * - ``disp_valid``
+     - out
+     - ``clk``
+     - A dispatch beat is offered on ``disp_data``.
+   * - ``disp_ready``
+     - in
+     - ``clk``
+     - Shader dispatch takes the beat in this cycle.
+   * - ``disp_data[511:0]``
+     - out
+     - ``clk``
+     - Four 128-bit invocation records. Record ``j`` is
+       ``disp_data[128*j+127:128*j]``.
+   * - ``axi_aresetn``
+     - in
+     - ``clk_axi``
+     - Reset of the AXI4-Lite slave and the configuration registers,
+       synchronous, active low. Sampled by a core-clock flip-flop.
+   * - ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[11:0]``
+     - in, out, in
+     - ``clk_axi``
+     - Write address channel.
+   * - ``axi_wvalid``, ``axi_wready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``
+     - in, out, in, in
+     - ``clk_axi``
+     - Write data channel.
+   * - ``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``
+     - out, in, out
+     - ``clk_axi``
+     - Write response channel.
+   * - ``axi_arvalid``, ``axi_arready``, ``axi_araddr[11:0]``
+     - in, out, in
+     - ``clk_axi``
+     - Read address channel.
+   * - ``axi_rvalid``, ``axi_rready``, ``axi_rdata[31:0]``, ``axi_rresp[1:0]``
+     - out, in, out, out
+     - ``clk_axi``
+     - Read data channel.
+   * - ``axi_phase``
+     - out
+     - ``clk``
+     - High in exactly the core cycles that end on a rising edge of
+       ``clk_axi``.
+   * - ``scan_en``
+     - in
+     - ``clk``
+     - Scan shift enable. Held low in functional operation.
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - ``clk``
+     - Scan chain inputs and outputs. The chains are stitched after
+       placement. In the RTL ``scan_out`` is driven low.
+
+Clocks
+------
+
+``clk_axi`` is ``clk`` divided by two inside the block by a clock gate whose
+enable toggles every core cycle. It has a rising edge at the end of every
+second core cycle, and the AXI4-Lite master outside the block runs on the same
+divided clock. ``axi_phase`` is high in the core cycle that ends on a
+``clk_axi`` rising edge, so an outside master on ``clk`` can sample the
+AXI4-Lite ports at the right edges. All AXI4-Lite ports are timed against
+``clk_axi``. ``clk_axi`` does not run while ``rst_n`` is low. After ``rst_n``
+is released, the first ``clk_axi`` rising edge is at the end of the second
+core cycle in which ``rst_n`` is sampled high.
+
+Quad lane
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - ``valid``
+     - The lane carries a quad.
+   * - 1
+     - ``tile_end``
+     - Tile slot ``tile`` ends after this lane in stream order. Read whether
+       or not ``valid`` is set.
+   * - 2
+     - ``tile``
+     - Tile slot (0 or 1) of the quad, or of the tile end.
+   * - 6:3
+     - ``qx``
+     - Quad column in the 32x32 tile (0 to 15).
+   * - 10:7
+     - ``qy``
+     - Quad row in the tile (0 to 15).
+   * - 26:11
+     - ``coverage``
+     - Sample coverage. Bit ``4*p+s`` is sample ``s`` of pixel ``p``, where
+       pixel ``p = 2*y + x`` in the quad.
+   * - 50:27
+     - ``zmin``
+     - Least depth of the quad's covered samples, unsigned.
+   * - 74:51
+     - ``zmax``
+     - Greatest depth of the quad's covered samples, unsigned.
+   * - 98:75
+     - ``prim``
+     - Primitive ID.
+   * - 159:99
+     - ``key``
+     - Shader-state key.
+
+Stream order is lane 0 to lane 3 within a group, and group by group. The
+rasterizer keeps these rules:
+
+* Primitive IDs do not decrease in stream order. They are compared modulo
+  2^24, and two IDs that are compared are less than 2^23 apart.
+* Every quad of one primitive carries the same ``key``.
+* ``zmin`` is at most ``zmax``.
+* One primitive covers a quad position at most once.
+
+A lane with ``valid`` set and zero ``coverage`` is treated as empty. A group
+with no valid lane and no tile end is accepted and has no effect.
+
+Invocation record
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - ``valid``
+     - The record holds an invocation.
+   * - 1
+     - ``merged``
+     - The invocation holds samples of two primitives.
+   * - 2
+     - ``tile``
+     - Tile slot.
+   * - 6:3
+     - ``qx``
+     - Quad column.
+   * - 10:7
+     - ``qy``
+     - Quad row.
+   * - 26:11
+     - ``coverage``
+     - Samples to shade, the OR of both primitives' coverage.
+   * - 42:27
+     - ``second``
+     - Samples that belong to primitive ``prim + 1``. Zero unless merged.
+   * - 66:43
+     - ``prim``
+     - Primitive ID of the first primitive.
+   * - 127:67
+     - ``key``
+     - Shader-state key.
+
+A beat carries one to four records. Valid records come first and are in ring
+order (record 0 is the oldest). A record with ``valid`` low is all zeros, and
+``disp_data`` is all zeros while ``disp_valid`` is low.
+
+Merging
+-------
+
+Each quad position of both tile slots has a scoreboard entry that holds the
+accumulated coverage, the owning slot of the pending buffer, the depth range
+and a hash of the state key. Every quad that is not merged gets a new slot
+in the pending buffer, a ring of 256 slots allocated in stream order, and
+becomes the owner of its position's entry.
+
+A quad merges into the owner slot of its position when all of these hold:
+
+1. Merging is enabled (``CTRL.merge_enable``).
+2. The entry has been written since the last end of its tile slot and since
+   reset.
+3. The owner slot is open and was allocated at this same position.
+4. The owner slot holds one primitive, and that primitive is ``prim - 1``.
+5. The quad's coverage and the entry's coverage are disjoint.
+6. The quad's ``key`` equals the ``key`` of the previous primitive in the
+   stream, which must be ``prim - 1``, and the key hashes are equal.
+7. The depth ranges overlap once each is widened by the tolerance:
+   ``zmin[23:8] <= entry_zmax + DEPTH_TOL`` and
+   ``entry_zmin <= zmax[23:8] + DEPTH_TOL``, where the entry keeps the upper
+   16 bits of the merged range and the sums do not wrap.
+
+A merge ORs the quad's coverage into the slot, sets ``second`` to the quad's
+coverage and sets ``merged``. An invocation holds at most two primitives, so
+the merge also closes the slot. A quad that does not merge is split: it gets a
+new slot. If the entry's owner slot was open at this position, that slot
+closes, because no later quad can reach it.
+
+Two lanes of one group never meet on one position, because a position always
+maps to one bank and lanes that meet on a bank are serialized. Every quad
+sees the effect of every earlier quad in stream order, also from the group
+one cycle ahead.
+
+Slot closing
+------------
+
+A closed slot never reopens. Closed slots are dispatched in ring order. A
+slot closes, in stream order with the merges:
+
+* when it merges (it then holds two primitives);
+* when its coverage is full (all 16 samples);
+* when a newer quad at its position splits from it;
+* when a quad with a primitive ID two or more past the slot's primitive
+  reaches the merge stage;
+* when its tile slot ends (``tile_end``);
+* when it is allocated while the ring holds no other slot that has not been
+  dispatched, counting slots allocated earlier in the same group;
+* when it is one of the four slots at the ring head while fewer than 16 slots
+  are free, or while the group at the merge stage has more valid lanes than
+  there are free slots;
+* when the merge stage has seen no valid quad for ``IDLE_TIMEOUT``
+  consecutive cycles (all open slots close; 0 disables the time-out).
+
+The first three rules follow from the data alone. The ring rules and the
+time-out depend on timing. The rule for an empty ring gives the latency
+bound: a quad that arrives with no older slot in the ring is dispatched
+9 cycles after its intake handshake when dispatch is ready.
+
+A tile end also clears every scoreboard entry of that tile slot, so quads
+after it in stream order never merge into quads before it.
+
+Ordering and flow control
+-------------------------
+
+* Records leave in the order in which their slots were allocated, which is
+  the stream order of their first quads.
+* A group whose lanes meet on one bank takes one cycle for each run of lanes
+  without a repeated bank, in lane order, and ``rast_ready`` falls for the
+  extra cycles. The bank of a quad is ``{qy[0], qx[0]}``, so an aligned 2x2
+  stamp of quads uses four banks.
+* The merge stage holds its group while it cannot fit in the ring (see above)
+  or while the write queue of a pending-buffer macro is nearly full.
+* ``disp_valid`` stays high until ``disp_ready`` takes the beat, and the beat
+  does not change while it waits.
+
+Latency and throughput
+----------------------
+
+With ``disp_ready`` high and no older slot in the ring, a quad whose intake
+handshake is in cycle 0 has its dispatch handshake in cycle 9. With every
+lane valid, stamps on four banks and dispatch always ready, the block takes
+one group in every cycle.
+
+Registers
+---------
+
+The AXI4-Lite slave decodes ``addr[11:2]``. Accesses with ``addr[1:0]`` not
+zero, and accesses to addresses not listed, get ``SLVERR`` (``2'b10``), read
+as zero and change nothing. ``wstrb`` selects bytes of writable registers.
+Reset values apply after ``axi_aresetn``. ``rst_n`` leaves the registers as
+they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 10 54
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - 0x1
+     - bit 0 ``merge_enable``. Other bits read zero.
+   * - 0x004
+     - ``DEPTH_TOL``
+     - RW
+     - 0x0
+     - bits 15:0 depth tolerance in units of ``z[23:8]``.
+   * - 0x008
+     - ``IDLE_TIMEOUT``
+     - RW
+     - 0x0
+     - bits 15:0 idle cycles before all open slots close; 0 is off.
+   * - 0x00C
+     - ``STATUS``
+     - RO
+     -
+     - bits 8:0 slots in the ring (allocated and not yet read for
+       dispatch), bit 24 intake held in this cycle, bit 25 merge stage
+       waiting in this cycle.
+   * - 0x010
+     - ``SNAPSHOT``
+     - WO
+     -
+     - Writing bit 0 copies all counters into their snapshot registers in the
+       cycle of the write. Writing bit 1 clears the counters in the same
+       cycle, after the copy. Reads zero.
+   * - 0x020
+     - ``QUADS_IN``
+     - RO
+     -
+     - Snapshot of valid quads accepted.
+   * - 0x024
+     - ``INVOCATIONS_OUT``
+     - RO
+     -
+     - Snapshot of records dispatched.
+   * - 0x028
+     - ``MERGES``
+     - RO
+     -
+     - Snapshot of quads merged.
+   * - 0x02C
+     - ``SPLITS``
+     - RO
+     -
+     - Snapshot of quads that found an open owner slot at their position and
+       did not merge.
+   * - 0x030
+     - ``BANK_STALLS``
+     - RO
+     -
+     - Snapshot of cycles in which intake was held for a bank conflict.
+   * - 0x034
+     - ``RING_STALLS``
+     - RO
+     -
+     - Snapshot of cycles in which the merge stage waited on the ring or a
+       write queue.
+   * - 0x038
+     - ``DISPATCH_STALLS``
+     - RO
+     -
+     - Snapshot of cycles with ``disp_valid`` high and ``disp_ready`` low.
+
+The counters are 32 bits wide, wrap, and live in the core domain. They are
+cleared by ``rst_n``. The snapshot registers are cleared by ``rst_n`` too.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Two lanes of one group on one bank
+     - Serialized in lane order; the later lane sees the earlier one's
+       update.
+   * - Two groups in a row on one position
+     - The later quad sees the earlier one's scoreboard write, however long
+       either group waits.
+   * - A merge and a close of one slot in one cycle
+     - The close rules are applied after the merges of the same group in
+       stream order. A quad at the merge stage that finds its slot closed by
+       an earlier quad or an earlier cycle splits.
+   * - The idle time-out and a quad in one cycle
+     - The time-out counts only cycles with no valid quad at the merge stage,
+       so a cycle with a quad restarts the count and closes nothing.
+   * - A merge and an allocation on one pending-buffer macro
+     - The allocation writes first. The merge waits in that macro's queue and
+       is written in a later cycle in which the macro is free.
+   * - Retirement and a queued merge of one slot
+     - The slot is not read until its queued write is done, so the record
+       always includes the merge.
+   * - AXI4-Lite read and write of one register on one edge
+     - The read returns the value before the write.
+   * - A counter read while it counts
+     - The snapshot holds the values of the cycle of the ``SNAPSHOT`` write;
+       the counters go on counting.
+   * - ``SNAPSHOT`` and ``rst_n`` in one cycle
+     - ``rst_n`` wins; counters and snapshots are zero.
+   * - Write address and write data
+     - Both are taken in the same cycle; ``axi_awready`` and ``axi_wready``
+       are high together only when both valids are high and no write
+       response is waiting.
+
+Resets
+------
+
+Both resets are synchronous and active low. Hold both low together at power-up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 15 67
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n``
+     - 4 core cycles
+     - Clears the intake, the pipeline, the scoreboard entries (all invalid),
+       the pending ring (empty, no open slot), the write queues, the retire
+       pipeline, the counters, the snapshots and the clock divider. Quads
+       and records in flight are lost. ``rast_ready`` and ``disp_valid`` are
+       low from the first cycle after ``rst_n`` is sampled low. ``rast_ready``
+       is high again in the first cycle after the edge at which ``rst_n`` is
+       sampled high. ``clk_axi`` stops. The AXI4-Lite slave keeps its state, but all
+       its ready and valid outputs are low until two ``clk_axi`` edges after
+       release, so a transfer accepted before the reset completes
+       afterwards with its original response.
+   * - ``axi_aresetn``
+     - 2 core cycles
+     - Resets the AXI4-Lite slave and the configuration registers. Its
+       ready and valid outputs are low while it is asserted and until two
+       ``clk_axi`` edges with both resets released have passed. Taken
+       correctly also while ``rst_n`` is low and ``clk_axi`` is stopped.
+       Outstanding transfers are abandoned, as AXI allows.
+
+No port accepts a transfer while the logic behind it is in reset. A reset
+shorter than its minimum length has no defined effect.
