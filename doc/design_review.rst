@@ -1,0 +1,177 @@
+Fragment merging unit design review
+===================================
+
+The plan was reviewed by reviewers who had only the requirements and the
+plan, first as written (R1 to R11) and again after its revision (S1 to S6).
+Each fix stands in *Fragment merging unit plan* and *Fragment merging unit
+interface*. In this table the pipeline stages are named in words, so that S1
+to S6 always mean review cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Lanes 0 and 1 merge into slots 40 and 44 (pair 0) while lanes 2 and 3
+       allocate slots 52 and 53 (pairs 0 and 1). With one write port a pair,
+       pair 0 needs three writes in one cycle, and intake stalls on any
+       workload that merges.
+     - High
+     - The eight macros are separate write ports. The fields that a merge
+       changes lie in one half, chosen by slot bit 2. A merge that meets a
+       busy macro waits in that macro's queue, and retirement waits for it.
+     - ``+test=collide``, ``+test=workload`` (throughput at least 1.0), slot
+       protocol model.
+   * - R2
+     - Primitive P leaves a partial quad open at the ring head and P+1 covers
+       the tile with full quads. The ring fills, the merge stage stalls on
+       allocation and never reaches P+2 or the tile end, so with the time-out off the block
+       hangs.
+     - High
+     - Under ring pressure the merge stage closes the head slots (made exact
+       by case S4). A later quad that finds its slot closed splits.
+     - ``+test=overdraw``, slot protocol model with a full ring.
+   * - R3
+     - An entry at position p names slot 17 from an earlier tile. After the
+       ring wraps, slot 17 holds position p'. A consecutive quad at p with
+       disjoint coverage is ORed into the record for p'.
+     - High
+     - Each slot keeps its 9-bit position in flip-flops, and a merge
+       requires it to match. Entry-valid flip-flops keep unwritten words out
+       of use.
+     - ``+test=wrap``, slot protocol model with reused slot numbers,
+       four-state reset simulation.
+   * - R4
+     - The two-primitive distance was counted at intake, three groups ahead
+       of the merge stage, so P's new slot closed at once and every merge of P+1 split. A
+       time-out close and a merge of one slot in one cycle let R0 read the
+       record before the merge was written.
+     - High
+     - All closes are decided in the merge stage in stream order with the
+       merges, the distance is counted from the primitive there, and
+       retirement sees a close only with the update stage's write. The
+       time-out counts only cycles with no valid quad at the merge stage, so the second case cannot happen.
+     - Pipeline model, ``+test=timeout``.
+   * - R5
+     - Both resets are held and released on one edge. ``clk_axi`` is stopped
+       while ``axi_aresetn`` is low, so the AXI4-Lite side never sees the
+       reset and keeps its power-up state.
+     - High
+     - A core-clock request flop, set by ``axi_aresetn`` and cleared two
+       ``clk_axi`` edges after both resets are released, resets the AXI4-Lite
+       side. A hold flop keeps its ready and valid outputs low. Revised by
+       case S5.
+     - ``+test=reset``, four-state reset simulation.
+   * - R6
+     - A registered copy of the toggle is the inverse of the gate enable, so
+       a master outside samples one core cycle after the slave and can take a
+       write twice.
+     - Medium
+     - ``axi_phase`` comes from a duplicate toggle with the enable toggle's
+       input and reset.
+     - ``axi_phase`` assertion in all runs, ``+test=reset`` for the first
+       cycle after each reset.
+   * - R7
+     - A scoreboard zone of 10% of 154 um is 15.4 um, less than two 8.36 um
+       banks, and four pending macros across 46 um leave 3.2 um channels.
+       About 1,700 macro inputs need five hold buffers each, which the cell
+       estimate left out.
+     - High
+     - Neighbouring macros are mirrored around one 14 um channel, which
+       gives a 31 um scoreboard zone and a 62 um pending zone. The hold
+       buffers are counted in the estimate.
+     - Floorplan check in CI, first placement's congestion map.
+   * - R8
+     - About 63 mA on VDD over 6 to 12 bumps at a 50 um pitch, through a mesh
+       of about 3.1 ohm per square at a 25% strap share, gives about 19 mV
+       with one feed point at each bump centre, against a limit of 17.5 mV.
+     - High
+     - Each bump feeds every M7 strap under its 16 um pad, the block's origin
+       is fixed on the bump field, and the straps use their full 25% share.
+     - Sign-off ir.
+   * - R9
+     - The macros' Liberty charges 1.345 pJ a clock edge, 4.7 mW a macro and
+       57 mW for all twelve, and the specified macro power came on top of
+       that, against 28 mW in the requirements.
+     - High
+     - Power and IR use the specified estimates alone, through run-time
+       copies of the macro views with only their internal power removed.
+       The figures are marked as estimates.
+     - Sign-off power (macro power 28 mW).
+   * - R10
+     - A partially covered quad that arrives at an empty ring waits two
+       primitives or the time-out, 13 cycles or more. With two lanes, a quad
+       in lanes 2 and 3 of an idle group reaches dispatch in cycle 10.
+     - High
+     - A slot allocated into an empty ring closes at its own merge decision, as
+       revised by case S1. With four lanes a group enters in one cycle, so the
+       second case does not arise.
+     - ``+test=latency``.
+   * - R11
+     - Stamps on triangle edges leave 16 to 30% of lanes empty, so a figure
+       of valid quads reads below 1.0 on the plan's workload even with no
+       stall.
+     - Medium
+     - Superseded by case S6.
+     - ``+test=workload``.
+   * - S1
+     - The rule "allocated with no older open slot" also held in a strip
+       whose earlier slots had all merged and closed, so nearly every new
+       slot closed at once and nothing merged.
+     - High
+     - A slot closes at allocation only when the ring holds no other
+       undispatched slot, counting earlier allocations of the same group.
+       The 9-cycle bound still holds, because it covers only that case.
+     - ``+test=latency``, ``+test=workload`` (merge count), pipeline model.
+   * - S2
+     - No field marked the end of a tile. A reused tile slot kept the old
+       tile's open slots and valid entries, so the new tile's first quads
+       could merge into the old tile's, and a tile that ended on an empty
+       group had nothing to mark it.
+     - High
+     - Each lane carries ``tile_end`` and ``tile``, read also on an empty
+       lane. In stream order a tile end closes the open slots of that tile
+       slot and invalidates its scoreboard entries.
+     - ``+test=tile``, ``+test=wrap``.
+   * - S3
+     - A group held in the merge stage for three cycles saw the forwarding history shift
+       in bubbles. The writes of the groups ahead dropped out while its read
+       data was still stale, and a quad merged against old coverage.
+     - High
+     - The history shifts only when the merge stage hands a group on, so a held group
+       keeps seeing the writes of the three groups ahead.
+     - ``+test=collide`` (group held at the merge stage), pipeline model.
+   * - S4
+     - With 253 slots used and a group of four valid lanes, the ring was not
+       full by the plan's rule, so the head did not close and the group could
+       not allocate. With the time-out off the block hung.
+     - High
+     - The merge stage waits while fewer slots are free than its group has valid lanes,
+       and closes the four head slots whenever fewer than 16 are free or the
+       group does not fit.
+     - ``+test=overdraw`` (253 slots used), slot protocol model.
+   * - S5
+     - ``rst_n`` also reset the AXI4-Lite side. A write accepted just before a
+       block reset then got no response, and the master outside, which saw no
+       reset, waited for it indefinitely.
+     - High
+     - ``rst_n`` alone no longer resets the AXI4-Lite side. Its state freezes
+       with ``clk_axi``, its ready and valid outputs stay low until two
+       ``clk_axi`` edges after release, and a transfer accepted before the
+       reset is answered afterwards with its original response. Both resets
+       are asserted together at power-up.
+     - ``+test=reset``, ``+test=axi``, four-state reset simulation.
+   * - S6
+     - The figure of case R11 counted four lane slots for each accepted group,
+       valid or not, so a stream of sparse groups read 1.0 without loading
+       the write ports or the ring.
+     - Medium
+     - The figure counts only valid quads, over an interval in which all
+       lanes of all groups are valid, with a realistic mix of merges and
+       allocations, so it reaches 1.0 only with no stall at all.
+     - ``+test=workload``.

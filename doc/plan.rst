@@ -1,0 +1,820 @@
+Fragment merging unit plan
+==========================
+
+The fragment merging unit (``fmu``) sits between the rasterizer and shader
+dispatch of one shader cluster, and the GPU carries 48 copies of it. In each
+core cycle it takes a group of four 2x2 quads, joins the coverage of two
+consecutive edge-adjacent primitives that fall on the same quad into one
+pixel-rate invocation, and sends the invocations to dispatch in primitive
+order. It is one flat hardened block, named ``fmu`` at all levels of the
+project, closed at 880 MHz on the ASAP7 seven-layer stack (signals on M2 to
+M7, nothing above M7).
+
+This plan is the specification of the block beyond its ports. What you see at
+the ports and registers is given in *Fragment merging unit interface*, and
+this plan does not repeat it. Where the plan and the requirements disagree,
+the requirements hold.
+
+Sizing
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 48
+
+   * - Parameter
+     - Value
+     - Basis
+   * - Quad lanes (``LANES``)
+     - 4
+     - Matches the rasterizer's 64 samples a cycle. The requirements allow 2
+       to 4. The first synthesis confirms that four lanes fit the size.
+   * - Tiles in flight
+     - 2
+     - 32x32 pixels each, so 256 quad positions a tile.
+   * - Scoreboard
+     - 4 ``fakeregfile_128x64``
+     - 512 entries of 64 bits, one for each quad position of both tiles.
+   * - Pending buffer
+     - 8 ``fakeregfile_64x64``
+     - 256 slots of 128 bits in four macro pairs.
+   * - Macro area
+     - 2,996 um²
+     - 4 x 8.36 x 33.60 um plus 8 x 8.36 x 28.00 um, from the LEFs.
+   * - Placed instances
+     - about 50,000 (estimate)
+     - The requirements' figure, with about 8,600 hold buffers at the macro
+       inputs counted in. The first synthesis gives the real count.
+   * - Standard-cell area
+     - about 6,500 um² (estimate)
+     - Cells with scan flops and taps. The first synthesis replaces it.
+
+The flip-flop count can be estimated from the organisation below, and it
+shows that the cell area estimate is on the low side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - Flip-flops (estimate)
+   * - Intake skid buffer and S0 lane registers
+     - 1,960
+   * - S1 and S2 registers
+     - 1,560
+   * - S3 and S4 registers, forwarding history
+     - 1,960
+   * - Slot table and scoreboard entry-valid bits
+     - 3,630
+   * - Pending-buffer inputs, write queues and slot flags
+     - 4,210
+   * - Retirement and dispatch skid buffer
+     - 2,050
+   * - AXI4-Lite slave, configuration and counters
+     - 600
+   * - Total
+     - about 16,000
+
+At 0.36 um² for a scan flop (``SDFHx1``) the flops alone take about
+5,800 um², which leaves little of the 6,500 um² for logic and hold buffers.
+Expect the first synthesis to come out larger. The core is then resized from
+that figure at 52% utilization, as the floorplan section derives.
+
+Pipeline
+--------
+
+A quad group moves through the stages below, one core cycle each. The cycle
+numbers are those of a quad that meets no contention, with its intake
+handshake in cycle 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - Stage
+     - Cycle
+     - Work
+   * - intake
+     - 0
+     - Handshake on ``rast_`` into a two-entry skid buffer. ``rast_ready``
+       comes from a flip-flop.
+   * - S0
+     - 1
+     - Lane fields registered. An 8-bit hash of the state key (bit ``j`` is
+       the XOR of key bits ``k`` with ``k mod 8 = j``). The full key is
+       compared with that of the previous primitive in stream order, which
+       gives each lane its ``key_prev_ok`` flag. A valid lane with zero
+       coverage becomes empty.
+   * - S1
+     - 2
+     - Bank and index from the quad position, bank-conflict runs (intake is
+       held), lane-to-bank crossbar, scoreboard read address registered.
+   * - S2
+     - 3
+     - Scoreboard read, bank-to-lane return crossbar, read data registered.
+   * - S3
+     - 4
+     - Forwarding, merge or split decision, slot allocation and all slot
+       closes. This is the one-cycle hazard loop of the requirements.
+   * - S4
+     - 5
+     - Scoreboard write-back (one write a bank) and pending-buffer writes.
+   * - R0
+     - 6
+     - Up to four closed head slots read from the pending buffer.
+   * - R1
+     - 7
+     - Read data registered.
+   * - R2
+     - 8
+     - Records packed into the dispatch skid buffer.
+   * - dispatch
+     - 9
+     - Handshake on ``disp_``.
+
+The latency bound of the requirements (9 cycles) follows directly from this
+count, and the latency run checks it.
+
+Cycle budget
+~~~~~~~~~~~~
+
+The period is 1,136 ps. After 35 ps of setup uncertainty and a 5% derate on
+cells and nets, about 1,050 ps remain for clock-to-output, logic, wires and
+setup at SS (estimate), which is about 20 to 25 gate levels. Each stage
+boundary is a register, the macro inputs are driven from flip-flops, and the
+macro outputs are registered after at most a 4:1 crossbar.
+
+S2 starts with the macro's clock-to-output of 218 ps, which becomes 240 ps
+with the 10% derate that the typical-only macro view carries. The rest of the
+cycle holds the return crossbar and the wire from the macro rows to the S2
+registers.
+
+S3 is the critical stage. It starts from registered read data and holds the
+forwarding compare across four banks and three history entries, the 256:1
+selection of the owner slot's state, the coverage OR, the depth and key
+checks, the allocation count and the closes. If the first synthesis shows S3
+more than about 100 ps short, the RTL is restructured before the floorplan is
+tuned.
+
+Scoreboard
+----------
+
+Each quad position has one 64-bit entry. The bank is ``{qy[0], qx[0]}`` and
+the index within the bank is ``{tile, qy[3:1], qx[3:1]}`` (7 bits), so an
+aligned 2x2 stamp of quads reads four different banks. Lanes of one group that
+meet on a bank are split into runs in lane order, as *Fragment merging unit
+interface*, section Ordering and flow control, states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15:0
+     - coverage
+     - Accumulated coverage at this position.
+   * - 23:16
+     - owner
+     - Slot of the pending buffer that owns the position.
+   * - 39:24
+     - zmin
+     - ``zmin[23:8]`` of the owner.
+   * - 55:40
+     - zmax
+     - ``zmax[23:8]`` of the owner.
+   * - 63:56
+     - hash
+     - Hash of the owner's state key.
+
+Entry validity is kept in 512 flip-flops (``entry_valid``) beside the macros.
+Reset clears them, a tile end clears the 256 bits of its tile slot in stream
+order, and each allocation sets one. S3 reads them directly, because all
+older groups have already passed S3. No macro word is therefore used before it
+has been written since reset, and the four-state simulation sees no unknown
+control.
+
+Forwarding
+~~~~~~~~~~
+
+A read and a write of one macro address at one edge return the old word. A
+group reads the scoreboard at the edge where it moves from S1 to S2, and at
+that edge the three groups ahead of it have written or are writing entries
+that the read cannot show. S3 therefore forwards from three sources.
+
+Three history registers (H1, H2 and H3) hold the S4 scoreboard writes of the
+three groups ahead, per bank (valid, index and the 64-bit entry). The history
+shifts only when S3 hands a group or a bubble on to S4, never on a cycle in
+which S3 waits. The macro write of a group is made once, in the first cycle
+after the group entered H1. S3 takes the newest match, in the order H1, H2,
+H3 and then the registered read data. A group held in S3 for any number of
+cycles keeps seeing the writes of the three groups ahead of it.
+
+Merge stage
+-----------
+
+The merge conditions are the seven rules of *Fragment merging unit
+interface*, section Merging. S3 evaluates them per lane, in stream order,
+against the forwarded entry. Rule 3 (owner open and allocated at this
+position) and rule 4 (consecutive primitive) read the slot table through a
+256:1 selection by the forwarded owner slot.
+
+The slot table holds, for each of the 256 slots, an open bit, the 9-bit
+position at which it was allocated (tile, ``qy``, ``qx``) and a 2-bit
+saturating age. Age 0 means the slot's primitive equals ``s3_prim``, the
+primitive of the last valid quad that passed S3, age 1 means one behind and
+age 2 means two or more behind. A lane with primitive ``P`` finds its owner
+consecutive when ``P - s3_prim`` is 1 and the age is 0, or when it is 0 and
+the age is 1. At the end of a group each open slot ages by the distance from
+``s3_prim`` to the group's last primitive, a slot allocated in the group gets
+the distance from its own primitive, and a slot that reaches age 2 closes.
+
+The slot position check is what keeps a stale entry out of a reused slot.
+Slot numbers repeat every 256 allocations, so an entry from an earlier tile
+can name a slot that now holds another position, and the stored position
+tells the two apart.
+
+Lanes that do not merge take slots ``tail``, ``tail + 1`` and so on in lane
+order, and each becomes the owner of its position's entry.
+
+Pending buffer
+--------------
+
+Slot ``s`` lives in macro pair ``s mod 4``, word ``s / 4``. Four consecutive
+allocations therefore land in four different pairs, and four consecutive head
+slots can be read in one cycle.
+
+Each record is split into two 64-bit halves. The mutable half holds the
+fields that a merge changes (coverage, ``second`` and ``merged``) and part of
+the key. The fixed half holds the rest of the record and a written marker.
+The mutable half of slot ``s`` lies in macro ``s[2]`` of its pair and the
+fixed half in the other, so a merge writes one macro through the write mask
+and an allocation writes both.
+
+The eight macros are eight write ports. A group with ``a`` allocations and
+``m`` merges asks for ``2a + m`` macro writes, at most eight. Allocations are
+written directly and never wait. A merge is written directly when its macro
+has no allocation write and an empty queue in that cycle. Otherwise it waits
+in a queue of depth 8 for that macro, which drains one entry in each cycle
+in which the macro has no direct write. A per-slot ``write_pending`` flag is
+set while a merge for that slot is queued. S3 waits while any queue holds
+more than four entries, so the next group always fits.
+
+As an example, merges into slots 40 and 44 (pair 0, macros 0 and 1) in the
+same group as allocations of slots 52 and 53 (pairs 0 and 1) find both macros
+of pair 0 taken by slot 52. Both merges queue and are written in later cycles.
+
+Slot closing
+------------
+
+A closed slot never reopens. The rules for a close are listed in *Fragment
+merging unit interface*, section Slot closing. Every close is decided in S3,
+in stream order with the merges of the same group, and reaches retirement in
+the S4 cycle together with that cycle's writes. R0 can read the slot in the
+next cycle at the earliest, so a record always includes the merge that closed
+it.
+
+The rules that depend on timing are implemented as follows.
+
+* Empty ring. A slot closes at its allocation when ``tail`` equals the ring
+  head, no record is between R0 and the dispatch handshake, and no earlier
+  lane of the same group has allocated. Only such a quad is covered by the
+  9-cycle latency bound. Other slots stay open and can merge.
+* Ring pressure. The free count is 256 minus the slots in the ring. While
+  fewer than 16 slots are free, or fewer than the valid lanes of the S3
+  group, S3 closes the open slots among the four at the ring head. The group
+  waits while fewer slots are free than it has valid lanes. Closes still
+  apply in a waiting cycle, but no merge, allocation or write does.
+* Idle time-out. A 16-bit counter counts consecutive cycles with no valid
+  quad in S3. When it reaches ``IDLE_TIMEOUT`` (non-zero), all open slots
+  close and the count restarts. A cycle with a valid quad restarts the
+  count, so a time-out never meets a merge in one cycle.
+* Tile end. A ``tile_end`` flag in lane ``i`` closes every open slot of that
+  tile slot after lanes 0 to ``i`` of the group, including slots just
+  allocated by them, and clears the tile slot's 256 entry-valid bits. Lanes
+  after ``i`` see no entry of that tile slot.
+
+Retirement and ordering
+-----------------------
+
+R0 takes, from the ring head, up to four consecutive slots that are closed
+and have no write pending, and stops at the first slot that is not. It reads
+both macros of each pair. R0 reads only when the retire stages and the
+dispatch skid buffer have room for the records (a credit count), so
+back-pressure on ``disp_ready`` never loses a record. R1 registers the read
+data and R2 packs the records, oldest first, into the dispatch skid buffer.
+
+Records leave in the order in which their slots were allocated, which is the
+stream order of their first quads. *Fragment merging unit interface*, section
+Where requests meet, gives the outcome wherever two requests meet on one
+slot, macro, position or register.
+
+Configuration and counters
+--------------------------
+
+The AXI4-Lite slave runs on ``clk_axi`` and holds the registers of *Fragment
+merging unit interface*, section Registers. One write and one read can be
+outstanding. The seven event counters and their snapshots live in the core
+domain. Configuration bits cross from ``clk_axi`` to ``clk`` and the
+snapshots cross back. Both clocks come from one root, so these paths are
+synchronous and fully timed, with no false or multicycle path.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 22 30
+
+   * - Clock
+     - Source
+     - Period
+     - Modes
+   * - ``clk``
+     - Port on the south edge.
+     - 1.136 ns, 10 ns in shift
+     - ``func`` and ``shift``
+   * - ``clk_axi``
+     - Generated on the ``GCLK`` pin of the clock gate
+       ``u_clock_div/u_gate/u_icg`` (``ICGx1_ASAP7_75t_R``).
+     - 2.272 ns
+     - ``func`` only
+
+The gate's enable is a toggle flip-flop, so ``clk_axi`` passes every second
+``clk`` edge (edges 1, 2 and 5 of ``clk``) and shares the root of ``clk``.
+The generated clock is defined on the gate's output pin, not on a flip-flop
+output. The gate's test enable is ``scan_en``, so in shift all registers
+see each ``clk`` edge and the scan chains need no lockup latches.
+
+``axi_phase`` comes from a second toggle flip-flop with the same input and
+reset as the enable toggle, so it equals the enable in the same cycle. A copy
+taken through one more register would be one core cycle late. The toggle is
+held by the core reset, so ``clk_axi`` stops during ``rst_n`` and restarts at
+the phase given in *Fragment merging unit interface*, section Clocks.
+
+Clock uncertainty is 35 ps for setup and 8 ps for hold on both clocks in both
+modes.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Mode
+     - ``scan_en``
+     - Timing
+   * - ``func``
+     - 0 (case analysis)
+     - ``clk`` at 1.136 ns and ``clk_axi`` at 2.272 ns. Port budgets as in
+       the table below.
+   * - ``shift``
+     - 1 (case analysis)
+     - ``clk`` at 10 ns (100 MHz). No ``clk_axi``, because the gate passes
+       every edge. Scan ports at 40% of the period in and out.
+
+The implementation flow reads functional timing with ``scan_en`` left free,
+so that the shift paths also get hold repair. Sign-off times each mode with
+its own case analysis.
+
+Resets
+------
+
+Both resets are synchronous and active low, and both are held low together at
+power-up. The minimum lengths (4 core cycles for ``rst_n``, 2 for
+``axi_aresetn``) and the effect of each reset at the ports are specified in
+*Fragment merging unit interface*, section Resets.
+
+``rst_n`` is registered twice and then fanned out as the internal core
+reset. It clears the control state of the pipeline, the entry-valid bits, the
+slot table and ring, the write queues, the retire stages, the counters, the
+snapshots and the clock divider. Wide data registers carry no reset, because
+their valid bits do. There is no asynchronous reset, since the kit's scan
+flops have none.
+
+The AXI4-Lite side is on ``clk_axi``, which has no edges while ``rst_n`` is
+low, so it cannot take a synchronous reset from ``rst_n``. ``rst_n`` alone
+therefore leaves it as it is. Its state freezes with the stopped clock, and a
+transfer accepted before the reset is answered afterwards with its original
+response. Two core-clock flip-flops handle the AXI4-Lite reset.
+
+* The reset request is set while ``axi_aresetn`` is low (from the port and
+  from its sampled copy) and cleared two ``clk_axi`` edges after both resets
+  are released. It drives the synchronous reset of the AXI4-Lite slave and
+  the configuration registers, so ``axi_aresetn`` takes effect even when it
+  is asserted during ``rst_n``.
+* The hold is set while either reset is asserted and cleared at the same
+  time as the request. It forces the AXI4-Lite ready and valid outputs low,
+  so no transfer is accepted while that side is in reset or its clock is
+  stopped.
+
+Port timing budgets
+-------------------
+
+Every port is registered at the boundary. Budgets count from the mean clock
+arrival at the port registers, and the rasterizer and dispatch neighbours are
+balanced to the same arrival. Input and output ``-min`` are 0. Ports are
+driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF. The inside figure is
+what remains of the period after the outside budget and 35 ps of
+uncertainty, less the setup time of the capturing register for an input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - Ports
+     - Clock
+     - Period (ps)
+     - Outside (ps)
+     - Inside (ps)
+   * - ``rast_valid``, ``rast_data`` in, ``rast_ready`` out
+     - ``clk``
+     - 1,136
+     - 510
+     - 591
+   * - ``disp_ready`` in, ``disp_valid``, ``disp_data`` out
+     - ``clk``
+     - 1,136
+     - 570
+     - 531
+   * - ``axi_`` to and from ``clk_axi`` registers
+     - ``clk_axi``
+     - 2,272
+     - 910
+     - 1,327
+   * - ``axi_aresetn`` to the reset flops, hold flop to ``axi_`` ready and
+       valid outputs
+     - ``clk_axi`` at the port, ``clk`` inside
+     - 1,136
+     - 910
+     - 191
+   * - ``axi_phase`` out
+     - ``clk``
+     - 1,136
+     - 570
+     - 531
+   * - ``rst_n`` in
+     - ``clk``
+     - 1,136
+     - 510
+     - 591
+   * - ``scan_`` in ``func``
+     - ``clk``
+     - 1,136
+     - 510 in, 570 out
+     - 591 in, 531 out
+   * - ``scan_`` in ``shift``
+     - ``clk``
+     - 10,000
+     - 4,000
+     - 5,965
+
+Note the fourth row. A path between an AXI4-Lite port and a core-clock
+register is timed from one ``clk`` edge to the next, so it keeps only 191 ps
+inside the block. The ``axi_aresetn`` sampling and request flops and the hold
+flop are therefore placed beside the south pins, and the AND that masks the
+ready and valid outputs sits next to the output pins.
+
+With ``-min`` at 0, an input can change at the mean clock arrival. A port
+register whose clock arrives later than the mean needs that difference plus
+its hold time in data delay, which is why the tree balances the port
+registers to the mean arrival.
+
+Hold at the macros
+------------------
+
+The macro inputs need about 50 ps of hold at every corner. A macro input is
+driven straight from a flip-flop on the same tree, so the plan budgets about
+five hold buffers (``HB1xp67``) an input. With 144 inputs on each scoreboard
+bank and 142 on each pending-buffer macro, that is 1,712 inputs and about
+8,600 buffers of 0.058 um², about 500 um² in all. The buffers sit in the
+channel in front of the macro pins (see below) and are counted in the
+instance estimate.
+
+Floorplan
+---------
+
+Data flows from west to east. Intake pins are on the west edge, dispatch pins
+on the east edge, and the AXI4-Lite, clock, reset and scan pins on the south
+edge.
+
+Core size
+~~~~~~~~~
+
+The core is sized so that standard cells (with scan flops), taps and macros
+make 52% of its area at the floorplan, with a width 1.3 times its height.
+With the plan's estimates of 6,500 um² of cells and 2,996 um² of macros:
+
+* area = (6,500 + 2,996) / 0.52 = 18,260 um²
+* height = sqrt(18,260 / 1.3) = 118.5 um
+* width = 1.3 x 118.5 = 154 um
+
+The core is therefore about 154 x 118 um. The floorplan script computes it
+from the synthesized netlist, so it follows the first synthesis, and the
+floorplan check in CI holds the utilization to 52% within one point. The die
+adds the core margin of the floorplan script on each side.
+
+Macros and zones
+~~~~~~~~~~~~~~~~
+
+All macro pins lie on the macro's left edge on M4, and the macros block M1 to
+M4 only, so M5 to M7 pass over them. The macros stand flush with the north
+and south core edges in orientations R0 and MY only. Two neighbouring macros
+are mirrored (MY on the west, R0 on the east) so that their pin edges face
+one common channel of about 14 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Zone
+     - Width (um)
+     - Contents
+   * - Intake
+     - about 30
+     - Skid buffer, S0 registers, hash, bank crossbar. West edge.
+   * - Scoreboard
+     - 8.36 + 14 + 8.36 = 30.7, about 31
+     - One mirrored bank pair on the north edge and one on the south edge,
+       west of the core's centre.
+   * - Merge
+     - about 16, and the central bands
+     - S3 and S4 logic, centred between the four banks and spreading into
+       the column east of them. The configuration logic and the south pins
+       sit at the foot of that column.
+   * - Pending buffer
+     - 2 x 30.7 = 61.4, about 62
+     - Two mirrored macro pairs on the north edge and two on the south edge,
+       back to back, east of the centre.
+   * - Retire
+     - about 15
+     - Ring head logic, R1 and R2 registers, dispatch skid buffer. East edge.
+
+The widths of the intake, merge and retire columns share out the 61 um that
+the macro zones leave, and the logic of each also spreads into the central
+band. The band between the macro rows is 118 - 2 x 33.60 = 50.8 um high under
+the scoreboard and 118 - 2 x 28.00 = 62 um under the pending buffer.
+
+Channels
+~~~~~~~~
+
+A 14 um channel faces the pins of two macros, about 210 signal pins each.
+Their escapes turn from M4 onto the vertical layers M3 and M5 to reach the
+central band. In 14 um there are 388 M3 tracks (0.036 um pitch) and 291 M5
+tracks (0.048 um pitch), so the 420 escapes use about 62% of them. The hold
+buffers of one channel take about 84 um² (two scoreboard banks) or 83 um² (two
+pending-buffer macros), which is 18% of a 14 x 33.6 um channel and 21% of a
+14 x 28 um one. The rest holds the macros' input and output registers.
+
+Buses
+~~~~~
+
+The 640-bit lane data runs from intake to S3 through the central band of the
+scoreboard zone, and the 508-bit S4 records and 512-bit read data run through
+the band of the pending zone, both on M4 and M6. In the 50.8 um band there
+are 1,058 M4 tracks and, after the straps, about 595 M6 tracks, so the lane
+data needs about 39% of them. The 62 um band has about 2,000 such tracks. The
+first placement's congestion map confirms these margins.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 14 46
+
+   * - Pins
+     - Edge
+     - Layers
+     - Spacing
+   * - ``rast_`` (642)
+     - west
+     - M4, M6
+     - Spread over the edge, alternating layers, about 0.37 um apart on one
+       layer. M6 pins fall between the straps.
+   * - ``disp_`` (514)
+     - east
+     - M4, M6
+     - Spread over the edge in the same way, about 0.46 um apart on one
+       layer.
+   * - ``axi_``, ``axi_phase``, ``clk``, ``rst_n``, ``scan_`` (127)
+     - south
+     - M5
+     - Between the scoreboard and pending-buffer macros, two tracks apart,
+       about 12 um in all.
+
+Power grid
+----------
+
+The grid uses M1 followpins, horizontal straps on M6 and vertical straps on
+M7, and nothing above M7. Each strap layer uses at most 25% of its tracks.
+The M7 straps reach the cells through stacked vias and the macros' M4 supply
+rails through vias over the macros.
+
+A strap 0.544 um wide on a layer with a 0.064 um track pitch, with spacing to
+the neighbouring signal tracks, blocks about 10 tracks, so a VDD and VSS pair blocks about 21.
+To stay within 25%, the pair pitch must be at least 21 / 0.25 x 0.064 =
+5.4 um on each layer. A short script of the project measures the share on
+the final grid.
+
+Bump plan
+~~~~~~~~~
+
+The grid assumes that the chip's bump field has VDD and VSS bumps each on a
+50 um square grid, the two grids offset by half a pitch in x and y, with
+16 um pads, and that the block's origin is fixed on that field. A bump feeds
+the grid on every M7 strap under its pad. At a 5.4 um pair pitch a 16 um pad
+covers about three straps of its own net, so each pad gives about three feed
+points. Over a 154 x 118 um core that makes 6 to 12 bumps of each net,
+depending on where the field falls. One feed point at each bump centre was
+estimated at 19 mV or more, which is why the feed points follow the pads and
+the straps use their full share.
+
+IR drop
+~~~~~~~
+
+Static IR drop is at most 2.5% per rail, 17.5 mV at 0.7 V, with the estimated
+macro power of 3.0 mW for each scoreboard bank and 2.0 mW for each
+pending-buffer macro (28 mW for all twelve). The macros' Liberty charges
+1.345 pJ for each clock edge, a generator placeholder of about 4.7 mW a
+macro. Power and IR analysis therefore read run-time copies of the macro
+views with only their internal power removed, and the figures that rest on
+them are estimates. The power of the logic comes from the sustained
+workload's activity.
+
+The 17.5 mV holds for the block as it stands, fed at the bumps. If the block
+is later placed under a chip-level grid, the drops of the levels add, and the
+limit is split between them. The block's limit is then tightened to its
+share.
+
+Clock tree
+----------
+
+One tree is built from the ``clk`` pin on the south edge. Its sinks are the
+flip-flops, the clock-gate cells (the divider's gate and any gate that
+synthesis infers) and the 24 macro clock pins (``rclk`` and ``wclk`` of each
+macro). The ``clk_axi`` domain is the branch below ``u_clock_div/u_gate/u_icg``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 26 28
+
+   * - Domain
+     - Insertion delay
+     - Skew
+     - Corners
+   * - ``clk``
+     - at most 350 ps
+     - at most 80 ps
+     - every corner
+   * - ``clk_axi``
+     - at most 420 ps
+     - at most 80 ps
+     - every corner
+
+The farthest sinks lie in the north-west and north-east corners, about 190
+to 200 um of wire from the pin. The tree uses LVT or SLVT buffers, and its
+trunk uses the upper signal layers with a non-default rule. Port registers are balanced to
+the mean arrival of their domain, as the port budgets assume.
+
+Threshold voltages
+------------------
+
+SLVT cells make at most 32% of the instances. LVT is unrestricted. Synthesis
+lists LVT first, so the flip-flops and clock buffers are LVT, and SLVT is
+kept for the paths that need it. The Vt mix is measured by the project's own
+script and recorded in the runs table.
+
+Verification plan
+-----------------
+
+The specification and a reference model come before the RTL. The reference
+model is untimed SystemVerilog. Fed the accepted quads in stream order and
+the register settings, it gives the records. The self-checking testbench is
+written from the specification by an engineer other than the RTL's author,
+and compares every dispatched record with the model. Closes that follow from
+the data are checked exactly. Closes that depend on timing (empty ring, ring
+pressure, idle time-out) are accepted only where the ports show that such a
+close was possible. Assertions in all runs check ``axi_phase`` against the
+rule of *Fragment merging unit interface*, section Clocks, and the ready and
+valid outputs during and after resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Content
+   * - ``workload``
+     - Triangle strips in aligned 2x2 stamps, dispatch always ready, a
+       realistic mix of merges and allocations. Prints
+       ``FIGURE quads_per_lane_cycle``, the valid quads accepted over four
+       times the cycles of an interval in which every lane of every group is
+       valid, and the share of valid lanes over the run. Gives the activity
+       for power.
+   * - ``latency``
+     - Quads with partial and full coverage arriving at an empty ring. Prints
+       ``FIGURE latency_cycles``, the worst intake-to-dispatch count.
+   * - ``random``
+     - Random groups, merges and splits, back-pressure and register
+       settings.
+   * - ``bank``
+     - Lanes meeting on one bank, serialization order and ``rast_ready``.
+   * - ``wrap``
+     - Ring wrap and tile slot reuse with stale entries placed to match.
+   * - ``overdraw``
+     - An open head slot, then a primitive that covers the tile with full
+       quads, with the time-out off. Includes 253 used slots and a group that
+       needs four.
+   * - ``tile``
+     - Tile slot reuse after ``tile_end``, also on an empty lane.
+   * - ``collide``
+     - Merges and allocations on one macro pair in one group, and a group
+       held in S3 while the groups ahead write its position.
+   * - ``reset``
+     - Each reset alone, both together and overlapping, in mid-traffic, at
+       minimum length, from a random start, in each cycle of a ``clk_axi``
+       period and during a transfer, with an access in the first cycle after
+       each reset ends.
+   * - ``axi``
+     - Every register, reset values, ``wstrb``, ``SLVERR``, read and write of
+       one register on one edge, snapshots while counting.
+   * - ``timeout``
+     - Idle time-out closes, and a quad reaching S3 when the count would
+       expire.
+
+The slot ownership between merging and retirement and the S3 forwarding are
+model-checked in Murphi. ``make model`` runs the
+slot protocol model (allocation, merge writes, queued writes, closes, reads,
+dispatch and reuse) and the pipeline model (S3, S4 and R0 cycle by cycle with
+the scoreboard, the history and the slot table). Each counterexample becomes
+a bench case.
+
+Sign-off is the installed command with the configuration in ``signoff/``. CI
+runs its lock, design and bench checks on every landing, mutants from the
+first landing whose bench passes and coverage from RTL freeze. CI also runs
+the flow through global placement, which fails on an unconstrained endpoint,
+a constraint that matches nothing, an illegal macro or an unconnected supply,
+then proves the last netlist of that flow equal to the RTL and runs the early
+sign-off on the placed design. ``make signoff`` rebuilds the block from a
+clean checkout to GDS and runs the command and the scripts below, outside CI.
+
+The project's own scripts cover what the command does not measure: a scan
+shift simulation through every chain, a short four-state simulation in which
+no control output is unknown after reset, the floorplan check in CI
+(utilization, keep-outs, pin sides, macro orientation, chains and routing
+layers), and the insertion delay and skew per domain, the Vt mix and the
+strap share.
+
+Figures from the runs
+---------------------
+
+Each figure comes from the run named, and the runs table records it. This
+plan gives only the estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 30 24
+
+   * - Figure
+     - Target
+     - Source
+     - Plan estimate
+   * - Placed instances
+     - about 50,000
+     - first synthesis, then placement
+     - 50,000
+   * - Utilization at the floorplan
+     - 52%
+     - floorplan check in CI
+     - 52%
+   * - Core size
+     - 1.3 times as wide as tall
+     - floorplan
+     - 154 x 118 um
+   * - Setup and hold slack
+     - not negative
+     - sign-off timing, runs table
+     - not estimated
+   * - Insertion delay ``clk`` / ``clk_axi``
+     - at most 350 / 420 ps
+     - clock script of the project
+     - not estimated
+   * - SLVT share
+     - at most 32%
+     - Vt script of the project
+     - not estimated
+   * - Static IR drop
+     - at most 17.5 mV
+     - sign-off ir
+     - not estimated
+   * - Throughput
+     - at least 1.0
+     - ``workload`` run
+     - 1.0
+   * - Latency
+     - at most 9 cycles
+     - ``latency`` run
+     - 9
