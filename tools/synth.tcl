@@ -1,0 +1,49 @@
+# Synthesis of the block
+
+set top $::env(DESIGN_NAME)
+set out $::env(SYNTH_DIR)
+set_thread_count $::env(NUM_CORES)
+
+# Read the slow corner, LVT first, macros last
+foreach lib $::env(SYNTH_LIB_FILES) {
+  read_liberty $lib
+}
+foreach lib $::env(SYNTH_MACRO_LIB_FILES) {
+  read_liberty $lib
+}
+set_dont_use $::env(SYNTH_DONT_USE)
+
+# Read the technology for wire estimates
+read_lef $::env(TECH_LEF)
+foreach lef $::env(SYNTH_LEF_FILES) {
+  read_lef $lef
+}
+flow_source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Read the RTL, macros stay instances of their Liberty cells
+read_rtl -top $top {*}$::env(SYNTH_RTL_FILES)
+
+# Keep the levels above cells that the constraints name by path
+set_keep_hierarchy -as_named $::env(SYNTH_KEEP_CELLS)
+
+# Keep registers as written and in their own polarity
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# Gate clocks where it pays
+set_clock_gating -auto -cells $::env(SYNTH_CLOCK_GATE) -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS)
+
+read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SYNTH_SDC_FILE)
+
+synthesize -stages $out/stages
+write_hints $out/hints
+
+# Write the netlist and the reports
+write_netlist $out/$top.v
+report_results > $out/results.txt
+report_cell_usage > $out/cell_usage.txt
+report_estimate > $out/estimate.txt
+report_checks -path_count 20 > $out/paths.txt
+write_register_record $out/registers.tsv
+puts "Synthesis wrote $out/$top.v"

@@ -1,0 +1,18 @@
+# Tool commands and their options
+
+# Synthesis
+SYNTH_EXE ?= gatesyn
+SYNTH_CMD = $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl
+SYNTH_REF_CMD = $(SYNTH_EXE) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(SS_LIB_FILES) $(ADDITIONAL_LIBS)) \
+	$(addprefix --remove-port ,$(SCAN_OUT_PORTS)) --findings $(EQUIV_DIR)/in/findings.txt
+
+# Place and route, taking OpenROAD's commands and the flow's scripts
+export OPENROAD_EXE ?= /usr/local/bin/laypnr
+PNR_CMD = $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES)
+
+# Equivalence
+EQUIV_EXE ?= eqcheck
+EQUIV_CMD = $(EQUIV_EXE) --config
+
+# Simulation
+SIM_EXE ?= poppy
