@@ -1,0 +1,95 @@
+# Flow settings of the fragment merging unit
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR ?= $(abspath $(FLOW_DIR)/..)
+
+# Design and platform
+export DESIGN_NAME = fmu
+export DESIGN_NICKNAME = fmu
+export PLATFORM = asap7
+DERIVED_PLATFORM_DIR = $(PROJECT_DIR)/build/platform/asap7_7m
+export PLATFORM_DIR ?= $(if $(wildcard $(DERIVED_PLATFORM_DIR)/config.mk),$(DERIVED_PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)
+export WORK_HOME ?= $(PROJECT_DIR)/build/flow
+export FLOW_VARIANT ?= base
+export NUM_CORES ?= 8
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/fmu_flow.sdc
+export SDC_HELPER_DIR = /opt/signoff
+
+# Libraries: setup at SS, hold at FF, LVT first so that flops and clock buffers are LVT
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+MACRO_NAMES = fakeregfile_128x64 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+VT_TAGS = L R SL
+LIB_FAMILIES = AO INVBUF OA SIMPLE SEQ
+lib_files = $(foreach vt,$(VT_TAGS),$(foreach family,$(LIB_FAMILIES),\
+	$(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)VT_$(1)_nldm_2*.lib*)))))
+SS_LIB_FILES = $(call lib_files,SS)
+FF_LIB_FILES = $(call lib_files,FF)
+export SLOW_LIB_FILES = $(SS_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(FF_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Cells: DFFHQx4 and the other flops and latches without a scan twin stay out, as do the
+# platform's narrow cells and every clock gate but the one that the RTL and synthesis use
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
+NO_SCAN_TWIN_CELLS = DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*
+export FLOW_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* $(NO_SCAN_TWIN_CELLS) ICG*
+SYNTH_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* $(NO_SCAN_TWIN_CELLS) SDF* DFF*_R DFF*_SL \
+	$(filter-out $(CLOCK_GATE_CELL),$(foreach vt,$(VT_TAGS),ICGx1_ASAP7_75t_$(vt))) ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+
+# Synthesis
+export SYNTH_KEEP_CELLS = u_clock_div/u_gate/u_icg
+export SYNTH_CLOCK_GATE_MIN_BITS = 16
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/$(DESIGN_NAME).v
+
+# Floorplan: core at 52% with scan flops, taps and macros; die 1.3 times as wide as tall
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export FLOORPLAN_UTILIZATION = 52
+export DIE_ASPECT_RATIO = 1.3
+export DIE_MARGIN = 2.16
+
+# Scan: plain flops become scan flops after the floorplan, stitched by location after global placement
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export SCAN_FLOP_PREFIXES = DFFHQN SDFH
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_IN_PORT = scan_in
+export SCAN_OUT_PORT = scan_out
+
+# Macros: scoreboard banks west of centre, pending-buffer macros east of them, flush with north and south
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export SCOREBOARD_MACRO = fakeregfile_128x64
+export PENDING_MACRO = fakeregfile_64x64
+export MACRO_PIN_LAYER = M4
+export MACRO_CHANNEL = 14.0
+export MACRO_ZONE_GAP = 14.0
+export MACRO_WEST_SHARE = 0.6
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.08
+
+# Taps
+export TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE = 25
+
+# Power grid: M1 followpins and M7 straps at up to 25% of the M7 tracks
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export PDN_STRAP_WIDTH = 0.544
+export PDN_STRAP_PITCH = 5.76
+
+# Pins: intake west, dispatch east, the rest on the south edge between the macro zones
+export POST_PDN_TCL = $(FLOW_DIR)/pins.tcl
+export PIN_LAYERS_EAST_WEST = M4 M6
+export PIN_LAYERS_SOUTH = M5 M7
+export WEST_PIN_PREFIXES = rast_
+export EAST_PIN_PREFIXES = disp_
+export SOUTH_PIN_PREFIXES = axi_ clk rst_n scan_
+
+# Placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PLACE_DENSITY = 0.62
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7

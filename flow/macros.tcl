@@ -1,0 +1,88 @@
+# Macro placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_lx [expr {double([$core xMin]) / $dbu}]
+set core_ly [expr {double([$core yMin]) / $dbu}]
+set core_ux [expr {double([$core xMax]) / $dbu}]
+set core_uy [expr {double([$core yMax]) / $dbu}]
+set channel $::env(MACRO_CHANNEL)
+set halo_x $::env(MACRO_ROWS_HALO_X)
+set halo_y $::env(MACRO_ROWS_HALO_Y)
+
+# Find the macros of each kind, in name order
+proc macros_of { block master_name } {
+  set names [list]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] == $master_name } {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+set scoreboard [macros_of $block $::env(SCOREBOARD_MACRO)]
+set pending [macros_of $block $::env(PENDING_MACRO)]
+if { [llength $scoreboard] != 4 || [llength $pending] != 8 } {
+  utl::error FLW 911 "Expected 4 scoreboard and 8 pending-buffer macros, found [llength $scoreboard] and [llength $pending]."
+}
+
+# Place one pair of macros with their pin edges (the left edge in R0) facing a shared channel.
+# place_macro puts the pins on tracks and may move a macro up by part of a pitch; step back down
+# where that takes it over the core's top edge
+proc place_pair { block names x y } {
+  set dbu [$block getDbUnitsPerMicron]
+  set core_top [[$block getCoreArea] yMax]
+  set step [expr {double([[[[ord::get_db] getTech] findLayer $::env(MACRO_PIN_LAYER)] getPitch]) / $dbu}]
+  set width [expr {double([[[$block findInst [lindex $names 0]] getMaster] getWidth]) / $dbu}]
+  foreach name $names orient {MY R0} offset [list 0 [expr {$width + $::env(MACRO_CHANNEL)}]] {
+    set macro_y $y
+    place_macro -macro_name $name -location [list [expr {$x + $offset}] $macro_y] -orientation $orient
+    while { [[[$block findInst $name] getBBox] yMax] > $core_top } {
+      set macro_y [expr {$macro_y - $step}]
+      [$block findInst $name] setPlacementStatus PLACED
+      place_macro -macro_name $name -location [list [expr {$x + $offset}] $macro_y] -orientation $orient
+    }
+  }
+}
+
+# Find the heights and widths
+set sb_master [[$block findInst [lindex $scoreboard 0]] getMaster]
+set pq_master [[$block findInst [lindex $pending 0]] getMaster]
+set sb_height [expr {double([$sb_master getHeight]) / $dbu}]
+set pq_height [expr {double([$pq_master getHeight]) / $dbu}]
+set macro_width [expr {double([$sb_master getWidth]) / $dbu}]
+set pair_width [expr {2 * $macro_width + $channel}]
+
+# Share the width left over between the intake (west) and retire (east) zones; the gap between
+# the scoreboard and pending zones holds the merge logic's way to the south pins
+set spare [expr {$core_ux - $core_lx - 3 * $pair_width - $::env(MACRO_ZONE_GAP)}]
+if { $spare < 0 } {
+  utl::error FLW 912 [format "The core is %.2f um too narrow for the macro zones." [expr {-$spare}]]
+}
+set sb_x [expr {$core_lx + $spare * $::env(MACRO_WEST_SHARE)}]
+set pq_x [expr {$sb_x + $pair_width + $::env(MACRO_ZONE_GAP)}]
+puts [format "Macros: scoreboard zone %.2f to %.2f um, pending zone %.2f to %.2f um" \
+  $sb_x [expr {$sb_x + $pair_width}] $pq_x [expr {$pq_x + 2 * $pair_width}]]
+
+# Place banks 0 and 1 on the north edge, 2 and 3 on the south edge
+place_pair $block [lrange $scoreboard 0 1] $sb_x [expr {$core_uy - $sb_height}]
+place_pair $block [lrange $scoreboard 2 3] $sb_x $core_ly
+
+# Place pending pairs 0 and 1 on the north edge, 2 and 3 on the south edge, back to back
+place_pair $block [lrange $pending 0 1] $pq_x [expr {$core_uy - $pq_height}]
+place_pair $block [lrange $pending 2 3] [expr {$pq_x + $pair_width}] [expr {$core_uy - $pq_height}]
+place_pair $block [lrange $pending 4 5] $pq_x $core_ly
+place_pair $block [lrange $pending 6 7] [expr {$pq_x + $pair_width}] $core_ly
+
+# Fix the macros and give each a halo
+foreach name [concat $scoreboard $pending] {
+  set inst [$block findInst $name]
+  $inst setPlacementStatus FIRM
+  set halo_x_dbu [expr {round($halo_x * $dbu)}]
+  set halo_y_dbu [expr {round($halo_y * $dbu)}]
+  odb::dbBox_create $inst $halo_x_dbu $halo_y_dbu $halo_x_dbu $halo_y_dbu
+  lassign [$inst getLocation] x y
+  puts [format "Macros: %-40s %-4s at %.3f %.3f" $name [$inst getOrient] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
