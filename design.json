@@ -1,0 +1,59 @@
+{
+  "top": "fmu",
+  "files": [
+    "rtl/fmu_pkg.sv",
+    "rtl/fmu_pq_pkg.sv",
+    "rtl/fmu_skid.sv",
+    "rtl/fmu_intake.sv",
+    "rtl/fmu_route.sv",
+    "rtl/fmu_sb_ram.sv",
+    "rtl/fmu_readback.sv",
+    "rtl/fmu_merge.sv",
+    "rtl/fmu_slot_table.sv",
+    "rtl/fmu_update.sv",
+    "rtl/fmu_pipe.sv",
+    "rtl/fmu_reset.sv",
+    "rtl/fmu_clock_gate.sv",
+    "rtl/fmu_clock_div.sv",
+    "rtl/fmu_axi_slave.sv",
+    "rtl/fmu_config.sv",
+    "rtl/fmu_counters.sv",
+    "rtl/fmu_pq_ram.sv",
+    "rtl/fmu_pq_bank.sv",
+    "rtl/fmu_pending.sv",
+    "rtl/fmu_retire.sv",
+    "rtl/fmu_dispatch.sv",
+    "rtl/fmu.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.136, "target_ns": 1.136}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "axi_aresetn", "active": "low", "sync": true}],
+  "bench": {
+    "top": "fmu_tb",
+    "files": ["tb/fmu_ref_model.sv", "tb/fmu_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=random +seed=3",
+      "+test=bank +seed=4",
+      "+test=wrap +seed=5",
+      "+test=overdraw +seed=6",
+      "+test=tile_end +seed=7",
+      "+test=collide +seed=8",
+      "+test=timeout +seed=9",
+      "+test=axi +seed=10",
+      "+test=reset +seed=11"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/fmu_ref_model.sv",
+  "macros": ["fakeregfile_128x64", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/fmu_func.sdc"]},
+  "goal": {"figure": "bench_quads_per_lane_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
