@@ -104,9 +104,9 @@ second core cycle, and the AXI4-Lite master outside the block runs on the same
 divided clock. ``axi_phase`` is high in the core cycle that ends on a
 ``clk_axi`` rising edge, so an outside master on ``clk`` can sample the
 AXI4-Lite ports at the right edges. All AXI4-Lite ports are timed against
-``clk_axi``. ``clk_axi`` does not run while ``rst_n`` is low. After ``rst_n``
-is released, the first ``clk_axi`` rising edge is at the end of the second
-core cycle in which ``rst_n`` is sampled high.
+``clk_axi``. ``clk_axi`` does not run while ``rst_n`` is low. If ``rst_n`` is
+first sampled high at core edge E, the ``clk_axi`` rising edges are at core
+edges E+3, E+5, E+7 and so on.
 
 Quad lane
 ---------
@@ -160,7 +160,9 @@ rasterizer keeps these rules:
 * ``zmin`` is at most ``zmax``.
 * One primitive covers a quad position at most once.
 
-A lane with ``valid`` set and zero ``coverage`` is treated as empty. A group
+A lane with ``valid`` set and zero ``coverage`` is treated as empty. A quad
+whose ``zmin`` is greater than its ``zmax`` breaks the rules above. It is
+kept and dispatched, but it never merges into an earlier quad. A group
 with no valid lane and no tile end is accepted and has no effect.
 
 Invocation record
@@ -275,7 +277,8 @@ Ordering and flow control
   the stream order of their first quads.
 * A group whose lanes meet on one bank takes one cycle for each run of lanes
   without a repeated bank, in lane order, and ``rast_ready`` falls for the
-  extra cycles. The bank of a quad is ``{qy[0], qx[0]}``, so an aligned 2x2
+  extra cycles. Because of the intake skid buffer, ``rast_ready`` falls
+  one cycle after the held group was taken. The bank of a quad is ``{qy[0], qx[0]}``, so an aligned 2x2
   stamp of quads uses four banks.
 * The merge stage holds its group while it cannot fit in the ring (see above)
   or while the write queue of a pending-buffer macro is nearly full.
@@ -295,7 +298,10 @@ Registers
 
 The AXI4-Lite slave decodes ``addr[11:2]``. Accesses with ``addr[1:0]`` not
 zero, and accesses to addresses not listed, get ``SLVERR`` (``2'b10``), read
-as zero and change nothing. ``wstrb`` selects bytes of writable registers.
+as zero and change nothing. ``wstrb`` selects bytes of writable registers. A write to a read-only
+register and a read of ``SNAPSHOT`` get ``OKAY`` and change nothing.
+``axi_aresetn`` changes only in a core cycle that follows a ``clk_axi``
+edge, as every input on ``clk_axi`` does.
 Reset values apply after ``axi_aresetn``. ``rst_n`` leaves the registers as
 they are.
 
@@ -334,8 +340,9 @@ they are.
      - ``SNAPSHOT``
      - WO
      -
-     - Writing bit 0 copies all counters into their snapshot registers in the
-       cycle of the write. Writing bit 1 clears the counters in the same
+     - Writing bit 0 copies all counters into their snapshot registers, with
+       the events up to the core cycle that ends on the ``clk_axi`` edge that
+       takes the write. Writing bit 1 clears the counters in the same
        cycle, after the copy. Reads zero.
    * - 0x020
      - ``QUADS_IN``
@@ -356,8 +363,9 @@ they are.
      - ``SPLITS``
      - RO
      -
-     - Snapshot of quads that found an open owner slot at their position and
-       did not merge.
+     - Snapshot of quads whose position's owner slot was open, at this
+       position, when their group reached the merge stage, and that did not
+       merge.
    * - 0x030
      - ``BANK_STALLS``
      - RO
@@ -435,10 +443,12 @@ Both resets are synchronous and active low. Hold both low together at power-up.
      - Clears the intake, the pipeline, the scoreboard entries (all invalid),
        the pending ring (empty, no open slot), the write queues, the retire
        pipeline, the counters, the snapshots and the clock divider. Quads
-       and records in flight are lost. ``rast_ready`` and ``disp_valid`` are
-       low from the first cycle after ``rst_n`` is sampled low. ``rast_ready``
-       is high again in the first cycle after the edge at which ``rst_n`` is
-       sampled high. ``clk_axi`` stops. The AXI4-Lite slave keeps its state, but all
+       and records in flight are lost. The reset is registered twice inside the block. If
+       ``rst_n`` is first sampled low at core edge L, the logic is reset from
+       edge L+2, and ``rast_ready`` and ``disp_valid`` are low after edge
+       L+2. A group taken before edge L+2 is lost. If ``rst_n`` is first sampled high at core edge E,
+       the last reset edge is E+1 and ``rast_ready`` is high after edge E+2.
+       ``disp_valid`` stays low until a new record is ready. ``clk_axi`` stops. The AXI4-Lite slave keeps its state, but all
        its ready and valid outputs are low until two ``clk_axi`` edges after
        release, so a transfer accepted before the reset completes
        afterwards with its original response.

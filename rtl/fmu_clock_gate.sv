@@ -1,0 +1,17 @@
+// Clock gate wrapper
+
+module fmu_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_enable,
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .ENA(enable),
+    .SE(scan_enable),
+    .CLK(clk),
+    .GCLK(gated_clk)
+  );
+
+endmodule

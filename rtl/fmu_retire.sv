@@ -1,0 +1,227 @@
+// Ordered retirement
+
+module fmu_retire
+  import fmu_pkg::*;
+(
+  input  logic                                   clk,
+  input  logic                                   rst,
+  input  logic [SLOTS-1:0]                       pq_close,
+  input  logic [LANES-1:0][1:0]                  pq_op,
+  input  logic [LANES-1:0][SLOT_BITS-1:0]        pq_slot,
+  input  logic [SLOTS-1:0]                       write_pending,
+  input  logic                                   stage_free,
+  input  logic                                   beat_dispatched,
+  output logic [PQ_PAIRS-1:0]                    read_enable,
+  output logic [PQ_PAIRS-1:0][PQ_WORD_BITS-1:0]  read_address,
+  output logic                                   read_valid,
+  output logic [LANES-1:0]                       read_mask,
+  output logic [1:0]                             read_rotate,
+  output logic [LANES-1:0]                       read_side,
+  output logic [SLOT_BITS-1:0]                   ring_head,
+  output logic                                   retire_busy
+);
+
+  // One beat can wait in each of R0, the macro outputs and R1, and two in
+  // the dispatch skid buffer. Five credits cover the five-cycle loop from
+  // issue to the returned credit, so one beat per cycle is kept up.
+  localparam int CREDITS = 5;
+
+  logic [SLOTS-1:0]                   closed;
+  logic [SLOTS-1:0]                   eligible;
+  logic [SLOTS-1:0]                   closed_clear;
+  logic [LANES-1:0][SLOT_BITS-1:0]    candidate;
+  logic [LANES-1:0]                   candidate_ready;
+  logic [LANES-1:0]                   take;
+  logic [2:0]                         take_count;
+  logic                               issue;
+  logic [2:0]                         credits;
+  logic [LANES-1:0]                   taken_valid;
+  logic [LANES-1:0][SLOT_BITS-1:0]    taken_slot;
+
+  logic                               issue_valid;
+  logic [LANES-1:0]                   issue_mask;
+  logic [2:0]                         issue_count;
+  logic [1:0]                         issue_rotate;
+  logic [LANES-1:0]                   issue_side;
+  logic [PQ_PAIRS-1:0]                issue_pair_enable;
+  logic                               macro_free;
+  logic                               read_fire;
+  logic [2:0]                         busy_count;
+  logic [2:0]                         busy_count_next;
+
+  // Find closed head slots without pending writes
+  // A slot that a merge writes in this cycle waits one cycle, so a direct
+  // write has landed and a queued one shows in write_pending.
+  assign eligible = (closed | pq_close) & ~write_pending;
+
+  always_comb begin
+    for (int index = 0; index < LANES; index++) begin
+      logic merge_here;
+      merge_here = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        merge_here = merge_here | ((pq_op[lane] == OP_MERGE) & (pq_slot[lane] == candidate[index]));
+      end
+      candidate_ready[index] = eligible[candidate[index]] & ~merge_here;
+    end
+  end
+
+  // Take the ready prefix
+  always_comb begin
+    logic prefix;
+    prefix = 1'b1;
+    for (int index = 0; index < LANES; index++) begin
+      prefix = prefix & candidate_ready[index];
+      take[index] = prefix;
+    end
+  end
+
+  assign take_count = 3'(take[0]) + 3'(take[1]) + 3'(take[2]) + 3'(take[3]);
+  assign issue = take[0] & (credits != 3'd0);
+
+  // Advance the issue pointers
+  // The take mask is a prefix, so each pointer moves to one of four sums
+  // prepared from the flops.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int index = 0; index < LANES; index++) begin
+        candidate[index] <= SLOT_BITS'(index);
+      end
+    end else if (issue) begin
+      for (int index = 0; index < LANES; index++) begin
+        if (take[3]) begin
+          candidate[index] <= candidate[index] + SLOT_BITS'(4);
+        end else if (take[2]) begin
+          candidate[index] <= candidate[index] + SLOT_BITS'(3);
+        end else if (take[1]) begin
+          candidate[index] <= candidate[index] + SLOT_BITS'(2);
+        end else begin
+          candidate[index] <= candidate[index] + SLOT_BITS'(1);
+        end
+      end
+    end
+  end
+
+  // Clear taken flags one cycle later
+  // The pointers have moved past these slots, and they cannot be closed
+  // again before they are read and allocated anew.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      taken_valid <= '0;
+    end else begin
+      taken_valid <= take & {LANES{issue}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    taken_slot <= candidate;
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      closed_clear[slot] = 1'b0;
+      for (int index = 0; index < LANES; index++) begin
+        closed_clear[slot] = closed_clear[slot] | (taken_valid[index] & (taken_slot[index] == SLOT_BITS'(slot)));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      closed <= '0;
+    end else begin
+      closed <= (closed | pq_close) & ~closed_clear;
+    end
+  end
+
+  // Count free places downstream
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credits <= 3'(CREDITS);
+    end else begin
+      credits <= credits - 3'(issue) + 3'(beat_dispatched);
+    end
+  end
+
+  // R0 read request
+  assign macro_free = ~read_valid | stage_free;
+  assign read_fire = issue_valid & macro_free;
+  assign read_enable = issue_pair_enable & {PQ_PAIRS{macro_free}};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_valid <= 1'b0;
+      issue_pair_enable <= '0;
+    end else if (issue) begin
+      issue_valid <= 1'b1;
+      for (int pair = 0; pair < PQ_PAIRS; pair++) begin
+        issue_pair_enable[pair] <= 1'b0;
+        for (int index = 0; index < LANES; index++) begin
+          if (candidate[index][1:0] == 2'(pair)) begin
+            issue_pair_enable[pair] <= take[index];
+          end
+        end
+      end
+    end else if (read_fire) begin
+      issue_valid <= 1'b0;
+      issue_pair_enable <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      issue_mask <= take;
+      issue_count <= take_count;
+      issue_rotate <= candidate[0][1:0];
+      for (int index = 0; index < LANES; index++) begin
+        issue_side[index] <= candidate[index][2];
+      end
+      for (int pair = 0; pair < PQ_PAIRS; pair++) begin
+        for (int index = 0; index < LANES; index++) begin
+          if (candidate[index][1:0] == 2'(pair)) begin
+            read_address[pair] <= candidate[index][SLOT_BITS-1:2];
+          end
+        end
+      end
+    end
+  end
+
+  // Track the beat at the macro outputs
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= read_fire | (read_valid & ~stage_free);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_fire) begin
+      read_mask <= issue_mask;
+      read_rotate <= issue_rotate;
+      read_side <= issue_side;
+    end
+  end
+
+  // Move the ring head when slots are read
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ring_head <= '0;
+    end else if (read_fire) begin
+      ring_head <= ring_head + SLOT_BITS'(issue_count);
+    end
+  end
+
+  // Flag beats read and not yet dispatched
+  assign busy_count_next = busy_count + 3'(read_fire) - 3'(beat_dispatched);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy_count <= 3'd0;
+      retire_busy <= 1'b0;
+    end else begin
+      busy_count <= busy_count_next;
+      retire_busy <= (busy_count_next != 3'd0);
+    end
+  end
+
+endmodule

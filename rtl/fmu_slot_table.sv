@@ -1,0 +1,256 @@
+// Pending slot table
+
+module fmu_slot_table
+  import fmu_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst,
+  input  logic [SLOT_BITS-1:0]                ring_head,
+  input  logic                                retire_busy,
+  input  logic                                queue_nearly_full,
+  input  logic [15:0]                         idle_timeout,
+  input  logic                                group_live,
+  input  logic [2:0]                          live_count,
+  input  logic [LANES-1:0][SLOT_BITS-1:0]     owner,
+  input  logic [LANES-1:0]                    owner_close,
+  input  logic [LANES-1:0]                    allocate,
+  input  logic [LANES-1:0]                    allocate_close,
+  input  logic [LANES-1:0][1:0]               allocate_age,
+  input  logic [LANES-1:0][POSITION_BITS-1:0] position,
+  input  logic [1:0]                          age_step,
+  input  logic [TILES-1:0]                    tile_close,
+  output logic                                stall,
+  output logic [LANES-1:0]                    owner_open,
+  output logic [LANES-1:0]                    owner_behind,
+  output logic [LANES-1:0][POSITION_BITS-1:0] owner_position,
+  output logic [LANES-1:0][SLOT_BITS-1:0]     new_slot,
+  output logic [SLOTS-1:0]                    pq_close,
+  output logic [8:0]                          ring_count
+);
+
+  // An open slot is at most one primitive behind the merge stage, because it closes
+  // when it falls two behind.
+  logic [SLOTS-1:0]                 open;
+  logic [SLOTS-1:0]                 behind;
+  logic [POSITION_BITS-1:0]         slot_position [SLOTS];
+  logic [SLOT_BITS-1:0]             tail;
+  logic [8:0]                       used;
+  logic [SLOT_BITS-1:0]             head_seen;
+  logic [15:0]                      idle_count;
+
+  logic [SLOT_BITS-1:0]             retired;
+  logic [8:0]                       occupied;
+  logic                             ring_low;
+  logic                             ring_short;
+  logic                             ring_empty;
+  logic                             pass;
+  logic                             idle_due;
+  logic                             idle_close;
+  logic [SLOTS-1:0]                 ended;
+  logic [SLOTS-1:0]                 head_hot;
+  logic [SLOTS-1:0]                 head_close;
+  logic [SLOTS-1:0]                 tail_hot;
+  logic [3:0][SLOTS-1:0]            offset_hot;
+  logic [LANES-1:0][1:0]            order;
+  logic [2:0]                       allocate_count;
+  logic [3:0]                       taken;
+  logic [3:0]                       reserved;
+  logic [3:0][POSITION_BITS-1:0]    rotated_position;
+  logic [3:0]                       rotated_close;
+  logic [3:0]                       rotated_behind;
+  logic [SLOTS-1:0]                 window;
+  logic [SLOTS-1:0]                 fresh;
+  logic [LANES-1:0][SLOTS-1:0]      owner_hot;
+  logic [SLOTS-1:0]                 owner_hit;
+  logic [SLOTS-1:0]                 expire;
+  logic [SLOTS-1:0]                 close;
+
+  // Count the ring
+  // The count has nine bits because tail and head are equal both for an empty and
+  // for a full ring.
+  always_comb begin
+    retired = ring_head - head_seen;
+    occupied = used - {1'b0, retired};
+    ring_low = occupied > 9'd240;
+    ring_short = ({1'b0, occupied} + {7'd0, live_count}) > 10'd256;
+    ring_empty = (occupied == '0) && !retire_busy;
+  end
+
+  // Hold the group while it does not fit
+  assign stall = group_live && (ring_short || queue_nearly_full);
+  assign pass = !stall;
+
+  // Decode the slot numbers
+  always_comb begin
+    head_hot = decode_slot(ring_head);
+    tail_hot = decode_slot(tail);
+    for (int i = 0; i < LANES; i++) begin
+      owner_hot[i] = decode_slot(owner[i]);
+    end
+    for (int c = 0; c < 4; c++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        offset_hot[c][s] = tail_hot[(s - c + SLOTS) % SLOTS];
+      end
+    end
+  end
+
+  // Look up the owner slots
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      owner_open[i] = open[owner[i]];
+      owner_behind[i] = behind[owner[i]];
+      owner_position[i] = slot_position[owner[i]];
+    end
+  end
+
+  // Number the new slots in lane order
+  always_comb begin
+    allocate_count = '0;
+    for (int i = 0; i < LANES; i++) begin
+      order[i] = allocate_count[1:0];
+      new_slot[i] = tail + {6'd0, allocate_count[1:0]};
+      allocate_count = allocate_count + {2'b00, allocate[i]};
+    end
+    for (int c = 0; c < 4; c++) begin
+      taken[c] = allocate_count > c[2:0];
+      reserved[c] = live_count > c[2:0];
+    end
+  end
+
+  // Steer lane data to the slots by their low bits
+  // Slot tail+c takes the lane with order c, so each slot only needs the word of its
+  // own low two bits.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      rotated_position[k] = '0;
+      rotated_close[k] = 1'b0;
+      rotated_behind[k] = 1'b0;
+      for (int i = 0; i < LANES; i++) begin
+        if (allocate[i] && ((tail[1:0] + order[i]) == k[1:0])) begin
+          rotated_position[k] = position[i];
+          rotated_close[k] = allocate_close[i] || (allocate_age[i] == 2'd2) || ((order[i] == 2'd0) && ring_empty);
+          rotated_behind[k] = allocate_age[i] == 2'd1;
+        end
+      end
+    end
+  end
+
+  // Mark the slots taken by this group
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      window[s] = 1'b0;
+      fresh[s] = 1'b0;
+      for (int c = 0; c < 4; c++) begin
+        if (offset_hot[c][s] && reserved[c]) begin
+          window[s] = 1'b1;
+        end
+        if (offset_hot[c][s] && taken[c]) begin
+          fresh[s] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Close at the ring head under pressure
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      head_close[s] = 1'b0;
+      for (int c = 0; c < 4; c++) begin
+        if (head_hot[(s - c + SLOTS) % SLOTS]) begin
+          head_close[s] = ring_low || ring_short;
+        end
+      end
+    end
+  end
+
+  // Close on the idle time-out
+  assign idle_due = ({1'b0, idle_count} + 17'd1) >= {1'b0, idle_timeout};
+  assign idle_close = !group_live && (idle_timeout != '0) && idle_due;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      idle_count <= '0;
+    end else if (group_live || idle_close) begin
+      idle_count <= '0;
+    end else if (idle_count != 16'hFFFF) begin
+      idle_count <= idle_count + 16'd1;
+    end
+  end
+
+  // Gather the closes
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      owner_hit[s] = 1'b0;
+      for (int i = 0; i < LANES; i++) begin
+        if (owner_close[i] && owner_hot[i][s]) begin
+          owner_hit[s] = 1'b1;
+        end
+      end
+      expire[s] = (age_step == 2'd2) || ((age_step == 2'd1) && behind[s]);
+      ended[s] = tile_close[slot_position[s][POSITION_BITS-1]];
+      if (pass) begin
+        close[s] = (open[s] && (ended[s] || expire[s] || head_close[s] || idle_close || owner_hit[s])) || (fresh[s] && rotated_close[s % 4]);
+      end else begin
+        close[s] = open[s] && head_close[s];
+      end
+    end
+  end
+
+  // Update the slots
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open <= '0;
+      pq_close <= '0;
+    end else begin
+      pq_close <= close;
+      for (int s = 0; s < SLOTS; s++) begin
+        open[s] <= (open[s] || (pass && fresh[s])) && !close[s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (window[s]) begin
+          slot_position[s] <= rotated_position[s % 4];
+          behind[s] <= rotated_behind[s % 4];
+        end else if (age_step != 2'd0) begin
+          behind[s] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Advance the tail
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tail <= '0;
+      used <= '0;
+      head_seen <= '0;
+      ring_count <= '0;
+    end else begin
+      head_seen <= ring_head;
+      ring_count <= occupied;
+      if (pass) begin
+        tail <= tail + {5'd0, allocate_count};
+        used <= occupied + {6'd0, allocate_count};
+      end else begin
+        used <= occupied;
+      end
+    end
+  end
+
+  function automatic logic [SLOTS-1:0] decode_slot(input logic [SLOT_BITS-1:0] slot);
+    logic [15:0] high;
+    logic [15:0] low;
+    for (int n = 0; n < 16; n++) begin
+      high[n] = slot[7:4] == 4'(n);
+      low[n] = slot[3:0] == 4'(n);
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      decode_slot[s] = high[s / 16] && low[s % 16];
+    end
+  endfunction
+
+endmodule

@@ -1,0 +1,82 @@
+// Scoreboard write-back stage
+
+module fmu_update
+  import fmu_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  rst,
+  input  logic                                  stall,
+  input  logic [BANKS-1:0]                      write_valid,
+  input  logic [BANKS-1:0][INDEX_BITS-1:0]      write_index,
+  input  entry_t [BANKS-1:0]                    write_entry,
+  input  logic [LANES-1:0][1:0]                 lane_op,
+  input  logic [LANES-1:0][SLOT_BITS-1:0]       lane_slot,
+  input  logic [LANES-1:0][RECORD_BITS-1:1]     lane_record,
+  input  logic [2:0]                            merge_count,
+  input  logic [2:0]                            split_count,
+  output logic [1:0][BANKS-1:0]                 history_valid,
+  output logic [1:0][BANKS-1:0][INDEX_BITS-1:0] history_index,
+  output entry_t [2:0][BANKS-1:0]               history_entry,
+  output logic [BANKS-1:0]                      bank_write_enable,
+  output logic [LANES-1:0][1:0]                 pq_op,
+  output logic [LANES-1:0][SLOT_BITS-1:0]       pq_slot,
+  output logic [LANES-1:0][RECORD_BITS-1:1]     pq_record,
+  output logic [2:0]                            ev_merges,
+  output logic [2:0]                            ev_splits,
+  output logic                                  ev_ring_stall
+);
+
+  // Shift the write history with each group
+  // A held group keeps seeing the same three writes, so the history moves only when
+  // the merge stage passes a group on.
+  // The oldest write needs no address, because its match is found a stage earlier.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      history_valid <= '0;
+    end else if (!stall) begin
+      history_valid <= {history_valid[0], write_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      history_index <= {history_index[0], write_index};
+      history_entry <= {history_entry[1:0], write_entry};
+    end
+  end
+
+  // Write each bank once
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_write_enable <= '0;
+    end else if (!stall) begin
+      bank_write_enable <= write_valid;
+    end else begin
+      bank_write_enable <= '0;
+    end
+  end
+
+  // Hand the pending-buffer requests over
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pq_op <= '0;
+      ev_merges <= '0;
+      ev_splits <= '0;
+      ev_ring_stall <= 1'b0;
+    end else begin
+      pq_op <= lane_op;
+      ev_merges <= merge_count;
+      ev_splits <= split_count;
+      ev_ring_stall <= stall;
+    end
+  end
+
+  // Clear the request words of idle lanes
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      pq_slot[i] <= (lane_op[i] != OP_NONE) ? lane_slot[i] : '0;
+      pq_record[i] <= (lane_op[i] != OP_NONE) ? lane_record[i] : '0;
+    end
+  end
+
+endmodule
