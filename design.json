@@ -26,34 +26,68 @@
     "rtl/fmu.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.136, "target_ns": 1.136}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "axi_aresetn", "active": "low", "sync": true}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.136,
+      "target_ns": 1.136
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "axi_aresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "fmu_tb",
-    "files": ["tb/fmu_ref_model.sv", "tb/fmu_tb.sv"],
+    "files": [
+      "tb/fmu_ref_model.sv",
+      "tb/fmu_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=latency +seed=2",
-      "+test=random +seed=3",
-      "+test=bank +seed=4",
-      "+test=wrap +seed=5",
-      "+test=overdraw +seed=6",
-      "+test=tile_end +seed=7",
-      "+test=collide +seed=8",
-      "+test=timeout +seed=9",
-      "+test=axi +seed=10",
-      "+test=reset +seed=11"
+      "+test=workload",
+      "+test=latency",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=bank",
+      "+test=wrap",
+      "+test=overdraw",
+      "+test=tile_end",
+      "+test=collide",
+      "+test=timeout",
+      "+test=axi",
+      "+test=reset"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/fmu_ref_model.sv",
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/fmu_func.sdc"]},
-  "goal": {"figure": "bench_quads_per_lane_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/fmu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_quads_per_lane_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
