@@ -412,8 +412,8 @@ Where requests meet
      - The allocation writes first. The merge waits in that macro's queue and
        is written in a later cycle in which the macro is free.
    * - Retirement and a queued merge of one slot
-     - The slot is not read until its queued write is done, so the record
-       always includes the merge.
+     - The read takes the queued merge from the queue, so the record always
+       includes the merge and the queued write is dropped.
    * - AXI4-Lite read and write of one register on one edge
      - The read returns the value before the write.
    * - A counter read while it counts

@@ -257,9 +257,16 @@ The eight macros are eight write ports. A group with ``a`` allocations and
 written directly and never wait. A merge is written directly when its macro
 has no allocation write and an empty queue in that cycle. Otherwise it waits
 in a queue of depth 8 for that macro, which drains one entry in each cycle
-in which the macro has no direct write. A per-slot ``write_pending`` flag is
-set while a merge for that slot is queued. S3 waits while any queue holds
-more than four entries, so the next group always fits.
+in which the macro has no direct write. S3 waits while any queue holds more
+than two entries, because two more groups can still add up to three entries
+each after S3 sees the level.
+
+A queue cannot be relied on to drain. While every lane allocates, each
+group writes all eight macros, and a queued merge would never get its port.
+Retirement therefore takes a queued merge along when it reads the slot. The
+bank looks up its queue for the slot at R0, ORs the queued coverage and
+``second`` bits into the record as it leaves the macro, and drops the queue
+entry, so it can never land on the slot after the slot is reused.
 
 As an example, merges into slots 40 and 44 (pair 0, macros 0 and 1) in the
 same group as allocations of slots 52 and 53 (pairs 0 and 1) find both macros

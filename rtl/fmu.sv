@@ -44,6 +44,7 @@ module fmu
   logic clk_axi;
   logic axi_reset;
   logic axi_hold;
+  logic [4:0] axi_output_open;
 
   logic        merge_enable;
   logic [15:0] depth_tol;
@@ -57,9 +58,10 @@ module fmu
   logic        snapshot_clear;
   logic [6:0][31:0] snapshots;
 
-  logic [LANES-1:0][1:0]             pq_op;
-  logic [LANES-1:0][SLOT_BITS-1:0]   pq_slot;
-  logic [LANES-1:0][RECORD_BITS-2:0] pq_record;
+  logic [PQ_PAIRS-1:0][LANES-1:0][1:0]               pq_op;
+  logic [PQ_PAIRS-1:0][LANES-1:0][SLOT_BITS-1:0]     pq_slot;
+  logic [PQ_PAIRS-1:0][LANES-1:0][COVERAGE_BITS-1:0] pq_coverage;
+  logic [LANES-1:0][RECORD_BITS-2:0]                 pq_record;
   logic [SLOTS-1:0]                  pq_close;
   logic [2:0]                        ev_quads_in;
   logic [2:0]                        ev_merges;
@@ -76,7 +78,6 @@ module fmu
   logic [PQ_PAIRS-1:0]                    read_enable;
   logic [PQ_PAIRS-1:0][PQ_WORD_BITS-1:0]  read_address;
   logic [PQ_PAIRS-1:0][1:0][HALF_BITS-1:0] read_data;
-  logic [SLOTS-1:0]                       write_pending;
   logic                                   read_valid;
   logic [LANES-1:0]                       read_mask;
   logic [1:0]                             read_rotate;
@@ -96,7 +97,8 @@ module fmu
     .axi_phase(axi_phase),
     .rst(rst),
     .axi_reset(axi_reset),
-    .axi_hold(axi_hold)
+    .axi_hold(axi_hold),
+    .axi_output_open(axi_output_open)
   );
 
   fmu_clock_div u_clock_div (
@@ -122,6 +124,7 @@ module fmu
     .queue_nearly_full(queue_nearly_full),
     .pq_op(pq_op),
     .pq_slot(pq_slot),
+    .pq_coverage(pq_coverage),
     .pq_record(pq_record),
     .pq_close(pq_close),
     .ev_quads_in(ev_quads_in),
@@ -140,11 +143,11 @@ module fmu
     .rst(rst),
     .pq_op(pq_op),
     .pq_slot(pq_slot),
+    .pq_coverage(pq_coverage),
     .pq_record(pq_record),
     .read_enable(read_enable),
     .read_address(read_address),
     .read_data(read_data),
-    .write_pending(write_pending),
     .queue_nearly_full(queue_nearly_full)
   );
 
@@ -152,9 +155,6 @@ module fmu
     .clk(clk),
     .rst(rst),
     .pq_close(pq_close),
-    .pq_op(pq_op),
-    .pq_slot(pq_slot),
-    .write_pending(write_pending),
     .stage_free(stage_free),
     .beat_dispatched(beat_dispatched),
     .read_enable(read_enable),
@@ -207,6 +207,7 @@ module fmu
     .clk_axi(clk_axi),
     .axi_reset(axi_reset),
     .axi_hold(axi_hold),
+    .axi_output_open(axi_output_open),
     .axi_awvalid(axi_awvalid),
     .axi_awready(axi_awready),
     .axi_awaddr(axi_awaddr),

@@ -4,6 +4,7 @@ module fmu_axi_slave (
   input  logic             clk_axi,
   input  logic             axi_reset,
   input  logic             axi_hold,
+  input  logic [4:0]       axi_output_open,
 
   input  logic             axi_awvalid,
   output logic             axi_awready,
@@ -73,12 +74,12 @@ module fmu_axi_slave (
   logic [31:0] read_value;
 
   // Mask outputs while held
-  assign axi_awready = write_ready & ~axi_hold;
-  assign axi_wready = write_ready & ~axi_hold;
-  assign axi_bvalid = write_response_valid & ~axi_hold;
+  assign axi_awready = write_ready & axi_output_open[0];
+  assign axi_wready = write_ready & axi_output_open[1];
+  assign axi_bvalid = write_response_valid & axi_output_open[2];
   assign axi_bresp = write_response;
-  assign axi_arready = read_ready & ~axi_hold;
-  assign axi_rvalid = read_response_valid & ~axi_hold;
+  assign axi_arready = read_ready & axi_output_open[3];
+  assign axi_rvalid = read_response_valid & axi_output_open[4];
   assign axi_rdata = read_data;
   assign axi_rresp = read_response;
 

@@ -76,7 +76,7 @@ package fmu_pkg;
   localparam int ENTRY_HASH_LSB = 56;
   localparam int ENTRY_HASH_MSB = 63;
 
-  // Pending buffer operations
+  // Pending buffer operations, one-hot
   localparam logic [1:0] OP_NONE = 2'd0;
   localparam logic [1:0] OP_ALLOCATE = 2'd1;
   localparam logic [1:0] OP_MERGE = 2'd2;

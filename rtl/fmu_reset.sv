@@ -7,7 +7,8 @@ module fmu_reset (
   input  logic axi_phase,
   output logic rst,
   output logic axi_reset,
-  output logic axi_hold
+  output logic axi_hold,
+  output logic [4:0] axi_output_open
 );
 
   logic reset_meta;
@@ -15,6 +16,7 @@ module fmu_reset (
   logic released;
   logic [1:0] release_edges;
   logic release_done;
+  logic hold_next;
 
   // Register block reset twice
   always_ff @(posedge clk) begin
@@ -52,12 +54,27 @@ module fmu_reset (
   end
 
   // Mask AXI handshakes
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (!axi_aresetn || !aresetn_sampled || rst) begin
-      axi_hold <= 1'b1;
+      hold_next = 1'b1;
     end else if (release_done) begin
-      axi_hold <= 1'b0;
+      hold_next = 1'b0;
+    end else begin
+      hold_next = axi_hold;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    axi_hold <= hold_next;
+  end
+
+  // Open each AXI ready and valid output from a flop of its own
+  // axi_aresetn must clear these outputs at a core edge in the middle of a
+  // clk_axi period, which leaves the path about 190 ps. Each copy therefore
+  // drives only the gate at its pin and is placed beside it, and it holds
+  // the inverse of axi_hold so that the gate needs no inverter.
+  always_ff @(posedge clk) begin
+    axi_output_open <= {5{~hold_next}};
   end
 
 endmodule

@@ -6,9 +6,6 @@ module fmu_retire
   input  logic                                   clk,
   input  logic                                   rst,
   input  logic [SLOTS-1:0]                       pq_close,
-  input  logic [LANES-1:0][1:0]                  pq_op,
-  input  logic [LANES-1:0][SLOT_BITS-1:0]        pq_slot,
-  input  logic [SLOTS-1:0]                       write_pending,
   input  logic                                   stage_free,
   input  logic                                   beat_dispatched,
   output logic [PQ_PAIRS-1:0]                    read_enable,
@@ -27,7 +24,7 @@ module fmu_retire
   localparam int CREDITS = 5;
 
   logic [SLOTS-1:0]                   closed;
-  logic [SLOTS-1:0]                   eligible;
+  logic [SLOTS-1:0]                   closing;
   logic [SLOTS-1:0]                   closed_clear;
   logic [LANES-1:0][SLOT_BITS-1:0]    candidate;
   logic [LANES-1:0]                   candidate_ready;
@@ -49,19 +46,14 @@ module fmu_retire
   logic [2:0]                         busy_count;
   logic [2:0]                         busy_count_next;
 
-  // Find closed head slots without pending writes
-  // A slot that a merge writes in this cycle waits one cycle, so a direct
-  // write has landed and a queued one shows in write_pending.
-  assign eligible = (closed | pq_close) & ~write_pending;
+  // Find closed head slots
+  // A merge into a slot lands no later than the read, either in the macro or
+  // in its write queue, where the read claims it.
+  assign closing = closed | pq_close;
 
   always_comb begin
     for (int index = 0; index < LANES; index++) begin
-      logic merge_here;
-      merge_here = 1'b0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        merge_here = merge_here | ((pq_op[lane] == OP_MERGE) & (pq_slot[lane] == candidate[index]));
-      end
-      candidate_ready[index] = eligible[candidate[index]] & ~merge_here;
+      candidate_ready[index] = closing[candidate[index]];
     end
   end
 

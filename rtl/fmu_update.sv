@@ -18,8 +18,9 @@ module fmu_update
   output logic [1:0][BANKS-1:0][INDEX_BITS-1:0] history_index,
   output entry_t [2:0][BANKS-1:0]               history_entry,
   output logic [BANKS-1:0]                      bank_write_enable,
-  output logic [LANES-1:0][1:0]                 pq_op,
-  output logic [LANES-1:0][SLOT_BITS-1:0]       pq_slot,
+  output logic [PQ_PAIRS-1:0][LANES-1:0][1:0]   pq_op,
+  output logic [PQ_PAIRS-1:0][LANES-1:0][7:0]   pq_slot,
+  output logic [PQ_PAIRS-1:0][LANES-1:0][15:0]  pq_coverage,
   output logic [LANES-1:0][RECORD_BITS-1:1]     pq_record,
   output logic [2:0]                            ev_merges,
   output logic [2:0]                            ev_splits,
@@ -56,27 +57,40 @@ module fmu_update
     end
   end
 
-  // Hand the pending-buffer requests over
+  // Register the merge events
   always_ff @(posedge clk) begin
     if (rst) begin
-      pq_op <= '0;
       ev_merges <= '0;
       ev_splits <= '0;
       ev_ring_stall <= 1'b0;
     end else begin
-      pq_op <= lane_op;
       ev_merges <= merge_count;
       ev_splits <= split_count;
       ev_ring_stall <= stall;
     end
   end
 
-  // Clear the request words of idle lanes
+  // Copy the pending-buffer requests for each macro pair
+  // Each copy is placed beside its pair and feeds only that pair's write
+  // selection and queues, to keep the loads and wires of these flops short.
   always_ff @(posedge clk) begin
-    for (int i = 0; i < LANES; i++) begin
-      pq_slot[i] <= (lane_op[i] != OP_NONE) ? lane_slot[i] : '0;
-      pq_record[i] <= (lane_op[i] != OP_NONE) ? lane_record[i] : '0;
+    if (rst) begin
+      pq_op <= '0;
+    end else begin
+      pq_op <= {PQ_PAIRS{lane_op}};
     end
+  end
+
+  // Register the request words
+  // Every reader gates them with pq_op, so idle lanes are not cleared.
+  always_ff @(posedge clk) begin
+    pq_slot <= {PQ_PAIRS{lane_slot}};
+    for (int pair = 0; pair < PQ_PAIRS; pair++) begin
+      for (int i = 0; i < LANES; i++) begin
+        pq_coverage[pair][i] <= lane_record[i][RECORD_COVERAGE_MSB:RECORD_COVERAGE_LSB];
+      end
+    end
+    pq_record <= lane_record;
   end
 
 endmodule

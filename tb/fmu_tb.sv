@@ -33,7 +33,7 @@ module fmu_tb;
   localparam int RESET_STAGES = 2;
 
   // Ports
-  logic         clk;
+  logic         clk = 1'b0;
   logic         rst_n;
   logic         rast_valid;
   logic         rast_ready;
