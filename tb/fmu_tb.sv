@@ -498,6 +498,8 @@ module fmu_tb;
     reason = "";
 
     // Try the empty ring at allocation
+    // Only intake holds can delay the allocation. A previous record that waits
+    // for disp_ready is not dispatched, so the ring is not empty.
     if (rec_first_alloc[id]) begin
       if (id == 0) begin
         reason = "empty ring";
@@ -505,8 +507,7 @@ module fmu_tb;
       end
       previous = id - 1;
       if (rec_observed[previous]) begin
-        allowance = count_range(0, start, rec_dispatch[previous])
-                  + count_range(1, start, start + 12);
+        allowance = count_range(1, start, rec_dispatch[previous] > start + 12 ? rec_dispatch[previous] : start + 12);
         if (rec_dispatch[previous] <= start + 10 + allowance) begin
           reason = "empty ring";
           return 1;
@@ -1921,6 +1922,398 @@ module fmu_tb;
       gen_prim = first_prim + strip_edges[23:0] + 24'd1;
     endfunction
 
+    // Directed cases with an exact outcome. An older record waits for
+    // disp_ready through each case, the ring stays far from full and the idle
+    // time-out is off, so no timing rule can close a slot and every merge that
+    // the rules allow must happen.
+
+    // Stop dispatch behind one closed record
+    task hold_dispatch(bit [23:0] prim);
+      disp_percent = 0;
+      clear_stage();
+      stage[0] = make_quad(1'b1, 15, 15, 16'hFFFF, 24'h200000, 24'h200000, prim, rand_key());
+      push_group(0);
+    endtask
+
+    // Restart dispatch and close what is left
+    task release_dispatch();
+      wait_intake_done();
+      wait_cycles(24);
+      disp_percent = 100;
+      drain();
+    endtask
+
+    // Open a partial quad while the older record moves through retirement
+    task exact_retire(bit [23:0] prim, int gap);
+      bit [60:0] key;
+      int lane;
+      int position;
+      key = rand_key();
+      lane = gap % LANES;
+      position = random_position(rand_range(0, 3));
+      hold_dispatch(prim);
+      clear_stage();
+      stage[lane] = make_quad(1'b0, position % 16, position / 16, 16'h0F0F, 24'h100000, 24'h100100, prim + 24'd2, key);
+      push_group(gap);
+      clear_stage();
+      stage[(lane + 1) % LANES] = make_quad(1'b0, position % 16, position / 16, 16'hF0F0, 24'h100000, 24'h100100, prim + 24'd3, key);
+      push_group(0);
+      expect_merged[record_key(prim + 24'd2, 1'b0, position % 16, position / 16)] = 1;
+      release_dispatch();
+    endtask
+
+    // End tile slot tile in one lane, between quads of both tile slots that
+    // meet open owners. Bit i of other_tiles puts lane i in the other tile slot.
+    task exact_tile_end(bit [23:0] prim, bit tile, int end_lane, bit end_on_quad, bit [3:0] other_tiles);
+      bit [60:0] key;
+      int position[LANES];
+      bit lane_tile[LANES];
+      bit cut;
+      key = rand_key();
+      hold_dispatch(prim - 24'd2);
+
+      // Open an owner in every other lane
+      clear_stage();
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_tile[lane] = tile ^ other_tiles[lane];
+        position[lane] = random_position(lane);
+        if (lane != end_lane)
+          stage[lane] = make_quad(lane_tile[lane], position[lane] % 16, position[lane] / 16, 16'h00FF,
+                                  24'h300000, 24'h300400, prim, key);
+      end
+      push_group(0);
+
+      // Send the next primitive with the tile end among its lanes
+      clear_stage();
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane == end_lane)
+          continue;
+        cut = lane_tile[lane] == tile && lane > end_lane;
+        stage[lane] = make_quad(lane_tile[lane], position[lane] % 16, position[lane] / 16, 16'hFF00,
+                                24'h300000, 24'h300400, prim + 24'd1, key);
+        expect_merged[record_key(prim, lane_tile[lane], position[lane] % 16, position[lane] / 16)] = !cut;
+      end
+      if (end_on_quad)
+        stage[end_lane] = make_quad(tile, position[end_lane] % 16, position[end_lane] / 16, 16'h0F0F,
+                                    24'h300000, 24'h300400, prim + 24'd1, key);
+      else
+        stage[end_lane] = tile_end_lane(tile);
+      stage[end_lane].tile_end = 1;
+      push_group(0);
+      release_dispatch();
+    endtask
+
+    // Meet each edge of the depth tolerance in each lane. Lane i takes edge
+    // (i + rotation) mod 4: zmin at and one past entry_zmax + DEPTH_TOL, then
+    // zmax at and one short of entry_zmin - DEPTH_TOL.
+    task exact_depth(bit [23:0] prim, bit [15:0] tolerance, int rotation, int spacing);
+      bit [60:0] key;
+      int position[LANES];
+      bit [15:0] low[LANES];
+      bit [15:0] high[LANES];
+      bit [15:0] quad_low;
+      bit [15:0] quad_high;
+      int edge_kind;
+      key = rand_key();
+      hold_dispatch(prim - 24'd2);
+
+      // Open owners. Bits 11:4 of both bounds are set, so that a bound that
+      // loses one of them moves an edge by at least 16.
+      clear_stage();
+      for (int lane = 0; lane < LANES; lane++) begin
+        position[lane] = random_position(lane);
+        low[lane] = 16'(rand_range(16'h2000, 16'h6000)) | 16'h0FF0;
+        high[lane] = (low[lane] + 16'(rand_range(0, 64))) | 16'h0FF0;
+        stage[lane] = make_quad(1'b0, position[lane] % 16, position[lane] / 16, 16'h0033,
+                                {low[lane], 8'(rand_range(0, 127))}, {high[lane], 8'(rand_range(128, 255))}, prim, key);
+      end
+      push_group(0);
+
+      // Send the next primitive at the edges
+      clear_stage();
+      for (int lane = 0; lane < LANES; lane++) begin
+        edge_kind = (lane + rotation) % 4;
+        case (edge_kind)
+          0: begin
+            quad_low = high[lane] + tolerance;
+            quad_high = quad_low + 16'(rand_range(0, 3));
+          end
+          1: begin
+            quad_low = high[lane] + tolerance + 16'd1;
+            quad_high = quad_low + 16'(rand_range(0, 3));
+          end
+          2: begin
+            quad_high = low[lane] - tolerance;
+            quad_low = quad_high - 16'(rand_range(0, 3));
+          end
+          default: begin
+            quad_high = low[lane] - tolerance - 16'd1;
+            quad_low = quad_high - 16'(rand_range(0, 3));
+          end
+        endcase
+        stage[lane] = make_quad(1'b0, position[lane] % 16, position[lane] / 16, 16'hCC00,
+                                {quad_low, 8'(rand_range(0, 127))}, {quad_high, 8'(rand_range(128, 255))}, prim + 24'd1, key);
+        expect_merged[record_key(prim, 1'b0, position[lane] % 16, position[lane] / 16)] = edge_kind % 2 == 0;
+      end
+      push_group(spacing);
+      release_dispatch();
+    endtask
+
+    // Mix two primitives in one group, then meet the older one's slots with
+    // the next primitive (merge) or the one after it (close, two behind)
+    task exact_mixed(bit [23:0] prim, int shift, int first_count, bit two_past);
+      bit [60:0] key;
+      int position[LANES];
+      int filler;
+      key = rand_key();
+      hold_dispatch(prim - 24'd2);
+
+      // Move the ring tail with full quads
+      if (shift > 0) begin
+        clear_stage();
+        for (int lane = 0; lane < shift; lane++) begin
+          filler = random_position(lane);
+          stage[lane] = make_quad(1'b1, filler % 16, filler / 16, 16'hFFFF, 24'h300000, 24'h300000, prim, key);
+        end
+        push_group(0);
+      end
+
+      // Open slots of both primitives in one group
+      clear_stage();
+      for (int lane = 0; lane < LANES; lane++) begin
+        position[lane] = random_position(lane);
+        stage[lane] = make_quad(1'b0, position[lane] % 16, position[lane] / 16, 16'h0F0F, 24'h300000, 24'h300000,
+                                lane < first_count ? prim : prim + 24'd1, key);
+      end
+      push_group(0);
+
+      // Follow at the same positions
+      clear_stage();
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane < first_count) begin
+          stage[lane] = make_quad(1'b0, position[lane] % 16, position[lane] / 16, 16'hF0F0, 24'h300000, 24'h300000,
+                                  two_past ? prim + 24'd2 : prim + 24'd1, key);
+          expect_merged[record_key(prim, 1'b0, position[lane] % 16, position[lane] / 16)] = !two_past;
+        end else if (two_past) begin
+          stage[lane] = make_quad(1'b0, position[lane] % 16, position[lane] / 16, 16'hF0F0, 24'h300000, 24'h300000,
+                                  prim + 24'd2, key);
+          expect_merged[record_key(prim + 24'd1, 1'b0, position[lane] % 16, position[lane] / 16)] = 1;
+        end
+      end
+      push_group(0);
+      release_dispatch();
+    endtask
+
+    // Whole ring laps
+
+    // Push full quads one at a time until the allocation count reaches a residue
+    task align_ring(int residue, inout bit [23:0] prim);
+      int position;
+      wait_model_idle();
+      while (model.slots.size() % 4 != residue) begin
+        clear_stage();
+        position = random_position(0);
+        stage[0] = make_quad(1'b0, position % 16, position / 16, 16'hFFFF, 24'h200000, 24'h200000, prim, rand_key());
+        prim = prim + 24'd1;
+        push_group(0);
+        wait_intake_done();
+        wait_model_idle();
+      end
+    endtask
+
+    // Wrap the ring in beats of four at each alignment, then take every slot
+    // number again one at a time, so that each slot number is read at each
+    // place in a beat and then reused
+    task wrap_laps(inout bit [23:0] prim);
+      bit [60:0] key;
+      bit [15:0] coverage[LANES];
+      int position[LANES];
+      for (int offset = 0; offset < 4; offset++) begin
+        // Lead with a full quad so that the first pair never meets an empty ring
+        align_ring((offset + 3) % 4, prim);
+        clear_stage();
+        stage[0] = make_quad(1'b1, 15, 15, 16'hFFFF, 24'h200000, 24'h200000, prim, rand_key());
+        push_group(0);
+        prim = prim + 24'd2;
+
+        // Allocate four slots and merge into all of them in the next group
+        for (int pair = 0; pair < RING_SLOTS / LANES; pair++) begin
+          key = rand_key();
+          clear_stage();
+          for (int lane = 0; lane < LANES; lane++) begin
+            position[lane] = random_position(lane);
+            coverage[lane] = 16'(rand_range(1, 16'hFFFE));
+            stage[lane] = make_quad(1'b0, position[lane] % 16, position[lane] / 16, coverage[lane],
+                                    24'h200000, 24'h200000, prim, key);
+          end
+          push_group(0);
+          clear_stage();
+          for (int lane = 0; lane < LANES; lane++) begin
+            stage[lane] = make_quad(1'b0, position[lane] % 16, position[lane] / 16, ~coverage[lane],
+                                    24'h200000, 24'h200000, prim + 24'd1, key);
+            expect_merged[record_key(prim, 1'b0, position[lane] % 16, position[lane] / 16)] = 1;
+          end
+          push_group(0);
+          prim = prim + 24'd2;
+          if (intake_q.size() > 16)
+            wait_intake_done();
+        end
+        wait_intake_done();
+        wait_model_idle();
+        $display("[%0d] wrap laps: beats of four from slot residue %0d done, %0d allocations", cycle, offset, model.slots.size());
+
+        // Reuse every slot number with the retire pointer at the tail
+        for (int single = 0; single < RING_SLOTS; single++) begin
+          clear_stage();
+          position[0] = random_position(single % 4);
+          stage[single % 4] = make_quad(1'b0, position[0] % 16, position[0] / 16, 16'hFFFF,
+                                        24'h200000, 24'h200000, prim, rand_key());
+          prim = prim + 24'd1;
+          push_group(3);
+          if (intake_q.size() > 16)
+            wait_intake_done();
+        end
+        wait_intake_done();
+        wait_model_idle();
+        $display("[%0d] wrap laps: single slots after residue %0d done, %0d allocations", cycle, offset, model.slots.size());
+      end
+    endtask
+
+    // Mix two primitives in every group of whole laps, so that slots of the
+    // older primitive fall on every slot number. The next group merges the
+    // older primitive's slots and, with the primitive after, the newer one's.
+    task mixed_laps(inout bit [23:0] prim);
+      bit [60:0] key;
+      int position[LANES];
+      int filler;
+      for (int offset = 0; offset < 4; offset++) begin
+        align_ring(offset, prim);
+        for (int step = 0; step < RING_SLOTS / LANES; step++) begin
+          key = rand_key();
+          clear_stage();
+          filler = random_position(0);
+          stage[0] = make_quad(1'b1, filler % 16, filler / 16, 16'hFFFF, 24'h200000, 24'h200000, prim, key);
+          for (int lane = 1; lane < LANES; lane++) begin
+            position[lane] = random_position(lane);
+            stage[lane] = make_quad(1'b0, position[lane] % 16, position[lane] / 16, 16'h0F0F,
+                                    24'h200000, 24'h200000, lane < 3 ? prim : prim + 24'd1, key);
+          end
+          push_group(0);
+          clear_stage();
+          for (int lane = 1; lane < LANES; lane++) begin
+            stage[lane] = make_quad(1'b0, position[lane] % 16, position[lane] / 16, 16'hF0F0,
+                                    24'h200000, 24'h200000, lane < 3 ? prim + 24'd1 : prim + 24'd2, key);
+            expect_merged[record_key(lane < 3 ? prim : prim + 24'd1, 1'b0, position[lane] % 16, position[lane] / 16)] = 1;
+          end
+          push_group(0);
+          prim = prim + 24'd3;
+          if (intake_q.size() > 16)
+            wait_intake_done();
+        end
+        wait_intake_done();
+        wait_model_idle();
+        $display("[%0d] mixed laps: residue %0d done, %0d allocations", cycle, offset, model.slots.size());
+      end
+    endtask
+
+    // Take every position of tile slot 0 once, one slot number each, then
+    // meet each of those stale entries in lane 2 while its owner number is
+    // open at a position of tile slot 1. The open slot merges one group later.
+    task stale_laps(inout bit [23:0] prim);
+      bit [60:0] key;
+      int stale[RING_SLOTS];
+      int free_positions[4][$];
+      int first;
+      int allocations;
+      int target;
+      int target_bank;
+      int banks[$];
+      int position[LANES];
+      int pick;
+      wait_model_idle();
+
+      // Shuffle the positions of each bank
+      for (int p = 0; p < RING_SLOTS; p++)
+        free_positions[(p / 16) % 2 * 2 + p % 2].push_back(p);
+      for (int b = 0; b < 4; b++)
+        for (int i = free_positions[b].size() - 1; i > 0; i--) begin
+          pick = rand_range(0, i);
+          target = free_positions[b][i];
+          free_positions[b][i] = free_positions[b][pick];
+          free_positions[b][pick] = target;
+        end
+
+      // Write every entry of tile slot 0 with its own slot number
+      first = model.slots.size();
+      for (int group = 0; group < RING_SLOTS / LANES; group++) begin
+        clear_stage();
+        key = rand_key();
+        for (int lane = 0; lane < LANES; lane++)
+          stage[lane] = make_quad(1'b0, free_positions[lane][group] % 16, free_positions[lane][group] / 16, 16'hFFFF,
+                                  24'h200000, 24'h200000, prim, key);
+        prim = prim + 24'd1;
+        push_group(0);
+        if (intake_q.size() > 16)
+          wait_intake_done();
+      end
+      wait_intake_done();
+      wait_model_idle();
+      for (int id = first; id < first + RING_SLOTS; id++)
+        stale[id % RING_SLOTS] = model.slots[id].position[7:0];
+      prim = prim + 24'd2;
+
+      // Reuse each slot number against its stale entry
+      allocations = model.slots.size();
+      for (int step = 0; step < RING_SLOTS; step++) begin
+        key = rand_key();
+        target = (allocations + 1) % RING_SLOTS;
+        target_bank = (stale[target] / 16) % 2 * 2 + stale[target] % 2;
+        banks.delete();
+        for (int b = 0; b < 4; b++)
+          if (b != target_bank)
+            banks.push_back(b);
+        for (int i = 0; i < LANES; i++) begin
+          position[i] = random_position(i == 1 ? target_bank : banks[i == 0 ? 0 : i - 1]);
+        end
+
+        // Open slots at tile slot 1, the target in lane 1 behind a full quad
+        clear_stage();
+        stage[0] = make_quad(1'b1, position[0] % 16, position[0] / 16, 16'hFFFF, 24'h200000, 24'h200000, prim, key);
+        for (int lane = 1; lane < LANES; lane++)
+          stage[lane] = make_quad(1'b1, position[lane] % 16, position[lane] / 16, 16'h3C3C,
+                                  24'h200000, 24'h200000, prim, key);
+        push_group(0);
+
+        // Meet the stale entry in lane 2 and merge the other two slots
+        clear_stage();
+        stage[0] = make_quad(1'b1, position[2] % 16, position[2] / 16, 16'hC3C3, 24'h200000, 24'h200000, prim + 24'd1, key);
+        stage[1] = make_quad(1'b1, position[3] % 16, position[3] / 16, 16'hC3C3, 24'h200000, 24'h200000, prim + 24'd1, key);
+        stage[2] = make_quad(1'b0, stale[target] % 16, stale[target] / 16, 16'h0101, 24'h200000, 24'h200000, prim + 24'd1, key);
+        push_group(0);
+        expect_merged[record_key(prim, 1'b1, position[2] % 16, position[2] / 16)] = 1;
+        expect_merged[record_key(prim, 1'b1, position[3] % 16, position[3] / 16)] = 1;
+
+        // Merge the target one group later
+        clear_stage();
+        stage[3] = make_quad(1'b1, position[1] % 16, position[1] / 16, 16'hC3C3, 24'h200000, 24'h200000, prim + 24'd1, key);
+        push_group(0);
+        expect_merged[record_key(prim, 1'b1, position[1] % 16, position[1] / 16)] = 1;
+        allocations += 5;
+        prim = prim + 24'd2;
+        if (intake_q.size() > 16)
+          wait_intake_done();
+      end
+
+      // Close the last stale quad's slot with a primitive two past it
+      clear_stage();
+      stage[0] = make_quad(1'b1, 0, 0, 16'hFFFF, 24'h200000, 24'h200000, prim + 24'd1, rand_key());
+      push_group(0);
+      prim = prim + 24'd3;
+      wait_intake_done();
+      wait_model_idle();
+      $display("[%0d] stale laps: %0d slot numbers met their stale entries, %0d allocations", cycle, RING_SLOTS, model.slots.size());
+    endtask
+
     // Runs
 
     // Sustained strips in stamps, dispatch always ready
@@ -2008,6 +2401,7 @@ module fmu_tb;
 
     // Quads at an empty ring, dispatch ready
     task test_latency();
+      int retire_gaps[$] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 16, 24, 40};
       bit [23:0] prim;
       bit [60:0] key;
       int kind;
@@ -2064,6 +2458,14 @@ module fmu_tb;
         fail($sformatf("only %0d latency samples", latency_samples));
       if (worst_latency > LATENCY_LIMIT)
         fail($sformatf("latency %0d cycles exceeds %0d", worst_latency, LATENCY_LIMIT));
+
+      // Keep a new partial quad open behind a record that waits downstream
+      latency_tracking = 0;
+      foreach (retire_gaps[i]) begin
+        exact_retire(prim, retire_gaps[i]);
+        prim = prim + 24'd6;
+      end
+      $display("[%0d] latency: %0d partial quads behind a waiting record done", cycle, retire_gaps.size());
       finish_test();
     endtask
 
@@ -2317,11 +2719,15 @@ module fmu_tb;
         push_group(0);
         filler_count += 4;
 
-        // Merge at a new owner's own position
+        // Merge at each new owner's own position. The stale entries met above
+        // point at these slots and must leave them open.
         clear_stage();
-        stage[1] = make_quad(stale_tile, other_x[0], other_y[0], coverage_c, 24'h200000, 24'h200000, prim + 24'd1, key);
+        for (int lane = 1; lane < LANES; lane++) begin
+          stage[lane] = make_quad(stale_tile, other_x[lane - 1], other_y[lane - 1], coverage_c,
+                                  24'h200000, 24'h200000, prim + 24'd1, key);
+          expect_merged[record_key(prim, stale_tile, other_x[lane - 1], other_y[lane - 1])] = 1;
+        end
         push_group(0);
-        expect_merged[record_key(prim, stale_tile, other_x[0], other_y[0])] = 1;
         wait_intake_done();
 
         // Close the rest
@@ -2335,6 +2741,11 @@ module fmu_tb;
         wait_model_idle();
         $display("[%0d] wrap round %0d done: %0d allocations", cycle, round, model.slots.size());
       end
+
+      prim = 24'h018000;
+      wrap_laps(prim);
+      mixed_laps(prim);
+      stale_laps(prim);
       finish_test();
     endtask
 
@@ -2441,6 +2852,7 @@ module fmu_tb;
 
     // Tile ends on valid, empty and missing lanes
     task test_tile_end();
+      bit [3:0] tile_patterns[$] = '{4'b1010, 4'b0101, 4'b1100, 4'b0011};
       bit [23:0] prim;
       bit [60:0] key;
       expect_merges = 1;
@@ -2540,6 +2952,15 @@ module fmu_tb;
       wait_intake_done();
       drain();
       $display("[%0d] tile end on lane 3 done", cycle);
+
+      // End each tile slot in each lane between quads of both tile slots
+      foreach (tile_patterns[i])
+        for (int end_lane = 0; end_lane < LANES; end_lane++)
+          for (int tile = 0; tile < 2; tile++) begin
+            prim = prim + 24'd8;
+            exact_tile_end(prim, tile[0], end_lane, (i + end_lane) % 2 == 1, tile_patterns[i]);
+          end
+      $display("[%0d] tile ends in every lane done", cycle);
 
       // Run short tiles through both slots
       gen_constant_depth = 0;
@@ -2714,6 +3135,16 @@ module fmu_tb;
         for (int p = 0; p < POSITIONS; p++)
           filler_used[p] = 0;
       end
+
+      // Mix two primitives in a group at every tail alignment
+      prim = filler_prim + 24'd8;
+      for (int shift = 0; shift < 4; shift++)
+        for (int first_count = 1; first_count < LANES; first_count++)
+          for (int two_past = 0; two_past < 2; two_past++) begin
+            exact_mixed(prim, shift, first_count, two_past[0]);
+            prim = prim + 24'd8;
+          end
+      $display("[%0d] groups of two primitives done", cycle);
       finish_test();
     endtask
 
@@ -2835,6 +3266,7 @@ module fmu_tb;
     endtask
 
     task test_axi();
+      bit [15:0] tolerances[$] = '{16'd0, 16'd5, 16'h0100};
       int id;
       int read_id;
       bit [31:0] data;
@@ -2973,6 +3405,16 @@ module fmu_tb;
       merge_case(24'hA00000, 16'h00FF, 16'hFF00, 24'h100000, 24'h1000FF, 24'h100000, 24'h100080, 1, 24'd1, 1);
       merge_case(24'hFFFFFF, 16'h00FF, 16'hFF00, 24'h100000, 24'h1000FF, 24'h100000, 24'h100080, 1, 24'd1, 1);
       $display("[%0d] axi: merge rules done", cycle);
+
+      // Meet the depth tolerance edges in every lane, from the banks and from the bypass
+      foreach (tolerances[t]) begin
+        set_config(1'b1, tolerances[t], 16'd0);
+        for (int rotation = 0; rotation < 4; rotation++)
+          for (int spacing = 0; spacing <= 12; spacing += 12)
+            exact_depth(24'h061000 + 24'(64 * (8 * t + 2 * rotation + spacing / 12)), tolerances[t], rotation, spacing);
+      end
+      set_config(1'b1, 16'd0, 16'd0);
+      $display("[%0d] axi: depth tolerance edges done", cycle);
 
       // Read STATUS with open slots
       clear_stage();
