@@ -53,16 +53,17 @@ Results of the committed models, from ``make -C model`` on this machine:
      - Rules fired
      - Run time
    * - ``slot_protocol``
-     - 3,031,392
-     - 10,689,536
-     - 138 s
+     - 3,031,776
+     - 10,564,256
+     - 139 s
    * - ``pipeline``
      - 6,271,052
      - 87,794,728
-     - 77 s
+     - 102 s
 
-The slot protocol run includes the proof of its two liveness properties,
-which takes most of its time.
+The slot protocol run includes the proof of its two liveness properties.
+The search takes 35 s on 4 threads, and the proof, which runs on one thread,
+takes the rest. Run times vary by about 15% with the load on the machine.
 
 Slot protocol model
 -------------------
@@ -71,21 +72,36 @@ The model has three agents. The merge stage holds the slot table (``open``,
 ``addr``, ``age``), the scoreboard entries, ``tail`` and the group that it
 is working on. Each S3 cycle sends one bundle to the pending buffer, which
 carries an allocate or merge write for each lane and the set of slots that
-close in that cycle. The pending buffer keeps a state for every slot (free,
-open or closed), the ``merged`` bit of its record and a ``write_pending`` flag.
-A merge that meets an allocation on its macro pair waits in the queue, and a
-separate rule completes the queued write at any later time. Retirement reads
-up to two closed slots from ``ring_head`` that have no write pending, moves
-``ring_head`` (the free message) and sends the records through a retire path
-that holds two beats. Dispatch takes a beat at any time, so dispatch
-back-pressure of any length is covered.
+close in that cycle. A cycle can also be a bubble, with an empty bundle. The
+pending buffer keeps a state for every slot (free, open or closed), the
+``merged`` bit of its record, and one write queue for each macro.
+
+An allocation writes both macros of its pair. A merge is written directly
+when its macro has no allocation write and an empty queue in that cycle, and
+otherwise waits in the queue of that macro. A queue drains one entry in a
+cycle in which its macro has no direct write, and in no other step.
+Retirement reads up to two closed slots from ``ring_head`` without looking at
+the queues. For each slot that it reads, it looks up the queue of the slot's
+mutable half, ORs a queued merge of that slot into the record and drops the
+entry. It then moves ``ring_head`` (the free message) and sends the records
+through a retire path that holds two beats. Dispatch takes a beat at any
+time, so dispatch back-pressure of any length is covered.
+
+From any state with a queued merge, the model can enter a starved mode in
+which no queue drains. This stands for groups in which every lane allocates,
+so that every macro is written in every cycle. The mode ends when the queues
+are empty, because only the merges already waiting depend on it. The
+liveness properties must hold in this mode as well, so no state can rely on
+a queue getting its port.
 
 Every message that meets a slot in the wrong state stops the run:
 
 * an allocation of a slot that is not free,
 * a merge write to a slot that is not open, or a second merge into one slot,
+* a merge that finds its queue full,
 * a close of a slot that is not open,
-* a queued write that completes on a free slot.
+* a queued merge that drains onto a free slot, or onto a later allocation
+  of its slot.
 
 .. list-table::
    :header-rows: 1
@@ -104,7 +120,11 @@ Every message that meets a slot in the wrong state stops the run:
    * - Coverage
      - Two samples: each quad covers one or both.
    * - Macro pairs
-     - Slot modulo 2, so slots 0 and 2 share a pair.
+     - Slot modulo 2, so slots 0 and 2 share a pair. The mutable half of
+       slot ``s`` is in macro ``(s / 2) mod 2`` of its pair, so slot 0 and
+       slot 2 have their mutable halves in different macros.
+   * - Write queues
+     - One for each of the 4 macros, 1 entry deep.
    * - Ring pressure
      - Below 2 free slots, or fewer free slots than valid lanes, the two
        slots at ``ring_head`` close.
@@ -125,17 +145,21 @@ The checks are these:
      - An open slot is named by exactly the entry of its own position. A merge
        reaches only an entry whose slot has not closed since its allocation
        (a ghost flag marks entries whose slot closed). An allocation never
-       takes a slot that retirement has not read.
+       takes a slot that retirement has not read. A queued merge carries a
+       ghost copy of its slot's allocation number and must drain onto that
+       allocation.
    * - Data
-     - When retirement reads a slot, its ``merged`` bit equals what the merge
-       stage decided for it, so no merge write is missing.
+     - When retirement reads a slot and has taken its queued merge, the
+       ``merged`` bit equals what the merge stage decided for the slot, so
+       no merge write is missing and none is added.
    * - Order
      - Every allocation carries a sequence number, and retirement reads them
        in sequence.
    * - Deadlock
      - From every state the group in S3 can pass, and the ring can drain to
        empty (liveness), with the idle time-out off. Groups with more lanes
-       than free slots are included.
+       than free slots are included, and so is the starved mode, in which
+       no queue drains.
 
 Pipeline model
 --------------
@@ -185,6 +209,15 @@ What the models leave out
   in the design, but nothing else reads the slot in between.
 * In the slot protocol model each macro holds one slot's mutable half, so a
   queue never holds more than one merge and ``queue_nearly_full`` never rises.
+  The lookup of a slot among several entries of one queue, and the order in
+  which a queue drains, are not checked.
+* The slot protocol model takes a queue drain and a read in separate steps.
+  In the design they can fall on one edge, where the read returns the word
+  before the drain writes it and the queue entry must still be taken.
+* In the starved mode the queues keep their entries also while S3 waits. In
+  the design a waiting S3 writes nothing, so the queues drain. The mode
+  therefore allows more runs than the design, which is safe for the checks
+  that pass.
 * The pipeline model was cut to finish in five minutes. Its quads all have
   the same partial coverage, so the entry coverage is shown by the merged
   bit, a quad is at most one primitive ahead of ``s3_prim``, and it has no
@@ -205,8 +238,10 @@ What had to be decided
   (see below).
 * S1 and S2 hold with S3 while S3 waits, and no read is issued in a waiting
   cycle. Bubbles in front of a waiting group are not squeezed out.
-* The pending buffer applies a bundle in this order: allocation writes, then
-  merge writes (direct or queued), then closes.
+* The pending buffer applies a bundle in this order: allocation writes,
+  merge writes (direct or queued), one drain on each macro without a direct
+  write, and then closes. A merge that queues in a cycle does not drain in
+  that cycle.
 * The idle time-out closes all open slots in the cycle in which the counter
   reaches ``IDLE_TIMEOUT``, that is the ``IDLE_TIMEOUT``-th consecutive cycle
   without a valid quad in S3.
@@ -222,20 +257,33 @@ What had to be decided
 Findings
 --------
 
+**Retirement waiting for a queued merge.** In the first design, R0 did not
+read a slot while a merge for it was queued (a ``write_pending`` flag per
+slot). The first version of this model let a queued write complete at any
+later time, which assumed that every queue gets a free port. A queue does
+not while every lane allocates, because each group then writes all eight
+macros. The head slot then waits, the ring fills, and only the S3 wait that
+follows frees the ports. The testbench found this as lost throughput. In
+the current design the read takes the queued merge along, and the model
+drains a queue only on a free port and checks the starved mode. With
+retirement waiting for the queue again, the model reports a deadlock in the
+starved mode after 7 steps (see below). In the design the same run ends in
+a full ring and a stalled S3, not in a deadlock.
+
 **Full ring with 8-bit pointers.** With ``tail`` and ``ring_head`` of 8 bits,
 ``free`` reads 256 when the ring holds 256 slots. A group with one valid lane
 passes when 255 slots are in use and fills the ring. The next group then
 allocates the slot at ``ring_head``, which has not been read, and the
 empty-ring close rule treats the full ring as empty. The slot protocol model
 with 2-bit pointers (``POINTERS`` set to ``SLOTS``) fails the ownership check
-after 4 groups (5 quads, no retirement). The committed model uses a wrap bit
+after 3 groups (5 quads, no retirement). The committed model uses a wrap bit
 and passes.
 
 Broken variants
 ---------------
 
-Each model was run once on a broken copy to show that its checks can fail.
-The copies are not kept in the repository.
+Each model was run on broken copies to show that its checks can fail. The
+copies are not kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -247,15 +295,24 @@ The copies are not kept in the repository.
    * - Pipeline: the H registers shift in every cycle, also while S3 waits
      - S3 sees a stale scoreboard entry
      - 11 cycles
-   * - Slot protocol: retirement ignores ``write_pending``
-     - Record misses merged coverage
+   * - Slot protocol: the read ignores the queue
+     - Record coverage differs from its merges
      - 5 steps (3 groups, 2 reads)
+   * - Slot protocol: the read ORs the queued merge but keeps the entry
+     - Queued merge reaches a free slot
+     - 6 steps (4 groups, 2 reads)
+   * - Slot protocol: as above, with a drain onto a free slot allowed
+     - Queued merge reaches a reused slot
+     - 7 steps (5 groups, 2 reads)
+   * - Slot protocol: retirement waits for a queued merge of its slot
+     - Deadlock in the starved mode
+     - 7 steps (4 groups, a read, the starved mode, a dispatch)
    * - Slot protocol: no ring pressure closes
      - Deadlock
      - 6 steps (4 groups, a read and a dispatch)
    * - Slot protocol: 2-bit ring pointers
      - Allocation takes a slot still in the ring
-     - 4 groups
+     - 3 groups
 
 Testbench cases
 ---------------
@@ -274,11 +331,23 @@ dispatched exactly once and in stream order.
 partial coverage at four positions (slot 0 closes at once because the ring
 was empty). Group 2 has, in lane 0, a quad of the next primitive at the
 position of slot 1 with disjoint coverage, the same key and overlapping
-depth, and in lanes 1 and 2 quads at new positions that allocate slots 4
-and 5. Slot 5 is in the macro pair of slot 1, so the merge waits in the
-queue. Expected: slot 1 is dispatched once, with ``merged`` set, the OR of
-both coverages and ``second`` equal to the second quad's coverage, and after
-slot 0 and before slot 2.
+depth, and in lanes 1 to 3 quads at new positions that allocate slots 4
+to 6. Slot 5 is in the macro pair of slot 1, so the merge waits in the
+queue, and R0 can read slot 1 in the next cycle. Run it twice: with bubbles
+after group 2, where the drain and the read can fall on one edge, and with
+every lane of the following groups allocating at new positions, so that the
+queue gets no free port. Expected in both runs:
+slot 1 is dispatched once, with ``merged`` set, the OR of both coverages and
+``second`` equal to the second quad's coverage, and after slot 0 and before
+slot 2. In the second run the merge stage does not wait (``RING_STALLS``
+does not count).
+
+**Queued merge and a reused slot.** Start as in the case above, with every
+lane allocating at new positions and a new primitive in every group, and
+``disp_ready`` high, so that slots close by age and retire. Go on until
+slot 1 has been allocated again, then send one bubble so that the queues get
+a free port. Expected: the new record of slot 1 holds only the coverage of
+its own quads, and ``merged`` is set only if one of them merged.
 
 **Fewer free slots than lanes.** Set ``IDLE_TIMEOUT`` to 0. Leave a partial
 quad open at the ring head, then fill the ring with quads of new positions

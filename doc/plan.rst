@@ -305,9 +305,10 @@ The rules that depend on timing are implemented as follows.
 Retirement and ordering
 -----------------------
 
-R0 takes, from the ring head, up to four consecutive slots that are closed
-and have no write pending, and stops at the first slot that is not. It reads
-both macros of each pair. R0 reads only when the retire stages and the
+R0 takes, from the ring head, up to four consecutive slots that are closed,
+and stops at the first slot that is not. It reads both macros of each pair
+and takes any queued merge of those slots along, as the pending buffer
+section describes. R0 reads only when the retire stages and the
 dispatch skid buffer have room for the records (a credit count), so
 back-pressure on ``disp_ready`` never loses a record. R1 registers the read
 data and R2 packs the records, oldest first, into the dispatch skid buffer.

@@ -15,9 +15,16 @@ const
   -- Ring pressure threshold, 16 of 256 slots in the design.
   PRESSURE: 2;
 
+  -- Slot s lives in pair s % PAIRS, word s / PAIRS. Its mutable half is in
+  -- macro (word % 2) of the pair, as bit 2 of the slot number picks it in
+  -- the design.
+  PAIRS: 2;
+  MACROS: 2 * PAIRS;
+
 type
   lane_t: 0..LANES-1;
   slot_t: 0..SLOTS-1;
+  macro_t: 0..MACROS-1;
   pos_t: 0..POSITIONS-1;
   pointer_t: 0..POINTERS-1;
   count_t: 0..SLOTS;
@@ -60,7 +67,14 @@ type
     life: life_t;
     seq: seq_t;
     merged: boolean;
-    pending: boolean;
+  end;
+
+  -- One queued merge. seq is a ghost copy of the slot's allocation number,
+  -- so a write that lands on a later allocation of the slot is seen.
+  queue_r: record
+    valid: boolean;
+    slot: slot_t;
+    seq: seq_t;
   end;
 
 var
@@ -82,6 +96,8 @@ var
 
   -- pending buffer and retirement
   pq: array [slot_t] of record_r;
+  queue: array [macro_t] of queue_r;
+  starved: boolean;
   head: pointer_t;
   beats: 0..CREDITS;
   read_seq: seq_t;
@@ -96,9 +112,21 @@ begin
   return (t + POINTERS - h) % POINTERS;
 end;
 
-function same_pair(a: slot_t; b: slot_t): boolean;
+function mutable_macro(s: slot_t): macro_t;
 begin
-  return a % 2 = b % 2;
+  return 2 * (s % PAIRS) + (s / PAIRS) % 2;
+end;
+
+-- The starved mode ends when the queues are empty, because it matters only
+-- for the merges that wait in them.
+procedure clear_queue(m: macro_t);
+begin
+  queue[m].valid := false;
+  undefine queue[m].slot;
+  undefine queue[m].seq;
+  if forall k: macro_t do !queue[k].valid end then
+    starved := false;
+  end;
 end;
 
 procedure clear_bundle();
@@ -284,13 +312,19 @@ begin
   end;
 end;
 
--- pending buffer writes and closes of one bundle
+-- Pending buffer writes and closes of one merge stage cycle. The bundle is
+-- empty on a cycle that sends nothing, and the queues can still drain.
 procedure pending_buffer();
 var
   s: slot_t;
-  queue: boolean;
+  m: macro_t;
+  taken: array [macro_t] of boolean;
 begin
-  -- allocations first
+  for k: macro_t do
+    taken[k] := false;
+  end;
+
+  -- allocations first, on both macros of their pair
   for i: lane_t do
     if bundle.write[i].op = ALLOCATE then
       s := bundle.write[i].slot;
@@ -298,27 +332,41 @@ begin
       pq[s].life := OPEN;
       pq[s].seq := bundle.write[i].seq;
       pq[s].merged := false;
+      taken[2 * (s % PAIRS)] := true;
+      taken[2 * (s % PAIRS) + 1] := true;
     end;
   end;
 
-  -- merges, direct or queued behind an allocation on their macro pair
+  -- merges, direct on a free macro with an empty queue, else queued
   for i: lane_t do
     if bundle.write[i].op = MERGE then
       s := bundle.write[i].slot;
+      m := mutable_macro(s);
       assert pq[s].life = OPEN "merge into a slot that is not open";
-      assert !pq[s].pending "second merge into one slot";
-      queue := false;
-      for j: lane_t do
-        if bundle.write[j].op = ALLOCATE then
-          if same_pair(bundle.write[j].slot, s) then
-            queue := true;
-          end;
-        end;
-      end;
-      if queue then
-        pq[s].pending := true;
+      assert !pq[s].merged "second merge into one slot";
+      if taken[m] | queue[m].valid then
+        assert !queue[m].valid "merge meets a full queue";
+        queue[m].valid := true;
+        queue[m].slot := s;
+        queue[m].seq := pq[s].seq;
       else
         pq[s].merged := true;
+        taken[m] := true;
+      end;
+    end;
+  end;
+
+  -- Drain a queue only on a macro without a direct write in this cycle. In
+  -- starved mode no queue drains, as when every lane allocates in every
+  -- cycle.
+  if !starved then
+    for k: macro_t do
+      if !taken[k] & queue[k].valid then
+        s := queue[k].slot;
+        assert pq[s].life != FREE "queued merge reaches a free slot";
+        assert pq[s].seq = queue[k].seq "queued merge reaches a reused slot";
+        pq[s].merged := true;
+        clear_queue(k);
       end;
     end;
   end;
@@ -346,8 +394,11 @@ begin
   for s: slot_t do
     open[s] := false;
     pq[s].life := FREE;
-    pq[s].pending := false;
   end;
+  for m: macro_t do
+    queue[m].valid := false;
+  end;
+  starved := false;
   tail := 0;
   alloc_seq := 0;
   clear_bundle();
@@ -375,9 +426,7 @@ ruleset pos0: pos_t; dist0: age_t; cov0: 1..FULL;
       group[1].cov := cov1;
     end;
     merge_stage();
-    if bundle.valid then
-      pending_buffer();
-    end;
+    pending_buffer();
   end;
 end;
 
@@ -390,9 +439,7 @@ ruleset tile: pos_t do
     tile_end := true;
     end_tile := tile;
     merge_stage();
-    if bundle.valid then
-      pending_buffer();
-    end;
+    pending_buffer();
   end;
 end;
 
@@ -401,27 +448,34 @@ rule "merge stage retries its group"
 ==>
 begin
   merge_stage();
-  if bundle.valid then
-    pending_buffer();
-  end;
+  pending_buffer();
 end;
 
-ruleset s: slot_t do
-  rule "queued write done"
-    pq[s].pending
-  ==>
-  begin
-    assert pq[s].life != FREE "queued write to a free slot";
-    pq[s].merged := true;
-    pq[s].pending := false;
-  end;
+-- bubble at the merge stage
+rule "merge stage idles"
+  !held
+==>
+begin
+  merge_stage();
+  pending_buffer();
 end;
 
+-- starved mode, as if every lane allocated from now on
+rule "write ports stay taken"
+  !starved & exists m: macro_t do queue[m].valid end
+==>
+begin
+  starved := true;
+end;
+
+-- Read up to RETIRE_WIDTH closed slots from the head. Each read takes a
+-- queued merge of its slot from the queue into the record.
 rule "retirement reads"
-  beats < CREDITS & pq[head % SLOTS].life = CLOSED & !pq[head % SLOTS].pending
+  beats < CREDITS & pq[head % SLOTS].life = CLOSED
 ==>
 var
   s: slot_t;
+  m: macro_t;
   stop: boolean;
   taken: 0..RETIRE_WIDTH;
 begin
@@ -429,9 +483,17 @@ begin
   taken := 0;
   for k := 0 to RETIRE_WIDTH - 1 do
     s := (head + k) % SLOTS;
-    if !stop & pq[s].life = CLOSED & !pq[s].pending then
+    if !stop & pq[s].life = CLOSED then
+      m := mutable_macro(s);
+      if queue[m].valid then
+        if queue[m].slot = s then
+          pq[s].merged := true;
+          clear_queue(m);
+        end;
+      end;
       assert pq[s].seq = read_seq "record out of allocation order";
-      assert pq[s].merged = expect_merged[s] "record misses merged coverage";
+      assert pq[s].merged = expect_merged[s]
+        "record coverage differs from its merges";
       read_seq := (read_seq + 1) % 8;
       pq[s].life := FREE;
       undefine pq[s].seq;
