@@ -10,6 +10,9 @@ SYNTH_REF_CMD = $(SYNTH_EXE) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(SS_LI
 export OPENROAD_EXE ?= /usr/local/bin/laypnr
 PNR_CMD = $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES)
 
+# Clock tree: the router's tree builder spends skew on timing unless -max_skew bounds it
+export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -apply_ndr $(CTS_NDR) -max_skew $(CTS_MAX_SKEW)
+
 # Equivalence
 EQUIV_EXE ?= eqcheck
 EQUIV_CMD = $(EQUIV_EXE) --config
