@@ -8,7 +8,8 @@ include $(TOOLS_DIR)/tools.mk
 # Remove a stage's result when its recipe fails, so that the next run repeats it
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan global_place place ci-flow equivalence model clean FORCE
+.PHONY: all platform synth floorplan global_place place cts grt route gds elapsed utilization vt_mix straps \
+	clocks power_sources views signoff ci-flow equivalence model clean FORCE test-tech ci
 all: place
 
 # Sources
@@ -41,12 +42,21 @@ define write_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "Inputs of $(basename $(@F)) changed"; fi
 endef
 
+# Seven-layer platform, derived from the installed kit
+PLATFORM_CONFIG = $(PLATFORM_DIR)/config.mk
+
+$(PLATFORM_CONFIG): $(PROJECT_DIR)/scripts/derive_tech.tcl
+	tclsh $(PROJECT_DIR)/scripts/derive_tech.tcl $(PLATFORM_DIR)
+	@test -f $@ || { echo "No platform set-up in $(PLATFORM_DIR)"; exit 1; }
+
+platform: $(PLATFORM_CONFIG)
+
 # Synthesis
 SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
 SYNTH_SETTINGS = $(SS_LIB_FILES) $(ADDITIONAL_LIBS) $(SYNTH_DONT_USE_CELLS) $(SYNTH_KEEP_CELLS) \
 	$(CLOCK_GATE_CELL) $(SYNTH_CLOCK_GATE_MIN_BITS) $(RTL_FILES)
 
-$(STAMP_DIR)/synth.sha: FORCE
+$(STAMP_DIR)/synth.sha: FORCE | $(PLATFORM_CONFIG)
 	$(call write_stamp,$(RTL_FILES) $(SDC_INPUTS) $(TOOLS_DIR)/synth.tcl,$(SYNTH_SETTINGS))
 
 $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha
@@ -62,7 +72,8 @@ $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha
 synth: $(SYNTH_NETLIST)
 
 # Floorplan: macros, taps, power grid, pins and the scan swap
-FLOORPLAN_HOOKS = $(addprefix $(PROJECT_DIR)/flow/,config.mk floorplan.tcl scan_swap.tcl macros.tcl taps.tcl pdn.tcl pins.tcl)
+FLOORPLAN_HOOKS = $(addprefix $(PROJECT_DIR)/flow/,config.mk floorplan.tcl scan_swap.tcl macros.tcl taps.tcl pdn.tcl \
+	post_pdn.tcl pdn_rail_stacks.tcl pdn_macro_edges.tcl pins.tcl)
 
 $(STAMP_DIR)/floorplan.sha: $(SYNTH_NETLIST) FORCE
 	$(call write_stamp,$(SYNTH_NETLIST) $(SDC_INPUTS) $(FLOORPLAN_HOOKS) $(LEF_FILES),$(PLATFORM_DIR) $(FLOW_DONT_USE_CELLS))
@@ -101,6 +112,142 @@ $(REPORTS_DIR)/place_summary.txt: $(RESULTS_DIR)/3_place.odb
 place: $(REPORTS_DIR)/place_summary.txt
 	@cat $<
 
+# Pictures of a stage's DEF
+define save_images
+	@mkdir -p $(IMAGE_DIR)
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" DEF_FILE=$(1) IMAGE_PREFIX=$(IMAGE_DIR)/$(2) ROUTE_CONGESTION=1 \
+	openroad -exit -no_init $(PROJECT_DIR)/flow/save_images.tcl > $(LOG_DIR)/images_$(2).log 2>&1 \
+		|| { tail $(LOG_DIR)/images_$(2).log; exit 1; }
+endef
+
+# Clock tree, with setup and hold repair behind it
+CTS_HOOKS = $(addprefix $(PROJECT_DIR)/flow/,pre_cts.tcl post_cts.tcl)
+
+$(STAMP_DIR)/cts.sha: $(STAMP_DIR)/global_place.sha FORCE
+	$(call write_stamp,$(STAMP_DIR)/global_place.sha $(CTS_HOOKS) $(TOOLS_DIR)/tools.mk,$(CTS_ARGS))
+
+$(RESULTS_DIR)/4_cts.odb: $(STAMP_DIR)/cts.sha $(RESULTS_DIR)/3_place.odb
+	$(FLOW_MAKE) do-4_1_cts do-4_cts
+	ODB_FILE=$@ DEF_FILE=$(RESULTS_DIR)/4_cts.def $(PNR_RUN) $(PROJECT_DIR)/flow/export.tcl
+
+# Insertion delay and skew by domain, one session for each corner: database, constraints, SPEF, report.
+# The functional constraints are read as sign-off reads them, with the port delays of each corner
+CLOCK_CONSTRAINTS = $(PROJECT_DIR)/constraints/$(DESIGN_NAME)_func.sdc
+
+define clock_report
+	@rm -f $(4)
+	@status=0; for corner in SS TT FF; do \
+	  case $$corner in SS) libs="$(SLOW_LIB_FILES)" ;; TT) libs="$(TT_LIB_FILES) $(ADDITIONAL_LIBS)" ;; FF) libs="$(FAST_LIB_FILES)" ;; esac; \
+	  CORNER=$$corner LIB_FILES="$$libs" ODB_FILE=$(1) SDC_FILE=$(2) SPEF_FILE=$(3) REPORT_FILE=$(4) \
+	  $(PNR_CMD) $(PROJECT_DIR)/scripts/clock_report.tcl > $(4).$$corner.log 2>&1 || status=1; \
+	  grep -E "^  |FAIL|Clock report" $(4).$$corner.log; \
+	done; exit $$status
+endef
+
+$(REPORTS_DIR)/4_cts_clocks.txt: $(RESULTS_DIR)/4_cts.odb $(PROJECT_DIR)/scripts/clock_report.tcl
+	$(call clock_report,$<,$(CLOCK_CONSTRAINTS),,$@)
+
+cts: $(REPORTS_DIR)/4_cts_clocks.txt
+	@cat $<
+
+# Global route, judged with no overflow before detailed routing
+$(STAMP_DIR)/grt.sha: $(STAMP_DIR)/cts.sha FORCE
+	$(call write_stamp,$(STAMP_DIR)/cts.sha $(PROJECT_DIR)/flow/pre_grt.tcl,)
+
+$(RESULTS_DIR)/5_1_grt.odb: $(STAMP_DIR)/grt.sha $(RESULTS_DIR)/4_cts.odb
+	$(FLOW_MAKE) do-5_1_grt
+	ODB_FILE=$@ DEF_FILE=$(RESULTS_DIR)/5_1_grt.def $(PNR_RUN) $(PROJECT_DIR)/flow/export.tcl
+	$(call save_images,$(RESULTS_DIR)/5_1_grt.def,5_1_grt)
+
+# Judge the global route by the gcell edges over their adjusted capacity once repair is done
+GRT_CONGESTION = $(REPORTS_DIR)/congestion_post_recover_power.rpt
+
+$(REPORTS_DIR)/5_1_grt_overflow.txt: $(RESULTS_DIR)/5_1_grt.odb
+	@test -f $(GRT_CONGESTION) || { echo "No congestion report $(GRT_CONGESTION)"; exit 1; }
+	@grep -A12 "Final congestion report" $(LOG_DIR)/5_1_grt.log | tail -11 > $@.new
+	@edges=$$(grep -c "violation type" $(GRT_CONGESTION)); \
+	echo "Global route: $$edges gcell edges over the adjusted capacity after repair, $(GRT_MAX_OVERFLOW) allowed" >> $@.new; \
+	cat $@.new; \
+	if [ $$edges -gt $(GRT_MAX_OVERFLOW) ]; then rm -f $@.new; exit 1; fi
+	@mv $@.new $@
+
+grt: $(REPORTS_DIR)/5_1_grt_overflow.txt
+
+# Detailed route and fill cells
+$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_1_grt.odb $(REPORTS_DIR)/5_1_grt_overflow.txt
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	ODB_FILE=$@ DEF_FILE=$(RESULTS_DIR)/5_route.def $(PNR_RUN) $(PROJECT_DIR)/flow/export.tcl
+
+route: $(RESULTS_DIR)/5_route.odb
+
+# Final database, DEF, netlist and parasitics, then the GDS merged on the seven-layer set-up
+$(RESULTS_DIR)/6_final.def: $(RESULTS_DIR)/5_route.odb
+	$(FLOW_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(call save_images,$@,6_final)
+
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.def
+	$(FLOW_MAKE) do-gds
+
+gds: $(RESULTS_DIR)/6_final.gds
+
+# Run time of each stage
+elapsed:
+	@$(FLOW_MAKE) elapsed
+
+# Checks of the final layout that sign-off does not make
+FINAL_DEF = $(RESULTS_DIR)/6_final.def
+
+utilization vt_mix: $(FINAL_DEF)
+	LEF_FILES="$(LEF_FILES)" DEF_FILE=$(FINAL_DEF) $(PNR_CMD) $(PROJECT_DIR)/scripts/check_cells.tcl
+
+straps: $(FINAL_DEF)
+	LEF_FILES="$(LEF_FILES)" DEF_FILE=$(FINAL_DEF) $(PNR_CMD) $(PROJECT_DIR)/scripts/check_straps.tcl
+	ODB_FILE=$(RESULTS_DIR)/6_final.odb SDC_FILE=$(RESULTS_DIR)/6_final.sdc LOG_DIR=$(LOG_DIR) CELLS_LEGAL=1 \
+	$(PNR_RUN) $(PROJECT_DIR)/flow/check_design.tcl
+
+$(REPORTS_DIR)/6_final_clocks.txt: $(FINAL_DEF) $(PROJECT_DIR)/scripts/clock_report.tcl
+	$(call clock_report,$(RESULTS_DIR)/6_final.odb,$(CLOCK_CONSTRAINTS),$(RESULTS_DIR)/6_final.spef,$@)
+
+clocks: $(REPORTS_DIR)/6_final_clocks.txt
+	@cat $<
+
+# Feed points for the drop analysis, from the bump plan
+POWER_SOURCES = $(PROJECT_DIR)/signoff/$(DESIGN_NAME).power.toml
+
+$(POWER_SOURCES): $(FINAL_DEF) $(PROJECT_DIR)/scripts/power_sources.tcl
+	LEF_FILES="$(LEF_FILES)" DEF_FILE=$(FINAL_DEF) OUT_FILE=$@ $(PNR_CMD) $(PROJECT_DIR)/scripts/power_sources.tcl
+
+power_sources: $(POWER_SOURCES)
+
+# Hand-off views: abstract, a timing model for each corner in its own session, netlist, parasitics,
+# constraints and GDS. The models are written without the driving cells of the constraints, which
+# would count the clock port's driver into every arc
+VIEWS_DIR = $(PROJECT_DIR)/build/views
+VIEW_CONSTRAINTS = $(VIEWS_DIR)/constraints
+
+views: $(RESULTS_DIR)/6_final.gds
+	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEW_CONSTRAINTS)
+	for file in $(SDC_INPUTS); do sed '/set_driving_cell/d' $$file > $(VIEW_CONSTRAINTS)/$$(basename $$file); done
+	@status=0; first=1; for corner in SS TT FF; do \
+	  case $$corner in SS) libs="$(SLOW_LIB_FILES)" ;; TT) libs="$(TT_LIB_FILES) $(ADDITIONAL_LIBS)" ;; FF) libs="$(FAST_LIB_FILES)" ;; esac; \
+	  CORNER=$$corner LIB_FILES="$$libs" ODB_FILE=$(RESULTS_DIR)/6_final.odb SDC_FILE=$(VIEW_CONSTRAINTS)/$(DESIGN_NAME)_func.sdc \
+	  SPEF_FILE=$(RESULTS_DIR)/6_final.spef VIEWS_DIR=$(VIEWS_DIR) WRITE_SHARED_VIEWS=$$first \
+	  $(PNR_CMD) $(PROJECT_DIR)/flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 || status=1; \
+	  grep -E "^Views|FAIL|Error" $(VIEWS_DIR)/views_$$corner.log; first=0; \
+	done; exit $$status
+	cp $(RESULTS_DIR)/6_final.v $(VIEWS_DIR)/$(DESIGN_NAME).v
+	cp $(RESULTS_DIR)/6_final.spef $(VIEWS_DIR)/$(DESIGN_NAME).spef
+	cp $(RESULTS_DIR)/6_final.sdc $(VIEWS_DIR)/$(DESIGN_NAME).sdc
+	cp $(RESULTS_DIR)/6_final.gds $(VIEWS_DIR)/$(DESIGN_NAME).gds
+	@ls $(VIEWS_DIR)
+
+# Sign-off: the whole run of the sign-off command and the checks of this project
+signoff: $(RESULTS_DIR)/6_final.gds $(POWER_SOURCES)
+	@status=0; \
+	signoff run signoff/$(DESIGN_NAME).toml || status=1; \
+	$(MAKE) --no-print-directory utilization straps clocks || status=1; \
+	exit $$status
+
 # Continuous integration: the flow through global placement, its checks, equivalence and early sign-off
 ci-flow: global_place
 	ODB_FILE=$(RESULTS_DIR)/3_3_place_gp.odb SDC_FILE=$(RESULTS_DIR)/2_floorplan.sdc LOG_DIR=$(LOG_DIR) CELLS_LEGAL=0 \
@@ -134,3 +281,16 @@ clean:
 	rm -rf $(WORK_HOME)
 
 FORCE:
+
+# Tests of the technology derivation: the derived set-up, then each bad input, which must fail
+test-tech:
+	tclsh $(PROJECT_DIR)/tests/test_derive_tech.tcl
+	@for case in $(PROJECT_DIR)/tests/cases/*.tcl; do \
+	  if tclsh $(PROJECT_DIR)/tests/test_derive_tech.tcl --case $$case > /dev/null 2>&1; then \
+	    echo "Bad input $$(basename $$case) was not found"; exit 1; \
+	  else echo "Bad input $$(basename $$case) found"; fi; \
+	done
+
+# Continuous integration, as the README gives it
+ci:
+	$(PROJECT_DIR)/scripts/ci.sh

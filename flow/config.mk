@@ -7,8 +7,8 @@ PROJECT_DIR ?= $(abspath $(FLOW_DIR)/..)
 export DESIGN_NAME = fmu
 export DESIGN_NICKNAME = fmu
 export PLATFORM = asap7
-DERIVED_PLATFORM_DIR = $(PROJECT_DIR)/build/platform/asap7_7m
-export PLATFORM_DIR ?= $(if $(wildcard $(DERIVED_PLATFORM_DIR)/config.mk),$(DERIVED_PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)
+# The seven-layer set-up is derived at build time; the flow stops where it is missing
+export PLATFORM_DIR = $(PROJECT_DIR)/build/platform/asap7_7m
 export WORK_HOME ?= $(PROJECT_DIR)/build/flow
 export FLOW_VARIANT ?= base
 export NUM_CORES ?= 8
@@ -28,6 +28,7 @@ lib_files = $(foreach vt,$(VT_TAGS),$(foreach family,$(LIB_FAMILIES),\
 	$(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)VT_$(1)_nldm_2*.lib*)))))
 SS_LIB_FILES = $(call lib_files,SS)
 FF_LIB_FILES = $(call lib_files,FF)
+TT_LIB_FILES = $(call lib_files,TT)
 export SLOW_LIB_FILES = $(SS_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(FF_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
@@ -57,12 +58,15 @@ export SCAN_FLOP_PREFIXES = DFFHQN SDFH
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_IN_PORT = scan_in
 export SCAN_OUT_PORT = scan_out
+export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L A Y
 
 # Macros: scoreboard banks west of centre, pending-buffer macros east of them, flush with north and south
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export SCOREBOARD_MACRO = fakeregfile_128x64
 export PENDING_MACRO = fakeregfile_64x64
 export MACRO_PIN_LAYER = M4
+export MACRO_PIN_ACCESS_LAYER = M5
+export MACRO_PIN_TRACK_GAP = 0.018
 export MACRO_CHANNEL = 14.0
 export MACRO_ZONE_GAP = 14.0
 export MACRO_WEST_SHARE = 0.6
@@ -74,22 +78,52 @@ export TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
 export TAP_DISTANCE = 25
 
-# Power grid: M1 followpins and M7 straps at up to 25% of the M7 tracks
+# Power grid: M1 followpins, M6 straps over rails of their own net, M7 straps at up to 25% of the
+# M7 tracks. The M6 pitch is twice an odd number of rows, so that VSS straps land on VSS rails
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
-export PDN_STRAP_WIDTH = 0.544
-export PDN_STRAP_PITCH = 5.76
+export PDN_M6_STRAP_WIDTH = 0.16
+export PDN_M6_STRAP_PITCH = 5.94
+export PDN_M6_FIRST_RAIL_PAIR = 2
+export PDN_M7_STRAP_WIDTH = 0.544
+export PDN_M7_STRAP_PITCH = 5.76
+export MACRO_EDGE_STACK_KEEPOUT = 1.0
 
-# Pins: intake west, dispatch east, the rest on the south edge between the macro zones
-export POST_PDN_TCL = $(FLOW_DIR)/pins.tcl
+# Rail stacks under the M6 straps, macro stacks clear of the macro edges, then pins: intake west,
+# dispatch east, the rest on the south edge between the macro zones
+export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
 export PIN_LAYERS_EAST_WEST = M4 M6
 export PIN_LAYERS_SOUTH = M5 M7
 export WEST_PIN_PREFIXES = rast_
 export EAST_PIN_PREFIXES = disp_
 export SOUTH_PIN_PREFIXES = axi_ clk rst_n scan_
 
-# Placement
+# Placement: the slot table's selects crowd the centre of the pending zone, so cells are spread
+# below the stock density and swell in crowded places until routes need 80% of the tracks at most
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.55
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+export SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export CLOCK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+
+# Clock tree: one tree from clk with SLVT buffers, estimated and routed on the upper layers
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export CLOCK_WIRE_LAYER = M5
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CTS_NDR = half
+export CTS_MAX_SKEW = 40
+
+# Repair behind the tree, with the constraints read again (times in ps)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export FLOW_CONSTRAINTS = $(PROJECT_DIR)/constraints/fmu_flow.sdc
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
+export SKIP_REPORT_METRICS = 1
+
+# Global route: adjustments by layer, judged with no overflow
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
+export GRT_LAYER_ADJUSTMENTS = M2 0.25 M3 0.2 M4 0.15 M5 0.15 M6 0.05 M7 0.05
+GRT_MAX_OVERFLOW ?= 0

@@ -36,6 +36,19 @@ proc place_pair { block names x y } {
   set core_top [[$block getCoreArea] yMax]
   set step [expr {double([[[[ord::get_db] getTech] findLayer $::env(MACRO_PIN_LAYER)] getPitch]) / $dbu}]
   set width [expr {double([[[$block findInst [lindex $names 0]] getMaster] getWidth]) / $dbu}]
+
+  # Move the pair right until the first vertical track of the access layer beyond the mirrored
+  # macro's pin edge lies a set gap from that edge. The pins are 24 nm wide and 24 nm from the
+  # supply pins, and the router reaches them from a via on that track cleanly only within a window
+  # of about 3 to 34 nm, so each macro of the pair is kept inside it
+  set access_layer [[[ord::get_db] getTech] findLayer $::env(MACRO_PIN_ACCESS_LAYER)]
+  set tracks [[$block findTrackGrid $access_layer] getGridX]
+  set track_pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+  set gap [expr {round($::env(MACRO_PIN_TRACK_GAP) * $dbu)}]
+  set pin_edge [expr {round(($x + $width) * $dbu)}]
+  set shift [expr {(([lindex $tracks 0] - $gap - $pin_edge) % $track_pitch + $track_pitch) % $track_pitch}]
+  set x [expr {$x + double($shift) / $dbu}]
+
   foreach name $names orient {MY R0} offset [list 0 [expr {$width + $::env(MACRO_CHANNEL)}]] {
     set macro_y $y
     place_macro -macro_name $name -location [list [expr {$x + $offset}] $macro_y] -orientation $orient
@@ -45,6 +58,7 @@ proc place_pair { block names x y } {
       place_macro -macro_name $name -location [list [expr {$x + $offset}] $macro_y] -orientation $orient
     }
   }
+  return $x
 }
 
 # Find the heights and widths
@@ -71,10 +85,10 @@ place_pair $block [lrange $scoreboard 0 1] $sb_x [expr {$core_uy - $sb_height}]
 place_pair $block [lrange $scoreboard 2 3] $sb_x $core_ly
 
 # Place pending pairs 0 and 1 on the north edge, 2 and 3 on the south edge, back to back
-place_pair $block [lrange $pending 0 1] $pq_x [expr {$core_uy - $pq_height}]
-place_pair $block [lrange $pending 2 3] [expr {$pq_x + $pair_width}] [expr {$core_uy - $pq_height}]
-place_pair $block [lrange $pending 4 5] $pq_x $core_ly
-place_pair $block [lrange $pending 6 7] [expr {$pq_x + $pair_width}] $core_ly
+set placed_x [place_pair $block [lrange $pending 0 1] $pq_x [expr {$core_uy - $pq_height}]]
+place_pair $block [lrange $pending 2 3] [expr {$placed_x + $pair_width}] [expr {$core_uy - $pq_height}]
+set placed_x [place_pair $block [lrange $pending 4 5] $pq_x $core_ly]
+place_pair $block [lrange $pending 6 7] [expr {$placed_x + $pair_width}] $core_ly
 
 # Fix the macros and give each a halo
 foreach name [concat $scoreboard $pending] {

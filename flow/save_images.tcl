@@ -1,4 +1,4 @@
-# Pictures of a placed layout
+# Pictures of a layout
 
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
@@ -21,3 +21,16 @@ save_image -resolution $resolution -display_option {Nets/Power false} -display_o
   -display_option {Instances/StdCells/* false} -display_option {Nets/Signal false} -display_option {Layers/* false} \
   -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} ${prefix}_rudy.png
 puts "Images: wrote ${prefix}_rudy.png"
+
+# Show the global route's congestion, routed here afresh with the flow's layer adjustments
+if { [info exists ::env(GRT_LAYER_ADJUSTMENTS)] && [info exists ::env(ROUTE_CONGESTION)] && $::env(ROUTE_CONGESTION) } {
+  foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+  global_route -allow_congestion
+  save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Instances/StdCells/* false} -display_option {Nets/Signal false} -display_option {Layers/* false} \
+    -display_option {{Heat Maps/Routing Congestion} true} ${prefix}_congestion.png
+  puts "Images: wrote ${prefix}_congestion.png"
+}

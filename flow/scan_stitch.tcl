@@ -21,6 +21,13 @@ if { $chain_count == 0 || [llength $flops] < $chain_count } {
   utl::error FLW 921 "Found $chain_count scan inputs for [llength $flops] scan flops."
 }
 
+# Find the buffer that drives each scan output
+lassign $::env(SCAN_OUT_BUFFER) buffer_name buffer_input buffer_output
+set buffer_master [[ord::get_db] findMaster $buffer_name]
+if { $buffer_master == "NULL" } {
+  utl::error FLW 923 "No buffer cell $buffer_name for the scan outputs."
+}
+
 # Return the net on a port, made if the port has none
 proc port_net { block name } {
   set bterm [$block findBTerm $name]
@@ -79,6 +86,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if { [llength [$net getBTerms]] > 0 } {
     utl::error FLW 922 "Net [$net getName] already drives a port; cannot end chain $chain on it."
   }
-  $out_bterm connect $net
+
+  # Drive scan_out through a buffer of its own beside the last flop, so that the port meets no logic
+  set last [lindex $order end 0]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  lassign [$last getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
+  [$buffer findITerm $buffer_input] connect $net
+  [$buffer findITerm $buffer_output] connect $port_net
+  $out_bterm connect $port_net
   puts "Scan stitch: chain $chain has [llength $order] flops"
 }
+
+# Join the supply pins of the new buffers
+global_connect

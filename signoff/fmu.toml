@@ -1,5 +1,5 @@
 # Fragment merging unit sign-off configuration
-include = "signoff/fmu.limits.toml"
+include = ["signoff/fmu.limits.toml", "signoff/fmu.power.toml"]
 design = "design.json"
 patience = 3
 

@@ -1,0 +1,5 @@
+# After the power grid
+
+source [file join [file dirname [info script]] pdn_rail_stacks.tcl]
+source [file join [file dirname [info script]] pdn_macro_edges.tcl]
+source [file join [file dirname [info script]] pins.tcl]

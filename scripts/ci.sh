@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# Continuous integration checks
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+missed=()
+
+# Run one named step and count it
+step() {
+    local name=$1
+    shift
+    echo "== $name: $*"
+    if "$@"; then
+        echo "== $name: passed"
+        passed=$((passed + 1))
+    else
+        echo "== $name: FAILED"
+        failed=$((failed + 1))
+        missed+=("$name")
+    fi
+}
+
+# Check the sign-off verdict of a partial run
+signoff_partial() {
+    local out=$1
+    shift
+    signoff run signoff/fmu.toml "$@" --out "$out" | tee "$out.log"
+    local status=${PIPESTATUS[0]}
+    [ "$status" -eq 0 ]
+}
+
+mkdir -p build/ci
+
+step technology make --no-print-directory test-tech
+step function signoff_partial build/ci/function --only lock,design,bench,mutants
+step flow make --no-print-directory ci-flow
+
+if [ "$failed" -gt 0 ]; then
+    echo "missed: ${missed[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
