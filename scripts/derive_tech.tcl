@@ -18,9 +18,9 @@ if {[llength $argv] == 2} {
     exit 2
 }
 
-# Name the layers above M7 and the cuts that reach them
+# Name the layers above M7 and the cuts that reach them or leave them
 set gone_metals {M8 M9}
-set gone_cuts {V7 V8}
+set gone_cuts {V7 V8 V9}
 set gone_layers [concat $gone_metals $gone_cuts]
 
 # List the files that name them; every other kit file is linked
@@ -342,8 +342,8 @@ foreach file $derived_files {
     set number 0
     foreach line [read_lines $out_dir/$file] {
         incr number
-        if {[regexp {\m(M8|M9|V7|V8)\M} $line]} {
-            puts stderr "derive_tech: $file:$number still names [regexp -inline {\m(?:M8|M9|V7|V8)\M} $line]"
+        if {[regexp {\m(M8|M9|V7|V8|V9)\M} $line]} {
+            puts stderr "derive_tech: $file:$number still names [regexp -inline {\m(?:M8|M9|V7|V8|V9)\M} $line]"
             incr leftovers
         }
     }

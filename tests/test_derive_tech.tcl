@@ -29,7 +29,7 @@ set kit [file normalize $::env(FLOW_HOME)/platforms/asap7]
 
 # List, in full, what the seven-layer stack must lose
 set expected_lef {
-    {LAYER V7} {LAYER M8} {LAYER V8} {LAYER M9}
+    {LAYER V7} {LAYER M8} {LAYER V8} {LAYER M9} {LAYER V9}
     {VIA VIA9Pad} {VIA VIA89} {VIA VIA78}
     {VIARULE Pad_M9} {VIARULE M9_M8} {VIARULE M8_M7}
 }
@@ -38,14 +38,15 @@ set expected_lyp_sources {
     80/0@1 80/251@1 80/2@1 80/3@1 80/4@1
     85/0@1 85/4@1 85/251@1
     90/0@1 90/251@1 90/2@1 90/3@1 90/4@1
+    95/0@1 95/4@1 95/251@1
 }
 set expected_map_entries {
     {'M8 : 80/0'} {'M8.LABEL : 80/2'} {'M8.PIN : 80/251'}
     {'M9 : 90/0'} {'M9.LABEL : 90/2'} {'M9.PIN : 90/251'}
-    {'V7 : 75/0'} {'V8 : 85/0'}
+    {'V7 : 75/0'} {'V8 : 85/0'} {'V9 : 95/0'}
 }
 set expected_connections {M7,V7,M8 M8,V8,M9 M9,V9,Pad}
-set expected_symbols {V7 M8 V8 M9}
+set expected_symbols {V7 M8 V8 M9 V9}
 set expected_setrc {{-via V7} {-via V8}}
 set expected_tracks {M9 M8}
 
@@ -236,7 +237,7 @@ if {[catch {
     check "OpenROAD reads both LEFs" 0 $message
 } else {
     check "OpenROAD reads both LEFs" [expr {[dict size $kit_tech] == 3 && [dict size $derived_tech] == 3}]
-    set gone {M8 M9 V7 V8}
+    set gone {M8 M9 V7 V8 V9}
     set kept_layers {}
     foreach layer [dict get $kit_tech LAYERS] {
         if {[lindex $layer 0] ni $gone} {
@@ -244,7 +245,7 @@ if {[catch {
         }
     }
     set read_layers [lmap layer [dict get $derived_tech LAYERS] {lrange $layer 0 1}]
-    check "read layers are the kit's less M8, M9, V7 and V8" [expr {$kept_layers eq $read_layers}] \
+    check "read layers are the kit's less M8, M9, V7, V8 and V9" [expr {$kept_layers eq $read_layers}] \
         [first_difference $kept_layers $read_layers]
     set routing {}
     foreach layer [dict get $derived_tech LAYERS] {
@@ -305,7 +306,7 @@ set missing [lmap source $expected_lyp_sources {expr {$source in [lmap item $kit
 check "kit lyp holds every layer to remove" [expr {![llength $missing]}] "missing: $missing"
 set wanted [lmap item $kit_lyp {expr {[lindex $item 0] in $expected_lyp_sources ? [continue] : $item}}]
 set found [lyp_items $platform/KLayout/asap7.lyp]
-check "lyp loses exactly the M8, M9, V7 and V8 layers" [expr {$wanted eq $found}] \
+check "lyp loses exactly the M8, M9, V7, V8 and V9 layers" [expr {$wanted eq $found}] \
     [first_difference $wanted $found]
 
 # Compare the RC and track set-up line by line
