@@ -9,7 +9,7 @@ include $(TOOLS_DIR)/tools.mk
 .DELETE_ON_ERROR:
 
 .PHONY: all platform synth floorplan global_place place cts grt route gds elapsed utilization vt_mix straps \
-	clocks power_sources views signoff ci-flow equivalence model clean FORCE test-tech ci
+	clocks power_sources views signoff ci-flow equivalence model clean FORCE test-tech ci readme-image macro-power-views test-scripts
 all: place
 
 # Sources
@@ -242,14 +242,14 @@ views: $(RESULTS_DIR)/6_final.gds
 	@ls $(VIEWS_DIR)
 
 # Sign-off: the whole run of the sign-off command and the checks of this project
-signoff: $(RESULTS_DIR)/6_final.gds $(POWER_SOURCES)
+signoff: $(RESULTS_DIR)/6_final.gds $(POWER_SOURCES) $(MACRO_POWER_VIEWS)
 	@status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml || status=1; \
 	$(MAKE) --no-print-directory utilization straps clocks || status=1; \
 	exit $$status
 
 # Continuous integration: the flow through global placement, its checks, equivalence and early sign-off
-ci-flow: global_place
+ci-flow: global_place $(MACRO_POWER_VIEWS)
 	ODB_FILE=$(RESULTS_DIR)/3_3_place_gp.odb SDC_FILE=$(RESULTS_DIR)/2_floorplan.sdc LOG_DIR=$(LOG_DIR) CELLS_LEGAL=0 \
 	$(PNR_RUN) $(PROJECT_DIR)/flow/check_design.tcl
 	LEF_FILES="$(LEF_FILES)" FLOORPLAN_DEF=$(RESULTS_DIR)/2_floorplan.def PLACED_DEF=$(RESULTS_DIR)/3_3_place_gp.def \
@@ -294,3 +294,25 @@ test-tech:
 # Continuous integration, as the README gives it
 ci:
 	$(PROJECT_DIR)/scripts/ci.sh
+
+# Small picture of the final layout for the README
+README_IMAGE = $(PROJECT_DIR)/doc/images/fmu_layout.png
+readme-image: $(FINAL_DEF)
+	@mkdir -p $(dir $(README_IMAGE))
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" DEF_FILE=$(FINAL_DEF) IMAGE_FILE=$(README_IMAGE) IMAGE_PIXELS=600 \
+	openroad -exit -no_init $(PROJECT_DIR)/flow/readme_image.tcl
+
+# Macro views for power: the kit's Liberty without its placeholder internal power
+MACRO_POWER_DIR = $(PROJECT_DIR)/build/macro_power
+MACRO_POWER_VIEWS = $(foreach macro,$(MACRO_NAMES),$(MACRO_POWER_DIR)/$(macro).lib)
+
+$(MACRO_POWER_DIR)/%.lib: $(PROJECT_DIR)/scripts/macro_power_views.tcl $(PLATFORM_CONFIG)
+	tclsh $(PROJECT_DIR)/scripts/macro_power_views.tcl $(PLATFORM_DIR)/lib/NLDM/$*.lib $@
+
+macro-power-views: $(MACRO_POWER_VIEWS)
+
+# Tests of the project's own scripts on bad inputs, each of which must fail
+test-scripts:
+	@if tclsh $(PROJECT_DIR)/scripts/macro_power_views.tcl $(PROJECT_DIR)/tests/cases/macro_power_bad.lib \
+	  $(PROJECT_DIR)/build/tests/macro_power_bad.lib > /dev/null 2>&1; then \
+	  echo "Bad input macro_power_bad.lib was not found"; exit 1; else echo "Bad input macro_power_bad.lib found"; fi

@@ -27,12 +27,15 @@ rcx = "build/platform/asap7_7m/rcx_patterns.rules"
 name = "FF"
 rcx = "build/platform/asap7_7m/rcx_patterns.rules"
 
-# Macros: the kit's views, with the project's behavioural models
+# Macros: the kit's LEF, the kit's Liberty less its placeholder internal power (power comes
+# from the specification's estimates in the limits), and the project's behavioural models
 [[macro]]
 name = "fakeregfile_128x64"
+lib = { typical = "build/macro_power/fakeregfile_128x64.lib" }
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
+lib = { typical = "build/macro_power/fakeregfile_64x64.lib" }
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
 # Modes
@@ -48,3 +51,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into eight chains after global placement"
+
+# AXI4-Lite write data above bit 15
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "no writable register has bits above 15 (doc/interface.rst, Registers), so the upper write data and its byte strobes have nothing to write; the bus stays 32 bits wide as AXI4-Lite requires"
