@@ -2,8 +2,9 @@ Runs
 ====
 
 One row for each flow run that decided something. Slack is setup at SS
-with 5% OCV and 35 ps of uncertainty on ``clk``, as the flow's own timer
-reports it with ideal clocks before the clock tree. Overflow is the
+with 5% OCV and 35 ps of uncertainty on ``clk``: the flow's own timer with
+ideal clocks before the clock tree, and sign-off's extracted figure after
+routing. Hold is the worst of SS and FF. Overflow is the
 global router's estimate where the run reached it. Area is standard-cell
 and tap area.
 
@@ -30,3 +31,13 @@ and tap area.
      - not run
      - 12,079
      - ``r01_first_placement.rst``
+   * - r02
+     - ab0dc54
+     - GDS, whole sign-off
+     - +27.7
+     - 0
+     - +8.4
+     - 2 gcell edges
+     - 0 router, 105 deck markers in 64 of 320 windows
+     - 12,628
+     - ``r02_first_full_pass.rst``
