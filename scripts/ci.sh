@@ -33,7 +33,8 @@ signoff_partial() {
 
 mkdir -p build/ci
 
-step technology make --no-print-directory test-tech
+step technology make --no-print-directory test-tech test-scripts
+step set-up make --no-print-directory platform macro-power-views
 step function signoff_partial build/ci/function --only lock,design,bench,mutants
 step flow make --no-print-directory ci-flow
 
