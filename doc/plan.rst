@@ -28,7 +28,7 @@ Sizing
    * - Quad lanes (``LANES``)
      - 4
      - Matches the rasterizer's 64 samples a cycle. The requirements allow 2
-       to 4. The first synthesis confirms that four lanes fit the size.
+       to 4 once the first synthesis gives the area; see the count below.
    * - Tiles in flight
      - 2
      - 32x32 pixels each, so 256 quad positions a tile.
@@ -42,15 +42,23 @@ Sizing
      - 2,996 um²
      - 4 x 8.36 x 33.60 um plus 8 x 8.36 x 28.00 um, from the LEFs.
    * - Placed instances
-     - about 50,000 (estimate)
-     - The requirements' figure, with about 8,600 hold buffers at the macro
-       inputs counted in. The first synthesis gives the real count.
+     - 88,344 cells, 4,729 taps, 12 macros (run r02)
+     - The requirements estimated about 50,000. The first synthesis gave
+       74,459 cells with 13,065 flip-flops (run r01).
    * - Standard-cell area
-     - about 6,500 um² (estimate)
-     - Cells with scan flops and taps. The first synthesis replaces it.
+     - 12,628 um² routed (run r02)
+     - The plan's estimate was about 6,500 um².
 
-The flip-flop count can be estimated from the organisation below, and it
-shows that the cell area estimate is on the low side.
+The lane count stays at four although the count is 1.75 times the
+estimate. The slot table (256 slots, each with its open bit, age and
+position, and four owner lookups through 256-way selects) holds about
+22,000 cells and the merge stage about 10,000 in the first synthesis of
+the pipeline alone, and neither shrinks much with fewer lanes, while two
+or three lanes would fall short of the rasterizer's 64 samples a cycle.
+A smaller lane count was not synthesized, so its cell count is not
+known. The limits' cell ceiling is 100,000.
+
+The flip-flop count can be estimated from the organisation below.
 
 .. list-table::
    :header-rows: 1

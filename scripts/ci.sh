@@ -35,7 +35,7 @@ mkdir -p build/ci
 
 step technology make --no-print-directory test-tech test-scripts
 step set-up make --no-print-directory platform macro-power-views
-step function signoff_partial build/ci/function --only lock,design,bench,mutants
+step function signoff_partial build/ci/function --only lock,design,bench,coverage,mutants
 step flow make --no-print-directory ci-flow
 
 if [ "$failed" -gt 0 ]; then
