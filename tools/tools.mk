@@ -19,3 +19,8 @@ EQUIV_CMD = $(EQUIV_EXE) --config
 
 # Simulation
 SIM_EXE ?= poppy
+
+# Four-state runs of the own checks, with the cell models' timing off
+SIM_CMD = $(SIM_EXE) sim --threads 3
+SIM_CELL_OPTIONS = -nospecify
+SIM_TOP_OPTION = --top
