@@ -43,11 +43,13 @@ define write_stamp
 endef
 
 # Seven-layer platform, derived from the installed kit
-PLATFORM_CONFIG = $(PLATFORM_DIR)/config.mk
+# The derived technology LEF stands for the whole set-up: the set-up's config.mk is a link into
+# the kit, whose old date would make every call derive it again
+PLATFORM_CONFIG = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 $(PLATFORM_CONFIG): $(PROJECT_DIR)/scripts/derive_tech.tcl
 	tclsh $(PROJECT_DIR)/scripts/derive_tech.tcl $(PLATFORM_DIR)
-	@test -f $@ || { echo "No platform set-up in $(PLATFORM_DIR)"; exit 1; }
+	@test -f $(PLATFORM_DIR)/config.mk || { echo "No platform set-up in $(PLATFORM_DIR)"; exit 1; }
 
 platform: $(PLATFORM_CONFIG)
 
@@ -73,7 +75,7 @@ synth: $(SYNTH_NETLIST)
 
 # Floorplan: macros, taps, power grid, pins and the scan swap
 FLOORPLAN_HOOKS = $(addprefix $(PROJECT_DIR)/flow/,config.mk floorplan.tcl scan_swap.tcl macros.tcl taps.tcl pdn.tcl \
-	post_pdn.tcl pdn_rail_stacks.tcl pdn_macro_edges.tcl pins.tcl)
+	post_pdn.tcl pdn_rail_stacks.tcl pdn_macro_edges.tcl pdn_via_pads.tcl pins.tcl)
 
 $(STAMP_DIR)/floorplan.sha: $(SYNTH_NETLIST) FORCE
 	$(call write_stamp,$(SYNTH_NETLIST) $(SDC_INPUTS) $(FLOORPLAN_HOOKS) $(LEF_FILES),$(PLATFORM_DIR) $(FLOW_DONT_USE_CELLS))
@@ -155,17 +157,21 @@ $(STAMP_DIR)/grt.sha: $(STAMP_DIR)/cts.sha FORCE
 	$(call write_stamp,$(STAMP_DIR)/cts.sha $(PROJECT_DIR)/flow/pre_grt.tcl,)
 
 $(RESULTS_DIR)/5_1_grt.odb: $(STAMP_DIR)/grt.sha $(RESULTS_DIR)/4_cts.odb
+	@rm -f $(REPORTS_DIR)/congestion*.rpt
 	$(FLOW_MAKE) do-5_1_grt
 	ODB_FILE=$@ DEF_FILE=$(RESULTS_DIR)/5_1_grt.def $(PNR_RUN) $(PROJECT_DIR)/flow/export.tcl
 	$(call save_images,$(RESULTS_DIR)/5_1_grt.def,5_1_grt)
 
-# Judge the global route by the gcell edges over their adjusted capacity once repair is done
+# Judge the global route by the gcell edges over their adjusted capacity once repair is done. The
+# router writes no congestion report when no edge is over, so a missing report counts as none only
+# where the log shows that the last route asked for it
 GRT_CONGESTION = $(REPORTS_DIR)/congestion_post_recover_power.rpt
 
 $(REPORTS_DIR)/5_1_grt_overflow.txt: $(RESULTS_DIR)/5_1_grt.odb
-	@test -f $(GRT_CONGESTION) || { echo "No congestion report $(GRT_CONGESTION)"; exit 1; }
+	@grep -q -- "-congestion_report_file $(GRT_CONGESTION)" $(LOG_DIR)/5_1_grt.log \
+		|| { echo "Global route never asked for $(GRT_CONGESTION)"; exit 1; }
 	@grep -A12 "Final congestion report" $(LOG_DIR)/5_1_grt.log | tail -11 > $@.new
-	@edges=$$(grep -c "violation type" $(GRT_CONGESTION)); \
+	@edges=$$(cat $(GRT_CONGESTION) 2>/dev/null | grep -c "violation type"); \
 	echo "Global route: $$edges gcell edges over the adjusted capacity after repair, $(GRT_MAX_OVERFLOW) allowed" >> $@.new; \
 	cat $@.new; \
 	if [ $$edges -gt $(GRT_MAX_OVERFLOW) ]; then rm -f $@.new; exit 1; fi
@@ -245,7 +251,7 @@ views: $(RESULTS_DIR)/6_final.gds
 signoff: $(RESULTS_DIR)/6_final.gds $(POWER_SOURCES) $(MACRO_POWER_VIEWS)
 	@status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml || status=1; \
-	$(MAKE) --no-print-directory utilization straps clocks || status=1; \
+	$(MAKE) --no-print-directory utilization straps clocks scan-shift reset-xcheck || status=1; \
 	exit $$status
 
 # Continuous integration: the flow through global placement, its checks, equivalence and early sign-off
@@ -316,3 +322,39 @@ test-scripts:
 	@if tclsh $(PROJECT_DIR)/scripts/macro_power_views.tcl $(PROJECT_DIR)/tests/cases/macro_power_bad.lib \
 	  $(PROJECT_DIR)/build/tests/macro_power_bad.lib > /dev/null 2>&1; then \
 	  echo "Bad input macro_power_bad.lib was not found"; exit 1; else echo "Bad input macro_power_bad.lib found"; fi
+
+# Own checks: scan shift through every chain of the routed netlist, and no unknown output after reset
+OWN_CHECK_DIR = $(PROJECT_DIR)/build/own
+SCAN_NETLIST ?= $(RESULTS_DIR)/6_final.v
+SIM_ENV = SIM_CMD="$(SIM_CMD)" SIM_CELL_OPTIONS="$(SIM_CELL_OPTIONS)" SIM_TOP_OPTION="$(SIM_TOP_OPTION)" \
+	MACRO_MODELS="$(wildcard $(PROJECT_DIR)/rtl/macros/*.sv)"
+SCAN_SHIFT_ENV = $(SIM_ENV) NETLIST=$(SCAN_NETLIST) STITCH_LOG=$(LOG_DIR)/3_3_place_gp.log \
+	CELL_MODEL_DIR=$(PLATFORM_DIR)/verilog/stdcell
+RESET_XCHECK_ENV = $(SIM_ENV) RTL_FILES="$(RTL_FILES)" \
+	CLOCK_GATE_MODEL=$(firstword $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_*.v) missing-clock-gate-model)
+
+.PHONY: scan-shift reset-xcheck test-own-checks
+
+scan-shift:
+	@$(SCAN_SHIFT_ENV) WORK_DIR=$(OWN_CHECK_DIR)/scan_shift $(PROJECT_DIR)/scripts/scan_shift.sh
+
+reset-xcheck:
+	@$(RESET_XCHECK_ENV) WORK_DIR=$(OWN_CHECK_DIR)/reset_xcheck $(PROJECT_DIR)/scripts/reset_xcheck.sh
+
+# Each check on its bad input, which it must fail on the bench's own finding
+test-own-checks:
+	@mkdir -p $(OWN_CHECK_DIR)
+	@if $(SCAN_SHIFT_ENV) WORK_DIR=$(OWN_CHECK_DIR)/scan_shift_case $(PROJECT_DIR)/scripts/scan_shift.sh \
+	  --case $(PROJECT_DIR)/tests/cases/scan_in_crossed.sed > $(OWN_CHECK_DIR)/scan_shift_case.log 2>&1; then \
+	  echo "Bad input scan_in_crossed.sed was not found"; exit 1; fi; \
+	grep -E "^Scan shift: (chain .* FAIL|FAIL)" $(OWN_CHECK_DIR)/scan_shift_case.log; \
+	grep -q "^Scan shift: chain 3 FAIL" $(OWN_CHECK_DIR)/scan_shift_case.log \
+	  || { echo "Bad input scan_in_crossed.sed failed for another reason"; exit 1; }; \
+	echo "Bad input scan_in_crossed.sed found"
+	@if $(RESET_XCHECK_ENV) WORK_DIR=$(OWN_CHECK_DIR)/reset_xcheck_case $(PROJECT_DIR)/scripts/reset_xcheck.sh \
+	  --case $(PROJECT_DIR)/tests/cases/reset_skid_valid.sed > $(OWN_CHECK_DIR)/reset_xcheck_case.log 2>&1; then \
+	  echo "Bad input reset_skid_valid.sed was not found"; exit 1; fi; \
+	grep -E "^Reset X check: (after edge 3 |FAIL)" $(OWN_CHECK_DIR)/reset_xcheck_case.log; \
+	grep -q "^Reset X check: after edge .* disp_valid" $(OWN_CHECK_DIR)/reset_xcheck_case.log \
+	  || { echo "Bad input reset_skid_valid.sed failed for another reason"; exit 1; }; \
+	echo "Bad input reset_skid_valid.sed found"

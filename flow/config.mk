@@ -82,14 +82,16 @@ export TAP_DISTANCE = 25
 # M7 tracks. The M6 pitch is twice an odd number of rows, so that VSS straps land on VSS rails
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export PDN_M6_STRAP_WIDTH = 0.16
-export PDN_M6_STRAP_PITCH = 5.94
+export PDN_M6_STRAP_PITCH = 3.78
 export PDN_M6_FIRST_RAIL_PAIR = 2
 export PDN_M7_STRAP_WIDTH = 0.544
 export PDN_M7_STRAP_PITCH = 5.76
 export MACRO_EDGE_STACK_KEEPOUT = 1.0
+export PDN_V1_END_CAP = 0.010
 
-# Rail stacks under the M6 straps, macro stacks clear of the macro edges, then pins: intake west,
-# dispatch east, the rest on the south edge between the macro zones
+# Rail stacks under the M6 straps, macro stacks clear of the macro edges, via pads to the deck's
+# width and end-cap rules, then pins: intake west, dispatch east, the rest on the south edge
+# between the macro zones
 export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
 export PIN_LAYERS_EAST_WEST = M4 M6
 export PIN_LAYERS_SOUTH = M5 M7
@@ -123,7 +125,8 @@ export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
-# Global route: adjustments by layer, judged with no overflow
+# Global route: adjustments by layer, judged with no overflow. M6 and M7 keep no reserve, because
+# their straps already take the tracks that they cover
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
-export GRT_LAYER_ADJUSTMENTS = M2 0.25 M3 0.2 M4 0.15 M5 0.15 M6 0.05 M7 0.05
+export GRT_LAYER_ADJUSTMENTS = M2 0.2 M3 0.15 M4 0.15 M5 0.15 M6 0 M7 0
 GRT_MAX_OVERFLOW ?= 0
