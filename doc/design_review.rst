@@ -175,3 +175,36 @@ to S6 always mean review cases.
        lanes of all groups are valid, with a realistic mix of merges and
        allocations, so it reaches 1.0 only with no stall at all.
      - ``+test=workload``.
+
+Faults found later
+------------------
+
+These were found by the testbench and the models after the review, and the
+changes they led to were checked against the same cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - A merge queued behind allocations on its macro never got the port
+       while every lane allocated, because each group then writes all eight
+       macros. Retirement waited for the queued write, the ring filled and
+       intake stalled (throughput 0.960).
+     - High
+     - Retirement reads a closed slot at once and takes any queued merge for
+       it from the queue, ORing it into the record and dropping the entry.
+     - ``+test=workload`` (1.000), slot protocol model with queues that never
+       drain.
+   * - L2
+     - Ring pointers of eight bits read a full ring (256 slots) as empty, so
+       a group could allocate the unread slot at the head.
+     - High
+     - The ring count has nine bits.
+     - Slot protocol model (two-bit pointers fail in three groups),
+       ``+test=overdraw``.
