@@ -41,3 +41,13 @@ and tap area.
      - 0 router, 105 deck markers in 64 of 320 windows
      - 12,628
      - ``r02_first_full_pass.rst``
+   * - r03
+     - e70c9f8
+     - GDS, whole sign-off
+     - +36.7
+     - 0
+     - -24.4
+     - 0
+     - 0 router, 0 deck markers in 64 of 320 windows
+     - 12,508
+     - ``r03_grid_and_deck_fixes.rst``

@@ -11,33 +11,35 @@ at 880 MHz, with four scoreboard banks and eight pending-buffer macros.
 ![Layout of the routed block: twelve macros flush with the north and south edges, M6 and M7 straps](doc/images/fmu_layout.png)
 
 The picture is made by `make readme-image` (flow/readme_image.tcl) from
-the routed layout of run r02.
+the routed layout of run r02; the layout of r03 differs in its grid pitch.
 
-**The block is not signed off.** The last whole sign-off run (r02) passed
-24 checks and failed five; the open items are listed below and in
-`signoff/pending`.
+**The block is not signed off.** The last whole sign-off run (r03) passed
+26 checks and failed two, `slack` (hold on one input) and `ir`; both are
+listed in `signoff/pending`.
 
 ## Targets and results
 
-Figures are from run r02 (`runs/r02_first_full_pass.rst`): the layout of
-commit ab0dc54, built from the RTL of commit 9d7c3a7.
+Figures are from run r03 (`runs/r03_grid_and_deck_fixes.rst`): the layout
+of commit e70c9f8, built from the RTL of commit 9d7c3a7.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup at SS (0.63 V, 100 C), 5% OCV, both modes | slack >= 0 | +27.7 ps | r02, sign-off `slack` |
-| Hold at SS and FF | slack >= 0 | +8.4 ps (FF), +23.7 ps (SS) | r02, sign-off `slack` |
-| Insertion delay, `clk` / `clk_axi` | <= 350 / 420 ps | 250.1 / 242.6 ps at SS | r02, `make clocks` |
-| Skew, `clk` / `clk_axi` | <= 80 ps | 22.5 / 2.2 ps at SS | r02, `make clocks` |
-| Starting utilization | 52% | 51.9% at the floorplan, 56.6% routed | r02 |
-| SLVT share of instances | <= 32% | 18.8% | r02, `make vt_mix` |
-| Static IR drop per rail | <= 2.5% | 24.7% VDD, 23.4% VSS | r02, sign-off `ir` (missed) |
-| Power straps, M6 / M7 tracks | <= 25% | 11.2% / 24.3% | r02, `make straps` |
-| Geometry above M7 | none | none | r02, `make straps` |
-| Latency, intake to dispatch | <= 9 cycles | 9 | bench `latency` |
-| Throughput, valid quads per lane per cycle | >= 1.0 | 1.000 | bench `workload` |
-| Placed instances | about 50,000 (estimate) | 88,344 cells, 4,729 taps, 12 macros | r02 |
-| Global-route overflow | 0 | 2 gcell edges of one track | r02 (missed) |
-| DRC (kit deck) | no marker beyond a stock block's | 105 markers in 2 rules | r02, sign-off `drc` (missed) |
+| Setup at SS (0.63 V, 100 C), 5% OCV, both modes | slack >= 0 | +36.7 ps (func), +5.14 ns (shift) | r03, sign-off `slack` |
+| Hold at SS, TT and FF, both modes | slack >= 0 | -24.4 ps, one input (`axi_aresetn`) | r03, sign-off `slack` (missed) |
+| Insertion delay, `clk` / `clk_axi` | <= 350 / 420 ps | 246.9 / 239.6 ps at SS | r03, `make clocks` |
+| Skew, `clk` / `clk_axi` | <= 80 ps | 18.5 / 2.8 ps at SS | r03, `make clocks` |
+| Starting utilization | 52% | 51.9% at the floorplan, 56.2% routed | r03 |
+| SLVT share of instances | <= 32% | 12.1% | r03, `make vt_mix` |
+| Static IR drop per rail | <= 2.5% | 8.99% VDD, 8.49% VSS | r03, sign-off `ir` (missed) |
+| Power straps, M6 / M7 tracks | <= 25% | 17.6% / 24.3% | r03, `make straps` |
+| Geometry above M7 | none | none | r03, `make straps` |
+| Latency, intake to dispatch | <= 9 cycles | 9 | r03, bench `latency` |
+| Throughput, valid quads per lane per cycle | >= 1.0 | 1.000 | r03, bench `workload` |
+| Placed instances | about 50,000 (estimate) | 88,534 cells, 4,729 taps, 12 macros | r03 |
+| Global-route overflow | 0 | 0 | r03 |
+| DRC and router checks | no marker beyond a stock block's | 0 | r03, sign-off `drc`, `routing` |
+| Scan shift through every chain | all 8 chains | 8 of 8 pass | r03, `make scan-shift` |
+| No unknown control output after reset | none | none | `make reset-xcheck` |
 
 ## What is closed and what is open
 
@@ -49,21 +51,24 @@ the twelve-run testbench (coverage 100% of lines and 99.3% of branches,
 mutants 30 of 30 and 19 of 20 in control logic), the Murphi models of
 slot ownership and of the merge pipeline, the RTL at full size, the
 constraints for both modes, the seven-layer technology derivation and its
-test, and a routed GDS whose timing, clocks, equivalence, LVS trace and
-crossings pass sign-off.
+test, and a routed GDS from `make gds` whose setup, clocks, electrical
+rules, equivalence, LVS trace, DRC, routing and crossings pass sign-off.
 
 Open (see `signoff/pending` and `runs/`):
 
-* Static IR drop is far over its limit. The macros' supply connection is
-  the weak part of the grid, and 57 mW of placeholder macro power was
-  counted in r02; the next run reads macro views without it.
-* The kit deck finds M5.W.3 and V1.S.3 markers at vias of the power grid.
-* Global routing leaves two gcell edges one track over.
-* The router's checker stopped on the V9 cut layer, which the derivation
-  now removes; the next layout is built without it.
+* Hold misses by up to 24.4 ps from `axi_aresetn` into the two core flops
+  that sample it. The fix planned is a scripted ECO with delay cells on
+  that net.
+* Static IR drop is 8.99% against 2.5%. Two grid attempts have been made
+  (r02, r03); the macros' supply connection and the 50 um feed-point pitch
+  dominate.
 * The instance count is 1.75 times the plan's estimate. The lane count
   stays at four, the only count that matches the rasterizer's 64 samples
   a cycle (doc/plan.rst, Sizing).
+* The hand-off views are built by `make views`, last run on the r02
+  layout; their timing models were not compared with the block's own
+  timing. The block is one flat level, so no flat timing across a
+  hierarchy is needed.
 
 ## Use
 
