@@ -102,3 +102,8 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 9
+
+# Outline at 52% starting utilization with four lanes: die 195.21 x 150.12 um
+[[goal]]
+figure = "die_area_um2"
+max = 29310
