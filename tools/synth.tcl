@@ -26,6 +26,11 @@ read_rtl -top $top {*}$::env(SYNTH_RTL_FILES)
 # Keep the levels above cells that the constraints name by path
 set_keep_hierarchy -as_named $::env(SYNTH_KEEP_CELLS)
 
+# Trial runs keep every module, optimised across their borders, to count cells by module
+if {[info exists ::env(SYNTH_COUNT_BY_MODULE)] && $::env(SYNTH_COUNT_BY_MODULE)} {
+  set_keep_hierarchy -all -across
+}
+
 # Keep registers as written and in their own polarity
 set_design_rules -same_polarity
 set_register_policy keep
