@@ -9,7 +9,7 @@ include $(TOOLS_DIR)/tools.mk
 .DELETE_ON_ERROR:
 
 .PHONY: all platform synth floorplan global_place place cts grt route gds elapsed utilization vt_mix straps \
-	clocks power_sources views signoff ci-flow equivalence model clean FORCE test-tech ci readme-image macro-power-views test-scripts
+	clocks power_sources views signoff ci-flow lane-trial equivalence model clean FORCE test-tech ci readme-image macro-power-views test-scripts
 all: place
 
 # Sources
@@ -64,14 +64,28 @@ $(STAMP_DIR)/synth.sha: FORCE | $(PLATFORM_CONFIG)
 $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha
 	@echo "Synthesis of $(DESIGN_NAME) from $(words $(RTL_FILES)) files"
 	@rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
-	SYNTH_DIR=$(SYNTH_DIR) SYNTH_RTL_FILES="$(RTL_FILES)" SYNTH_SDC_FILE=$(SDC_FILE) \
-	SYNTH_LIB_FILES="$(SS_LIB_FILES)" SYNTH_MACRO_LIB_FILES="$(ADDITIONAL_LIBS)" \
-	SYNTH_DONT_USE="$(SYNTH_DONT_USE_CELLS)" SYNTH_CLOCK_GATE=$(CLOCK_GATE_CELL) \
-	TECH_LEF=$(TECH_LEF_FILE) SYNTH_LEF_FILES="$(CELL_LEF_FILES) $(ADDITIONAL_LEFS)" \
+	SYNTH_DIR=$(SYNTH_DIR) SYNTH_RTL_FILES="$(RTL_FILES)" $(SYNTH_ENV) \
 	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E "FLOW-040|SEQ-011" $(SYNTH_DIR)/synth.log || true
 
 synth: $(SYNTH_NETLIST)
+
+SYNTH_ENV = SYNTH_SDC_FILE=$(SDC_FILE) SYNTH_LIB_FILES="$(SS_LIB_FILES)" SYNTH_MACRO_LIB_FILES="$(ADDITIONAL_LIBS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE_CELLS)" SYNTH_CLOCK_GATE=$(CLOCK_GATE_CELL) \
+	TECH_LEF=$(TECH_LEF_FILE) SYNTH_LEF_FILES="$(CELL_LEF_FILES) $(ADDITIONAL_LEFS)"
+
+# Trial synthesis at another lane count, with every module kept so that cells can be counted by module
+TRIAL_LANES ?= 2
+TRIAL_DIR = $(WORK_HOME)/trial/lanes$(TRIAL_LANES)
+
+lane-trial: $(PLATFORM_CONFIG)
+	@rm -rf $(TRIAL_DIR) && mkdir -p $(TRIAL_DIR)/rtl
+	cp $(RTL_FILES) $(TRIAL_DIR)/rtl/
+	sed -i 's/localparam int LANES = [0-9]*;/localparam int LANES = $(TRIAL_LANES);/' $(TRIAL_DIR)/rtl/fmu_pkg.sv
+	@grep -q "LANES = $(TRIAL_LANES);" $(TRIAL_DIR)/rtl/fmu_pkg.sv || { echo "No LANES setting in fmu_pkg.sv"; exit 1; }
+	SYNTH_DIR=$(TRIAL_DIR) SYNTH_RTL_FILES="$(addprefix $(TRIAL_DIR)/rtl/,$(notdir $(RTL_FILES)))" SYNTH_COUNT_BY_MODULE=1 \
+	$(SYNTH_ENV) $(SYNTH_CMD) > $(TRIAL_DIR)/synth.log 2>&1 || { tail -20 $(TRIAL_DIR)/synth.log; exit 1; }
+	@echo "Trial synthesis at $(TRIAL_LANES) lanes: $(TRIAL_DIR)/cell_usage.txt"
 
 # Floorplan: macros, taps, power grid, pins and the scan swap
 FLOORPLAN_HOOKS = $(addprefix $(PROJECT_DIR)/flow/,config.mk floorplan.tcl scan_swap.tcl macros.tcl taps.tcl pdn.tcl \
