@@ -8,8 +8,11 @@ invocations to shader dispatch in primitive order. This document gives
 everything that can be seen at the ports and registers. You can verify the
 block from it alone.
 
-The block has four quad lanes (``LANES`` = 4). Every port is registered at
-the block boundary, and every ready signal comes straight from a flip-flop.
+The rasterizer port carries a group of four quads, one in each of four port
+lanes. Inside, the block has two quad lanes (``LANES`` = 2), so a group of
+four valid quads passes into the pipeline in two cycles. Every port is
+registered at the block boundary, and every ready signal comes straight from
+a flip-flop.
 
 Ports
 -----
@@ -53,8 +56,9 @@ Ports
    * - ``disp_data[511:0]``
      - out
      - ``clk``
-     - Four 128-bit invocation records. Record ``j`` is
-       ``disp_data[128*j+127:128*j]``.
+     - Four 128-bit record positions. Record ``j`` is
+       ``disp_data[128*j+127:128*j]``. Only positions 0 to ``LANES``-1
+       carry records.
    * - ``axi_aresetn``
      - in
      - ``clk_axi``
@@ -165,6 +169,50 @@ whose ``zmin`` is greater than its ``zmax`` breaks the rules above. It is
 kept and dispatched, but it never merges into an earlier quad. A group
 with no valid lane and no tile end is accepted and has no effect.
 
+Group intake
+------------
+
+One ``rast_`` handshake takes the whole group of four port lanes. The group
+then enters the pipeline in lane sets of ``LANES`` port lanes, in lane order,
+one set a cycle. Set ``n`` holds port lanes ``LANES*n`` to
+``LANES*n+LANES-1``, so with ``LANES`` = 2 the sets are lanes 0 and 1, then
+lanes 2 and 3.
+
+A set is skipped, and takes no cycle, when none of its lanes holds a valid
+quad and none has ``tile_end`` set. A quad that is treated as empty counts as
+no quad. A group whose sets are all skipped still takes one cycle.
+
+Quads that meet on one scoreboard bank are serialized. A set takes one cycle
+for each run of its lanes without a repeated bank, in lane order, where only
+lanes with a valid quad count. The bank of a quad is ``{qy[0], qx[0]}``, so
+an aligned 2x2 stamp of quads uses four banks. The lanes that enter in one
+cycle form a run, and a run reaches the merge stage as a whole. A run never
+holds lanes of two sets.
+
+A group therefore takes one cycle for each run of its sets that are not
+skipped, and at least one cycle. ``rast_ready`` falls for every cycle after
+the first. Because of the intake skid buffer, ``rast_ready`` falls one cycle
+after the held group was taken. These examples are for ``LANES`` = 2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Group
+     - Cycles
+   * - Four valid quads on four banks
+     - 2
+   * - One valid quad in lane 2 or 3
+     - 1
+   * - Valid quads in lanes 0 and 3
+     - 2
+   * - No valid quad, ``tile_end`` in lane 1
+     - 1
+   * - No valid quad and no tile end
+     - 1
+   * - Four valid quads, lanes 0 and 1 on one bank, lanes 2 and 3 on two others
+     - 3
+
 Invocation record
 -----------------
 
@@ -203,9 +251,10 @@ Invocation record
      - ``key``
      - Shader-state key.
 
-A beat carries one to four records. Valid records come first and are in ring
-order (record 0 is the oldest). A record with ``valid`` low is all zeros, and
-``disp_data`` is all zeros while ``disp_valid`` is low.
+A beat carries one to ``LANES`` records (one or two) in positions 0 to
+``LANES``-1. Valid records come first and are in ring order (record 0 is the
+oldest). A record with ``valid`` low is all zeros. Positions ``LANES`` to 3
+are always zeros, and ``disp_data`` is all zeros while ``disp_valid`` is low.
 
 Merging
 -------
@@ -237,9 +286,9 @@ the merge also closes the slot. A quad that does not merge is split: it gets a
 new slot. If the entry's owner slot was open at this position, that slot
 closes, because no later quad can reach it.
 
-Two lanes of one group never meet on one position, because a position always
+Two lanes of one run never meet on one position, because a position always
 maps to one bank and lanes that meet on a bank are serialized. Every quad
-sees the effect of every earlier quad in stream order, also from the group
+sees the effect of every earlier quad in stream order, also from the run
 one cycle ahead.
 
 Slot closing
@@ -255,9 +304,9 @@ slot closes, in stream order with the merges:
   reaches the merge stage;
 * when its tile slot ends (``tile_end``);
 * when it is allocated while the ring holds no other slot that has not been
-  dispatched, counting slots allocated earlier in the same group;
+  dispatched, counting slots allocated earlier in the same run;
 * when it is one of the four slots at the ring head while fewer than 16 slots
-  are free, or while the group at the merge stage has more valid lanes than
+  are free, or while the run at the merge stage has more valid lanes than
   there are free slots;
 * when the merge stage has seen no valid quad for ``IDLE_TIMEOUT``
   consecutive cycles (all open slots close; 0 disables the time-out).
@@ -275,12 +324,9 @@ Ordering and flow control
 
 * Records leave in the order in which their slots were allocated, which is
   the stream order of their first quads.
-* A group whose lanes meet on one bank takes one cycle for each run of lanes
-  without a repeated bank, in lane order, and ``rast_ready`` falls for the
-  extra cycles. Because of the intake skid buffer, ``rast_ready`` falls
-  one cycle after the held group was taken. The bank of a quad is ``{qy[0], qx[0]}``, so an aligned 2x2
-  stamp of quads uses four banks.
-* The merge stage holds its group while it cannot fit in the ring (see above)
+* A group enters in runs, one a cycle, as section Group intake gives, and
+  ``rast_ready`` falls for the extra cycles.
+* The merge stage holds its run while it cannot fit in the ring (see above)
   or while the write queue of a pending-buffer macro is nearly full.
 * ``disp_valid`` stays high until ``disp_ready`` takes the beat, and the beat
   does not change while it waits.
@@ -289,9 +335,15 @@ Latency and throughput
 ----------------------
 
 With ``disp_ready`` high and no older slot in the ring, a quad whose intake
-handshake is in cycle 0 has its dispatch handshake in cycle 9. With every
-lane valid, stamps on four banks and dispatch always ready, the block takes
-one group in every cycle.
+handshake is in cycle 0 has its dispatch handshake in cycle 9. This holds for
+a quad in the first run of its group, which includes a lone quad in lane 2 or
+3 behind a skipped set. A run ahead of it in the same group that holds no
+valid quad (a set with only a tile end) delays it by one cycle.
+
+With every lane valid, stamps on four banks and dispatch always ready, a group
+takes ``4/LANES`` cycles rounded up, two cycles with ``LANES`` = 2, and the
+next group follows without a gap. That is one quad per internal lane per
+cycle.
 
 Registers
 ---------
@@ -364,13 +416,14 @@ they are.
      - RO
      -
      - Snapshot of quads whose position's owner slot was open, at this
-       position, when their group reached the merge stage, and that did not
+       position, when their run reached the merge stage, and that did not
        merge.
    * - 0x030
      - ``BANK_STALLS``
      - RO
      -
-     - Snapshot of cycles in which intake was held for a bank conflict.
+     - Snapshot of cycles that bank conflicts add: cycles in which a run
+       ends before the end of its lane set.
    * - 0x034
      - ``RING_STALLS``
      - RO
@@ -402,7 +455,7 @@ Where requests meet
      - The later quad sees the earlier one's scoreboard write, however long
        either group waits.
    * - A merge and a close of one slot in one cycle
-     - The close rules are applied after the merges of the same group in
+     - The close rules are applied after the merges of the same run in
        stream order. A quad at the merge stage that finds its slot closed by
        an earlier quad or an earlier cycle splits.
    * - The idle time-out and a quad in one cycle

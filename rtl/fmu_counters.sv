@@ -1,6 +1,8 @@
 // Event counters and snapshots
 
-module fmu_counters (
+module fmu_counters
+  import fmu_pkg::*;
+(
   input  logic             clk,
   input  logic             rst,
   input  logic [2:0]       ev_quads_in,
@@ -10,7 +12,7 @@ module fmu_counters (
   input  logic             ev_ring_stall,
   input  logic             disp_valid,
   input  logic             disp_ready,
-  input  logic [3:0]       disp_records,
+  input  logic [LANES-1:0] disp_records,
   input  logic             snapshot_copy,
   input  logic             snapshot_clear,
   input  logic             axi_phase,
@@ -27,6 +29,7 @@ module fmu_counters (
   localparam int DISPATCH_STALLS = 6;
 
   logic [2:0]       records_out;
+  logic [2:0]       records_count;
   logic             dispatch_stall;
   logic [6:0][2:0]  increments;
   logic [6:0][31:0] counts;
@@ -34,12 +37,19 @@ module fmu_counters (
   logic             clear_now;
 
   // Register dispatch events
+  always_comb begin
+    records_count = '0;
+    for (int index = 0; index < LANES; index++) begin
+      records_count = records_count + 3'(disp_records[index]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       records_out <= 3'd0;
       dispatch_stall <= 1'b0;
     end else begin
-      records_out <= (disp_valid && disp_ready) ? 3'(disp_records[0]) + 3'(disp_records[1]) + 3'(disp_records[2]) + 3'(disp_records[3]) : 3'd0;
+      records_out <= (disp_valid && disp_ready) ? records_count : 3'd0;
       dispatch_stall <= disp_valid & ~disp_ready;
     end
   end

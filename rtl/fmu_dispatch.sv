@@ -16,8 +16,10 @@ module fmu_dispatch
   output logic [LANES-1:0]                        disp_records,
   output logic                                    disp_valid,
   input  logic                                    disp_ready,
-  output logic [LANES*RECORD_BITS-1:0]            disp_data
+  output logic [PORT_LANES*RECORD_BITS-1:0]       disp_data
 );
+
+  localparam int PORT_BITS = PORT_LANES * RECORD_BITS;
 
   logic                                 capture;
   logic                                 stage_valid;
@@ -90,8 +92,9 @@ module fmu_dispatch
   );
 
   // Zero the port between beats
-  // The skid buffer keeps its last word after it empties.
-  assign disp_data = buffer_data & {(LANES * RECORD_BITS){disp_valid}};
+  // The skid buffer keeps its last word after it empties. Record positions
+  // above the lanes are tied to zero.
+  assign disp_data = PORT_BITS'(buffer_data & {(LANES * RECORD_BITS){disp_valid}});
 
   assign beat_dispatched = disp_valid & disp_ready;
 

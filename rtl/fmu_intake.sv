@@ -3,49 +3,49 @@
 module fmu_intake
   import fmu_pkg::*;
 (
-  input  logic                       clk,
-  input  logic                       rst,
-  input  logic                       rast_valid,
-  output logic                       rast_ready,
-  input  logic [LANES*LANE_BITS-1:0] rast_data,
-  input  logic                       pop,
-  output logic                       group_valid,
-  output quad_t [LANES-1:0]          quad
+  input  logic                            clk,
+  input  logic                            rst,
+  input  logic                            rast_valid,
+  output logic                            rast_ready,
+  input  logic [PORT_LANES*LANE_BITS-1:0] rast_data,
+  input  logic                            pop,
+  output logic                            group_valid,
+  output quad_t [PORT_LANES-1:0]          quad
 );
 
-  logic [LANES*LANE_BITS-1:0] group_data;
-  logic [LANE_BITS-1:0]       lane [LANES];
-  logic [LANES-1:0]           live;
-  logic [LANES-1:0]           tile_end;
-  logic [LANES-1:0]           tile;
-  logic [3:0]                 qx [LANES];
-  logic [3:0]                 qy [LANES];
-  logic [15:0]                coverage [LANES];
-  logic [23:0]                zmin [LANES];
-  logic [23:0]                zmax [LANES];
-  logic [23:0]                prim [LANES];
-  logic [60:0]                key [LANES];
-  logic [7:0]                 hash [LANES];
-  logic [LANES-1:0]           depth_ok;
+  logic [PORT_LANES*LANE_BITS-1:0]  group_data;
+  logic [LANE_BITS-1:0]             lane [PORT_LANES];
+  logic [PORT_LANES-1:0]            live;
+  logic [PORT_LANES-1:0]            tile_end;
+  logic [PORT_LANES-1:0]            tile;
+  logic [3:0]                       qx [PORT_LANES];
+  logic [3:0]                       qy [PORT_LANES];
+  logic [15:0]                      coverage [PORT_LANES];
+  logic [23:0]                      zmin [PORT_LANES];
+  logic [23:0]                      zmax [PORT_LANES];
+  logic [23:0]                      prim [PORT_LANES];
+  logic [60:0]                      key [PORT_LANES];
+  logic [7:0]                       hash [PORT_LANES];
+  logic [PORT_LANES-1:0]            depth_ok;
 
-  logic                       last_known;
-  logic [23:0]                last_prim;
-  logic [60:0]                last_key;
-  logic                       last_ok;
+  logic                             last_known;
+  logic [23:0]                      last_prim;
+  logic [60:0]                      last_key;
+  logic                             last_ok;
 
-  logic [23:0]                prim_next [LANES];
-  logic [23:0]                reference_prim [LANES];
-  logic [60:0]                reference_key [LANES];
-  logic [LANES-1:0]           reference_known;
-  logic [LANES-1:0]           same_prim [LANES];
-  logic [LANES-1:0]           next_prim [LANES];
-  logic [LANES-1:0]           same_key [LANES];
-  logic [LANES-1:0]           prev_ok;
-  logic [LANES-1:0]           newest [LANES];
+  logic [23:0]                      prim_next [PORT_LANES];
+  logic [23:0]                      reference_prim [PORT_LANES];
+  logic [60:0]                      reference_key [PORT_LANES];
+  logic [PORT_LANES-1:0]            reference_known;
+  logic [PORT_LANES-1:0]            same_prim [PORT_LANES];
+  logic [PORT_LANES-1:0]            next_prim [PORT_LANES];
+  logic [PORT_LANES-1:0]            same_key [PORT_LANES];
+  logic [PORT_LANES-1:0]            prev_ok;
+  logic [PORT_LANES-1:0]            newest [PORT_LANES];
 
   // Hold the offered group
   fmu_skid #(
-    .WIDTH (LANES*LANE_BITS)
+    .WIDTH (PORT_LANES*LANE_BITS)
   ) u_skid (
     .clk       (clk),
     .rst       (rst),
@@ -59,7 +59,7 @@ module fmu_intake
 
   // Split the lanes into fields
   always_comb begin
-    for (int i = 0; i < LANES; i++) begin
+    for (int i = 0; i < PORT_LANES; i++) begin
       lane[i] = group_data[i*LANE_BITS +: LANE_BITS];
       tile_end[i] = lane[i][LANE_TILE_END];
       tile[i] = lane[i][LANE_TILE];
@@ -76,7 +76,7 @@ module fmu_intake
 
   // Fold the key into its hash
   always_comb begin
-    for (int i = 0; i < LANES; i++) begin
+    for (int i = 0; i < PORT_LANES; i++) begin
       hash[i] = '0;
       for (int k = 0; k < KEY_BITS; k++) begin
         hash[i][k % HASH_BITS] = hash[i][k % HASH_BITS] ^ key[i][k];
@@ -87,7 +87,7 @@ module fmu_intake
   // Reject inverted depth ranges
   // An inverted range breaks the rasterizer's rules, so such a quad is never merged.
   always_comb begin
-    for (int i = 0; i < LANES; i++) begin
+    for (int i = 0; i < PORT_LANES; i++) begin
       depth_ok[i] = zmin[i] <= zmax[i];
     end
   end
@@ -98,16 +98,16 @@ module fmu_intake
     reference_prim[0] = last_prim;
     reference_key[0] = last_key;
     reference_known[0] = last_known;
-    for (int j = 1; j < LANES; j++) begin
+    for (int j = 1; j < PORT_LANES; j++) begin
       reference_prim[j] = prim[j-1];
       reference_key[j] = key[j-1];
       reference_known[j] = 1'b1;
     end
-    for (int j = 0; j < LANES; j++) begin
+    for (int j = 0; j < PORT_LANES; j++) begin
       prim_next[j] = reference_prim[j] + 24'd1;
     end
-    for (int i = 0; i < LANES; i++) begin
-      for (int j = 0; j < LANES; j++) begin
+    for (int i = 0; i < PORT_LANES; i++) begin
+      for (int j = 0; j < PORT_LANES; j++) begin
         same_prim[i][j] = 1'b0;
         next_prim[i][j] = 1'b0;
         same_key[i][j] = 1'b0;
@@ -124,8 +124,8 @@ module fmu_intake
   // A lane of the current primitive takes the flag of that primitive's first quad,
   // which was compared with the primitive before it.
   always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      for (int j = 0; j < LANES; j++) begin
+    for (int i = 0; i < PORT_LANES; i++) begin
+      for (int j = 0; j < PORT_LANES; j++) begin
         newest[i][j] = 1'b0;
         if (j <= i) begin
           newest[i][j] = !same_prim[i][j];
@@ -144,7 +144,7 @@ module fmu_intake
 
   // Check the key against the older primitive
   always_comb begin
-    for (int i = 0; i < LANES; i++) begin
+    for (int i = 0; i < PORT_LANES; i++) begin
       prev_ok[i] = last_ok;
       for (int j = 0; j <= i; j++) begin
         if (newest[i][j]) begin
@@ -161,7 +161,7 @@ module fmu_intake
       last_ok <= 1'b0;
     end else if (pop && group_valid && (|live)) begin
       last_known <= 1'b1;
-      for (int i = 0; i < LANES; i++) begin
+      for (int i = 0; i < PORT_LANES; i++) begin
         if (live[i]) begin
           last_ok <= prev_ok[i];
         end
@@ -171,7 +171,7 @@ module fmu_intake
 
   always_ff @(posedge clk) begin
     if (pop && group_valid) begin
-      for (int i = 0; i < LANES; i++) begin
+      for (int i = 0; i < PORT_LANES; i++) begin
         if (live[i]) begin
           last_prim <= prim[i];
           last_key <= key[i];
@@ -182,7 +182,7 @@ module fmu_intake
 
   // Pack the lanes
   always_comb begin
-    for (int i = 0; i < LANES; i++) begin
+    for (int i = 0; i < PORT_LANES; i++) begin
       quad[i].valid = live[i];
       quad[i].tile_end = tile_end[i];
       quad[i].tile = tile[i];

@@ -73,7 +73,7 @@ module fmu_merge
   end
 
   // Forward the newest scoreboard write
-  // The banks miss the writes of the three groups ahead, so the history is taken newest first.
+  // The banks miss the writes of the three runs ahead, so the history is taken newest first.
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       entry[i] = merge_entry[i];
@@ -238,7 +238,7 @@ module fmu_merge
 
   // Update entry validity
   // Every entry of a tile slot is cleared at its tile end, and an allocation after it
-  // in the group sets its own entry again.
+  // in the run sets its own entry again.
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_valid <= '0;

@@ -3,34 +3,34 @@
 module fmu_pipe
   import fmu_pkg::*;
 (
-  input  logic                              clk,
-  input  logic                              rst,
-  input  logic                              rast_valid,
-  output logic                              rast_ready,
-  input  logic [639:0]                      rast_data,
-  input  logic                              merge_enable,
-  input  logic [15:0]                       depth_tol,
-  input  logic [15:0]                       idle_timeout,
-  input  logic [7:0]                        ring_head,
-  input  logic                              retire_busy,
-  input  logic                              queue_nearly_full,
-  output logic [3:0][3:0][1:0]              pq_op,
-  output logic [3:0][3:0][7:0]              pq_slot,
-  output logic [3:0][3:0][15:0]             pq_coverage,
-  output logic [3:0][126:0]                 pq_record,
-  output logic [255:0]                      pq_close,
-  output logic [2:0]                        ev_quads_in,
-  output logic [2:0]                        ev_merges,
-  output logic [2:0]                        ev_splits,
-  output logic                              ev_bank_stall,
-  output logic                              ev_ring_stall,
-  output logic [8:0]                        ring_count,
-  output logic                              intake_held,
-  output logic                              s3_waiting
+  input  logic                                        clk,
+  input  logic                                        rst,
+  input  logic                                        rast_valid,
+  output logic                                        rast_ready,
+  input  logic [PORT_LANES*LANE_BITS-1:0]             rast_data,
+  input  logic                                        merge_enable,
+  input  logic [15:0]                                 depth_tol,
+  input  logic [15:0]                                 idle_timeout,
+  input  logic [7:0]                                  ring_head,
+  input  logic                                        retire_busy,
+  input  logic                                        queue_nearly_full,
+  output logic [PQ_PAIRS-1:0][LANES-1:0][1:0]         pq_op,
+  output logic [PQ_PAIRS-1:0][LANES-1:0][7:0]         pq_slot,
+  output logic [PQ_PAIRS-1:0][LANES-1:0][15:0]        pq_coverage,
+  output logic [LANES-1:0][126:0]                     pq_record,
+  output logic [255:0]                                pq_close,
+  output logic [2:0]                                  ev_quads_in,
+  output logic [2:0]                                  ev_merges,
+  output logic [2:0]                                  ev_splits,
+  output logic                                        ev_bank_stall,
+  output logic                                        ev_ring_stall,
+  output logic [8:0]                                  ring_count,
+  output logic                                        intake_held,
+  output logic                                        s3_waiting
 );
 
   logic                                  group_valid;
-  quad_t [LANES-1:0]                     intake_quad;
+  quad_t [PORT_LANES-1:0]                intake_quad;
   logic                                  pop;
   logic                                  stall;
   logic                                  advance;

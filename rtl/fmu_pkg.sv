@@ -3,7 +3,9 @@
 package fmu_pkg;
 
   // Sizes
-  localparam int LANES = 4;
+  localparam int LANES = 2;
+  localparam int PORT_LANES = 4;
+  localparam int LANE_SETS = (PORT_LANES + LANES - 1) / LANES;
   localparam int LANE_BITS = 160;
   localparam int RECORD_BITS = 128;
   localparam int SLOTS = 256;

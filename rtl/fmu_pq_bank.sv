@@ -24,10 +24,10 @@ module fmu_pq_bank
   localparam int POINTER_BITS = $clog2(PQ_QUEUE_DEPTH);
   localparam int COUNT_BITS = POINTER_BITS + 1;
 
-  // Two groups can still push after S3 has seen the flag: the one in S4 and
-  // the one that S3 releases in the same cycle. Each adds at most three
-  // entries net, so the flag is raised above depth minus six.
-  localparam int NEARLY_FULL_LEVEL = PQ_QUEUE_DEPTH - 6;
+  // Two runs can still push after S3 has seen the flag: the one in S4 and
+  // the one that S3 releases in the same cycle. Each adds at most one entry
+  // net less than its lanes, so the flag is raised that far below the depth.
+  localparam int NEARLY_FULL_LEVEL = PQ_QUEUE_DEPTH - 2 * (LANES - 1);
 
   logic [LANES-1:0] pair_hit;
   logic [LANES-1:0] side_hit;
@@ -116,7 +116,7 @@ module fmu_pq_bank
   assign drain_coverage = entry_coverage[read_pointer];
 
   // Gather the allocation and the first merge
-  // Allocations of one group take consecutive slots, so at most one lane
+  // Allocations of one run take consecutive slots, so at most one lane
   // allocates in this pair.
   always_comb begin
     allocate_address = '0;
@@ -173,7 +173,14 @@ module fmu_pq_bank
     end
   end
 
-  assign push_count = COUNT_BITS'(push_hit[0]) + COUNT_BITS'(push_hit[1]) + COUNT_BITS'(push_hit[2]) + COUNT_BITS'(push_hit[3]);
+  // Count the queued merges
+  always_comb begin
+    push_count = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      push_count = push_count + COUNT_BITS'(push_hit[lane]);
+    end
+  end
+
   assign queue_count_next = queue_count + push_count - COUNT_BITS'(pop);
   assign nearly_full_next = (queue_count_next > COUNT_BITS'(NEARLY_FULL_LEVEL));
 

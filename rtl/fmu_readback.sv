@@ -35,7 +35,7 @@ module fmu_readback
   end
 
   // Find the writes that the read missed
-  // The merge stage passes its group to the history on the same edge, so its lanes
+  // The merge stage passes its run to the history on the same edge, so its lanes
   // become the newest write.
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
@@ -61,7 +61,7 @@ module fmu_readback
     end
   end
 
-  // Follow the group through the read
+  // Follow the run through the read
   always_ff @(posedge clk) begin
     if (advance) begin
       read_quad <= route_quad;
@@ -82,7 +82,7 @@ module fmu_readback
     end
   end
 
-  // Keep the read words of a held group
+  // Keep the read words of a held run
   // The banks are read again while the route stage waits, so the words are taken on
   // the first stalled edge.
   always_ff @(posedge clk) begin
@@ -91,7 +91,7 @@ module fmu_readback
     end
   end
 
-  // Register the group for the merge stage
+  // Register the run for the merge stage
   always_ff @(posedge clk) begin
     if (advance) begin
       merge_quad <= read_quad;

@@ -67,11 +67,17 @@ module fmu_retire
     end
   end
 
-  assign take_count = 3'(take[0]) + 3'(take[1]) + 3'(take[2]) + 3'(take[3]);
+  always_comb begin
+    take_count = '0;
+    for (int index = 0; index < LANES; index++) begin
+      take_count = take_count + 3'(take[index]);
+    end
+  end
+
   assign issue = take[0] & (credits != 3'd0);
 
   // Advance the issue pointers
-  // The take mask is a prefix, so each pointer moves to one of four sums
+  // The take mask is a prefix, so each pointer moves to one of LANES sums
   // prepared from the flops.
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -80,14 +86,11 @@ module fmu_retire
       end
     end else if (issue) begin
       for (int index = 0; index < LANES; index++) begin
-        if (take[3]) begin
-          candidate[index] <= candidate[index] + SLOT_BITS'(4);
-        end else if (take[2]) begin
-          candidate[index] <= candidate[index] + SLOT_BITS'(3);
-        end else if (take[1]) begin
-          candidate[index] <= candidate[index] + SLOT_BITS'(2);
-        end else begin
-          candidate[index] <= candidate[index] + SLOT_BITS'(1);
+        candidate[index] <= candidate[index] + SLOT_BITS'(1);
+        for (int step = 1; step < LANES; step++) begin
+          if (take[step]) begin
+            candidate[index] <= candidate[index] + SLOT_BITS'(step + 1);
+          end
         end
       end
     end

@@ -3,61 +3,101 @@
 module fmu_route
   import fmu_pkg::*;
 (
-  input  logic                       clk,
-  input  logic                       rst,
-  input  logic                       advance,
-  input  logic                       group_valid,
-  input  quad_t [LANES-1:0]          quad,
-  output logic                       pop,
-  output quad_t [LANES-1:0]          route_quad,
-  output logic [BANKS-1:0]           read_enable,
+  input  logic                             clk,
+  input  logic                             rst,
+  input  logic                             advance,
+  input  logic                             group_valid,
+  input  quad_t [PORT_LANES-1:0]           quad,
+  output logic                             pop,
+  output quad_t [LANES-1:0]                route_quad,
+  output logic [BANKS-1:0]                 read_enable,
   output logic [BANKS-1:0][INDEX_BITS-1:0] read_address,
-  output logic [2:0]                 quads_in,
-  output logic                       bank_stall,
-  output logic                       intake_held
+  output logic [2:0]                       quads_in,
+  output logic                             bank_stall,
+  output logic                             intake_held
 );
 
-  logic [LANES-2:0]      sent;
-  logic [LANES-1:0]      issued;
-  logic [BANK_BITS-1:0]  bank [LANES];
-  logic [INDEX_BITS-1:0] index [LANES];
-  logic [LANES-1:0]      blocked;
-  logic [LANES-1:0]      in_run;
+  logic [PORT_LANES-2:0] sent;
+  logic [PORT_LANES-1:0] issued;
+  logic [PORT_LANES-1:0] waiting;
+  logic [LANE_SETS-1:0]  set_waiting;
+  logic [LANE_SETS-1:0]  set_select;
+  logic [PORT_LANES-1:0] selected;
+  logic [BANK_BITS-1:0]  bank [PORT_LANES];
+  logic [INDEX_BITS-1:0] index [PORT_LANES];
+  logic [PORT_LANES-1:0] blocked;
+  logic [PORT_LANES-1:0] in_run;
   logic                  last_run;
+  logic                  bank_cut;
+  quad_t [LANES-1:0]     set_quad;
+  logic [LANES-1:0]      set_run;
   logic [BANKS-1:0]      bank_used;
   logic [INDEX_BITS-1:0] bank_index [BANKS];
   logic [2:0]            live_count;
 
   // Place each lane on its bank
   always_comb begin
-    for (int i = 0; i < LANES; i++) begin
+    for (int i = 0; i < PORT_LANES; i++) begin
       bank[i] = {quad[i].qy[0], quad[i].qx[0]};
       index[i] = {quad[i].tile, quad[i].qy[3:1], quad[i].qx[3:1]};
     end
   end
 
-  // Cut the group into runs without a repeated bank
+  // Pick the first lane set with work left
+  // A set without a valid quad or a tile end is skipped, so it takes no cycle.
+  assign issued = {1'b0, sent};
+
   always_comb begin
-    for (int k = 0; k < LANES; k++) begin
+    for (int i = 0; i < PORT_LANES; i++) begin
+      waiting[i] = !issued[i] && (quad[i].valid || quad[i].tile_end);
+    end
+    for (int n = 0; n < LANE_SETS; n++) begin
+      set_waiting[n] = 1'b0;
+      for (int j = 0; j < LANES; j++) begin
+        if ((n * LANES + j < PORT_LANES) && waiting[n * LANES + j]) begin
+          set_waiting[n] = 1'b1;
+        end
+      end
+    end
+    for (int n = 0; n < LANE_SETS; n++) begin
+      set_select[n] = set_waiting[n];
+      for (int m = 0; m < n; m++) begin
+        if (set_waiting[m]) begin
+          set_select[n] = 1'b0;
+        end
+      end
+    end
+    for (int i = 0; i < PORT_LANES; i++) begin
+      selected[i] = set_select[i / LANES];
+    end
+  end
+
+  // Cut the set into runs without a repeated bank
+  always_comb begin
+    for (int k = 0; k < PORT_LANES; k++) begin
       blocked[k] = 1'b0;
-      for (int m = 0; m < k; m++) begin
+      for (int m = (k / LANES) * LANES; m < k; m++) begin
         if (!issued[m] && quad[m].valid && quad[k].valid && (bank[m] == bank[k])) begin
           blocked[k] = 1'b1;
         end
       end
     end
-    for (int k = 0; k < LANES; k++) begin
-      in_run[k] = !issued[k];
-      for (int m = 0; m <= k; m++) begin
+    for (int k = 0; k < PORT_LANES; k++) begin
+      in_run[k] = selected[k] && !issued[k];
+      for (int m = (k / LANES) * LANES; m <= k; m++) begin
         if (!issued[m] && blocked[m]) begin
           in_run[k] = 1'b0;
         end
       end
     end
     last_run = 1'b1;
-    for (int k = 0; k < LANES; k++) begin
-      if (!issued[k] && blocked[k]) begin
+    bank_cut = 1'b0;
+    for (int k = 0; k < PORT_LANES; k++) begin
+      if (waiting[k] && !in_run[k]) begin
         last_run = 1'b0;
+      end
+      if (selected[k] && !issued[k] && blocked[k]) begin
+        bank_cut = 1'b1;
       end
     end
   end
@@ -66,8 +106,6 @@ module fmu_route
 
   // Track the lanes already sent
   // The last lane always goes with the last run, so it needs no flag.
-  assign issued = {1'b0, sent};
-
   always_ff @(posedge clk) begin
     if (rst) begin
       sent <= '0;
@@ -75,7 +113,22 @@ module fmu_route
       if (last_run) begin
         sent <= '0;
       end else begin
-        sent <= sent | in_run[LANES-2:0];
+        sent <= sent | in_run[PORT_LANES-2:0];
+      end
+    end
+  end
+
+  // Move the selected set onto the pipeline lanes
+  // The lane data needs no clearing, because the run flags mark the lanes that count.
+  always_comb begin
+    for (int j = 0; j < LANES; j++) begin
+      set_quad[j] = quad[j];
+      set_run[j] = in_run[j];
+      for (int n = 1; n < LANE_SETS; n++) begin
+        if (set_select[n] && (n * LANES + j < PORT_LANES)) begin
+          set_quad[j] = quad[n * LANES + j];
+          set_run[j] = in_run[n * LANES + j];
+        end
       end
     end
   end
@@ -85,7 +138,7 @@ module fmu_route
     for (int b = 0; b < BANKS; b++) begin
       bank_used[b] = 1'b0;
       bank_index[b] = '0;
-      for (int i = 0; i < LANES; i++) begin
+      for (int i = 0; i < PORT_LANES; i++) begin
         if (group_valid && in_run[i] && quad[i].valid && (bank[i] == BANK_BITS'(b))) begin
           bank_used[b] = 1'b1;
           bank_index[b] = index[i];
@@ -102,17 +155,17 @@ module fmu_route
       for (int b = 0; b < BANKS; b++) begin
         read_address[b] <= bank_index[b];
       end
-      for (int i = 0; i < LANES; i++) begin
-        route_quad[i] <= quad[i];
-        route_quad[i].valid <= group_valid && in_run[i] && quad[i].valid;
-        route_quad[i].tile_end <= group_valid && in_run[i] && quad[i].tile_end;
+      for (int j = 0; j < LANES; j++) begin
+        route_quad[j] <= set_quad[j];
+        route_quad[j].valid <= group_valid && set_run[j] && set_quad[j].valid;
+        route_quad[j].tile_end <= group_valid && set_run[j] && set_quad[j].tile_end;
       end
     end
     if (rst) begin
       read_enable <= '0;
-      for (int i = 0; i < LANES; i++) begin
-        route_quad[i].valid <= 1'b0;
-        route_quad[i].tile_end <= 1'b0;
+      for (int j = 0; j < LANES; j++) begin
+        route_quad[j].valid <= 1'b0;
+        route_quad[j].tile_end <= 1'b0;
       end
     end
   end
@@ -120,7 +173,7 @@ module fmu_route
   // Count the quads taken
   always_comb begin
     live_count = '0;
-    for (int i = 0; i < LANES; i++) begin
+    for (int i = 0; i < PORT_LANES; i++) begin
       live_count = live_count + {2'b00, quad[i].valid};
     end
   end
@@ -133,7 +186,7 @@ module fmu_route
       intake_held <= 1'b0;
     end else begin
       quads_in <= pop ? live_count : 3'd0;
-      bank_stall <= group_valid && advance && !last_run;
+      bank_stall <= group_valid && advance && bank_cut;
       intake_held <= group_valid && !pop;
     end
   end

@@ -28,6 +28,10 @@ module fmu_slot_table
   output logic [8:0]                          ring_count
 );
 
+  // New slots spread over the words of their low slot bits
+  localparam int SPREAD_BITS = $clog2(LANES);
+  localparam int SPREAD = 1 << SPREAD_BITS;
+
   // An open slot is at most one primitive behind the merge stage, because it closes
   // when it falls two behind.
   logic [SLOTS-1:0]                 open;
@@ -50,14 +54,14 @@ module fmu_slot_table
   logic [SLOTS-1:0]                 head_hot;
   logic [SLOTS-1:0]                 head_close;
   logic [SLOTS-1:0]                 tail_hot;
-  logic [3:0][SLOTS-1:0]            offset_hot;
+  logic [LANES-1:0][SLOTS-1:0]      offset_hot;
   logic [LANES-1:0][1:0]            order;
   logic [2:0]                       allocate_count;
-  logic [3:0]                       taken;
-  logic [3:0]                       reserved;
-  logic [3:0][POSITION_BITS-1:0]    rotated_position;
-  logic [3:0]                       rotated_close;
-  logic [3:0]                       rotated_behind;
+  logic [LANES-1:0]                 taken;
+  logic [LANES-1:0]                 reserved;
+  logic [SPREAD-1:0][POSITION_BITS-1:0] rotated_position;
+  logic [SPREAD-1:0]                rotated_close;
+  logic [SPREAD-1:0]                rotated_behind;
   logic [SLOTS-1:0]                 window;
   logic [SLOTS-1:0]                 fresh;
   logic [LANES-1:0][SLOTS-1:0]      owner_hot;
@@ -76,7 +80,7 @@ module fmu_slot_table
     ring_empty = (occupied == '0) && !retire_busy;
   end
 
-  // Hold the group while it does not fit
+  // Hold the run while it does not fit
   assign stall = group_live && (ring_short || queue_nearly_full);
   assign pass = !stall;
 
@@ -87,7 +91,7 @@ module fmu_slot_table
     for (int i = 0; i < LANES; i++) begin
       owner_hot[i] = decode_slot(owner[i]);
     end
-    for (int c = 0; c < 4; c++) begin
+    for (int c = 0; c < LANES; c++) begin
       for (int s = 0; s < SLOTS; s++) begin
         offset_hot[c][s] = tail_hot[(s - c + SLOTS) % SLOTS];
       end
@@ -111,7 +115,7 @@ module fmu_slot_table
       new_slot[i] = tail + {6'd0, allocate_count[1:0]};
       allocate_count = allocate_count + {2'b00, allocate[i]};
     end
-    for (int c = 0; c < 4; c++) begin
+    for (int c = 0; c < LANES; c++) begin
       taken[c] = allocate_count > c[2:0];
       reserved[c] = live_count > c[2:0];
     end
@@ -119,14 +123,14 @@ module fmu_slot_table
 
   // Steer lane data to the slots by their low bits
   // Slot tail+c takes the lane with order c, so each slot only needs the word of its
-  // own low two bits.
+  // own low slot bits.
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < SPREAD; k++) begin
       rotated_position[k] = '0;
       rotated_close[k] = 1'b0;
       rotated_behind[k] = 1'b0;
       for (int i = 0; i < LANES; i++) begin
-        if (allocate[i] && ((tail[1:0] + order[i]) == k[1:0])) begin
+        if (allocate[i] && (SPREAD_BITS'(tail + SLOT_BITS'(order[i])) == SPREAD_BITS'(k))) begin
           rotated_position[k] = position[i];
           rotated_close[k] = allocate_close[i] || (allocate_age[i] == 2'd2) || ((order[i] == 2'd0) && ring_empty);
           rotated_behind[k] = allocate_age[i] == 2'd1;
@@ -135,12 +139,12 @@ module fmu_slot_table
     end
   end
 
-  // Mark the slots taken by this group
+  // Mark the slots taken by this run
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       window[s] = 1'b0;
       fresh[s] = 1'b0;
-      for (int c = 0; c < 4; c++) begin
+      for (int c = 0; c < LANES; c++) begin
         if (offset_hot[c][s] && reserved[c]) begin
           window[s] = 1'b1;
         end
@@ -189,7 +193,7 @@ module fmu_slot_table
       expire[s] = (age_step == 2'd2) || ((age_step == 2'd1) && behind[s]);
       ended[s] = tile_close[slot_position[s][POSITION_BITS-1]];
       if (pass) begin
-        close[s] = (open[s] && (ended[s] || expire[s] || head_close[s] || idle_close || owner_hit[s])) || (fresh[s] && rotated_close[s % 4]);
+        close[s] = (open[s] && (ended[s] || expire[s] || head_close[s] || idle_close || owner_hit[s])) || (fresh[s] && rotated_close[s % SPREAD]);
       end else begin
         close[s] = open[s] && head_close[s];
       end
@@ -213,8 +217,8 @@ module fmu_slot_table
     if (pass) begin
       for (int s = 0; s < SLOTS; s++) begin
         if (window[s]) begin
-          slot_position[s] <= rotated_position[s % 4];
-          behind[s] <= rotated_behind[s % 4];
+          slot_position[s] <= rotated_position[s % SPREAD];
+          behind[s] <= rotated_behind[s % SPREAD];
         end else if (age_step != 2'd0) begin
           behind[s] <= 1'b1;
         end

@@ -27,9 +27,9 @@ module fmu_update
   output logic                                  ev_ring_stall
 );
 
-  // Shift the write history with each group
-  // A held group keeps seeing the same three writes, so the history moves only when
-  // the merge stage passes a group on.
+  // Shift the write history with each run
+  // A held run keeps seeing the same three writes, so the history moves only when
+  // the merge stage passes a run on.
   // The oldest write needs no address, because its match is found a stage earlier.
   always_ff @(posedge clk) begin
     if (rst) begin
