@@ -239,27 +239,102 @@ $(POWER_SOURCES): $(FINAL_DEF) $(PROJECT_DIR)/scripts/power_sources.tcl
 
 power_sources: $(POWER_SOURCES)
 
-# Hand-off views: abstract, a timing model for each corner in its own session, netlist, parasitics,
-# constraints and GDS. The models are written without the driving cells of the constraints, which
-# would count the clock port's driver into every arc
-VIEWS_DIR = $(PROJECT_DIR)/build/views
-VIEW_CONSTRAINTS = $(VIEWS_DIR)/constraints
+# Hand-off views, from the final routed database with its ECO stages. Every input is a variable,
+# so that the views can also be written from another run's results
+VIEWS_RESULTS ?= $(RESULTS_DIR)
+VIEWS_ODB ?= $(VIEWS_RESULTS)/6_final.odb
+VIEWS_DEF ?= $(VIEWS_RESULTS)/6_final.def
+VIEWS_NETLIST ?= $(VIEWS_RESULTS)/6_final.v
+VIEWS_GDS ?= $(VIEWS_RESULTS)/6_final.gds
+VIEWS_DIR ?= $(PROJECT_DIR)/build/views
+VIEWS_WORK ?= $(PROJECT_DIR)/build/views_work
+VIEW_CORNERS = SS TT FF
+VIEW_MODES = func shift
+VIEW_INTERFACES = rast_ disp_ axi_ rst_n
+VIEW_MODEL_SDC = $(VIEWS_WORK)/$(DESIGN_NAME)_func_model.sdc
+VIEW_TOP_LAYER = $(MAX_ROUTING_LAYER)
+VIEW_SUPPLY_LAYER = M7
+VIEW_LIBS = case $$corner in SS) libs="$(SLOW_LIB_FILES)" ;; TT) libs="$(TT_LIB_FILES) $(ADDITIONAL_LIBS)" ;; \
+	FF) libs="$(FAST_LIB_FILES)" ;; esac
+VIEWS_RUN = ODB_FILE=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_DIR) $(PNR_CMD) $(PROJECT_DIR)/flow/views.tcl
 
-views: $(RESULTS_DIR)/6_final.gds
-	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEW_CONSTRAINTS)
-	for file in $(SDC_INPUTS); do sed '/set_driving_cell/d' $$file > $(VIEW_CONSTRAINTS)/$$(basename $$file); done
-	@status=0; first=1; for corner in SS TT FF; do \
-	  case $$corner in SS) libs="$(SLOW_LIB_FILES)" ;; TT) libs="$(TT_LIB_FILES) $(ADDITIONAL_LIBS)" ;; FF) libs="$(FAST_LIB_FILES)" ;; esac; \
-	  CORNER=$$corner LIB_FILES="$$libs" ODB_FILE=$(RESULTS_DIR)/6_final.odb SDC_FILE=$(VIEW_CONSTRAINTS)/$(DESIGN_NAME)_func.sdc \
-	  SPEF_FILE=$(RESULTS_DIR)/6_final.spef VIEWS_DIR=$(VIEWS_DIR) WRITE_SHARED_VIEWS=$$first \
-	  $(PNR_CMD) $(PROJECT_DIR)/flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 || status=1; \
-	  grep -E "^Views|FAIL|Error" $(VIEWS_DIR)/views_$$corner.log; first=0; \
-	done; exit $$status
-	cp $(RESULTS_DIR)/6_final.v $(VIEWS_DIR)/$(DESIGN_NAME).v
-	cp $(RESULTS_DIR)/6_final.spef $(VIEWS_DIR)/$(DESIGN_NAME).spef
-	cp $(RESULTS_DIR)/6_final.sdc $(VIEWS_DIR)/$(DESIGN_NAME).sdc
-	cp $(RESULTS_DIR)/6_final.gds $(VIEWS_DIR)/$(DESIGN_NAME).gds
+.PHONY: views check-views compare-views test-views
+
+# The constraints of each mode are written flat, and the timing models come from the functional
+# ones without driving cells, which would count the clock port's driver into every arc
+views: $(VIEWS_GDS)
+	@rm -rf $(VIEWS_DIR) $(VIEWS_WORK) && mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	@echo "Views of $(VIEWS_ODB) into $(VIEWS_DIR)"
+	@for mode in $(VIEW_MODES); do \
+	  VIEW=sdc MODE=$$mode SDC_FILE=$(PROJECT_DIR)/constraints/$(DESIGN_NAME)_$$mode.sdc LIB_FILES="$(SLOW_LIB_FILES)" \
+	  $(VIEWS_RUN) > $(VIEWS_WORK)/sdc_$$mode.log 2>&1 || { tail $(VIEWS_WORK)/sdc_$$mode.log; exit 1; }; \
+	  grep "^Views" $(VIEWS_WORK)/sdc_$$mode.log; \
+	done
+	@if grep -nE "^[[:space:]]*source|/opt/|at_mean_arrival|mean_clock_arrival" $(VIEWS_DIR)/*.sdc; then \
+	  echo "Views: FAIL, the constraints above are not flat"; exit 1; fi
+	sed '/^set_driving_cell/d' $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc > $(VIEW_MODEL_SDC)
+	@VIEW=lef LIB_FILES="$(SLOW_LIB_FILES)" READBACK_SDC=$(VIEWS_DIR)/$(DESIGN_NAME)_shift.sdc \
+	  $(VIEWS_RUN) > $(VIEWS_WORK)/lef.log 2>&1 || { tail $(VIEWS_WORK)/lef.log; exit 1; }
+	@grep "^Views" $(VIEWS_WORK)/lef.log
+	@for corner in $(VIEW_CORNERS); do \
+	  $(VIEW_LIBS); \
+	  VIEW=model CORNER=$$corner LIB_FILES="$$libs" SDC_FILE=$(VIEW_MODEL_SDC) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  $(VIEWS_RUN) > $(VIEWS_WORK)/model_$$corner.log 2>&1 || { tail $(VIEWS_WORK)/model_$$corner.log; exit 1; }; \
+	  grep "^Views" $(VIEWS_WORK)/model_$$corner.log; \
+	done
+	cp $(VIEWS_NETLIST) $(VIEWS_DIR)/$(DESIGN_NAME).v
+	cp $(VIEWS_GDS) $(VIEWS_DIR)/$(DESIGN_NAME).gds
+	@$(MAKE) --no-print-directory check-views
 	@ls $(VIEWS_DIR)
+
+# Checks of the views: layers of the GDS, the abstract read back and placed, each model against the block
+check-views: compare-views
+	python3 $(PROJECT_DIR)/scripts/check_gds_layers.py $(VIEWS_DIR)/$(DESIGN_NAME).gds \
+	  $(PLATFORM_DIR)/KLayout $(wildcard $(FLOW_HOME)/platforms/asap7/KLayout)
+	@$(VIEW_ABSTRACT_ENV) ABSTRACT_LEF=$(VIEWS_DIR)/$(DESIGN_NAME).lef \
+	  $(PNR_CMD) $(PROJECT_DIR)/scripts/check_abstract.tcl > $(VIEWS_WORK)/check_abstract.log 2>&1; status=$$?; \
+	  grep "^Abstract" $(VIEWS_WORK)/check_abstract.log; exit $$status
+
+VIEW_ABSTRACT_ENV = LEF_FILES="$(TECH_LEF_FILE) $(CELL_LEF_FILES)" DEF_FILE=$(VIEWS_DEF) NETLIST=$(VIEWS_NETLIST) WORK_DIR=$(VIEWS_WORK) \
+	WEST_PIN_PREFIXES="$(WEST_PIN_PREFIXES)" EAST_PIN_PREFIXES="$(EAST_PIN_PREFIXES)" \
+	SOUTH_PIN_PREFIXES="$(SOUTH_PIN_PREFIXES)" PIN_LAYERS_EAST_WEST="$(PIN_LAYERS_EAST_WEST)" \
+	PIN_LAYERS_SOUTH="$(PIN_LAYERS_SOUTH)" SUPPLY_LAYER=$(VIEW_SUPPLY_LAYER) TOP_LAYER=$(VIEW_TOP_LAYER)
+VIEW_COMPARE_ENV = ODB_FILE=$(VIEWS_ODB) SDC_FILE=$(VIEW_MODEL_SDC) INTERFACES="$(VIEW_INTERFACES)" CLOCK_PORT=clk
+
+compare-views:
+	@status=0; for corner in $(VIEW_CORNERS); do \
+	  $(VIEW_LIBS); \
+	  CORNER=$$corner LIB_FILES="$$libs" SPEF_FILE=$(VIEWS_DIR)/$(DESIGN_NAME)_$$corner.spef \
+	  MODEL_FILE=$(VIEWS_DIR)/$(DESIGN_NAME)_$$corner.lib $(VIEW_COMPARE_ENV) \
+	  $(PNR_CMD) $(PROJECT_DIR)/scripts/compare_views.tcl > $(VIEWS_WORK)/compare_$$corner.log 2>&1 || status=1; \
+	  grep -E "^Compare|^Error" $(VIEWS_WORK)/compare_$$corner.log; \
+	done; exit $$status
+
+# Each view check on its bad input, which it must fail for the reason that the input carries
+VIEW_CASES = $(PROJECT_DIR)/tests/cases
+test-views:
+	@test -f $(VIEWS_DIR)/$(DESIGN_NAME)_SS.lib || { echo "No views in $(VIEWS_DIR): run make views first"; exit 1; }
+	@mkdir -p $(VIEWS_WORK)/cases
+	@if python3 $(PROJECT_DIR)/scripts/check_gds_layers.py $(VIEW_CASES)/gds_m8_strap.gds $(PLATFORM_DIR)/KLayout \
+	  > $(VIEWS_WORK)/cases/gds.log 2>&1; then echo "Bad input gds_m8_strap.gds was not found"; exit 1; fi; \
+	grep -q "FAIL, shapes on 80/0" $(VIEWS_WORK)/cases/gds.log \
+	  || { cat $(VIEWS_WORK)/cases/gds.log; echo "Bad input gds_m8_strap.gds failed for another reason"; exit 1; }; \
+	echo "Bad input gds_m8_strap.gds found"
+	@sed -f $(VIEW_CASES)/abstract_rast_valid_m5.sed $(VIEWS_DIR)/$(DESIGN_NAME).lef > $(VIEWS_WORK)/cases/abstract.lef
+	@if $(VIEW_ABSTRACT_ENV) ABSTRACT_LEF=$(VIEWS_WORK)/cases/abstract.lef $(PNR_CMD) $(PROJECT_DIR)/scripts/check_abstract.tcl \
+	  > $(VIEWS_WORK)/cases/abstract.log 2>&1; then echo "Bad input abstract_rast_valid_m5.sed was not found"; exit 1; fi; \
+	grep "^Abstract: FAIL" $(VIEWS_WORK)/cases/abstract.log; \
+	grep -q "^Abstract: FAIL, rast_valid is on M5" $(VIEWS_WORK)/cases/abstract.log \
+	  || { echo "Bad input abstract_rast_valid_m5.sed failed for another reason"; exit 1; }; \
+	echo "Bad input abstract_rast_valid_m5.sed found"
+	@awk -f $(VIEW_CASES)/model_clock_driver.awk $(VIEWS_DIR)/$(DESIGN_NAME)_SS.lib > $(VIEWS_WORK)/cases/model_SS.lib
+	@if CORNER=SS LIB_FILES="$(SLOW_LIB_FILES)" SPEF_FILE=$(VIEWS_DIR)/$(DESIGN_NAME)_SS.spef \
+	  MODEL_FILE=$(VIEWS_WORK)/cases/model_SS.lib $(VIEW_COMPARE_ENV) $(PNR_CMD) $(PROJECT_DIR)/scripts/compare_views.tcl \
+	  > $(VIEWS_WORK)/cases/compare.log 2>&1; then echo "Bad input model_clock_driver.awk was not found"; exit 1; fi; \
+	grep -E "^Compare: .*FAIL" $(VIEWS_WORK)/cases/compare.log; \
+	grep -qE "^Compare: SS rast_ +setup .*FAIL$$" $(VIEWS_WORK)/cases/compare.log \
+	  || { echo "Bad input model_clock_driver.awk failed for another reason"; exit 1; }; \
+	echo "Bad input model_clock_driver.awk found"
 
 # Sign-off: the whole run of the sign-off command and the checks of this project
 signoff: $(RESULTS_DIR)/6_final.gds $(POWER_SOURCES) $(MACRO_POWER_VIEWS)

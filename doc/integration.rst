@@ -2,61 +2,28 @@ Fragment merging unit integration notes
 =======================================
 
 The fragment merging unit (``fmu``) is a flat hardened block that sits between
-the rasterizer and shader dispatch of one shader cluster, and the GPU places
-48 copies of it. It is built on the ASAP7 seven-layer stack, runs on one
-880 MHz clock and has no power domains. Its core is planned at about
-154 x 118 um (an estimate, see *Fragment merging unit plan*, section
-Floorplan), and the LEF abstract gives the real outline. Behaviour at the
-ports is specified in *Fragment merging unit interface*.
+the rasterizer and shader dispatch of one shader cluster. The GPU places 48
+copies of it. It is built on the ASAP7 seven-layer stack, which ends at M7,
+runs on one 880 MHz clock and has one supply. Behaviour at the ports is
+specified in *Fragment merging unit interface*, and the floorplan and clocking
+in *Fragment merging unit plan*.
 
-Hand-off views
---------------
-
-The Makefile builds every view from the routed database into ``build/``.
-None of them is committed.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 84
-
-   * - View
-     - Content
-   * - GDS
-     - Routed layout merged with the cells and the twelve macros. Metal M1 to
-       M7 only.
-   * - LEF abstract
-     - Outline, signal pins with their layers, VDD and VSS pins, and
-       obstructions on M1 to M7.
-   * - Liberty
-     - One timing model for each corner: SS (0.63 V, 100 C), TT (0.7 V, 25 C)
-       and FF (0.77 V, 0 C). Each is written from the routed block with one
-       corner loaded, from an SDC without the driving cells of the ports.
-       Paths inside the block are not in the model.
-   * - Netlist
-     - Final Verilog netlist with the scan chains stitched and the macros as
-       instances.
-   * - SPEF
-     - Parasitics extracted from the final layout, at maximum RC for the slow
-       corner and minimum RC for the fast one.
-   * - SDC
-     - The block's constraints for the ``func`` and ``shift`` modes.
-   * - Technology script
-     - The build-time script that derives the seven-layer set-up from the
-       installed kit, removing M8, M9, their vias and their extraction
-       entries. Use the same set-up at the chip level.
-
-The macros' timing view is typical-only and carries a 10% derate, and their
-power view is a placeholder. Figures that rest on them are estimates.
+Figures in this guide name the layout they were measured on. Figures marked
+"run r03" come from the last routed layout before the block moves to two
+internal lanes and a new die, and they will change. The outline of run r03 is
+195.210 x 150.120 um. Take the outline of your copy from its LEF abstract.
 
 Pins
 ----
 
 Every port is registered at the block boundary, and no combinational path
-crosses the block. The LEF abstract gives the exact pin positions.
+crosses the block. Pins are placed by the floorplan, by interface, on the
+edges and layers below. The counts and layers were read back from the
+abstract of run r03.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 10 10 12 28
+   :widths: 40 10 10 16 24
 
    * - Pins
      - Count
@@ -66,99 +33,79 @@ crosses the block. The LEF abstract gives the exact pin positions.
    * - ``rast_valid``, ``rast_ready``, ``rast_data[639:0]``
      - 642
      - west
-     - M4, M6
+     - M4 (321), M6 (321)
      - ``clk``
    * - ``disp_valid``, ``disp_ready``, ``disp_data[511:0]``
      - 514
      - east
-     - M4, M6
+     - M4 (257), M6 (257)
      - ``clk``
    * - ``axi_`` (AXI4-Lite slave and ``axi_aresetn``)
      - 107
      - south
-     - M5
+     - M5, M7
      - ``clk_axi`` (internal)
    * - ``axi_phase``
      - 1
      - south
-     - M5
+     - M5, M7
      - ``clk``
    * - ``clk``, ``rst_n``
      - 2
      - south
-     - M5
+     - M5, M7
      - ``clk``
    * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 17
      - south
-     - M5
+     - M5, M7
      - ``clk``
+   * - ``VDD``, ``VSS``
+     - 2
+     - over the core
+     - M7 straps
+     -
 
-The south pins lie between the scoreboard and pending-buffer macros. The
-block routes signals on M2 to M7 and its power grid on M6 and M7, and the
-stack ends at M7, so chip-level nets cannot cross over the block.
+The south pins lie between the scoreboard and pending-buffer macros, and
+alternate between M5 and M7 (64 and 63 pins in run r03). The block routes
+signals on M2 to M7 and its power grid on M6 and M7. The abstract blocks M1
+to M7 over the whole outline, so chip-level nets can neither cross the block
+nor drop into it.
 
 Clocks
 ------
 
-``clk`` is the only clock input. It runs at 880 MHz in functional operation
-and at 100 MHz in scan shift. The block builds one tree from the ``clk`` pin,
-with targets of at most 350 ps of insertion delay on ``clk``, 420 ps on
-``clk_axi`` and 80 ps of skew in each domain. The port registers are balanced
-to the mean arrival of the tree, and the rasterizer and dispatch neighbours
-must balance their port registers to the same arrival. The runs table gives
-the insertion delay of the latest layout.
+``clk`` is the only clock input. It runs at 880 MHz (1136 ps) in functional
+operation and at 100 MHz in scan shift. The block builds one tree from the
+``clk`` pin. Its targets are at most 350 ps of insertion delay on ``clk``,
+420 ps on ``clk_axi`` and 80 ps of skew in each domain. At SS, run r03 had
+246.9 ps of insertion and 18.5 ps of skew on ``clk``, and 239.6 ps and
+2.8 ps on ``clk_axi``.
 
-``clk_axi`` is made inside the block by a clock gate that passes every second
-``clk`` edge, and it does not leave the block. The AXI4-Lite master finds its
-edges from ``axi_phase``. It drives and samples the ``axi_`` ports only at the
-``clk`` edges that end a cycle in which ``axi_phase`` is high, which are the
-rising edges of ``clk_axi``. At the chip level these are two-cycle paths of
-``clk``. Time them against a divided clock on the master's side, or with a
-multicycle of 2 whose written reason is the ``axi_phase`` enable. ``clk_axi``
-stops while ``rst_n`` is low, and its first edge after release is given in
-*Fragment merging unit interface*, section Clocks.
-
-Resets
-------
-
-Both resets are synchronous and active low, so ``clk`` must run while they
-are asserted. Assert both together at power-up. The effect of each reset is
-specified in *Fragment merging unit interface*, section Resets.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 18 64
-
-   * - Reset
-     - Minimum length
-     - Notes
-   * - ``rst_n``
-     - 4 core cycles
-     - Block reset. Quads and records in flight are lost. ``clk_axi`` stops,
-       and the AXI4-Lite side keeps its state, so a transfer accepted before
-       the reset is answered afterwards with its original response.
-   * - ``axi_aresetn``
-     - 2 core cycles
-     - AXI4-Lite slave and configuration registers. Outstanding transfers
-       are abandoned. It takes effect also while ``rst_n`` is low.
-
-No port accepts a transfer while the logic behind it is in reset. Drive
-``axi_aresetn`` like the other ``axi_`` inputs, changing only at ``clk_axi``
-edges, because it is sampled inside by core-clock flip-flops.
+``clk_axi`` is made inside the block by a clock gate that passes every
+second ``clk`` pulse, and it does not leave the block. The AXI4-Lite master
+finds its edges from ``axi_phase``, which is high in the core cycle that
+ends on a ``clk_axi`` rising edge. The master must drive and sample the
+``axi_`` ports only at those edges. At the chip level these are two-cycle
+paths of ``clk``. Time them against a divided clock on the master's side, or
+with a multicycle of 2 whose written reason is the ``axi_phase`` enable.
+``clk_axi`` stops while ``rst_n`` is low, and its first edge after release
+is given in *Fragment merging unit interface*, section Clocks.
 
 Port timing budgets
 -------------------
 
 The budgets below are the time allowed outside the block. They count from
-the mean clock arrival at the block's port registers, with input and output
-``-min`` at 0. The block assumes a ``BUFx4_ASAP7_75t_R`` driving each input
-and a load of 5 fF on each output. A weaker driver or a larger load uses part
-of the budget, and the block's timing must then be rechecked.
+the mean clock arrival at the block's port registers, and every ``-min`` is
+0. The rasterizer and dispatch neighbours must balance their own port
+registers to the same arrival, which is about the insertion delay given
+above. The block assumes a ``BUFx4_ASAP7_75t_R`` driving each input and a
+load of 5 fF on each port. A weaker driver or a larger load uses part of the
+budget, and the block's timing must then be checked again.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 14 26 26
+   :widths: 34 18 24 24
 
    * - Ports
      - Clock
@@ -172,7 +119,7 @@ of the budget, and the block's timing must then be rechecked.
      - ``clk``
      - 570
      - 570
-   * - ``axi_``
+   * - ``axi_``, ``axi_aresetn`` included
      - ``clk_axi``
      - 910
      - 910
@@ -180,57 +127,311 @@ of the budget, and the block's timing must then be rechecked.
      - ``clk``
      -
      - 570
-   * - ``rst_n`` and ``scan_`` in ``func``
+   * - ``rst_n``, and ``scan_`` in ``func``
      - ``clk``
      - 510
      - 570
-   * - ``scan_`` in ``shift``
+   * - every port in ``shift``
      - ``clk`` at 10 ns
-     - 40% of the period
-     - 40% of the period
+     - 4000
+     - 4000
+
+Resets
+------
+
+Both resets are synchronous and active low, so ``clk`` must run while they
+are asserted. At power-up, start ``clk``, assert both resets together and
+hold them for at least 4 core cycles, then release them. The effect of each
+reset alone is specified in *Fragment merging unit interface*, section
+Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Reset
+     - Minimum length
+     - Effect at the ports
+   * - ``rst_n``
+     - 4 core cycles
+     - Quads and records in flight are lost. ``rast_ready`` is high two core
+       edges after release. ``clk_axi`` stops, and the AXI4-Lite ready and
+       valid outputs stay low until two ``clk_axi`` edges after release. A
+       transfer accepted before the reset is then answered with its original
+       response.
+   * - ``axi_aresetn``
+     - 2 core cycles
+     - The AXI4-Lite slave and the configuration registers are reset, and
+       outstanding transfers are abandoned. It takes effect also while
+       ``rst_n`` is low.
+
+No port accepts a transfer while the logic behind it is in reset. Drive
+``axi_aresetn`` like the other ``axi_`` inputs, changing only at ``clk_axi``
+edges, because core-clock flip-flops sample it inside the block.
 
 Power
 -----
 
-The supply pins are ``VDD`` and ``VSS``, at 0.7 V nominal. The block's grid
-is fed from the chip's bump field on M7 and assumes this bump plan:
+The supply pins are ``VDD`` and ``VSS`` at 0.7 V nominal, as M7 straps over
+the core. The chip feeds them from its bump field on M7, and the block
+assumes this bump plan:
 
-* VDD bumps and VSS bumps each lie on a 50 um square grid, the two grids
-  offset by half a pitch in x and y.
-* Pads are 16 um wide, and each feeds every M7 strap of its net under it.
-* The block's origin is at the fixed position on that field that the
-  power-grid script states.
+* VDD bumps and VSS bumps each lie on a 50 um square grid, the VSS grid
+  moved by half a pitch in x and y.
+* Pads are 16 um wide, and each pad feeds every M7 strap of its net under
+  it. Each such strap under a pad is one feed point.
+* The block's origin sits at the phase of that field which the power-source
+  script (``scripts/power_sources.tcl``) chooses from the layout.
 
-Place every copy of the block at that position plus a multiple of 50 um in x
-and y, so that each copy sees the same bumps over the same straps. At any
-other offset, the static IR analysis must be run again.
+Place every copy of the block at that phase plus a multiple of 50 um in x
+and y, so that each copy sees the same pads over the same straps. At any
+other offset, run the static IR analysis again.
 
-Static IR drop is limited to 2.5% per rail (17.5 mV at 0.7 V). The block is
-signed off against the whole 17.5 mV with its feed points at the bumps. If
-the chip puts a grid level between the bumps and the block, the drops of the
-two levels add, so the limit must be split between them. The block's limit
-is then tightened to its share and the block is checked again. Power for IR
-uses the estimates of 3.0 mW for each scoreboard macro and 2.0 mW for each
-pending-buffer macro (28 mW for the twelve), and the logic's power from the
-sustained workload. The runs table gives the latest total.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (run r03)
+     - VDD
+     - VSS
+   * - Pads over the block
+     - 16
+     - 12
+   * - Feed points
+     - 36
+     - 33
+   * - Current per pad, at 55.0 mW and 0.7 V (estimate)
+     - 4.9 mA
+     - 6.5 mA
+   * - Current per feed point (estimate)
+     - 2.2 mA
+     - 2.4 mA
+   * - Static IR drop, limit 2.5% (17.5 mV)
+     - placeholder, to be filled from the final run
+     - placeholder, to be filled from the final run
+
+The IR row is left open because the grid is being redone. Run r03 dropped
+8.99% on VDD and 8.49% on VSS, so the block does not meet the limit yet.
+The block is checked against the whole 17.5 mV with its feed points at the
+bumps. If the chip puts a grid level between the bumps and the block, the
+drops of the two levels add, and the block's limit must then be tightened to
+its share and the block checked again.
+
+The power estimate of run r03 is 55.0 mW at TT. It is an estimate, for two
+reasons. The SRAM macros have typical-only timing and power views, and their
+power is taken from the specification's estimates of 3.0 mW for each
+scoreboard macro and 2.0 mW for each pending-buffer macro (28 mW for the
+twelve). The logic's power is sign-off's estimate at TT, which was made
+without an activity file from the testbench.
 
 Scan
 ----
 
 The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``,
 stitched by location after placement. ``scan_en`` high selects shift, and
-``clk`` then runs at 100 MHz. The clock gate passes every edge while
-``scan_en`` is high, so the ``clk_axi`` registers shift with the rest.
-Hold ``scan_en`` low in functional operation. The RTL drives ``scan_out``
-low, so the chains exist only in the netlist. ASAP7's scan flop has an
-inverted output, so data can invert along a chain, and the netlist gives the
-order of each chain. With about 16,000 flip-flops (estimate), a chain is
-about 2,000 flops long.
+``clk`` then runs at 100 MHz. The clock gate of ``clk_axi`` passes every
+edge while ``scan_en`` is high, so every register shifts. Hold ``scan_en``
+low in functional operation. ASAP7's scan flop has an inverted output, so
+data can invert along a chain, and the netlist gives the order of each
+chain. In run r03 the chains held 1,673 and 1,674 flops each.
 
-Status
-------
+Hand-off views
+--------------
 
-The block is not signed off yet. The README carries the current state, the
-runs table the latest figures, and ``signoff/pending`` lists each open item
-with its figure. Until sign-off passes, views are handed over from the best
-routed database, and any figure taken from them is provisional.
+``make views`` writes every view into ``build/views`` from the final routed
+database, after any ECO stage, and then checks them. Every input is a make
+variable, so you can also write the views of another run's results::
+
+    make views VIEWS_RESULTS=RESULTS_FOLDER VIEWS_DIR=OUT_FOLDER VIEWS_WORK=SCRATCH_FOLDER
+
+``VIEWS_ODB``, ``VIEWS_DEF``, ``VIEWS_NETLIST`` and ``VIEWS_GDS`` name
+single files where the final database is not ``6_final`` of that folder.
+The logs of every session, and the checks' output, stay in ``VIEWS_WORK``.
+``make check-views`` repeats the checks alone, and ``make test-views`` shows
+each check failing on its bad input in ``tests/cases/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - View
+     - File
+     - Content
+   * - GDS
+     - ``fmu.gds``
+     - Routed layout merged with the kit's cells and the twelve macros.
+   * - LEF abstract
+     - ``fmu.lef``
+     - Outline, signal pins, ``VDD`` and ``VSS`` on M7, and obstructions over
+       M1 to M7.
+   * - Liberty
+     - ``fmu_SS.lib``, ``fmu_TT.lib``, ``fmu_FF.lib``
+     - One timing model for each corner: SS (0.63 V, 100 C), TT (0.7 V,
+       25 C) and FF (0.77 V, 0 C). Paths inside the block are not in the
+       model.
+   * - Netlist
+     - ``fmu.v``
+     - Final gate netlist, scan chains stitched, macros as instances.
+   * - SPEF
+     - ``fmu_SS.spef``, ``fmu_TT.spef``, ``fmu_FF.spef``
+     - Parasitics extracted from the final layout in each corner's session.
+       The kit has one set of extraction rules, so the three files hold the
+       same extraction.
+   * - SDC
+     - ``fmu_func.sdc``, ``fmu_shift.sdc``
+     - The block's constraints for each mode, flat, with every port delay
+       as a number against a named reference register. They read no other
+       file.
+
+The constraints in ``constraints/`` place the port delays at the mean
+clock arrival with a procedure of the sign-off set-up, which is not part
+of the hand-off. The views therefore take their SDC files from the timer after
+it has read the project's constraints at SS, so the reference register of
+each clock is the one nearest the mean arrival at SS. The flow's repair
+constraints, which free ``scan_en``, are not a view.
+
+Each view is checked as it is written. The figures below are from the views
+of run r03.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - View
+     - Check
+     - Run r03
+   * - GDS
+     - Every layer with shapes must be a layer of the seven-layer set-up, and
+       none may lie above M7 (``scripts/check_gds_layers.py``).
+     - 40 layers, metals M1 to M7, pass
+   * - LEF abstract
+     - Outline equal to the final DEF's die, every netlist port a pin on its
+       interface's edge and layers, supply pins on M7 alone, obstructions on
+       each of M1 to M7 and none above. The abstract is then read back with
+       the kit's LEF files and placed in an empty die
+       (``scripts/check_abstract.tcl``).
+     - 1,283 signal pins, pass
+   * - Liberty
+     - Compared at its own corner with the block's timing from the database,
+       that corner's SPEF and the ``func`` SDC (``scripts/compare_views.tcl``,
+       below).
+     - 14 figures at each corner, largest difference 0.54 ps, pass
+   * - SDC
+     - No ``source`` line and no call of that procedure. The ``func`` file is read back
+       by each model session and the ``shift`` file by the abstract session.
+     - pass
+   * - Netlist, SPEF
+     - Copied or extracted from the final database, and used by the model
+       comparison.
+     - not checked on their own
+
+Using the timing models
+-----------------------
+
+The models are written in one session for each corner, with only that
+corner loaded, from the ``func`` constraints without their driving cells. A
+driving cell on the clock port would otherwise be counted into every arc.
+Every arc is related to the ``clk`` pin.
+
+* Setup and hold arcs include the block's 5% timing derate, and no clock
+  uncertainty. Set your uncertainty at the chip level.
+* Clock-to-output arcs include no derate, so the chip's own cell derate
+  applies to them as to any cell. Apply the same 5% early and late derate.
+* Arcs of the ``axi_`` ports carry the latency of ``clk_axi`` inside the
+  block, counted from the ``clk`` pin. The model does not know that
+  ``clk_axi`` runs at half the rate, so time these ports as two-cycle paths
+  of ``clk`` (see Clocks).
+
+``scripts/compare_views.tcl`` compares each model with the block at its
+corner. For each interface (``rast_``, ``disp_``, ``axi_`` and ``rst_n``) it
+takes the port with the least slack, and compares its setup and hold at the
+input pins and its late and early clock-to-output at the output pins. The
+model is read at zero clock and data slew and at the port's load of the
+constraints, and the clock uncertainty is left out of the block's figure, as
+it is of the model's. A figure fails when the two differ by more than 1% of
+the block's figure or 0.5 ps, whichever is larger. The largest differences
+in run r03:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 18 18 22
+
+   * - Corner
+     - Figure
+     - Block (ps)
+     - Model (ps)
+     - Allowed (ps)
+   * - SS
+     - ``axi_wready``, clock to output, late
+     - 316.90
+     - 317.42
+     - 3.17
+   * - TT
+     - ``disp_data[40]``, clock to output, late
+     - 393.72
+     - 394.11
+     - 3.94
+   * - FF
+     - ``disp_data[40]``, clock to output, late
+     - 315.10
+     - 315.64
+     - 3.15
+
+In run r03, the worst setup of the ``axi_`` ports (-71.7 ps at SS) is at
+``axi_aresetn``, whose core-clock flip-flops capture it one ``clk`` cycle
+after the ``clk_axi`` edge that launches it.
+
+Technology set-up
+-----------------
+
+The block and the chip must use the same seven-layer set-up. The build
+derives it from the installed ASAP7 platform of the flow with
+``scripts/derive_tech.tcl``, a deliverable of this block. You run it as
+``make platform``, or directly::
+
+    tclsh scripts/derive_tech.tcl OUT_FOLDER [KIT_FOLDER]
+
+The kit folder defaults to the ASAP7 platform under ``FLOW_HOME``, and the
+output folder must be empty or an earlier derivation. The script removes M8,
+M9 and the cut layers V7, V8 and V9, with everything that names them:
+
+* In the technology LEF, the five layers, the vias ``VIA78``, ``VIA89`` and
+  ``VIA9Pad``, and the via rules ``M8_M7``, ``M9_M8`` and ``Pad_M9``.
+* In KLayout's technology and layer properties, their layer-map entries,
+  connections, symbols and display entries.
+* In the RC settings, the via values of V7 and V8, and in the track set-up
+  the M8 and M9 tracks.
+* In the extraction rules, every table of M8 or M9 and every table measured
+  against them. The Pad level, whose tables are empty, moves down from 10
+  to 8 to follow the derived LEF.
+
+Every other file of the kit is linked unchanged, so the kit's cells, GDS,
+Liberty and decks still apply. The script stops with an error if a derived
+file still names a removed layer. ``make test-tech`` checks a fresh
+derivation against the full list above, and then damages a copy with each
+case in ``tests/cases/`` (a LEF that keeps V7, one that loses M7, extraction
+rules that lose an M7 table), each of which the test must find.
+
+Open items
+----------
+
+The block is not signed off yet. These misses stand in ``signoff/pending``,
+with their figures from run r03:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Figure and cause
+   * - Hold
+     - ``axi_aresetn`` to its two sampling flip-flops misses hold by up to
+       12 ps in ``func`` at FF and 24 ps in ``shift`` at SS. A scripted ECO
+       with delay cells on that net is planned.
+   * - Static IR drop
+     - 8.99% on VDD and 8.49% on VSS against 2.5%, worst at the scoreboard
+       macros. The grid is being redone.
+
+Until sign-off passes, views are handed over from the best routed database,
+and any figure taken from them is provisional. The runs table gives the
+figures of the latest layout.
