@@ -2,8 +2,8 @@ Fragment merging unit plan
 ==========================
 
 The fragment merging unit (``fmu``) sits between the rasterizer and shader
-dispatch of one shader cluster, and the GPU carries 48 copies of it. In each
-core cycle it takes a group of four 2x2 quads, joins the coverage of two
+dispatch of one shader cluster, and the GPU carries 48 copies of it. It
+takes groups of four 2x2 quads, two quads a cycle, joins the coverage of two
 consecutive edge-adjacent primitives that fall on the same quad into one
 pixel-rate invocation, and sends the invocations to dispatch in primitive
 order. It is one flat hardened block, named ``fmu`` at all levels of the
@@ -26,9 +26,10 @@ Sizing
      - Value
      - Basis
    * - Quad lanes (``LANES``)
-     - 4
-     - Matches the rasterizer's 64 samples a cycle. The requirements allow 2
-       to 4 once the first synthesis gives the area; see the count below.
+     - 2
+     - The count whose placed instances come nearest the requirements'
+       estimate of about 50,000; see the trial below. The ports keep four
+       quads a group and four record positions a beat.
    * - Tiles in flight
      - 2
      - 32x32 pixels each, so 256 quad positions a tile.
@@ -41,22 +42,93 @@ Sizing
    * - Macro area
      - 2,996 um²
      - 4 x 8.36 x 33.60 um plus 8 x 8.36 x 28.00 um, from the LEFs.
-   * - Placed instances
-     - 88,344 cells, 4,729 taps, 12 macros (run r02)
-     - The requirements estimated about 50,000. The first synthesis gave
-       74,459 cells with 13,065 flip-flops (run r01).
-   * - Standard-cell area
-     - 12,628 um² routed (run r02)
-     - The plan's estimate was about 6,500 um².
 
-The lane count stays at four although the count is 1.75 times the
-estimate. The slot table (256 slots, each with its open bit, age and
-position, and four owner lookups through 256-way selects) holds about
-22,000 cells and the merge stage about 10,000 in the first synthesis of
-the pipeline alone, and neither shrinks much with fewer lanes, while two
-or three lanes would fall short of the rasterizer's 64 samples a cycle.
-A smaller lane count was not synthesized, so its cell count is not
-known. The limits' cell ceiling is 100,000.
+The lane count was set by trial synthesis and placement. The requirements
+accept 2 to 4 lanes once the area is known, and the rule is to take the
+count whose placed instances (cells and taps after placement repair) come
+nearest 50,000. Three lanes were not tried, because they would be tried
+only if two lanes came out below 50,000. You can repeat the synthesis with
+``make lane-trial TRIAL_LANES=N``, which keeps every module so that
+``scripts/module_counts.tcl`` can count cells by module.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Lanes, RTL
+     - Cells synthesized
+     - Flip-flops
+     - Placed instances
+   * - 4, commit 9d7c3a7 (runs r01 to r03)
+     - 74,169
+     - 13,390
+     - 87,642 (82,913 cells, 4,729 taps), run r03
+   * - 2, commit 9d7c3a7 with the ports cut to two lanes (estimate)
+     - 45,347
+     - 10,254
+     - not placed
+   * - 2, commit fe7f176, ports at full width
+     - 49,736
+     - 10,928
+     - 58,598 (54,477 cells, 4,121 taps), run r04
+   * - 4, commit fe7f176
+     - 72,087
+     - 13,390
+     - not placed
+
+The counts by module show what sets the size. The slot table (256 slots
+with their open bit, age and position, and the owner lookups through
+256-way selects), the intake with its 640-bit skid buffer, and the
+counters do not depend on the lane count. The merge stage, the readback
+crossbar, the write queues, retirement and dispatch shrink with it. The
+table is from the trial synthesis of commit fe7f176, in which logic is
+optimised across module borders before it is counted, so a module's count
+is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Module
+     - 2 lanes
+     - 4 lanes
+   * - Slot table (``u_slot_table``)
+     - 12,596
+     - 13,044
+   * - Merge stage (``u_merge``)
+     - 1,550
+     - 4,593
+   * - Route and crossbars (``u_route``, ``u_readback``)
+     - 3,448
+     - 5,897
+   * - Update and write queues (``u_update``, ``u_pending`` less its macros)
+     - 11,205
+     - 15,908
+   * - Retirement (``u_retire``)
+     - 1,866
+     - 2,799
+   * - Intake (``u_intake``, skid buffer included)
+     - 2,930
+     - 2,942
+   * - Dispatch (``u_dispatch``, skid buffer included)
+     - 2,387
+     - 5,456
+   * - AXI4-Lite side (``u_axi``, ``u_config``, ``u_counters``)
+     - 1,952
+     - 1,928
+   * - Pipeline registers and glue (``u_pipe`` own cells, top level)
+     - 11,802
+     - 19,520
+   * - Total
+     - 49,736
+     - 72,087
+
+Two lanes still place 58,598 instances, 17% above the estimate, because
+the slot table and the full-width ports do not shrink. With two lanes the
+block takes 32 samples a cycle, half the rasterizer's 64, so a full group
+of four quads enters in two cycles (*Fragment merging unit interface*,
+Group intake). The die outline at 52% starting utilization is
+171.72 x 132.03 um (22,672 um²), with a core of 167.40 x 127.71 um.
 
 The flip-flop count can be estimated from the organisation below.
 
@@ -169,9 +241,10 @@ Scoreboard
 
 Each quad position has one 64-bit entry. The bank is ``{qy[0], qx[0]}`` and
 the index within the bank is ``{tile, qy[3:1], qx[3:1]}`` (7 bits), so an
-aligned 2x2 stamp of quads reads four different banks. Lanes of one group that
-meet on a bank are split into runs in lane order, as *Fragment merging unit
-interface*, section Ordering and flow control, states.
+aligned 2x2 stamp of quads reads four different banks. A group enters in lane
+sets of two lanes, and lanes of one set that meet on a bank are split into runs
+in lane order, as *Fragment merging unit interface*, section Group intake,
+states.
 
 .. list-table::
    :header-rows: 1
@@ -294,11 +367,11 @@ The rules that depend on timing are implemented as follows.
 
 * Empty ring. A slot closes at its allocation when ``tail`` equals the ring
   head, no record is between R0 and the dispatch handshake, and no earlier
-  lane of the same group has allocated. Only such a quad is covered by the
+  lane of the same run has allocated. Only such a quad is covered by the
   9-cycle latency bound. Other slots stay open and can merge.
 * Ring pressure. The free count is 256 minus the slots in the ring. While
   fewer than 16 slots are free, or fewer than the valid lanes of the S3
-  group, S3 closes the open slots among the four at the ring head. The group
+  run, S3 closes the open slots among the four at the ring head. The run
   waits while fewer slots are free than it has valid lanes. Closes still
   apply in a waiting cycle, but no merge, allocation or write does.
 * Idle time-out. A 16-bit counter counts consecutive cycles with no valid
@@ -306,17 +379,17 @@ The rules that depend on timing are implemented as follows.
   close and the count restarts. A cycle with a valid quad restarts the
   count, so a time-out never meets a merge in one cycle.
 * Tile end. A ``tile_end`` flag in lane ``i`` closes every open slot of that
-  tile slot after lanes 0 to ``i`` of the group, including slots just
+  tile slot after lanes 0 to ``i`` of the run, including slots just
   allocated by them, and clears the tile slot's 256 entry-valid bits. Lanes
   after ``i`` see no entry of that tile slot.
 
 Retirement and ordering
 -----------------------
 
-R0 takes, from the ring head, up to four consecutive slots that are closed,
-and stops at the first slot that is not. It reads both macros of each pair
-and takes any queued merge of those slots along, as the pending buffer
-section describes. R0 reads only when the retire stages and the
+R0 takes, from the ring head, up to ``LANES`` (two) consecutive slots that
+are closed, and stops at the first slot that is not. It reads both macros of
+each pair and takes any queued merge of those slots along, as the pending
+buffer section describes. R0 reads only when the retire stages and the
 dispatch skid buffer have room for the records (a credit count), so
 back-pressure on ``disp_ready`` never loses a record. R1 registers the read
 data and R2 packs the records, oldest first, into the dispatch skid buffer.
@@ -625,28 +698,135 @@ Power grid
 ----------
 
 The grid uses M1 followpins, horizontal straps on M6 and vertical straps on
-M7, and nothing above M7. Each strap layer uses at most 25% of its tracks.
-The M7 straps reach the cells through stacked vias and the macros' M4 supply
-rails through vias over the macros.
+M7, and nothing above M7. Each strap layer uses at most 25% of its tracks,
+as ``make straps`` measures on the final layout. A strap blocks its width
+plus one spacing and half a track on each side, so a VDD and VSS pair of
+0.544 um M7 straps blocks 1.40 um, and a pair of 0.16 um M6 straps about
+0.55 um.
 
-A strap 0.544 um wide on a layer with a 0.064 um track pitch, with spacing to
-the neighbouring signal tracks, blocks about 10 tracks, so a VDD and VSS pair blocks about 21.
-To stay within 25%, the pair pitch must be at least 21 / 0.25 x 0.064 =
-5.4 um on each layer. A short script of the project measures the share on
-the final grid.
+The grid is laid out from a current budget, because the macros draw about
+ten times the current density of the rows.
+
+Current budget
+~~~~~~~~~~~~~~
+
+The figures below are per rail at 0.7 V. The macro power is the
+specification's estimate. The row density is that of run r03 (55.0 mW in
+all, 27 mW of it in the logic over 24,800 um² of rows), which holds at the
+same utilization on any outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Region
+     - Power
+     - Current
+     - Current density
+   * - Scoreboard bank, 8.36 x 33.6 um
+     - 3.0 mW
+     - 4.3 mA
+     - 15.3 uA/um²
+   * - Pending-buffer macro, 8.36 x 28 um
+     - 2.0 mW
+     - 2.9 mA
+     - 12.2 uA/um²
+   * - Channel beside a bank pair, 14 x 33.6 um
+     - 0.5 mW
+     - 0.7 mA
+     - 1.55 uA/um²
+   * - All rows, 195 x 150 um outline
+     - 27 mW
+     - 39 mA
+     - 1.55 uA/um²
+   * - All rows, 160 x 123 um outline
+     - 17 mW
+     - 24 mA
+     - 1.55 uA/um²
+
+The twelve macros draw 40 mA in all, so on the smaller outline they draw
+more than the rows.
+
+The 17.5 mV of each rail is shared out along the two paths as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Part of the path
+     - Macro (mV)
+     - Rows (mV)
+   * - From the feed points across M7 and M6 to the macro column or row
+     - 7.0
+     - 8.0
+   * - Along the M7 straps of a macro column
+     - 5.0
+     -
+   * - Across a macro M6 strap and its via arrays
+     - 2.0
+     -
+   * - Along an M6 strap between M7 straps, and the rail stacks
+     -
+     - 1.0
+   * - Along an M1 rail between stacks
+     -
+     - 2.0
+   * - Reserve
+     - 3.5
+     - 6.5
+
+The strap sizes follow from these shares, with the sign-off sheet
+resistances of 0.401 ohm/sq on M7, 0.380 on M6 and 1.268 on M1:
+
+* M7 over the macro columns. A bank draws 4.3 mA evenly along 33.6 um of
+  the n straps of each net that cross its column (the macro and its halo,
+  10.4 um wide). Fed at both ends or at the middle, the drop is
+  I x R x L / (8 x n), with R = 0.737 ohm/um for a 0.544 um strap. For
+  5 mV, n must be at least 2.7, so the pairs stand 3.84 um apart
+  (60 tracks, with VSS 30 tracks from VDD). Fed at one end only, the drop
+  is four times higher, which no strap share within 25% can carry. The
+  bump phase must therefore put a pad of each net at the middle or at both
+  ends of every macro column.
+* M7 over the rows. The lattice is thinned outside the macro columns to
+  every Nth pair, with N the smallest that keeps M7 within 23.5% of its
+  tracks: every 11.52 um on the 195 um outline and every 15.36 um on the
+  160 um one. A rail between stacks that far apart carries 0.84 uA/um
+  (0.54 um of rows for each net) at 70 ohm/um, so it drops
+  j x R x P² / 8, 1.0 mV at 11.52 um and 1.7 mV at 15.36 um. Rails in the
+  macro columns are stacked to the thinned lattice only, since a stack at
+  every rail under the dense straps took the lower layers' tracks there.
+* M6 over the rows. The 0.16 um straps over rails of their own net, 3.78 um
+  apart (twice seven rows), carry 5.9 uA/um each, and drop well under
+  1 mV between M7 straps. They take about 17.5% of the M6 tracks.
+* M6 over the macros. One 0.288 um strap of each net lies over one M4
+  supply stripe in 12 (scoreboard banks) or in 6 (pending-buffer macros),
+  9.216 um apart, joined to the stripe by a via array along its whole
+  length and to every M7 strap that crosses the macro. Each macro strap is
+  lengthened past the macro outline to the nearest M7 strap of its net on
+  either side, which the rows' M6 straps, stopped at the halo, cannot
+  reach. With three to four straps of each net a bank's current crosses
+  8.4 um in under 2 mV. The macro straps take the remaining 7% of the M6
+  tracks, which sets their pitch.
+
+Stacks from the M7 straps to the macro stripes stay on the side edge away
+from the pins. Within 1 um of the pin edge they are removed, because their
+M5 and M6 pads crowd the pin access.
 
 Bump plan
 ~~~~~~~~~
 
 The grid assumes that the chip's bump field has VDD and VSS bumps each on a
 50 um square grid, the two grids offset by half a pitch in x and y, with
-16 um pads, and that the block's origin is fixed on that field. A bump feeds
-the grid on every M7 strap under its pad. At a 5.4 um pair pitch a 16 um pad
-covers about three straps of its own net, so each pad gives about three feed
-points. Over a 154 x 118 um core that makes 6 to 12 bumps of each net,
-depending on where the field falls. One feed point at each bump centre was
-estimated at 19 mV or more, which is why the feed points follow the pads and
-the straps use their full share.
+16 um pads. A bump feeds the grid on every M7 strap under its pad. The
+block's place on that field is not fixed yet, and the project chooses it:
+``make power_sources`` tries every phase in steps of 0.5 um and takes the one
+that keeps every die edge within half a pitch (25 um) of a pad column and a
+pad row of each net, where the outline allows, and among those the one that
+brings the pads nearest the macros. For each macro and net the distance
+counts the gap across to the nearest pad column and the length of strap
+along the macro beyond the nearest pad. The script prints the chosen phase
+and writes the feed points to ``signoff/fmu.power.toml``. The chip must
+place the block at that phase, or the drop must be analysed again.
 
 IR drop
 ~~~~~~~
@@ -726,7 +906,7 @@ valid outputs during and after resets.
    * - ``workload``
      - Triangle strips in aligned 2x2 stamps, dispatch always ready, a
        realistic mix of merges and allocations. Prints
-       ``FIGURE quads_per_lane_cycle``, the valid quads accepted over four
+       ``FIGURE quads_per_lane_cycle``, the valid quads accepted over ``LANES``
        times the cycles of an interval in which every lane of every group is
        valid, and the share of valid lanes over the run. Gives the activity
        for power.
