@@ -178,9 +178,13 @@ one set a cycle. Set ``n`` holds port lanes ``LANES*n`` to
 ``LANES*n+LANES-1``, so with ``LANES`` = 2 the sets are lanes 0 and 1, then
 lanes 2 and 3.
 
-A set is skipped, and takes no cycle, when none of its lanes holds a valid
-quad and none has ``tile_end`` set. A quad that is treated as empty counts as
-no quad. A group whose sets are all skipped still takes one cycle.
+Only a set that holds a valid quad takes cycles of its own, and a quad that
+is treated as empty counts as no quad. The tile ends of a set without a valid
+quad enter with the first run of the next set of the group that holds one,
+and they take effect before that run's first lane, which is their place in
+stream order. When no later set of the group holds a valid quad, all the
+remaining tile ends of the group enter together in one cycle. A group with
+no valid quad and no tile end still takes one cycle.
 
 Quads that meet on one scoreboard bank are serialized. A set takes one cycle
 for each run of its lanes without a repeated bank, in lane order, where only
@@ -189,10 +193,21 @@ an aligned 2x2 stamp of quads uses four banks. The lanes that enter in one
 cycle form a run, and a run reaches the merge stage as a whole. A run never
 holds lanes of two sets.
 
-A group therefore takes one cycle for each run of its sets that are not
-skipped, and at least one cycle. ``rast_ready`` falls for every cycle after
-the first. Because of the intake skid buffer, ``rast_ready`` falls one cycle
-after the held group was taken. These examples are for ``LANES`` = 2:
+A group therefore takes one cycle for each run of its sets that hold a valid
+quad, one more cycle if a tile end lies in a set after the last of them, and
+at least one cycle.
+
+The group at the route stage issues its runs while one more group can wait
+behind it in the intake skid buffer. ``rast_ready`` is low in a cycle exactly
+when a group waits in the skid buffer. That happens after an edge that takes
+a group while the group at the route stage does not issue its last run,
+because it still has runs to issue or the merge stage holds the pipeline.
+``rast_ready`` is high again after the edge at which the group at the route
+stage issues its last run. With full groups of two cycles back to back,
+``rast_ready`` is high in every second cycle and a group is taken in each of
+those cycles.
+
+These examples are for ``LANES`` = 2:
 
 .. list-table::
    :header-rows: 1
@@ -208,6 +223,12 @@ after the held group was taken. These examples are for ``LANES`` = 2:
      - 2
    * - No valid quad, ``tile_end`` in lane 1
      - 1
+   * - No valid quad, ``tile_end`` in lanes 1 and 3
+     - 1
+   * - ``tile_end`` alone in lane 0, one valid quad in lane 2
+     - 1
+   * - One valid quad in lane 0, ``tile_end`` alone in lane 3
+     - 2
    * - No valid quad and no tile end
      - 1
    * - Four valid quads, lanes 0 and 1 on one bank, lanes 2 and 3 on two others
@@ -325,7 +346,7 @@ Ordering and flow control
 * Records leave in the order in which their slots were allocated, which is
   the stream order of their first quads.
 * A group enters in runs, one a cycle, as section Group intake gives, and
-  ``rast_ready`` falls for the extra cycles.
+  ``rast_ready`` is low while a second group waits behind it.
 * The merge stage holds its run while it cannot fit in the ring (see above)
   or while the write queue of a pending-buffer macro is nearly full.
 * ``disp_valid`` stays high until ``disp_ready`` takes the beat, and the beat
@@ -334,11 +355,11 @@ Ordering and flow control
 Latency and throughput
 ----------------------
 
-With ``disp_ready`` high and no older slot in the ring, a quad whose intake
-handshake is in cycle 0 has its dispatch handshake in cycle 9. This holds for
-a quad in the first run of its group, which includes a lone quad in lane 2 or
-3 behind a skipped set. A run ahead of it in the same group that holds no
-valid quad (a set with only a tile end) delays it by one cycle.
+With ``disp_ready`` high, a quad that finds no older slot in the ring and
+meets no bank conflict or merge-stage hold has its dispatch handshake in cycle
+9 when its intake handshake is in cycle 0. Tile ends never delay it, because
+a set of tile ends alone takes no cycle ahead of a valid quad of its group,
+and a group of tile ends alone takes one cycle.
 
 With every lane valid, stamps on four banks and dispatch always ready, a group
 takes ``4/LANES`` cycles rounded up, two cycles with ``LANES`` = 2, and the
@@ -386,8 +407,11 @@ they are.
      - RO
      -
      - bits 8:0 slots in the ring (allocated and not yet read for
-       dispatch), bit 24 intake held in this cycle, bit 25 merge stage
-       waiting in this cycle.
+       dispatch), bit 24 intake held, bit 25 merge stage waiting in this
+       cycle. Bit 24 is high when, in the cycle before, the group at the
+       route stage did not issue its last run. A full group of two runs
+       sets it for one cycle. The fields are those of the core cycle that
+       ends on the ``clk_axi`` edge that takes the read.
    * - 0x010
      - ``SNAPSHOT``
      - WO
@@ -400,7 +424,9 @@ they are.
      - ``QUADS_IN``
      - RO
      -
-     - Snapshot of valid quads accepted.
+     - Snapshot of valid quads taken. A group's quads count in the cycle
+       in which the group issues its last run, and lanes with ``valid`` set
+       and zero ``coverage`` are not counted.
    * - 0x024
      - ``INVOCATIONS_OUT``
      - RO
@@ -474,6 +500,16 @@ Where requests meet
        the counters go on counting.
    * - ``SNAPSHOT`` and ``rst_n`` in one cycle
      - ``rst_n`` wins; counters and snapshots are zero.
+   * - A write to ``CTRL``, ``DEPTH_TOL`` or ``IDLE_TIMEOUT`` while a
+       group is in the pipeline
+     - The register takes the new value at the ``clk_axi`` edge that takes
+       the write. A run uses the ``merge_enable`` and ``DEPTH_TOL`` of the
+       core cycle in which it leaves the merge stage, so a run that leaves
+       at that edge or earlier uses the old value and every later run the
+       new one. The runs of one group leave in different cycles, and a
+       write that falls between them gives the group both values. The
+       time-out compares its count with ``IDLE_TIMEOUT`` in every core
+       cycle.
    * - Write address and write data
      - Both are taken in the same cycle; ``axi_awready`` and ``axi_wready``
        are high together only when both valids are high and no write
@@ -498,8 +534,10 @@ Both resets are synchronous and active low. Hold both low together at power-up.
        pipeline, the counters, the snapshots and the clock divider. Quads
        and records in flight are lost. The reset is registered twice inside the block. If
        ``rst_n`` is first sampled low at core edge L, the logic is reset from
-       edge L+2, and ``rast_ready`` and ``disp_valid`` are low after edge
-       L+2. A group taken before edge L+2 is lost. If ``rst_n`` is first sampled high at core edge E,
+       edge L+2. ``rast_ready`` is low after edge L+1, so no group is taken
+       at edge L+2, and a group taken at or before edge L+1 is lost.
+       ``disp_valid`` is low after edge L+2, and a beat taken at edge L+2 is
+       delivered. If ``rst_n`` is first sampled high at core edge E,
        the last reset edge is E+1 and ``rast_ready`` is high after edge E+2.
        ``disp_valid`` stays low until a new record is ready. ``clk_axi`` stops. The AXI4-Lite slave keeps its state, but all
        its ready and valid outputs are low until two ``clk_axi`` edges after

@@ -41,6 +41,7 @@ module fmu
 );
 
   logic rst;
+  logic intake_reset;
   logic clk_axi;
   logic axi_reset;
   logic axi_hold;
@@ -96,6 +97,7 @@ module fmu
     .axi_aresetn(axi_aresetn),
     .axi_phase(axi_phase),
     .rst(rst),
+    .intake_reset(intake_reset),
     .axi_reset(axi_reset),
     .axi_hold(axi_hold),
     .axi_output_open(axi_output_open)
@@ -113,6 +115,7 @@ module fmu
   fmu_pipe u_pipe (
     .clk(clk),
     .rst(rst),
+    .intake_reset(intake_reset),
     .rast_valid(rast_valid),
     .rast_ready(rast_ready),
     .rast_data(rast_data),

@@ -5,6 +5,7 @@ module fmu_intake
 (
   input  logic                            clk,
   input  logic                            rst,
+  input  logic                            intake_reset,
   input  logic                            rast_valid,
   output logic                            rast_ready,
   input  logic [PORT_LANES*LANE_BITS-1:0] rast_data,
@@ -48,7 +49,7 @@ module fmu_intake
     .WIDTH (PORT_LANES*LANE_BITS)
   ) u_skid (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (intake_reset),
     .in_valid  (rast_valid),
     .in_ready  (rast_ready),
     .in_data   (rast_data),

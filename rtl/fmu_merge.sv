@@ -8,6 +8,7 @@ module fmu_merge
   input  quad_t [LANES-1:0]                    merge_quad,
   input  entry_t [LANES-1:0]                   merge_entry,
   input  logic [LANES-1:0][2:0]                merge_hit,
+  input  logic [TILES-1:0]                     tile_end_after,
   input  entry_t [2:0][BANKS-1:0]              history_entry,
   input  logic                                 merge_live,
   input  logic                                 merge_enable,
@@ -86,10 +87,13 @@ module fmu_merge
   end
 
   // Apply tile ends in stream order
+  // Tile ends flagged ahead of the run in the read stage are applied after this
+  // run instead, which is the same place in stream order and keeps them off the
+  // merge decision path.
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       tile_cut[i] = 1'b0;
-      tile_after[i] = 1'b0;
+      tile_after[i] = tile_end_after[merge_quad[i].tile];
       for (int k = 0; k < LANES; k++) begin
         if (merge_quad[k].tile_end && (merge_quad[k].tile == merge_quad[i].tile)) begin
           if (k < i) begin
@@ -101,7 +105,7 @@ module fmu_merge
       end
     end
     for (int t = 0; t < TILES; t++) begin
-      tile_close[t] = 1'b0;
+      tile_close[t] = tile_end_after[t];
       for (int k = 0; k < LANES; k++) begin
         if (merge_quad[k].tile_end && (merge_quad[k].tile == 1'(t))) begin
           tile_close[t] = 1'b1;

@@ -5,6 +5,7 @@ module fmu_pipe
 (
   input  logic                                        clk,
   input  logic                                        rst,
+  input  logic                                        intake_reset,
   input  logic                                        rast_valid,
   output logic                                        rast_ready,
   input  logic [PORT_LANES*LANE_BITS-1:0]             rast_data,
@@ -35,6 +36,8 @@ module fmu_pipe
   logic                                  stall;
   logic                                  advance;
   quad_t [LANES-1:0]                     route_quad;
+  logic [TILES-1:0]                      route_end_before;
+  logic [TILES-1:0]                      read_end_before;
   logic [BANKS-1:0]                      read_enable;
   logic [BANKS-1:0][INDEX_BITS-1:0]      read_address;
   logic [BANKS-1:0][ENTRY_BITS-1:0]      read_data;
@@ -75,6 +78,7 @@ module fmu_pipe
   fmu_intake u_intake (
     .clk         (clk),
     .rst         (rst),
+    .intake_reset (intake_reset),
     .rast_valid  (rast_valid),
     .rast_ready  (rast_ready),
     .rast_data   (rast_data),
@@ -92,6 +96,7 @@ module fmu_pipe
     .quad         (intake_quad),
     .pop          (pop),
     .route_quad   (route_quad),
+    .route_end_before (route_end_before),
     .read_enable  (read_enable),
     .read_address (read_address),
     .quads_in     (ev_quads_in),
@@ -119,9 +124,11 @@ module fmu_pipe
     .rst              (rst),
     .advance          (advance),
     .route_quad       (route_quad),
+    .route_end_before (route_end_before),
     .read_data        (read_data),
     .history_valid    (history_valid),
     .history_index    (history_index),
+    .read_end_before  (read_end_before),
     .merge_quad       (merge_quad),
     .merge_entry      (merge_entry),
     .merge_hit        (merge_hit),
@@ -136,6 +143,7 @@ module fmu_pipe
     .merge_quad     (merge_quad),
     .merge_entry    (merge_entry),
     .merge_hit      (merge_hit),
+    .tile_end_after (read_end_before),
     .history_entry  (history_entry),
     .merge_live     (merge_live),
     .merge_enable   (merge_enable),

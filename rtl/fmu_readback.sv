@@ -7,9 +7,11 @@ module fmu_readback
   input  logic                              rst,
   input  logic                              advance,
   input  quad_t [LANES-1:0]                 route_quad,
+  input  logic [TILES-1:0]                  route_end_before,
   input  logic [BANKS-1:0][ENTRY_BITS-1:0]  read_data,
   input  logic [1:0][BANKS-1:0]             history_valid,
   input  logic [1:0][BANKS-1:0][INDEX_BITS-1:0] history_index,
+  output logic [TILES-1:0]                  read_end_before,
   output quad_t [LANES-1:0]                 merge_quad,
   output entry_t [LANES-1:0]                merge_entry,
   output logic [LANES-1:0][2:0]             merge_hit,
@@ -65,8 +67,10 @@ module fmu_readback
   always_ff @(posedge clk) begin
     if (advance) begin
       read_quad <= route_quad;
+      read_end_before <= route_end_before;
     end
     if (rst) begin
+      read_end_before <= '0;
       for (int i = 0; i < LANES; i++) begin
         read_quad[i].valid <= 1'b0;
         read_quad[i].tile_end <= 1'b0;

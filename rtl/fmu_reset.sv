@@ -6,6 +6,7 @@ module fmu_reset (
   input  logic axi_aresetn,
   input  logic axi_phase,
   output logic rst,
+  output logic intake_reset,
   output logic axi_reset,
   output logic axi_hold,
   output logic [4:0] axi_output_open
@@ -23,6 +24,11 @@ module fmu_reset (
     reset_meta <= ~rst_n;
     rst <= reset_meta;
   end
+
+  // Close the intake a cycle early
+  // The intake ready flop is reset from the first stage too, so that no group
+  // is taken on the edge at which the logic behind it is reset.
+  assign intake_reset = reset_meta | rst;
 
   // Sample AXI reset in core domain
   always_ff @(posedge clk) begin

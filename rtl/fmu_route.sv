@@ -10,6 +10,7 @@ module fmu_route
   input  quad_t [PORT_LANES-1:0]           quad,
   output logic                             pop,
   output quad_t [LANES-1:0]                route_quad,
+  output logic [TILES-1:0]                 route_end_before,
   output logic [BANKS-1:0]                 read_enable,
   output logic [BANKS-1:0][INDEX_BITS-1:0] read_address,
   output logic [2:0]                       quads_in,
@@ -20,9 +21,12 @@ module fmu_route
   logic [PORT_LANES-2:0] sent;
   logic [PORT_LANES-1:0] issued;
   logic [PORT_LANES-1:0] waiting;
-  logic [LANE_SETS-1:0]  set_waiting;
+  logic [LANE_SETS-1:0]  set_live;
+  logic [LANE_SETS-1:0]  live_ahead;
   logic [LANE_SETS-1:0]  set_select;
   logic [PORT_LANES-1:0] selected;
+  logic [PORT_LANES-1:0] folded;
+  logic [TILES-1:0]      end_before;
   logic [BANK_BITS-1:0]  bank [PORT_LANES];
   logic [INDEX_BITS-1:0] index [PORT_LANES];
   logic [PORT_LANES-1:0] blocked;
@@ -43,8 +47,9 @@ module fmu_route
     end
   end
 
-  // Pick the first lane set with work left
-  // A set without a valid quad or a tile end is skipped, so it takes no cycle.
+  // Pick the first lane set with a valid quad left
+  // Tile ends of the sets ahead of it go with its first run as flags, so that they
+  // take no cycle of their own. With no valid quad left, they all go in one run.
   assign issued = {1'b0, sent};
 
   always_comb begin
@@ -52,23 +57,38 @@ module fmu_route
       waiting[i] = !issued[i] && (quad[i].valid || quad[i].tile_end);
     end
     for (int n = 0; n < LANE_SETS; n++) begin
-      set_waiting[n] = 1'b0;
+      set_live[n] = 1'b0;
       for (int j = 0; j < LANES; j++) begin
-        if ((n * LANES + j < PORT_LANES) && waiting[n * LANES + j]) begin
-          set_waiting[n] = 1'b1;
+        if ((n * LANES + j < PORT_LANES) && !issued[n * LANES + j] && quad[n * LANES + j].valid) begin
+          set_live[n] = 1'b1;
         end
       end
     end
     for (int n = 0; n < LANE_SETS; n++) begin
-      set_select[n] = set_waiting[n];
+      live_ahead[n] = 1'b0;
       for (int m = 0; m < n; m++) begin
-        if (set_waiting[m]) begin
-          set_select[n] = 1'b0;
+        if (set_live[m]) begin
+          live_ahead[n] = 1'b1;
         end
       end
+      set_select[n] = set_live[n] && !live_ahead[n];
     end
     for (int i = 0; i < PORT_LANES; i++) begin
       selected[i] = set_select[i / LANES];
+      folded[i] = waiting[i] && !set_live[i / LANES] && !live_ahead[i / LANES];
+    end
+  end
+
+  // Gather the folded tile ends
+  // Tile ends with no quad between them commute, so one flag per tile slot is enough.
+  always_comb begin
+    for (int t = 0; t < TILES; t++) begin
+      end_before[t] = 1'b0;
+      for (int i = 0; i < PORT_LANES; i++) begin
+        if (folded[i] && quad[i].tile_end && (quad[i].tile == 1'(t))) begin
+          end_before[t] = 1'b1;
+        end
+      end
     end
   end
 
@@ -93,7 +113,7 @@ module fmu_route
     last_run = 1'b1;
     bank_cut = 1'b0;
     for (int k = 0; k < PORT_LANES; k++) begin
-      if (waiting[k] && !in_run[k]) begin
+      if (waiting[k] && !in_run[k] && !folded[k]) begin
         last_run = 1'b0;
       end
       if (selected[k] && !issued[k] && blocked[k]) begin
@@ -113,7 +133,7 @@ module fmu_route
       if (last_run) begin
         sent <= '0;
       end else begin
-        sent <= sent | in_run[PORT_LANES-2:0];
+        sent <= sent | in_run[PORT_LANES-2:0] | folded[PORT_LANES-2:0];
       end
     end
   end
@@ -152,6 +172,7 @@ module fmu_route
   always_ff @(posedge clk) begin
     if (advance) begin
       read_enable <= bank_used;
+      route_end_before <= group_valid ? end_before : '0;
       for (int b = 0; b < BANKS; b++) begin
         read_address[b] <= bank_index[b];
       end
@@ -163,6 +184,7 @@ module fmu_route
     end
     if (rst) begin
       read_enable <= '0;
+      route_end_before <= '0;
       for (int j = 0; j < LANES; j++) begin
         route_quad[j].valid <= 1'b0;
         route_quad[j].tile_end <= 1'b0;
