@@ -208,3 +208,79 @@ changes they led to were checked against the same cases.
      - The ring count has nine bits.
      - Slot protocol model (two-bit pointers fail in three groups),
        ``+test=overdraw``.
+
+Two-lane change
+---------------
+
+The change from four internal lanes to two, with the ports kept at four
+quads a group, was reviewed in the same way: the reviewer had the
+requirements, the plan and the specification, and worked each case cycle
+by cycle. Cycle 0 is the intake handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - A group with a tile end alone in lane 0, lanes 1 and 3 empty and a
+       partial quad in lane 2 took two cycles in the route stage, so the
+       quad, with no older slot in an empty ring, reached dispatch in cycle
+       10. A group of tile ends alone in lanes 1 and 3 also took two cycles
+       and delayed a lone quad in the next group by one.
+     - High
+     - A lane set with tile ends and no valid quad takes no cycle of its own
+       while a later set of the group holds a valid quad. Its tile ends
+       travel with the next run and apply before that run's first lane.
+       Trailing tile-end sets share one cycle.
+     - ``+test=latency`` (both cases in the figure).
+   * - T2
+     - ``rast_ready`` stayed high in the cycle after ``rst_n`` was first
+       sampled low, so a group taken at the next edge was dropped by the
+       reset.
+     - Medium
+     - The intake's ready flop is cleared from the first reset stage, and
+       the specification names the last edge at which a group is lost.
+     - ``+test=reset``.
+   * - T3
+     - The plan aged slots and counted forwarding history per group, while
+       the merge stage now takes a run a cycle. A model built from the plan
+       would merge a quad of primitive P+1 into a slot of P-1 when P and
+       P+1 arrive in two runs of one group.
+     - Medium
+     - The plan speaks of runs wherever the merge stage's unit is meant. The
+       RTL already ages per run.
+     - ``+test=random``, ``+test=collide``.
+   * - T4
+     - The plan sized the write queues for four lanes (up to three entries
+       a group, threshold two).
+     - Low
+     - The plan gives the two-lane bound: a run adds at most one net entry
+       to a queue, so the merge stage waits at six of eight entries.
+     - ``+test=collide``, ``+test=workload``.
+   * - T5
+     - "``rast_ready`` falls for every cycle after the first" is false for a
+       lone full group, and the intake-held status bit toggles in steady
+       streaming.
+     - Low
+     - The specification states ``rast_ready`` from the skid buffer's state
+       and what the status bit counts.
+     - ``+test=bank``.
+   * - T6
+     - The counting point of ``QUADS_IN`` was not stated, so a snapshot
+       taken between the two runs of a group had no specified value.
+     - Low
+     - The specification states the counting point and that a valid lane
+       with zero coverage is not counted.
+     - ``+test=axi``.
+   * - T7
+     - A register write that lands between the two runs of one group can
+       give the group two settings, and the specification gave no outcome.
+     - Low
+     - The specification states the cycle from which the merge stage uses
+       a new setting.
+     - ``+test=axi``.

@@ -163,9 +163,10 @@ that figure at 52% utilization, as the floorplan section derives.
 Pipeline
 --------
 
-A quad group moves through the stages below, one core cycle each. The cycle
-numbers are those of a quad that meets no contention, with its intake
-handshake in cycle 0.
+A run, the lanes of a group that enter the pipeline in one cycle (at most
+two, see *Fragment merging unit interface*, section Group intake), moves
+through the stages below, one core cycle each. The cycle numbers are those
+of a quad that meets no contention, with its intake handshake in cycle 0.
 
 .. list-table::
    :header-rows: 1
@@ -272,7 +273,7 @@ states.
 Entry validity is kept in 512 flip-flops (``entry_valid``) beside the macros.
 Reset clears them, a tile end clears the 256 bits of its tile slot in stream
 order, and each allocation sets one. S3 reads them directly, because all
-older groups have already passed S3. No macro word is therefore used before it
+older runs have already passed S3. No macro word is therefore used before it
 has been written since reset, and the four-state simulation sees no unknown
 control.
 
@@ -280,17 +281,19 @@ Forwarding
 ~~~~~~~~~~
 
 A read and a write of one macro address at one edge return the old word. A
-group reads the scoreboard at the edge where it moves from S1 to S2, and at
-that edge the three groups ahead of it have written or are writing entries
+run reads the scoreboard at the edge where it moves from S1 to S2, and at
+that edge the three runs ahead of it have written or are writing entries
 that the read cannot show. S3 therefore forwards from three sources.
 
 Three history registers (H1, H2 and H3) hold the S4 scoreboard writes of the
-three groups ahead, per bank (valid, index and the 64-bit entry). The history
-shifts only when S3 hands a group or a bubble on to S4, never on a cycle in
-which S3 waits. The macro write of a group is made once, in the first cycle
-after the group entered H1. S3 takes the newest match, in the order H1, H2,
-H3 and then the registered read data. A group held in S3 for any number of
-cycles keeps seeing the writes of the three groups ahead of it.
+three runs ahead, per bank (valid, index and the 64-bit entry). The history
+shifts only when S3 hands a run or a bubble on to S4, never on a cycle in
+which S3 waits. The macro write of a run is made once, in the first cycle
+after the run entered H1. S3 takes the newest match, in the order H1, H2,
+H3 and then the registered read data. A run held in S3 for any number of
+cycles keeps seeing the writes of the three runs ahead of it. The two runs
+of one group are two runs here, so the second sees the first's writes
+through H1.
 
 Merge stage
 -----------
@@ -307,8 +310,8 @@ saturating age. Age 0 means the slot's primitive equals ``s3_prim``, the
 primitive of the last valid quad that passed S3, age 1 means one behind and
 age 2 means two or more behind. A lane with primitive ``P`` finds its owner
 consecutive when ``P - s3_prim`` is 1 and the age is 0, or when it is 0 and
-the age is 1. At the end of a group each open slot ages by the distance from
-``s3_prim`` to the group's last primitive, a slot allocated in the group gets
+the age is 1. At the end of a run each open slot ages by the distance from
+``s3_prim`` to the run's last primitive, a slot allocated in the run gets
 the distance from its own primitive, and a slot that reaches age 2 closes.
 
 The slot position check is what keeps a stale entry out of a reused slot.
@@ -333,32 +336,35 @@ The mutable half of slot ``s`` lies in macro ``s[2]`` of its pair and the
 fixed half in the other, so a merge writes one macro through the write mask
 and an allocation writes both.
 
-The eight macros are eight write ports. A group with ``a`` allocations and
-``m`` merges asks for ``2a + m`` macro writes, at most eight. Allocations are
-written directly and never wait. A merge is written directly when its macro
-has no allocation write and an empty queue in that cycle. Otherwise it waits
-in a queue of depth 8 for that macro, which drains one entry in each cycle
-in which the macro has no direct write. S3 waits while any queue holds more
-than two entries, because two more groups can still add up to three entries
-each after S3 sees the level.
+The eight macros are eight write ports. A run with ``a`` allocations and
+``m`` merges asks for ``2a + m`` macro writes, at most four with two lanes.
+Allocations are written directly and never wait. A merge is written
+directly when its macro has no allocation write and an empty queue in that
+cycle. Otherwise it waits in a queue of depth 8 for that macro, which drains
+one entry in each cycle in which the macro has no direct write. A run adds
+at most ``LANES - 1`` entries to one queue, one with two lanes, and two more
+runs can still add theirs after S3 sees the level. S3 therefore waits while
+any queue holds more than ``8 - 2 (LANES - 1)`` entries, six with two lanes.
 
-A queue cannot be relied on to drain. While every lane allocates, each
-group writes all eight macros, and a queued merge would never get its port.
-Retirement therefore takes a queued merge along when it reads the slot. The
+A queue cannot be relied on to drain at every lane count. With four lanes
+every group of allocations writes all eight macros, and a queued merge would
+never get its port. With two lanes consecutive runs of allocations use
+alternate pairs, so a queue drains at least every other cycle. Retirement
+takes a queued merge along when it reads the slot in either case. The
 bank looks up its queue for the slot at R0, ORs the queued coverage and
 ``second`` bits into the record as it leaves the macro, and drops the queue
 entry, so it can never land on the slot after the slot is reused.
 
-As an example, merges into slots 40 and 44 (pair 0, macros 0 and 1) in the
-same group as allocations of slots 52 and 53 (pairs 0 and 1) find both macros
-of pair 0 taken by slot 52. Both merges queue and are written in later cycles.
+As an example, a merge into slot 40 (pair 0) in the same run as the
+allocation of slot 52 (pair 0) finds both macros of pair 0 taken by slot 52.
+The merge queues and is written in a later cycle.
 
 Slot closing
 ------------
 
 A closed slot never reopens. The rules for a close are listed in *Fragment
 merging unit interface*, section Slot closing. Every close is decided in S3,
-in stream order with the merges of the same group, and reaches retirement in
+in stream order with the merges of the same run, and reaches retirement in
 the S4 cycle together with that cycle's writes. R0 can read the slot in the
 next cycle at the earliest, so a record always includes the merge that closed
 it.
@@ -798,15 +804,17 @@ resistances of 0.401 ohm/sq on M7, 0.380 on M6 and 1.268 on M1:
 * M6 over the rows. The 0.16 um straps over rails of their own net, 3.78 um
   apart (twice seven rows), carry 5.9 uA/um each, and drop well under
   1 mV between M7 straps. They take about 17.5% of the M6 tracks.
-* M6 over the macros. One 0.288 um strap of each net lies over one M4
-  supply stripe in 12 (scoreboard banks) or in 6 (pending-buffer macros),
-  9.216 um apart, joined to the stripe by a via array along its whole
+* M6 over the macros. A 0.288 um strap of each net lies over one M4 supply
+  stripe in every N, joined to the stripe by a via array along its whole
   length and to every M7 strap that crosses the macro. Each macro strap is
   lengthened past the macro outline to the nearest M7 strap of its net on
   either side, which the rows' M6 straps, stopped at the halo, cannot
-  reach. With three to four straps of each net a bank's current crosses
-  8.4 um in under 2 mV. The macro straps take the remaining 7% of the M6
-  tracks, which sets their pitch.
+  reach. The pitch is the smallest whole number of stripe pitches, at
+  least 6 um, that keeps all M6 straps within 24.5% of the tracks (the
+  estimate is within 0.2% of the measured share). That gives 9.216 um on
+  the four-lane floorplan and 12.288 um on the two-lane one, where the
+  macro rows take a larger part of the height. With three straps of each
+  net a bank's current crosses 8.4 um in about 2 mV.
 
 Stacks from the M7 straps to the macro stripes stay on the side edge away
 from the pins. Within 1 um of the pin edge they are removed, because their
