@@ -71,10 +71,18 @@ only if two lanes came out below 50,000. You can repeat the synthesis with
      - 49,736
      - 10,928
      - 58,598 (54,477 cells, 4,121 taps), run r04
+   * - 2, commit 7553c22, ports at full width
+     - 49,605
+     - 10,932
+     - 58,956 (54,835 cells, 4,121 taps), run r04
    * - 4, commit fe7f176
      - 72,087
      - 13,390
      - not placed
+
+The synthesized counts of commit fe7f176 come from the trial synthesis,
+which keeps every module; the others from the flow's flat synthesis, which
+gives a few hundred cells fewer.
 
 The counts by module show what sets the size. The slot table (256 slots
 with their open bit, age and position, and the owner lookups through
@@ -123,12 +131,12 @@ is an estimate.
      - 49,736
      - 72,087
 
-Two lanes still place 58,598 instances, 17% above the estimate, because
+Two lanes still place 58,956 instances, 18% above the estimate, because
 the slot table and the full-width ports do not shrink. With two lanes the
 block takes 32 samples a cycle, half the rasterizer's 64, so a full group
 of four quads enters in two cycles (*Fragment merging unit interface*,
 Group intake). The die outline at 52% starting utilization is
-171.72 x 132.03 um (22,672 um²), with a core of 167.40 x 127.71 um.
+171.61 x 132.03 um (22,658 um²), with a core of 167.29 x 127.71 um.
 
 The flip-flop count can be estimated from the organisation below.
 
@@ -788,19 +796,25 @@ resistances of 0.401 ohm/sq on M7, 0.380 on M6 and 1.268 on M1:
   the n straps of each net that cross its column (the macro and its halo,
   10.4 um wide). Fed at both ends or at the middle, the drop is
   I x R x L / (8 x n), with R = 0.737 ohm/um for a 0.544 um strap. For
-  5 mV, n must be at least 2.7, so the pairs stand 3.84 um apart
-  (60 tracks, with VSS 30 tracks from VDD). Fed at one end only, the drop
-  is four times higher, which no strap share within 25% can carry. The
-  bump phase must therefore put a pad of each net at the middle or at both
-  ends of every macro column.
-* M7 over the rows. The lattice is thinned outside the macro columns to
-  every Nth pair, with N the smallest that keeps M7 within 23.5% of its
-  tracks: every 11.52 um on the 195 um outline and every 15.36 um on the
-  160 um one. A rail between stacks that far apart carries 0.84 uA/um
-  (0.54 um of rows for each net) at 70 ohm/um, so it drops
-  j x R x P² / 8, 1.0 mV at 11.52 um and 1.7 mV at 15.36 um. Rails in the
-  macro columns are stacked to the thinned lattice only, since a stack at
-  every rail under the dense straps took the lower layers' tracks there.
+  5 mV, n must be at least 2.7, a pair pitch of 3.84 um (60 tracks, with
+  VSS 30 tracks from VDD). Fed at one end only, the drop is four times
+  higher, which no strap share within 25% can carry. The bump phase must
+  therefore put a pad of each net at the middle or at both ends of every
+  macro column.
+* M7 between the macro columns. Every pair that touches a macro column is
+  kept. In the gaps between the columns, and between the columns and the
+  core edges, every Nth pair is kept, but at least two in each gap, so
+  that every rail and M6 strap in a 12 um channel reaches two straps of its
+  net. A rail between stacks P apart carries 0.84 uA/um (0.54 um of rows
+  for each net) at 70 ohm/um and drops j x R x P² / 8, which is 2 mV at
+  P = 16 um, so N is the largest that keeps the gap pairs within 16 um.
+  The lattice pitch then grows from 3.84 um in steps of two tracks until
+  M7 is within 23.5% of its tracks. That gives 4.35 um and 13.06 um on the
+  four-lane floorplan, and 5.12 um and 15.36 um on the two-lane one, where
+  the macro columns take more of the width. Along a bank the drop is then
+  5.6 mV and 6.6 mV, taken from the reserve. Rails in the macro columns
+  are stacked to the gap pairs only, since a stack at every rail under
+  the dense straps took the lower layers' tracks there.
 * M6 over the rows. The 0.16 um straps over rails of their own net, 3.78 um
   apart (twice seven rows), carry 5.9 uA/um each, and drop well under
   1 mV between M7 straps. They take about 17.5% of the M6 tracks.
