@@ -59,14 +59,14 @@
       "+test=latency",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=bank",
+      "+test=bank +start=core +verilator+rand+reset+2",
       "+test=wrap",
       "+test=overdraw",
       "+test=tile_end",
       "+test=collide",
       "+test=timeout",
-      "+test=axi",
-      "+test=reset"
+      "+test=axi +start=axi +verilator+rand+reset+2",
+      "+test=reset +start=together +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -4,7 +4,8 @@
 
 package fmu_ref_pkg;
 
-  localparam int LANES = 4;
+  localparam int GROUP_LANES = 4;
+  localparam int BEAT_RECORDS = 4;
   localparam int POSITIONS = 512;
   localparam int RING_SLOTS = 256;
   localparam bit [15:0] FULL_COVERAGE = 16'hFFFF;

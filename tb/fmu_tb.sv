@@ -32,6 +32,16 @@ module fmu_tb;
   // rst_n is registered twice inside the block before it reaches the logic
   localparam int RESET_STAGES = 2;
 
+  // Core cycles of an AXI4-Lite transfer that the reset sweep covers, from the
+  // cycle in which valid rises to past the response handshake
+  localparam int TRANSFER_CYCLES = 7;
+
+  // Core cycles that the other reset is held past one at its minimum at power-up
+  localparam int POWER_UP_HOLD = 20;
+
+  // Internal quad lanes, which set the throughput figure and the timing rules
+  localparam int LANES = fmu_pkg::LANES;
+
   // Ports
   logic         clk = 1'b0;
   logic         rst_n;
@@ -101,6 +111,7 @@ module fmu_tb;
 
   real   period_ns;
   string test_name;
+  string start_kind;
   int    seed;
   int    cycle;
   int    errors;
@@ -187,6 +198,7 @@ module fmu_tb;
   int           axi_release_edges;
   bit           axi_must_low;
   int           reset_release_cycle;
+  int           core_reset_cycle;
 
   // Reset schedule, inclusive cycle ranges
   int rst_from;
@@ -205,9 +217,11 @@ module fmu_tb;
   bit [639:0] offer_data;
   int         idle_since_accept;
   int         group_count;
+  int         run_count;
   int         accepted_groups_total;
   int         group_cycle[$];
   bit         group_full[$];
+  int         group_merges[int];
   int         lanes_offered_total;
   int         lanes_valid_total;
   int         first_accept_after_reset;
@@ -224,6 +238,7 @@ module fmu_tb;
   typedef struct {
     quad_t     quad;
     int        cycle;
+    int        offset;
     int        group;
     int        run;
     int        lane;
@@ -246,6 +261,7 @@ module fmu_tb;
   // Model and records, indexed by allocation since reset
   fmu_ref_model model;
   int         rec_intake[$];
+  int         rec_enter[$];
   int         rec_group[$];
   bit         rec_first_alloc[$];
   int         rec_timeout[$];
@@ -256,7 +272,7 @@ module fmu_tb;
   bit         rec_timing_checked[$];
   int         attached;
   int         record_base;
-  int         alloc_group;
+  int         alloc_run;
 
   // History by cycle
   bit hist_rst[HISTORY];
@@ -304,6 +320,7 @@ module fmu_tb;
   int total_timing_closes;
   int worst_latency;
   int latency_samples;
+  int latency_full;
   bit latency_tracking;
   int last_progress;
 
@@ -436,28 +453,87 @@ module fmu_tb;
     return {q.qy[0], q.qx[0]};
   endfunction
 
-  // Runs of lanes without a repeated bank, in lane order
-  function automatic int bank_runs(bit [639:0] data, bit nonempty_only);
+  // Split a group into lane sets and runs. Only a set with a quad takes
+  // cycles, one for each run of lanes without a repeated bank. The tile ends
+  // of a set without a quad enter with the next run that holds one, or all
+  // together in one last run when no later set holds one.
+  // Returns the runs and gives each lane the run it enters with.
+  function automatic int plan_group(bit [639:0] data, bit nonempty_only, output int lane_run[GROUP_LANES],
+                                    output int bank_extra);
     int runs;
+    int waiting[$];
     bit [3:0] used;
+    bit counts;
+    bit any;
     quad_t q;
     runs = 0;
-    used = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      q = unpack_lane(data[160 * lane +: 160]);
-      if (nonempty_only && !(q.valid && q.coverage != 0))
-        continue;
-      if (runs == 0 || used[bank_of(q)]) begin
-        runs++;
-        used = '0;
+    bank_extra = 0;
+    for (int lane = 0; lane < GROUP_LANES; lane++)
+      lane_run[lane] = 0;
+    for (int first = 0; first < GROUP_LANES; first += LANES) begin
+      // Hold back the tile ends of a set without a quad
+      any = 0;
+      for (int lane = first; lane < first + LANES && lane < GROUP_LANES; lane++) begin
+        q = unpack_lane(data[160 * lane +: 160]);
+        if (q.valid && q.coverage != 0)
+          any = 1;
       end
-      used[bank_of(q)] = 1;
+      if (!any) begin
+        for (int lane = first; lane < first + LANES && lane < GROUP_LANES; lane++) begin
+          q = unpack_lane(data[160 * lane +: 160]);
+          if (q.tile_end)
+            waiting.push_back(lane);
+        end
+        continue;
+      end
+
+      // Start a run for the set and one for each repeated bank
+      runs++;
+      foreach (waiting[i])
+        lane_run[waiting[i]] = runs - 1;
+      waiting.delete();
+      used = '0;
+      for (int lane = first; lane < first + LANES && lane < GROUP_LANES; lane++) begin
+        q = unpack_lane(data[160 * lane +: 160]);
+        counts = nonempty_only ? q.valid && q.coverage != 0 : q.valid;
+        if (counts && used[bank_of(q)]) begin
+          runs++;
+          bank_extra++;
+          used = '0;
+        end
+        if (counts)
+          used[bank_of(q)] = 1;
+        lane_run[lane] = runs - 1;
+      end
+    end
+
+    // Send the remaining tile ends in one run
+    if (waiting.size() > 0) begin
+      runs++;
+      foreach (waiting[i])
+        lane_run[waiting[i]] = runs - 1;
     end
     return runs;
   endfunction
 
+  // Cycles that a group takes at intake
+  function automatic int group_cycles(bit [639:0] data);
+    int lane_run[GROUP_LANES];
+    int bank_extra;
+    int runs;
+    runs = plan_group(data, 1, lane_run, bank_extra);
+    return runs > 0 ? runs : 1;
+  endfunction
+
+  function automatic int bank_extra_cycles(bit [639:0] data, bit nonempty_only);
+    int lane_run[GROUP_LANES];
+    int bank_extra;
+    void'(plan_group(data, nonempty_only, lane_run, bank_extra));
+    return bank_extra;
+  endfunction
+
   // Staging buffer for one group
-  quad_t stage[LANES];
+  quad_t stage[GROUP_LANES];
 
   function automatic bit [32:0] record_key(bit [23:0] prim, bit tile, int qx, int qy);
     return {prim, tile, qy[3:0], qx[3:0]};
@@ -491,7 +567,7 @@ module fmu_tb;
     int previous;
     int allowance;
     int run;
-    start = rec_intake[id];
+    start = rec_enter[id];
     finish = window_end;
     if (finish > cycle)
       finish = cycle;
@@ -595,6 +671,8 @@ module fmu_tb;
     // Measure latency of slots with no older slot pending
     if (latency_tracking && (id == 0 || (rec_observed[id - 1] && rec_dispatch[id - 1] < rec_intake[id]))) begin
       latency_samples++;
+      if (unpack_record(rec_bits[id]).coverage == FULL_COVERAGE)
+        latency_full++;
       if (rec_dispatch[id] - rec_intake[id] > worst_latency)
         worst_latency = rec_dispatch[id] - rec_intake[id];
     end
@@ -659,7 +737,7 @@ module fmu_tb;
             merged_record = unpack_record(rec_bits[owner]);
             merge = merged_record.merged;
             if (!merge) begin
-              window_end = item.cycle + 6 + count_range(1, item.cycle, item.cycle + 12);
+              window_end = item.cycle + item.offset + 6 + count_range(1, item.cycle, item.cycle + 12);
               if (rec_dispatch[owner] < window_end)
                 window_end = rec_dispatch[owner];
               require_timing_close(owner, window_end, $sformatf("the quad %s should have merged into it", quad_text(item.quad)));
@@ -667,14 +745,17 @@ module fmu_tb;
           end
         end
         id = model.apply(item.quad, item.index, item.run, owner, merge);
+        if (merge)
+          group_merges[item.group] = group_merges.exists(item.group) ? group_merges[item.group] + 1 : 1;
         if (!merge) begin
-          if (item.group != alloc_group) begin
-            alloc_group = item.group;
+          if (item.run != alloc_run) begin
+            alloc_run = item.run;
             rec_first_alloc.push_back(1);
           end else begin
             rec_first_alloc.push_back(0);
           end
           rec_intake.push_back(item.cycle);
+          rec_enter.push_back(item.cycle + item.offset);
           rec_group.push_back(item.group);
           rec_timeout.push_back(item.idle_timeout);
           rec_observed.push_back(0);
@@ -682,7 +763,7 @@ module fmu_tb;
           rec_dispatch.push_back(0);
           rec_final.push_back(0);
           rec_timing_checked.push_back(0);
-          if (model.last_split_owner >= 0 && timing_close_possible(model.last_split_owner, item.cycle + 6, reason))
+          if (model.last_split_owner >= 0 && timing_close_possible(model.last_split_owner, item.cycle + item.offset + 6, reason))
             splits_uncertain++;
         end
         handle_closes();
@@ -710,6 +791,7 @@ module fmu_tb;
     obs_q.delete();
     quad_cycle.delete();
     rec_intake.delete();
+    rec_enter.delete();
     rec_group.delete();
     rec_first_alloc.delete();
     rec_timeout.delete();
@@ -723,7 +805,7 @@ module fmu_tb;
     expect_dispatch_high.delete();
     attached = 0;
     quad_index = 0;
-    alloc_group = -1;
+    alloc_run = -1;
     record_base = records_total;
     outstanding_quads = 0;
     clear_counts();
@@ -770,7 +852,7 @@ module fmu_tb;
     logic [127:0] bits;
     seen_invalid = 0;
     valid_records = 0;
-    for (int j = 0; j < LANES; j++) begin
+    for (int j = 0; j < BEAT_RECORDS; j++) begin
       bits = data[128 * j +: 128];
       if ($isunknown(bits)) begin
         fail($sformatf("disp_data record %0d unknown", j));
@@ -793,6 +875,8 @@ module fmu_tb;
     end
     if (valid_records == 0)
       fail("disp_valid high with no valid record");
+    if (valid_records > LANES)
+      fail($sformatf("beat with %0d valid records, more than the %0d lanes", valid_records, LANES));
   endfunction
 
   function void check_ports();
@@ -809,7 +893,9 @@ module fmu_tb;
       else fail($sformatf("axi_phase %b, expected %b (logic in reset at the last edge %0d, phase was %0d)",
                           s_axi_phase, expected_phase, logic_in_reset(cycle - 1), phase_prev));
 
-    // Check rst_n on the core ports
+    // Check rst_n on the core ports. The intake closes an edge before the logic.
+    if (logic_in_reset(cycle))
+      assert (s_rast_ready === 1'b0) else fail("rast_ready high after the first edge of a reset");
     if (logic_in_reset(cycle - 1)) begin
       assert (s_rast_ready === 1'b0) else fail("rast_ready high in reset");
       assert (s_disp_valid === 1'b0) else fail("disp_valid high in reset");
@@ -1064,10 +1150,10 @@ module fmu_tb;
   function void take_intake();
     quad_t q;
     lane_item_t item;
-    bit any_quad;
     int valid_lanes;
-    int run;
-    bit [3:0] banks_used;
+    int runs;
+    int lane_run[GROUP_LANES];
+    int bank_extra;
     if (!(offering && s_rast_ready === 1'b1)) begin
       idle_since_accept++;
       return;
@@ -1080,21 +1166,10 @@ module fmu_tb;
     if (first_accept_after_reset < 0)
       first_accept_after_reset = cycle;
 
-    any_quad = 0;
     valid_lanes = 0;
-    run = 0;
-    banks_used = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
+    runs = plan_group(offer_data, 1, lane_run, bank_extra);
+    for (int lane = 0; lane < GROUP_LANES; lane++) begin
       q = unpack_lane(offer_data[160 * lane +: 160]);
-
-      // Count runs of lanes without a repeated bank; each run meets the merge stage together
-      if (q.valid && q.coverage != 0) begin
-        if (banks_used[bank_of(q)]) begin
-          run++;
-          banks_used = '0;
-        end
-        banks_used[bank_of(q)] = 1;
-      end
       if (q.valid) begin
         cnt_valid_quads++;
         valid_lanes++;
@@ -1103,30 +1178,33 @@ module fmu_tb;
         cnt_nonempty_quads++;
         outstanding_quads++;
         total_quads++;
-        any_quad = 1;
+        if (cycle + lane_run[lane] < HISTORY)
+          hist_busy[cycle + lane_run[lane]] = 1;
       end
+
+      // Queue the lane with the run it meets the merge stage in
       if (q.valid || q.tile_end) begin
         item.quad = q;
         item.cycle = cycle;
+        item.offset = lane_run[lane];
         item.group = group_count;
-        item.run = group_count * LANES + run;
+        item.run = run_count + lane_run[lane];
         item.lane = lane;
         item.index = quad_index;
         item.merge_enable = reg_ctrl[0];
         item.depth_tol = reg_depth_tol[15:0];
         item.idle_timeout = reg_idle_timeout[15:0];
         lane_q.push_back(item);
-        quad_cycle.push_back(cycle);
+        quad_cycle.push_back(cycle + lane_run[lane]);
         quad_index++;
       end
     end
-    if (any_quad)
-      hist_busy[cycle] = 1;
-    cnt_bank_low += bank_runs(offer_data, 1) > 0 ? bank_runs(offer_data, 1) - 1 : 0;
-    cnt_bank_high += bank_runs(offer_data, 0) - 1;
+    run_count += runs > 0 ? runs : 1;
+    cnt_bank_low += bank_extra;
+    cnt_bank_high += bank_extra_cycles(offer_data, 0);
     group_cycle.push_back(cycle);
-    group_full.push_back(valid_lanes == LANES);
-    lanes_offered_total += LANES;
+    group_full.push_back(valid_lanes == GROUP_LANES);
+    lanes_offered_total += GROUP_LANES;
     lanes_valid_total += valid_lanes;
     group_count++;
     accepted_groups_total++;
@@ -1138,7 +1216,7 @@ module fmu_tb;
     if (!(s_disp_valid === 1'b1 && disp_ready))
       return;
     last_progress = cycle;
-    for (int j = 0; j < LANES; j++) begin
+    for (int j = 0; j < BEAT_RECORDS; j++) begin
       seen.bits = s_disp_data[128 * j +: 128];
       seen.cycle = cycle;
       r = unpack_record(seen.bits);
@@ -1300,7 +1378,8 @@ module fmu_tb;
       finish_run();
       return;
     end
-    hist_busy[cycle] = 0;
+    if (cycle + GROUP_LANES < HISTORY)
+      hist_busy[cycle + GROUP_LANES] = 0;
 
     // Sample
     s_rast_ready = rast_ready;
@@ -1337,6 +1416,7 @@ module fmu_tb;
     // Take handshakes of this cycle
     if (logic_in_reset(cycle) && !logic_in_reset(cycle - 1)) begin
       $display("[%0d] rst_n reaches the logic", cycle);
+      core_reset_cycle = cycle;
       first_accept_after_reset = -1;
       take_dispatch();
       offering = offering && !(s_rast_ready === 1'b1);
@@ -1410,7 +1490,7 @@ module fmu_tb;
     endfunction
 
     function void clear_stage();
-      for (int lane = 0; lane < LANES; lane++)
+      for (int lane = 0; lane < GROUP_LANES; lane++)
         stage[lane] = no_quad();
     endfunction
 
@@ -1421,10 +1501,10 @@ module fmu_tb;
       int free_bank;
       offer_t offer;
       used = '0;
-      for (int lane = 0; lane < LANES; lane++)
+      for (int lane = 0; lane < GROUP_LANES; lane++)
         if (stage[lane].valid)
           used[bank_of(stage[lane])] = 1;
-      for (int lane = 0; lane < LANES; lane++) begin
+      for (int lane = 0; lane < GROUP_LANES; lane++) begin
         if (!stage[lane].valid) begin
           free_bank = 0;
           for (int b = 3; b >= 0; b--)
@@ -1445,13 +1525,57 @@ module fmu_tb;
     function void push_group_raw(int gap);
       bit [639:0] data;
       offer_t offer;
-      for (int lane = 0; lane < LANES; lane++)
+      for (int lane = 0; lane < GROUP_LANES; lane++)
         data[160 * lane +: 160] = pack_lane(stage[lane]);
       offer.data = data;
       offer.gap = gap;
       intake_q.push_back(offer);
       clear_stage();
     endfunction
+
+    // Release the power-up resets. With start=together both are at their
+    // minimum lengths, with start=core rst_n is and axi_aresetn is released
+    // later, and with start=axi axi_aresetn is and rst_n is released later.
+    task power_up(string kind);
+      if (kind == "core") begin
+        wait_cycles(RESET_STAGES + 2 + POWER_UP_HOLD);
+        wait_next_phase(1'b0);
+        aresetn_to = cycle;
+        $display("[%0d] power-up: rst_n released after 4 cycles, axi_aresetn now", cycle);
+      end else if (kind == "axi") begin
+        $display("[%0d] power-up: axi_aresetn released after 2 cycles, rst_n after %0d", cycle, 4 + POWER_UP_HOLD);
+      end else if (kind == "together") begin
+        $display("[%0d] power-up: rst_n for 4 cycles and axi_aresetn for 2 inside it", cycle);
+      end else if (kind != "both") begin
+        fail($sformatf("unknown power-up kind %s", kind));
+      end
+      wait_cycles(10);
+      while (logic_in_reset(cycle) || axi_release_edges < 2 || !aresetn_now)
+        @(posedge clk);
+      if (kind != "both")
+        check_power_up();
+    endtask
+
+    // Expect every register and counter at its reset value after power-up
+    task check_power_up();
+      int occupancy;
+      bit intake_held;
+      bit merge_waiting;
+      expect_read(REG_CTRL, 32'h1);
+      expect_read(REG_DEPTH_TOL, 32'h0);
+      expect_read(REG_IDLE_TIMEOUT, 32'h0);
+      for (bit [11:0] a = REG_QUADS_IN; a <= REG_DISPATCH_STALLS; a += 12'h4)
+        expect_read(a, 32'h0);
+      read_status(occupancy, intake_held, merge_waiting);
+      if (occupancy != 0 || intake_held || merge_waiting)
+        fail($sformatf("STATUS after power-up: occupancy %0d held %0d waiting %0d", occupancy, intake_held, merge_waiting));
+      axi_write(REG_SNAPSHOT, 32'h1);
+      for (bit [11:0] a = REG_QUADS_IN; a <= REG_DISPATCH_STALLS; a += 12'h4)
+        expect_read(a, 32'h0);
+      if (records_total != 0)
+        fail($sformatf("%0d records dispatched after power-up with no quad sent", records_total));
+      $display("[%0d] power-up: registers, counters and STATUS at reset values", cycle);
+    endtask
 
     // Test tasks
 
@@ -1617,8 +1741,8 @@ module fmu_tb;
       axi_read(REG_DISPATCH_STALLS, dispatch_stalls);
       $display("[%0d] counters: quads_in %0d invocations_out %0d merges %0d splits %0d bank_stalls %0d ring_stalls %0d dispatch_stalls %0d",
                cycle, quads_in, invocations_out, merges, splits, bank_stalls, ring_stalls, dispatch_stalls);
-      if (quads_in < snap_nonempty_quads || quads_in > snap_valid_quads)
-        fail($sformatf("QUADS_IN %0d, bench counted %0d quads with coverage and %0d valid lanes", quads_in, snap_nonempty_quads, snap_valid_quads));
+      if (quads_in != snap_nonempty_quads)
+        fail($sformatf("QUADS_IN %0d, bench counted %0d quads with coverage", quads_in, snap_nonempty_quads));
       if (invocations_out != snap_records)
         fail($sformatf("INVOCATIONS_OUT %0d, bench counted %0d records", invocations_out, snap_records));
       if (merges != snap_merged_records)
@@ -1788,7 +1912,7 @@ module fmu_tb;
 
     // One random group into the staging buffer
     function void gen_group();
-      for (int lane = 0; lane < LANES; lane++) begin
+      for (int lane = 0; lane < GROUP_LANES; lane++) begin
         if (chance(gen_invalid_percent))
           stage[lane] = no_quad();
         else
@@ -1900,7 +2024,7 @@ module fmu_tb;
           for (int column = 0; column < 8; column++) begin
             clear_stage();
             groups = 0;
-            for (int lane = 0; lane < LANES; lane++) begin
+            for (int lane = 0; lane < GROUP_LANES; lane++) begin
               coverage = strip_coverage(band, 2 * column + lane % 2, 2 * row + lane / 2);
               if (coverage != 0) begin
                 strip_depth(band, 2 * column + lane % 2, 2 * row + lane / 2, coverage, low, high);
@@ -1949,14 +2073,14 @@ module fmu_tb;
       int lane;
       int position;
       key = rand_key();
-      lane = gap % LANES;
+      lane = gap % GROUP_LANES;
       position = random_position(rand_range(0, 3));
       hold_dispatch(prim);
       clear_stage();
       stage[lane] = make_quad(1'b0, position % 16, position / 16, 16'h0F0F, 24'h100000, 24'h100100, prim + 24'd2, key);
       push_group(gap);
       clear_stage();
-      stage[(lane + 1) % LANES] = make_quad(1'b0, position % 16, position / 16, 16'hF0F0, 24'h100000, 24'h100100, prim + 24'd3, key);
+      stage[(lane + 1) % GROUP_LANES] = make_quad(1'b0, position % 16, position / 16, 16'hF0F0, 24'h100000, 24'h100100, prim + 24'd3, key);
       push_group(0);
       expect_merged[record_key(prim + 24'd2, 1'b0, position % 16, position / 16)] = 1;
       release_dispatch();
@@ -1966,15 +2090,15 @@ module fmu_tb;
     // meet open owners. Bit i of other_tiles puts lane i in the other tile slot.
     task exact_tile_end(bit [23:0] prim, bit tile, int end_lane, bit end_on_quad, bit [3:0] other_tiles);
       bit [60:0] key;
-      int position[LANES];
-      bit lane_tile[LANES];
+      int position[GROUP_LANES];
+      bit lane_tile[GROUP_LANES];
       bit cut;
       key = rand_key();
       hold_dispatch(prim - 24'd2);
 
       // Open an owner in every other lane
       clear_stage();
-      for (int lane = 0; lane < LANES; lane++) begin
+      for (int lane = 0; lane < GROUP_LANES; lane++) begin
         lane_tile[lane] = tile ^ other_tiles[lane];
         position[lane] = random_position(lane);
         if (lane != end_lane)
@@ -1985,7 +2109,7 @@ module fmu_tb;
 
       // Send the next primitive with the tile end among its lanes
       clear_stage();
-      for (int lane = 0; lane < LANES; lane++) begin
+      for (int lane = 0; lane < GROUP_LANES; lane++) begin
         if (lane == end_lane)
           continue;
         cut = lane_tile[lane] == tile && lane > end_lane;
@@ -2008,9 +2132,9 @@ module fmu_tb;
     // zmax at and one short of entry_zmin - DEPTH_TOL.
     task exact_depth(bit [23:0] prim, bit [15:0] tolerance, int rotation, int spacing);
       bit [60:0] key;
-      int position[LANES];
-      bit [15:0] low[LANES];
-      bit [15:0] high[LANES];
+      int position[GROUP_LANES];
+      bit [15:0] low[GROUP_LANES];
+      bit [15:0] high[GROUP_LANES];
       bit [15:0] quad_low;
       bit [15:0] quad_high;
       int edge_kind;
@@ -2020,7 +2144,7 @@ module fmu_tb;
       // Open owners. Bits 11:4 of both bounds are set, so that a bound that
       // loses one of them moves an edge by at least 16.
       clear_stage();
-      for (int lane = 0; lane < LANES; lane++) begin
+      for (int lane = 0; lane < GROUP_LANES; lane++) begin
         position[lane] = random_position(lane);
         low[lane] = 16'(rand_range(16'h2000, 16'h6000)) | 16'h0FF0;
         high[lane] = (low[lane] + 16'(rand_range(0, 64))) | 16'h0FF0;
@@ -2031,7 +2155,7 @@ module fmu_tb;
 
       // Send the next primitive at the edges
       clear_stage();
-      for (int lane = 0; lane < LANES; lane++) begin
+      for (int lane = 0; lane < GROUP_LANES; lane++) begin
         edge_kind = (lane + rotation) % 4;
         case (edge_kind)
           0: begin
@@ -2063,7 +2187,7 @@ module fmu_tb;
     // the next primitive (merge) or the one after it (close, two behind)
     task exact_mixed(bit [23:0] prim, int shift, int first_count, bit two_past);
       bit [60:0] key;
-      int position[LANES];
+      int position[GROUP_LANES];
       int filler;
       key = rand_key();
       hold_dispatch(prim - 24'd2);
@@ -2080,7 +2204,7 @@ module fmu_tb;
 
       // Open slots of both primitives in one group
       clear_stage();
-      for (int lane = 0; lane < LANES; lane++) begin
+      for (int lane = 0; lane < GROUP_LANES; lane++) begin
         position[lane] = random_position(lane);
         stage[lane] = make_quad(1'b0, position[lane] % 16, position[lane] / 16, 16'h0F0F, 24'h300000, 24'h300000,
                                 lane < first_count ? prim : prim + 24'd1, key);
@@ -2089,7 +2213,7 @@ module fmu_tb;
 
       // Follow at the same positions
       clear_stage();
-      for (int lane = 0; lane < LANES; lane++) begin
+      for (int lane = 0; lane < GROUP_LANES; lane++) begin
         if (lane < first_count) begin
           stage[lane] = make_quad(1'b0, position[lane] % 16, position[lane] / 16, 16'hF0F0, 24'h300000, 24'h300000,
                                   two_past ? prim + 24'd2 : prim + 24'd1, key);
@@ -2104,13 +2228,106 @@ module fmu_tb;
       release_dispatch();
     endtask
 
+    // Merge into a slot in a run that also allocates in its macro pair, so
+    // that the merge waits in a write queue while the slot retires. The slots
+    // around it close at once, so that retirement reaches it without delay.
+    // Full quads ahead shift it through every slot residue, and dispatch stops
+    // stop_delay cycles later, so that a beat that took a queued merge can
+    // wait at the macro outputs.
+    task exact_claim(bit [23:0] prim, int fillers, int spacing, int stop_delay);
+      bit [60:0] key;
+      int position;
+      int other;
+      key = rand_key();
+
+      // Send full quads ahead, one a group
+      for (int f = 0; f < fillers; f++) begin
+        clear_stage();
+        stage[0] = make_quad(1'b1, f, 15, 16'hFFFF, 24'h200000, 24'h200000, prim, key);
+        push_group(0);
+      end
+
+      // Open one slot in lane 2 between full quads
+      clear_stage();
+      for (int lane = 0; lane < GROUP_LANES; lane++) begin
+        other = random_position(lane);
+        if (lane == 2)
+          position = other;
+        stage[lane] = make_quad(1'b0, other % 16, other / 16, lane == 2 ? 16'h0033 : 16'hFFFF,
+                                24'h200000, 24'h200000, prim + 24'd1, key);
+      end
+      push_group(0);
+
+      // Merge into it in lane 2 beside an allocation in lane 3
+      clear_stage();
+      for (int lane = 0; lane < GROUP_LANES; lane++) begin
+        other = random_position(lane);
+        if (lane == 2)
+          stage[lane] = make_quad(1'b0, position % 16, position / 16, 16'hCC00, 24'h200000, 24'h200000, prim + 24'd2, key);
+        else
+          stage[lane] = make_quad(1'b1, other % 16, other / 16, 16'hFFFF, 24'h200000, 24'h200000, prim + 24'd2, key);
+      end
+      push_group(spacing);
+      expect_merged[record_key(prim + 24'd1, 1'b0, position % 16, position / 16)] = 1;
+
+      // Stop dispatch for a while, then close the rest
+      wait_intake_done();
+      wait_cycles(stop_delay);
+      disp_percent = 0;
+      wait_cycles(16);
+      disp_percent = 100;
+      wait_model_idle();
+    endtask
+
+    // Queue three merges into one pending-buffer macro at once. Slots first,
+    // first + 8 and first + 16 share a macro, and the run that merges into the
+    // first of them also allocates first + 20 in the same pair, so that all
+    // three merges wait in that macro's queue.
+    task exact_queue(inout bit [23:0] prim, input int residue);
+      bit [60:0] key;
+      int position[3];
+      int filler;
+      key = rand_key();
+      align_ring((residue + 7) % 8, prim, 8);
+      hold_dispatch(prim);
+      filler = 0;
+
+      // Open three slots eight apart between full quads
+      for (int k = 0; k < 5; k++) begin
+        clear_stage();
+        for (int lane = 0; lane < GROUP_LANES; lane++) begin
+          if (k % 2 == 0 && lane == 0) begin
+            position[k / 2] = random_position(k / 2 + 1);
+            stage[lane] = make_quad(1'b0, position[k / 2] % 16, position[k / 2] / 16, 16'h0F0F,
+                                    24'h200000, 24'h200000, prim + 24'd1, key);
+          end else begin
+            stage[lane] = make_quad(1'b1, filler % 16, filler / 16, 16'hFFFF, 24'h200000, 24'h200000, prim + 24'd1, key);
+            filler++;
+          end
+        end
+        push_group(0);
+      end
+
+      // Merge into all three beside an allocation in their pair
+      clear_stage();
+      filler = random_position(0);
+      stage[0] = make_quad(1'b0, filler % 16, filler / 16, 16'hFFFF, 24'h200000, 24'h200000, prim + 24'd2, key);
+      for (int k = 0; k < 3; k++) begin
+        stage[k + 1] = make_quad(1'b0, position[k] % 16, position[k] / 16, 16'hF0F0, 24'h200000, 24'h200000, prim + 24'd2, key);
+        expect_merged[record_key(prim + 24'd1, 1'b0, position[k] % 16, position[k] / 16)] = 1;
+      end
+      push_group(0);
+      release_dispatch();
+      prim = prim + 24'd4;
+    endtask
+
     // Whole ring laps
 
     // Push full quads one at a time until the allocation count reaches a residue
-    task align_ring(int residue, inout bit [23:0] prim);
+    task align_ring(int residue, inout bit [23:0] prim, input int modulus = 4);
       int position;
       wait_model_idle();
-      while (model.slots.size() % 4 != residue) begin
+      while (model.slots.size() % modulus != residue) begin
         clear_stage();
         position = random_position(0);
         stage[0] = make_quad(1'b0, position % 16, position / 16, 16'hFFFF, 24'h200000, 24'h200000, prim, rand_key());
@@ -2121,13 +2338,13 @@ module fmu_tb;
       end
     endtask
 
-    // Wrap the ring in beats of four at each alignment, then take every slot
+    // Wrap the ring in groups of four at each alignment, then take every slot
     // number again one at a time, so that each slot number is read at each
     // place in a beat and then reused
     task wrap_laps(inout bit [23:0] prim);
       bit [60:0] key;
-      bit [15:0] coverage[LANES];
-      int position[LANES];
+      bit [15:0] coverage[GROUP_LANES];
+      int position[GROUP_LANES];
       for (int offset = 0; offset < 4; offset++) begin
         // Lead with a full quad so that the first pair never meets an empty ring
         align_ring((offset + 3) % 4, prim);
@@ -2137,10 +2354,10 @@ module fmu_tb;
         prim = prim + 24'd2;
 
         // Allocate four slots and merge into all of them in the next group
-        for (int pair = 0; pair < RING_SLOTS / LANES; pair++) begin
+        for (int pair = 0; pair < RING_SLOTS / GROUP_LANES; pair++) begin
           key = rand_key();
           clear_stage();
-          for (int lane = 0; lane < LANES; lane++) begin
+          for (int lane = 0; lane < GROUP_LANES; lane++) begin
             position[lane] = random_position(lane);
             coverage[lane] = 16'(rand_range(1, 16'hFFFE));
             stage[lane] = make_quad(1'b0, position[lane] % 16, position[lane] / 16, coverage[lane],
@@ -2148,7 +2365,7 @@ module fmu_tb;
           end
           push_group(0);
           clear_stage();
-          for (int lane = 0; lane < LANES; lane++) begin
+          for (int lane = 0; lane < GROUP_LANES; lane++) begin
             stage[lane] = make_quad(1'b0, position[lane] % 16, position[lane] / 16, ~coverage[lane],
                                     24'h200000, 24'h200000, prim + 24'd1, key);
             expect_merged[record_key(prim, 1'b0, position[lane] % 16, position[lane] / 16)] = 1;
@@ -2160,7 +2377,7 @@ module fmu_tb;
         end
         wait_intake_done();
         wait_model_idle();
-        $display("[%0d] wrap laps: beats of four from slot residue %0d done, %0d allocations", cycle, offset, model.slots.size());
+        $display("[%0d] wrap laps: groups of four from slot residue %0d done, %0d allocations", cycle, offset, model.slots.size());
 
         // Reuse every slot number with the retire pointer at the tail
         for (int single = 0; single < RING_SLOTS; single++) begin
@@ -2184,23 +2401,23 @@ module fmu_tb;
     // older primitive's slots and, with the primitive after, the newer one's.
     task mixed_laps(inout bit [23:0] prim);
       bit [60:0] key;
-      int position[LANES];
+      int position[GROUP_LANES];
       int filler;
       for (int offset = 0; offset < 4; offset++) begin
         align_ring(offset, prim);
-        for (int step = 0; step < RING_SLOTS / LANES; step++) begin
+        for (int step = 0; step < RING_SLOTS / GROUP_LANES; step++) begin
           key = rand_key();
           clear_stage();
           filler = random_position(0);
           stage[0] = make_quad(1'b1, filler % 16, filler / 16, 16'hFFFF, 24'h200000, 24'h200000, prim, key);
-          for (int lane = 1; lane < LANES; lane++) begin
+          for (int lane = 1; lane < GROUP_LANES; lane++) begin
             position[lane] = random_position(lane);
             stage[lane] = make_quad(1'b0, position[lane] % 16, position[lane] / 16, 16'h0F0F,
                                     24'h200000, 24'h200000, lane < 3 ? prim : prim + 24'd1, key);
           end
           push_group(0);
           clear_stage();
-          for (int lane = 1; lane < LANES; lane++) begin
+          for (int lane = 1; lane < GROUP_LANES; lane++) begin
             stage[lane] = make_quad(1'b0, position[lane] % 16, position[lane] / 16, 16'hF0F0,
                                     24'h200000, 24'h200000, lane < 3 ? prim + 24'd1 : prim + 24'd2, key);
             expect_merged[record_key(lane < 3 ? prim : prim + 24'd1, 1'b0, position[lane] % 16, position[lane] / 16)] = 1;
@@ -2228,7 +2445,7 @@ module fmu_tb;
       int target;
       int target_bank;
       int banks[$];
-      int position[LANES];
+      int position[GROUP_LANES];
       int pick;
       wait_model_idle();
 
@@ -2245,10 +2462,10 @@ module fmu_tb;
 
       // Write every entry of tile slot 0 with its own slot number
       first = model.slots.size();
-      for (int group = 0; group < RING_SLOTS / LANES; group++) begin
+      for (int group = 0; group < RING_SLOTS / GROUP_LANES; group++) begin
         clear_stage();
         key = rand_key();
-        for (int lane = 0; lane < LANES; lane++)
+        for (int lane = 0; lane < GROUP_LANES; lane++)
           stage[lane] = make_quad(1'b0, free_positions[lane][group] % 16, free_positions[lane][group] / 16, 16'hFFFF,
                                   24'h200000, 24'h200000, prim, key);
         prim = prim + 24'd1;
@@ -2272,14 +2489,14 @@ module fmu_tb;
         for (int b = 0; b < 4; b++)
           if (b != target_bank)
             banks.push_back(b);
-        for (int i = 0; i < LANES; i++) begin
+        for (int i = 0; i < GROUP_LANES; i++) begin
           position[i] = random_position(i == 1 ? target_bank : banks[i == 0 ? 0 : i - 1]);
         end
 
         // Open slots at tile slot 1, the target in lane 1 behind a full quad
         clear_stage();
         stage[0] = make_quad(1'b1, position[0] % 16, position[0] / 16, 16'hFFFF, 24'h200000, 24'h200000, prim, key);
-        for (int lane = 1; lane < LANES; lane++)
+        for (int lane = 1; lane < GROUP_LANES; lane++)
           stage[lane] = make_quad(1'b1, position[lane] % 16, position[lane] / 16, 16'h3C3C,
                                   24'h200000, 24'h200000, prim, key);
         push_group(0);
@@ -2326,7 +2543,8 @@ module fmu_tb;
       int best_groups;
       int run_groups;
       int interval_quads;
-      int interval_merges_start;
+      int interval_cycles;
+      int interval_merges;
       real figure;
       real share;
 
@@ -2379,23 +2597,42 @@ module fmu_tb;
           run_groups = 0;
         end
       end
-      interval_quads = 4 * best_groups;
-      figure = real'(interval_quads) / (4.0 * (group_cycle[best_last] - group_cycle[best_first] + 1));
+      // Count each group against the cycles since the handshake before it, so
+      // that a group taken over several cycles counts whole. The first two groups
+      // of the run are left out, because the intake skid buffer can take the
+      // second one a cycle early after an idle intake.
+      best_first += 2;
+      best_groups -= 2;
+      interval_quads = GROUP_LANES * (best_groups - 1);
+      interval_cycles = group_cycle[best_last] - group_cycle[best_first];
+      if (interval_cycles < 1)
+        interval_cycles = 1;
+      figure = real'(interval_quads) / (real'(LANES) * interval_cycles);
       share = real'(lanes_valid_total) / real'(lanes_offered_total);
       $display("[%0d] workload: interval of %0d full groups from cycle %0d to %0d", cycle, best_groups, group_cycle[best_first], group_cycle[best_last]);
       $display("FIGURE quads_per_lane_cycle %0.3f", figure);
       $display("valid lane share %0.3f over %0d groups", share, group_full.size());
       if (best_groups < 32)
         fail($sformatf("workload interval of %0d full groups is too short to measure", best_groups));
-      // List cycles in the interval that took no group
+      // List the handshakes in the interval that came late
       if (figure < 1.0)
         for (int g = best_first; g < best_last; g++)
-          if (group_cycle[g + 1] != group_cycle[g] + 1)
-            $display("[%0d] workload: no group taken in cycles %0d to %0d (group %0d of the run)",
-                     cycle, group_cycle[g] + 1, group_cycle[g + 1] - 1, g + 1);
+          if (group_cycle[g + 1] - group_cycle[g] > GROUP_LANES / LANES)
+            $display("[%0d] workload: group %0d of the run taken %0d cycles after the one before",
+                     cycle, g + 1 - best_first, group_cycle[g + 1] - group_cycle[g]);
+
+      // Require merges and allocations in the interval
+      wait_model_idle();
+      interval_merges = 0;
+      for (int g = best_first + 1; g <= best_last; g++)
+        if (group_merges.exists(g))
+          interval_merges += group_merges[g];
+      $display("[%0d] workload: %0d of the %0d quads in the interval merged", cycle, interval_merges, interval_quads);
+      if (interval_merges == 0 || interval_merges == interval_quads)
+        fail($sformatf("workload interval has %0d merges among %0d quads, not a mix of merges and allocations", interval_merges, interval_quads));
       if (figure < 1.0)
-        fail($sformatf("intake took %0d full groups in %0d cycles with every lane valid, stamps on four banks and dispatch ready",
-                       best_groups, group_cycle[best_last] - group_cycle[best_first] + 1));
+        fail($sformatf("intake took %0d full groups in %0d cycles on %0d lanes with every lane valid, stamps on four banks and dispatch ready",
+                       best_groups - 1, interval_cycles, LANES));
       finish_test();
     endtask
 
@@ -2425,7 +2662,7 @@ module fmu_tb;
         case (kind)
           0: stage[lane] = make_quad(i[0], position % 16, position / 16, coverage, 24'h100000, 24'h100100, prim, key);
           1: stage[lane] = make_quad(i[0], position % 16, position / 16, 16'hFFFF, 24'h100000, 24'h100100, prim, key);
-          2: for (int l = 0; l < LANES; l++) begin
+          2: for (int l = 0; l < GROUP_LANES; l++) begin
                position = random_position(l);
                stage[l] = make_quad(i[0], position % 16, position / 16, 16'hFFFF, 24'h100000, 24'h100100, prim, key);
              end
@@ -2452,10 +2689,25 @@ module fmu_tb;
         wait_intake_done();
         drain();
       end
+      // Put a set with only a tile end of the other tile slot ahead of a lone quad,
+      // which must not delay it
+      for (int i = 0; i < 8; i++) begin
+        clear_stage();
+        lane = 2 + i % 2;
+        position = random_position(rand_range(0, 3));
+        stage[i / 2 % 2] = tile_end_lane(!i[2]);
+        stage[lane] = make_quad(i[2], position % 16, position / 16, i[0] ? 16'hFFFF : 16'h0FF0,
+                                24'h100000, 24'h100100, prim, rand_key());
+        push_group(0);
+        prim = prim + 24'd3;
+        wait_intake_done();
+        wait_model_idle();
+        wait_cycles(rand_range(1, 6));
+      end
       $display("FIGURE latency_cycles %0d", worst_latency);
-      $display("[%0d] latency: %0d records measured", cycle, latency_samples);
-      if (latency_samples < 40)
-        fail($sformatf("only %0d latency samples", latency_samples));
+      $display("[%0d] latency: %0d records measured, %0d of them full", cycle, latency_samples, latency_full);
+      if (latency_samples < 40 || latency_full < 10 || latency_samples - latency_full < 10)
+        fail($sformatf("only %0d latency samples, %0d of them full", latency_samples, latency_full));
       if (worst_latency > LATENCY_LIMIT)
         fail($sformatf("latency %0d cycles exceeds %0d", worst_latency, LATENCY_LIMIT));
 
@@ -2538,14 +2790,14 @@ module fmu_tb;
         clear_stage();
 
         // Pick a bank pattern
-        for (int lane = 0; lane < LANES; lane++)
+        for (int lane = 0; lane < GROUP_LANES; lane++)
           banks[lane] = g < 8 ? ((g >> lane) & 1) * 2 + (g == 7 ? lane % 2 : 0) : rand_range(0, 3);
         if (g % 5 == 0)
-          for (int lane = 0; lane < LANES; lane++)
+          for (int lane = 0; lane < GROUP_LANES; lane++)
             banks[lane] = g % 4;
 
         // Reuse an earlier lane's position with the next primitive
-        for (int lane = 0; lane < LANES; lane++) begin
+        for (int lane = 0; lane < GROUP_LANES; lane++) begin
           if (lane > 0 && stage[lane - 1].valid && banks[lane] == banks[lane - 1] && chance(60)) begin
             x_of[lane] = x_of[lane - 1];
             y_of[lane] = y_of[lane - 1];
@@ -2567,23 +2819,19 @@ module fmu_tb;
         end
         prim = prim + 24'd8;
         push_group(0);
-        begin
-          bit [639:0] data;
-          data = intake_q[intake_q.size() - 1].data;
-          expected_extra += bank_runs(data, 1) - 1;
-        end
+        expected_extra += group_cycles(intake_q[intake_q.size() - 1].data) - 1;
         groups++;
       end
       wait_intake_done();
       wait_cycles(20);
-      $display("[%0d] bank: %0d groups, %0d extra cycles expected, rast_ready low %0d cycles",
+      $display("[%0d] bank: %0d groups, %0d extra cycles for lane sets and bank conflicts expected, rast_ready low %0d cycles",
                cycle, groups, expected_extra, hold_total - hold_start);
       // Allow the intake buffers to absorb the last stalls
       if (hold_total - hold_start < expected_extra - 2 || (expected_extra > 0 && hold_total == hold_start))
-        fail($sformatf("rast_ready low for %0d cycles, lane serialization needs %0d", hold_total - hold_start, expected_extra));
+        fail($sformatf("rast_ready low for %0d cycles, lane sets and serialization need %0d", hold_total - hold_start, expected_extra));
       wait_cycles(20);
       if (hold_total - hold_start > expected_extra + 8)
-        fail($sformatf("rast_ready low for %0d cycles, lane serialization needs %0d", hold_total - hold_start, expected_extra));
+        fail($sformatf("rast_ready low for %0d cycles, lane sets and serialization need %0d", hold_total - hold_start, expected_extra));
       axi_read(REG_RING_STALLS, value);
       $display("[%0d] bank: RING_STALLS %0d", cycle, value);
       finish_test();
@@ -2627,8 +2875,8 @@ module fmu_tb;
       while (filler_count < target) begin
         clear_stage();
         count = target - filler_count;
-        if (count > LANES)
-          count = LANES;
+        if (count > GROUP_LANES)
+          count = GROUP_LANES;
         for (int lane = 0; lane < count; lane++)
           stage[lane] = filler_quad(lane);
         filler_count += count;
@@ -2674,7 +2922,7 @@ module fmu_tb;
         clear_stage();
         stage[0] = filler_quad(0);
         filler_count += 1;
-        for (int lane = 1; lane < LANES; lane++) begin
+        for (int lane = 1; lane < GROUP_LANES; lane++) begin
           stale_x[lane - 1] = 2 * rand_range(0, 7) + lane % 2;
           stale_y[lane - 1] = 2 * rand_range(0, 7) + lane / 2;
           stage[lane] = make_quad(stale_tile, stale_x[lane - 1], stale_y[lane - 1], coverage_a,
@@ -2695,7 +2943,7 @@ module fmu_tb;
         stage[0] = filler_quad(0);
         stage[0].prim = prim;
         filler_count += 1;
-        for (int lane = 1; lane < LANES; lane++) begin
+        for (int lane = 1; lane < GROUP_LANES; lane++) begin
           other_x[lane - 1] = (stale_x[lane - 1] + 2) % 16;
           other_y[lane - 1] = stale_y[lane - 1];
           stage[lane] = make_quad(stale_tile, other_x[lane - 1], other_y[lane - 1], coverage_b,
@@ -2711,7 +2959,7 @@ module fmu_tb;
         clear_stage();
         stage[0] = filler_quad(0);
         stage[0].prim = prim + 24'd1;
-        for (int lane = 1; lane < LANES; lane++) begin
+        for (int lane = 1; lane < GROUP_LANES; lane++) begin
           stage[lane] = make_quad(stale_tile, stale_x[lane - 1], stale_y[lane - 1], coverage_c,
                                   24'h200000, 24'h200000, prim + 24'd1, key);
           expect_merged[record_key(prim + 24'd1, stale_tile, stale_x[lane - 1], stale_y[lane - 1])] = 0;
@@ -2722,7 +2970,7 @@ module fmu_tb;
         // Merge at each new owner's own position. The stale entries met above
         // point at these slots and must leave them open.
         clear_stage();
-        for (int lane = 1; lane < LANES; lane++) begin
+        for (int lane = 1; lane < GROUP_LANES; lane++) begin
           stage[lane] = make_quad(stale_tile, other_x[lane - 1], other_y[lane - 1], coverage_c,
                                   24'h200000, 24'h200000, prim + 24'd1, key);
           expect_merged[record_key(prim, stale_tile, other_x[lane - 1], other_y[lane - 1])] = 1;
@@ -2796,19 +3044,19 @@ module fmu_tb;
         singles = 0;
         foreach (order[i]) begin
           clear_stage();
-          for (int lane = 0; lane < LANES; lane++) begin
+          for (int lane = 0; lane < GROUP_LANES; lane++) begin
             stage[lane] = make_quad(pass[0], 2 * (order[i] % 8) + lane % 2, 2 * (order[i] / 8) + lane / 2, 16'hFFFF,
                                     24'h200000, 24'h200000, prim + 24'd1, key);
           end
           push_group(0);
 
-          // Fill the ring to 253 slots with single quads
+          // Fill the ring to one slot short of a full run with single quads
           if (pass == 1 && i == 55) begin
             wait_intake_done();
             wait_cycles(16);
             read_status(occupancy, intake_held, merge_waiting);
             $display("[%0d] overdraw: %0d slots in the ring", cycle, occupancy);
-            while (occupancy < 253 && singles < 64) begin
+            while (occupancy < RING_SLOTS - LANES + 1 && singles < 64) begin
               clear_stage();
               stage[0] = make_quad(!pass[0], singles % 16, singles / 16, 16'hFFFF, 24'h200000, 24'h200000, prim + 24'd1, key);
               push_group(0);
@@ -2818,15 +3066,15 @@ module fmu_tb;
               read_status(occupancy, intake_held, merge_waiting);
             end
             $display("[%0d] overdraw: %0d slots in the ring after %0d single quads", cycle, occupancy, singles);
-            if (occupancy != 253)
-              fail($sformatf("ring holds %0d slots, could not set up 253", occupancy));
+            if (occupancy != RING_SLOTS - LANES + 1)
+              fail($sformatf("ring holds %0d slots, could not set up %0d", occupancy, RING_SLOTS - LANES + 1));
           end
           if (pass == 1 && i == 56) begin
-            // Offer four valid lanes against three free slots
+            // Offer runs of LANES valid lanes against LANES - 1 free slots
             hold_before = hold_total;
             for (int extra = 0; extra < 8; extra++) begin
               clear_stage();
-              for (int lane = 0; lane < LANES; lane++)
+              for (int lane = 0; lane < GROUP_LANES; lane++)
                 stage[lane] = make_quad(!pass[0], 2 * extra + lane % 2, 8 + lane / 2, 16'hFFFF,
                                         24'h200000, 24'h200000, prim + 24'd1, key);
               push_group(0);
@@ -2834,8 +3082,9 @@ module fmu_tb;
             wait_cycles(40);
             read_status(occupancy, intake_held, merge_waiting);
             $display("[%0d] overdraw: STATUS occupancy %0d intake held %0d merge waiting %0d", cycle, occupancy, intake_held, merge_waiting);
-            if (occupancy != 253 || !merge_waiting || !intake_held)
-              fail($sformatf("at 253 used slots with a group of four waiting: STATUS occupancy %0d held %0d waiting %0d",
+            if (occupancy != RING_SLOTS - LANES + 1 || !merge_waiting || !intake_held)
+              fail($sformatf("at %0d used slots with a run of %0d waiting: STATUS occupancy %0d held %0d waiting %0d",
+                             RING_SLOTS - LANES + 1, LANES,
                              occupancy, intake_held, merge_waiting));
             if (hold_total - hold_before < 20)
               fail("intake kept taking groups while the ring could not fit the group at the merge stage");
@@ -2955,7 +3204,7 @@ module fmu_tb;
 
       // End each tile slot in each lane between quads of both tile slots
       foreach (tile_patterns[i])
-        for (int end_lane = 0; end_lane < LANES; end_lane++)
+        for (int end_lane = 0; end_lane < GROUP_LANES; end_lane++)
           for (int tile = 0; tile < 2; tile++) begin
             prim = prim + 24'd8;
             exact_tile_end(prim, tile[0], end_lane, (i + end_lane) % 2 == 1, tile_patterns[i]);
@@ -3087,7 +3336,7 @@ module fmu_tb;
                  (first + 12) % RING_SLOTS, (first + 13) % RING_SLOTS);
       end
 
-      // Hold a group at the merge stage while the group ahead writes its position
+      // Hold a run at the merge stage while the group ahead writes its position
       for (int variant = 0; variant < 2; variant++) begin
         prim = filler_prim + 24'd4;
         filler_start(prim, 1'b1, rand_key());
@@ -3096,15 +3345,15 @@ module fmu_tb;
         wait_cycles(20);
         read_status(occupancy, intake_held, merge_waiting);
         singles = 0;
-        while (occupancy < 252 && singles < 64) begin
+        while (occupancy < RING_SLOTS - LANES && singles < 64) begin
           fill_to(filler_count + 1);
           singles++;
           wait_cycles(10);
           read_status(occupancy, intake_held, merge_waiting);
         end
         $display("[%0d] held group %0d: ring holds %0d slots", cycle, variant, occupancy);
-        if (occupancy != 252)
-          fail($sformatf("ring holds %0d slots, could not set up 252", occupancy));
+        if (occupancy != RING_SLOTS - LANES)
+          fail($sformatf("ring holds %0d slots, could not set up %0d", occupancy, RING_SLOTS - LANES));
         key = rand_key();
         px = rand_range(0, 15);
         py = rand_range(0, 15);
@@ -3114,7 +3363,7 @@ module fmu_tb;
         clear_stage();
         stage[0] = make_quad(1'b0, px, py, variant == 0 ? 16'hF0F0 : 16'h0FF0, 24'h200000, 24'h200000, prim + 24'd2, key);
         bank = bank_of(stage[0]);
-        for (int lane = 1; lane < LANES; lane++) begin
+        for (int lane = 1; lane < GROUP_LANES; lane++) begin
           bank = (bank + 1) % 4;
           position = random_position(bank);
           stage[lane] = make_quad(1'b0, position % 16, position / 16, 16'hFFFF,
@@ -3125,8 +3374,8 @@ module fmu_tb;
         wait_cycles(40);
         read_status(occupancy, intake_held, merge_waiting);
         $display("[%0d] held group %0d: STATUS occupancy %0d merge waiting %0d", cycle, variant, occupancy, merge_waiting);
-        if (!merge_waiting || occupancy != 253)
-          fail($sformatf("group of four at three free slots: STATUS occupancy %0d merge waiting %0d", occupancy, merge_waiting));
+        if (!merge_waiting || occupancy != RING_SLOTS - LANES + 1)
+          fail($sformatf("run of %0d at %0d free slots: STATUS occupancy %0d merge waiting %0d", LANES, LANES - 1, occupancy, merge_waiting));
         disp_percent = 100;
         wait_intake_done();
         drain();
@@ -3136,10 +3385,28 @@ module fmu_tb;
           filler_used[p] = 0;
       end
 
-      // Mix two primitives in a group at every tail alignment
+      // Take queued merges with the read at every slot residue
       prim = filler_prim + 24'd8;
+      for (int fillers = 0; fillers < 8; fillers++)
+        for (int stop_delay = 0; stop_delay < 6; stop_delay++)
+          for (int spacing = 0; spacing < 2; spacing++) begin
+            exact_claim(prim, fillers, spacing, stop_delay);
+            prim = prim + 24'd4;
+          end
+      $display("[%0d] queued merges at the read done", cycle);
+
+      // Queue three merges into one macro at every slot residue. Each case
+      // moves the queue of its macro by three entries, so eight rounds put the
+      // last merge in every entry.
+      for (int round = 0; round < 8; round++)
+        for (int residue = 0; residue < 8; residue++)
+          exact_queue(prim, residue);
+      $display("[%0d] three queued merges in one macro done", cycle);
+
+      // Mix two primitives in a group at every tail alignment
+      prim = prim + 24'd8;
       for (int shift = 0; shift < 4; shift++)
-        for (int first_count = 1; first_count < LANES; first_count++)
+        for (int first_count = 1; first_count < GROUP_LANES; first_count++)
           for (int two_past = 0; two_past < 2; two_past++) begin
             exact_mixed(prim, shift, first_count, two_past[0]);
             prim = prim + 24'd8;
@@ -3534,7 +3801,7 @@ module fmu_tb;
       end
     endtask
 
-    task after_core_reset(string name);
+    task after_core_reset(string name, bit snapshots_cleared = 1);
       int waited;
       // Expect a group taken in the cycle rast_ready returns
       waited = 0;
@@ -3546,8 +3813,114 @@ module fmu_tb;
         fail($sformatf("%s: first group after release taken in cycle %0d, rast_ready returned in %0d",
                        name, first_accept_after_reset, reset_release_cycle + 1));
       // Expect snapshots cleared
-      expect_read(REG_QUADS_IN, 32'h0);
-      expect_read(REG_MERGES, 32'h0);
+      if (snapshots_cleared) begin
+        expect_read(REG_QUADS_IN, 32'h0);
+        expect_read(REG_MERGES, 32'h0);
+      end
+    endtask
+
+    // Start an AXI4-Lite transfer whose valid rises in the next cycle, which
+    // follows a clk_axi edge, and return that cycle
+    task start_transfer(int kind, bit [31:0] value, output int id, output int first_cycle);
+      while (!(s_axi_phase === 1'b1 && write_state == 0 && read_state == 0 && write_q.size() == 0 && read_q.size() == 0))
+        @(posedge clk);
+      first_cycle = cycle + 1;
+      case (kind)
+        0: id = axi_queue_write(REG_DEPTH_TOL, value);
+        1: id = axi_queue_read(REG_DEPTH_TOL);
+        default: id = axi_queue_write(REG_SNAPSHOT, 32'h1);
+      endcase
+    endtask
+
+    // Assert one reset at its minimum length in each core cycle of a write of
+    // DEPTH_TOL, a read of DEPTH_TOL and a SNAPSHOT write, counted from the
+    // cycle in which the master raises valid. Each transfer must end with its
+    // own response (rst_n) or be abandoned (axi_aresetn), and the next access,
+    // queued while the reset holds, must see the registers as the
+    // specification leaves them.
+    task sweep_transfer_resets(bit core);
+      string names[3] = '{"write of DEPTH_TOL", "read of DEPTH_TOL", "SNAPSHOT write"};
+      int id;
+      int next_id;
+      int first_cycle;
+      int release_cycle;
+      bit [31:0] value;
+      bit [31:0] data;
+      bit [1:0] resp;
+      bit late;
+      for (int kind = 0; kind < 3; kind++)
+        for (int offset = 0; offset < TRANSFER_CYCLES; offset += core ? 1 : 2) begin
+          value = 32'h0000_1000 + 32'(16 * kind + offset);
+          axi_write(REG_DEPTH_TOL, 32'h0000_2468);
+          wait_cycles(rand_range(2, 5));
+          start_transfer(kind, value, id, first_cycle);
+          if (core) begin
+            rst_from = first_cycle + offset;
+            rst_to = first_cycle + offset + 3;
+            release_cycle = rst_to + 1;
+          end else begin
+            aresetn_from = first_cycle + offset;
+            aresetn_to = first_cycle + offset + 1;
+            release_cycle = aresetn_to + 1;
+          end
+          $display("[%0d] reset: %s in cycle %0d of a %s", cycle, core ? "rst_n" : "axi_aresetn", offset, names[kind]);
+
+          // Queue the next access while the reset holds
+          while (cycle < first_cycle)
+            @(posedge clk);
+          if ((core || offset > 0) && axi_awvalid !== 1'b1 && axi_arvalid !== 1'b1)
+            fail("bench fault: valid did not rise in the cycle the sweep counts from");
+          while (cycle < release_cycle - 1)
+            @(posedge clk);
+          next_id = axi_queue_read(REG_DEPTH_TOL);
+
+          // Check the transfer. An axi_aresetn in the cycle in which valid
+          // would rise keeps the master idle, so the transfer runs after it.
+          late = !core && offset == 0;
+          if (kind == 1) begin
+            axi_wait_read(id, data, resp);
+            if ((core || late) && resp != RESP_OKAY)
+              fail($sformatf("read with %s in cycle %0d answered %b", core ? "rst_n" : "axi_aresetn", offset, resp));
+            if (!core && !late && resp != RESP_ABANDONED && resp != RESP_OKAY)
+              fail($sformatf("read before axi_aresetn in cycle %0d answered %b", offset, resp));
+          end else begin
+            axi_wait_write(id, resp);
+            if ((core || late) && resp != RESP_OKAY)
+              fail($sformatf("%s with %s in cycle %0d answered %b", names[kind], core ? "rst_n" : "axi_aresetn", offset, resp));
+            if (!core && !late && resp != RESP_ABANDONED && resp != RESP_OKAY)
+              fail($sformatf("%s before axi_aresetn in cycle %0d answered %b", names[kind], offset, resp));
+          end
+
+          // Check the first access after release, whose data the master
+          // compares with its copy of the registers, then the value left
+          axi_wait_read(next_id, data, resp);
+          if (resp != RESP_OKAY)
+            fail($sformatf("first read after the reset answered %b", resp));
+          else
+            $display("[%0d] reset: first read after release taken on the edge of cycle %0d, %0d cycles after release",
+                     cycle, read_edge[next_id], read_edge[next_id] - release_cycle);
+          expect_read(REG_DEPTH_TOL, kind == 0 && (core || late) ? value : core ? 32'h0000_2468 : 32'h0);
+          if (kind == 2)
+            check_snapshot_quads();
+          if (core)
+            after_core_reset("rst_n in a transfer", 0);
+        end
+      axi_write(REG_DEPTH_TOL, 32'h1357);
+      axi_write(REG_IDLE_TIMEOUT, 32'h0200);
+    endtask
+
+    // Compare QUADS_IN with the bench's counts at the last SNAPSHOT. A group
+    // counts when it issues its last run, which a held merge stage can delay,
+    // so under traffic the count is held between the quads already dispatched
+    // and the quads taken.
+    task check_snapshot_quads();
+      bit [31:0] quads_in;
+      int low;
+      axi_read(REG_QUADS_IN, quads_in);
+      low = snap_cycle < core_reset_cycle ? 0 : snap_nonempty_quads - hist_outstanding[snap_cycle];
+      if (quads_in < low || quads_in > snap_nonempty_quads)
+        fail($sformatf("QUADS_IN %0d, bench counted %0d quads already dispatched and %0d taken at the SNAPSHOT write",
+                       quads_in, low, snap_nonempty_quads));
     endtask
 
     task test_reset();
@@ -3697,6 +4070,10 @@ module fmu_tb;
         axi_write(REG_IDLE_TIMEOUT, 32'h0200);
       end
 
+      // Meet each cycle of a transfer between the clocks with each reset
+      sweep_transfer_resets(1);
+      sweep_transfer_resets(0);
+
       traffic_on = 0;
       wait_intake_done();
       disp_percent = 100;
@@ -3720,6 +4097,8 @@ module fmu_tb;
     void'($value$plusargs("seed=%d", seed));
     trace_cycles = 0;
     void'($value$plusargs("trace_cycles=%d", trace_cycles));
+    start_kind = "both";
+    void'($value$plusargs("start=%s", start_kind));
     rng = new(seed);
     port_rng = new(seed + 7919);
 
@@ -3751,16 +4130,21 @@ module fmu_tb;
     axi_release_edges = 0;
     axi_must_low = 1;
     reset_release_cycle = -1;
+    core_reset_cycle = 0;
+    // Hold both resets from the first edge. The power-up kinds shorten one or
+    // both to the specification's minimum: rst_n for edges -1 to 2, axi_aresetn
+    // for edges -1 and 0.
     rst_from = -10;
-    rst_to = 2;
+    rst_to = start_kind == "axi" ? 2 + POWER_UP_HOLD : 2;
     aresetn_from = -10;
-    aresetn_to = 2;
+    aresetn_to = start_kind == "core" ? HISTORY : start_kind == "both" ? 2 : 0;
     rst_on_write = 0;
 
     offering = 0;
     offer_data = '0;
     idle_since_accept = 0;
     group_count = 0;
+    run_count = 0;
     accepted_groups_total = 0;
     lanes_offered_total = 0;
     lanes_valid_total = 0;
@@ -3773,7 +4157,7 @@ module fmu_tb;
     model = new();
     attached = 0;
     record_base = 0;
-    alloc_group = -1;
+    alloc_run = -1;
     quad_index = 0;
     outstanding_quads = 0;
     records_total = 0;
@@ -3806,6 +4190,7 @@ module fmu_tb;
     total_timing_closes = 0;
     worst_latency = 0;
     latency_samples = 0;
+    latency_full = 0;
     latency_tracking = 0;
     last_progress = 0;
     expect_merges = 0;
@@ -3843,14 +4228,14 @@ module fmu_tb;
     read_expect_any_resp = 1;
     write_expect_resp = '0;
     write_expect_any_resp = 1;
-    for (int lane = 0; lane < LANES; lane++)
+    for (int lane = 0; lane < GROUP_LANES; lane++)
       stage[lane] = no_quad();
     runs = new();
 
-    $display("fmu_tb: test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
+    $display("fmu_tb: test %s, seed %0d, period %0.3f ns, power-up resets %s", test_name, seed, period_ns, start_kind);
 
     // Wait for the power-up reset and the AXI4-Lite side
-    repeat (10) @(posedge clk);
+    runs.power_up(start_kind);
 
     case (test_name)
       "workload": runs.test_workload();
