@@ -237,7 +237,8 @@ by cycle. Cycle 0 is the intake handshake.
        while a later set of the group holds a valid quad. Its tile ends
        travel with the next run and apply before that run's first lane.
        Trailing tile-end sets share one cycle.
-     - ``+test=latency`` (both cases in the figure).
+     - ``+test=latency`` (a set with only a tile end ahead of a lone quad,
+       counted in the figure).
    * - T2
      - ``rast_ready`` stayed high in the cycle after ``rst_n`` was first
        sampled low, so a group taken at the next edge was dropped by the
@@ -245,7 +246,8 @@ by cycle. Cycle 0 is the intake handshake.
      - Medium
      - The intake's ready flop is cleared from the first reset stage, and
        the specification names the last edge at which a group is lost.
-     - ``+test=reset``.
+     - The bench's reset check in every run (``rast_ready`` low after the
+       first edge of a reset), ``+test=reset``.
    * - T3
      - The plan aged slots and counted forwarding history per group, while
        the merge stage now takes a run a cycle. A model built from the plan
@@ -261,7 +263,8 @@ by cycle. Cycle 0 is the intake handshake.
      - Low
      - The plan gives the two-lane bound: a run adds at most one net entry
        to a queue, so the merge stage waits at six of eight entries.
-     - ``+test=collide``, ``+test=workload``.
+     - ``+test=collide`` (three merges queued in one macro, at every slot
+       residue), ``+test=workload``.
    * - T5
      - "``rast_ready`` falls for every cycle after the first" is false for a
        lone full group, and the intake-held status bit toggles in steady
@@ -269,18 +272,20 @@ by cycle. Cycle 0 is the intake handshake.
      - Low
      - The specification states ``rast_ready`` from the skid buffer's state
        and what the status bit counts.
-     - ``+test=bank``.
+     - ``+test=bank``, which checks the cycles with ``rast_ready`` low as a
+       total, not cycle by cycle.
    * - T6
      - The counting point of ``QUADS_IN`` was not stated, so a snapshot
        taken between the two runs of a group had no specified value.
      - Low
      - The specification states the counting point and that a valid lane
        with zero coverage is not counted.
-     - ``+test=axi``.
+     - The counter check at the end of every run, in quiet states only.
    * - T7
      - A register write that lands between the two runs of one group can
        give the group two settings, and the specification gave no outcome.
      - Low
      - The specification states the cycle from which the merge stage uses
        a new setting.
-     - ``+test=axi``.
+     - No directed case. ``+test=random`` changes settings only while the
+       intake is empty.
