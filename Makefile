@@ -194,8 +194,26 @@ $(REPORTS_DIR)/5_1_grt_overflow.txt: $(RESULTS_DIR)/5_1_grt.odb
 grt: $(REPORTS_DIR)/5_1_grt_overflow.txt
 
 # Detailed route and fill cells
-$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_1_grt.odb $(REPORTS_DIR)/5_1_grt_overflow.txt
-	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS_DIR)/5_3_fillcell.odb: $(RESULTS_DIR)/5_1_grt.odb $(REPORTS_DIR)/5_1_grt_overflow.txt
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell
+
+# Hold ECO on the routed database: delay cells on the pins that still miss hold in a mode or
+# corner of sign-off, then an incremental route. Its report lists each cell that it inserted
+ECO_HOOKS = $(addprefix $(PROJECT_DIR)/flow/,eco_hold.tcl pre_grt.tcl)
+ECO_SETTINGS = $(ECO_MODES) $(ECO_DELAY_CELLS) $(ECO_MAX_CELLS_PER_PIN) $(HOLD_SLACK_MARGIN) $(SETUP_SLACK_MARGIN)
+
+$(STAMP_DIR)/hold_eco.sha: $(STAMP_DIR)/grt.sha FORCE
+	$(call write_stamp,$(STAMP_DIR)/grt.sha $(ECO_HOOKS) $(SDC_INPUTS),$(ECO_SETTINGS))
+
+$(RESULTS_DIR)/5_4_hold_eco.odb: $(STAMP_DIR)/hold_eco.sha $(RESULTS_DIR)/5_3_fillcell.odb
+	$(FLOW_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_hold_eco
+	@test -f $@ || { echo "Hold ECO wrote no database"; exit 1; }
+	@grep -E "^(before|after) |inserted" $(REPORTS_DIR)/5_4_hold_eco.rpt
+
+# Routed database, with the edits of the ECO
+$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_4_hold_eco.odb
+	cp $< $@
+	$(FLOW_MAKE) do-5_route.sdc
 	ODB_FILE=$@ DEF_FILE=$(RESULTS_DIR)/5_route.def $(PNR_RUN) $(PROJECT_DIR)/flow/export.tcl
 
 route: $(RESULTS_DIR)/5_route.odb

@@ -121,9 +121,15 @@ export CTS_MAX_SKEW = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export FLOW_CONSTRAINTS = $(PROJECT_DIR)/constraints/fmu_flow.sdc
+export SHIFT_CONSTRAINTS = $(PROJECT_DIR)/constraints/fmu_shift.sdc
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
+
+# Hold ECO on the routed database, judged in each mode of sign-off at both corners
+export ECO_MODES = func $(PROJECT_DIR)/constraints/fmu_func.sdc shift $(SHIFT_CONSTRAINTS)
+export ECO_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+export ECO_MAX_CELLS_PER_PIN = 6
 
 # Global route: adjustments by layer, judged with no overflow. M6 and M7 keep no reserve, because
 # their straps already take the tracks that they cover
