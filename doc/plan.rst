@@ -808,13 +808,13 @@ resistances of 0.401 ohm/sq on M7, 0.380 on M6 and 1.268 on M1:
   net. A rail between stacks P apart carries 0.84 uA/um (0.54 um of rows
   for each net) at 70 ohm/um and drops j x R x P² / 8, which is 2 mV at
   P = 16 um, so N is the largest that keeps the gap pairs within 16 um.
-  The lattice pitch then grows from 3.84 um in steps of two tracks until
-  M7 is within 23.5% of its tracks. That gives 4.35 um and 13.06 um on the
-  four-lane floorplan, and 5.12 um and 15.36 um on the two-lane one, where
-  the macro columns take more of the width. Along a bank the drop is then
-  5.6 mV and 6.6 mV, taken from the reserve. Rails in the macro columns
-  are stacked to the gap pairs only, since a stack at every rail under
-  the dense straps took the lower layers' tracks there.
+  The pair next to each core edge is always kept, so that a pad column
+  near the die edge has a strap to feed. The lattice pitch then grows from
+  3.84 um in steps of four tracks until M7 is within 23.5% of its tracks.
+  That gives 4.35 um and 13.06 um on the four-lane floorplan, and 5.12 um
+  and 15.36 um on the two-lane one, where the macro columns take more of
+  the width. Along a bank the drop is then 5.6 mV and 6.6 mV, taken from
+  the reserve.
 * M6 over the rows. The 0.16 um straps over rails of their own net, 3.78 um
   apart (twice seven rows), carry 5.9 uA/um each, and drop well under
   1 mV between M7 straps. They take about 17.5% of the M6 tracks.
@@ -844,9 +844,14 @@ block's place on that field is not fixed yet, and the project chooses it:
 ``make power_sources`` tries every phase in steps of 0.5 um and takes the one
 that keeps every die edge within half a pitch (25 um) of a pad column and a
 pad row of each net, where the outline allows, and among those the one that
-brings the pads nearest the macros. For each macro and net the distance
-counts the gap across to the nearest pad column and the length of strap
-along the macro beyond the nearest pad. The script prints the chosen phase
+brings the pads nearest the macros. Only a pad that covers an M7 strap of
+its net counts. For each macro and net the distance counts the gap across
+to the nearest pad column and the length of strap along the macro beyond
+the nearest pad. Note that both nets can stay within half a pitch of both
+edges only where the die's size in that direction lies up to about 10 um
+below a multiple of 25 um, since the pads of the two nets alternate every
+25 um and must cover a strap near the edge. Otherwise the script takes the
+phase with the least excess and says so. The script prints the chosen phase
 and writes the feed points to ``signoff/fmu.power.toml``. The chip must
 place the block at that phase, or the drop must be analysed again.
 

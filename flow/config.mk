@@ -78,14 +78,22 @@ export TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
 export TAP_DISTANCE = 25
 
-# Power grid: M1 followpins, M6 straps over rails of their own net, M7 straps at up to 25% of the
-# M7 tracks. The M6 pitch is twice an odd number of rows, so that VSS straps land on VSS rails
+# Power grid: M1 followpins, M6 straps over rails of their own net, M7 strap pairs on a lattice
+# that is kept whole over the macro columns and thinned elsewhere to the M7 track share, and M6
+# straps over the macros' M4 supply stripes. The M6 pitch is twice an odd number of rows, so that
+# VSS straps land on VSS rails, and the M7 pitch is an even number of tracks
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export PDN_M6_STRAP_WIDTH = 0.16
 export PDN_M6_STRAP_PITCH = 3.78
 export PDN_M6_FIRST_RAIL_PAIR = 2
 export PDN_M7_STRAP_WIDTH = 0.544
-export PDN_M7_STRAP_PITCH = 5.76
+export PDN_M7_STRAP_PITCH = 3.84
+export PDN_M6_TRACK_SHARE = 0.245
+export PDN_M7_TRACK_SHARE = 0.235
+export PDN_M7_SPARSE_PITCH = 16.0
+export PDN_MACRO_M6_STRAP_WIDTH = 0.288
+export PDN_MACRO_M6_STRAP_PITCH = 6.0
+export PDN_MACRO_STRAP_REACH = 12.0
 export MACRO_EDGE_STACK_KEEPOUT = 1.0
 export PDN_V1_END_CAP = 0.010
 

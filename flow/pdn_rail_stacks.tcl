@@ -48,6 +48,22 @@ proc stack_at { net x y top_level } {
   return $found
 }
 
+# Tell whether a shape lies over a macro, where the macro grid's own stacks stand
+set ::macro_boxes [list]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend ::macro_boxes [$inst getBBox]
+  }
+}
+proc over_macro { wire } {
+  foreach box $::macro_boxes {
+    if { [$wire xMin] >= [$box xMin] && [$wire xMax] <= [$box xMax] && [$wire yMin] >= [$box yMin] && [$wire yMax] <= [$box yMax] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 set added 0
 foreach net [$block getNets] {
   if { [$net getSigType] != "POWER" && [$net getSigType] != "GROUND" } {
@@ -112,7 +128,7 @@ foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
       set y [expr {([$wire yMin] + [$wire yMax]) / 2}]
-      if { ![dict exists $strap_rows $y] } {
+      if { ![dict exists $strap_rows $y] || [over_macro $wire] } {
         continue
       }
       if { [$wire isVia] } {
