@@ -95,6 +95,8 @@ export PDN_MACRO_M6_STRAP_WIDTH = 0.288
 export PDN_MACRO_M6_STRAP_PITCH = 6.0
 export PDN_MACRO_STRAP_REACH = 12.0
 export MACRO_EDGE_STACK_KEEPOUT = 1.0
+# Cuts across each stack from a rail to an M7 strap
+export PDN_RAIL_STACK_CUTS = 2
 export PDN_V1_END_CAP = 0.010
 
 # Rail stacks under the M6 straps, macro stacks clear of the macro edges, via pads to the deck's

@@ -139,8 +139,11 @@ puts [format "Power grid: M7 pairs every %.2f um over %d macro columns and every
   about %.1f%% of the M7 tracks" $m7_pitch [llength $macro_columns] [expr {$m7_pitch * $step}] [llength $kept] \
   [expr {100 * $m7_share}]]
 
-# Stack vias from the rails to M7, and join M6 to M7; V6 cuts stand 78 nm apart, as the cut spacing rule asks
-add_pdn_connect -grid core -layers {M1 M7} -cut_pitch {0.078 0.078}
+# Stack vias from the rails to M7, and join M6 to M7; V6 cuts stand 78 nm apart, as the cut spacing rule asks.
+# A rail stack stands under every M7 strap at every rail of its net, so its M2 to M5 pads, as wide
+# as the strap, would wall off the vertical tracks of M3 and M5 along the whole strap. It carries
+# the current of one rail between two straps, under 15 uA, so a few cuts across are enough
+add_pdn_connect -grid core -layers {M1 M7} -cut_pitch {0.078 0.078} -max_columns $::env(PDN_RAIL_STACK_CUTS)
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # Join each rail to the M6 strap above it by a single cut, which keeps the grid builder from
