@@ -98,6 +98,7 @@ export MACRO_EDGE_STACK_KEEPOUT = 1.0
 # Cuts across each stack from a rail to an M7 strap
 export PDN_RAIL_STACK_CUTS = 2
 export PDN_V1_END_CAP = 0.010
+export PDN_V5_END_ENCLOSURE = 0.011
 
 # Rail stacks under the M6 straps, macro stacks clear of the macro edges, via pads to the deck's
 # width and end-cap rules, then pins: intake west, dispatch east, the rest on the south edge

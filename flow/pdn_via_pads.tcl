@@ -5,7 +5,9 @@
 # minimum widths, and M5 may not be an even multiple of its minimum width, so those pads grow by one
 # width. A V1 row ends with 5 nm of M2 beyond its last cut, which the deck does not count as an end
 # cap, so a signal V1 on the next track needs 30 nm corner to corner. Each row's M2 bar is lengthened
-# to a real end cap, after which 27 nm is enough.
+# to a real end cap, after which 27 nm is enough. The via arrays between the macros' M4 stripes and
+# the M6 macro straps end with a cut flush with the end of their M5 bar, and the deck wants 11 nm of
+# M5 beyond a V5 cut on two opposite sides, so those bars are lengthened by one minimum width.
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
@@ -39,6 +41,9 @@ proc via_bounds { wire layer } {
 
 set widened 0
 set capped 0
+set lengthened 0
+set v5 [$m5 getUpperLayer]
+set enclosure [expr {round($::env(PDN_V5_END_ENCLOSURE) * $dbu)}]
 foreach net [$block getNets] {
   if { [$net getSigType] != "POWER" && [$net getSigType] != "GROUND" } {
     continue
@@ -47,6 +52,7 @@ foreach net [$block getNets] {
 
   # Collect the M5 pads and the V1 rows first, since new shapes join the same wire lists
   set m5_pads [list]
+  set m5_bars [list]
   set v1_rows [list]
   foreach wire_set [$net getSWires] {
     foreach wire [$wire_set getWires] {
@@ -59,6 +65,9 @@ foreach net [$block getNets] {
           lappend v1_rows [list [via_bounds $wire $v1] [via_bounds $wire $m2]]
         } elseif { [$via getBottomLayer] == $m5 || [$via getTopLayer] == $m5 } {
           lappend m5_pads [via_bounds $wire $m5]
+          if { [$via getBottomLayer] == $m5 } {
+            lappend m5_bars [list [via_bounds $wire $m5] [via_bounds $wire $v5]]
+          }
         }
       } elseif { [$wire getTechLayer] == $m5 && [$wire getWireShapeType] == "DRCFILL" } {
         lappend m5_pads [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
@@ -90,6 +99,25 @@ foreach net [$block getNets] {
     incr widened
   }
 
+  # Lengthen each M5 bar of a V5 array, wider than the width rules' reach (481 nm), whose outer cuts
+  # lack the enclosure, by one minimum width beyond them
+  set long_bars [dict create]
+  foreach bar $m5_bars {
+    lassign $bar pad cuts
+    lassign $pad lx ly ux uy
+    lassign $cuts cut_lx cut_ly cut_ux cut_uy
+    if { $ux - $lx <= 481 * $dbu / 1000 || ($cut_lx - $lx >= $enclosure && $ux - $cut_ux >= $enclosure) } {
+      continue
+    }
+    set key [list [expr {min($lx, $cut_lx - $m5_width)}] [expr {max($ux, $cut_ux + $m5_width)}] $ly $uy]
+    dict set long_bars $key 1
+  }
+  foreach key [dict keys $long_bars] {
+    lassign $key lx ux ly uy
+    odb::dbSBox_create $swire $m5 $lx $ly $ux $uy DRCFILL
+    incr lengthened
+  }
+
   # Lengthen the M2 bar of each V1 row to an end cap beyond its outer cuts
   foreach row $v1_rows {
     lassign $row cuts bar
@@ -100,4 +128,4 @@ foreach net [$block getNets] {
   }
 }
 puts "Power grid: $widened M5 pads widened to an odd number of minimum widths, $capped V1 rows given\
-  [expr {double($end_cap) / $dbu * 1000}] nm M2 end caps"
+  [expr {double($end_cap) / $dbu * 1000}] nm M2 end caps, $lengthened M5 bars lengthened beyond their outer cuts"
