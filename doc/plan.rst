@@ -872,6 +872,40 @@ is later placed under a chip-level grid, the drops of the levels add, and the
 limit is split between them. The block's limit is then tightened to its
 share.
 
+Rail stacks. A stack from a rail to an M7 strap stands under every strap at
+every rail of its net. With as many cuts across as the strap is wide, its
+M2 to M5 pads walled off M3 and M5 along the whole strap, and global
+routing overflowed in such a column (run r06). A stack carries one rail's
+current between two straps, under 15 uA, so it has two cuts across
+(``PDN_RAIL_STACK_CUTS``). That costs about 0.4 points of drop (r06).
+
+Three attempts have been made, each judged by the sign-off drop analysis:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Run
+     - Grid
+     - Drop, VDD / VSS
+   * - r02
+     - M6 straps every 5.94 um (11.2% of the tracks), M7 straps at 24.3%
+       of the tracks, bumps at a fixed phase
+     - 24.7% / 23.4%
+   * - r03
+     - M6 straps every 3.78 um (17.6%), M7 pairs every 5.76 um (24.3%),
+       macro views without the placeholder internal power
+     - 8.99% / 8.49%
+   * - r06, r07
+     - this section: dense M7 over the macro columns, M6 macro straps,
+       bump phase chosen from the layout, two-cut rail stacks
+     - 5.62% / 6.32% (r06 trial C); r07 in the README
+
+The drop is still above the limit. The bump plan leaves the bottom-left
+scoreboard bank's column without a VDD pad, and M6 and M7 are within two
+points of their 25% share, so a further attempt needs a finer bump plan or
+more strap metal than the specification allows.
+
 Clock tree
 ----------
 

@@ -51,3 +51,43 @@ and tap area.
      - 0 router, 0 deck markers in 64 of 320 windows
      - 12,508
      - ``r03_grid_and_deck_fixes.rst``
+   * - r04
+     - 7553c22
+     - global route (trial, two lanes)
+     - +15.5 (placement)
+     - not read
+     - not run
+     - 1 gcell edge
+     - not run
+     - not read
+     - ``r04_two_lane_trial.rst``
+   * - r05
+     - c61b970
+     - routed layout of r03 with the hold ECO, ``slack`` only
+     - +27.5
+     - 0
+     - +2.9
+     - 2 gcell edges (routed with 2 allowed by hand)
+     - not run
+     - not read
+     - ``r05_hold_repair.rst``
+   * - r06
+     - 327f7aa, 6a9ea02
+     - GDS of trial builds, ``ir`` only
+     - not read
+     - not read
+     - not read
+     - 2 gcell edges (327f7aa), 0 (6a9ea02)
+     - not run
+     - not read
+     - ``r06_grid_third_attempt.rst``
+   * - r07
+     - 6a9ea02
+     - GDS, whole sign-off
+     - +16.5
+     - 0
+     - +6.9
+     - 0
+     - 0 router, 9 deck markers (``V5.M5.EN.1``)
+     - 8,859.6
+     - ``r07_two_lane_signoff.rst``
