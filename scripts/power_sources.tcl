@@ -7,6 +7,11 @@
 set bump_pitch 50.0
 set pad_size 16.0
 set phase_step 0.5
+
+# One feed point in the middle of the part of each strap that a pad covers. A chip that joins the
+# strap along the whole of that part can be modelled by FEED_STEP: the part then gets as many points
+# as whole steps fit in it, spread evenly
+set feed_step [expr {[info exists ::env(FEED_STEP)] ? $::env(FEED_STEP) : $pad_size}]
 set feed_layer M7
 
 foreach name {LEF_FILES DEF_FILE OUT_FILE} {
@@ -210,7 +215,10 @@ foreach net_name [dict keys $bump_offsets] {
         if { abs($x - $bump_x) > $pad_size / 2 || $bottom >= $top } {
           continue
         }
-        lappend points [format {["%s", %.3f, %.3f]} $feed_layer $x [expr {($bottom + $top) / 2}]]
+        set count [expr {max(1, int(floor(($top - $bottom) / $feed_step + 1e-6)))}]
+        for {set index 0} {$index < $count} {incr index} {
+          lappend points [format {["%s", %.3f, %.3f]} $feed_layer $x [expr {$bottom + ($top - $bottom) * ($index + 0.5) / $count}]]
+        }
         incr pad_points
       }
       if { $pad_points > 0 } {
