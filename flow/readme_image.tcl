@@ -9,7 +9,9 @@ read_def $::env(DEF_FILE)
 set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
 set resolution [expr {$height / double($::env(IMAGE_PIXELS))}]
 
-# Hide the signal and clock wiring, so that cells, macros, straps and pins show
+# Hide the signal, clock and supply wiring and the fill cells, so that the logic cells, macros and
+# pins show
 save_image -resolution $resolution -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
-  $::env(IMAGE_FILE)
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {{Instances/Physical/Fill cell} false} $::env(IMAGE_FILE)
 puts "Images: wrote $::env(IMAGE_FILE)"
