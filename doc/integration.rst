@@ -8,10 +8,9 @@ runs on one 880 MHz clock and has one supply. Behaviour at the ports is
 specified in *Fragment merging unit interface*, and the floorplan and clocking
 in *Fragment merging unit plan*.
 
-Figures in this guide name the layout they were measured on. Figures marked
-"run r03" come from the last routed layout before the block moves to two
-internal lanes and a new die, and they will change. The outline of run r03 is
-195.210 x 150.120 um. Take the outline of your copy from its LEF abstract.
+Figures in this guide name the layout they were measured on. They come from
+run r08, the routed two-lane layout of version 1.0 (``runs/``), whose outline is
+171.612 x 132.030 um. Take the outline of your copy from its LEF abstract.
 
 Pins
 ----
@@ -19,7 +18,7 @@ Pins
 Every port is registered at the block boundary, and no combinational path
 crosses the block. Pins are placed by the floorplan, by interface, on the
 edges and layers below. The counts and layers were read back from the
-abstract of run r03.
+abstract of run r08.
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +66,7 @@ abstract of run r03.
      -
 
 The south pins lie between the scoreboard and pending-buffer macros, and
-alternate between M5 and M7 (64 and 63 pins in run r03). The block routes
+alternate between M5 and M7 (64 and 63 pins in run r08). The block routes
 signals on M2 to M7 and its power grid on M6 and M7. The abstract blocks M1
 to M7 over the whole outline, so chip-level nets can neither cross the block
 nor drop into it.
@@ -78,9 +77,9 @@ Clocks
 ``clk`` is the only clock input. It runs at 880 MHz (1136 ps) in functional
 operation and at 100 MHz in scan shift. The block builds one tree from the
 ``clk`` pin. Its targets are at most 350 ps of insertion delay on ``clk``,
-420 ps on ``clk_axi`` and 80 ps of skew in each domain. At SS, run r03 had
-246.9 ps of insertion and 18.5 ps of skew on ``clk``, and 239.6 ps and
-2.8 ps on ``clk_axi``.
+420 ps on ``clk_axi`` and 80 ps of skew in each domain. At SS, run r08 had
+217.9 ps of insertion and 19.7 ps of skew on ``clk``, and 210.6 ps and
+3.5 ps on ``clk_axi``.
 
 ``clk_axi`` is made inside the block by a clock gate that passes every
 second ``clk`` pulse, and it does not leave the block. The AXI4-Lite master
@@ -179,9 +178,12 @@ assumes this bump plan:
 * VDD bumps and VSS bumps each lie on a 50 um square grid, the VSS grid
   moved by half a pitch in x and y.
 * Pads are 16 um wide, and each pad feeds every M7 strap of its net under
-  it. Each such strap under a pad is one feed point.
+  it. Each such strap under a pad is one feed point, in the middle of the
+  part of the strap that the pad covers.
 * The block's origin sits at the phase of that field which the power-source
-  script (``scripts/power_sources.tcl``) chooses from the layout.
+  script (``scripts/power_sources.tcl``) chooses from the layout. For run
+  r08 it puts a VDD bump centre at (22.5, 3.5) um from the block's origin,
+  and so a VSS bump centre at (47.5, 28.5) um.
 
 Place every copy of the block at that phase plus a multiple of 50 um in x
 and y, so that each copy sees the same pads over the same straps. At any
@@ -191,38 +193,46 @@ other offset, run the static IR analysis again.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (run r03)
+   * - Figure (run r08)
      - VDD
      - VSS
-   * - Pads over the block
-     - 16
+   * - Pads over the block that cover a strap
+     - 12
      - 12
    * - Feed points
-     - 36
-     - 33
-   * - Current per pad, at 55.0 mW and 0.7 V (estimate)
-     - 4.9 mA
-     - 6.5 mA
+     - 24
+     - 27
+   * - Current per pad, at 50.7 mW and 0.7 V (estimate)
+     - 6.0 mA
+     - 6.0 mA
    * - Current per feed point (estimate)
-     - 2.2 mA
-     - 2.4 mA
+     - 3.0 mA
+     - 2.7 mA
    * - Static IR drop, limit 2.5% (17.5 mV)
-     - placeholder, to be filled from the final run
-     - placeholder, to be filled from the final run
+     - 5.61% (39.3 mV), missed
+     - 6.07% (42.5 mV), missed
 
-The IR row is left open because the grid is being redone. Run r03 dropped
-8.99% on VDD and 8.49% on VSS, so the block does not meet the limit yet.
-The block is checked against the whole 17.5 mV with its feed points at the
-bumps. If the chip puts a grid level between the bumps and the block, the
-drops of the two levels add, and the block's limit must then be tightened to
-its share and the block checked again.
+The block does not meet the drop limit. The worst VDD point is the
+bottom-left scoreboard macro, whose column no VDD pad covers at this
+phase, and the worst VSS point is the top of the channel between the two
+right-hand pending-buffer macros, which the grid feeds only from below.
+Three grid attempts were made (*Fragment merging unit plan*, IR drop). The
+figure holds for one feed point a strap: if the chip joins each strap
+along the whole part under its pad, the layout of run r08 read 4.72% and
+5.35% with eight feed points along each fully covered strap
+(``make power_sources FEED_STEP=2``), still above the limit. A finer bump
+field over the macro columns is the chip-level remedy. The block is
+checked against the whole 17.5 mV with its feed points at the bumps. If
+the chip puts a grid level between the bumps and the block, the drops of
+the two levels add, and the block's limit must then be tightened to its
+share and the block checked again.
 
-The power estimate of run r03 is 55.0 mW at TT. It is an estimate, for two
+The power estimate of run r08 is 50.7 mW at TT. It is an estimate, for two
 reasons. The SRAM macros have typical-only timing and power views, and their
 power is taken from the specification's estimates of 3.0 mW for each
 scoreboard macro and 2.0 mW for each pending-buffer macro (28 mW for the
-twelve). The logic's power is sign-off's estimate at TT, which was made
-without an activity file from the testbench.
+twelve). The logic's power is sign-off's estimate at TT, with the activity
+of the sustained workload of the testbench.
 
 Scan
 ----
@@ -233,7 +243,8 @@ stitched by location after placement. ``scan_en`` high selects shift, and
 edge while ``scan_en`` is high, so every register shifts. Hold ``scan_en``
 low in functional operation. ASAP7's scan flop has an inverted output, so
 data can invert along a chain, and the netlist gives the order of each
-chain. In run r03 the chains held 1,673 and 1,674 flops each.
+chain. In run r08 the chains held 1,366 and 1,367 flops each (10,932 in
+all).
 
 Hand-off views
 --------------
@@ -291,7 +302,7 @@ each clock is the one nearest the mean arrival at SS. The flow's repair
 constraints, which free ``scan_en``, are not a view.
 
 Each view is checked as it is written. The figures below are from the views
-of run r03.
+of run r08.
 
 .. list-table::
    :header-rows: 1
@@ -299,7 +310,7 @@ of run r03.
 
    * - View
      - Check
-     - Run r03
+     - Run r08
    * - GDS
      - Every layer with shapes must be a layer of the seven-layer set-up, and
        none may lie above M7 (``scripts/check_gds_layers.py``).
@@ -315,7 +326,7 @@ of run r03.
      - Compared at its own corner with the block's timing from the database,
        that corner's SPEF and the ``func`` SDC (``scripts/compare_views.tcl``,
        below).
-     - 14 figures at each corner, largest difference 0.54 ps, pass
+     - 14 figures at each corner, largest difference 0.66 ps, pass
    * - SDC
      - No ``source`` line and no call of that procedure. The ``func`` file is read back
        by each model session and the ``shift`` file by the abstract session.
@@ -350,7 +361,7 @@ model is read at zero clock and data slew and at the port's load of the
 constraints, and the clock uncertainty is left out of the block's figure, as
 it is of the model's. A figure fails when the two differ by more than 1% of
 the block's figure or 0.5 ps, whichever is larger. The largest differences
-in run r03:
+in run r08:
 
 .. list-table::
    :header-rows: 1
@@ -362,22 +373,22 @@ in run r03:
      - Model (ps)
      - Allowed (ps)
    * - SS
-     - ``axi_wready``, clock to output, late
-     - 316.90
-     - 317.42
-     - 3.17
+     - ``disp_data[139]``, clock to output, late
+     - 473.95
+     - 474.61
+     - 4.74
    * - TT
-     - ``disp_data[40]``, clock to output, late
-     - 393.72
-     - 394.11
-     - 3.94
+     - ``axi_awready``, clock to output, late
+     - 200.41
+     - 200.74
+     - 2.00
    * - FF
-     - ``disp_data[40]``, clock to output, late
-     - 315.10
-     - 315.64
-     - 3.15
+     - ``rast_ready``, clock to output, late
+     - 214.18
+     - 214.41
+     - 2.14
 
-In run r03, the worst setup of the ``axi_`` ports (-71.7 ps at SS) is at
+In run r08, the worst setup of the ``axi_`` ports (-23.1 ps at SS) is at
 ``axi_aresetn``, whose core-clock flip-flops capture it one ``clk`` cycle
 after the ``clk_axi`` edge that launches it.
 
@@ -415,8 +426,8 @@ rules that lose an M7 table), each of which the test must find.
 Open items
 ----------
 
-The block is not signed off yet. These misses stand in ``signoff/pending``,
-with their figures from run r03:
+The block is not signed off: sign-off of run r08 leaves one item open in
+``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -424,14 +435,13 @@ with their figures from run r03:
 
    * - Item
      - Figure and cause
-   * - Hold
-     - ``axi_aresetn`` to its two sampling flip-flops misses hold by up to
-       12 ps in ``func`` at FF and 24 ps in ``shift`` at SS. A scripted ECO
-       with delay cells on that net is planned.
    * - Static IR drop
-     - 8.99% on VDD and 8.49% on VSS against 2.5%, worst at the scoreboard
-       macros. The grid is being redone.
+     - 5.61% on VDD and 6.07% on VSS against 2.5% (layout of run r08),
+       worst at the bottom-left scoreboard macro and in the channels
+       between the top pending-buffer macros (see Power). Three grid
+       attempts were made; the next step lies with the chip's bump plan.
 
-Until sign-off passes, views are handed over from the best routed database,
-and any figure taken from them is provisional. The runs table gives the
-figures of the latest layout.
+Hold, which the earlier layouts missed at ``axi_aresetn``, is met in both
+modes at every corner (run r08: +4.7 ps at FF). The views of version 1.0
+come from the layout of run r08, and the runs table gives the figures of
+each later layout.

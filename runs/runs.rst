@@ -91,3 +91,13 @@ and tap area.
      - 0 router, 9 deck markers (``V5.M5.EN.1``)
      - 8,859.6
      - ``r07_two_lane_signoff.rst``
+   * - r08
+     - 0ffdbe9
+     - GDS, whole sign-off, views
+     - +30.7
+     - 0
+     - +4.7
+     - 0
+     - 0 router, 0 deck markers beyond a stock block's
+     - 8,863.0
+     - ``r08_release_candidate.rst``

@@ -7,68 +7,89 @@ primitives that fall on the same quad into one pixel-rate invocation, and
 sends the invocations in primitive order on a 512-bit dispatch port. It is
 one flat hardened block on ASAP7's seven-layer stack (signals on M2 to M7)
 at 880 MHz, with four scoreboard banks and eight pending-buffer macros.
+Inside, it merges in two lanes (`LANES` = 2): a four-quad group enters the
+lanes over two cycles, and the ports keep their full width.
 
-![Layout of the routed block: twelve macros flush with the north and south edges, M6 and M7 straps](doc/images/fmu_layout.png)
+**Version 1.0** (tag `v1.0`). Its figures below come from run r08, the
+layout of commit 0ffdbe9; the flow files of the tagged commit are the same.
+The release run, from a clean checkout of the tagged commit, is recorded in
+`runs/` as r09.
 
-The picture is made by `make readme-image` (flow/readme_image.tcl) from
-the routed layout of run r02; the layout of r03 differs in its grid pitch.
+![Layout of the routed block: logic cells between twelve macros at the north and south edges](doc/images/fmu_layout.png)
 
-**The block is not signed off.** The last whole sign-off run (r03) passed
-26 checks and failed two, `slack` (hold on one input) and `ir`; both are
-listed in `signoff/pending`.
+The picture is made by `make readme-image` (flow/readme_image.tcl) from the
+routed layout of run r08, with the wiring, the supply grid and the fill
+cells left out.
+
+**The block is not signed off.** The whole sign-off of run r08 passed
+27 checks and left one open, `ir` (static IR drop, 5.61% on VDD and
+6.07% on VSS against 2.5%), which stands in `signoff/pending` after three
+grid attempts. Its verdict is SIGNOFF OPEN, not SIGNOFF PASS.
 
 ## Targets and results
 
-Figures are from run r03 (`runs/r03_grid_and_deck_fixes.rst`): the layout
-of commit e70c9f8, built from the RTL of commit 9d7c3a7.
+Figures are from run r08 (`runs/r08_release_candidate.rst`): the layout of
+commit 0ffdbe9, built from the RTL of commit 7553c22.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup at SS (0.63 V, 100 C), 5% OCV, both modes | slack >= 0 | +36.7 ps (func), +5.14 ns (shift) | r03, sign-off `slack` |
-| Hold at SS, TT and FF, both modes | slack >= 0 | -24.4 ps, one input (`axi_aresetn`) | r03, sign-off `slack` (missed) |
-| Insertion delay, `clk` / `clk_axi` | <= 350 / 420 ps | 246.9 / 239.6 ps at SS | r03, `make clocks` |
-| Skew, `clk` / `clk_axi` | <= 80 ps | 18.5 / 2.8 ps at SS | r03, `make clocks` |
-| Starting utilization | 52% | 51.9% at the floorplan, 56.2% routed | r03 |
-| SLVT share of instances | <= 32% | 12.1% | r03, `make vt_mix` |
-| Static IR drop per rail | <= 2.5% | 8.99% VDD, 8.49% VSS | r03, sign-off `ir` (missed) |
-| Power straps, M6 / M7 tracks | <= 25% | 17.6% / 24.3% | r03, `make straps` |
-| Geometry above M7 | none | none | r03, `make straps` |
-| Latency, intake to dispatch | <= 9 cycles | 9 | r03, bench `latency` |
-| Throughput, valid quads per lane per cycle | >= 1.0 | 1.000 | r03, bench `workload` |
-| Placed instances | about 50,000 (estimate) | 88,534 cells, 4,729 taps, 12 macros | r03 |
-| Global-route overflow | 0 | 0 | r03 |
-| DRC and router checks | no marker beyond a stock block's | 0 | r03, sign-off `drc`, `routing` |
-| Scan shift through every chain | all 8 chains | 8 of 8 pass | r03, `make scan-shift` |
-| No unknown control output after reset | none | none | `make reset-xcheck` |
+| Setup at SS (0.63 V, 100 C), 5% OCV, both modes | slack >= 0 | +30.7 ps (func), +5.175 ns (shift) | r08, sign-off `slack` |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +4.7 ps (FF, both modes) | r08, sign-off `slack` |
+| Insertion delay, `clk` / `clk_axi` | <= 350 / 420 ps | 217.9 / 210.6 ps at SS | r08, `make clocks` |
+| Skew, `clk` / `clk_axi` | <= 80 ps | 19.7 / 3.5 ps at SS | r08, `make clocks` |
+| Starting utilization | 52% | 51.9% at the floorplan, 55.5% routed | r04, r08 `make utilization` |
+| Die outline | at most 29,310 um2 (goal) | 171.61 x 132.03 um, 22,658 um2 | r08, sign-off `goals` |
+| SLVT share of logic cells | <= 32% | 4.5% | r08, `make vt_mix` |
+| Static IR drop per rail | <= 2.5% | 5.61% VDD, 6.07% VSS | r08 layout, sign-off `ir` (missed; see below) |
+| Power straps, M6 / M7 tracks | <= 25% | 23.6% / 22.7% | r08, `make straps` |
+| Geometry above M7 | none | none | r08, `make straps`, `make views` |
+| Latency, intake to dispatch | <= 9 cycles | 9 | r08, bench `latency` |
+| Throughput, valid quads per lane per cycle | >= 1.0 | 1.000 | r08, bench `workload` |
+| Placed instances | about 50,000 (estimate) | 58,555 cells, 4,121 taps, 12 macros | r08 |
+| Global-route overflow | 0 | 0 | r08 |
+| DRC and router checks | no marker beyond a stock block's | 0 | r08, sign-off `drc`, `routing` |
+| Scan shift through every chain | all 8 chains | 8 of 8 pass | r08, `make scan-shift` |
+| No unknown control output after reset | none | none | r08, `make reset-xcheck` |
+| Liberty models against the block | within 1% or 0.5 ps | largest 0.66 ps of 4.74 allowed | r08, `make views` |
+
+The drop figure is from `signoff run --only ir` on the layout of r08 with
+one feed point on each strap under a pad, as the plan models the bumps. The
+whole run of r08 read 5.14% and 5.69%, because its feed-point script gave
+two points to each fully covered strap; the script was fixed in a500731
+(`runs/r08_release_candidate.rst`).
 
 ## What is closed and what is open
 
-RTL freeze: the RTL (rtl/) is frozen at commit 9d7c3a7. A later change
-to it is made as an ECO on the frozen design's database.
+RTL freeze: the RTL (rtl/) is frozen again at commit 7553c22, the two-lane
+RTL that the sizing rule chose; the earlier freeze at 9d7c3a7 (four lanes)
+is superseded. A later change to it is made as an ECO on the frozen
+design's database.
 
-Closed: the specification and its review table, the reference model and
-the twelve-run testbench (coverage 100% of lines and 99.3% of branches,
-mutants 30 of 30 and 19 of 20 in control logic), the Murphi models of
-slot ownership and of the merge pipeline, the RTL at full size, the
-constraints for both modes, the seven-layer technology derivation and its
-test, and a routed GDS from `make gds` whose setup, clocks, electrical
-rules, equivalence, LVS trace, DRC, routing and crossings pass sign-off.
+Closed: the specification and its review tables, the reference model and
+the testbench at any lane count (coverage 100% of lines and 99.3% of
+branches, mutants 30 of 30 and 17 of 20 in control logic; the three
+survivors are equivalent, doc/test_plan.rst, Mutants), the Murphi models,
+the lane count from trial synthesis (doc/plan.rst, Sizing), the constraints
+for both modes, the seven-layer technology derivation and its test, hold
+in both modes (repair behind the tree in both modes, and a scripted hold
+ECO on the routed database), and a routed GDS from `make gds` on which
+every sign-off check but `ir` passes. The hand-off views (`make views`)
+are built from that layout and checked, the Liberty models against the
+block's own timing.
 
 Open (see `signoff/pending` and `runs/`):
 
-* Hold misses by up to 24.4 ps from `axi_aresetn` into the two core flops
-  that sample it. The fix planned is a scripted ECO with delay cells on
-  that net.
-* Static IR drop is 8.99% against 2.5%. Two grid attempts have been made
-  (r02, r03); the macros' supply connection and the 50 um feed-point pitch
-  dominate.
-* The instance count is 1.75 times the plan's estimate. The lane count
-  stays at four, the only count that matches the rasterizer's 64 samples
-  a cycle (doc/plan.rst, Sizing).
-* The hand-off views are built by `make views`, last run on the r02
-  layout; their timing models were not compared with the block's own
-  timing. The block is one flat level, so no flat timing across a
-  hierarchy is needed.
+* Static IR drop is 5.61% (VDD) and 6.07% (VSS) against 2.5%, after three
+  grid attempts (r02 24.7%, r03 8.99%, r06 to r08 about 5 to 6%). The
+  worst points are the bottom-left scoreboard bank, whose column no VDD
+  pad of the 50 um bump plan covers, and the channels between the top
+  pending-buffer macros, fed only from below. M6 and M7 are within two
+  points of their 25% track share, so closing it needs a finer bump plan or
+  more strap metal than the specification allows (doc/plan.rst, IR drop).
+* The locked die-area goal (29,310 um2) is the four-lane outline; the
+  two-lane die is 22,658 um2.
+* Three surviving control mutants (rtl/fmu_merge.sv, line 252) are argued
+  equivalent in doc/test_plan.rst; no bench check can catch them.
 
 ## Use
 
@@ -84,10 +105,13 @@ on the placed design. It ends with a line `N passed, M failed`.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`,
 `gds`, `views` (GDS, LEF abstract, Liberty for SS, TT and FF, netlist,
-SPEF, SDC), `signoff` (the whole sign-off and the project's own layout
-checks), `model` (Murphi models, outside CI), `utilization`, `vt_mix`,
-`straps`, `clocks`. Results go to `build/`, which you can make a link to a
-cache folder; every result is rebuilt from committed files.
+SPEF, SDC, with their checks), `test-views`, `signoff` (the whole sign-off
+and the project's own layout checks), `power_sources` (feed points from the
+bump plan), `model` (Murphi models, outside CI), `utilization`, `vt_mix`,
+`straps`, `clocks`, `readme-image`. Results go to `build/`, which you can
+make a link to a cache folder; every result is rebuilt from committed
+files. The flow runs at `NUM_CORES` threads (8 by default), and its
+results repeat exactly at a fixed count.
 
 ## Tools
 
@@ -106,10 +130,10 @@ checker, their versions and the step each runs are listed in
 | `tb/` | testbench and reference model |
 | `model/` | Murphi models of slot ownership and the merge pipeline |
 | `constraints/` | SDC for the functional and shift modes and for the flow |
-| `flow/` | flow settings and hooks (floorplan, macros, pins, grid, scan, clock tree, repair) |
-| `scripts/` | technology derivation, CI, and the project's own checks |
+| `flow/` | flow settings and hooks (floorplan, macros, pins, grid, scan, clock tree, repair, hold ECO, views) |
+| `scripts/` | technology derivation, CI, feed points, and the project's own checks |
 | `signoff/` | sign-off configuration, the locked limits, and the pending list |
-| `doc/` | specification, plan, review table, models, integration notes |
+| `doc/` | specification, plan, review table, test plan, models, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | everything that names a tool |
 | `tests/` | tests of the project's scripts and their bad inputs |
