@@ -318,7 +318,7 @@ Testbench cases
 ---------------
 
 Each counterexample above is a testbench case. Sizes are given for the full
-block (256 slots, four lanes).
+block (256 slots, groups of four quads at any lane count).
 
 **Full ring.** Set ``IDLE_TIMEOUT`` to 0 and hold ``disp_ready`` low. Send
 groups of new positions until the ring holds 255 slots (``STATUS`` bits 8:0),
