@@ -19,6 +19,11 @@ SDC_INPUTS = $(sort $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.sdc))
 SCAN_OUT_PORTS = $(SCAN_OUT_PORT)
 RESET_PORTS = rst_n axi_aresetn
 
+# Macro views for power, the kit's Liberty without its placeholder internal power. Defined before
+# the rules that name them, since make expands a rule's prerequisites as it reads the rule
+MACRO_POWER_DIR = $(PROJECT_DIR)/build/macro_power
+MACRO_POWER_VIEWS = $(foreach macro,$(MACRO_NAMES),$(MACRO_POWER_DIR)/$(macro).lib)
+
 # Build folders
 SYNTH_DIR = $(WORK_HOME)/synth
 STAMP_DIR = $(WORK_HOME)/stamps
@@ -415,10 +420,7 @@ readme-image: $(FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" DEF_FILE=$(FINAL_DEF) IMAGE_FILE=$(README_IMAGE) IMAGE_PIXELS=600 \
 	openroad -exit -no_init $(PROJECT_DIR)/flow/readme_image.tcl
 
-# Macro views for power: the kit's Liberty without its placeholder internal power
-MACRO_POWER_DIR = $(PROJECT_DIR)/build/macro_power
-MACRO_POWER_VIEWS = $(foreach macro,$(MACRO_NAMES),$(MACRO_POWER_DIR)/$(macro).lib)
-
+# Macro views for power: the rule stands below, with the other set-up rules
 $(MACRO_POWER_DIR)/%.lib: $(PROJECT_DIR)/scripts/macro_power_views.tcl $(PLATFORM_CONFIG)
 	tclsh $(PROJECT_DIR)/scripts/macro_power_views.tcl $(PLATFORM_DIR)/lib/NLDM/$*.lib $@
 
