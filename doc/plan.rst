@@ -896,10 +896,11 @@ Three attempts have been made, each judged by the sign-off drop analysis:
      - M6 straps every 3.78 um (17.6%), M7 pairs every 5.76 um (24.3%),
        macro views without the placeholder internal power
      - 8.99% / 8.49%
-   * - r06, r07
+   * - r06 to r09
      - this section: dense M7 over the macro columns, M6 macro straps,
        bump phase chosen from the layout, two-cut rail stacks
-     - 5.62% / 6.32% (r06 trial C); r07 in the README
+     - 5.62% / 6.32% (r06 trial C); 5.61% / 6.07% (layout of r08, and
+       the release run r09)
 
 The drop is still above the limit. The bump plan leaves the bottom-left
 scoreboard bank's column without a VDD pad, and M6 and M7 are within two

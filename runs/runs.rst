@@ -101,3 +101,13 @@ and tap area.
      - 0 router, 0 deck markers beyond a stock block's
      - 8,863.0
      - ``r08_release_candidate.rst``
+   * - r09
+     - 7543820 (``v1.0``)
+     - GDS, whole sign-off, views, from a clean clone
+     - +30.7
+     - 0
+     - +4.7
+     - 0
+     - 0 router, 0 deck markers beyond a stock block's
+     - 8,863.0
+     - ``r09_release.rst``

@@ -10,10 +10,12 @@ at 880 MHz, with four scoreboard banks and eight pending-buffer macros.
 Inside, it merges in two lanes (`LANES` = 2): a four-quad group enters the
 lanes over two cycles, and the ports keep their full width.
 
-**Version 1.0** (tag `v1.0`). Its figures below come from run r08, the
-layout of commit 0ffdbe9; the flow files of the tagged commit are the same.
-The release run, from a clean checkout of the tagged commit, is recorded in
-`runs/` as r09.
+**Version 1.0** is commit 7543820 (tag `v1.0`). Its figures come from
+run r08, the layout of commit 0ffdbe9, whose flow files the tagged commit
+keeps, and the release run r09 repeated them from a clean clone of the
+tagged commit (`runs/r09_release.rst`): `make signoff`, `make views` and
+`make test-views`, with the same verdict, slack, power, drop and model
+comparison.
 
 ![Layout of the routed block: logic cells between twelve macros at the north and south edges](doc/images/fmu_layout.png)
 
@@ -21,15 +23,16 @@ The picture is made by `make readme-image` (flow/readme_image.tcl) from the
 routed layout of run r08, with the wiring, the supply grid and the fill
 cells left out.
 
-**The block is not signed off.** The whole sign-off of run r08 passed
-27 checks and left one open, `ir` (static IR drop, 5.61% on VDD and
+**The block is not signed off.** The whole sign-off of runs r08 and r09
+passed 27 checks and left one open, `ir` (static IR drop, 5.61% on VDD and
 6.07% on VSS against 2.5%), which stands in `signoff/pending` after three
 grid attempts. Its verdict is SIGNOFF OPEN, not SIGNOFF PASS.
 
 ## Targets and results
 
 Figures are from run r08 (`runs/r08_release_candidate.rst`): the layout of
-commit 0ffdbe9, built from the RTL of commit 7553c22.
+commit 0ffdbe9, built from the RTL of commit 7553c22. The release run r09
+(`runs/r09_release.rst`, commit 7543820) gave the same figures.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -40,7 +43,7 @@ commit 0ffdbe9, built from the RTL of commit 7553c22.
 | Starting utilization | 52% | 51.9% at the floorplan, 55.5% routed | r04, r08 `make utilization` |
 | Die outline | at most 29,310 um2 (goal) | 171.61 x 132.03 um, 22,658 um2 | r08, sign-off `goals` |
 | SLVT share of logic cells | <= 32% | 4.5% | r08, `make vt_mix` |
-| Static IR drop per rail | <= 2.5% | 5.61% VDD, 6.07% VSS | r08 layout, sign-off `ir` (missed; see below) |
+| Static IR drop per rail | <= 2.5% | 5.61% VDD, 6.07% VSS | r08 layout (`--only ir`), r09, sign-off `ir` (missed; see below) |
 | Power straps, M6 / M7 tracks | <= 25% | 23.6% / 22.7% | r08, `make straps` |
 | Geometry above M7 | none | none | r08, `make straps`, `make views` |
 | Latency, intake to dispatch | <= 9 cycles | 9 | r08, bench `latency` |
@@ -53,7 +56,8 @@ commit 0ffdbe9, built from the RTL of commit 7553c22.
 | Liberty models against the block | within 1% or 0.5 ps | largest 0.66 ps of 4.74 allowed | r08, `make views` |
 
 The drop figure is from `signoff run --only ir` on the layout of r08 with
-one feed point on each strap under a pad, as the plan models the bumps. The
+one feed point on each strap under a pad, as the plan models the bumps,
+and the whole sign-off of the release run r09 read the same. The
 whole run of r08 read 5.14% and 5.69%, because its feed-point script gave
 two points to each fully covered strap; the script was fixed in a500731
 (`runs/r08_release_candidate.rst`).
