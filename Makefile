@@ -9,7 +9,7 @@ include $(TOOLS_DIR)/tools.mk
 .DELETE_ON_ERROR:
 
 .PHONY: all platform synth floorplan global_place place cts grt route gds elapsed utilization vt_mix straps \
-	clocks power_sources views signoff ci-flow lane-trial equivalence model clean FORCE test-tech ci readme-image macro-power-views test-scripts
+	clocks power_sources views signoff ci-flow lane-trial equivalence model clean FORCE test-tech ci readme-image macro-power-views test-scripts ir-map
 all: place
 
 # Sources
@@ -431,6 +431,17 @@ test-scripts:
 	@if tclsh $(PROJECT_DIR)/scripts/macro_power_views.tcl $(PROJECT_DIR)/tests/cases/macro_power_bad.lib \
 	  $(PROJECT_DIR)/build/tests/macro_power_bad.lib > /dev/null 2>&1; then \
 	  echo "Bad input macro_power_bad.lib was not found"; exit 1; else echo "Bad input macro_power_bad.lib found"; fi
+	@mkdir -p $(PROJECT_DIR)/build/tests
+	@if python3 $(PROJECT_DIR)/scripts/ir_map.py $(PROJECT_DIR)/tests/cases/ir_voltage_bad > $(PROJECT_DIR)/build/tests/ir_map.log 2>&1; then \
+	  echo "Bad input ir_voltage_bad was not found"; exit 1; fi; \
+	grep -q "VDD.voltage.csv line 3 does not parse" $(PROJECT_DIR)/build/tests/ir_map.log \
+	  || { cat $(PROJECT_DIR)/build/tests/ir_map.log; echo "Bad input ir_voltage_bad failed for another reason"; exit 1; }; \
+	echo "Bad input ir_voltage_bad found"
+
+# A map of the static drop from the last whole sign-off run, a reading aid for the grid design
+IR_DIR ?= $(PROJECT_DIR)/build/signoff/$(DESIGN_NAME)/ir
+ir-map:
+	python3 $(PROJECT_DIR)/scripts/ir_map.py $(IR_DIR)
 
 # Own checks: scan shift through every chain of the routed netlist, and no unknown output after reset
 OWN_CHECK_DIR = $(PROJECT_DIR)/build/own

@@ -907,6 +907,37 @@ scoreboard bank's column without a VDD pad, and M6 and M7 are within two
 points of their 25% share, so a further attempt needs a finer bump plan or
 more strap metal than the specification allows.
 
+Where the drop stands on the release layout. ``make ir-map`` (scripts/ir_map.py)
+prints the largest drop in each 10 um square from the sign-off's voltage
+files; read on those of run r09 (VDD bumps at x = 22.5 + 50k um and
+y = 3.5 + 50k um, VSS moved by half a pitch), it shows three separate
+causes, which a fourth attempt would have to meet together:
+
+* Pads that reach one strap of their net. The VDD pad column at
+  x = 14.5 to 30.5 um covers only the VDD strap at 21.3 um, and the VSS
+  column at the west edge only the strap at 3.4 um, because the lattice is
+  sparse between the macro columns. The rows of the west third drop 20 to
+  33 mV on VDD, against 5 to 15 mV in the rows under the VDD column at
+  x = 114.5 to 130.5 um, which covers three VDD straps. The lattice chooses
+  its dense zones from the macros alone; the pad columns are chosen after
+  the grid, from the layout.
+* Macros away from a pad column of a net. A macro feeds that net sideways
+  through its three 0.288 um M6 straps of the net: VSS 23 to 38 mV at the
+  pending-buffer macros between x = 106 and 123 um, north and south, about
+  18 um from both VSS columns, and VDD 39 mV at the bottom-left scoreboard
+  bank (x = 38.9 to 47.2 um), whose column lies under a VSS pad.
+* The channel between the north-east pending-buffer macros (x = 122.7 to
+  136.7 um): VSS 33 to 42 mV. Its rows' M6 straps stop at the macro halos
+  and its M7 straps pass under no VSS pad, so its current runs south to
+  the pad row at y = 78.5 um.
+
+Pads of the two nets alternate every 25 um, so no phase puts a pad of each
+net over every macro column; a fourth attempt would fix the bump phase
+before the grid, lay each net's M7 straps dense under its own pad columns
+and leave the other net sparse there, and carry M6 across the macro rows
+on the tracks that the rows' straps already use. None of this was built or
+run, and the three causes together may still exceed 17.5 mV.
+
 Clock tree
 ----------
 

@@ -112,7 +112,8 @@ Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`,
 SPEF, SDC, with their checks), `test-views`, `signoff` (the whole sign-off
 and the project's own layout checks), `power_sources` (feed points from the
 bump plan), `model` (Murphi models, outside CI), `utilization`, `vt_mix`,
-`straps`, `clocks`, `readme-image`. Results go to `build/`, which you can
+`straps`, `clocks`, `readme-image`, `ir-map` (a map of the drop from the last
+whole sign-off run). Results go to `build/`, which you can
 make a link to a cache folder; every result is rebuilt from committed
 files. The flow runs at `NUM_CORES` threads (8 by default), and its
 results repeat exactly at a fixed count.
