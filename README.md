@@ -88,8 +88,9 @@ Open (see `signoff/pending` and `runs/`):
   worst points are the bottom-left scoreboard bank, whose column no VDD
   pad of the 50 um bump plan covers, and the channels between the top
   pending-buffer macros, fed only from below. M6 and M7 are within two
-  points of their 25% track share, so closing it needs a finer bump plan or
-  more strap metal than the specification allows (doc/plan.rst, IR drop).
+  points of their 25% track share. A drop map of run r09 (`make ir-map`)
+  names the causes, and doc/plan.rst (IR drop) sketches a fourth grid
+  from it, not built, which may still miss.
 * The locked die-area goal (29,310 um2) is the four-lane outline; the
   two-lane die is 22,658 um2.
 * Three surviving control mutants (rtl/fmu_merge.sv, line 252) are argued
