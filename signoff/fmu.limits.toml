@@ -103,7 +103,7 @@ min = 1.0
 figure = "bench_latency_cycles"
 max = 9
 
-# Outline at 52% starting utilization with four lanes: die 195.21 x 150.12 um
+# Outline at 52% starting utilization with two lanes: die 171.61 x 132.03 um
 [[goal]]
 figure = "die_area_um2"
-max = 29310
+max = 22660
