@@ -388,9 +388,16 @@ in run r08:
      - 214.41
      - 2.14
 
-In run r08, the worst setup of the ``axi_`` ports (-23.1 ps at SS) is at
-``axi_aresetn``, whose core-clock flip-flops capture it one ``clk`` cycle
-after the ``clk_axi`` edge that launches it.
+For the ``axi_`` ports the comparison takes its setup figure at
+``axi_aresetn``. It is the ``axi_`` input with the least setup slack,
+because its core-clock flip-flops capture it one ``clk`` cycle after the
+``clk_axi`` edge that launches it. In the release run r09,
+``build/views_work/compare_SS.log`` gives this figure as -23.12 ps for the
+block and -23.11 ps for the model. It is the setup arc of ``axi_aresetn``
+to ``clk`` in the SS model at zero slew, and not a slack. The negative value
+means that the data may arrive up to 23.1 ps after the edge at the ``clk``
+pin. The worst setup slack of the sign-off at SS is +30.7 ps in runs r08 and
+r09, on the path from ``axi_aresetn`` to ``u_reset.axi_reset``.
 
 Technology set-up
 -----------------

@@ -189,12 +189,17 @@ its write.
 Mutants
 -------
 
-Three control mutants of the sign-off draw survive: the clear of every
-scoreboard entry of a tile slot at its tile end, stuck off, for either tile
-slot. They cannot change an output. A quad merges only into an owner slot
-that is open and was allocated at the quad's own position, every slot of a
-tile slot closes at its tile end, and a slot number reopens only through a
-new allocation, which rewrites the entry of its position in the same cycle.
-Runs with up to 20% tile ends and the ring wrapping several times gave the
-same port activity cycle by cycle with and without the mutant, at both lane
-counts.
+Three control mutants of the sign-off draw survive. Each holds off, for one
+of the two tile slots, the clear of every scoreboard entry of that tile slot
+at its tile end. They are expected to leave every output unchanged, for the
+following reason. A quad merges only into an owner slot that is open and
+was allocated at the quad's own position, every slot of a tile slot closes
+at its tile end, and a slot number reopens only through a new allocation,
+which rewrites the entry of its position in the same cycle.
+
+This argument is not a proof. Runs with up to 20% tile ends and the ring
+wrapping several times gave the same port activity cycle by cycle with and
+without the mutant, at both lane counts. These runs cover only the traffic
+that they drew. No formal proof (for example an equivalence check of the
+mutated RTL against the original) was run, so the three mutants are not
+shown to be equivalent.

@@ -72,7 +72,9 @@ design's database.
 Closed: the specification and its review tables, the reference model and
 the testbench at any lane count (coverage 100% of lines and 99.3% of
 branches, mutants 30 of 30 and 17 of 20 in control logic; the three
-survivors are equivalent, doc/test_plan.rst, Mutants), the Murphi models,
+survivors are argued to leave every output unchanged and gave the same
+port activity as the design in random runs, but no formal proof was run,
+doc/test_plan.rst, Mutants), the Murphi models,
 the lane count from trial synthesis (doc/plan.rst, Sizing), the constraints
 for both modes, the seven-layer technology derivation and its test, hold
 in both modes (repair behind the tree in both modes, and a scripted hold
@@ -94,7 +96,10 @@ Open (see `signoff/pending` and `runs/`):
 * The locked die-area goal (29,310 um2) is the four-lane outline; the
   two-lane die is 22,658 um2.
 * Three surviving control mutants (rtl/fmu_merge.sv, line 252) are argued
-  equivalent in doc/test_plan.rst; no bench check can catch them.
+  in doc/test_plan.rst to leave every output unchanged. Random runs with
+  and without the mutant gave the same port activity cycle by cycle, and no
+  formal proof was run. If the argument holds, no bench check can catch
+  them.
 
 ## Use
 
