@@ -60,16 +60,23 @@ export SCAN_IN_PORT = scan_in
 export SCAN_OUT_PORT = scan_out
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L A Y
 
-# Macros: scoreboard banks west of centre, pending-buffer macros east of them, flush with north and south
+# Bump field: VDD and VSS pads each every 50 um, the VSS field moved by half a pitch in x and y.
+# The block's phase on it is fixed here, before the macros and the grid: a pad column at the die's
+# centre in x, and the die's centre midway between two pad rows in y
+export BUMP_PITCH = 50.0
+export BUMP_PAD_SIZE = 16.0
+export BUMP_VDD_ORIGIN = 10.806 3.515
+
+# Macros: scoreboard banks west of centre, pending-buffer macros east of them, flush with north and
+# south, each in a gap between two pad columns, so the channels are half a bump pitch less a macro
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export SCOREBOARD_MACRO = fakeregfile_128x64
 export PENDING_MACRO = fakeregfile_64x64
 export MACRO_PIN_LAYER = M4
 export MACRO_PIN_ACCESS_LAYER = M5
 export MACRO_PIN_TRACK_GAP = 0.018
-export MACRO_CHANNEL = 14.0
-export MACRO_ZONE_GAP = 14.0
-export MACRO_WEST_SHARE = 0.6
+export MACRO_CHANNEL = 16.64
+export MACRO_ZONE_GAP = 16.64
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.08
 
@@ -78,22 +85,23 @@ export TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
 export TAP_DISTANCE = 25
 
-# Power grid: M1 followpins, M6 straps over rails of their own net, M7 strap pairs on a lattice
-# that is kept whole over the macro columns and thinned elsewhere to the M7 track share, and M6
-# straps over the macros' M4 supply stripes. The M6 pitch is twice an odd number of rows, so that
-# VSS straps land on VSS rails, and the M7 pitch is an even number of tracks
+# Power grid: M1 followpins, M6 straps over rails of their own net, M7 straps in bands under the
+# pad columns, dense in the pad's net, and M6 straps over the macros' M4 supply stripes lengthened
+# into the bands beside them. The M6 pitch is twice an odd number of rows, so that VSS straps land
+# on VSS rails
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export PDN_M6_STRAP_WIDTH = 0.16
 export PDN_M6_STRAP_PITCH = 3.78
-export PDN_M6_FIRST_RAIL_PAIR = 2
 export PDN_M7_STRAP_WIDTH = 0.544
-export PDN_M7_STRAP_PITCH = 3.84
+export PDN_M7_BAND_STRAPS = 6
+export PDN_M7_THIN_STRAP_WIDTH = 0.288
+export PDN_M7_BAND_MARGIN = 0.3
+export PDN_M7_GAP_OFFSET = 1.6
 export PDN_M6_TRACK_SHARE = 0.245
-export PDN_M7_TRACK_SHARE = 0.235
-export PDN_M7_SPARSE_PITCH = 16.0
+export PDN_M7_TRACK_SHARE = 0.245
 export PDN_MACRO_M6_STRAP_WIDTH = 0.288
-export PDN_MACRO_M6_STRAP_PITCH = 6.0
-export PDN_MACRO_STRAP_REACH = 12.0
+export PDN_MACRO_M6_STRAP_PITCH = 1.536
+export PDN_MACRO_STRAP_REACH = 8.7
 export MACRO_EDGE_STACK_KEEPOUT = 1.0
 # Cuts across each stack from a rail to an M7 strap
 export PDN_RAIL_STACK_CUTS = 2

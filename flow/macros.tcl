@@ -69,26 +69,38 @@ set pq_height [expr {double([$pq_master getHeight]) / $dbu}]
 set macro_width [expr {double([$sb_master getWidth]) / $dbu}]
 set pair_width [expr {2 * $macro_width + $channel}]
 
-# Share the width left over between the intake (west) and retire (east) zones; the gap between
-# the scoreboard and pending zones holds the merge logic's way to the south pins
-set spare [expr {$core_ux - $core_lx - 3 * $pair_width - $::env(MACRO_ZONE_GAP)}]
-if { $spare < 0 } {
-  utl::error FLW 912 [format "The core is %.2f um too narrow for the macro zones." [expr {-$spare}]]
+# Put each macro column in a gap between two pad columns of the bump field, which alternate
+# between VDD and VSS every half pitch, so that each macro has a pad column of each net beside it.
+# The six columns take the six gaps nearest the core's centre, scoreboard pair first
+set bump_x [lindex $::env(BUMP_VDD_ORIGIN) 0]
+set half_pitch [expr {$::env(BUMP_PITCH) / 2.0}]
+set pad_size $::env(BUMP_PAD_SIZE)
+if { abs($channel + $macro_width - $half_pitch) > 1e-3 || abs($::env(MACRO_ZONE_GAP) - $channel) > 1e-3 } {
+  utl::error FLW 912 [format "MACRO_CHANNEL and MACRO_ZONE_GAP must be %.2f um, half a bump pitch less a macro width." \
+    [expr {$half_pitch - $macro_width}]]
 }
-set sb_x [expr {$core_lx + $spare * $::env(MACRO_WEST_SHARE)}]
+set first_gap [expr {round((($core_lx + $core_ux) / 2 - 2.5 * $half_pitch - $bump_x - $half_pitch / 2) / $half_pitch)}]
+set gap_centre [expr {$bump_x + ($first_gap + 0.5) * $half_pitch}]
+if { $half_pitch - $pad_size < $macro_width } {
+  utl::error FLW 913 "A macro is wider than the gap between two pad columns."
+}
+set sb_x [expr {$gap_centre - $macro_width / 2}]
 set pq_x [expr {$sb_x + $pair_width + $::env(MACRO_ZONE_GAP)}]
-puts [format "Macros: scoreboard zone %.2f to %.2f um, pending zone %.2f to %.2f um" \
-  $sb_x [expr {$sb_x + $pair_width}] $pq_x [expr {$pq_x + 2 * $pair_width}]]
+if { $sb_x < $core_lx || $pq_x + 2 * $pair_width + $channel > $core_ux } {
+  utl::error FLW 914 "The macro columns do not fit in the core at this bump phase."
+}
+puts [format "Macros: scoreboard zone %.2f to %.2f um, pending zone %.2f to %.2f um, first gap between pad columns centred at %.2f um" \
+  $sb_x [expr {$sb_x + $pair_width}] $pq_x [expr {$pq_x + 2 * $pair_width + $channel}] $gap_centre]
 
 # Place banks 0 and 1 on the north edge, 2 and 3 on the south edge
 place_pair $block [lrange $scoreboard 0 1] $sb_x [expr {$core_uy - $sb_height}]
 place_pair $block [lrange $scoreboard 2 3] $sb_x $core_ly
 
-# Place pending pairs 0 and 1 on the north edge, 2 and 3 on the south edge, back to back
+# Place pending pairs 0 and 1 on the north edge, 2 and 3 on the south edge, a channel apart
 set placed_x [place_pair $block [lrange $pending 0 1] $pq_x [expr {$core_uy - $pq_height}]]
-place_pair $block [lrange $pending 2 3] [expr {$placed_x + $pair_width}] [expr {$core_uy - $pq_height}]
+place_pair $block [lrange $pending 2 3] [expr {$placed_x + $pair_width + $channel}] [expr {$core_uy - $pq_height}]
 set placed_x [place_pair $block [lrange $pending 4 5] $pq_x $core_ly]
-place_pair $block [lrange $pending 6 7] [expr {$placed_x + $pair_width}] $core_ly
+place_pair $block [lrange $pending 6 7] [expr {$placed_x + $pair_width + $channel}] $core_ly
 
 # Fix the macros and give each a halo
 foreach name [concat $scoreboard $pending] {

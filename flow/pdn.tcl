@@ -24,120 +24,111 @@ foreach row [$block getRows] {
   }
 }
 
-# Find the macro columns: the x spans of the macros with their halos, joined where they overlap
-set spans [list]
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    set box [$inst getBBox]
-    lappend spans [list [expr {double([$box xMin]) / $dbu - $::env(MACRO_ROWS_HALO_X)}] \
-      [expr {double([$box xMax]) / $dbu + $::env(MACRO_ROWS_HALO_X)}]]
-  }
-}
-set macro_columns [list]
-foreach span [lsort -real -index 0 $spans] {
-  lassign $span low high
-  if { [llength $macro_columns] > 0 && $low <= [lindex $macro_columns end 1] } {
-    lset macro_columns end 1 [expr {max($high, [lindex $macro_columns end 1])}]
-  } else {
-    lappend macro_columns $span
-  }
-}
-
 # Core grid: M1 followpins, horizontal M6 straps and vertical M7 straps, which carry the block pins
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 
 # Lay each M6 strap centred on a rail of its own net. A strap of the other net over a rail would
-# cut that rail's via stack to M7, so VDD and VSS straps stand an odd number of rails apart
+# cut that rail's via stack to M7, so VDD and VSS straps stand an odd number of rails apart. These
+# straps serve the rows between the macro rows only: in the macro rows the macros' own M6 straps,
+# lengthened across the channels, take their tracks
 set m6_width $::env(PDN_M6_STRAP_WIDTH)
 set m6_pitch $::env(PDN_M6_STRAP_PITCH)
 set rails_apart [expr {int(round($m6_pitch / 2 / $row_height))}]
 if { $rails_apart % 2 == 0 || abs($rails_apart * $row_height * 2 - $m6_pitch) > 1e-6 } {
   utl::error FLW 931 "PDN_M6_STRAP_PITCH $m6_pitch is not twice an odd number of rows."
 }
-set vdd_rail [expr {$first_vdd_rail + 2 * $::env(PDN_M6_FIRST_RAIL_PAIR)}]
+set core_ly [expr {double([$core yMin]) / $dbu}]
+set core_uy [expr {double([$core yMax]) / $dbu}]
+set rows_low $core_uy
+set rows_high $core_ly
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    if { [$box yMin] == [$core yMin] } {
+      set rows_low [expr {min($rows_low, double([$box yMax]) / $dbu + $::env(MACRO_ROWS_HALO_Y))}]
+    } else {
+      set rows_high [expr {max($rows_high, double([$box yMin]) / $dbu - $::env(MACRO_ROWS_HALO_Y))}]
+    }
+  }
+}
+set vdd_rail [expr {$first_vdd_rail + 2 * int(ceil((($rows_low - $core_ly) / $row_height - $first_vdd_rail) / 2.0))}]
 set vss_rail [expr {$vdd_rail + $rails_apart}]
 set m6_offset [expr {$vdd_rail * $row_height}]
 set m6_spacing [expr {$rails_apart * $row_height - $m6_width}]
+set m6_count [expr {int(floor(($rows_high - $core_ly - $m6_offset - $rails_apart * $row_height) / $m6_pitch)) + 1}]
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset $m6_offset \
-  -spacing $m6_spacing -starts_with POWER
-puts [format "Power grid: M6 straps %.3f um wide, VDD on rail %d and VSS on rail %d of every %.2f um" \
-  $m6_width $vdd_rail $vss_rail $m6_pitch]
+  -spacing $m6_spacing -starts_with POWER -number_of_straps $m6_count
+puts [format "Power grid: %d pairs of M6 straps %.3f um wide from %.2f to %.2f um, VDD on rail %d and VSS on rail %d of every %.2f um" \
+  $m6_count $m6_width [expr {$core_ly + $m6_offset}] [expr {$core_ly + $m6_offset + ($m6_count - 1) * $m6_pitch + $rails_apart * $row_height}] \
+  $vdd_rail $vss_rail $m6_pitch]
 
-# Place the M7 strap pairs on a lattice. Every pair that touches a macro column stays, and in the
-# gaps between the columns every Nth pair, but at least two, so that every rail and M6 strap in
-# a narrow channel reaches two straps of its net. N is the largest that keeps the gap pairs within
-# PDN_M7_SPARSE_PITCH, which the M1 rails between stacks allow, and the lattice pitch is the
-# smallest from PDN_M7_STRAP_PITCH up, in steps of four tracks, that keeps the straps within
-# PDN_M7_TRACK_SHARE of the M7 tracks. The macros draw about ten times the current density of
-# the rows, so the straps go where the current is
-set m7 [$tech findLayer M7]
+# Lay the M7 straps in bands under the pad columns of the bump field, which alternate between
+# VDD and VSS every half pitch. Each band holds PDN_M7_BAND_STRAPS straps of its pad's net, spread
+# evenly under the pad so that each gets a feed point, and one strap of the other net in the
+# middle, so that the other net's rails in the band reach a stack. The macros stand in the gaps
+# between the bands and reach them through their M6 straps, which are lengthened into the bands
+# after the grid is built: a macro's strap reaches the straps of its net up to the band's middle
+proc m7_blocked { width } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set layer [[[ord::get_db] getTech] findLayer M7]
+  set spacing [$layer getSpacing [expr {round($width * $dbu)}] [[[ord::get_db_block] getCoreArea] dy]]
+  return [expr {$width + 2.0 * ($spacing + [$layer getWidth] / 2) / $dbu}]
+}
 set m7_width $::env(PDN_M7_STRAP_WIDTH)
-set m7_track [expr {double([$m7 getPitch]) / $dbu}]
-set m7_blocked [expr {$m7_width + 2.0 * ([$m7 getSpacing [expr {round($m7_width * $dbu)}] [$core dy]] \
-  + [$m7 getWidth] / 2) / $dbu}]
-for {set m7_pitch $::env(PDN_M7_STRAP_PITCH)} {$m7_pitch < $::env(PDN_M7_SPARSE_PITCH)} {set m7_pitch [expr {$m7_pitch + 4 * $m7_track}]} {
-  set step [expr {max(1, int($::env(PDN_M7_SPARSE_PITCH) / $m7_pitch))}]
-  set kept [list]
-  set gap [list]
-  set index 0
-  for {set x [expr {$core_lx + $m7_pitch / 4}]} {$x + $m7_pitch / 2 + $m7_width / 2 < $core_ux} {set x [expr {$x + $m7_pitch}]} {
-    set dense 0
-    foreach column $macro_columns {
-      if { $x - $m7_width / 2 < [lindex $column 1] && $x + $m7_pitch / 2 + $m7_width / 2 > [lindex $column 0] } {
-        set dense 1
-      }
-    }
-    if { $dense } {
-      lappend kept $x
-    } else {
-      lappend gap [list $x $index]
-    }
-    set last [expr {$x + $m7_pitch / 2 + $m7_width / 2 + $m7_pitch >= $core_ux}]
-
-    # Choose the pairs of a gap when it ends
-    if { [llength $gap] > 0 && ($dense || $last) } {
-      set chosen [list]
-      foreach entry $gap {
-        if { [lindex $entry 1] % $step == 0 } {
-          lappend chosen [lindex $entry 0]
-        }
-      }
-      if { [llength $chosen] < 2 } {
-        set chosen [list [lindex $gap 0 0] [lindex $gap end 0]]
-        if { [llength $gap] > 3 } {
-          set chosen [list [lindex $gap [expr {[llength $gap] / 3}] 0] [lindex $gap [expr {2 * [llength $gap] / 3}] 0]]
-        }
-      }
-
-      # Keep the pair next to each core edge, so that a pad column near the die edge has a strap
-      if { [lindex $gap 0 1] == 0 } {
-        lappend chosen [lindex $gap 0 0]
-      }
-      if { $last && !$dense } {
-        lappend chosen [lindex $gap end 0]
-      }
-      foreach chosen_x [lsort -unique -real $chosen] {
-        lappend kept $chosen_x
-      }
-      set gap [list]
-    }
-    incr index
+set thin_width $::env(PDN_M7_THIN_STRAP_WIDTH)
+set half_pitch [expr {$::env(BUMP_PITCH) / 2.0}]
+set pad_size $::env(BUMP_PAD_SIZE)
+set band_straps $::env(PDN_M7_BAND_STRAPS)
+set span [expr {$pad_size - $m7_width - 2 * $::env(PDN_M7_BAND_MARGIN)}]
+set bump_x [lindex $::env(BUMP_VDD_ORIGIN) 0]
+set die_ux [expr {double([[$block getDieArea] xMax]) / $dbu}]
+set m7_straps [list]
+set bands 0
+set gaps 0
+for {set column [expr {int(floor(-$bump_x / $half_pitch))}]} {$bump_x + $column * $half_pitch - $pad_size / 2 < $die_ux} {incr column} {
+  set centre [expr {$bump_x + $column * $half_pitch}]
+  set own [expr {$column % 2 == 0 ? "VDD" : "VSS"}]
+  set other [expr {$column % 2 == 0 ? "VSS" : "VDD"}]
+  if { $centre - $span / 2 - $m7_width / 2 < $core_lx || $centre + $span / 2 + $m7_width / 2 > $core_ux } {
+    continue
   }
-  set kept [lsort -real $kept]
-  set m7_share [expr {2.0 * [llength $kept] * $m7_blocked / ($core_ux - $core_lx)}]
-  if { $m7_share <= $::env(PDN_M7_TRACK_SHARE) } {
-    break
+  for {set index 0} {$index <= $band_straps} {incr index} {
+    set x [expr {$centre - $span / 2 + $span * $index / $band_straps}]
+    lappend m7_straps [list $x [expr {2 * $index == $band_straps ? $other : $own}] $m7_width]
+  }
+  incr bands
+
+  # Give a macro in the gap east of the band a narrow strap of each net, so that its M6 straps
+  # join the grid and its M4 stripes have stacks of their own
+  set gap_centre [expr {$centre + $half_pitch / 2}]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] && abs(([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2.0 / $dbu - $gap_centre) < 1.0 } {
+      lappend m7_straps [list [expr {$gap_centre - $::env(PDN_M7_GAP_OFFSET)}] $own $thin_width]
+      lappend m7_straps [list [expr {$gap_centre + $::env(PDN_M7_GAP_OFFSET)}] $other $thin_width]
+      incr gaps
+      break
+    }
   }
 }
-
-foreach x $kept {
-  add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -spacing [expr {$m7_pitch / 2 - $m7_width}] \
-    -offset [expr {$x - $core_lx}] -number_of_straps 1 -snap_to_grid
+set m7_share 0.0
+foreach strap $m7_straps {
+  set m7_share [expr {$m7_share + [m7_blocked [lindex $strap 2]] / ($core_ux - $core_lx)}]
 }
-puts [format "Power grid: M7 pairs every %.2f um over %d macro columns and every %.2f um between them, %d pairs,\
-  about %.1f%% of the M7 tracks" $m7_pitch [llength $macro_columns] [expr {$m7_pitch * $step}] [llength $kept] \
-  [expr {100 * $m7_share}]]
+if { $band_straps % 2 != 0 } {
+  utl::error FLW 933 "PDN_M7_BAND_STRAPS must be even, so that the other net's strap stands in the middle."
+}
+if { $m7_share > $::env(PDN_M7_TRACK_SHARE) } {
+  utl::error FLW 932 [format "The M7 straps take %.1f%% of the tracks, more than PDN_M7_TRACK_SHARE." [expr {100 * $m7_share}]]
+}
+
+foreach strap $m7_straps {
+  lassign $strap x net width
+  add_pdn_stripe -grid core -layer M7 -width $width -pitch [expr {2 * $half_pitch}] -nets $net \
+    -offset [expr {$x - $width / 2 - $core_lx}] -number_of_straps 1 -snap_to_grid
+}
+puts [format "Power grid: %d M7 bands of %d straps of the pad's net and one of the other, a pair in %d macro gaps,\
+  about %.1f%% of the M7 tracks" $bands $band_straps $gaps [expr {100 * $m7_share}]]
 
 # Stack vias from the rails to M7, and join M6 to M7; V6 cuts stand 78 nm apart, as the cut spacing rule asks.
 # A rail stack stands under every M7 strap at every rail of its net, so its M2 to M5 pads, as wide
@@ -193,14 +184,11 @@ proc blocked_span { layer y width } {
 # Choose the macro strap pitch, a whole number of stripe pitches of every macro cell and at least
 # PDN_MACRO_M6_STRAP_PITCH, as the smallest that keeps all M6 straps within PDN_M6_TRACK_SHARE of
 # the M6 tracks. The straps of the rows come first, since the macro straps share their tracks
-set core_ly [expr {double([$core yMin]) / $dbu}]
-set core_uy [expr {double([$core yMax]) / $dbu}]
 set row_spans [list]
-for {set y [expr {$core_ly + $m6_offset}]} {$y < $core_uy} {set y [expr {$y + $m6_pitch}]} {
+for {set index 0} {$index < $m6_count} {incr index} {
+  set y [expr {$core_ly + $m6_offset + $index * $m6_pitch}]
   lappend row_spans [blocked_span $m6 $y $m6_width]
-  if { $y + $rails_apart * $row_height < $core_uy } {
-    lappend row_spans [blocked_span $m6 [expr {$y + $rails_apart * $row_height}] $m6_width]
-  }
+  lappend row_spans [blocked_span $m6 [expr {$y + $rails_apart * $row_height}] $m6_width]
 }
 for {set pitch [expr {ceil($::env(PDN_MACRO_M6_STRAP_PITCH) / $unit - 1e-6) * $unit}]} {$pitch < $core_uy - $core_ly} {set pitch [expr {$pitch + $unit}]} {
   set spans $row_spans

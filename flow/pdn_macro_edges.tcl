@@ -67,8 +67,8 @@ foreach inst [$block getInsts] {
 }
 puts "Power grid: $removed macro via shapes removed within $::env(MACRO_EDGE_STACK_KEEPOUT) um of the macro pin edges"
 
-# Lengthen each M6 macro strap on both sides to the nearest M7 strap of its net outside the macro,
-# within PDN_MACRO_STRAP_REACH, and join it there by the via that the grid builder used between
+# Lengthen each M6 macro strap on both sides over the M7 straps of its net outside the macro,
+# within PDN_MACRO_STRAP_REACH, and join it to each by the via that the grid builder used between
 # the two over the macro. The macro grid ends its straps at the macro outline and the rows' M6
 # straps stop at the halo, so without this a macro draws current only from the M7 straps that
 # cross it. M6 shapes must merge into plain rectangles, so a rail stack whose M6 pad the extension
@@ -131,7 +131,7 @@ foreach net [$block getNets] {
         }
       }
       if { [[$via getBottomLayer] getName] == "M6" } {
-        dict lappend m6_vias $net [list $x $y $via]
+        dict lappend m6_vias $net [list $x $y $via $wire]
       }
       if { [[$via getBottomLayer] getName] == "M1" } {
         dict lappend rail_stacks $net [list $x $y]
@@ -154,8 +154,9 @@ set ::strap_columns $columns
 set ::supply_rails $rails
 set ::supply_rail_stacks $rail_stacks
 
-# Tell whether the rail under a stack keeps another stack, so that the stack can be taken off
-proc spare_stack { net centre } {
+# Tell whether the rail under a stack keeps another stack, besides those already due to be taken
+# off, so that the stack can be taken off
+proc spare_stack { net centre { pending {} } } {
   lassign $centre x y
   foreach rail [dict get $::supply_rails $net] {
     lassign $rail low high rail_y
@@ -164,7 +165,8 @@ proc spare_stack { net centre } {
     }
     foreach stack [dict get $::supply_rail_stacks $net] {
       lassign $stack stack_x stack_y
-      if { $stack_y == $y && $stack_x != $x && $stack_x >= $low && $stack_x <= $high } {
+      if { $stack_y == $y && $stack_x != $x && $stack_x >= $low && $stack_x <= $high \
+        && [lsearch -exact $pending [list $net $stack]] < 0 } {
         return 1
       }
     }
@@ -172,8 +174,8 @@ proc spare_stack { net centre } {
   return 0
 }
 
-# Remove every via and fill shape of a net centred on a point, which takes off a whole rail
-# stack, and return the removed shapes
+# Find every via and fill shape of a net centred on a point, which make a whole rail stack. They
+# are destroyed only at the end, so that no new shape takes the handle of a destroyed one
 proc remove_stack { net centre } {
   set doomed [list]
   foreach swire [$net getSWires] {
@@ -186,13 +188,12 @@ proc remove_stack { net centre } {
       }
     }
   }
-  foreach wire $doomed {
-    odb::dbSBox_destroy $wire
-  }
   return $doomed
 }
 
 set added 0
+set vias 0
+set stack_tops 0
 set left_out 0
 set stacks_removed 0
 set removed [dict create]
@@ -213,7 +214,7 @@ foreach net $nets {
     continue
   }
 
-  # Lengthen each macro strap to the nearest strap of its net beyond each side edge
+  # Lengthen each macro strap over the straps of its net beyond each side edge
   foreach strap $m6_shapes {
     lassign $strap lx ly ux uy wire strap_net
     if { $strap_net != $net || $uy - $ly != $strap_width || [$wire isVia] || [$wire getWireShapeType] != "STRIPE" } {
@@ -231,61 +232,69 @@ foreach net $nets {
     }
     lassign $macro box_lx box_ly box_ux box_uy
     foreach side {west east} {
-      set target {}
+      set targets [list]
       foreach column [dict get $columns $net] {
         lassign $column col_lx col_ly col_ux col_uy
         if { $col_ly > $ly || $col_uy < $uy } {
           continue
         }
-        if { $side == "west" && $col_ux < $box_lx && $lx - $col_lx <= $reach && ($target == {} || $col_lx > [lindex $target 0]) } {
-          set target $column
-        }
-        if { $side == "east" && $col_lx > $box_ux && $col_ux - $ux <= $reach && ($target == {} || $col_lx < [lindex $target 0]) } {
-          set target $column
+        if { ($side == "west" && $col_ux < $box_lx && $lx - $col_lx <= $reach) \
+          || ($side == "east" && $col_lx > $box_ux && $col_ux - $ux <= $reach) } {
+          lappend targets $column
         }
       }
-      if { $target == {} } {
+      if { [llength $targets] == 0 } {
         incr left_out
         continue
       }
-      lassign $target col_lx col_ly col_ux col_uy
-      if { $side == "west" } {
-        set extension [list $col_lx $ly $lx $uy]
-      } else {
-        set extension [list $ux $ly $col_ux $uy]
-      }
-      lassign $extension ext_lx ext_ly ext_ux ext_uy
+      set targets [lsort -integer -index 0 $targets]
 
-      # Sort the M6 shapes near the extension into those it covers, rail stacks and obstacles
-      set stacks [list]
-      set clash 0
-      foreach shape $m6_shapes {
-        lassign $shape o_lx o_ly o_ux o_uy o_wire o_net
-        if { $o_lx >= $ext_ux + $clearance || $o_ux <= $ext_lx - $clearance || $o_ly >= $ext_uy + $clearance || $o_uy <= $ext_ly - $clearance } {
-          continue
-        }
-        if { $o_wire == $wire || [dict exists $removed $o_wire] } {
-          continue
-        }
-        set centre [list [expr {($o_lx + $o_ux) / 2}] [expr {($o_ly + $o_uy) / 2}]]
-        if { $o_net == $net && $o_ly >= $ly && $o_uy <= $uy && ($o_ly == $ly && $o_uy == $uy || $o_lx >= $ext_lx && $o_ux <= $ext_ux) } {
-          continue
-        }
-        if { ([$o_wire isVia] || [$o_wire getWireShapeType] == "DRCFILL") && [on_column $shape] && [spare_stack $o_net $centre] } {
-          if { [lsearch -exact $stacks [list $o_net $centre]] < 0 } {
-            lappend stacks [list $o_net $centre]
-          }
+      # Sort the M6 shapes near the extension into those it covers, rail stacks and obstacles, and
+      # give up the farthest strap while an obstacle stands in the way
+      while { [llength $targets] > 0 } {
+        if { $side == "west" } {
+          set extension [list [lindex $targets 0 0] $ly $lx $uy]
         } else {
-          set clash 1
+          set extension [list $ux $ly [lindex $targets end 2] $uy]
+        }
+        lassign $extension ext_lx ext_ly ext_ux ext_uy
+        set stacks [list]
+        set clash 0
+        foreach shape $m6_shapes {
+          lassign $shape o_lx o_ly o_ux o_uy o_wire o_net
+          if { $o_lx >= $ext_ux + $clearance || $o_ux <= $ext_lx - $clearance || $o_ly >= $ext_uy + $clearance || $o_uy <= $ext_ly - $clearance } {
+            continue
+          }
+          if { $o_wire == $wire || [dict exists $removed $o_wire] } {
+            continue
+          }
+          set centre [list [expr {($o_lx + $o_ux) / 2}] [expr {($o_ly + $o_uy) / 2}]]
+          if { $o_net == $net && $o_ly >= $ly && $o_uy <= $uy && ($o_ly == $ly && $o_uy == $uy || $o_lx >= $ext_lx && $o_ux <= $ext_ux) } {
+            continue
+          }
+          if { [lsearch -exact $stacks [list $o_net $centre]] >= 0 } {
+            continue
+          }
+          if { ([$o_wire isVia] || [$o_wire getWireShapeType] == "DRCFILL") && [on_column $shape] && [spare_stack $o_net $centre $stacks] } {
+            if { [lsearch -exact $stacks [list $o_net $centre]] < 0 } {
+              lappend stacks [list $o_net $centre]
+            }
+          } else {
+            set clash 1
+            break
+          }
+        }
+        if { !$clash } {
           break
         }
+        set targets [expr {$side == "west" ? [lrange $targets 1 end] : [lrange $targets 0 end-1]}]
       }
-      if { $clash } {
+      if { [llength $targets] == 0 } {
         incr left_out
         continue
       }
 
-      # Take off the rail stacks in the way, then draw the extension and its via
+      # Take off the rail stacks in the way, then draw the extension
       foreach stack $stacks {
         foreach doomed [remove_stack {*}$stack] {
           dict set removed $doomed 1
@@ -301,33 +310,53 @@ foreach net $nets {
         incr stacks_removed
       }
       set extension_wire [odb::dbSBox_create $swire $m6 $ext_lx $ext_ly $ext_ux $ext_uy STRIPE]
-      set x [expr {($col_lx + $col_ux) / 2}]
-      set y [expr {($ly + $uy) / 2}]
       lappend m6_shapes [list $ext_lx $ext_ly $ext_ux $ext_uy $extension_wire $net]
       incr added
 
-      # Add the via unless one of the net already joins the two there, as where the extension
-      # runs onto the strap of an abutting macro
-      set joined 0
-      foreach entry [dict get $m6_vias $net] {
-        lassign $entry via_x via_y
-        if { abs($via_x - $x) < $col_ux - $col_lx && abs($via_y - $y) < $strap_width } {
-          set joined 1
+      # Add a via at each strap of the net that the extension crosses, unless a strap via of the
+      # net already joins the two there, as where the extension runs onto the strap of another
+      # macro. The top cut of a rail stack under the extension gives way to the strap via, and the
+      # rest of the stack joins its rail to the extension
+      set y [expr {($ly + $uy) / 2}]
+      foreach target $targets {
+        lassign $target col_lx col_ly col_ux col_uy
+        set x [expr {($col_lx + $col_ux) / 2}]
+        set joined 0
+        set kept [list]
+        foreach entry [dict get $m6_vias $net] {
+          lassign $entry via_x via_y via via_wire
+          if { abs($via_x - $x) < $col_ux - $col_lx && abs($via_y - $y) < $strap_width } {
+            if { $via == $strap_via } {
+              set joined 1
+            } elseif { $via_wire != "" && $via_y > $ly && $via_y < $uy } {
+              if { ![dict exists $removed $via_wire] } {
+                dict set removed $via_wire 1
+                incr stack_tops
+              }
+              continue
+            }
+          }
+          lappend kept $entry
         }
-      }
-      if { $joined } {
-        continue
-      }
-      set via_wire [odb::dbSBox_create $swire $strap_via $x $y STRIPE]
-      dict lappend m6_vias $net [list $x $y $strap_via]
-      foreach box [$strap_via getBoxes] {
-        if { [[$box getTechLayer] getName] == "M6" } {
-          lappend m6_shapes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] \
-            [expr {$y + [$box yMax]}] $via_wire $net]
+        dict set m6_vias $net $kept
+        if { $joined } {
+          continue
+        }
+        set via_wire [odb::dbSBox_create $swire $strap_via $x $y STRIPE]
+        dict lappend m6_vias $net [list $x $y $strap_via $via_wire]
+        incr vias
+        foreach box [$strap_via getBoxes] {
+          if { [[$box getTechLayer] getName] == "M6" } {
+            lappend m6_shapes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] \
+              [expr {$y + [$box yMax]}] $via_wire $net]
+          }
         }
       }
     }
   }
 }
-puts "Power grid: $added macro strap ends lengthened to the M7 straps beside the macros, $left_out left out,\
-  $stacks_removed rail stacks taken off in their way"
+foreach wire [dict keys $removed] {
+  odb::dbSBox_destroy $wire
+}
+puts "Power grid: $added macro strap ends lengthened over the M7 straps beside the macros with $vias vias,\
+  $left_out left out, $stacks_removed rail stacks taken off in their way and $stack_tops stack tops under them"

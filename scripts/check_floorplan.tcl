@@ -7,7 +7,7 @@ set target_aspect 1.3
 set aspect_tolerance 0.01
 set chain_count 8
 set macro_orientations {R0 MY}
-set target_channel 14.0
+set target_channel 16.64
 set channel_tolerance 2.0
 set flush_tolerance 0.05
 set lowest_layer M2

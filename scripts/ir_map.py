@@ -16,6 +16,8 @@ import sys
 
 def read_drops(path, nominal):
     drops = []
+    if not os.path.isfile(path):
+        sys.exit(f"ir_map: cannot read {path}")
     with open(path, newline="") as handle:
         reader = csv.DictReader(handle)
         wanted = {"Instance", "X location", "Y location", "Voltage"}

@@ -1,12 +1,17 @@
 # Power feed points from the bump plan
 
-# VDD and VSS bumps each sit on a 50 um grid, the VSS grid moved by half a pitch in x and y, and
-# each 16 um pad feeds every M7 strap of its net under it. The block's place on that field is
-# chosen here from the layout: the phase that brings pads of both nets nearest the macros, with
-# no die edge more than half a pitch from a pad column or row of each net where the outline allows
-set bump_pitch 50.0
-set pad_size 16.0
-set phase_step 0.5
+# VDD and VSS bumps each sit on a square grid, the VSS grid moved by half a pitch in x and y, and
+# each pad feeds every M7 strap of its net under it. The block's phase on that field is fixed in
+# the flow's settings before the grid is laid
+foreach name {BUMP_PITCH BUMP_PAD_SIZE BUMP_VDD_ORIGIN} {
+  if { ![info exists ::env($name)] || $::env($name) == "" } {
+    puts "FAIL: $name is not given"
+    exit 1
+  }
+}
+set bump_pitch $::env(BUMP_PITCH)
+set pad_size $::env(BUMP_PAD_SIZE)
+lassign $::env(BUMP_VDD_ORIGIN) phase_x phase_y
 
 # One feed point in the middle of the part of each strap that a pad covers. A chip that joins the
 # strap along the whole of that part can be modelled by FEED_STEP: the part then gets as many points
@@ -142,57 +147,30 @@ foreach net_name {VDD VSS} {
   dict set strap_sets $net_name $straps
 }
 
-# Try every phase of the field on a fine step. For each macro and net, the distance counts the gap
-# across to the nearest pad column and the length of strap along the macro beyond the pads. The
-# phases that bring every die edge nearest to half a pitch of the pads of each net come first, and
-# among them the one with the least mean square macro distance is taken
+# Report how far each macro lies from a feeding pad of each net: the gap across to the nearest pad
+# column and the length of strap along the macro beyond the nearest pad row
 set half_pitch [expr {$bump_pitch / 2}]
-set candidates [list]
-set least_excess 1e9
-for {set phase_x 0.0} {$phase_x < $bump_pitch} {set phase_x [expr {$phase_x + $phase_step}]} {
-  for {set phase_y 0.0} {$phase_y < $bump_pitch} {set phase_y [expr {$phase_y + $phase_step}]} {
-    set origins [dict create VDD [list $phase_x $phase_y] VSS [list [expr {$phase_x + $half_pitch}] [expr {$phase_y + $half_pitch}]]]
-    set macro_cost 0.0
-    set macro_worst 0.0
-    set edge_worst 0.0
-    dict for {net_name origin} $origins {
-      lassign $origin origin_x origin_y
-      set straps [dict get $strap_sets $net_name]
-      set columns [fed_centres $origin_x [lmap strap $straps {lindex $strap 0}]]
-      set rows [span_centres $origin_y [lindex $straps 0 1] [lindex $straps 0 2]]
-      foreach macro $macros {
-        lassign $macro lx ly ux uy
-        set distance [expr {hypot([pad_gap $lx $ux $columns], max(0.0, [pad_reach $ly $uy $rows]))}]
-        set macro_cost [expr {$macro_cost + $distance * $distance / [llength $macros]}]
-        set macro_worst [expr {max($macro_worst, $distance)}]
-      }
-      foreach distance [list [edge_distance 0 $columns] [edge_distance $die_ux $columns] \
-        [edge_distance 0 $rows] [edge_distance $die_uy $rows]] {
-        set edge_worst [expr {max($edge_worst, $distance)}]
-      }
-    }
-    set excess [expr {max(0.0, $edge_worst - $half_pitch)}]
-    set least_excess [expr {min($least_excess, $excess)}]
-    lappend candidates [list $excess $macro_cost $phase_x $phase_y $macro_worst $edge_worst $origins]
+set bump_offsets [dict create VDD [list $phase_x $phase_y] VSS [list [expr {$phase_x + $half_pitch}] [expr {$phase_y + $half_pitch}]]]
+set macro_worst 0.0
+set edge_worst 0.0
+dict for {net_name origin} $bump_offsets {
+  lassign $origin origin_x origin_y
+  set straps [dict get $strap_sets $net_name]
+  set columns [fed_centres $origin_x [lmap strap $straps {lindex $strap 0}]]
+  set rows [span_centres $origin_y [lindex $straps 0 1] [lindex $straps 0 2]]
+  foreach macro $macros {
+    lassign $macro lx ly ux uy
+    set macro_worst [expr {max($macro_worst, hypot([pad_gap $lx $ux $columns], max(0.0, [pad_reach $ly $uy $rows])))}]
+  }
+  foreach distance [list [edge_distance 0 $columns] [edge_distance $die_ux $columns] \
+    [edge_distance 0 $rows] [edge_distance $die_uy $rows]] {
+    set edge_worst [expr {max($edge_worst, $distance)}]
   }
 }
-set best_cost 1e18
-foreach candidate $candidates {
-  lassign $candidate excess macro_cost
-  if { $excess <= $least_excess + $phase_step && $macro_cost < $best_cost - 1e-9 } {
-    set best_cost $macro_cost
-    set best [lrange $candidate 2 5]
-    set bump_offsets [lindex $candidate 6]
-  }
-}
-lassign $best phase_x phase_y macro_worst edge_worst
-puts [format "Power sources: VDD bumps at (%.1f, %.1f) and every %.0f um, VSS moved by half a pitch, %.0f um pads" \
+puts [format "Power sources: VDD bumps at (%.3f, %.3f) and every %.0f um, VSS moved by half a pitch, %.0f um pads" \
   $phase_x $phase_y $bump_pitch $pad_size]
 puts [format "Power sources: farthest macro point %.1f um from a pad of each net, farthest die edge %.1f um from a feeding pad column or row" \
   $macro_worst $edge_worst]
-if { $edge_worst > $half_pitch + $phase_step } {
-  puts [format "Power sources: note that the outline leaves a die edge %.1f um from the pads of one net, more than half a pitch" $edge_worst]
-}
 
 set text [list "# Generated by scripts/power_sources.tcl from the bump plan and [file tail $::env(DEF_FILE)]; do not edit" "" "\[power\]"]
 set failures 0
