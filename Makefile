@@ -9,7 +9,7 @@ include $(TOOLS_DIR)/tools.mk
 .DELETE_ON_ERROR:
 
 .PHONY: all platform synth floorplan global_place place cts grt route gds elapsed utilization vt_mix straps \
-	clocks power_sources views signoff ci-flow lane-trial equivalence model clean FORCE test-tech ci readme-image macro-power-views test-scripts ir-map
+	clocks power_sources views signoff ci-flow lane-trial equivalence model clean FORCE test-tech ci readme-image macro-power-views test-scripts ir-map feed-currents
 all: place
 
 # Sources
@@ -437,11 +437,21 @@ test-scripts:
 	grep -q "VDD.voltage.csv line 3 does not parse" $(PROJECT_DIR)/build/tests/ir_map.log \
 	  || { cat $(PROJECT_DIR)/build/tests/ir_map.log; echo "Bad input ir_voltage_bad failed for another reason"; exit 1; }; \
 	echo "Bad input ir_voltage_bad found"
+	@if python3 $(PROJECT_DIR)/scripts/feed_currents.py $(PROJECT_DIR)/tests/cases/feed_currents_bad/fmu.power.toml \
+	  $(PROJECT_DIR)/tests/cases/feed_currents_bad > $(PROJECT_DIR)/build/tests/feed_currents.log 2>&1; then \
+	  echo "Bad input feed_currents_bad was not found"; exit 1; fi; \
+	grep -q "no M7 node of VDD within 1 um of the feed point" $(PROJECT_DIR)/build/tests/feed_currents.log \
+	  || { cat $(PROJECT_DIR)/build/tests/feed_currents.log; echo "Bad input feed_currents_bad failed for another reason"; exit 1; }; \
+	echo "Bad input feed_currents_bad found"
 
 # A map of the static drop from the last whole sign-off run, a reading aid for the grid design
 IR_DIR ?= $(PROJECT_DIR)/build/signoff/$(DESIGN_NAME)/ir
 ir-map:
 	python3 $(PROJECT_DIR)/scripts/ir_map.py $(IR_DIR)
+
+# The current of each pad and feed point in that run, another reading aid
+feed-currents:
+	python3 $(PROJECT_DIR)/scripts/feed_currents.py $(POWER_SOURCES) $(IR_DIR) $(BUMP_VDD_ORIGIN) $(BUMP_PITCH)
 
 # Own checks: scan shift through every chain of the routed netlist, and no unknown output after reset
 OWN_CHECK_DIR = $(PROJECT_DIR)/build/own
