@@ -84,7 +84,9 @@ to S6 always mean review cases.
      - High
      - Neighbouring macros are mirrored around one 14 um channel, which
        gives a 31 um scoreboard zone and a 62 um pending zone. The hold
-       buffers are counted in the estimate.
+       buffers are counted in the estimate. Since version 1.1 the macro
+       columns stand in the gaps between the bump field's pad columns, with
+       16.64 um channels.
      - Floorplan check in CI, first placement's congestion map.
    * - R8
      - About 63 mA on VDD over 6 to 12 bumps at a 50 um pitch, through a mesh
@@ -93,6 +95,9 @@ to S6 always mean review cases.
      - High
      - Each bump feeds every M7 strap under its 16 um pad, the block's origin
        is fixed on the bump field, and the straps use their full 25% share.
+       Not met: the drop is 4.70% and 4.51% after six grid attempts (runs
+       r02 to r11), with the misses in logic rows far from a pad column of
+       their net.
      - Sign-off ir.
    * - R9
      - The macros' Liberty charges 1.345 pJ a clock edge, 4.7 mW a macro and

@@ -9,7 +9,7 @@ specified in *Fragment merging unit interface*, and the floorplan and clocking
 in *Fragment merging unit plan*.
 
 Figures in this guide name the layout they were measured on. They come from
-run r08, the routed two-lane layout of version 1.0 (``runs/``), whose outline is
+run r11, the routed two-lane layout of version 1.1 (``runs/``), whose outline is
 171.612 x 132.030 um. Take the outline of your copy from its LEF abstract.
 
 Pins
@@ -18,7 +18,7 @@ Pins
 Every port is registered at the block boundary, and no combinational path
 crosses the block. Pins are placed by the floorplan, by interface, on the
 edges and layers below. The counts and layers were read back from the
-abstract of run r08.
+abstract of run r11.
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +66,7 @@ abstract of run r08.
      -
 
 The south pins lie between the scoreboard and pending-buffer macros, and
-alternate between M5 and M7 (64 and 63 pins in run r08). The block routes
+alternate between M5 and M7 (64 and 63 pins in run r11). The block routes
 signals on M2 to M7 and its power grid on M6 and M7. The abstract blocks M1
 to M7 over the whole outline, so chip-level nets can neither cross the block
 nor drop into it.
@@ -77,9 +77,9 @@ Clocks
 ``clk`` is the only clock input. It runs at 880 MHz (1136 ps) in functional
 operation and at 100 MHz in scan shift. The block builds one tree from the
 ``clk`` pin. Its targets are at most 350 ps of insertion delay on ``clk``,
-420 ps on ``clk_axi`` and 80 ps of skew in each domain. At SS, run r08 had
-217.9 ps of insertion and 19.7 ps of skew on ``clk``, and 210.6 ps and
-3.5 ps on ``clk_axi``.
+420 ps on ``clk_axi`` and 80 ps of skew in each domain. At SS, run r11 had
+222.3 ps of insertion and 19.0 ps of skew on ``clk``, and 217.2 ps and
+2.9 ps on ``clk_axi``.
 
 ``clk_axi`` is made inside the block by a clock gate that passes every
 second ``clk`` pulse, and it does not leave the block. The AXI4-Lite master
@@ -180,10 +180,11 @@ assumes this bump plan:
 * Pads are 16 um wide, and each pad feeds every M7 strap of its net under
   it. Each such strap under a pad is one feed point, in the middle of the
   part of the strap that the pad covers.
-* The block's origin sits at the phase of that field which the power-source
-  script (``scripts/power_sources.tcl``) chooses from the layout. For run
-  r08 it puts a VDD bump centre at (22.5, 3.5) um from the block's origin,
-  and so a VSS bump centre at (47.5, 28.5) um.
+* The block's phase on that field is fixed in the flow's settings
+  (``BUMP_VDD_ORIGIN`` in flow/config.mk) before the macros and the grid
+  are placed: a VDD bump centre at (10.806, 3.515) um from the block's
+  origin, and so a VSS bump centre at (35.806, 28.515) um. The macro columns
+  and the M7 bands stand under that field.
 
 Place every copy of the block at that phase plus a multiple of 50 um in x
 and y, so that each copy sees the same pads over the same straps. At any
@@ -193,41 +194,52 @@ other offset, run the static IR analysis again.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (run r08)
+   * - Figure (run r11)
      - VDD
      - VSS
+   * - Pad columns (x, um)
+     - 10.8, 60.8, 110.8, 160.8
+     - 35.8, 85.8, 135.8
+   * - Pad rows (y, um)
+     - 3.5, 53.5, 103.5
+     - 28.5, 78.5, 128.5
    * - Pads over the block that cover a strap
      - 12
-     - 12
-   * - Feed points
-     - 24
-     - 27
-   * - Current per pad, at 50.7 mW and 0.7 V (estimate)
-     - 6.0 mA
-     - 6.0 mA
-   * - Current per feed point (estimate)
-     - 3.0 mA
-     - 2.7 mA
+     - 9
+   * - Feed points, one a strap under a pad
+     - 72
+     - 54
+   * - Current of the rail in the drop analysis
+     - 71.7 mA
+     - 69.9 mA
+   * - Current per pad
+     - 2.7 to 10.7 mA
+     - 4.3 to 12.9 mA
+   * - Current per feed point
+     - 0.12 to 2.95 mA, mean 1.00
+     - 0.49 to 3.35 mA, mean 1.29
    * - Static IR drop, limit 2.5% (17.5 mV)
-     - 5.61% (39.3 mV), missed
-     - 6.07% (42.5 mV), missed
+     - 4.70% (32.9 mV), missed
+     - 4.51% (31.6 mV), missed
 
-The block does not meet the drop limit. The worst VDD point is the
-bottom-left scoreboard macro, whose column no VDD pad covers at this
-phase, and the worst VSS point is the top of the channel between the two
-right-hand pending-buffer macros, which the grid feeds only from below.
-Three grid attempts were made (*Fragment merging unit plan*, IR drop). The
-figure holds for one feed point a strap: if the chip joins each strap
-along the whole part under its pad, the layout of run r08 read 4.72% and
-5.35% with eight feed points along each fully covered strap
-(``make power_sources FEED_STEP=2``), still above the limit. A finer bump
-field over the macro columns is the chip-level remedy. The block is
+The currents come from ``make feed-currents`` on the drop analysis of the
+run. The block does not meet the drop limit. The macros drop 10 mV at most.
+The worst points are logic rows far from a pad column of their net: rows of
+the other net in the channels between the macros, whose current leaves the
+channel through one strap of that net, and VSS at the west edge, which lies
+18 to 34 um from the nearest VSS pad column. Three grid attempts were made
+under the revised strap budget after the three of version 1.0 (*Fragment
+merging unit plan*, Power grid). If the chip joins each strap along the
+whole part under its pad rather than at one point, ``make power_sources
+FEED_STEP=2`` writes a model of that, which was not analysed on this layout.
+The limit holds for one point a strap. A VSS pad column nearer the west edge, or a
+finer bump field over the channels, is the chip-level remedy. The block is
 checked against the whole 17.5 mV with its feed points at the bumps. If
 the chip puts a grid level between the bumps and the block, the drops of
 the two levels add, and the block's limit must then be tightened to its
 share and the block checked again.
 
-The power estimate of run r08 is 50.7 mW at TT. It is an estimate, for two
+The power estimate of run r11 is 50.2 mW at TT. It is an estimate, for two
 reasons. The SRAM macros have typical-only timing and power views, and their
 power is taken from the specification's estimates of 3.0 mW for each
 scoreboard macro and 2.0 mW for each pending-buffer macro (28 mW for the
@@ -243,7 +255,7 @@ stitched by location after placement. ``scan_en`` high selects shift, and
 edge while ``scan_en`` is high, so every register shifts. Hold ``scan_en``
 low in functional operation. ASAP7's scan flop has an inverted output, so
 data can invert along a chain, and the netlist gives the order of each
-chain. In run r08 the chains held 1,366 and 1,367 flops each (10,932 in
+chain. In run r11 the chains held 1,366 and 1,367 flops each (10,932 in
 all).
 
 Hand-off views
@@ -302,7 +314,7 @@ each clock is the one nearest the mean arrival at SS. The flow's repair
 constraints, which free ``scan_en``, are not a view.
 
 Each view is checked as it is written. The figures below are from the views
-of run r08.
+of run r11.
 
 .. list-table::
    :header-rows: 1
@@ -310,7 +322,7 @@ of run r08.
 
    * - View
      - Check
-     - Run r08
+     - Run r11
    * - GDS
      - Every layer with shapes must be a layer of the seven-layer set-up, and
        none may lie above M7 (``scripts/check_gds_layers.py``).
@@ -326,7 +338,7 @@ of run r08.
      - Compared at its own corner with the block's timing from the database,
        that corner's SPEF and the ``func`` SDC (``scripts/compare_views.tcl``,
        below).
-     - 14 figures at each corner, largest difference 0.66 ps, pass
+     - 14 figures at each corner, largest difference 0.83 ps, pass
    * - SDC
      - No ``source`` line and no call of that procedure. The ``func`` file is read back
        by each model session and the ``shift`` file by the abstract session.
@@ -361,7 +373,7 @@ model is read at zero clock and data slew and at the port's load of the
 constraints, and the clock uncertainty is left out of the block's figure, as
 it is of the model's. A figure fails when the two differ by more than 1% of
 the block's figure or 0.5 ps, whichever is larger. The largest differences
-in run r08:
+in run r11:
 
 .. list-table::
    :header-rows: 1
@@ -373,31 +385,31 @@ in run r08:
      - Model (ps)
      - Allowed (ps)
    * - SS
-     - ``disp_data[139]``, clock to output, late
-     - 473.95
-     - 474.61
-     - 4.74
+     - ``disp_data[128]``, clock to output, late
+     - 495.81
+     - 496.64
+     - 4.96
    * - TT
-     - ``axi_awready``, clock to output, late
-     - 200.41
-     - 200.74
-     - 2.00
+     - ``disp_data[128]``, clock to output, late
+     - 357.13
+     - 357.69
+     - 3.57
    * - FF
-     - ``rast_ready``, clock to output, late
-     - 214.18
-     - 214.41
-     - 2.14
+     - ``disp_data[128]``, clock to output, late
+     - 279.60
+     - 280.07
+     - 2.80
 
 For the ``axi_`` ports the comparison takes its setup figure at
 ``axi_aresetn``. It is the ``axi_`` input with the least setup slack,
 because its core-clock flip-flops capture it one ``clk`` cycle after the
-``clk_axi`` edge that launches it. In the release run r09,
-``build/views_work/compare_SS.log`` gives this figure as -23.12 ps for the
-block and -23.11 ps for the model. It is the setup arc of ``axi_aresetn``
-to ``clk`` in the SS model at zero slew, and not a slack. The negative value
-means that the data may arrive up to 23.1 ps after the edge at the ``clk``
-pin. The worst setup slack of the sign-off at SS is +30.7 ps in runs r08 and
-r09, on the path from ``axi_aresetn`` to ``u_reset.axi_reset``.
+``clk_axi`` edge that launches it. In run r11,
+``build/views_work/compare_SS.log`` gives this figure as -24.96 ps for the
+block and for the model (-23.1 ps in the release run r09 of version 1.0).
+It is the setup arc of ``axi_aresetn`` to ``clk`` in the SS model at zero
+slew, and not a slack. The negative value means that the data may arrive up
+to 25.0 ps after the edge at the ``clk`` pin. The worst setup slack of the sign-off at SS is +18.3 ps in run r11, on the
+path from ``axi_aresetn`` to ``u_reset.aresetn_sampled``.
 
 Technology set-up
 -----------------
@@ -433,7 +445,7 @@ rules that lose an M7 table), each of which the test must find.
 Open items
 ----------
 
-The block is not signed off: sign-off of run r08 leaves one item open in
+The block is not signed off: sign-off of run r11 leaves one item open in
 ``signoff/pending``.
 
 .. list-table::
@@ -443,12 +455,13 @@ The block is not signed off: sign-off of run r08 leaves one item open in
    * - Item
      - Figure and cause
    * - Static IR drop
-     - 5.61% on VDD and 6.07% on VSS against 2.5% (layout of run r08),
-       worst at the bottom-left scoreboard macro and in the channels
-       between the top pending-buffer macros (see Power). Three grid
-       attempts were made; the next step lies with the chip's bump plan.
+     - 4.70% on VDD and 4.51% on VSS against 2.5% (run r11), worst in
+       logic rows far from a pad column of their net: the other net's rows
+       in the channels between the macros, and VSS at the west edge (see
+       Power). The macros drop 10 mV at most. Six grid attempts were made,
+       three of them under the revised strap budget.
 
 Hold, which the earlier layouts missed at ``axi_aresetn``, is met in both
-modes at every corner (run r08: +4.7 ps at FF). The views of version 1.0
-come from the layout of run r08, and the runs table gives the figures of
+modes at every corner (run r11: +7.4 ps at FF). The views of version 1.1
+come from the layout of run r11, and the runs table gives the figures of
 each later layout.

@@ -626,7 +626,14 @@ All macro pins lie on the macro's left edge on M4, and the macros block M1 to
 M4 only, so M5 to M7 pass over them. The macros stand flush with the north
 and south core edges in orientations R0 and MY only. Two neighbouring macros
 are mirrored (MY on the west, R0 on the east) so that their pin edges face
-one common channel of about 14 um.
+one common channel.
+
+The macro columns follow the bump field (see Power grid). The chip's VDD and
+VSS pad columns alternate every 25 um, and a gap of 9 um lies between two
+pads of neighbouring columns. Each of the six macro columns stands in one
+such gap, so that a pad column of each net lies beside every macro, and the
+columns are therefore 25 um apart. The channels are 25 - 8.36 = 16.64 um
+wide, the pin channels as well as the back-to-back ones.
 
 .. list-table::
    :header-rows: 1
@@ -636,50 +643,54 @@ one common channel of about 14 um.
      - Width (um)
      - Contents
    * - Intake
-     - about 30
-     - Skid buffer, S0 registers, hash, bank crossbar. West edge.
+     - about 17
+     - Skid buffer, S0 registers, hash, bank crossbar. West edge, spreading
+       into the central band.
    * - Scoreboard
-     - 8.36 + 14 + 8.36 = 30.7, about 31
+     - 8.36 + 16.64 + 8.36 = 33.4
      - One mirrored bank pair on the north edge and one on the south edge,
        west of the core's centre.
    * - Merge
-     - about 16, and the central bands
-     - S3 and S4 logic, centred between the four banks and spreading into
-       the column east of them. The configuration logic and the south pins
-       sit at the foot of that column.
+     - 16.64, and the central band
+     - S3 and S4 logic, between the scoreboard and pending-buffer zones and
+       in the band between the macro rows. The configuration logic and the
+       south pins sit at the foot of that column.
    * - Pending buffer
-     - 2 x 30.7 = 61.4, about 62
+     - 2 x 33.4 + 16.64 = 83.4
      - Two mirrored macro pairs on the north edge and two on the south edge,
-       back to back, east of the centre.
+       a channel apart, east of the centre.
    * - Retire
-     - about 15
+     - about 17
      - Ring head logic, R1 and R2 registers, dispatch skid buffer. East edge.
 
-The widths of the intake, merge and retire columns share out the 61 um that
-the macro zones leave, and the logic of each also spreads into the central
-band. The band between the macro rows is 118 - 2 x 33.60 = 50.8 um high under
-the scoreboard and 118 - 2 x 28.00 = 62 um under the pending buffer.
+The macro columns span 133.4 um of the 167.3 um core, from x = 19.1 um, and
+leave about 17 um on each side for the intake and retire columns, whose
+logic also spreads into the central band. The band between the macro rows
+is 127.7 - 2 x 33.60 = 60.5 um high under the scoreboard and
+127.7 - 2 x 28.00 = 71.7 um under the pending buffer.
 
 Channels
 ~~~~~~~~
 
-A 14 um channel faces the pins of two macros, about 210 signal pins each.
+A 16.64 um channel faces the pins of two macros, about 210 signal pins each.
 Their escapes turn from M4 onto the vertical layers M3 and M5 to reach the
-central band. In 14 um there are 388 M3 tracks (0.036 um pitch) and 291 M5
-tracks (0.048 um pitch), so the 420 escapes use about 62% of them. The hold
-buffers of one channel take about 84 um² (two scoreboard banks) or 83 um² (two
-pending-buffer macros), which is 18% of a 14 x 33.6 um channel and 21% of a
-14 x 28 um one. The rest holds the macros' input and output registers.
+central band. In 16.64 um there are 462 M3 tracks (0.036 um pitch) and 346
+M5 tracks (0.048 um pitch), so the 420 escapes use about 52% of them. The
+hold buffers of one channel take about 84 um² (two scoreboard banks) or
+83 um² (two pending-buffer macros), which is 15% of a 16.64 x 33.6 um
+channel and 18% of a 16.64 x 28 um one. The rest holds the macros' input
+and output registers. The channels are also the bands of M7 straps under
+the pad columns (see Power grid).
 
 Buses
 ~~~~~
 
 The 640-bit lane data runs from intake to S3 through the central band of the
 scoreboard zone, and the 508-bit S4 records and 512-bit read data run through
-the band of the pending zone, both on M4 and M6. In the 50.8 um band there
-are 1,058 M4 tracks and, after the straps, about 595 M6 tracks, so the lane
-data needs about 39% of them. The 62 um band has about 2,000 such tracks. The
-first placement's congestion map confirms these margins.
+the band of the pending zone, both on M4 and M6. In the 60.5 um band there
+are 1,260 M4 tracks and, after the straps, about 815 M6 tracks, so the lane
+data needs about 31% of them. The 71.7 um band has about 2,450 such tracks.
+The global route of run r10 (trial D) left no gcell edge over capacity.
 
 Pins
 ~~~~
@@ -705,29 +716,27 @@ Pins
    * - ``axi_``, ``axi_phase``, ``clk``, ``rst_n``, ``scan_`` (127)
      - south
      - M5
-     - Between the scoreboard and pending-buffer macros, two tracks apart,
-       about 12 um in all.
+     - Between the scoreboard and pending-buffer macros (a 16.64 um channel),
+       two tracks apart, about 12 um in all.
 
 Power grid
 ----------
 
 The grid uses M1 followpins, horizontal straps on M6 and vertical straps on
-M7, and nothing above M7. Each strap layer uses at most 25% of its tracks,
-as ``make straps`` measures on the final layout. A strap blocks its width
-plus one spacing and half a track on each side, so a VDD and VSS pair of
-0.544 um M7 straps blocks 1.40 um, and a pair of 0.16 um M6 straps about
-0.55 um.
-
-The grid is laid out from a current budget, because the macros draw about
-ten times the current density of the rows.
+M7, and nothing above M7. The specification holds each strap layer to 25% of
+its tracks, as ``make straps`` measures on the final layout. The revised
+plan allows up to 35%, but the grid below keeps to 25%, because the 35%
+trials of run r10 gained little (see IR drop). A strap blocks its width plus
+one spacing and half a track on each side: 0.72 um for a 0.544 um M7 strap,
+0.46 um for a 0.288 um one, and 0.26 um for a 0.16 um M6 strap.
 
 Current budget
 ~~~~~~~~~~~~~~
 
 The figures below are per rail at 0.7 V. The macro power is the
-specification's estimate. The row density is that of run r03 (55.0 mW in
-all, 27 mW of it in the logic over 24,800 um² of rows), which holds at the
-same utilization on any outline.
+specification's estimate. The logic power is that of run r09 (50.7 mW in
+all, 22.7 mW of it in the logic over the 18,370 um² of the core that the
+macros leave).
 
 .. list-table::
    :header-rows: 1
@@ -745,115 +754,132 @@ same utilization on any outline.
      - 2.0 mW
      - 2.9 mA
      - 12.2 uA/um²
-   * - Channel beside a bank pair, 14 x 33.6 um
-     - 0.5 mW
-     - 0.7 mA
-     - 1.55 uA/um²
-   * - All rows, 195 x 150 um outline
-     - 27 mW
-     - 39 mA
-     - 1.55 uA/um²
-   * - All rows, 160 x 123 um outline
-     - 17 mW
-     - 24 mA
-     - 1.55 uA/um²
+   * - All rows, on average
+     - 22.7 mW
+     - 32 mA
+     - 1.76 uA/um²
+   * - Rows of the scoreboard and merge logic (x = 20 to 50 um)
+     -
+     -
+     - about 6 uA/um², from the drop gradients of run r10
 
-The twelve macros draw 40 mA in all, so on the smaller outline they draw
-more than the rows.
+Bump plan and phase
+~~~~~~~~~~~~~~~~~~~
 
-The 17.5 mV of each rail is shared out along the two paths as follows.
+The chip's bump field has VDD and VSS bumps each on a 50 um square grid, the
+two grids offset by half a pitch in x and y, with 16 um pads. Each M7 strap
+of a pad's net under the pad is one feed point, in the middle of the part
+that the pad covers. The block's phase on that field is fixed in the flow's
+settings (``BUMP_VDD_ORIGIN``) before the macros and the grid are placed:
+VDD pad centres at x = 10.806 + 50k um and y = 3.515 + 50k um, and VSS pad
+centres 25 um further in x and y. In x a pad column stands at the die's
+centre, and the seven pad columns, 25 um apart, lie 10.8 um from each die
+edge. VDD has the columns at 10.8, 60.8, 110.8 and 160.8 um and VSS those
+at 35.8, 85.8 and 135.8 um. In y the die's centre lies midway between two
+pad rows, at 3.5, 28.5, 53.5, 78.5, 103.5 and 128.5 um, VDD first. That
+gives 12 VDD pads and 9 VSS pads over the die, and every copy of the block
+must be placed at this phase plus a multiple of 50 um. Note that with VDD at
+both outer columns, the west and east edges lie 18 to 34 um from a VSS
+column.
+
+Arrangement
+~~~~~~~~~~~
+
+The drop map of run r09 named three causes, and the grid meets each of
+them as follows.
+
+* Pads that reached one strap of their net. Each pad column gets a band of
+  six 0.544 um M7 straps of its net, 2.48 um apart and all under the pad,
+  so that each pad feeds six points. One strap of the other net stands in
+  the middle of the band, so that the other net's rails there reach a stack.
+  The bands take 16 um of every 25 um, 31% of their tracks.
+* Macros away from a pad column of a net. The macro columns stand in the
+  gaps between the pad columns (see Floorplan), so that each macro has a
+  band of each net beside it. The macro's M6 straps (0.288 um, one over an
+  M4 supply stripe of each net every 6.144 um, five or six of each net a
+  bank and four or five a pending-buffer macro) are joined to the stripes
+  by via arrays along their length and lengthened up to 8.7 um into the
+  bands on both sides, with a via at every M7 strap of their net that they
+  cross. On the side of its own band a strap reaches three straps of its
+  net, and on the other side the band's middle strap. A 0.288 um pair of
+  M7 straps over each macro holds its straps to the grid and gives its M4
+  stripes stacks of their own.
+* The channel between the north-east pending-buffer macros. Every channel
+  now lies under a pad column and is a band.
+
+The rows' M6 straps (0.16 um over rails of their own net, 3.78 um apart)
+run between the macro rows only; within the macro rows the macro straps
+take their tracks. M6 takes about 26% of the tracks within the macro rows
+and 14% between them, 21.0% of the layer; M7 takes 23.8%, all full height
+(run r11). The global route's resource table follows the straps: from run
+r09 to trial D of run r10 the original M7 resources fell from 482,980 to
+476,455 and the M6 resources rose from 477,590 to 484,518, in step with
+the shares (M7 22.7% to 23.8%, M6 23.6% to 21.0%).
+
+Rail stacks stand under every M7 strap at every rail of its net, with two
+cuts across (``PDN_RAIL_STACK_CUTS``), so that they do not wall off M3 and
+M5 (run r06). A lengthened macro strap takes off the rail stacks in its way
+as long as their rail keeps another stack, and takes over the top cut of
+those of its own net that it covers. Stacks within 1 um of a macro's pin
+edge are removed, because their M5 and M6 pads crowd the pin access.
+
+Budget
+~~~~~~
+
+The estimates below share out each rail's drop along the paths to the worst
+macro and the worst rows, with the sign-off sheet resistances of 0.401
+ohm/sq on M7, 0.380 on M6 and 1.268 on M1. The last line gives the drop
+that sign-off found on that path in run r10 (trial D, the release grid).
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 40 20 20 20
 
    * - Part of the path
      - Macro (mV)
-     - Rows (mV)
-   * - From the feed points across M7 and M6 to the macro column or row
-     - 7.0
-     - 8.0
-   * - Along the M7 straps of a macro column
-     - 5.0
-     -
-   * - Across a macro M6 strap and its via arrays
+     - Rows between the bands (mV)
+     - Other net's rows in a macro-row channel (mV)
+   * - Feed points and band straps to the far end of the load
+     - 6.0
+     - 4.0
+     - 4.0
+   * - M6 from the band across the gap or the rows
      - 2.0
+     - 4.5
+     - 7.5
+   * - Across the macro on its M6 straps and M4 stripes
+     - 2.5
      -
-   * - Along an M6 strap between M7 straps, and the rail stacks
      -
+   * - Rail stacks and via arrays
+     - 1.0
+     - 1.0
      - 1.0
    * - Along an M1 rail between stacks
      -
      - 2.0
-   * - Reserve
-     - 3.5
-     - 6.5
+     - 2.0
+   * - Estimated total
+     - 11.5
+     - 11.5
+     - 14.5
+   * - Sign-off, run r10 trial D
+     - 8.2 to 10.0
+     - 10 to 20
+     - 20 to 33
 
-The strap sizes follow from these shares, with the sign-off sheet
-resistances of 0.401 ohm/sq on M7, 0.380 on M6 and 1.268 on M1:
-
-* M7 over the macro columns. A bank draws 4.3 mA evenly along 33.6 um of
-  the n straps of each net that cross its column (the macro and its halo,
-  10.4 um wide). Fed at both ends or at the middle, the drop is
-  I x R x L / (8 x n), with R = 0.737 ohm/um for a 0.544 um strap. For
-  5 mV, n must be at least 2.7, a pair pitch of 3.84 um (60 tracks, with
-  VSS 30 tracks from VDD). Fed at one end only, the drop is four times
-  higher, which no strap share within 25% can carry. The bump phase must
-  therefore put a pad of each net at the middle or at both ends of every
-  macro column.
-* M7 between the macro columns. Every pair that touches a macro column is
-  kept. In the gaps between the columns, and between the columns and the
-  core edges, every Nth pair is kept, but at least two in each gap, so
-  that every rail and M6 strap in a 12 um channel reaches two straps of its
-  net. A rail between stacks P apart carries 0.84 uA/um (0.54 um of rows
-  for each net) at 70 ohm/um and drops j x R x P² / 8, which is 2 mV at
-  P = 16 um, so N is the largest that keeps the gap pairs within 16 um.
-  The pair next to each core edge is always kept, so that a pad column
-  near the die edge has a strap to feed. The lattice pitch then grows from
-  3.84 um in steps of four tracks until M7 is within 23.5% of its tracks.
-  That gives 4.35 um and 13.06 um on the four-lane floorplan, and 5.12 um
-  and 15.36 um on the two-lane one, where the macro columns take more of
-  the width. Along a bank the drop is then 5.6 mV and 6.6 mV, taken from
-  the reserve.
-* M6 over the rows. The 0.16 um straps over rails of their own net, 3.78 um
-  apart (twice seven rows), carry 5.9 uA/um each, and drop well under
-  1 mV between M7 straps. They take about 17.5% of the M6 tracks.
-* M6 over the macros. A 0.288 um strap of each net lies over one M4 supply
-  stripe in every N, joined to the stripe by a via array along its whole
-  length and to every M7 strap that crosses the macro. Each macro strap is
-  lengthened past the macro outline to the nearest M7 strap of its net on
-  either side, which the rows' M6 straps, stopped at the halo, cannot
-  reach. The pitch is the smallest whole number of stripe pitches, at
-  least 6 um, that keeps all M6 straps within 24.5% of the tracks (the
-  estimate is within 0.2% of the measured share). That gives 9.216 um on
-  the four-lane floorplan and 12.288 um on the two-lane one, where the
-  macro rows take a larger part of the height. With three straps of each
-  net a bank's current crosses 8.4 um in about 2 mV.
-
-Stacks from the M7 straps to the macro stripes stay on the side edge away
-from the pins. Within 1 um of the pin edge they are removed, because their
-M5 and M6 pads crowd the pin access.
-
-Bump plan
-~~~~~~~~~
-
-The grid assumes that the chip's bump field has VDD and VSS bumps each on a
-50 um square grid, the two grids offset by half a pitch in x and y, with
-16 um pads. A bump feeds the grid on every M7 strap under its pad. The
-block's place on that field is not fixed yet, and the project chooses it:
-``make power_sources`` tries every phase in steps of 0.5 um and takes the one
-that keeps every die edge within half a pitch (25 um) of a pad column and a
-pad row of each net, where the outline allows, and among those the one that
-brings the pads nearest the macros. Only a pad that covers an M7 strap of
-its net counts. For each macro and net the distance counts the gap across
-to the nearest pad column and the length of strap along the macro beyond
-the nearest pad. Note that both nets can stay within half a pitch of both
-edges only where the die's size in that direction lies up to about 10 um
-below a multiple of 25 um, since the pads of the two nets alternate every
-25 um and must cover a strap near the edge. Otherwise the script takes the
-phase with the least excess and says so. The script prints the chosen phase
-and writes the feed points to ``signoff/fmu.power.toml``. The chip must
-place the block at that phase, or the drop must be analysed again.
+The band figure takes the two banks beside a band (8.6 mA) on six straps,
+fed from the pad row at one end of the macro column, 26 um from its far
+end, and a third of the current taken by the next pad row. The M6 figures
+take five macro straps of a net a bank, 1.32 ohm/um each, and the rows'
+straps as a sheet of 9 ohm/sq across 17 um at twice the average density.
+The macros meet their share. The rows miss it by up to a factor of two,
+because the logic between the scoreboard and pending-buffer zones draws
+about 3.5 times the average density, and because only the band's middle
+strap and the macro straps that reach it carry the other net's current out
+of a macro-row channel. Of the 248 strap ends, 101 are left out, where a
+rail stack that is the last of its rail stands in the way or no strap of
+the net lies within reach.
 
 IR drop
 ~~~~~~~
@@ -865,25 +891,13 @@ pending-buffer macro (28 mW for all twelve). The macros' Liberty charges
 macro. Power and IR analysis therefore read run-time copies of the macro
 views with only their internal power removed, and the figures that rest on
 them are estimates. The power of the logic comes from the sustained
-workload's activity.
-
-The 17.5 mV holds for the block as it stands, fed at the bumps. If the block
-is later placed under a chip-level grid, the drops of the levels add, and the
-limit is split between them. The block's limit is then tightened to its
-share.
-
-Rail stacks. A stack from a rail to an M7 strap stands under every strap at
-every rail of its net. With as many cuts across as the strap is wide, its
-M2 to M5 pads walled off M3 and M5 along the whole strap, and global
-routing overflowed in such a column (run r06). A stack carries one rail's
-current between two straps, under 15 uA, so it has two cuts across
-(``PDN_RAIL_STACK_CUTS``). That costs about 0.4 points of drop (r06).
-
-Three attempts have been made, each judged by the sign-off drop analysis:
+workload's activity. The 17.5 mV holds for the block as it stands, fed at
+the bumps. If the block is later placed under a chip-level grid, the drops
+of the levels add, and the limit is split between them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 50 40
+   :widths: 14 52 34
 
    * - Run
      - Grid
@@ -897,46 +911,43 @@ Three attempts have been made, each judged by the sign-off drop analysis:
        macro views without the placeholder internal power
      - 8.99% / 8.49%
    * - r06 to r09
-     - this section: dense M7 over the macro columns, M6 macro straps,
-       bump phase chosen from the layout, two-cut rail stacks
-     - 5.62% / 6.32% (r06 trial C); 5.61% / 6.07% (layout of r08, and
-       the release run r09)
+     - dense M7 pairs over the macro columns, M6 macro straps reaching the
+       next M7 strap, bump phase chosen from the layout, two-cut rail stacks
+     - 5.61% / 6.07% (layout of r08, release run r09)
+   * - r10 A
+     - phase fixed first, macros in the gaps between pad columns, M7 bands
+       under the pad columns with the other net's strap inside
+     - 5.47% / 4.13%
+   * - r10 B, C
+     - the other net's straps at the band edges, at 25% and 35%
+     - 11.83% / 6.39%; 9.36% / 5.04%
+   * - r10 D to F
+     - the other net's strap in the middle, reached by the macro straps;
+       D at 25% (the release grid), E at 35%, F with wider rows' straps
+     - D 4.70% / 4.51%; E 4.55% / 3.97%; F 7.00% / 4.19%
 
-The drop is still above the limit. The bump plan leaves the bottom-left
-scoreboard bank's column without a VDD pad, and M6 and M7 are within two
-points of their 25% share, so a further attempt needs a finer bump plan or
-more strap metal than the specification allows.
+The drop is still above the limit after three attempts under the revised
+budget. ``make ir-map`` (scripts/ir_map.py) prints the largest drop in each
+10 um square from the sign-off's voltage files, and ``make feed-currents``
+(scripts/feed_currents.py) the current of each pad and feed point. Read on
+run r10 trial D, they show what limits the grid:
 
-Where the drop stands on the release layout. ``make ir-map`` (scripts/ir_map.py)
-prints the largest drop in each 10 um square from the sign-off's voltage
-files; read on those of run r09 (VDD bumps at x = 22.5 + 50k um and
-y = 3.5 + 50k um, VSS moved by half a pitch), it shows three separate
-causes, which a fourth attempt would have to meet together:
+* The macros drop 8.2 to 10.0 mV, within the budget.
+* The other net's rows in the channels of the macro rows drop 20 to 33 mV.
+  Their current leaves a channel through the band's middle strap, and
+  sideways only through the macro straps that reach it.
+* VSS at the west edge drops 21 to 32 mV. The intake rows west of 20 um lie
+  18 to 34 um from the VSS column at 35.8 um, and the grid carries their
+  current sideways on M6 only.
+* The pads carry 2.7 to 10.7 mA on VDD and 4.3 to 12.9 mA on VSS, and a feed
+  point up to 3.0 and 3.4 mA.
 
-* Pads that reach one strap of their net. The VDD pad column at
-  x = 14.5 to 30.5 um covers only the VDD strap at 21.3 um, and the VSS
-  column at the west edge only the strap at 3.4 um, because the lattice is
-  sparse between the macro columns. The rows of the west third drop 20 to
-  33 mV on VDD, against 5 to 15 mV in the rows under the VDD column at
-  x = 114.5 to 130.5 um, which covers three VDD straps. The lattice chooses
-  its dense zones from the macros alone; the pad columns are chosen after
-  the grid, from the layout.
-* Macros away from a pad column of a net. A macro feeds that net sideways
-  through its three 0.288 um M6 straps of the net: VSS 23 to 38 mV at the
-  pending-buffer macros between x = 106 and 123 um, north and south, about
-  18 um from both VSS columns, and VDD 39 mV at the bottom-left scoreboard
-  bank (x = 38.9 to 47.2 um), whose column lies under a VSS pad.
-* The channel between the north-east pending-buffer macros (x = 122.7 to
-  136.7 um): VSS 33 to 42 mV. Its rows' M6 straps stop at the macro halos
-  and its M7 straps pass under no VSS pad, so its current runs south to
-  the pad row at y = 78.5 um.
-
-Pads of the two nets alternate every 25 um, so no phase puts a pad of each
-net over every macro column; a fourth attempt would fix the bump phase
-before the grid, lay each net's M7 straps dense under its own pad columns
-and leave the other net sparse there, and carry M6 across the macro rows
-on the tracks that the rows' straps already use. None of this was built or
-run, and the three causes together may still exceed 17.5 mV.
+The remaining drop lies in the horizontal path on M6 between a row and the
+nearest pad column of its net, up to 25 um in this bump field. More M7 does
+not shorten it (trial E), and wider rows' straps within 25% cost the macro
+straps that serve the channels (trial F). A grid that meets 2.5% would need
+much more horizontal metal over the rows than either strap budget leaves, a
+finer bump pitch, or a thick layer above M7, which this stack does not have.
 
 Clock tree
 ----------

@@ -111,3 +111,23 @@ and tap area.
      - 0 router, 0 deck markers beyond a stock block's
      - 8,863.0
      - ``r09_release.rst``
+   * - r10
+     - 8e86994 (trial D); trials A to C, E and F from working states before it
+     - GDS of trial builds, ``ir`` only
+     - not read (flow's timer +6.6 to +22.6)
+     - not read
+     - not read
+     - 0 in every trial
+     - not run
+     - not read
+     - ``r10_grid_fourth_attempts.rst``
+   * - r11
+     - 8e86994
+     - GDS, whole sign-off, views
+     - +18.3
+     - 0
+     - +7.4
+     - 0
+     - 0 router, 0 deck markers beyond a stock block's
+     - 8,813.1
+     - ``r11_release_candidate.rst``

@@ -10,57 +10,56 @@ at 880 MHz, with four scoreboard banks and eight pending-buffer macros.
 Inside, it merges in two lanes (`LANES` = 2): a four-quad group enters the
 lanes over two cycles, and the ports keep their full width.
 
-**Version 1.0** is commit 7543820 (tag `v1.0`). Its figures come from
-run r08, the layout of commit 0ffdbe9, whose flow files the tagged commit
-keeps, and the release run r09 repeated them from a clean clone of the
-tagged commit (`runs/r09_release.rst`): `make signoff`, `make views` and
-`make test-views`, with the same verdict, slack, power, drop and model
-comparison.
+**Version 1.1** has the power grid of run r11 (commit 8e86994), built from
+the RTL of commit 7553c22. Its release run, `make signoff` from a clean
+checkout, is recorded in `runs/`. Version 1.0 is commit 7543820 (runs r08
+and r09).
 
 ![Layout of the routed block: logic cells between twelve macros at the north and south edges](doc/images/fmu_layout.png)
 
 The picture is made by `make readme-image` (flow/readme_image.tcl) from the
-routed layout of run r08, with the wiring, the supply grid and the fill
-cells left out.
+routed layout of run r11, with the wiring, the supply grid and the fill
+cells left out. The six macro columns stand in the gaps between the chip's
+pad columns, 25 um apart.
 
-**The block is not signed off.** The whole sign-off of runs r08 and r09
-passed 27 checks and left one open, `ir` (static IR drop, 5.61% on VDD and
-6.07% on VSS against 2.5%), which stands in `signoff/pending` after three
-grid attempts. Its verdict is SIGNOFF OPEN, not SIGNOFF PASS.
+**The block is not signed off.** The whole sign-off of run r11 passed 27
+checks and left one open, `ir` (static IR drop, 4.70% on VDD and 4.51% on
+VSS against 2.5%), which stands in `signoff/pending` after three grid
+attempts under the revised strap budget. Its verdict is SIGNOFF OPEN, not
+SIGNOFF PASS.
 
 ## Targets and results
 
-Figures are from run r08 (`runs/r08_release_candidate.rst`): the layout of
-commit 0ffdbe9, built from the RTL of commit 7553c22. The release run r09
-(`runs/r09_release.rst`, commit 7543820) gave the same figures.
+Figures are from run r11 (`runs/r11_release_candidate.rst`): the layout of
+commit 8e86994, built from the RTL of commit 7553c22.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup at SS (0.63 V, 100 C), 5% OCV, both modes | slack >= 0 | +30.7 ps (func), +5.175 ns (shift) | r08, sign-off `slack` |
-| Hold at SS, TT and FF, both modes | slack >= 0 | +4.7 ps (FF, both modes) | r08, sign-off `slack` |
-| Insertion delay, `clk` / `clk_axi` | <= 350 / 420 ps | 217.9 / 210.6 ps at SS | r08, `make clocks` |
-| Skew, `clk` / `clk_axi` | <= 80 ps | 19.7 / 3.5 ps at SS | r08, `make clocks` |
-| Starting utilization | 52% | 51.9% at the floorplan, 55.5% routed | r04, r08 `make utilization` |
-| Die outline | at most 29,310 um2 (goal) | 171.61 x 132.03 um, 22,658 um2 | r08, sign-off `goals` |
-| SLVT share of logic cells | <= 32% | 4.5% | r08, `make vt_mix` |
-| Static IR drop per rail | <= 2.5% | 5.61% VDD, 6.07% VSS | r08 layout (`--only ir`), r09, sign-off `ir` (missed; see below) |
-| Power straps, M6 / M7 tracks | <= 25% | 23.6% / 22.7% | r08, `make straps` |
-| Geometry above M7 | none | none | r08, `make straps`, `make views` |
-| Latency, intake to dispatch | <= 9 cycles | 9 | r08, bench `latency` |
-| Throughput, valid quads per lane per cycle | >= 1.0 | 1.000 | r08, bench `workload` |
-| Placed instances | about 50,000 (estimate) | 58,555 cells, 4,121 taps, 12 macros | r08 |
-| Global-route overflow | 0 | 0 | r08 |
-| DRC and router checks | no marker beyond a stock block's | 0 | r08, sign-off `drc`, `routing` |
-| Scan shift through every chain | all 8 chains | 8 of 8 pass | r08, `make scan-shift` |
-| No unknown control output after reset | none | none | r08, `make reset-xcheck` |
-| Liberty models against the block | within 1% or 0.5 ps | largest 0.66 ps of 4.74 allowed | r08, `make views` |
+| Setup at SS (0.63 V, 100 C), 5% OCV, both modes | slack >= 0 | +18.3 ps (func), +5.236 ns (shift) | r11, sign-off `slack` |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +7.4 ps (FF, both modes) | r11, sign-off `slack` |
+| Insertion delay, `clk` / `clk_axi` | <= 350 / 420 ps | 222.3 / 217.2 ps at SS | r11, `make clocks` |
+| Skew, `clk` / `clk_axi` | <= 80 ps | 19.0 / 2.9 ps at SS | r11, `make clocks` |
+| Starting utilization | 52% | 51.9% at the floorplan, 55.3% routed | r04, r11 `make utilization` |
+| Die outline | at most 22,660 um2 (goal) | 171.61 x 132.03 um, 22,658 um2 | r11, sign-off `goals` |
+| SLVT share of logic cells | <= 32% | 5.5% | r11, `make vt_mix` |
+| Static IR drop per rail | <= 2.5% | 4.70% VDD, 4.51% VSS | r11, sign-off `ir` (missed; see below) |
+| Power straps, M6 / M7 tracks | <= 25% | 21.0% / 23.8% | r11, `make straps` |
+| Geometry above M7 | none | none | r11, `make straps`, `make views` |
+| Latency, intake to dispatch | <= 9 cycles | 9 | r11, bench `latency` |
+| Throughput, valid quads per lane per cycle | >= 1.0 | 1.000 | r11, bench `workload` |
+| Placed instances | about 50,000 (estimate) | 57,425 cells, 4,445 taps, 12 macros | r11 |
+| Global-route overflow | 0 | 0 | r11 |
+| DRC and router checks | no marker beyond a stock block's | 0 | r11, sign-off `drc`, `routing` |
+| Scan shift through every chain | all 8 chains | 8 of 8 pass | r11, `make scan-shift` |
+| No unknown control output after reset | none | none | r11, `make reset-xcheck` |
+| Liberty models against the block | within 1% or 0.5 ps | largest 0.83 ps of 4.96 allowed | r11, `make views` |
 
-The drop figure is from `signoff run --only ir` on the layout of r08 with
-one feed point on each strap under a pad, as the plan models the bumps,
-and the whole sign-off of the release run r09 read the same. The
-whole run of r08 read 5.14% and 5.69%, because its feed-point script gave
-two points to each fully covered strap; the script was fixed in a500731
-(`runs/r08_release_candidate.rst`).
+The drop is analysed with one feed point on each M7 strap under a pad of
+the chip's bump field (VDD and VSS pads each every 50 um, 16 um wide), at
+the phase that the flow fixes before the grid (doc/plan.rst, Power grid).
+The plan's revised budget allows 35% of the M6 and M7 tracks for straps;
+the specification holds 25%, and the release grid keeps to it, since the
+same grid at up to 35% read 4.55% and 3.97% (run r10, trial E).
 
 ## What is closed and what is open
 
@@ -85,16 +84,20 @@ block's own timing.
 
 Open (see `signoff/pending` and `runs/`):
 
-* Static IR drop is 5.61% (VDD) and 6.07% (VSS) against 2.5%, after three
-  grid attempts (r02 24.7%, r03 8.99%, r06 to r08 about 5 to 6%). The
-  worst points are the bottom-left scoreboard bank, whose column no VDD
-  pad of the 50 um bump plan covers, and the channels between the top
-  pending-buffer macros, fed only from below. M6 and M7 are within two
-  points of their 25% track share. A drop map of run r09 (`make ir-map`)
-  names the causes, and doc/plan.rst (IR drop) sketches a fourth grid
-  from it, not built, which may still miss.
-* The locked die-area goal (29,310 um2) is the four-lane outline; the
-  two-lane die is 22,658 um2.
+* Static IR drop is 4.70% (VDD) and 4.51% (VSS) against 2.5%, after three
+  grid attempts for version 1.0 (r02 24.7%, r03 8.99%, r06 to r09 5.61%)
+  and three under the revised strap budget (run r10: 5.47%, 11.8%, 4.70%).
+  The macros now drop 10 mV at most. The misses are logic rows far from a
+  pad column of their net: the other net's rows in the channels between
+  the macros (20 to 33 mV) and VSS at the west edge (21 to 32 mV), whose
+  current the grid carries sideways on M6 only. `make ir-map` and
+  `make feed-currents` read the drop analysis; doc/plan.rst (Power grid)
+  gives the budget and what limits it.
+* The hook that lengthens the macro straps into the bands
+  (flow/pdn_macro_edges.tcl) left some rails of the bands with no stack at
+  denser strap settings than the release grid (run r10, a variant of trial
+  E), which the flow's supply check caught. The release grid passes that
+  check and sign-off's `grid`.
 * Three surviving control mutants (rtl/fmu_merge.sv, line 252) are argued
   in doc/test_plan.rst to leave every output unchanged. Random runs with
   and without the mutant gave the same port activity cycle by cycle, and no
@@ -119,7 +122,8 @@ SPEF, SDC, with their checks), `test-views`, `signoff` (the whole sign-off
 and the project's own layout checks), `power_sources` (feed points from the
 bump plan), `model` (Murphi models, outside CI), `utilization`, `vt_mix`,
 `straps`, `clocks`, `readme-image`, `ir-map` (a map of the drop from the last
-whole sign-off run). Results go to `build/`, which you can
+whole sign-off run), `feed-currents` (the current of each pad and feed
+point in that run). Results go to `build/`, which you can
 make a link to a cache folder; every result is rebuilt from committed
 files. The flow runs at `NUM_CORES` threads (8 by default), and its
 results repeat exactly at a fixed count.
