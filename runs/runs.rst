@@ -131,3 +131,13 @@ and tap area.
      - 0 router, 0 deck markers beyond a stock block's
      - 8,813.1
      - ``r11_release_candidate.rst``
+   * - r12
+     - edbcc72
+     - GDS, whole sign-off, views, from a clean clone
+     - +18.3
+     - 0
+     - +7.4
+     - 0
+     - 0 router, 0 deck markers beyond a stock block's
+     - 8,813.1
+     - ``r12_release.rst``

@@ -10,10 +10,12 @@ at 880 MHz, with four scoreboard banks and eight pending-buffer macros.
 Inside, it merges in two lanes (`LANES` = 2): a four-quad group enters the
 lanes over two cycles, and the ports keep their full width.
 
-**Version 1.1** has the power grid of run r11 (commit 8e86994), built from
-the RTL of commit 7553c22. Its release run, `make signoff` from a clean
-checkout, is recorded in `runs/`. Version 1.0 is commit 7543820 (runs r08
-and r09).
+**Version 1.1** is commit edbcc72. Its figures come from run r11, the
+layout of the grid of commit 8e86994 from the RTL of commit 7553c22, and the
+release run r12 repeated them from a clean clone of edbcc72
+(`runs/r12_release.rst`): `make signoff`, `make views` and `make
+test-views`, with the same verdict, layout, slack, power, drop and model
+comparison. Version 1.0 is commit 7543820 (runs r08 and r09).
 
 ![Layout of the routed block: logic cells between twelve macros at the north and south edges](doc/images/fmu_layout.png)
 
@@ -31,7 +33,8 @@ SIGNOFF PASS.
 ## Targets and results
 
 Figures are from run r11 (`runs/r11_release_candidate.rst`): the layout of
-commit 8e86994, built from the RTL of commit 7553c22.
+commit 8e86994, built from the RTL of commit 7553c22. The release run r12
+(`runs/r12_release.rst`, commit edbcc72) gave the same figures.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
