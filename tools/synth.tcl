@@ -36,12 +36,30 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-# Gate clocks where it pays
-set_clock_gating -auto -cells $::env(SYNTH_CLOCK_GATE) -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS)
+# Gate clocks where it pays; a cap on the bits behind one gate, where set
+set gating_args [list -cells $::env(SYNTH_CLOCK_GATE) -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS)]
+if {![info exists ::env(SYNTH_CLOCK_GATE_AUTO)] || $::env(SYNTH_CLOCK_GATE_AUTO)} {
+  lappend gating_args -auto
+}
+if {[info exists ::env(SYNTH_CLOCK_GATE_MAX_BITS)] && $::env(SYNTH_CLOCK_GATE_MAX_BITS) ne ""} {
+  lappend gating_args -max_bits $::env(SYNTH_CLOCK_GATE_MAX_BITS)
+}
+puts "Clock gating: $gating_args"
+set_clock_gating {*}$gating_args
+
+# With a weight on power, gates and sizes follow the workload's activity at the top's ports
+set synth_args [list -stages $out/stages]
+if {[info exists ::env(SYNTH_POWER_WEIGHT)] && $::env(SYNTH_POWER_WEIGHT) ne "" && $::env(SYNTH_POWER_WEIGHT) > 0} {
+  if {![info exists ::env(SYNTH_ACTIVITY)] || ![file exists $::env(SYNTH_ACTIVITY)]} {
+    error "a power weight needs the workload's activity (SYNTH_ACTIVITY)"
+  }
+  read_activity -scope $::env(SYNTH_ACTIVITY_SCOPE) -clock $::env(SYNTH_ACTIVITY_CLOCK) $::env(SYNTH_ACTIVITY)
+  lappend synth_args -power $::env(SYNTH_POWER_WEIGHT)
+}
 
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SYNTH_SDC_FILE)
 
-synthesize -stages $out/stages
+synthesize {*}$synth_args
 write_hints $out/hints
 
 # Write the netlist and the reports

@@ -24,3 +24,6 @@ SIM_EXE ?= poppy
 SIM_CMD = $(SIM_EXE) sim --threads 3
 SIM_CELL_OPTIONS = -nospecify
 SIM_TOP_OPTION = --top
+
+# A dump of every net of a run, for the power of a layout stage
+SIM_DUMP_OPTION = -vcd
