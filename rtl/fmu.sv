@@ -115,6 +115,7 @@ module fmu
   fmu_pipe u_pipe (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .intake_reset(intake_reset),
     .rast_valid(rast_valid),
     .rast_ready(rast_ready),
@@ -157,6 +158,7 @@ module fmu
   fmu_retire u_retire (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .pq_close(pq_close),
     .stage_free(stage_free),
     .beat_dispatched(beat_dispatched),
@@ -190,6 +192,7 @@ module fmu
   fmu_counters u_counters (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .ev_quads_in(ev_quads_in),
     .ev_merges(ev_merges),
     .ev_splits(ev_splits),

@@ -5,6 +5,7 @@ module fmu_counters
 (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic [2:0]       ev_quads_in,
   input  logic [2:0]       ev_merges,
   input  logic [2:0]       ev_splits,
@@ -35,6 +36,7 @@ module fmu_counters
   logic [6:0][31:0] counts;
   logic             copy_now;
   logic             clear_now;
+  logic [6:0][8:0]  low_sum;
 
   // Register dispatch events
   always_comb begin
@@ -71,16 +73,47 @@ module fmu_counters
   assign clear_now = snapshot_clear & ~axi_phase & ~axi_hold;
 
   // Count events
-  always_ff @(posedge clk) begin
+  // The upper 24 bits load only on a carry out of the lower 8, behind a clock gate of
+  // their own; the sum is the same as that of the whole word.
+  always_comb begin
     for (int index = 0; index < 7; index++) begin
+      low_sum[index] = {1'b0, counts[index][7:0]} + 9'(increments[index]);
+    end
+  end
+
+  for (genvar index = 0; index < 7; index++) begin : g_count
+    logic [7:0]  count_low;
+    logic [23:0] count_high;
+
+    always_ff @(posedge clk) begin
       if (rst) begin
-        counts[index] <= 32'd0;
+        count_low <= 8'd0;
       end else if (clear_now) begin
-        counts[index] <= 32'(increments[index]);
+        count_low <= 8'(increments[index]);
       end else begin
-        counts[index] <= counts[index] + 32'(increments[index]);
+        count_low <= low_sum[index][7:0];
       end
     end
+
+    // The upper bits take a clock gate that the carry, the clear and the reset open
+    logic high_clk;
+
+    fmu_clock_gate u_gate (
+      .clk(clk),
+      .enable(rst || clear_now || low_sum[index][8]),
+      .scan_enable(scan_en),
+      .gated_clk(high_clk)
+    );
+
+    always_ff @(posedge high_clk) begin
+      if (rst || clear_now) begin
+        count_high <= 24'd0;
+      end else begin
+        count_high <= count_high + 24'd1;
+      end
+    end
+
+    assign counts[index] = {count_high, count_low};
   end
 
   // Copy counters on request

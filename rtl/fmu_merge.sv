@@ -5,6 +5,7 @@ module fmu_merge
 (
   input  logic                                 clk,
   input  logic                                 rst,
+  input  logic                                 scan_en,
   input  quad_t [LANES-1:0]                    merge_quad,
   input  entry_t [LANES-1:0]                   merge_entry,
   input  logic [LANES-1:0][2:0]                merge_hit,
@@ -37,6 +38,8 @@ module fmu_merge
 );
 
   logic [BANKS*BANK_ENTRIES-1:0]       entry_valid;
+  logic [BANKS*BANK_ENTRIES-1:0]       entry_valid_next;
+  logic [BANKS*BANK_ENTRIES/GATE_BITS-1:0] entry_load;
   logic [PRIM_BITS-1:0]                merge_prim;
 
   logic [LANES-1:0]                    live;
@@ -243,21 +246,51 @@ module fmu_merge
   // Update entry validity
   // Every entry of a tile slot is cleared at its tile end, and an allocation after it
   // in the run sets its own entry again.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      entry_valid <= '0;
-    end else if (pass) begin
-      for (int p = 0; p < BANKS*BANK_ENTRIES; p++) begin
-        if (tile_close[p / (BANKS*BANK_ENTRIES/TILES)]) begin
-          entry_valid[p] <= 1'b0;
-        end
+  // A group of GATE_BITS entries loads only where its tile ends or a lane allocates in
+  // it; in any other cycle it would load the value that it holds.
+  always_comb begin
+    entry_valid_next = entry_valid;
+    for (int p = 0; p < BANKS*BANK_ENTRIES; p++) begin
+      if (tile_close[p / (BANKS*BANK_ENTRIES/TILES)]) begin
+        entry_valid_next[p] = 1'b0;
       end
+    end
+    for (int i = 0; i < LANES; i++) begin
+      if (allocate[i] && !tile_after[i]) begin
+        entry_valid_next[position[i]] = 1'b1;
+      end
+    end
+    for (int g = 0; g < BANKS*BANK_ENTRIES/GATE_BITS; g++) begin
+      entry_load[g] = pass && tile_close[g*GATE_BITS / (BANKS*BANK_ENTRIES/TILES)];
       for (int i = 0; i < LANES; i++) begin
-        if (allocate[i] && !tile_after[i]) begin
-          entry_valid[position[i]] <= 1'b1;
+        if (pass && allocate[i] && !tile_after[i] && (32'(position[i]) / GATE_BITS == g)) begin
+          entry_load[g] = 1'b1;
         end
       end
     end
+  end
+
+  // Each group takes one clock gate, which the reset opens
+  for (genvar g = 0; g < BANKS*BANK_ENTRIES/GATE_BITS; g++) begin : g_entry
+    logic                 valid_clk;
+    logic [GATE_BITS-1:0] valid_word;
+
+    fmu_clock_gate u_gate (
+      .clk(clk),
+      .enable(rst || entry_load[g]),
+      .scan_enable(scan_en),
+      .gated_clk(valid_clk)
+    );
+
+    always_ff @(posedge valid_clk) begin
+      if (rst) begin
+        valid_word <= '0;
+      end else begin
+        valid_word <= entry_valid_next[g*GATE_BITS +: GATE_BITS];
+      end
+    end
+
+    assign entry_valid[g*GATE_BITS +: GATE_BITS] = valid_word;
   end
 
   function automatic logic [1:0] clamp_distance(input logic [PRIM_BITS-1:0] difference);

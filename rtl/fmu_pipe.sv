@@ -5,6 +5,7 @@ module fmu_pipe
 (
   input  logic                                        clk,
   input  logic                                        rst,
+  input  logic                                        scan_en,
   input  logic                                        intake_reset,
   input  logic                                        rast_valid,
   output logic                                        rast_ready,
@@ -140,6 +141,7 @@ module fmu_pipe
   fmu_merge u_merge (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .merge_quad     (merge_quad),
     .merge_entry    (merge_entry),
     .merge_hit      (merge_hit),
@@ -175,6 +177,7 @@ module fmu_pipe
   fmu_slot_table u_slot_table (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .ring_head         (ring_head),
     .retire_busy       (retire_busy),
     .queue_nearly_full (queue_nearly_full),

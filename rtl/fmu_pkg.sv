@@ -30,6 +30,9 @@ package fmu_pkg;
   localparam int PQ_WORD_BITS = 6;
   localparam int PQ_QUEUE_DEPTH = 8;
 
+  // Flags that load a group at a time, so that each group can take one clock gate
+  localparam int GATE_BITS = 16;
+
   // Quad lane fields
   localparam int LANE_VALID = 0;
   localparam int LANE_TILE_END = 1;

@@ -5,6 +5,7 @@ module fmu_retire
 (
   input  logic                                   clk,
   input  logic                                   rst,
+  input  logic                                   scan_en,
   input  logic [SLOTS-1:0]                       pq_close,
   input  logic                                   stage_free,
   input  logic                                   beat_dispatched,
@@ -26,6 +27,7 @@ module fmu_retire
   logic [SLOTS-1:0]                   closed;
   logic [SLOTS-1:0]                   closing;
   logic [SLOTS-1:0]                   closed_clear;
+  logic [SLOTS/GATE_BITS-1:0]         closed_load;
   logic [LANES-1:0][SLOT_BITS-1:0]    candidate;
   logic [LANES-1:0]                   candidate_ready;
   logic [LANES-1:0]                   take;
@@ -120,12 +122,35 @@ module fmu_retire
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      closed <= '0;
-    end else begin
-      closed <= (closed | pq_close) & ~closed_clear;
+  // A group of GATE_BITS flags loads only where a slot of it closes or is taken; in any
+  // other cycle it would load the value that it holds.
+  always_comb begin
+    for (int g = 0; g < SLOTS/GATE_BITS; g++) begin
+      closed_load[g] = (|pq_close[g*GATE_BITS +: GATE_BITS]) || (|closed_clear[g*GATE_BITS +: GATE_BITS]);
     end
+  end
+
+  // Each group takes one clock gate, which the reset opens
+  for (genvar g = 0; g < SLOTS/GATE_BITS; g++) begin : g_closed
+    logic                 closed_clk;
+    logic [GATE_BITS-1:0] closed_word;
+
+    fmu_clock_gate u_gate (
+      .clk(clk),
+      .enable(rst || closed_load[g]),
+      .scan_enable(scan_en),
+      .gated_clk(closed_clk)
+    );
+
+    always_ff @(posedge closed_clk) begin
+      if (rst) begin
+        closed_word <= '0;
+      end else begin
+        closed_word <= (closed_word | pq_close[g*GATE_BITS +: GATE_BITS]) & ~closed_clear[g*GATE_BITS +: GATE_BITS];
+      end
+    end
+
+    assign closed[g*GATE_BITS +: GATE_BITS] = closed_word;
   end
 
   // Count free places downstream

@@ -5,6 +5,7 @@ module fmu_slot_table
 (
   input  logic                                clk,
   input  logic                                rst,
+  input  logic                                scan_en,
   input  logic [SLOT_BITS-1:0]                ring_head,
   input  logic                                retire_busy,
   input  logic                                queue_nearly_full,
@@ -68,6 +69,10 @@ module fmu_slot_table
   logic [SLOTS-1:0]                 owner_hit;
   logic [SLOTS-1:0]                 expire;
   logic [SLOTS-1:0]                 close;
+  logic [SLOTS/GATE_BITS-1:0]       open_load;
+  logic [SLOTS-1:0]                 open_next;
+  logic [SLOTS/GATE_BITS-1:0]       close_load;
+  logic [SLOTS/GATE_BITS-1:0]       behind_load;
 
   // Count the ring
   // The count has nine bits because tail and head are equal both for an empty and
@@ -201,16 +206,55 @@ module fmu_slot_table
   end
 
   // Update the slots
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      open <= '0;
-      pq_close <= '0;
-    end else begin
-      pq_close <= close;
-      for (int s = 0; s < SLOTS; s++) begin
-        open[s] <= (open[s] || (pass && fresh[s])) && !close[s];
+  // Load the slot flags a group of GATE_BITS slots at a time
+  // A group loads only in a cycle where one of its flags can change; the other groups
+  // would load the values that they hold. The open and close flags of a group share a
+  // clock gate; the behind flags' load is one enable, which synthesis gates.
+  always_comb begin
+    for (int g = 0; g < SLOTS/GATE_BITS; g++) begin
+      open_load[g] = 1'b0;
+      close_load[g] = 1'b0;
+      behind_load[g] = pass && (age_step != 2'd0);
+      for (int s = g*GATE_BITS; s < (g+1)*GATE_BITS; s++) begin
+        open_load[g] = open_load[g] || (pass && fresh[s]) || close[s];
+        close_load[g] = close_load[g] || close[s] || pq_close[s];
+        behind_load[g] = behind_load[g] || (pass && window[s]);
       end
     end
+  end
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      open_next[s] = (open[s] || (pass && fresh[s])) && !close[s];
+    end
+  end
+
+  // Each group's open and close flags take one clock gate, which the reset opens; a
+  // flag that its own load leaves alone would load the value that it holds
+  for (genvar g = 0; g < SLOTS/GATE_BITS; g++) begin : g_flags
+    logic                 flags_clk;
+    logic [GATE_BITS-1:0] open_word;
+    logic [GATE_BITS-1:0] close_word;
+
+    fmu_clock_gate u_gate (
+      .clk(clk),
+      .enable(rst || open_load[g] || close_load[g]),
+      .scan_enable(scan_en),
+      .gated_clk(flags_clk)
+    );
+
+    always_ff @(posedge flags_clk) begin
+      if (rst) begin
+        open_word <= '0;
+        close_word <= '0;
+      end else begin
+        open_word <= open_next[g*GATE_BITS +: GATE_BITS];
+        close_word <= close[g*GATE_BITS +: GATE_BITS];
+      end
+    end
+
+    assign open[g*GATE_BITS +: GATE_BITS] = open_word;
+    assign pq_close[g*GATE_BITS +: GATE_BITS] = close_word;
   end
 
   always_ff @(posedge clk) begin
@@ -218,9 +262,16 @@ module fmu_slot_table
       for (int s = 0; s < SLOTS; s++) begin
         if (window[s]) begin
           slot_position[s] <= rotated_position[s % SPREAD];
-          behind[s] <= rotated_behind[s % SPREAD];
-        end else if (age_step != 2'd0) begin
-          behind[s] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < SLOTS/GATE_BITS; g++) begin
+      if (behind_load[g]) begin
+        for (int s = g*GATE_BITS; s < (g+1)*GATE_BITS; s++) begin
+          behind[s] <= window[s] ? rotated_behind[s % SPREAD] : (behind[s] || (age_step != 2'd0));
         end
       end
     end

@@ -42,7 +42,25 @@ module fmu_update
   always_ff @(posedge clk) begin
     if (!stall) begin
       history_index <= {history_index[0], write_index};
-      history_entry <= {history_entry[1:0], write_entry};
+    end
+  end
+
+  // Each bank's entries load only with a write into that bank: the merge stage and the
+  // read return take an entry of the history only where its write was valid, and the
+  // banks only with their write enable, so an entry without a write is never read.
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (write_valid[b]) begin
+          history_entry[0][b] <= write_entry[b];
+        end
+        if (history_valid[0][b]) begin
+          history_entry[1][b] <= history_entry[0][b];
+        end
+        if (history_valid[1][b]) begin
+          history_entry[2][b] <= history_entry[1][b];
+        end
+      end
     end
   end
 
