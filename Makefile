@@ -9,7 +9,7 @@ include $(TOOLS_DIR)/tools.mk
 .DELETE_ON_ERROR:
 
 .PHONY: all platform synth floorplan global_place place cts grt route gds elapsed utilization vt_mix straps \
-	clocks power_sources views signoff ci-flow lane-trial equivalence model clean FORCE test-tech ci readme-image macro-power-views test-scripts ir-map feed-currents
+	clocks power_sources views signoff ci-flow lane-trial equivalence model clean FORCE test-tech ci readme-image macro-power-views test-scripts ir-map feed-currents stage-power power-breakdown power-map
 all: place
 
 # Sources
@@ -61,7 +61,7 @@ platform: $(PLATFORM_CONFIG)
 # Synthesis
 SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
 SYNTH_SETTINGS = $(SS_LIB_FILES) $(ADDITIONAL_LIBS) $(SYNTH_DONT_USE_CELLS) $(SYNTH_KEEP_CELLS) \
-	$(CLOCK_GATE_CELL) $(SYNTH_CLOCK_GATE_MIN_BITS) $(RTL_FILES)
+	$(CLOCK_GATE_CELL) $(SYNTH_CLOCK_GATE_MIN_BITS) $(SYNTH_CLOCK_GATE_MAX_BITS) $(RTL_FILES)
 
 $(STAMP_DIR)/synth.sha: FORCE | $(PLATFORM_CONFIG)
 	$(call write_stamp,$(RTL_FILES) $(SDC_INPUTS) $(TOOLS_DIR)/synth.tcl,$(SYNTH_SETTINGS))
@@ -94,10 +94,10 @@ lane-trial: $(PLATFORM_CONFIG)
 
 # Floorplan: macros, taps, power grid, pins and the scan swap
 FLOORPLAN_HOOKS = $(addprefix $(PROJECT_DIR)/flow/,config.mk floorplan.tcl scan_swap.tcl macros.tcl taps.tcl pdn.tcl \
-	post_pdn.tcl pdn_rail_stacks.tcl pdn_macro_edges.tcl pdn_via_pads.tcl pins.tcl)
+	post_pdn.tcl pdn_rail_stacks.tcl pdn_macro_edges.tcl pdn_via_pads.tcl pins.tcl place_sparse.tcl)
 
 $(STAMP_DIR)/floorplan.sha: $(SYNTH_NETLIST) FORCE
-	$(call write_stamp,$(SYNTH_NETLIST) $(SDC_INPUTS) $(FLOORPLAN_HOOKS) $(LEF_FILES),$(PLATFORM_DIR) $(FLOW_DONT_USE_CELLS))
+	$(call write_stamp,$(SYNTH_NETLIST) $(SDC_INPUTS) $(FLOORPLAN_HOOKS) $(LEF_FILES),$(PLATFORM_DIR) $(FLOW_DONT_USE_CELLS) $(PLACE_SPARSE_DENSITY))
 
 $(RESULTS_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sha
 	@mkdir -p $(RESULTS_DIR)
@@ -110,7 +110,7 @@ floorplan: $(RESULTS_DIR)/2_floorplan.odb
 
 # Global placement and scan stitching
 $(STAMP_DIR)/global_place.sha: $(STAMP_DIR)/floorplan.sha FORCE
-	$(call write_stamp,$(STAMP_DIR)/floorplan.sha $(PROJECT_DIR)/flow/scan_stitch.tcl,)
+	$(call write_stamp,$(STAMP_DIR)/floorplan.sha $(PROJECT_DIR)/flow/scan_stitch.tcl $(PROJECT_DIR)/flow/post_global_place.tcl,)
 
 $(RESULTS_DIR)/3_3_place_gp.odb: $(STAMP_DIR)/global_place.sha $(RESULTS_DIR)/2_floorplan.odb
 	$(FLOW_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -202,10 +202,11 @@ grt: $(REPORTS_DIR)/5_1_grt_overflow.txt
 $(RESULTS_DIR)/5_3_fillcell.odb: $(RESULTS_DIR)/5_1_grt.odb $(REPORTS_DIR)/5_1_grt_overflow.txt
 	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell
 
-# Hold ECO on the routed database: delay cells on the pins that still miss hold in a mode or
-# corner of sign-off, then an incremental route. Its report lists each cell that it inserted
+# Hold ECO on the routed database: delay cells on the pins that still lie under the ECO's hold
+# margin in a mode or corner of sign-off, then an incremental route. Its report lists each cell
+# that it inserted
 ECO_HOOKS = $(addprefix $(PROJECT_DIR)/flow/,eco_hold.tcl pre_grt.tcl)
-ECO_SETTINGS = $(ECO_MODES) $(ECO_DELAY_CELLS) $(ECO_MAX_CELLS_PER_PIN) $(HOLD_SLACK_MARGIN) $(SETUP_SLACK_MARGIN)
+ECO_SETTINGS = $(ECO_MODES) $(ECO_DELAY_CELLS) $(ECO_MAX_CELLS_PER_PIN) $(HOLD_SLACK_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(SETUP_SLACK_MARGIN)
 
 $(STAMP_DIR)/hold_eco.sha: $(STAMP_DIR)/grt.sha FORCE
 	$(call write_stamp,$(STAMP_DIR)/grt.sha $(ECO_HOOKS) $(SDC_INPUTS),$(ECO_SETTINGS))
@@ -443,15 +444,47 @@ test-scripts:
 	grep -q "no M7 node of VDD within 1 um of the feed point" $(PROJECT_DIR)/build/tests/feed_currents.log \
 	  || { cat $(PROJECT_DIR)/build/tests/feed_currents.log; echo "Bad input feed_currents_bad failed for another reason"; exit 1; }; \
 	echo "Bad input feed_currents_bad found"
+	@for script in power_breakdown power_map; do \
+	  if python3 $(PROJECT_DIR)/scripts/$$script.py $(PROJECT_DIR)/tests/cases/power_table_bad > $(PROJECT_DIR)/build/tests/$$script.log 2>&1; then \
+	    echo "Bad input power_table_bad was not found by $$script"; exit 1; fi; \
+	  grep -q "instances.tsv line 3 does not parse" $(PROJECT_DIR)/build/tests/$$script.log \
+	    || { cat $(PROJECT_DIR)/build/tests/$$script.log; echo "Bad input power_table_bad failed for another reason in $$script"; exit 1; }; \
+	  echo "Bad input power_table_bad found by $$script"; \
+	done
+
+IR_DIR ?= $(PROJECT_DIR)/build/signoff/$(DESIGN_NAME)/ir
+SIGNOFF_DIR ?= $(PROJECT_DIR)/build/signoff/$(DESIGN_NAME)
+
+# Power of the last sign-off by module, cell class, clock gate and register group, and its density
+# on the drop map's grid: reading aids for power recovery
+power-breakdown:
+	python3 $(PROJECT_DIR)/scripts/power_breakdown.py $(SIGNOFF_DIR)
+
+power-map:
+	python3 $(PROJECT_DIR)/scripts/power_map.py $(SIGNOFF_DIR)
 
 # A map of the static drop from the last whole sign-off run, a reading aid for the grid design
-IR_DIR ?= $(PROJECT_DIR)/build/signoff/$(DESIGN_NAME)/ir
 ir-map:
 	python3 $(PROJECT_DIR)/scripts/ir_map.py $(IR_DIR)
 
 # The current of each pad and feed point in that run, another reading aid
 feed-currents:
 	python3 $(PROJECT_DIR)/scripts/feed_currents.py $(POWER_SOURCES) $(IR_DIR) $(BUMP_VDD_ORIGIN) $(BUMP_PITCH)
+
+# Power of a layout stage on the workload (a clock-tree stage by default): the stage's netlist runs
+# the bench's workload test, and the router's power report reads the dump at the typical corner
+STAGE ?= 4_cts
+WORKLOAD_ARGS = +test=workload +period_ns=1.136
+stage-power: $(MACRO_POWER_VIEWS)
+	@SIM_CMD="$(SIM_CMD)" SIM_CELL_OPTIONS="$(SIM_CELL_OPTIONS)" SIM_TOP_OPTION="$(SIM_TOP_OPTION)" \
+	SIM_DUMP_OPTION="$(SIM_DUMP_OPTION)" PNR_CMD="$(PNR_CMD)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	STAGE_ODB=$(RESULTS_DIR)/$(STAGE).odb STAGE_SDC=$(RESULTS_DIR)/$(STAGE).sdc \
+	CELL_MODEL_DIR=$(PLATFORM_DIR)/verilog/stdcell MACRO_MODELS="$(wildcard $(PROJECT_DIR)/rtl/macros/*.sv)" \
+	BENCH_FILES="$(filter %_pkg.sv,$(RTL_FILES)) $(PROJECT_DIR)/tb/fmu_ref_model.sv $(PROJECT_DIR)/tb/fmu_tb.sv" \
+	WORKLOAD_ARGS="$(WORKLOAD_ARGS)" VCD_SCOPE=fmu_tb/dut TT_LIB_FILES="$(TT_LIB_FILES)" \
+	MACRO_POWER_LIBS="$(MACRO_POWER_VIEWS)" WORK_DIR=$(WORK_HOME)/stage_power/$(STAGE) \
+	$(PROJECT_DIR)/scripts/stage_power.sh > $(WORK_HOME)/stage_power_$(STAGE).log 2>&1; \
+	status=$$?; cat $(WORK_HOME)/stage_power_$(STAGE).log; exit $$status
 
 # Own checks: scan shift through every chain of the routed netlist, and no unknown output after reset
 OWN_CHECK_DIR = $(PROJECT_DIR)/build/own

@@ -43,7 +43,9 @@ SYNTH_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* $(NO_SCAN_TWIN_CELLS) SDF* DFF*_
 
 # Synthesis
 export SYNTH_KEEP_CELLS = u_clock_div/u_gate/u_icg
-export SYNTH_CLOCK_GATE_MIN_BITS = 16
+# Clock gates for every set of eight bits or more that shares an enable, sixteen at most behind a gate
+export SYNTH_CLOCK_GATE_MIN_BITS = 8
+export SYNTH_CLOCK_GATE_MAX_BITS = 16
 export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/$(DESIGN_NAME).v
 
 # Floorplan: core at 52% with scan flops, taps and macros; die 1.3 times as wide as tall
@@ -51,6 +53,10 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export FLOORPLAN_UTILIZATION = 52
 export DIE_ASPECT_RATIO = 1.3
 export DIE_MARGIN = 2.16
+# The outline of version 1.1 is held, whatever the netlist's area: 473 rows of 3098 sites, a core of
+# 167.292 x 127.71 um and a die of 171.612 x 132.03 um, on which the macros and the grid were placed
+export FLOORPLAN_CORE_ROWS = 473
+export FLOORPLAN_CORE_SITES = 3098
 
 # Scan: plain flops become scan flops after the floorplan, stitched by location after global placement
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
@@ -120,8 +126,11 @@ export SOUTH_PIN_PREFIXES = axi_ clk rst_n scan_
 
 # Placement: the slot table's selects crowd the centre of the pending zone, so cells are spread
 # below the stock density and swell in crowded places until routes need 80% of the tracks at most
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export PLACE_DENSITY = 0.55
+# The channels of the macro rows, which the grid feeds from one net's pad column only, are held
+# to 30% of cell density in global placement (place_sparse.tcl, lifted after it)
+export PLACE_SPARSE_DENSITY = 30
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
@@ -149,6 +158,9 @@ export SKIP_REPORT_METRICS = 1
 export ECO_MODES = func $(PROJECT_DIR)/constraints/fmu_func.sdc shift $(SHIFT_CONSTRAINTS)
 export ECO_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
 export ECO_MAX_CELLS_PER_PIN = 6
+# The ECO pads every pin under 12 ps of hold while setup keeps 9 ps, both in the flow's timer
+export ECO_HOLD_MARGIN = 12
+export ECO_SETUP_MARGIN = 9
 
 # Global route: adjustments by layer, judged with no overflow. M6 and M7 keep no reserve, because
 # their straps already take the tracks that they cover

@@ -52,10 +52,12 @@ proc report_scenes { report stage } {
 extract_wires $::env(OBJECTS_DIR)/5_4_hold_eco_before.spef
 report_scenes $report before
 
-# Collect the register and macro pins that miss hold in some scene
-set hold_margin $::env(HOLD_SLACK_MARGIN)
-set setup_margin $::env(SETUP_SLACK_MARGIN)
-set misses [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+# Collect the register and macro pins whose hold slack is under the ECO's margin in some scene.
+# Both margins stand above the flow's own: on the layout of run r11, sign-off's hold read 2.7 ps
+# below this timer's (7.4 ps against 10.1 ps) and its setup 9.7 ps above (18.3 ps against 8.7 ps)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set misses [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1]
 set ends {}
 foreach path $misses {
   set pin [get_property $path endpoint]
@@ -67,7 +69,7 @@ foreach path $misses {
     lappend ends $pin
   }
 }
-note $report "[llength $ends] pins miss hold, padded to $hold_margin ps with $::env(ECO_DELAY_CELLS) while setup keeps $setup_margin ps"
+note $report "[llength $ends] pins under $hold_margin ps of hold, padded to $hold_margin ps with $::env(ECO_DELAY_CELLS) while setup keeps $setup_margin ps"
 
 # Put delay cells in front of each pin, one a round, until hold meets the margin. Each round takes
 # the slowest cell of the list that leaves setup its margin, and a pin that no cell fits stays as it is.

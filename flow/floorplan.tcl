@@ -50,9 +50,16 @@ for {set pass 0} {$pass < 4} {incr pass} {
   set taps_area [expr {$rows * $taps_per_row * $tap_area}]
 }
 
-# Snap the core to whole rows and sites, the margin to whole rows
+# Snap the core to whole rows and sites, the margin to whole rows. A fixed outline, where set,
+# stands in place of the solved one, so that the macros and the grid stay where they are
 set rows [expr {int(round($core_height / $row_height))}]
 set sites [expr {int(round($core_width / $site_width))}]
+if { [info exists ::env(FLOORPLAN_CORE_ROWS)] && $::env(FLOORPLAN_CORE_ROWS) ne "" } {
+  puts [format "Floorplan: the outline is fixed at %d rows of %d sites (solved: %d rows of %d sites)" \
+    $::env(FLOORPLAN_CORE_ROWS) $::env(FLOORPLAN_CORE_SITES) $rows $sites]
+  set rows $::env(FLOORPLAN_CORE_ROWS)
+  set sites $::env(FLOORPLAN_CORE_SITES)
+}
 set margin [expr {round($margin / $row_height) * $row_height}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]

@@ -8,6 +8,24 @@ synth = "build/flow/synth/fmu.v"
 def = "build/flow/results/asap7/fmu/base/6_final.def"
 gds = "build/flow/results/asap7/fmu/base/6_final.gds"
 
+# Goals of version 1.2 (the project's, beside the specification's limits)
+# Logic power, power_mw less macro_power_mw, at most 17.8 mW at TT on the sustained workload.
+# macro_power_mw holds the specification's macro estimates (28 mW) and the power that the
+# workload draws at the macros' pins (1.8 mW in run r11), so the goal on power_mw is 47.6 mW
+# while that pin power stays at 1.8 mW; the run record gives both figures of each run.
+[[goal]]
+figure = "power_mw"
+max = 47.6
+
+# Setup and hold in every mode and corner no smaller than in run r11
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0183
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0074
+
 # Seven-layer stack derived from the kit at build time
 [platform]
 lef = [
