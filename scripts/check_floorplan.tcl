@@ -85,7 +85,27 @@ if { $components == 0 } {
 }
 set utilization [expr {100.0 * $cell_area / $core_area}]
 set text [format "utilization at the floorplan %.2f%% (%d instances, core %.2f x %.2f um)" $utilization $components [um [$core dx]] [um [$core dy]]]
-if { abs($utilization - $target_utilization) <= $utilization_tolerance } { pass $text } else { fail "$text, not ${target_utilization}%" }
+if { [info exists ::env(FLOORPLAN_CORE_ROWS)] && $::env(FLOORPLAN_CORE_ROWS) ne "" } {
+  # A held outline: the core must be exactly the rows and sites that hold it. It was sized at the
+  # target with an earlier netlist, so a smaller netlist starts below the target; that is written
+  # out as a waiver, and a start above the target's tolerance still fails
+  set row [lindex [$block getRows] 0]
+  set site [$row getSite]
+  set rows [expr {round(double([$core dy]) / [$site getHeight])}]
+  set sites [expr {round(double([$core dx]) / [$site getWidth])}]
+  if { $rows != $::env(FLOORPLAN_CORE_ROWS) || $sites != $::env(FLOORPLAN_CORE_SITES) } {
+    fail "the core holds $rows rows of $sites sites, not the held outline's $::env(FLOORPLAN_CORE_ROWS) of $::env(FLOORPLAN_CORE_SITES)"
+  } else {
+    pass "the core holds the held outline's $rows rows of $sites sites"
+  }
+  if { abs($utilization - $target_utilization) <= $utilization_tolerance } {
+    pass $text
+  } elseif { $utilization < $target_utilization } {
+    puts "waived: $text, below ${target_utilization}%, since the outline is held at the size that the target gave an earlier, larger netlist"
+  } else {
+    fail "$text, above ${target_utilization}%"
+  }
+} elseif { abs($utilization - $target_utilization) <= $utilization_tolerance } { pass $text } else { fail "$text, not ${target_utilization}%" }
 
 # Die outline
 set aspect [expr {double([$die dx]) / [$die dy]}]
