@@ -9,8 +9,10 @@ specified in *Fragment merging unit interface*, and the floorplan and clocking
 in *Fragment merging unit plan*.
 
 Figures in this guide name the layout they were measured on. They come from
-run r11, the routed two-lane layout of version 1.1 (``runs/``), whose outline is
-171.612 x 132.030 um. Take the outline of your copy from its LEF abstract.
+run r14, the routed layout of version 1.2 (``runs/``), unless they name run
+r11, the layout of version 1.1; both have the outline 171.612 x 132.030 um,
+the same macro places, pins and grid. Take the outline of your copy from its
+LEF abstract.
 
 Pins
 ----
@@ -66,7 +68,7 @@ abstract of run r11.
      -
 
 The south pins lie between the scoreboard and pending-buffer macros, and
-alternate between M5 and M7 (64 and 63 pins in run r11). The block routes
+alternate between M5 and M7 (64 and 63 pins in runs r11 and r14). The block routes
 signals on M2 to M7 and its power grid on M6 and M7. The abstract blocks M1
 to M7 over the whole outline, so chip-level nets can neither cross the block
 nor drop into it.
@@ -77,9 +79,11 @@ Clocks
 ``clk`` is the only clock input. It runs at 880 MHz (1136 ps) in functional
 operation and at 100 MHz in scan shift. The block builds one tree from the
 ``clk`` pin. Its targets are at most 350 ps of insertion delay on ``clk``,
-420 ps on ``clk_axi`` and 80 ps of skew in each domain. At SS, run r11 had
-222.3 ps of insertion and 19.0 ps of skew on ``clk``, and 217.2 ps and
-2.9 ps on ``clk_axi``.
+420 ps on ``clk_axi`` and 80 ps of skew in each domain. At SS, run r14 had
+252.5 ps of insertion and 26.9 ps of skew on ``clk``, and 235.6 ps and
+1.2 ps on ``clk_axi`` (run r11: 222.3, 19.0, 217.2 and 2.9 ps). Version
+1.2 has 758 clock-gate cells in the tree, 71 of them groups of flags and
+counter bits that the RTL gates; the reset opens each of them.
 
 ``clk_axi`` is made inside the block by a clock gate that passes every
 second ``clk`` pulse, and it does not leave the block. The AXI4-Lite master
@@ -194,7 +198,7 @@ other offset, run the static IR analysis again.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (run r11)
+   * - Figure (run r14)
      - VDD
      - VSS
    * - Pad columns (x, um)
@@ -210,17 +214,17 @@ other offset, run the static IR analysis again.
      - 72
      - 54
    * - Current of the rail in the drop analysis
-     - 71.7 mA
-     - 69.9 mA
+     - 63.4 mA
+     - 61.8 mA
    * - Current per pad
-     - 2.7 to 10.7 mA
-     - 4.3 to 12.9 mA
+     - 2.2 to 9.4 mA
+     - 3.2 to 11.4 mA
    * - Current per feed point
-     - 0.12 to 2.95 mA, mean 1.00
-     - 0.49 to 3.35 mA, mean 1.29
+     - 0.08 to 2.82 mA, mean 0.88
+     - 0.43 to 3.13 mA, mean 1.14
    * - Static IR drop, limit 2.5% (17.5 mV)
-     - 4.70% (32.9 mV), missed
-     - 4.51% (31.6 mV), missed
+     - 3.78% (26.5 mV), missed
+     - 3.38% (23.7 mV), missed
 
 The currents come from ``make feed-currents`` on the drop analysis of the
 run. The block does not meet the drop limit. The macros drop 10 mV at most.
@@ -228,8 +232,11 @@ The worst points are logic rows far from a pad column of their net: rows of
 the other net in the channels between the macros, whose current leaves the
 channel through one strap of that net, and VSS at the west edge, which lies
 18 to 34 um from the nearest VSS pad column. Three grid attempts were made
-under the revised strap budget after the three of version 1.0 (*Fragment
-merging unit plan*, Power grid). If the chip joins each strap along the
+under the revised current budget (25% of the tracks) after the three of
+version 1.0, and version 1.2 lowered the logic power by 29% and held the
+channels of the macro rows to 30% cell density, which took the drop from
+4.70% and 4.51% (run r11) to 3.78% and 3.38% (*Fragment merging unit plan*,
+Power grid and Power). If the chip joins each strap along the
 whole part under its pad rather than at one point, ``make power_sources
 FEED_STEP=2`` writes a model of that, which was not analysed on this layout.
 The limit holds for one point a strap. A VSS pad column nearer the west edge, or a
@@ -239,8 +246,9 @@ the chip puts a grid level between the bumps and the block, the drops of
 the two levels add, and the block's limit must then be tightened to its
 share and the block checked again.
 
-The power estimate of run r11 is 50.2 mW at TT. It is an estimate, for two
-reasons. The SRAM macros have typical-only timing and power views, and their
+The power estimate of run r14 is 44.4 mW at TT, of which 14.6 mW is logic
+(20.4 mW in run r11) and 29.8 mW the macros (the estimates below and 1.8 mW
+at their pins). It is an estimate, for two reasons. The SRAM macros have typical-only timing and power views, and their
 power is taken from the specification's estimates of 3.0 mW for each
 scoreboard macro and 2.0 mW for each pending-buffer macro (28 mW for the
 twelve). The logic's power is sign-off's estimate at TT, with the activity
@@ -314,7 +322,8 @@ each clock is the one nearest the mean arrival at SS. The flow's repair
 constraints, which free ``scan_en``, are not a view.
 
 Each view is checked as it is written. The figures below are from the views
-of run r11.
+of run r11; the views of run r14 passed the same checks (40 layers, the
+same pins, largest model difference 0.67 ps of 5.38 allowed).
 
 .. list-table::
    :header-rows: 1
@@ -373,7 +382,7 @@ model is read at zero clock and data slew and at the port's load of the
 constraints, and the clock uncertainty is left out of the block's figure, as
 it is of the model's. A figure fails when the two differ by more than 1% of
 the block's figure or 0.5 ps, whichever is larger. The largest differences
-in run r11:
+in run r14:
 
 .. list-table::
    :header-rows: 1
@@ -385,31 +394,33 @@ in run r11:
      - Model (ps)
      - Allowed (ps)
    * - SS
-     - ``disp_data[128]``, clock to output, late
-     - 495.81
-     - 496.64
-     - 4.96
+     - ``disp_valid``, clock to output, late
+     - 537.93
+     - 538.60
+     - 5.38
    * - TT
-     - ``disp_data[128]``, clock to output, late
-     - 357.13
-     - 357.69
-     - 3.57
+     - ``disp_valid``, clock to output, late
+     - 390.62
+     - 390.93
+     - 3.91
    * - FF
-     - ``disp_data[128]``, clock to output, late
-     - 279.60
-     - 280.07
-     - 2.80
+     - ``disp_valid``, clock to output, late
+     - 308.48
+     - 308.71
+     - 3.08
 
 For the ``axi_`` ports the comparison takes its setup figure at
 ``axi_aresetn``. It is the ``axi_`` input with the least setup slack,
 because its core-clock flip-flops capture it one ``clk`` cycle after the
-``clk_axi`` edge that launches it. In run r11,
-``build/views_work/compare_SS.log`` gives this figure as -24.96 ps for the
-block and for the model (-23.1 ps in the release run r09 of version 1.0).
+``clk_axi`` edge that launches it. In run r14,
+``build/views_work/compare_SS.log`` gives this figure as -53.20 ps for the
+block and for the model (-24.96 ps in run r11, -23.1 ps in the release run
+r09 of version 1.0).
 It is the setup arc of ``axi_aresetn`` to ``clk`` in the SS model at zero
 slew, and not a slack. The negative value means that the data may arrive up
-to 25.0 ps after the edge at the ``clk`` pin. The worst setup slack of the sign-off at SS is +18.3 ps in run r11, on the
-path from ``axi_aresetn`` to ``u_reset.aresetn_sampled``.
+to 53.2 ps after the edge at the ``clk`` pin. The worst setup slack of
+the sign-off at SS is +23.7 ps in run r14, on the path from ``axi_aresetn``
+to ``u_reset.axi_output_open[1]`` (+18.3 ps in run r11).
 
 Technology set-up
 -----------------
@@ -445,7 +456,7 @@ rules that lose an M7 table), each of which the test must find.
 Open items
 ----------
 
-The block is not signed off: sign-off of run r11 leaves one item open in
+The block is not signed off: sign-off of run r14 leaves two items open in
 ``signoff/pending``.
 
 .. list-table::
@@ -455,13 +466,18 @@ The block is not signed off: sign-off of run r11 leaves one item open in
    * - Item
      - Figure and cause
    * - Static IR drop
-     - 4.70% on VDD and 4.51% on VSS against 2.5% (run r11), worst in
+     - 3.78% on VDD and 3.38% on VSS against 2.5% (run r14), worst in
        logic rows far from a pad column of their net: the other net's rows
        in the channels between the macros, and VSS at the west edge (see
        Power). The macros drop 10 mV at most. Six grid attempts were made,
-       three of them under the revised strap budget.
+       three of them under the revised current budget (25% of the tracks),
+       and version 1.2 lowered the current.
+   * - Hold goal of version 1.2
+     - +4.2 ps in scan shift at FF on ``axi_aresetn`` into ``u_reset``,
+       against the project's goal of +7.4 ps (run r11's hold); no slack is
+       negative.
 
 Hold, which the earlier layouts missed at ``axi_aresetn``, is met in both
-modes at every corner (run r11: +7.4 ps at FF). The views of version 1.1
-come from the layout of run r11, and the runs table gives the figures of
-each later layout.
+modes at every corner (run r14: +4.2 ps at FF). The views of version 1.2
+come from the layout of run r14, and the runs table gives the figures of
+each layout.

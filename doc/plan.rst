@@ -724,9 +724,11 @@ Power grid
 
 The grid uses M1 followpins, horizontal straps on M6 and vertical straps on
 M7, and nothing above M7. The specification holds each strap layer to 25% of
-its tracks, as ``make straps`` measures on the final layout. The revised
-plan allows up to 35%, but the grid below keeps to 25%, because the 35%
-trials of run r10 gained little (see IR drop). A strap blocks its width plus
+its tracks, as ``make straps`` measures on the final layout; that limit is
+not relaxed. Trials C and E of run r10 drew the grid at up to 35% of the
+tracks, beyond the limit, to learn how much the share limits the drop; they
+stand in the run record as trials only, and the grid below keeps to 25%
+(see IR drop). A strap blocks its width plus
 one spacing and half a track on each side: 0.72 um for a 0.544 um M7 strap,
 0.46 um for a 0.288 um one, and 0.26 um for a 0.16 um M6 strap.
 
@@ -919,14 +921,16 @@ of the levels add, and the limit is split between them.
        under the pad columns with the other net's strap inside
      - 5.47% / 4.13%
    * - r10 B, C
-     - the other net's straps at the band edges, at 25% and 35%
+     - the other net's straps at the band edges, at 25% and at 35% (C,
+       beyond the limit, a trial only)
      - 11.83% / 6.39%; 9.36% / 5.04%
    * - r10 D to F
      - the other net's strap in the middle, reached by the macro straps;
-       D at 25% (the release grid), E at 35%, F with wider rows' straps
+       D at 25% (the release grid), E at 35% (beyond the limit, a trial
+       only), F with wider rows' straps
      - D 4.70% / 4.51%; E 4.55% / 3.97%; F 7.00% / 4.19%
 
-The drop is still above the limit after three attempts under the revised
+The drop is still above the limit after three attempts under the revised current
 budget. ``make ir-map`` (scripts/ir_map.py) prints the largest drop in each
 10 um square from the sign-off's voltage files, and ``make feed-currents``
 (scripts/feed_currents.py) the current of each pad and feed point. Read on
@@ -949,11 +953,55 @@ straps that serve the channels (trial F). A grid that meets 2.5% would need
 much more horizontal metal over the rows than either strap budget leaves, a
 finer bump pitch, or a thick layer above M7, which this stack does not have.
 
+Version 1.2 keeps this grid, the outline and the macros' places, and
+lowers the current where the drop misses (runs r13 and r14). The logic
+power fell from 20.4 to about 14.5 mW (Power), and global placement holds
+the fourteen channels of the macro rows, between two macro columns or
+between an outer column and the core's edge, to 30% cell density
+(``PLACE_SPARSE_DENSITY``, flow/place_sparse.tcl, found from the macros'
+places and lifted once global placement is done). The channels held 28 to
+49% of cells in run r11 against 53% in the middle rows. Largest drop in a
+10 um square, mV:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 18 18
+
+   * - Class of miss
+     - r11
+     - r13 t31, new netlist, no cap
+     - r13 t32, with the cap
+   * - VDD in the channels on a VSS pad column, macro rows
+     - 30
+     - 27
+     - 25
+   * - VSS in the channels on a VDD pad column, macro rows
+     - 32
+     - 35
+     - 22
+   * - VSS at the west edge (x under 20 um)
+     - 32
+     - 35
+     - 24
+   * - VDD in the scoreboard and merge logic (x 20 to 50, y 40 to 90 um)
+     - 20
+     - 17
+     - 18
+
+The lower power alone moved the VDD classes by 2 to 3 mV, while the new
+placement put more cells at the west edge, so VSS got worse; the cap took
+the VSS classes down by 11 to 13 mV against the same netlist. What still
+limits the drop is the sideways path on M6 described above: the VDD miss
+now sits at the north edge of the channel on the VSS column at 35.8 um, and
+the VSS miss at the west edge, 18 to 34 um from the nearest VSS column.
+Run r14 gives the figures of the release layout.
+
 Clock tree
 ----------
 
 One tree is built from the ``clk`` pin on the south edge. Its sinks are the
-flip-flops, the clock-gate cells (the divider's gate and any gate that
+flip-flops, the clock-gate cells (the divider's gate, the 71 gates that
+the RTL puts on groups of flags and counter bits, and the gates that
 synthesis infers) and the 24 macro clock pins (``rclk`` and ``wclk`` of each
 macro). The ``clk_axi`` domain is the branch below ``u_clock_div/u_gate/u_icg``.
 
@@ -986,6 +1034,270 @@ SLVT cells make at most 32% of the instances. LVT is unrestricted. Synthesis
 lists LVT first, so the flip-flops and clock buffers are LVT, and SLVT is
 kept for the paths that need it. The Vt mix is measured by the project's own
 script and recorded in the runs table.
+
+Power
+-----
+
+Sign-off's ``power`` check reads the routed netlist at TT with the activity
+of the bench's sustained workload (one quad a lane a cycle), and adds the
+specification's macro estimates (3.0 mW a scoreboard bank and 2.0 mW a
+pending macro, 28 mW in all). The logic power is ``power_mw`` less
+``macro_power_mw``; the latter holds the estimates and what the workload
+draws at the macros' pins (1.8 mW).
+
+Breakdown of version 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures are those of run r11 (the routed layout of version 1.1, commit
+edbcc72). ``make power-breakdown`` (scripts/power_breakdown.py) sums
+sign-off's power/instances.tsv by module instance, by cell class and by
+register group, tracing each flip-flop's clock back through the tree to a
+clock gate or to the ``clk`` pin.
+
+.. list-table:: Sign-off's figures, run r11 (mW)
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Value
+     - Note
+   * - ``power_mw``
+     - 50.21
+     -
+   * - ``macro_power_mw``
+     - 29.79
+     - 28.0 of estimates, 1.8 at the macros' pins (1.55 of it leakage)
+   * - logic (``power_mw`` less ``macro_power_mw``)
+     - 20.42
+     -
+   * - ``clock_power_mw``
+     - 5.27
+     - tree buffers and clock nets
+   * - ``sequential_power_mw``
+     - 9.81
+     - flip-flops and clock gates
+   * - ``combinational_power_mw``
+     - 5.34
+     -
+   * - ``internal_power_mw``, ``switching_power_mw``, ``leakage_power_mw``
+     - 12.60, 8.01, 1.61
+     - leakage: 1.55 of the macros, 0.06 of the cells
+
+.. list-table:: By cell class, run r11 (mW)
+   :header-rows: 1
+   :widths: 34 14 13 13 13 13
+
+   * - Class
+     - Cells
+     - Internal
+     - Switching
+     - Leakage
+     - Total
+   * - flip-flops, free clock
+     - 5,286
+     - 5.57
+     - 0.16
+     - 0.00
+     - 5.73
+   * - logic (of it 3,601 repair buffers 1.67, 2,742 hold buffers 0.43)
+     - 45,345
+     - 1.42
+     - 3.88
+     - 0.04
+     - 5.34
+   * - clock-tree buffers (320 leaves 3.09, 433 above them 1.86)
+     - 753
+     - 1.67
+     - 3.26
+     - 0.02
+     - 4.95
+   * - flip-flops behind a clock gate
+     - 5,646
+     - 3.67
+     - 0.40
+     - 0.00
+     - 4.08
+   * - macros (pins only)
+     - 12
+     - 0.00
+     - 0.25
+     - 1.55
+     - 1.80
+   * - clock gates
+     - 395
+     - 0.26
+     - 0.06
+     - 0.00
+     - 0.32
+   * - fill, decap and taps
+     - 76,031
+     - 0
+     - 0
+     - 0
+     - 0
+
+By module instance the pipeline (``u_pipe``) draws 8.57 mW, the pending
+buffer 1.57, dispatch 0.54, the counters 0.48 and retirement 0.39; the top
+level, where the tree, the repair buffers and the synthesized glue sit under
+flat names, 10.61. A flip-flop draws about 1.0 uW on a free clock, nearly
+all of it in the clock pin, whether its value moves or not; behind a gate
+that is shut it draws almost nothing.
+
+.. list-table:: Register groups on a free clock, run r11
+   :header-rows: 1
+   :widths: 44 12 14 30
+
+   * - Group
+     - Bits
+     - mW
+     - Cycles in which a bit changes
+   * - ``u_slot_table.slot_position`` (9 bits a slot, one enable each)
+     - 2,304
+     - 2.32
+     - 0.2%
+   * - ``u_merge.entry_valid`` (set and cleared bit by bit)
+     - 512
+     - 0.52
+     - 0.6%
+   * - ``u_slot_table`` ``open``, ``pq_close``, ``behind``
+     - 768
+     - 0.81
+     - 0.2 to 1.3%
+   * - ``u_retire.closed``
+     - 256
+     - 0.25
+     - 1.3%
+   * - ``u_counters`` ``counts``, ``snapshots``
+     - 448
+     - 0.48
+     - 1.3%, 0%
+   * - ``u_update`` ``pq_record``, ``pq_coverage``, ``pq_slot``
+     - 446
+     - 0.55
+     - 4 to 24%
+   * - ``u_update.history_entry`` (and 608 bits gated on the stall)
+     - 160
+     - 0.30
+     - 39%
+
+Synthesis gated sets of 16 bits and more that share an enable (394 gates).
+The slot positions (9 bits a slot), the one-bit flags that are set and
+cleared bit by bit and the counters were left on the free clock. Of the
+gated flip-flops, the pipeline's stage registers load every cycle under the
+sustained workload, so their gates stay open (enable high in 100% of the
+cycles); only the write history loads less often than the clock, since at
+most two of the four banks take a write in a cycle.
+
+Density
+~~~~~~~
+
+``make power-map`` (scripts/power_map.py) prints the power of the cells in
+each 10 um square on the grid of ``make ir-map``. On run r11 the average is
+90 uW a square over the die; the logic between the scoreboard and the
+merge stage, x 30 to 50 um and y 40 to 80 um, draws 236 to 341 uW a square
+(3 to 3.8 times the average), of which the clock tree up to 148 uW. This
+band lies 20 to 25 um from the VDD pad columns at 10.8 and 60.8 um, and the
+VDD drop map reads 13 to 27 mV there. The misses of the drop map are not
+where the density is highest: the channels of the macro rows draw 30 to 180
+uW a square, and the west edge 50 to 140, but their current reaches the pad
+columns of one net only sideways over M6 (Power grid).
+
+Budget
+~~~~~~
+
+The goal is a logic power of at most 17.8 mW, 20% below the 22.2 mW that
+the review counted for run r11 (the instances' sum, with the macros' pins);
+by the goal's own figure, ``power_mw`` less ``macro_power_mw``, run r11 read
+20.42 mW, so the goal asks 2.6 mW of it. The budget, largest share first:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 52
+
+   * - Measure
+     - Budget
+     - Reason
+   * - Clock gates for the slot positions, by synthesis (sets of 8 bits
+       and up, at most 16 behind a gate)
+     - 2.0 mW
+     - 2,304 bits on a free clock that change in 0.2% of the cycles; 256
+       gates cost about 0.25 mW
+   * - Clock gates for the one-bit flags in groups of 16 (slot table open,
+       close and behind flags, entry validity, closed flags) and for the
+       counters' upper 24 bits on the carry
+     - 1.5 mW
+     - 1,792 bits on a free clock that change in 2% of the cycles or less;
+       a group's load is the OR of its bits' causes
+   * - Write history loaded by bank write
+     - 0.5 mW
+     - 768 bits behind gates that the stall alone shuts; at most two of the
+       four banks are written a cycle, and a history entry is read only
+       where its write was valid
+   * - Clock tree behind the new gates
+     - 0.5 mW
+     - the leaf buffers below a shut gate do not toggle (3.1 mW in 320
+       leaves for about 11,000 sinks)
+   * - Sizing and threshold voltage on paths with slack
+     - none
+     - leakage of the cells is 0.06 mW at TT; sizing is left to the repairs
+
+Measures
+~~~~~~~~
+
+Each measure was judged before a full route by ``make stage-power``
+(scripts/stage_power.sh): the clock-tree stage's netlist runs the bench's
+workload test with a dump of every net, and the router's power report reads
+that dump at TT with wires estimated from the placement. On the clock-tree
+stage of run r11 it read 20.62 mW of logic, 0.2 mW above sign-off's 20.42 on
+the routed layout. Run r13 records the trials.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Trial (run r13)
+     - Logic at the clock tree
+     - Result
+   * - r11, version 1.1
+     - 20.62 mW
+     -
+   * - synthesis gates sets of 8 bits and up, at most 16 a gate
+     - 18.11 mW
+     - the slot positions take 256 gates
+   * - and the RTL loads its flags by group of 16 and the history by bank
+       write
+     - 16.71 mW
+     - synthesis gates the behind flags and the history by bank; it leaves
+       the other groups on the free clock, since it gates no group whose
+       registers have a synchronous reset under the project's register
+       policy
+   * - and the RTL puts the groups with a reset behind the clock-gate
+       wrapper (71 gates, scan enable on the wrapper's test input)
+     - 14.51 mW
+     - the release measure set
+   * - a weight on power in synthesis, with the workload's activity
+     - no gain
+     - 1,237 to 1,270 gates of at most 8 bits; nothing more was gated
+
+Each new gate's enable is the OR of the causes by which a bit of its group
+can change, taken from the RTL (a tile end, an allocation into the group, a
+close, a take, a carry); in any cycle where the enable is low, every bit of
+the group would load the value that it holds, so the gate changes no value.
+The reset opens each gate. The bench's twelve runs pass on the new RTL in the
+simulator and in the bench's own Verilator build.
+
+Result
+~~~~~~
+
+Run r14, the release candidate of version 1.2: logic power 14.56 mW
+(``power_mw`` 44.38 less ``macro_power_mw`` 29.82), 28.7% below run r11 and
+within the goal of 17.8 mW; clock 4.56, sequential 5.02, combinational 4.98
+mW. The clock-tree stage read 14.70 mW by ``make stage-power``. Of the
+10,932 flip-flops, 9,926 sit behind a gate (3.79 mW) and 1,006 on the free
+clock (1.23 mW); the tree's 1,005 buffers draw 4.09 mW and the 758 gates
+0.47 mW. The pipeline fell from 8.57 to 4.31 mW. Setup rose to +23.7 ps;
+hold fell to +4.2 ps, under the goal of +7.4 ps, on two ``u_reset`` paths
+from ``axi_aresetn`` in scan shift (run r13, The axi_aresetn window).
 
 Verification plan
 -----------------

@@ -189,7 +189,53 @@ its write.
 Mutants
 -------
 
-Three control mutants of the sign-off draw survive. Each holds off, for one
+Version 1.2 (run r14, RTL of commit 62de1b0) changed the RTL, so sign-off
+drew its mutants anew: 27 of 30 caught over all modules (90%, 3 more proved
+equivalent by sign-off) and 16 of 20 in control logic (80%, 2 more proved
+equivalent), both above the limits (85% and 70%). Seven survive. The bench
+is locked for this version, so none got a better test; each is listed here
+with what was reasoned about it, and none is shown to be equivalent:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Mutant
+     - Change
+     - What was reasoned
+   * - 22, 32 (all)
+     - an entry validity bit read as 1 (entry 322), or set to 1 whenever its
+       group loads (entry 101)
+     - the class of the three survivors of version 1.1 below: a merge needs
+       an open owner slot allocated at the quad's position, so a stale
+       validity bit should change no output
+   * - 105 (control)
+     - the tile end of tile slot 1 no longer opens the validity groups of
+       that tile
+     - the same class: the clear at the tile end is the one that the three
+       survivors of version 1.1 held off
+   * - 26 (all)
+     - the clock-gate enable of validity group 25 stuck at 1
+     - a gate that is always open loads, in every cycle that the enable
+       leaves out, the values that the group holds, so the function is the
+       same by construction; only the power differs
+   * - 90 (control)
+     - the reset no longer opens the gate of slot flag group 5
+     - a weakness: the reset then clears that group only once a close or an
+       allocation opens its gate. The flags start from their power-up
+       values; a random power-up open flag with no close in sight could
+       hold a slot open. The bench's runs from random power-up values did
+       not show it
+   * - 102, 109 (control)
+     - the upper half of the owner slot decode (slot bits 7 to 4 against
+       ``n``) stuck at 0; an owner's close no longer marks its slot
+     - logic that version 1.2 did not change, drawn for the first time; not
+       analysed. They are bench weaknesses until a test catches them
+
+Version 1.1
+~~~~~~~~~~~
+
+Three control mutants of version 1.1's sign-off draw survived. Each holds off, for one
 of the two tile slots, the clear of every scoreboard entry of that tile slot
 at its tile end. They are expected to leave every output unchanged, for the
 following reason. A quad merges only into an owner slot that is open and

@@ -141,3 +141,23 @@ and tap area.
      - 0 router, 0 deck markers beyond a stock block's
      - 8,813.1
      - ``r12_release.rst``
+   * - r13
+     - from edbcc72 to 62de1b0 and working states of the flow before 50b0fd5
+     - clock tree of each trial; GDS of t27, t31 to t34; ``slack``, ``power``, ``ir`` of t31 and t32
+     - t32 +19.8 (flow's timer +5.1 to +23.1 over the trials)
+     - 0
+     - t32 +2.8
+     - 0, but one gcell edge in t22 and t31
+     - not run
+     - not read
+     - ``r13_power_recovery_trials.rst``
+   * - r14
+     - 950a50a
+     - GDS, whole sign-off, views
+     - +23.7
+     - 0
+     - +4.2
+     - 0
+     - 0 router, 0 deck markers beyond a stock block's
+     - 8,674.0
+     - ``r14_release_candidate.rst``

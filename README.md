@@ -10,102 +10,125 @@ at 880 MHz, with four scoreboard banks and eight pending-buffer macros.
 Inside, it merges in two lanes (`LANES` = 2): a four-quad group enters the
 lanes over two cycles, and the ports keep their full width.
 
-**Version 1.1** is commit edbcc72. Its figures come from run r11, the
-layout of the grid of commit 8e86994 from the RTL of commit 7553c22, and the
-release run r12 repeated them from a clean clone of edbcc72
-(`runs/r12_release.rst`): `make signoff`, `make views` and `make
-test-views`, with the same verdict, layout, slack, power, drop and model
-comparison. Version 1.0 is commit 7543820 (runs r08 and r09).
+**Version 1.2** lowers the power of version 1.1 without changing its
+function, outline, macros or grid. Its figures come from run r14
+(`runs/r14_release_candidate.rst`), the layout of commit 950a50a; the RTL is
+that of commit 62de1b0. The release run of version 1.2, from a clean
+clone, is named below once it has run. Version 1.1 is commit edbcc72 (runs
+r11 and r12), version 1.0 commit 7543820 (runs r08 and r09); `git checkout`
+of either commit builds it.
 
 ![Layout of the routed block: logic cells between twelve macros at the north and south edges](doc/images/fmu_layout.png)
 
 The picture is made by `make readme-image` (flow/readme_image.tcl) from the
-routed layout of run r11, with the wiring, the supply grid and the fill
+routed layout of run r14, with the wiring, the supply grid and the fill
 cells left out. The six macro columns stand in the gaps between the chip's
-pad columns, 25 um apart.
+pad columns, 25 um apart; the channels between the macros are held to 30%
+cell density in global placement, so the logic gathers in the middle rows.
 
-**The block is not signed off.** The whole sign-off of run r11 passed 27
-checks and left one open, `ir` (static IR drop, 4.70% on VDD and 4.51% on
-VSS against 2.5%), which stands in `signoff/pending` after three grid
-attempts under the revised strap budget. Its verdict is SIGNOFF OPEN, not
-SIGNOFF PASS.
+**The block is not signed off.** The whole sign-off of run r14 passed 26
+checks. Two items stand in `signoff/pending`: `ir` (static IR drop, 3.78%
+on VDD and 3.38% on VSS against 2.5%) and the project's goal on hold
+(+4.2 ps against +7.4 ps; no slack is negative). Run r14 printed SIGNOFF
+FAIL, since the hold goal had no pending row yet; with the row, the verdict
+is SIGNOFF OPEN, not SIGNOFF PASS.
 
 ## Targets and results
 
-Figures are from run r11 (`runs/r11_release_candidate.rst`): the layout of
-commit 8e86994, built from the RTL of commit 7553c22. The release run r12
-(`runs/r12_release.rst`, commit edbcc72) gave the same figures.
+Figures are from run r14 (`runs/r14_release_candidate.rst`), the layout of
+commit 950a50a from the RTL of commit 62de1b0. Run r11 gives version 1.1's.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup at SS (0.63 V, 100 C), 5% OCV, both modes | slack >= 0 | +18.3 ps (func), +5.236 ns (shift) | r11, sign-off `slack` |
-| Hold at SS, TT and FF, both modes | slack >= 0 | +7.4 ps (FF, both modes) | r11, sign-off `slack` |
-| Insertion delay, `clk` / `clk_axi` | <= 350 / 420 ps | 222.3 / 217.2 ps at SS | r11, `make clocks` |
-| Skew, `clk` / `clk_axi` | <= 80 ps | 19.0 / 2.9 ps at SS | r11, `make clocks` |
-| Starting utilization | 52% | 51.9% at the floorplan, 55.3% routed | r04, r11 `make utilization` |
-| Die outline | at most 22,660 um2 (goal) | 171.61 x 132.03 um, 22,658 um2 | r11, sign-off `goals` |
-| SLVT share of logic cells | <= 32% | 5.5% | r11, `make vt_mix` |
-| Static IR drop per rail | <= 2.5% | 4.70% VDD, 4.51% VSS | r11, sign-off `ir` (missed; see below) |
-| Power straps, M6 / M7 tracks | <= 25% | 21.0% / 23.8% | r11, `make straps` |
-| Geometry above M7 | none | none | r11, `make straps`, `make views` |
-| Latency, intake to dispatch | <= 9 cycles | 9 | r11, bench `latency` |
-| Throughput, valid quads per lane per cycle | >= 1.0 | 1.000 | r11, bench `workload` |
-| Placed instances | about 50,000 (estimate) | 57,425 cells, 4,445 taps, 12 macros | r11 |
-| Global-route overflow | 0 | 0 | r11 |
-| DRC and router checks | no marker beyond a stock block's | 0 | r11, sign-off `drc`, `routing` |
-| Scan shift through every chain | all 8 chains | 8 of 8 pass | r11, `make scan-shift` |
-| No unknown control output after reset | none | none | r11, `make reset-xcheck` |
-| Liberty models against the block | within 1% or 0.5 ps | largest 0.83 ps of 4.96 allowed | r11, `make views` |
+| Setup at SS (0.63 V, 100 C), 5% OCV, both modes | slack >= 0 | +23.7 ps (func), +5.207 ns (shift) | r14, sign-off `slack` |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +4.2 ps (shift, FF); +9.9 ps (func, FF) | r14, sign-off `slack` |
+| Logic power at TT on the sustained workload (goal of version 1.2) | <= 17.8 mW | 14.56 mW (20.42 in r11) | r14, sign-off `power`, `goals` |
+| Setup and hold no smaller than r11's (goals of version 1.2) | >= +18.3 / +7.4 ps | +23.7 / +4.2 ps, hold missed | r14, sign-off `goals` |
+| Insertion delay, `clk` / `clk_axi` | <= 350 / 420 ps | 252.5 / 235.6 ps at SS | r14, `make clocks` |
+| Skew, `clk` / `clk_axi` | <= 80 ps | 26.9 / 1.2 ps at SS | r14, `make clocks` |
+| Starting utilization | 52% | 50.6% at the held outline (waived, see below), 54.6% routed | r14, floorplan check, `make utilization` |
+| Die outline | at most 22,660 um2 (goal) | 171.61 x 132.03 um, 22,658 um2 | r14, sign-off `goals` |
+| SLVT share of logic cells | <= 32% | 12.4% | r14, `make vt_mix` |
+| Static IR drop per rail | <= 2.5% | 3.78% VDD, 3.38% VSS | r14, sign-off `ir` (missed; see below) |
+| Power straps, M6 / M7 tracks | <= 25% | 21.0% / 23.8% | r14, `make straps` |
+| Geometry above M7 | none | none | r14, `make straps`, `make views` |
+| Latency, intake to dispatch | <= 9 cycles | 9 | r14, bench `latency` |
+| Throughput, valid quads per lane per cycle | >= 1.0 | 1.000 | r14, bench `workload` |
+| Placed instances | about 50,000 (estimate) | 54,863 cells, 4,445 taps, 12 macros | r14 |
+| Global-route overflow | 0 | 0 | r14 |
+| DRC and router checks | no marker beyond a stock block's | 0 | r14, sign-off `drc`, `routing` |
+| Scan shift through every chain | all 8 chains | 8 of 8 pass | r14, `make scan-shift` |
+| No unknown control output after reset | none | none | r14, `make reset-xcheck` |
+| Liberty models against the block | within 1% or 0.5 ps | largest 0.67 ps of 5.38 allowed | r14, `make views` |
 
 The drop is analysed with one feed point on each M7 strap under a pad of
 the chip's bump field (VDD and VSS pads each every 50 um, 16 um wide), at
 the phase that the flow fixes before the grid (doc/plan.rst, Power grid).
-The plan's revised budget allows 35% of the M6 and M7 tracks for straps;
-the specification holds 25%, and the release grid keeps to it, since the
-same grid at up to 35% read 4.55% and 3.97% (run r10, trial E).
+The specification holds the straps to 25% of the M6 and M7 tracks, and that
+limit is not relaxed; the grid keeps to it. Run r10 drew the same grid at up
+to 35% of the tracks as a trial only (trial E, beyond the limit: 4.55% and
+3.97%), to learn how much the share limits the drop.
 
 ## What is closed and what is open
 
-RTL freeze: the RTL (rtl/) is frozen again at commit 7553c22, the two-lane
-RTL that the sizing rule chose; the earlier freeze at 9d7c3a7 (four lanes)
-is superseded. A later change to it is made as an ECO on the frozen
-design's database.
+RTL freeze: the RTL (rtl/) is frozen at commit 62de1b0, the RTL of version
+1.2 with its clock gates; the freezes at 7553c22 (version 1.1) and 9d7c3a7
+(four lanes) are superseded. Mutants, coverage and the equivalence of the
+flow's netlist ran again on it in run r14.
 
 Closed: the specification and its review tables, the reference model and
-the testbench at any lane count (coverage 100% of lines and 99.3% of
-branches, mutants 30 of 30 and 17 of 20 in control logic; the three
-survivors are argued to leave every output unchanged and gave the same
-port activity as the design in random runs, but no formal proof was run,
-doc/test_plan.rst, Mutants), the Murphi models,
-the lane count from trial synthesis (doc/plan.rst, Sizing), the constraints
-for both modes, the seven-layer technology derivation and its test, hold
-in both modes (repair behind the tree in both modes, and a scripted hold
-ECO on the routed database), and a routed GDS from `make gds` on which
-every sign-off check but `ir` passes. The hand-off views (`make views`)
-are built from that layout and checked, the Liberty models against the
-block's own timing.
+the testbench (locked for version 1.2), coverage 100% of lines and 99.3% of
+branches, the Murphi models, the lane count from trial synthesis
+(doc/plan.rst, Sizing), the constraints for both modes, the seven-layer
+technology derivation and its test, setup and hold in both modes at every
+corner, and a routed GDS from `make gds` on which every sign-off check but
+`ir` and the hold goal passes. The power of version 1.2: a breakdown of
+version 1.1 and a budget by measure (doc/plan.rst, Power), clock gates for
+the register groups that load while their value cannot change (synthesis
+for sets of 8 to 16 bits; the RTL's clock-gate wrapper for groups of flags
+and counter bits with a reset), each measure judged at the clock-tree stage
+by `make stage-power` (run r13), and the logic power down from 20.42 to
+14.56 mW. The hand-off views (`make views`) are built from that layout and
+checked, the Liberty models against the block's own timing.
 
 Open (see `signoff/pending` and `runs/`):
 
-* Static IR drop is 4.70% (VDD) and 4.51% (VSS) against 2.5%, after three
-  grid attempts for version 1.0 (r02 24.7%, r03 8.99%, r06 to r09 5.61%)
-  and three under the revised strap budget (run r10: 5.47%, 11.8%, 4.70%).
-  The macros now drop 10 mV at most. The misses are logic rows far from a
-  pad column of their net: the other net's rows in the channels between
-  the macros (20 to 33 mV) and VSS at the west edge (21 to 32 mV), whose
-  current the grid carries sideways on M6 only. `make ir-map` and
-  `make feed-currents` read the drop analysis; doc/plan.rst (Power grid)
-  gives the budget and what limits it.
+* Static IR drop is 3.78% (VDD) and 3.38% (VSS) against 2.5% (4.70% and
+  4.51% in version 1.1), after six grid attempts (r02 24.7%, r03 8.99%,
+  r06 to r09 5.61%; run r10: 5.47%, 11.8%, 4.70%) and the power recovery of
+  version 1.2. The macros drop 10 mV at most. The misses are logic rows far
+  from a pad column of their net: VDD in the channels of the macro rows on
+  a VSS column (21 to 26 mV) and VSS at the west edge (18 to 24 mV), whose
+  current the grid carries sideways on M6 only. `make ir-map`, `make
+  power-map` and `make feed-currents` read the analysis; doc/plan.rst
+  (Power grid) gives what limits it.
+* Hold is +4.2 ps, under version 1.2's goal of +7.4 ps (run r11's hold), on
+  `axi_aresetn` into `u_reset.axi_hold` and `u_reset.axi_reset` in scan
+  shift at FF. The port's functional setup and its shift-mode hold leave
+  these paths a window that this layout's clock arrivals narrow by about
+  4 ps against run r11; the hold ECO keeps their setup at the goal.
+  Taking the clk_axi branch one or two buffers up the tree narrowed it
+  further (run r13). No slack is negative.
+* Starting utilization is 50.6% at the floorplan, not the specification's
+  52%: version 1.2 holds the outline of version 1.1, which was sized at
+  52% with its larger netlist. The floorplan check prints this as a waiver
+  with its reason and still fails a start above 52%.
+* Seven mutants of run r14's draw survive (27 of 30 and 16 of 20 caught,
+  both above the limits). The bench is locked for this version, so none got
+  a better test. Three repeat the entry-validity class of version 1.1's
+  survivors, one holds a clock gate open (the same function by
+  construction), one keeps the reset from opening a flag group's gate (a
+  weakness), and two lie in logic that version 1.2 did not change
+  (doc/test_plan.rst, Mutants). None is shown to be equivalent; no formal
+  proof was run.
 * The hook that lengthens the macro straps into the bands
   (flow/pdn_macro_edges.tcl) left some rails of the bands with no stack at
-  denser strap settings than the release grid (run r10, a variant of trial
-  E), which the flow's supply check caught. The release grid passes that
-  check and sign-off's `grid`.
-* Three surviving control mutants (rtl/fmu_merge.sv, line 252) are argued
-  in doc/test_plan.rst to leave every output unchanged. Random runs with
-  and without the mutant gave the same port activity cycle by cycle, and no
-  formal proof was run. If the argument holds, no bench check can catch
-  them.
+  denser strap settings than the release grid (run r10), which the flow's
+  supply check caught. The release grid passes that check and sign-off's
+  `grid`.
+* Synthesis gated no register group with a synchronous reset in this
+  design, in any form of its enable (run r13); the RTL puts those groups
+  behind the clock-gate wrapper itself. The cause was not found.
 
 ## Use
 
@@ -126,7 +149,11 @@ and the project's own layout checks), `power_sources` (feed points from the
 bump plan), `model` (Murphi models, outside CI), `utilization`, `vt_mix`,
 `straps`, `clocks`, `readme-image`, `ir-map` (a map of the drop from the last
 whole sign-off run), `feed-currents` (the current of each pad and feed
-point in that run). Results go to `build/`, which you can
+point in that run), `power-breakdown` and `power-map` (that run's power by
+module, cell class, clock gate and register group, and its density on the
+drop map's grid), `stage-power` (the power of a layout stage, `STAGE=4_cts`
+by default, on the workload's activity from a run of that stage's
+netlist). Results go to `build/`, which you can
 make a link to a cache folder; every result is rebuilt from committed
 files. The flow runs at `NUM_CORES` threads (8 by default), and its
 results repeat exactly at a fixed count.
