@@ -161,3 +161,13 @@ and tap area.
      - 0 router, 0 deck markers beyond a stock block's
      - 8,674.0
      - ``r14_release_candidate.rst``
+   * - r15
+     - a5bbbd9
+     - GDS, whole sign-off, views, from a clean clone
+     - +23.7
+     - 0
+     - +4.2
+     - 0
+     - 0 router, 0 deck markers beyond a stock block's
+     - 8,674.0
+     - ``r15_release.rst``

@@ -10,13 +10,16 @@ at 880 MHz, with four scoreboard banks and eight pending-buffer macros.
 Inside, it merges in two lanes (`LANES` = 2): a four-quad group enters the
 lanes over two cycles, and the ports keep their full width.
 
-**Version 1.2** lowers the power of version 1.1 without changing its
-function, outline, macros or grid. Its figures come from run r14
-(`runs/r14_release_candidate.rst`), the layout of commit 950a50a; the RTL is
-that of commit 62de1b0. The release run of version 1.2, from a clean
-clone, is named below once it has run. Version 1.1 is commit edbcc72 (runs
-r11 and r12), version 1.0 commit 7543820 (runs r08 and r09); `git checkout`
-of either commit builds it.
+**Version 1.2** is commit a5bbbd9. It lowers the power of version 1.1
+without changing its function, outline, macros or grid. Its figures come
+from run r14 (`runs/r14_release_candidate.rst`), the layout of commit
+950a50a from the RTL of commit 62de1b0, and the release run r15 repeated
+them from a clean clone of a5bbbd9 (`runs/r15_release.rst`): `make
+signoff`, `make views` and `make test-views`, with the verdict SIGNOFF OPEN
+(26 passed; open: `ir` and the hold goal), the same layout, slack, power,
+drop and model comparison, and `record` 16 of 16. Version 1.1 is commit
+edbcc72 (runs r11 and r12), version 1.0 commit 7543820 (runs r08 and r09);
+`git checkout` of either commit builds it.
 
 ![Layout of the routed block: logic cells between twelve macros at the north and south edges](doc/images/fmu_layout.png)
 
@@ -30,8 +33,8 @@ cell density in global placement, so the logic gathers in the middle rows.
 checks. Two items stand in `signoff/pending`: `ir` (static IR drop, 3.78%
 on VDD and 3.38% on VSS against 2.5%) and the project's goal on hold
 (+4.2 ps against +7.4 ps; no slack is negative). Run r14 printed SIGNOFF
-FAIL, since the hold goal had no pending row yet; with the row, the verdict
-is SIGNOFF OPEN, not SIGNOFF PASS.
+FAIL, since the hold goal had no pending row yet; with the row, the release
+run r15 gave SIGNOFF OPEN, not SIGNOFF PASS.
 
 ## Targets and results
 
