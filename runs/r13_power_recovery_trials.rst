@@ -104,6 +104,16 @@ Trials
      - hold got worse (t32c: -0.6 ps fast, -0.1 ps shift; t34: -0.9 ps
        fast) with ``u_reset`` pins below 0, since the AXI inputs' hold is
        timed from the same clk_axi registers; taken back
+   * - t35, t36
+     - after run r14: t32b with the divider's gate one buffer up the tree
+       and behind a delay buffer of its own (BUFx2, SLVT in t35, RVT in
+       t36), to move the clk_axi registers about 10 ps earlier at SS
+     - not run
+     - not better: hold in the flow's timer -7.6 ps (t35) and +1.8 ps (t36)
+       at the fast corner in func, +4.6 and +8.7 ps in shift, with
+       ``u_reset.axi_reset`` and ``axi_hold`` kept under the ECO's margin
+       since setup was at its own; trials only, from a copy of the
+       project, not committed
 
 The channels' density caps (t31 against t32, the same netlist) moved the
 drop map's classes as follows (largest drop in a 10 um square, mV):
@@ -174,8 +184,11 @@ the sum on these paths was at least 25.7 ps (setup +18.3, hold above
 +7.4); in t32 it is about 22 ps, since the clk_axi registers come 18 ps
 later than in r11 and the flops 14 ps later. The route is short (an input
 buffer and the hold buffers beside the flops); the cause is the clock
-arrivals. Taking the clk_axi branch up the tree did not widen the window
-(t32c, t34). Capturing ``axi_aresetn`` on clk_axi would widen it, but it
+arrivals. Taking the clk_axi branch up the tree, by one or two buffers or
+by one buffer less a delay cell, did not widen the window (t32c, t34, t35,
+t36): the functional hold, timed from the same clk_axi registers, then
+binds, and the tree and repairs after the move change the other arrivals
+too. Capturing ``axi_aresetn`` on clk_axi would widen it, but it
 changes the reset's edges that the interface fixes, and the bench is
 locked; it was not tried.
 

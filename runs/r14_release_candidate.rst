@@ -123,9 +123,10 @@ SS, 537.93 ps against 538.60). ``make test-views`` found each bad input.
 Unchecked
 ---------
 
-* The shift-mode hold on ``axi_aresetn`` was not brought to the goal; a
-  clk_axi branch about 10 ps earlier at SS with the ECO's padding would
-  meet both goals by the window's arithmetic (run r13), but the tree's
-  buffer levels move it by 26 ps, and no finer step was built.
+* The shift-mode hold on ``axi_aresetn`` was not brought to the goal. An
+  earlier clk_axi branch with the ECO's padding looked enough by the
+  window's arithmetic, but the trials after this run (r13, t35 and t36: one
+  buffer up the tree behind a delay cell) made the functional hold bind
+  instead, so it is not a remedy.
 * The drop with more than one feed point a strap (``FEED_STEP``) was not
   analysed on this layout.
