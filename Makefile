@@ -365,6 +365,7 @@ signoff: $(RESULTS_DIR)/6_final.gds $(POWER_SOURCES) $(MACRO_POWER_VIEWS)
 	@status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml || status=1; \
 	$(MAKE) --no-print-directory utilization straps clocks scan-shift reset-xcheck || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # Continuous integration: the flow through global placement, its checks, equivalence and early sign-off
@@ -491,7 +492,8 @@ OWN_CHECK_DIR = $(PROJECT_DIR)/build/own
 SCAN_NETLIST ?= $(RESULTS_DIR)/6_final.v
 SIM_ENV = SIM_CMD="$(SIM_CMD)" SIM_CELL_OPTIONS="$(SIM_CELL_OPTIONS)" SIM_TOP_OPTION="$(SIM_TOP_OPTION)" \
 	MACRO_MODELS="$(wildcard $(PROJECT_DIR)/rtl/macros/*.sv)"
-SCAN_SHIFT_ENV = $(SIM_ENV) NETLIST=$(SCAN_NETLIST) STITCH_LOG=$(LOG_DIR)/3_3_place_gp.log \
+SCAN_STITCH_LOG ?= $(LOG_DIR)/3_3_place_gp.log
+SCAN_SHIFT_ENV = $(SIM_ENV) NETLIST=$(SCAN_NETLIST) STITCH_LOG=$(SCAN_STITCH_LOG) \
 	CELL_MODEL_DIR=$(PLATFORM_DIR)/verilog/stdcell
 RESET_XCHECK_ENV = $(SIM_ENV) RTL_FILES="$(RTL_FILES)" \
 	CLOCK_GATE_MODEL=$(firstword $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_*.v) missing-clock-gate-model)
@@ -521,3 +523,6 @@ test-own-checks:
 	grep -q "^Reset X check: after edge .* disp_valid" $(OWN_CHECK_DIR)/reset_xcheck_case.log \
 	  || { echo "Bad input reset_skid_valid.sed failed for another reason"; exit 1; }; \
 	echo "Bad input reset_skid_valid.sed found"
+
+# Version 1.3, delivered as an ECO of version 1.2
+include $(PROJECT_DIR)/eco/eco.mk

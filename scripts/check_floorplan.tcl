@@ -47,6 +47,12 @@ foreach lef $::env(LEF_FILES) {
 read_def $::env(PLACED_DEF)
 set db [ord::get_db]
 set block [ord::get_db_block]
+
+# Apply a bad input to the design in memory, for the check's own test
+if { [info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne "" } {
+  source $::env(CHECK_CASE)
+  puts "Checking with the case [file tail $::env(CHECK_CASE)] applied"
+}
 set tech [$db getTech]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -314,10 +320,18 @@ set text [format "supply straps take %d of %d %s tracks (%.1f%%)" $blocked $trac
 if { $share <= $strap_share_limit && $blocked > 0 } { pass $text } else { fail "$text, limit ${strap_share_limit}% and more than none" }
 
 # Scan chains from scan_in[i] to scan_out[i], through buffers and inverters, covering every flop
+# Spare flops hold a constant and stay out of the chains, so they are exempt by name
 set flops [dict create]
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [$master isBlock] } {
+    continue
+  }
+  if { [string match "spare_*" [$inst getName]] } {
+    if { [$inst findITerm CLK] != "NULL" } {
+      incr spares
+    }
     continue
   }
   if { [$inst findITerm SI] != "NULL" } {
@@ -427,7 +441,7 @@ if { $left > 0 } {
 } elseif { $chained != [dict size $flops] || $chained == 0 } {
   fail "the complete chains hold $chained of [dict size $flops] scan flops"
 } else {
-  pass "$chain_count chains cover all $chained scan flops"
+  pass "$chain_count chains cover all $chained scan flops ($spares spare flops exempt)"
 }
 
 if { $failures > 0 } {

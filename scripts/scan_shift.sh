@@ -76,8 +76,9 @@ for entry in "${lengths[@]}"; do
     total=$((total + count))
     echo "Scan shift: chain $chain has $count flops in the stitch report"
 done
-flops=$(grep -cE '^\s*SDFH[^ ]*_ASAP7_75t_' "$netlist")
-echo "Scan shift: $flops scan flops in the netlist, $total on chains"
+flops=$(grep -E '^\s*SDFH[^ ]*_ASAP7_75t_' "$netlist" | grep -cv 'spare_')
+spares=$(grep -E '^\s*SDFH[^ ]*_ASAP7_75t_' "$netlist" | grep -c 'spare_')
+echo "Scan shift: $flops scan flops in the netlist, $total on chains, $spares spare flops exempt by name"
 [ "$flops" -eq "$total" ] || fail "the stitch report does not match the netlist ($total against $flops flops)"
 
 # Simulate
