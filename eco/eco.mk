@@ -44,7 +44,10 @@ eco-layout: eco-start eco-synth
 eco: eco-layout
 
 # Own checks on the layout of the ECO, in a folder of their own
-ECO_CHECKS = $(MAKE) --no-print-directory WORK_HOME=$(ECO_WORK) RTL_FILES="$(ECO_RTL_FILES)" \
+# The ECO's final DEF is taken as it stands (-o), so that no stage of the flow runs in the ECO's folder.
+# The constraint check reads how the flow of version 1.2 first read the SDC, which the ECO keeps.
+ECO_CHECKS = $(MAKE) --no-print-directory -o $(ECO_RESULTS)/6_final.def WORK_HOME=$(ECO_WORK) RTL_FILES="$(ECO_RTL_FILES)" \
+	LOG_DIR=$(LOG_DIR) \
 	OWN_CHECK_DIR=$(ECO_DIR)/own SCAN_STITCH_LOG=$(ECO_WORK)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/6_0_flush_eco.log
 
 .PHONY: eco-checks eco-chains eco-signoff

@@ -337,25 +337,36 @@ foreach {flop pattern} [list $request_flop {clknet_leaf_*__11699_} $waiting_flop
 
 # Report the chains as stitching does, for the scan shift check of this layout
 proc next_scan_flop { net } {
+  set sinks {}
   set nets [list $net]
+  set seen {}
   while { [llength $nets] > 0 } {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
+    if { [lsearch -exact $seen $net] >= 0 } {
+      continue
+    }
+    lappend seen $net
     foreach iterm [$net getITerms] {
       if { ![$iterm isInputSignal] } {
         continue
       }
       set inst [$iterm getInst]
       if { [[$iterm getMTerm] getName] eq "SI" } {
-        return $inst
+        lappend sinks $inst
+        continue
       }
-      set output [lindex [lmap other [$inst getITerms] { expr { [$other isOutputSignal] ? $other : [continue] } }] 0]
-      if { $output ne "" && [$output getNet] ne "NULL" && [llength [$inst getITerms]] <= 4 } {
-        lappend nets [$output getNet]
+      set inputs [llength [lmap other [$inst getITerms] { expr { [$other isInputSignal] ? $other : [continue] } }]]
+      set outputs [lmap other [$inst getITerms] { expr { [$other isOutputSignal] ? $other : [continue] } }]
+      if { $inputs == 1 && [llength $outputs] == 1 && [[lindex $outputs 0] getNet] ne "NULL" } {
+        lappend nets [[lindex $outputs 0] getNet]
       }
     }
   }
-  return ""
+  if { [llength $sinks] > 1 } {
+    error "Flush ECO: a scan chain forks at [[lindex $seen 0] getName]"
+  }
+  return [lindex $sinks 0]
 }
 for { set chain 0 } { [$block findBTerm "scan_in\[$chain\]"] ne "NULL" } { incr chain } {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
