@@ -189,48 +189,96 @@ its write.
 Mutants
 -------
 
-Version 1.2 (run r14, RTL of commit 62de1b0) changed the RTL, so sign-off
-drew its mutants anew: 27 of 30 caught over all modules (90%, 3 more proved
-equivalent by sign-off) and 16 of 20 in control logic (80%, 2 more proved
-equivalent), both above the limits (85% and 70%). Seven survive. The bench
-is locked for this version, so none got a better test; each is listed here
-with what was reasoned about it, and none is shown to be equivalent:
+Version 1.2 (RTL of commit 62de1b0) changed the RTL, so sign-off drew its
+mutants anew. The draw depends only on the RTL text, so it is the same in
+every run of this version. Four cases were then added to the bench for the
+seven survivors of run r14, and four of the seven are now caught:
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 40 50
+   :widths: 40 30 30
+
+   * - Sign-off mutants
+     - Bench of run r14
+     - Bench with the new cases
+   * - Caught over all modules (limit 26 of 30)
+     - 27 of 30
+     - 28 of 30
+   * - Caught in control logic (limit 14 of 20)
+     - 16 of 20
+     - 19 of 20
+   * - Proved equivalent by sign-off, all and control
+     - 3 and 2
+     - 3 and 2
+
+The sign-off command allows a bench twelve runs and this bench has twelve,
+so the new cases extend existing runs. Together they add about 13,000 core
+cycles, and the twelve runs still take about 1.5 s in Verilator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 33 55
 
    * - Mutant
      - Change
-     - What was reasoned
-   * - 22, 32 (all)
-     - an entry validity bit read as 1 (entry 322), or set to 1 whenever its
-       group loads (entry 101)
-     - the class of the three survivors of version 1.1 below: a merge needs
-       an open owner slot allocated at the quad's position, so a stale
-       validity bit should change no output
-   * - 105 (control)
-     - the tile end of tile slot 1 no longer opens the validity groups of
-       that tile
-     - the same class: the clear at the tile end is the one that the three
-       survivors of version 1.1 held off
-   * - 26 (all)
-     - the clock-gate enable of validity group 25 stuck at 1
-     - a gate that is always open loads, in every cycle that the enable
-       leaves out, the values that the group holds, so the function is the
-       same by construction; only the power differs
+     - Case and result
    * - 90 (control)
-     - the reset no longer opens the gate of slot flag group 5
-     - a weakness: the reset then clears that group only once a close or an
-       allocation opens its gate. The flags start from their power-up
-       values; a random power-up open flag with no close in sight could
-       hold a slot open. The bench's runs from random power-up values did
-       not show it
+     - The reset no longer opens the clock gate of the slot flags of slots
+       80 to 95.
+     - Caught by ``reset``. At the end of the run one slot is opened in every
+       block of 16 slot numbers (slot 16b + 15 - b in block b, so that the
+       226 slots in the ring stay below the pressure level), ``rst_n`` is
+       applied alone for 4 cycles, and every slot number is then taken alone
+       after the record before it has left. A slot that the reset left open
+       is closed by the first quad after the reset, and its closed flag sends
+       a record that holds no quad as soon as the ring head reaches it. The
+       same walk also runs right after the random power-up. It does not show
+       this mutant there, because a random close flag opens the gate by
+       itself.
    * - 102, 109 (control)
-     - the upper half of the owner slot decode (slot bits 7 to 4 against
-       ``n``) stuck at 0; an owner's close no longer marks its slot
-     - logic that version 1.2 did not change, drawn for the first time; not
-       analysed. They are bench weaknesses until a test catches them
+     - Slot 134 is missing from one lane's owner slot decode. An owner's
+       close no longer closes one slot.
+     - Caught by ``wrap``. Four laps open three slots behind a full quad,
+       close them in the next group by merges or by splits, and require
+       their records within 16 cycles of that group's handshake. The laps
+       close every slot number from both internal lanes. Before, the next
+       primitive closed the slot left open a few cycles later, and the bench
+       compared the records but not when they left.
+   * - 26 (all)
+     - The clock-gate enable of entry validity group 25 (tile slot 1, row
+       9) is stuck at 1.
+     - Caught by ``overdraw``. The earlier argument that an open gate only
+       reloads the values that the group holds was wrong. The next value of
+       a group includes the tile-end clear and the allocations of the run at
+       the merge stage, also while that run is held. A held run that merges
+       ahead of a tile end of its own tile slot then finds its entry cleared
+       and splits. The run keeps the ring two slots short of full with
+       dispatch stopped, holds such a run in every row of both tile slots,
+       lets one beat out and requires the merge.
+   * - 22, 32 (all), 105 (control)
+     - Entry 322 is taken as valid when its validity group loads. Entry 101
+       is set whenever its group loads. The tile end of tile slot 1 no longer
+       loads the validity groups of that tile slot.
+     - Survive. Each leaves an entry valid that should be invalid, and no
+       test can show a stale validity bit, for the reason below.
+
+A quad reads its entry's validity only together with the owner slot: it
+merges into the owner, splits from it or closes it only when the owner slot
+is open and was allocated at the quad's own position. Such a slot was
+allocated at that position after the last reset, and that allocation wrote
+the entry and set it valid. An allocation that lies before a tile end in its
+own run closes its slot at once and sets nothing. Every later clear of the
+entry comes from a tile end of its tile slot or from ``rst_n``, and closes
+the slot in the same cycle, and a later allocation at the position makes
+another slot the owner. So whenever the owner is open at the quad's
+position, the entry is valid in the design as written, and a validity bit
+forced to 1 changes no decision.
+
+This is an argument, not a proof, and the three mutants stay listed as
+survivors. Sign-off's own proof did not show them equivalent, and no
+equivalence check of the mutated RTL was run. The argument rests on what the
+scoreboard macros hold, while the equivalence checker compares macros at
+their pins.
 
 Version 1.1
 ~~~~~~~~~~~

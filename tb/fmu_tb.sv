@@ -39,6 +39,15 @@ module fmu_tb;
   // Core cycles that the other reset is held past one at its minimum at power-up
   localparam int POWER_UP_HOLD = 20;
 
+  // Core cycles from the handshake of a group that closes up to six slots to
+  // the dispatch of the last of them: the 9 cycles of an empty ring, a second
+  // run and two more beats, with margin
+  localparam int CLOSE_WAIT = 16;
+
+  // Core cycles to watch for a record without a quad after the ring walk's
+  // record, which would leave with the next read of the ring head
+  localparam int WALK_TRAIL = 4;
+
   // Internal quad lanes, which set the throughput figure and the timing rules
   localparam int LANES = fmu_pkg::LANES;
 
@@ -2531,6 +2540,71 @@ module fmu_tb;
       $display("[%0d] stale laps: %0d slot numbers met their stale entries, %0d allocations", cycle, RING_SLOTS, model.slots.size());
     endtask
 
+    // Close three slots behind a full quad by merges or splits, and expect
+    // their records before any other rule could close them. The full quad of
+    // each group falls on the lap's slot residue, and the quad that closes the
+    // slot k places after it runs in port lane k or k - 1 by the lap's parity.
+    // With two internal lanes the four laps so close every slot number from
+    // both of them.
+    task close_laps(inout bit [23:0] prim);
+      int residues[4] = '{0, 1, 2, 3};
+      int parities[4] = '{0, 0, 1, 1};
+      bit [60:0] key;
+      int position[GROUP_LANES];
+      int lane;
+      int first;
+      int waited;
+      bit merge;
+      for (int lap = 0; lap < 4; lap++) begin
+        align_ring(residues[lap], prim);
+        for (int step = 0; step < RING_SLOTS / GROUP_LANES; step++) begin
+          key = rand_key();
+          merge = (step + lap) % 2 == 0;
+          first = model.slots.size();
+
+          // Open three slots behind a full quad
+          clear_stage();
+          for (int l = 0; l < GROUP_LANES; l++) begin
+            position[l] = random_position(l);
+            stage[l] = make_quad(1'b0, position[l] % 16, position[l] / 16, l == 0 ? 16'hFFFF : 16'h0F0F,
+                                 24'h200000, 24'h200000, prim, key);
+          end
+          push_group(0);
+
+          // Close them from the lanes of this lap
+          clear_stage();
+          for (int k = 1; k < GROUP_LANES; k++) begin
+            lane = parities[lap] == 0 ? k : k - 1;
+            stage[lane] = make_quad(1'b0, position[k] % 16, position[k] / 16, merge ? 16'hF0F0 : 16'hFFFF,
+                                    24'h200000, 24'h200000, prim + 24'd1, key);
+            expect_merged[record_key(prim, 1'b0, position[k] % 16, position[k] / 16)] = merge;
+          end
+
+          // Keep the ring residue with a fourth allocation beside the splits
+          if (!merge) begin
+            lane = parities[lap] == 0 ? 0 : GROUP_LANES - 1;
+            stage[lane] = make_quad(1'b0, position[0] % 16, position[0] / 16, 16'hFFFF,
+                                    24'h200000, 24'h200000, prim + 24'd1, key);
+          end
+          push_group(0);
+          wait_intake_done();
+
+          // Expect every record at once
+          waited = 0;
+          while (!model_idle() && waited < CLOSE_WAIT) begin
+            @(posedge clk);
+            waited++;
+          end
+          if (!model_idle())
+            fail($sformatf("close laps: slots %0d to %0d not all dispatched %0d cycles after the %s that close them",
+                           (first + 1) % RING_SLOTS, (first + 3) % RING_SLOTS, CLOSE_WAIT, merge ? "merges" : "splits"));
+          prim = prim + 24'd2;
+        end
+        $display("[%0d] close laps: residue %0d, parity %0d done, %0d allocations", cycle, residues[lap], parities[lap],
+                 model.slots.size());
+      end
+    endtask
+
     // Runs
 
     // Sustained strips in stamps, dispatch always ready
@@ -2994,7 +3068,88 @@ module fmu_tb;
       wrap_laps(prim);
       mixed_laps(prim);
       stale_laps(prim);
+      close_laps(prim);
       finish_test();
+    endtask
+
+    // Fill the ring with full quads while dispatch is stopped, until it holds
+    // exactly target slots
+    task fill_ring(int target);
+      int occupancy;
+      bit intake_held;
+      bit merge_waiting;
+      wait_cycles(20);
+      read_status(occupancy, intake_held, merge_waiting);
+      for (int attempt = 0; attempt < 8 && occupancy < target; attempt++) begin
+        fill_to(filler_count + target - occupancy);
+        wait_cycles(12);
+        read_status(occupancy, intake_held, merge_waiting);
+      end
+      if (occupancy != target)
+        fail($sformatf("ring holds %0d slots, could not set up %0d", occupancy, target));
+    endtask
+
+    // Hold a run at the merge stage, with a merge ahead of a tile end of its
+    // own tile slot, at a position in every row of both tile slots. The ring
+    // is kept two slots short of full with dispatch stopped, so that the owner
+    // takes one and the run of two quads cannot fit. Dispatch then takes one
+    // beat, the run passes and must merge.
+    task held_tile_ends(inout bit [23:0] prim);
+      bit [60:0] key;
+      bit tile;
+      int qx;
+      int qy;
+      int occupancy;
+      bit intake_held;
+      bit merge_waiting;
+      int rows;
+      disp_percent = 0;
+      filler_start(prim, 1'b0, rand_key());
+      rows = 0;
+      for (int row = 0; row < POSITIONS / 16; row++) begin
+        fill_ring(RING_SLOTS - 2);
+        tile = row / 16;
+        qy = row % 16;
+        qx = rand_range(0, 15);
+        prim = filler_prim + 24'd2;
+        key = rand_key();
+
+        // Open the owner, then hold the merge and the tile end behind it
+        clear_stage();
+        stage[0] = make_quad(tile, qx, qy, 16'h0F0F, 24'h200000, 24'h200000, prim, key);
+        push_group(0);
+        clear_stage();
+        stage[0] = make_quad(tile, qx, qy, 16'hF0F0, 24'h200000, 24'h200000, prim + 24'd1, key);
+        stage[1] = make_quad(tile, qx ^ 1, qy, 16'hFFFF, 24'h200000, 24'h200000, prim + 24'd1, key);
+        stage[1].tile_end = 1;
+        push_group(0);
+        expect_merged[record_key(prim, tile, qx, qy)] = 1;
+        wait_intake_done();
+        wait_cycles(8);
+        read_status(occupancy, intake_held, merge_waiting);
+        if (!merge_waiting || occupancy != RING_SLOTS - 1)
+          fail($sformatf("held tile end in row %0d of tile slot %0d: STATUS occupancy %0d merge waiting %0d",
+                         qy, tile, occupancy, merge_waiting));
+
+        // Let one beat out. The run then takes one slot, for the quad of the tile end.
+        disp_percent = 100;
+        @(posedge clk);
+        disp_percent = 0;
+        wait_cycles(12);
+        read_status(occupancy, intake_held, merge_waiting);
+        if (merge_waiting || occupancy != RING_SLOTS - LANES) begin
+          fail($sformatf("held tile end in row %0d of tile slot %0d: STATUS occupancy %0d merge waiting %0d after one beat, expected %0d slots",
+                         qy, tile, occupancy, merge_waiting, RING_SLOTS - LANES));
+          break;
+        end
+        filler_start(prim + 24'd2, !tile, rand_key());
+        rows++;
+      end
+      $display("[%0d] held tile ends: a merge ahead of a tile end held in %0d of %0d rows", cycle, rows, POSITIONS / 16);
+      disp_percent = 100;
+      wait_intake_done();
+      wait_model_idle();
+      prim = filler_prim + 24'd2;
     endtask
 
     // A full tile over an open head slot, idle time-out off
@@ -3096,6 +3251,10 @@ module fmu_tb;
         wait_model_idle();
         $display("[%0d] overdraw pass %0d done: %0d records", cycle, pass, total_records);
       end
+
+      // Hold runs that end a tile behind a merge
+      prim = prim + 24'd8;
+      held_tile_ends(prim);
       finish_test();
     endtask
 
@@ -3923,11 +4082,119 @@ module fmu_tb;
                        quads_in, low, snap_nonempty_quads));
     endtask
 
+    // Take every slot number alone, each after the record before it has left.
+    // A slot flag that a reset left set sends a record without a quad right
+    // behind the one taken.
+    task walk_ring(inout bit [23:0] prim);
+      int position;
+      int slot;
+      int waited;
+      for (int step = 0; step < RING_SLOTS; step++) begin
+        slot = model.slots.size() % RING_SLOTS;
+        clear_stage();
+        position = random_position(step % GROUP_LANES);
+        stage[step % GROUP_LANES] = make_quad(1'b0, position % 16, position / 16, 16'hFFFF,
+                                              24'h200000, 24'h200000, prim, rand_key());
+        prim = prim + 24'd1;
+        push_group(0);
+        wait_intake_done();
+        waited = 0;
+        while ((lane_q.size() > 0 || attached < model.slots.size()) && waited < CLOSE_WAIT) begin
+          @(posedge clk);
+          waited++;
+        end
+        wait_cycles(WALK_TRAIL);
+        if (attached < model.slots.size() || obs_q.size() > 0) begin
+          fail($sformatf("ring walk: slot %0d taken alone, its record %0s and %0d records without a quad dispatched",
+                         slot, attached < model.slots.size() ? "missing" : "seen", obs_q.size()));
+          return;
+        end
+      end
+      $display("[%0d] ring walk: %0d slot numbers taken alone, no record without a quad", cycle, RING_SLOTS);
+    endtask
+
+    // Spread quads of one primitive over distinct positions of one bank
+    int spread_count[4];
+
+    function quad_t spread_quad(int bank, bit [23:0] prim, bit [60:0] key, bit [15:0] coverage);
+      int n;
+      n = spread_count[bank];
+      spread_count[bank]++;
+      return make_quad((n / 64) % 2 == 1, 2 * (n % 8) + bank % 2, 2 * ((n / 8) % 8) + bank / 2, coverage,
+                       24'h200000, 24'h200000, prim, key);
+    endfunction
+
+    task push_spread(int count, bit [23:0] prim, bit [60:0] key);
+      while (count > 0) begin
+        clear_stage();
+        for (int lane = 0; lane < GROUP_LANES && lane < count; lane++)
+          stage[lane] = spread_quad(lane, prim, key, 16'hFFFF);
+        count -= GROUP_LANES;
+        push_group(0);
+        if (intake_q.size() > 16)
+          wait_intake_done();
+      end
+    endtask
+
+    // Open one slot in every block of 16 slot numbers, slot 16 * b + 15 - b in
+    // block b, so that the ring holds them all below the pressure level. Then
+    // reset the core with all of them open and walk the ring.
+    task reset_open_slots(inout bit [23:0] prim);
+      bit [60:0] key;
+      int tail;
+      int target;
+      int first_target;
+      int last_target;
+      int occupancy;
+      bit intake_held;
+      bit merge_waiting;
+      wait_model_idle();
+      first_target = 15;
+      last_target = RING_SLOTS - 16;
+
+      // Move the tail to the slot before the first open one
+      key = rand_key();
+      tail = model.slots.size() % RING_SLOTS;
+      for (int b = 0; b < 4; b++)
+        spread_count[b] = 0;
+      push_spread((first_target - 1 - tail + RING_SLOTS) % RING_SLOTS, prim, key);
+      tail = first_target - 1;
+
+      // Open a slot in every block behind a full quad
+      prim = prim + 24'd1;
+      key = rand_key();
+      for (int b = 0; b < 4; b++)
+        spread_count[b] = 0;
+      for (int block = 0; block < RING_SLOTS / 16; block++) begin
+        target = 16 * block + 15 - block;
+        push_spread(target - 1 - tail, prim, key);
+        clear_stage();
+        stage[0] = spread_quad(0, prim, key, 16'hFFFF);
+        stage[1] = spread_quad(1, prim, key, 16'h0F0F);
+        push_group(0);
+        tail = target + 1;
+      end
+      // Reset well within the idle time-out of the run (512 cycles), which
+      // would otherwise close the slots before the reset does
+      wait_intake_done();
+      wait_cycles(12);
+      read_status(occupancy, intake_held, merge_waiting);
+      if (occupancy != last_target - first_target + 1)
+        fail($sformatf("reset with open slots: ring holds %0d slots, could not set up %0d", occupancy, last_target - first_target + 1));
+      $display("[%0d] reset: rst_n alone with slots %0d to %0d in the ring, one open in every 16", cycle, first_target, last_target);
+
+      // Reset with the slots open, then take every slot number alone
+      pulse_reset(1, 4, 0, 0, 0);
+      prim = prim + 24'd2;
+      walk_ring(prim);
+    endtask
+
     task test_reset();
       int read_id;
       int write_id;
       bit [31:0] data;
       bit [1:0] resp;
+      bit [23:0] prim;
       expect_merges = 1;
       exact_bank_stalls = 0;
       ring_stall_rule = 0;
@@ -3937,6 +4204,13 @@ module fmu_tb;
       gen_tile_end_percent = 2;
       gen_invalid_percent = 15;
       gen_start(24'h0A0000);
+
+      // Walk the ring from the power-up state
+      disp_percent = 100;
+      prim = 24'h090000;
+      walk_ring(prim);
+      disp_percent = 80;
+
       axi_write(REG_DEPTH_TOL, 32'h1357);
       axi_write(REG_IDLE_TIMEOUT, 32'h0200);
       fork
@@ -4077,6 +4351,11 @@ module fmu_tb;
       traffic_on = 0;
       wait_intake_done();
       disp_percent = 100;
+
+      // Reset the core with open slots all over the ring
+      drain();
+      prim = gen_prim + 24'd16;
+      reset_open_slots(prim);
       finish_test();
     endtask
 
