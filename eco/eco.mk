@@ -65,5 +65,24 @@ eco-checks:
 eco-signoff: eco-layout
 	@status=0; \
 	signoff run signoff/$(DESIGN_NAME)_eco.toml || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory eco-checks eco-test-checks || status=1; \
 	exit $$status
+
+# Each own check of the ECO on a bad input, which it must fail
+ECO_TEST_DIR = $(ECO_DIR)/tests
+
+.PHONY: eco-test-checks
+eco-test-checks:
+	@mkdir -p $(ECO_TEST_DIR)
+	@sed -e '0,/^    - u_/s/ PLACED ( \([0-9]*\) / PLACED ( 1\1 /' $(RESULTS_DIR)/6_final.def > $(ECO_TEST_DIR)/6_final_changed.def
+	@if $(PROJECT_DIR)/scripts/check_start.sh $(ECO_TEST_DIR)/6_final_changed.def $(PROJECT_DIR)/eco/start_def.md5 \
+	  > $(ECO_TEST_DIR)/check_start.log 2>&1; then echo "Bad input 6_final_changed.def was not found"; exit 1; fi; \
+	grep -q "^Start check: FAIL, .* has checksum" $(ECO_TEST_DIR)/check_start.log \
+	  || { cat $(ECO_TEST_DIR)/check_start.log; echo "Bad input 6_final_changed.def failed for another reason"; exit 1; }; \
+	echo "Bad input 6_final_changed.def found"
+	@if CHECK_CASE=$(PROJECT_DIR)/tests/cases/flush_flop_unchained.tcl $(MAKE) --no-print-directory eco-chains \
+	  > $(ECO_TEST_DIR)/eco_chains_case.log 2>&1; then echo "Bad input flush_flop_unchained.tcl was not found"; exit 1; fi; \
+	grep "^FAIL" $(ECO_TEST_DIR)/eco_chains_case.log; \
+	grep -q "^FAIL: 1 of 10934 scan flops are in no chain" $(ECO_TEST_DIR)/eco_chains_case.log \
+	  || { echo "Bad input flush_flop_unchained.tcl failed for another reason"; exit 1; }; \
+	echo "Bad input flush_flop_unchained.tcl found"

@@ -24,19 +24,30 @@ step() {
 
 # Check the sign-off verdict of a partial run
 signoff_partial() {
-    local out=$1
-    shift
-    signoff run signoff/fmu.toml "$@" --out "$out" | tee "$out.log"
+    local config=$1
+    local out=$2
+    shift 2
+    signoff run "$config" "$@" --out "$out" | tee "$out.log"
     local status=${PIPESTATUS[0]}
     [ "$status" -eq 0 ]
+}
+
+# Patch and synthesize the flush ECO's RTL, then hold its constraints to the limits
+eco_early() {
+    make --no-print-directory eco-synth || return 1
+    signoff run signoff/fmu_eco.toml --early build/eco/synth/fmu.v | tee build/ci/eco_early.log
+    [ "${PIPESTATUS[0]}" -eq 0 ]
 }
 
 mkdir -p build/ci
 
 step technology make --no-print-directory test-tech test-scripts
 step set-up make --no-print-directory platform macro-power-views
-step function signoff_partial build/ci/function --only lock,design,bench,coverage,mutants
+step function signoff_partial signoff/fmu.toml build/ci/function --only lock,design,bench,coverage,mutants
 step flow make --no-print-directory ci-flow
+step eco-source make --no-print-directory eco-source
+step eco-function signoff_partial signoff/fmu_eco.toml build/ci/eco_function --only lock,design,bench,coverage,mutants
+step eco-early eco_early
 
 if [ "$failed" -gt 0 ]; then
     echo "missed: ${missed[*]}"
