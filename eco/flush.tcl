@@ -435,6 +435,24 @@ for { set column 0 } { [$core xMin] + $column * $pitch + $pitch / 2 < [$core xMa
 }
 note "spare cells: $clusters clusters of [expr { [llength $spare_mix] / 2 }] cells and a tie cell"
 
+# Repair the hold of axi_aresetn into u_reset.axi_hold in scan shift
+# The port's budget counts from the clock's mean arrival, which the two new sinks and their rerouted
+# leaf nets move: the window of this path (its setup is timed from clk_axi) lost 0.3 ps at FF, under
+# the 4.2 ps of version 1.2. The hold buffer in front of the flop takes the LVT cell of the same
+# footprint, which is slower, while the setup of the path keeps about 20 ps.
+set hold_flop [instance {u_reset.axi_hold$_SDFF_PP1_}]
+set hold_buffer ""
+foreach iterm [[[$hold_flop findITerm D] getNet] getITerms] {
+  if { [$iterm isOutputSignal] } {
+    set hold_buffer [$iterm getInst]
+  }
+}
+if { $hold_buffer eq "" || [[$hold_buffer getMaster] getName] ne "BUFx2_ASAP7_75t_SL" } {
+  error "Flush ECO: expected a BUFx2_ASAP7_75t_SL hold buffer on u_reset.axi_hold/D"
+}
+$hold_buffer swapMaster [$db findMaster BUFx2_ASAP7_75t_L]
+note "hold: [$hold_buffer getName] on u_reset.axi_hold/D swapped to BUFx2_ASAP7_75t_L"
+
 # Join the supply pins of the new cells
 global_connect
 
