@@ -330,15 +330,68 @@ slot closes, in stream order with the merges:
   are free, or while the run at the merge stage has more valid lanes than
   there are free slots;
 * when the merge stage has seen no valid quad for ``IDLE_TIMEOUT``
-  consecutive cycles (all open slots close; 0 disables the time-out).
+  consecutive cycles (all open slots close; 0 disables the time-out);
+* when a flush acts (section Flush). Every open slot closes, and so does
+  every slot that the run passing the merge stage in that cycle allocates,
+  after that run's merges.
 
-The first three rules follow from the data alone. The ring rules and the
-time-out depend on timing. The rule for an empty ring gives the latency
-bound: a quad that arrives with no older slot in the ring is dispatched
-9 cycles after its intake handshake when dispatch is ready.
+The first three rules follow from the data alone. The ring rules, the
+time-out and the flush depend on timing. The rule for an empty ring gives
+the latency bound: a quad that arrives with no older slot in the ring is
+dispatched 9 cycles after its intake handshake when dispatch is ready.
 
 A tile end also clears every scoreboard entry of that tile slot, so quads
 after it in stream order never merge into quads before it.
+
+Flush
+-----
+
+A flush closes every open slot, so that the records of a render pass leave
+without waiting for ``IDLE_TIMEOUT`` or a tile end. You request one by
+writing ``CTRL`` with bit 1 set and ``wstrb[0]`` high. The same write sets
+``merge_enable`` from bit 0 as any ``CTRL`` write does. Write bit 0 with
+the value that you want (``0x3`` keeps merging on). A write with
+``wstrb[0]`` low, a write to another register and a write that gets
+``SLVERR`` do not flush.
+
+Let W be the core cycle that ends on the ``clk_axi`` edge that takes the
+write. The block takes the request in cycle W+1, and the flush acts in
+cycle W+2 or, if the run at the merge stage waits in that cycle (section
+Ordering and flow control), in the first later cycle in which that stage
+passes its run. It acts after the merges of the run that passes in that
+cycle, closes every open slot and every slot that this run allocates, and
+leaves every later run alone. A run that nothing holds reaches the merge
+stage 4 cycles after the intake handshake of its group, one more cycle for
+each run ahead of it in the group, and one more for each cycle that its
+group waits in the skid buffer. A group taken in cycle W-1 or later is
+therefore always after the flush.
+
+A flush only closes slots. It allocates nothing, dispatches nothing out of
+ring order, clears no scoreboard entry and counts nothing, and it changes
+neither the latency nor the throughput. A slot that closes in cycle t is
+dispatched in cycle t+5 when no record is ahead of it in the ring and
+``disp_ready`` is high.
+
+Each write that the slave takes gives one flush. Because the slave takes a
+write at most on every second ``clk_axi`` edge, two flush writes are at
+least 4 core cycles apart, and each one acts in its own cycle. Requests that wait
+through the same merge-stage stall act together, as one flush. A write
+taken while ``rst_n`` is low, before the reset reaches the logic, is
+dropped with everything else that the reset clears, and no flush acts
+after the reset because of it.
+
+End a render pass as follows:
+
+1. Wait until the rasterizer has handed over the last group of the pass.
+2. Read ``STATUS`` until bit 26 (``pipe_empty``) is high.
+3. Write ``CTRL`` with bit 1 set.
+
+Every record of the pass is then dispatched as fast as dispatch takes it,
+with no need to wait for ``IDLE_TIMEOUT`` or to send a tile end. Do not
+write the flush before bit 26 is high. A group that is still in the
+pipeline, for example one held by dispatch back-pressure, would open its
+slots after the flush, and with the time-out off they stay open until the
+next tile end or flush.
 
 Ordering and flow control
 -------------------------
@@ -391,7 +444,8 @@ they are.
      - ``CTRL``
      - RW
      - 0x1
-     - bit 0 ``merge_enable``. Other bits read zero.
+     - bit 0 ``merge_enable``. Bit 1 ``flush``, write one to request a
+       flush (section Flush), reads zero. Other bits read zero.
    * - 0x004
      - ``DEPTH_TOL``
      - RW
@@ -408,10 +462,15 @@ they are.
      -
      - bits 8:0 slots in the ring (allocated and not yet read for
        dispatch), bit 24 intake held, bit 25 merge stage waiting in this
-       cycle. Bit 24 is high when, in the cycle before, the group at the
-       route stage did not issue its last run. A full group of two runs
-       sets it for one cycle. The fields are those of the core cycle that
-       ends on the ``clk_axi`` edge that takes the read.
+       cycle, bit 26 ``pipe_empty``. Bit 24 is high when, in the cycle
+       before, the group at the route stage did not issue its last run. A
+       full group of two runs sets it for one cycle. Bit 26 is high when no
+       group is held in the intake buffer, no run is at the route, read or
+       merge stage and no flush waits. A lone group of n runs taken in cycle
+       c holds it low in cycles c+1 to c+3+n, and a flush written on the
+       edge of cycle W with nothing in the pipeline holds it low in cycle
+       W+2. The fields are those of the core cycle that ends on the
+       ``clk_axi`` edge that takes the read.
    * - 0x010
      - ``SNAPSHOT``
      - WO
@@ -514,6 +573,38 @@ Where requests meet
      - Both are taken in the same cycle; ``axi_awready`` and ``axi_wready``
        are high together only when both valids are high and no write
        response is waiting.
+   * - A flush and a run that passes the merge stage in the cycle in which
+       it acts (version 1.3)
+     - The run merges first. Then every open slot closes, and so does
+       every slot that the run allocates. A run one cycle later keeps its
+       new slots open.
+   * - A flush and the idle time-out in one cycle (version 1.3)
+     - Both close the same open slots, once. The flush does not restart
+       the time-out count, and a run after it closes on its own time-out.
+   * - A flush and a tile end in the same run (version 1.3)
+     - The tile end takes effect at its place among the run's lanes, as
+       always. A quad before it can merge and a quad after it splits.
+       The flush acts after the whole run and closes every slot that is
+       left open, the run's new ones included.
+   * - A flush while the run at the merge stage waits (version 1.3)
+     - The request waits, with ``STATUS`` bit 26 low, and acts in the first
+       cycle in which the run passes, closing that run's new slots too. It
+       is never lost.
+   * - Two flush writes (version 1.3)
+     - Each write acts as one flush, in its own cycle. Two that wait
+       through the same merge-stage stall act once, together.
+   * - A flush write and ``rst_n`` (version 1.3)
+     - A write that the reset holds is taken after it and flushes then. A
+       write taken while ``rst_n`` is low, before the reset reaches the
+       logic, is dropped.
+   * - A flush write and ``axi_aresetn`` (version 1.3)
+     - A write that a ``clk_axi`` edge has taken flushes even when the
+       reset then abandons its response. A write that the reset abandons
+       before an edge takes it does not flush.
+   * - A flush written together with a new ``merge_enable`` (version 1.3)
+     - The new value applies from the write's edge W as for any ``CTRL``
+       write. Runs that leave the merge stage in cycles W+1 and W+2 merge
+       under the new value before the flush closes their slots.
 
 Resets
 ------
@@ -530,8 +621,9 @@ Both resets are synchronous and active low. Hold both low together at power-up.
    * - ``rst_n``
      - 4 core cycles
      - Clears the intake, the pipeline, the scoreboard entries (all invalid),
-       the pending ring (empty, no open slot), the write queues, the retire
-       pipeline, the counters, the snapshots and the clock divider. Quads
+       the pending ring (empty, no open slot), a waiting flush, the write
+       queues, the retire pipeline, the counters, the snapshots and the
+       clock divider. Quads
        and records in flight are lost. The reset is registered twice inside the block. If
        ``rst_n`` is first sampled low at core edge L, the logic is reset from
        edge L+2. ``rast_ready`` is low after edge L+1, so no group is taken
