@@ -85,3 +85,8 @@ reason = "at two lanes a beat carries at most two records, in positions 0 and 1;
 what = "unread_input"
 names = ["axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[2]", "axi_wstrb[3]"]
 reason = "no writable register has bits above 15 (doc/interface.rst, Registers), so the upper write data and its byte strobes have nothing to write; the bus stays 32 bits wide as AXI4-Lite requires"
+
+# The spare cells' places, which the next change reads, as the ECO wrote them
+[[rebuilt]]
+committed = "eco/spare_cells.tsv"
+built = "build/eco/layout/results/asap7/fmu/base/6_0_spare_cells.tsv"
