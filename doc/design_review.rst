@@ -294,3 +294,80 @@ by cycle. Cycle 0 is the intake handshake.
        a new setting.
      - No directed case. ``+test=random`` changes settings only while the
        intake is empty.
+
+Version 1.3: flush
+------------------
+
+The plan for the software flush and its delivery as an ECO of the released
+layout was reviewed against the requirements, the plan and the
+specification as built, with a search for failures at limits, errors and
+mode changes. Each fault was checked against the plan and the RTL of
+version 1.2 and fixed in the plan before the RTL was patched. The cases are
+in the flush run of the patched bench (``+test=timeout +then=flush``,
+*Fragment merging unit test plan*, section Flush) unless the table says
+otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - ``IDLE_TIMEOUT`` is 0 and no tile end follows. The last run of a pass
+       allocates slots 40 and 41 in the cycle in which the flush acts. The
+       close of all open slots acts only on slots that are already open, so
+       a flush ORed into it alone leaves 40 and 41 open for good.
+     - High
+     - The flush is ORed into the close of open slots and into the close at
+       allocation, after the run's merges.
+     - Cases Run that merges and allocates (the run 2 cycles before to 2
+       cycles after the flush cycle, time-out off) and Tile end in the run.
+   * - F2
+     - The ring holds 250 slots and the run at the merge stage waits. A
+       waiting cycle applies only the ring-head close, so a one-cycle
+       request in that cycle gets ``OKAY`` and the open slots behind the
+       head stay open.
+     - High
+     - The request is kept in a core flip-flop (``flush_waiting``) until
+       the first cycle in which the merge stage does not hold a run.
+     - Cases Ring full, two writes in one stall, and Ring full, a write
+       before the stall and one in it (dispatch held off, time-out off).
+   * - F3
+     - Dispatch back-pressure fills the ring, and the last group of a pass
+       waits in the intake buffer when the flush acts. Its slots open after
+       the flush and never close with the time-out off. Software cannot see
+       when the stages ahead of the merge stage are empty.
+     - Medium
+     - ``STATUS`` bit 26 (``pipe_empty``) is high when no valid group is
+       held from the intake buffer to the merge stage and no flush waits.
+       The specification tells the driver to write the flush after reading
+       it high with the rasterizer idle.
+     - Case End of a pass (the last group held by back-pressure, every
+       record of the pass dispatched), and the ``pipe_empty`` sweep.
+   * - F4
+     - About 29 spare clusters, each with a scan flip-flop whose clock,
+       scan input and enable are tied, fail the chain check, and a spare
+       flip-flop that a later metal change brings into use would be an
+       unscanned functional flip-flop.
+     - Medium
+     - Spare flip-flops hold a constant and are exempt from the chain
+       checks by name (``spare_*``). The flush's own flip-flops join the
+       nearest chain. A later change that uses a spare flip-flop stitches
+       it or lists it.
+     - The chain check (``make eco-chains``) and ``make scan-shift`` on the
+       ECO's layout, and the chain check seen to fail with the flush's
+       waiting flip-flop left out of its chain (``make eco-test-checks``).
+   * - F5
+     - ``axi_awready`` is low in the cycle after each accepted write, so the
+       next write is taken two ``clk_axi`` edges later at the earliest. A
+       test of writes on consecutive edges cannot be written, and the real
+       case had no stated result.
+     - Low
+     - Each accepted write gives one close, and two requests that wait
+       through the same stall give one.
+     - Cases Two writes 4 cycles apart, and Ring full, two writes in one
+       stall.

@@ -297,3 +297,282 @@ without the mutant, at both lane counts. These runs cover only the traffic
 that they drew. No formal proof (for example an equivalence check of the
 mutated RTL against the original) was run, so the three mutants are not
 shown to be equivalent.
+
+Flush (version 1.3)
+-------------------
+
+The flush of version 1.3 is tested by the cases below. They run in one
+bench run, ``+test=timeout +then=flush``, which starts the flush cases once
+the time-out run has passed its own final checks. The sign-off command
+allows twelve runs and the bench of version 1.2 already has twelve, so the
+flush cases could not get a run of their own. ``+test=flush`` starts the
+same cases alone. The whole run takes about 0.25 s in Verilator, and all
+twelve runs together about 1.5 s.
+
+The reference model places each flush in stream order. A flush written on
+the edge of cycle W comes before every run that reaches the merge stage by
+cycle W+2 and after every later run (Fragment merging unit interface,
+section Flush). The bench takes a run of a group handshaken in cycle c as
+run o to arrive in cycle c+o+4, later by the cycles in which the group held
+``rast_ready`` low in the skid buffer. The model closes every slot that is
+open at the flush and was allocated by a run that arrived by W+2, and it
+leaves every slot of a group taken in cycle W-1 or later alone. A run that a
+waiting merge stage could have held near the flush is decided from the
+records, as the bench does for the timing rules, so no case places a flush
+there unless it sends nothing behind the waiting run. Every record that a
+flush closes in the model must be dispatched by W+7, plus one cycle for each
+record ahead of it at the write and each cycle of dispatch back-pressure.
+Merges into a flushed slot, or a slot of a later run that closes early, fail
+the record comparison. The directed cases set the idle time-out to zero and
+hold an older record at dispatch, unless they say otherwise, so that only
+the flush closes their partial slots. Each case then also names the slots
+that must be dispatched and those that must still be open before the bench
+drains the tile slots.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 34 16
+
+   * - Case
+     - What it drives
+     - What it checks
+     - Fault
+   * - ``STATUS`` ``pipe_empty``
+     - A lone group of one run and one of two runs, taken from 1 cycle after
+       to 6 cycles before a ``STATUS`` read. Flush writes with an empty
+       pipeline, read on the write's edge and 2 and 4 cycles after it.
+     - Bit 26 low exactly in cycles c+1 to c+3+n of a group of n runs taken
+       in cycle c, and in cycle W+2 of a flush written on the edge of W.
+     - F3
+   * - No open slot
+     - A flush with the ring empty, then a partial quad.
+     - No record, ``STATUS`` occupancy 0 and bit 26 high. The later slot
+       stays open for 100 cycles and after dispatch runs.
+     -
+   * - Dispatch held off
+     - Six open slots, a flush with dispatch held, 100 cycles, then the
+       next primitive at the same positions, then dispatch.
+     - No record while dispatch is held. The six slots are dispatched
+       unmerged once it runs, and the slots of the next primitive stay open.
+     - F2
+   * - Run that merges and allocates
+     - An open slot, then a run of the next primitive that merges into it
+       and allocates a partial slot, reaching the merge stage 2 and 1
+       cycles before, in and 1 and 2 cycles after the cycle in which the
+       flush acts.
+     - Up to the flush cycle the merge happens and the new slot closes (in
+       the flush cycle by the close at allocation). After it the merge does
+       not happen and both new slots stay open.
+     - F1
+   * - Idle time-out
+     - ``IDLE_TIMEOUT`` 10. An open slot whose time-out fires 1 cycle after,
+       in and 1 cycle before the cycle in which the flush acts, and a run
+       right after the flush.
+     - The slot is dispatched exactly 5 cycles after the earlier of the two
+       closes. The next run's slot closes on its own time-out, exactly
+       19 cycles after its intake.
+     -
+   * - Tile end alone
+     - No flush. 16 open slots in each tile slot, aligned so that slots 16
+       apart in the ring differ in tile slot, a tile end of tile slot 0 and
+       the next primitive over the tile slot 1 slots. Repeated until the
+       block has stood at each of the eight 32-slot places of the ring.
+     - The tile end closes exactly the tile slot 0 slots, and every tile
+       slot 1 slot merges. This is the baseline for the case below, and it
+       catches a tile end that reads another slot's tile slot.
+     -
+   * - Tile end in the run
+     - Open slots in both tile slots, then a run with a tile end of tile
+       slot 0 before or after a quad that could merge, 1 cycle before, in
+       and 1 cycle after the flush cycle.
+     - A quad before the tile end merges up to the flush cycle, a quad after
+       it never merges. Up to the flush cycle every slot closes. After it
+       the run's new slot stays open unless the tile end follows its quad.
+     - F1
+   * - Writes that do not flush
+     - With two open slots, ``CTRL`` writes with bit 1 low, with
+       ``wstrb[0]`` low, unaligned (``SLVERR``), and writes of bit 1 to
+       ``STATUS``, ``DEPTH_TOL``, ``IDLE_TIMEOUT`` and ``QUADS_IN``. Then a
+       ``CTRL`` write with ``wstrb`` 0001.
+     - ``merge_enable`` stays 1, both slots stay open and merge with the
+       next primitive. The write with byte 0 alone flushes.
+     -
+   * - New ``merge_enable``
+     - A flush written with ``merge_enable`` turned off and turned on, with
+       a run that could merge reaching the merge stage 3 cycles before to
+       1 cycle after the flush cycle.
+     - Runs that leave the merge stage after the write's edge use the new
+       value, runs up to the flush cycle have their slots closed.
+     -
+   * - Two writes 4 cycles apart
+     - Two flush writes on edges W and W+4 (the bench overlaps the second
+       write with the first one's response), with single-quad runs reaching
+       the merge stage in cycles W+2, W+4, W+6 and W+8.
+     - The first three slots close (the first and third at allocation), the
+       last stays open.
+     - F5
+   * - Ring full, two writes in one stall
+     - Dispatch stopped, the ring filled to 255 slots of partial quads, a
+       run of
+       ``LANES`` quads that waits at the merge stage, two flush writes 4
+       cycles apart while it waits, then a run behind it. Dispatch restarts
+       60 cycles later.
+     - ``STATUS`` shows the wait and bit 26 low after the writes. Every slot
+       up to the waiting run is dispatched without a tile end, the waiting
+       run's slots included, and the run behind keeps its slots open.
+     - F2, F5
+   * - Ring full, a write before the stall and one in it
+     - As above, with one flush before the waiting run arrives and one
+       while it waits.
+     - As above. The second flush closes the waiting run's slots.
+     - F2, F5
+   * - End of a pass
+     - 111 random groups with dispatch stopped until the last group waits
+       at intake, then dispatch at 25%. The bench reads ``STATUS`` until
+       bit 26 is high and then writes the flush. The last group holds two
+       partial quads of a new primitive.
+     - Bit 26 read low at least once after the last handshake. Every record
+       of the pass is dispatched after the flush, with the time-out off and
+       no tile end.
+     - F3
+   * - ``rst_n``
+     - A flush write with ``rst_n`` low for 4 cycles from 7 cycles before
+       to 6 cycles after its valid rises. A group with a partial quad is
+       offered through the reset, and two more are taken 6 and 7 cycles
+       after ``rst_n`` rises, so that their runs reach the merge stage in
+       the cycle in which a write held by the reset acts and in the one
+       after.
+     - The write ends ``OKAY``. A write taken while ``rst_n`` is low is
+       dropped and every partial slot stays open. A write held by the
+       reset is taken 8 cycles after ``rst_n`` rises and closes the slots
+       of the first two groups, not the third.
+     -
+   * - ``axi_aresetn``
+     - An open slot and a flush write with ``axi_aresetn`` low for 2 cycles
+       from 0, 2, 4 and 6 cycles after its valid rises.
+     - A write that an edge took flushes, its response abandoned or not. A
+       write abandoned before its edge does not.
+     -
+   * - Workload
+     - Triangle strips of 16 tiles with dispatch ready, and a flush every
+       150 to 400 cycles, written once the model holds open slots.
+     - Record by record against the model, with at least five flushes and
+       at least one slot closed by them in the model.
+     -
+
+Every case was seen to fail on a bad input. Each row below is a copy of the
+RTL or bench with one change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Bad input
+     - What failed
+   * - No flush in the close at allocation
+     - Run that merges and allocates in the flush cycle (slot still open,
+       dispatch later than W+7), tile end in the run, workload record
+       comparison
+   * - Request not held through a stall
+     - Ring full: 165 of 400 slots dispatched, the waiting run's slots open
+   * - Request taken in both core cycles of its ``clk_axi`` cycle
+     - Run one cycle after the flush closed, workload record comparison,
+       idle time-out (the next run's slot dispatched 9 cycles after intake
+       instead of 19)
+   * - Request taken in the core cycle after the right one
+     - ``rst_n`` (the third group's slot closed)
+   * - Request taken only while ``axi_aresetn`` is high
+     - ``axi_aresetn`` (slot open after a write taken just before the
+       reset)
+   * - Flush and time-out closing only when the other does not
+     - Idle time-out (slot dispatched late)
+   * - No flush in the close of open slots
+     - Dispatch held off (merges into flushed slots), workload record
+       comparison, ring full (no progress)
+   * - Request never cleared
+     - ``pipe_empty`` after a flush, no open slot (later slot closed)
+   * - Flush without ``wstrb[0]``
+     - Writes that do not flush (slots closed, merges missing)
+   * - Flush on every ``CTRL`` write with ``wstrb[0]``
+     - Writes that do not flush, after the writes with bit 1 low were added
+   * - ``pipe_empty`` without the intake buffer, the route stage, the read
+       stage, the merge stage or the waiting flush (five copies)
+     - ``STATUS`` ``pipe_empty``, each at the stage left out
+   * - Bench writes the flush without waiting for bit 26
+     - End of a pass: records of the pass still open after the flush
+   * - A tile end that closes the other tile slot's slots, or reads the
+       tile slot of the slot 16 away, for all slots or for slot 77 or 250
+       alone
+     - Tile end alone (a tile slot 0 slot still open, or a tile slot 1 slot
+       closed early and not merged)
+
+Mutants
+~~~~~~~
+
+The RTL of version 1.3 was drawn by the sign-off command with its default
+seed and with ``--seed 1``. Both draws hold mutants of the flush logic, and
+the bench catches each of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - Draw
+     - All modules
+     - Control logic
+     - Flush mutants
+   * - default
+     - 29 of 30 caught (3 more equivalent)
+     - 19 of 20 caught (1 more equivalent)
+     - 14 (``flush_take`` stuck at 1), 15 (``pipe_empty`` inverted), 104
+       (``flush_waiting && !pass`` inverted), all caught
+   * - ``--seed 1``
+     - 29 of 30 caught (1 more equivalent)
+     - 19 of 20 caught
+     - 10 (``~axi_phase`` inverted in ``flush_take``, caught by the flush
+       run), 19 (``pipe_empty`` at the route stage inverted), all caught
+
+No draw took a mutant of ``flush_request`` in the AXI4-Lite slave, of
+``read_live`` or of the flush terms of the close. The bad inputs above cover
+them. Coverage of the run set is 100% of lines (945) and 99.4% of branches
+(306 of 308).
+
+One fault of a kind that sign-off can draw is reached by no case: a
+request taken in the very cycle in which a waiting flush acts, dropped
+instead of acting in the next cycle. It needs a merge-stage stall that ends
+in a chosen cycle, and the ports do not show that cycle.
+
+Four mutants survive, none in the flush logic:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Mutant
+     - Change
+     - What was reasoned
+   * - 23 (all, default draw)
+     - an entry validity bit of group 20 stuck at 1 at a tile end
+     - the class of the survivors of versions 1.1 and 1.2: a merge needs an
+       open owner slot allocated at the quad's position, a tile end closes
+       every slot of its tile slot, and a slot number opens again only by
+       an allocation, which rewrites the entry. A flush only closes slots,
+       so it opens no new way to them
+   * - 106 (control, default draw)
+     - the tile end of tile slot 1 no longer loads the validity groups
+     - the same class
+   * - 20 (all, ``--seed 1``)
+     - ``queue_nearly_full`` never set
+     - logic of version 1.2. No run fills a pending-buffer write queue to
+       its nearly-full level, so the merge stage never waits on it. Not
+       answered
+   * - 96 (control, ``--seed 1``)
+     - bit 0 of the read pointer of one write queue stuck at 1
+     - logic of version 1.2, needs more than one queued merge in that
+       queue at once. Not answered
+
+Mutants 0 and 91 of the ``--seed 1`` draw (a tile end that reads the tile
+slot of the slot 16 away, or the inverse of its own) survived the bench of
+version 1.2 and the first flush bench. The case Tile end alone was written
+for them, and they are caught now. Mutant 13 of that draw (a forwarding hit
+of the second history stage inverted) is caught by the flush run too.
