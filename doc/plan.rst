@@ -1299,6 +1299,134 @@ clock (1.23 mW); the tree's 1,005 buffers draw 4.09 mW and the 758 gates
 hold fell to +4.2 ps, under the goal of +7.4 ps, on two ``u_reset`` paths
 from ``axi_aresetn`` in scan shift (run r13, The axi_aresetn window).
 
+Version 1.3: flush ECO
+----------------------
+
+Version 1.3 adds the software flush (*Fragment merging unit interface*,
+section Flush) to the released layout of version 1.2 as an ECO on its
+routed database, not as a new run of the flow. The RTL and scripts of
+version 1.2 stay as they are, so ``make`` still rebuilds that layout. The
+RTL change is the patch ``eco/flush.patch``, which ``make eco-source``
+applies to a copy in ``build/eco/src``. The ECO stage is the script
+``eco/flush.tcl``, and ``make eco-layout`` runs it.
+
+Start database
+~~~~~~~~~~~~~~
+
+``make eco-start`` rebuilds version 1.2 from the committed files and checks
+that its final DEF has the checksum of release run r15
+(``eco/start_def.md5``) before any ECO step runs. The check was seen to
+fail on a DEF with one component moved (``make eco-test-checks``). The ECO
+then works on a copy of ``6_final.odb`` in ``build/eco/layout``, and the
+flow's final report and GDS steps run on its result.
+
+Finding the edit
+~~~~~~~~~~~~~~~~
+
+The patched RTL is synthesized with the flow's settings
+(``make eco-synth``). That netlist is the reference that sign-off's
+``equiv`` proves the ECO's layout against. The edit was found by comparing
+the next state of every register in the two netlists. Both were simulated
+from the same random register values (1,024 patterns, register names match
+between the netlists, address bits biased low so that register decodes are
+hit). Only the 512 slot flags differed, besides the two new flip-flops.
+``read_data[26]`` differed too, but the random patterns reached it only in
+the proof.
+
+Synthesis spread the flush of the patched RTL over the slots' own gates, so
+the changed cone of the new netlist has no counterpart in the old one. The
+edit is therefore made at the nets of the start layout:
+
+* The request. A ``CTRL`` write with ``wstrb[0]`` and bit 1 high is one AND
+  gate on two existing nets (``axi_wdata[1]`` outside the AXI reset, and the
+  ``CTRL`` write with ``wstrb[0]``), into the new ``clk_axi`` flip-flop
+  ``u_axi.flush_request``. The core flip-flop
+  ``u_pipe.u_slot_table.flush_waiting`` takes it where ``axi_phase`` and
+  ``axi_hold`` are low and keeps it while the merge stage stalls.
+* The close of open slots. The idle close has one net that feeds the close
+  terms of both tile slots and the idle counter. One AND gate gives the
+  two tile-slot terms the flush, and the counter keeps the old net, since a
+  flush does not restart the time-out.
+* The close at allocation. No shared net carries it, because synthesis
+  built it into each slot's gates, and a net that carries it for one slot
+  carries other terms for the next. Trials on the two nets most like it left
+  18 to 31 registers different. The flush therefore enters at each slot's
+  flag inputs. In a cycle where it acts, the open flag loads 0 (an AND gate)
+  and the close flag loads 1 wherever the open flag would have loaded 1
+  (an AND-OR gate). The close of open slots above makes every flag group's
+  clock gate open where this changes a flag. Each of the 16 flag groups
+  takes the stall from the nearest existing net that carries it, and
+  drives its 32 gates from an AND or NOR gate and an inverter.
+* ``STATUS`` bit 26. An AND of the inverted valid flags of the intake
+  buffer and the route, read and merge stages and of the waiting flush,
+  gated with the ``STATUS`` read decode, is ORed into the read value of
+  ``read_data[26]``.
+
+The first decode of ``STATUS`` used a net that the random patterns had
+matched by chance, and sign-off's ``equiv`` failed on ``read_data[26]``. The
+decode was rebuilt from the address nets, and ``equiv`` passed.
+
+The ECO adds 560 cells for the flush and 280 spare cells, removes none, and
+swaps one cell of the start layout for another of its footprint (see
+Timing). The new flip-flops are scan flip-flops. Each is clocked from the
+leaf net of its clock that serves the nearest flip-flop of that clock
+(``clknet_leaf_4`` of ``clk_axi``, ``clknet_leaf_70`` of ``clk``) and is
+stitched into that flip-flop's chain ahead of it, with its scan enable.
+Chains 2 and 3 grow by one flip-flop each (to 1,367 and 1,368). The chain check and
+the scan shift simulation pass on the ECO's layout. The clock tree is
+otherwise unchanged.
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+The fill is removed, and every cell of the start layout is locked while the
+detailed placer puts the new cells in free sites next to the logic that
+they join. Each slot gate starts halfway between the driver of the slot's
+open-flag input and its flag, and the request cells start at the flip-flops
+that they serve. The largest move in legalization was 4.5 um. Only the nets
+whose pins changed lose their wires (518 nets of the start layout, with the
+new nets). The global route runs incrementally, then the detailed route, the
+fill and the supply connection. The detailed route ended with no
+violation.
+
+Timing
+~~~~~~
+
+The ECO is judged on the router's timing at the global route, before the
+detailed route. The first version drove all 32 group gates from one NOR
+gate of the stall and missed setup by 0.55 ns at the flags. Taking the
+stall from a net near each group gave +5.8 ps at the worst flag. Fast
+cells placed halfway between driver and flag moved the flags to +35.9 ps,
+so that the worst paths of the block are again those of ``axi_aresetn``.
+
+The two new sinks and their rerouted leaf nets moved the mean clock
+arrival, from which the port budgets count, by a fraction of a picosecond.
+The shift-mode hold of ``axi_aresetn`` into ``u_reset.axi_hold`` fell from
++4.2 to +3.9 ps at FF, under the goal of version 1.2. The hold buffer in
+front of that flip-flop takes the LVT cell of its footprint, which gives
+hold +4.4 ps and leaves that path's setup at +20.1 ps.
+
+Spare cells
+~~~~~~~~~~~
+
+The same round places a spare cluster in the logic rows at the centre of
+every 25 um square that no macro covers, 35 clusters in all. Each cluster
+holds a two-input NAND and NOR gate, two inverters, an AO21 gate, an AO22
+gate that serves as a 2:1 multiplexer with one of the inverters (the library
+has no multiplexer cell) and a scan flip-flop. A tie-low cell of the
+cluster ties every input, the clock and the scan pins, and the outputs stay
+open. The instances are named ``spare_COLUMN_ROW_INDEX``, and
+``eco/spare_cells.tsv``, written by the ECO, gives each one's cell and
+place for the next change. Sign-off's ``rebuilt`` check holds that file
+equal to the list that the ECO writes.
+
+The spare flip-flops hold a constant, and the chain check and the scan
+shift check exempt them by name. A change that brings one into use stitches
+it into a chain in the same change, or lists it as an unscanned flip-flop.
+``frozen`` counts the spare flip-flops as added clock sinks, so they are
+listed under ``except`` with the two new flip-flops, and ``equiv`` accepts
+them.
+
 Verification plan
 -----------------
 
