@@ -172,6 +172,48 @@ No port accepts a transfer while the logic behind it is in reset. Drive
 ``axi_aresetn`` like the other ``axi_`` inputs, changing only at ``clk_axi``
 edges, because core-clock flip-flops sample it inside the block.
 
+In scan shift, ``axi_aresetn`` goes straight to the core-clock flip-flops
+``u_reset.axi_hold`` and ``u_reset.axi_reset``, so the top's arrival decides
+their hold. The shift constraints count its earliest change from the mean
+``clk`` arrival at the block's registers (input delay 0 ps). In run r18 (the
+layout of version 1.3) these paths keep +4.4 ps of hold at FF, and their
+functional setup, which counts from ``clk_axi``, keeps +20.1 ps at SS. The
+top must therefore not let ``axi_aresetn`` change earlier than 4.4 ps before
+the mean ``clk`` arrival at the block in scan shift. The simplest way is to
+hold it high, or at a constant level, for the whole of a shift, as a test
+controller does with a reset.
+
+Flush and the end of a pass (version 1.3)
+-----------------------------------------
+
+Version 1.3 adds a software flush (*Fragment merging unit interface*,
+sections Registers and Flush). Software ends a render pass as follows:
+
+1. Wait until the rasterizer has handed the last group of the pass to the
+   block (its last ``rast_valid`` and ``rast_ready`` handshake).
+2. Read ``STATUS`` until bit 26 (``pipe_empty``) reads 1. The bit is high
+   when no group waits in the intake buffer, no run is in the route, read
+   or merge stage, and no flush waits.
+3. Write ``CTRL`` with bit 1 set, ``wstrb[0]`` high and bit 0 at the
+   ``merge_enable`` that you want (``0x3`` keeps merging on).
+
+Every slot that is still open then closes, and the records of the pass
+leave in ring order as fast as dispatch takes them, without waiting for
+``IDLE_TIMEOUT`` or a tile end. ``STATUS`` bits 8:0 read 0 once the last of
+them has been read for dispatch.
+
+A flush written while a pass is still in flight loses nothing. It closes
+the slots that are open when it acts, and every slot that the run passing
+the merge stage in that cycle allocates. Quads that arrive after it and
+would have merged into those slots open new slots instead, so the pass
+gives more records, each still in primitive order, and the throughput and
+the latency bound do not change. A flush that meets a stall of the merge
+stage waits for it and is never lost. A write to ``CTRL`` without bit 1,
+or with ``wstrb[0]`` low, does not flush. If you flush before bit 26 reads
+1, a group still held in the pipeline (by dispatch back-pressure, for
+example) opens its slots after the flush, and with the time-out off they
+stay open until the next tile end or flush.
+
 Power
 -----
 

@@ -1384,8 +1384,8 @@ detailed placer puts the new cells in free sites next to the logic that
 they join. Each slot gate starts halfway between the driver of the slot's
 open-flag input and its flag, and the request cells start at the flip-flops
 that they serve. The largest move in legalization was 4.5 um. Only the nets
-whose pins changed lose their wires (518 nets of the start layout, with the
-new nets). The global route runs incrementally, then the detailed route, the
+whose pins changed lose their wires (518 nets of the start layout; with the
+new nets, sign-off's ``frozen`` counts 1,570 nets rerouted). The global route runs incrementally, then the detailed route, the
 fill and the supply connection. The detailed route ended with no
 violation.
 

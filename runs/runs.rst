@@ -171,3 +171,33 @@ and tap area.
      - 0 router, 0 deck markers beyond a stock block's
      - 8,674.0
      - ``r15_release.rst``
+   * - r16
+     - e2c72f4
+     - bench, coverage and mutants of version 1.2 (no layout)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - ``r16_mutant_tests.rst``
+   * - r17
+     - 9769b6b to c1b6f77 and working states of the ECO
+     - ECO rounds on the layout of version 1.2, GDS of each; ``equiv``, ``frozen``, ``structure``, the layout checks and ``slack``
+     - round 5 +23.0, round 6 +20.1 (global route: -547.1 in round 1 to +4.7)
+     - 0
+     - round 5 +3.9, round 6 +4.4
+     - 0 (33 gcell edges over the adjusted capacity with free tracks)
+     - 0 router, 0 deck markers beyond a stock block's
+     - 8,759.3
+     - ``r17_flush_eco.rst``
+   * - r18
+     - 5e7fd52
+     - ECO layout and GDS, whole sign-off of ``fmu_eco``, own checks, views
+     - +20.1
+     - 0
+     - +4.4
+     - 0
+     - 0 router, 0 deck markers beyond a stock block's
+     - 8,759.3
+     - ``r18_eco_signoff.rst``

@@ -13,3 +13,17 @@ fmu,setup_slack_ns,0.023662
 fmu,synth_cells,44645
 fmu,timed_endpoints,48748
 fmu,wire_length_um,534169
+fmu_eco,bench_latency_cycles,9
+fmu_eco,bench_quads_per_lane_cycle,1
+fmu_eco,cell_area_um2,8629.71
+fmu_eco,core_area_um2,21364.9
+fmu_eco,die_area_um2,22657.9
+fmu_eco,excepted_endpoints,0
+fmu_eco,exceptions,2
+fmu_eco,hold_slack_ns,0.004387
+fmu_eco,period_ns,1.136
+fmu_eco,power_mw,44.4008
+fmu_eco,setup_slack_ns,0.020105
+fmu_eco,synth_cells,43931
+fmu_eco,timed_endpoints,48756
+fmu_eco,wire_length_um,539596
