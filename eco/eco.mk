@@ -86,3 +86,11 @@ eco-test-checks:
 	grep -q "^FAIL: 1 of 10934 scan flops are in no chain" $(ECO_TEST_DIR)/eco_chains_case.log \
 	  || { echo "Bad input flush_flop_unchained.tcl failed for another reason"; exit 1; }; \
 	echo "Bad input flush_flop_unchained.tcl found"
+
+# Hand-off views of the ECO's layout, and their checks on bad inputs
+ECO_VIEWS = VIEWS_RESULTS=$(ECO_RESULTS) VIEWS_DIR=$(ECO_DIR)/views VIEWS_WORK=$(ECO_DIR)/views_work
+
+.PHONY: eco-views
+eco-views:
+	$(MAKE) --no-print-directory views $(ECO_VIEWS)
+	$(MAKE) --no-print-directory test-views $(ECO_VIEWS)
