@@ -498,7 +498,8 @@ rules that lose an M7 table), each of which the test must find.
 Open items
 ----------
 
-The block is not signed off: sign-off of run r14 leaves two items open in
+The block is not signed off: the whole sign-off of version 1.3 (run r18,
+the flush ECO on the layout of version 1.2) leaves one item open in
 ``signoff/pending``.
 
 .. list-table::
@@ -508,18 +509,15 @@ The block is not signed off: sign-off of run r14 leaves two items open in
    * - Item
      - Figure and cause
    * - Static IR drop
-     - 3.78% on VDD and 3.38% on VSS against 2.5% (run r14), worst in
-       logic rows far from a pad column of their net: the other net's rows
-       in the channels between the macros, and VSS at the west edge (see
-       Power). The macros drop 10 mV at most. Six grid attempts were made,
-       three of them under the revised current budget (25% of the tracks),
-       and version 1.2 lowered the current.
-   * - Hold goal of version 1.2
-     - +4.2 ps in scan shift at FF on ``axi_aresetn`` into ``u_reset``,
-       against the project's goal of +7.4 ps (run r11's hold); no slack is
-       negative.
+     - 3.78% on VDD and 3.38% on VSS against 2.5% (runs r14 and r18),
+       worst in logic rows far from a pad column of their net: the other
+       net's rows in the channels between the macros, and VSS at the west
+       edge (see Power). The macros drop 10 mV at most. Six grid attempts
+       were made, three of them under the revised current budget (25% of
+       the tracks), and version 1.2 lowered the current.
 
-Hold, which the earlier layouts missed at ``axi_aresetn``, is met in both
-modes at every corner (run r14: +4.2 ps at FF). The views of version 1.2
-come from the layout of run r14, and the runs table gives the figures of
-each layout.
+Setup and hold are met in both modes at every corner (run r18: setup
++20.1 ps at SS, hold +4.4 ps at FF in scan shift). The views of version
+1.3 come from the layout of run r18 (``make eco-views``), and those of
+version 1.2 from run r14 (``make views``). The runs table gives the
+figures of each layout.
