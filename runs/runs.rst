@@ -201,3 +201,13 @@ and tap area.
      - 0 router, 0 deck markers beyond a stock block's
      - 8,759.3
      - ``r18_eco_signoff.rst``
+   * - r19
+     - 7c67ca7
+     - GDS of both versions, whole sign-off of ``fmu`` and ``fmu_eco``, views, from a clean clone
+     - +20.1 (version 1.3), +23.7 (version 1.2)
+     - 0
+     - +4.4 (version 1.3), +4.2 (version 1.2)
+     - 0
+     - 0 router, 0 deck markers beyond a stock block's
+     - 8,759.3
+     - ``r19_release.rst``

@@ -19,7 +19,11 @@ starts. The RTL and bench changes are the patch `eco/flush.patch`, the ECO
 is the script `eco/flush.tcl`, and its sign-off configuration is
 `signoff/fmu_eco.toml` (doc/plan.rst, Version 1.3: flush ECO). Its figures
 come from run r18 (`runs/r18_eco_signoff.rst`), the layout of commit
-5e7fd52. Version 1.2 is commit a5bbbd9 (runs r14 and r15), version 1.1
+5e7fd52. **Version 1.3 is commit 7c67ca7** (tag v1.3): the release run r19
+(`runs/r19_release.rst`) built both versions from a clean clone of it with
+`make signoff` and repeated run r18 (the same final DEF, SIGNOFF OPEN with
+`ir` open for both versions, `record` 16 of 16), then `make views`, `make
+test-views` and `make eco-views`. Version 1.2 is commit a5bbbd9 (runs r14 and r15), version 1.1
 commit edbcc72, version 1.0 commit 7543820; `git checkout` of any of them
 builds it.
 
