@@ -366,6 +366,7 @@ signoff: $(RESULTS_DIR)/6_final.gds $(POWER_SOURCES) $(MACRO_POWER_VIEWS)
 	signoff run signoff/$(DESIGN_NAME).toml || status=1; \
 	$(MAKE) --no-print-directory utilization straps clocks scan-shift reset-xcheck || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory metal-signoff || status=1; \
 	exit $$status
 
 # Continuous integration: the flow through global placement, its checks, equivalence and early sign-off
@@ -526,3 +527,6 @@ test-own-checks:
 
 # Version 1.3, delivered as an ECO of version 1.2
 include $(PROJECT_DIR)/eco/eco.mk
+
+# Version 1.4, a metal-only change of version 1.3
+include $(PROJECT_DIR)/eco/metal.mk
