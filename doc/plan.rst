@@ -1427,6 +1427,96 @@ it into a chain in the same change, or lists it as an unscanned flip-flop.
 listed under ``except`` with the two new flip-flops, and ``equiv`` accepts
 them.
 
+Version 1.4: dispatch-held status, metal-only
+---------------------------------------------
+
+Version 1.4 adds ``STATUS`` bit 27 (``dispatch_held``, *Fragment merging
+unit interface*, section Registers) to the released layout of version 1.3
+in the metals alone. Every cell of version 1.3 keeps its master and its
+place, fill included, and three spare cells that version 1.3 placed are
+brought into use. The RTL change is the patch ``eco/dispatch_held.patch``,
+which ``make metal-source`` applies to a copy after the flush patch. The
+round is the script ``eco/dispatch_held.tcl``, and ``make metal-layout``
+runs it.
+
+Start database
+~~~~~~~~~~~~~~
+
+``make metal-start`` takes the final database of version 1.3 (version 1.2
+rebuilt and checked, then the flush ECO) and checks its final DEF against
+the checksum of release run r19 (``eco/metal_start_def.md5``). The flush
+ECO is rerun only where that DEF is missing or differs. The check was seen
+to fail on a DEF with one component moved (``make metal-test-checks``).
+
+The change
+~~~~~~~~~~
+
+The held state of the cycle before already exists in the dispatch-stall
+register ``u_counters.dispatch_stall``, and the net at its data input
+carries the same of the current cycle, low while the block is in reset.
+So no flip-flop and no clock sink is added. The register gives only an
+inverted output (QN), so the OR of the two cycles is a NAND gate of the
+register's QN and the inverted data input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 18 50
+
+   * - Spare
+     - Cell
+     - Place (um)
+     - Nets joined
+   * - ``spare_2_1_3``
+     - INVx1
+     - (63.990, 39.150)
+     - A from the stall register's data input (``_35281_``), Y drives
+       ``metal_dispatch_stall_next_n``
+   * - ``spare_2_1_0``
+     - NAND2x1
+     - (64.746, 40.500)
+     - A from the stall register's QN (``_05268_``), B from
+       ``metal_dispatch_stall_next_n``, Y drives ``metal_dispatch_held``
+   * - ``spare_2_0_4``
+     - AO21x1
+     - (64.314, 14.310)
+     - A1 from the ``STATUS`` read decode of version 1.3
+       (``eco_status_read_net``), A2 from ``metal_dispatch_held``, B from
+       bit 27 of the counters' read value (``_29556_``), Y drives
+       ``metal_read_value_27`` into the load-enable gate of
+       ``u_axi.read_data[27]`` (``_62335_``, pin B2)
+
+Cluster ``spare_2_1`` is the one nearest the stall register and
+``spare_2_0`` the one nearest ``read_data[27]``, each about 10 um from it. The
+``STATUS`` decode already includes the AXI reset and the address check,
+and the term joins the read value ahead of the load enable, so bit 27
+loads under the same enable and reset as the other bits. The script takes
+each gate from ``eco/spare_cells.tsv``, checks its cell, its place and that
+every input is still on its cluster's tie cell, and fails if no free spare
+is left. It writes the spares that remain to
+``eco/spare_cells_remaining.tsv``, which sign-off's ``rebuilt`` check holds
+equal to the built list.
+
+The wire between the clusters is 25 um long. The NAND gate drives it with
+an 83 ps slew at SS at the global route, so no inverter pair was needed.
+
+Routing and timing
+~~~~~~~~~~~~~~~~~~
+
+The script takes the three spares' inputs off their tie cells, destroys the
+wires of the nets whose pins changed (the four start nets above and the two
+tie nets), routes the three new nets and those six incrementally on M2 to
+M7, and then runs the detailed route, the filler (which finds no gap) and
+the supply connection. The detailed route ended with no violation, and
+sign-off's ``frozen`` counts 9 nets rerouted, the touched nets alone.
+
+At the global route the new path from the ``disp_ready`` port (570 ps input
+budget) to ``read_data[27]`` had +85.1 ps of setup at SS, and the path from
+the stall register +77.1 ps of hold at FF. No cell was added, so no hold
+path can be mended in the metals. ``make metal-hold`` therefore times hold
+at FF in both modes before and after the change and fails where an endpoint
+within 10 ps of the goal loses more than 0.05 ps. None did, and the
+``axi_aresetn`` paths into ``u_reset`` kept their slack within 0.01 ps.
+
 Verification plan
 -----------------
 

@@ -39,6 +39,13 @@ eco_early() {
     [ "${PIPESTATUS[0]}" -eq 0 ]
 }
 
+# Patch and synthesize the RTL of the metal-only change, then hold its constraints to the limits
+metal_early() {
+    make --no-print-directory metal-synth || return 1
+    signoff run signoff/fmu_metal.toml --early build/metal/synth/fmu.v | tee build/ci/metal_early.log
+    [ "${PIPESTATUS[0]}" -eq 0 ]
+}
+
 mkdir -p build/ci
 
 step technology make --no-print-directory test-tech test-scripts
@@ -48,6 +55,9 @@ step flow make --no-print-directory ci-flow
 step eco-source make --no-print-directory eco-source
 step eco-function signoff_partial signoff/fmu_eco.toml build/ci/eco_function --only lock,design,bench,coverage,mutants
 step eco-early eco_early
+step metal-source make --no-print-directory metal-source
+step metal-function signoff_partial signoff/fmu_metal.toml build/ci/metal_function --only lock,design,bench,coverage,mutants
+step metal-early metal_early
 
 if [ "$failed" -gt 0 ]; then
     echo "missed: ${missed[*]}"
