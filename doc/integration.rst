@@ -214,6 +214,30 @@ or with ``wstrb[0]`` low, does not flush. If you flush before bit 26 reads
 example) opens its slots after the flush, and with the time-out off they
 stay open until the next tile end or flush.
 
+Dispatch back-pressure status (version 1.4)
+-------------------------------------------
+
+Version 1.4 adds ``STATUS`` bit 27 (``dispatch_held``, *Fragment merging
+unit interface*, section Dispatch held). A read returns it high when shader
+dispatch held back a beat that the block offered in either core cycle of
+the ``clk_axi`` period that ends at the read. Both cycles count, so a
+dispatcher that is ready only in every second cycle, in step with
+``axi_phase``, is seen by every read while beats wait. Bit 24 shows the
+other side, the block holding the rasterizer back. When dispatch holds the
+block back for long while the rasterizer keeps sending, the ring fills and
+both bits read high.
+
+Each read samples one ``clk_axi`` period, and the slave takes a read at most
+on every second ``clk_axi`` edge, so a series of reads does not see every
+held cycle. To measure how much dispatch holds the block back, take
+``DISPATCH_STALLS`` through ``SNAPSHOT`` instead. It counts every cycle with
+``disp_valid`` high and ``disp_ready`` low.
+
+After ``rst_n`` the bit reads low until dispatch holds back a new record. A
+read that the reset holds is answered after it with the value of its own
+edge, which can be high. Nothing else changes in version 1.4: no other
+register field, port, latency or throughput.
+
 Power
 -----
 

@@ -374,11 +374,17 @@ dispatched in cycle t+5 when no record is ahead of it in the ring and
 
 Each write that the slave takes gives one flush. Because the slave takes a
 write at most on every second ``clk_axi`` edge, two flush writes are at
-least 4 core cycles apart, and each one acts in its own cycle. Requests that wait
-through the same merge-stage stall act together, as one flush. A write
-taken while ``rst_n`` is low, before the reset reaches the logic, is
-dropped with everything else that the reset clears, and no flush acts
-after the reset because of it.
+least 4 core cycles apart, and each one acts in its own cycle. Requests
+that wait through the same merge-stage stall act together, as one flush. A
+request taken in the very cycle in which a waiting flush acts does not join
+it. It acts in the next cycle in which the merge stage passes or is idle,
+and closes the slots that are open then and those that the passing run
+allocates. The testbench drives this case with the stage passing one cycle
+before, in and one cycle after the cycle in which the second request is
+taken, and the flush logic of version 1.3 behaves as stated (*Fragment merging unit test
+plan*, section Dispatch held (version 1.4)). A write taken while ``rst_n`` is low, before the
+reset reaches the logic, is dropped with everything else that the reset
+clears, and no flush acts after the reset because of it.
 
 End a render pass as follows:
 
@@ -462,15 +468,16 @@ they are.
      -
      - bits 8:0 slots in the ring (allocated and not yet read for
        dispatch), bit 24 intake held, bit 25 merge stage waiting in this
-       cycle, bit 26 ``pipe_empty``. Bit 24 is high when, in the cycle
+       cycle, bit 26 ``pipe_empty``, bit 27 ``dispatch_held`` (version 1.4,
+       section Dispatch held). Bit 24 is high when, in the cycle
        before, the group at the route stage did not issue its last run. A
        full group of two runs sets it for one cycle. Bit 26 is high when no
        group is held in the intake buffer, no run is at the route, read or
        merge stage and no flush waits. A lone group of n runs taken in cycle
        c holds it low in cycles c+1 to c+3+n, and a flush written on the
        edge of cycle W with nothing in the pipeline holds it low in cycle
-       W+2. The fields are those of the core cycle that ends on the
-       ``clk_axi`` edge that takes the read.
+       W+2. Bits 8:0 and 24 to 26 are those of the core cycle that ends on
+       the ``clk_axi`` edge that takes the read.
    * - 0x010
      - ``SNAPSHOT``
      - WO
@@ -523,6 +530,31 @@ they are.
 
 The counters are 32 bits wide, wrap, and live in the core domain. They are
 cleared by ``rst_n``. The snapshot registers are cleared by ``rst_n`` too.
+
+Dispatch held (version 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``STATUS`` bit 27 (``dispatch_held``) shows that shader dispatch holds the
+block back, as bit 24 shows that the block holds the rasterizer back. It is
+high when ``disp_valid`` was high with ``disp_ready`` low in either core
+cycle of the ``clk_axi`` period that ends on the edge that takes the read,
+that is in the core cycle of the other fields or in the one before it. Both
+cycles count, so a dispatcher whose ``disp_ready`` follows ``axi_phase``
+is seen by every read while a beat waits. Each read samples its own period
+only. The bit counts nothing, and ``DISPATCH_STALLS`` counts the held
+cycles.
+
+A core cycle counts only if the block reset does not act on the edge that
+ends it. If ``rst_n`` is first sampled low at core edge L (section Resets),
+a read taken at edge L+1 or earlier shows the port as it was, and a read
+taken at edge L+2 shows only the core cycle that ends on edge L+1.
+``clk_axi`` has no later edge while the reset holds, and a read taken at
+edge L+1 or L+2 is answered after the reset with the value of its own edge.
+After the reset the bit is low until the block offers a record and dispatch
+holds it back. ``axi_aresetn`` does not change the bit.
+
+Version 1.4 changes no other register field, port, latency or throughput,
+and the flush of version 1.3 is unchanged.
 
 Where requests meet
 -------------------
@@ -601,6 +633,15 @@ Where requests meet
      - A write that a ``clk_axi`` edge has taken flushes even when the
        reset then abandons its response. A write that the reset abandons
        before an edge takes it does not flush.
+   * - A flush request taken in the cycle in which a waiting flush acts
+       (version 1.3)
+     - The waiting flush acts alone. The new request acts in the next
+       cycle in which the merge stage passes or is idle.
+   * - A ``STATUS`` read and ``rst_n`` (version 1.4)
+     - A read at edge L+1 or earlier shows bit 27 of both core cycles of
+       its period, and a read at edge L+2 only of the cycle that ends on
+       edge L+1. After the reset the bit is low until a record is held
+       back.
    * - A flush written together with a new ``merge_enable`` (version 1.3)
      - The new value applies from the write's edge W as for any ``CTRL``
        write. Runs that leave the merge stage in cycles W+1 and W+2 merge

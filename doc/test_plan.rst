@@ -576,3 +576,258 @@ slot of the slot 16 away, or the inverse of its own) survived the bench of
 version 1.2 and the first flush bench. The case Tile end alone was written
 for them, and they are caught now. Mutant 13 of that draw (a forwarding hit
 of the second history stage inverted) is caught by the flush run too.
+
+Dispatch held (version 1.4)
+---------------------------
+
+Version 1.4 adds ``STATUS`` bit 27 (*Fragment merging unit interface*,
+section Dispatch held (version 1.4)). The reference model follows the dispatch port in
+every core cycle. It counts a cycle as held when ``disp_valid`` is high and
+``disp_ready`` low and the block reset does not act on the edge that ends
+it, and it gives a read the OR of the two core cycles of its ``clk_axi``
+period. Every ``STATUS`` read of every run is compared with it, so the
+random, reset and flush runs check the bit too.
+
+The directed cases run in ``dispatch_held``. The sign-off command allows
+twelve runs and the bench has twelve, so it follows the ``axi`` run, whose
+plusargs in ``eco/design_metal.json`` became
+``+test=axi +start=axi +verilator+rand+reset+2 +then=dispatch_held``.
+``+test=dispatch_held`` starts the cases alone. They add about 3,500 core
+cycles to the ``axi`` run. Run them with::
+
+   signoff run signoff/fmu_metal.toml --only lock,design,bench --out OUT_FOLDER
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 36
+
+   * - Case
+     - What it drives
+     - What it checks
+   * - Idle port
+     - No record offered, with ``disp_ready`` always low, always high, high
+       at random in half the cycles and high only with ``axi_phase``. Eight
+       reads each, at the start of the run and again at its end.
+     - Bit 27 low on all 64 reads.
+   * - One held cycle
+     - A lone full quad, whose beat is refused in its first cycle only. The
+       held cycle lies from 3 cycles before to 2 cycles after the edge of a
+       ``STATUS`` read, so it falls in both phases of ``axi_phase`` and in
+       the read's own period, the one before and the one after.
+     - The bench finds exactly one held cycle where it was planned. Bit 27
+       is high only when that cycle is the read's cycle or the one before.
+   * - Ready in one phase
+     - 100 groups of four full quads with ``disp_ready`` high only in
+       cycles with ``axi_phase`` high, then only in cycles with it low.
+       ``STATUS`` reads back to back until the last record has left.
+     - Every read that finds a beat offered in both cycles of its period
+       reads high (66 such reads in each half).
+   * - Long hold
+     - Eight groups of full quads with ``disp_ready`` low, 40 reads over
+       about 240 cycles, then dispatch released and six more reads.
+     - High on all 40 reads, low on the six after the records left.
+   * - Alternating ready
+     - 100 groups of full quads with ``disp_ready`` low in 1 of every 3
+       cycles, then in 2 of every 5. Each read waits 0 to 2 ``clk_axi``
+       cycles at random, so that the reads do not keep one place in the
+       pattern.
+     - Each read equals the held cycles of its period. Both values must be
+       seen (22 high and 19 low, then 17 and 26).
+   * - ``rst_n`` with a beat held
+     - A beat waits with ``disp_ready`` low. ``rst_n`` is low for 4 cycles
+       and first sampled at edge L, with a read on edge L-2, L-1, L, L+1
+       or L+2 and two more reads queued behind it. Then a new record is
+       held back.
+     - The read before the reset acts is high. The two reads after the
+       reset are low, and the new held record sets the bit again.
+   * - ``rst_n`` with ``axi_aresetn``
+     - As above, with ``axi_aresetn`` low for 2 cycles from edge L or L+1,
+       whichever follows a ``clk_axi`` edge.
+     - The read on edge L-2 completes and is high. The later ones are
+       abandoned by ``axi_aresetn``, as AXI allows. The reads after both
+       resets are low, then high again with a held record.
+   * - Reset on the read's cycle
+     - Four groups of full quads held back. ``disp_ready`` is high only in
+       the cycle that ends on edge L+1, so the next beat is held only in
+       the cycle that ends on L+2, where a read is taken.
+     - Bit 27 low, because the reset acts on edge L+2.
+   * - Scan shift
+     - A beat held, both resets asserted, ``scan_en`` high for 100 cycles
+       with random ``scan_in``, then ``rst_n`` for 4 more cycles and
+       ``axi_aresetn`` for 2. The bench checks no port from the first shift
+       cycle until the reset has reached the logic.
+     - Registers, counters and ``STATUS`` at their reset values, bit 27
+       low. Then a held record reads high and an idle port low.
+
+The RTL has no scan chains, since they are stitched after placement, so
+in the RTL the shift case only drives the test enable of every clock gate,
+which clocks the ``clk_axi`` side and the counters on every edge. The
+chains themselves are shifted by the project's scan shift simulation of the
+routed netlist. The same bench run on the netlist would shift them too, but
+no gate-level run of this bench was made for version 1.4, and whether the
+sign-off command's gate-level runs let the bench drive ``scan_en`` was not
+checked. No case holds a beat through ``axi_aresetn`` alone. The bit does
+not depend on that reset, and the model check covers the reads of the
+``axi`` and ``reset`` runs around it.
+
+The flush run gets one more case, placed last so that the random stimulus
+of the cases before it stays as it was. It drives the case that version
+1.3 left unreached.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 36
+
+   * - Case
+     - What it drives
+     - What it checks
+   * - Request taken as a waiting flush acts (version 1.3 logic)
+     - The ring filled to 255 slots with dispatch stopped, a run of
+       ``LANES`` quads waiting at the merge stage and runs of one quad
+       behind it until ``rast_ready`` is low. Two flush writes 4 cycles
+       apart. Dispatch restarts so that the waiting run passes 1 cycle
+       after, in, and 1 cycle before the cycle in which the second
+       request is taken. The bench finds the pass from the first cycle
+       with ``rast_ready`` high again, and repeats a trial at the measured
+       delay until one meets the pass.
+     - The waiting run's slots close. The slot of the run behind it closes
+       when the second request was taken in or after the pass cycle, and
+       stays open when it was taken before, where both requests act as
+       one flush. The run met the pass in its second trial.
+
+The stage passed 2 cycles after ``disp_ready`` rose in every trial. The
+model closes nothing past the waiting run for these two flushes, and the
+case decides the run behind from the records.
+
+Every case was seen to fail on a bad input. Each row below is a copy of the
+RTL or the model with one change, run once on all twelve runs. Because the
+per-read comparison with the model stops a run at its twentieth error, each
+RTL copy was also run with that comparison left out and no error limit, to
+show the cases' own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 32 40
+
+   * - Bad input
+     - Runs that failed
+     - Cases whose own checks failed
+   * - Bit 27 from the stall register alone (the cycle before)
+     - ``axi`` with the directed cases, ``timeout`` with flush
+     - One held cycle (held in the read's cycle), ready with ``axi_phase``
+       low, alternating ready
+   * - Bit 27 from the read's own cycle alone
+     - ``axi`` with the directed cases
+     - One held cycle (held in the cycle before), ready with ``axi_phase``
+       high, alternating ready, ``rst_n`` with the read on edge L+2
+   * - The read's cycle counted while the reset acts
+     - ``axi`` with the directed cases (2 errors)
+     - Reset on the read's cycle, alone
+   * - ``disp_valid`` left out of the term of the read's cycle
+     - ``axi`` with the directed cases, ``overdraw``
+     - Idle port, ready with ``axi_phase`` low, alternating ready, both
+       ``rst_n`` cases (reads after the reset), scan shift
+   * - Bit 27 inverted (the spare flip-flop's QN, as in the first plan)
+     - All twelve
+     - Every case
+   * - Bit 27 tied low
+     - ``axi`` with the directed cases, ``collide``, ``overdraw``,
+       ``timeout`` with flush
+     - Every case that holds a beat
+   * - Model counting the read's own cycle alone, on the correct RTL
+     - ``axi`` with the directed cases
+     -
+   * - Model counting the cycle on which the reset acts, on the correct
+       RTL
+     - ``axi`` with the directed cases (1 error, reset on the read's
+       cycle)
+     -
+   * - A flush request dropped when it is taken in the cycle in which a
+       waiting flush acts (``flush_waiting`` loads the request only while
+       no flush waits)
+     - ``timeout`` with flush (1 error)
+     - Request taken as a waiting flush acts: the run behind still open in
+       the trial that met the pass, and in no other trial or case
+
+Results
+~~~~~~~
+
+Sign-off of the patched RTL of version 1.4 (``signoff run
+signoff/fmu_metal.toml --only lock,design,bench,coverage,mutants -j 4``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Version 1.3
+     - Version 1.4
+   * - Bench, twelve runs
+     - pass
+     - pass
+   * - ``FIGURE quads_per_lane_cycle`` and ``latency_cycles``
+     - 1.000 and 9
+     - 1.000 and 9
+   * - Coverage, lines and branches
+     - 100% (945), 99.4% (306 of 308)
+     - 100% (945), 99.35% (306 of 308)
+   * - Mutants, default draw, all and control (limits 26 of 30, 14 of 20)
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+   * - Mutants, ``--seed 1``
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+
+The two branches not reached are the else of the upper byte strobe of
+``IDLE_TIMEOUT`` in ``fmu_config`` and the idle count at its limit in
+``fmu_slot_table``. The survivors are those of version 1.3 (23 and 106 in
+the default draw, 20 and 96 with ``--seed 1``), all in logic of version
+1.2.
+
+The default draw and ``--seed 1`` hold no mutant of the new field itself,
+the OR at the counters' output or bit 27 of the slave's read value. The
+default draw holds mutant 4, ``~disp_ready`` inverted at the stall
+register's data input, which feeds ``DISPATCH_STALLS`` and the earlier
+term of bit 27, and the ``bank`` run catches it. Further draws were taken
+until one held a mutant of the field. ``--seed 7`` holds mutant 9,
+``~disp_ready`` stuck at 0 in the OR, so that the bit shows only the cycle
+before the read, and the ``axi`` run with the directed cases catches it.
+The draws of ``--seed 2`` to ``--seed 6`` hold none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - Draw
+     - All modules
+     - Control logic
+     - Survivors
+   * - ``--seed 2``
+     - 28 of 30 (1 equivalent)
+     - 20 of 20 (2 equivalent)
+     - 5, 6
+   * - ``--seed 3``
+     - 25 of 30 (2 equivalent), under the limit
+     - 19 of 20 (2 equivalent)
+     - 0, 8, 17, 20, 24, 96
+   * - ``--seed 4``
+     - 25 of 30 (2 equivalent), under the limit
+     - 18 of 20
+     - 17, 22, 24, 26, 30, 102, 108
+   * - ``--seed 5``
+     - 27 of 30
+     - 16 of 20 (2 equivalent)
+     - 4, 17, 18, 92, 96, 97, 103
+   * - ``--seed 6``
+     - 25 of 30 (3 equivalent), under the limit
+     - 19 of 20 (2 equivalent)
+     - 1, 2, 14, 17, 20, 98
+   * - ``--seed 7``
+     - 27 of 30 (1 equivalent)
+     - 18 of 20 (1 equivalent)
+     - 13, 21, 29, 96, 103
+
+The survivors of these draws are all in logic of versions 1.2 and 1.3
+(route, scoreboard validity and forwarding, write queues, slot ageing,
+ring pressure, configuration, the flush's ``axi_hold`` term). No test was
+added for them in version 1.4, and they are not answered here.

@@ -67,7 +67,7 @@
       "+test=tile_end",
       "+test=collide",
       "+test=timeout +then=flush",
-      "+test=axi +start=axi +verilator+rand+reset+2",
+      "+test=axi +start=axi +verilator+rand+reset+2 +then=dispatch_held",
       "+test=reset +start=together +verilator+rand+reset+2"
     ]
   },
