@@ -371,3 +371,80 @@ otherwise.
        through the same stall give one.
      - Cases Two writes 4 cycles apart, and Ring full, two writes in one
        stall.
+
+Version 1.4: dispatch-held status, metal-only
+---------------------------------------------
+
+The plan for ``STATUS`` bit 27 and its delivery as a metal-only change of
+the version 1.3 layout was reviewed against the requirements, the plan and
+the design as built (the interface, the flush ECO's script, the spare list
+and the sign-off configuration of version 1.3), with a search for failures
+in ordinary operation, at resets and phase changes, and against the timing
+and the spare cells. The first draft held the state in a spare flip-flop
+near the dispatch pins. Each fault was checked against the RTL and the ECO
+of version 1.3 and fixed in the plan before the RTL was patched. The cases
+named below are those of *Fragment merging unit test plan*, section
+Dispatch held (version 1.4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F6
+     - ``rst_n`` is first sampled low at edge L while a beat waits with
+       ``disp_ready`` low. The logic is reset only from edge L+2, and
+       ``disp_valid`` falls only after it, so a read at L+1 or L+2 shows
+       the bit high, against a rule that it is low after every cycle with
+       ``rst_n`` low.
+     - Medium
+     - The bit shows the port as it was until the block reset acts, and is
+       low after it until a record is held back again (*Fragment merging
+       unit interface*, section Dispatch held (version 1.4)).
+     - Cases ``rst_n`` with a beat held, ``rst_n`` with ``axi_aresetn`` and
+       Reset on the read's cycle, with reads on edges L-2 to L+2.
+   * - F7
+     - A read shows one core cycle, and the cycle before a ``clk_axi`` edge
+       always has the same ``axi_phase``. A dispatcher ready exactly in
+       that phase is held every other cycle while every read returns the
+       bit low and ``DISPATCH_STALLS`` grows. A burst of reads samples only
+       every second period.
+     - High
+     - The bit covers both core cycles of the period that ends at the read
+       (the stall register of the cycle before and its data input of the
+       current cycle). The specification no longer says that a burst shows
+       the held cycles one by one.
+     - Cases Ready in one phase (ready only with ``axi_phase`` high, then
+       only with it low, 100 groups each), One held cycle (the held cycle
+       in both phases, reads in each) and Alternating ready.
+   * - F8
+     - Version 1.3's two new sinks moved the clock arrivals and left the
+       shift-mode hold on ``axi_aresetn`` at +3.9 ps, which a cell swap
+       repaired. A spare flip-flop on a leaf net of the core clock would
+       shift the arrivals again, and a metal-only change cannot swap a
+       cell.
+     - High
+     - No flip-flop and no clock sink is added. The other nets keep their
+       wires where the router allows, and no hold path near its goal may get
+       shorter.
+     - Sign-off ``frozen`` with ``clock_tree`` and ``base_layers`` kept and
+       no exception, the hold and setup goals of version 1.4, and ``make
+       metal-hold`` (hold at FF in both modes before and after the change,
+       seen to fail on a report with 0.5 ps taken off
+       ``u_reset.axi_reset``).
+   * - F9
+     - The spare scan flip-flop has only QN. With D the held state, QN is
+       its inverse, and the inverter pairs keep that polarity, so the first
+       draft read bit 27 high whenever dispatch was not held.
+     - Medium
+     - No spare flip-flop is used. The stall register also gives only QN,
+       so the OR of the two cycles is a NAND gate of its QN and the inverted
+       data input (*Fragment merging unit plan*, section Version 1.4:
+       dispatch-held status, metal-only).
+     - Sign-off ``equiv`` against the resynthesized RTL of version 1.4, and
+       the bench on the synthesized and routed netlists (sign-off
+       ``gatesim``) with the cases Idle port and Long hold.
