@@ -27,3 +27,25 @@ SIM_TOP_OPTION = --top
 
 # A dump of every net of a run, for the power of a layout stage
 SIM_DUMP_OPTION = -vcd
+
+# Equivalence proofs of surviving mutants against the RTL that they were drawn from
+# This include is read before the Makefile's first target, so the rules below keep the default goal.
+# The libraries are looked up in a second make, after the platform set-up exists.
+MUTANT_PROOF_DIR = $(PROJECT_DIR)/build/mutant_proofs
+MUTANTS ?= v12_22 v12_32 v12_105 v13_23 v13_106
+MUTANT_PROOF_TOP ?= fmu_pipe
+MUTANT_PROOF_BUDGET ?= 900
+MUTANT_PROOF_THREADS ?= 4
+
+default_goal := $(.DEFAULT_GOAL)
+.PHONY: mutant-proofs mutant-proofs-run
+mutant-proofs:
+	@$(MAKE) --no-print-directory platform
+	@$(MAKE) --no-print-directory mutant-proofs-run
+
+mutant-proofs-run:
+	@PROJECT_DIR=$(PROJECT_DIR) ECO_PATCH=$(ECO_PATCH) PROOF_TOP=$(MUTANT_PROOF_TOP) \
+	PROOF_BUDGET=$(MUTANT_PROOF_BUDGET) PROOF_THREADS=$(MUTANT_PROOF_THREADS) \
+	PROOF_LIBS="$(realpath $(SS_LIB_FILES) $(ADDITIONAL_LIBS))" PROOF_RTL="$(notdir $(RTL_FILES))" \
+	$(TOOLS_DIR)/mutant_proofs/prove.sh $(MUTANT_PROOF_DIR) $(MUTANTS)
+.DEFAULT_GOAL := $(default_goal)
