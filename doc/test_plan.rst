@@ -257,10 +257,13 @@ cycles, and the twelve runs still take about 1.5 s in Verilator.
        lets one beat out and requires the merge.
    * - 22, 32 (all), 105 (control)
      - Entry 322 is taken as valid when its validity group loads. Entry 101
-       is set whenever its group loads. The tile end of tile slot 1 no longer
-       loads the validity groups of that tile slot.
+       is set when lane 1 allocates and its tile does not end after it.
+       The tile end of tile slot 1 no longer loads validity group 19
+       (entries 304 to 319).
      - Survive. Each leaves an entry valid that should be invalid, and no
-       test can show a stale validity bit, for the reason below.
+       test can show a stale validity bit, for the reason below. The
+       equivalence checks of version 1.4 left each undecided (section
+       Surviving mutants of versions 1.2 and 1.3).
 
 A quad reads its entry's validity only together with the owner slot: it
 merges into the owner, splits from it or closes it only when the owner slot
@@ -537,10 +540,11 @@ No draw took a mutant of ``flush_request`` in the AXI4-Lite slave, of
 them. Coverage of the run set is 100% of lines (945) and 99.4% of branches
 (306 of 308).
 
-One fault of a kind that sign-off can draw is reached by no case: a
-request taken in the very cycle in which a waiting flush acts, dropped
-instead of acting in the next cycle. It needs a merge-stage stall that ends
-in a chosen cycle, and the ports do not show that cycle.
+The bench of version 1.3 reached no case of a request taken in the very
+cycle in which a waiting flush acts, dropped instead of acting in the next
+cycle. It needs a merge-stage stall that ends in a chosen cycle, and the
+ports do not show that cycle. The bench of version 1.4 drives it (section
+Dispatch held (version 1.4)) and catches that fault.
 
 Four mutants survive, none in the flush logic:
 
@@ -559,17 +563,17 @@ Four mutants survive, none in the flush logic:
        an allocation, which rewrites the entry. A flush only closes slots,
        so it opens no new way to them
    * - 106 (control, default draw)
-     - the tile end of tile slot 1 no longer loads the validity groups
+     - the tile end of tile slot 1 no longer loads validity group 19
      - the same class
    * - 20 (all, ``--seed 1``)
      - ``queue_nearly_full`` never set
-     - logic of version 1.2. No run fills a pending-buffer write queue to
-       its nearly-full level, so the merge stage never waits on it. Not
-       answered
+     - logic of version 1.2. No run of this bench fills a pending-buffer
+       write queue to its nearly-full level, so the merge stage never waits
+       on it. The case ``write_queue`` of version 1.4 catches it
    * - 96 (control, ``--seed 1``)
      - bit 0 of the read pointer of one write queue stuck at 1
      - logic of version 1.2, needs more than one queued merge in that
-       queue at once. Not answered
+       queue at once. The case ``write_queue`` of version 1.4 catches it
 
 Mutants 0 and 91 of the ``--seed 1`` draw (a tile end that reads the tile
 slot of the slot 16 away, or the inverse of its own) survived the bench of
@@ -831,3 +835,154 @@ The survivors of these draws are all in logic of versions 1.2 and 1.3
 (route, scoreboard validity and forwarding, write queues, slot ageing,
 ring pressure, configuration, the flush's ``axi_hold`` term). No test was
 added for them in version 1.4, and they are not answered here.
+
+Surviving mutants of versions 1.2 and 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Five survivors of the default draws change scoreboard entry validity, and
+two survivors of the ``--seed 1`` draw of version 1.3 change a
+pending-buffer write queue. Each was re-created by hand in a copy of the RTL
+from the sign-off report (number, file, line and change) and checked against
+the signal names in sign-off's mutated netlist. Two of them do less than
+their earlier descriptions say:
+
+* Mutants 105 (version 1.2) and 106 (version 1.3) drop the tile-end term
+  from the load of validity group 19 alone (entries 304 to 319 of tile slot
+  1). The other 15 groups of that tile slot keep their own copy of the term.
+* Mutant 32 sets entry 101 only in a cycle in which lane 1 allocates and its
+  tile does not end after it. The entry changes only when group 6 loads in
+  that cycle.
+
+Mutants 22 (version 1.2) and 23 (version 1.3) are the same change: entry
+322 reads as valid in the next value of group 20, unless tile slot 1 ends.
+The patches of the mutations are in ``tools/mutant_proofs``.
+
+Equivalence checks of the validity mutants
+''''''''''''''''''''''''''''''''''''''''''
+
+You run the checks with ``make mutant-proofs`` (``tools/README.rst`` names
+the tools). Each mutant is compared with the RTL of its version at the merge
+pipeline (``fmu_pipe``), both ways: the netlist of the original RTL against
+the mutated RTL, and the netlist of the mutated RTL against the original
+RTL. Registers are free, the run starts from four cycles of ``rst`` and
+``intake_reset``, ``scan_en`` is held at 0, and the scoreboard macros are
+compared at their pins. The rest of the block is the same in both designs,
+so a pass of both ways at ``fmu_pipe`` is what would count as the proof for
+``fmu``. Each way has 900 s. Only exit 0 counts as a pass, and the target
+fails when any way ends otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 22 30
+
+   * - Mutant
+     - Change
+     - What was run
+     - Result
+   * - 22 (1.2), 23 (1.3)
+     - Entry 322 held valid in the next value of group 20
+     - Both ways, 900 s each
+     - Undecided both ways, no difference found
+   * - 32 (1.2)
+     - Entry 101 set when lane 1 allocates
+     - Both ways, 900 s each
+     - Undecided both ways, no difference found
+   * - 105 (1.2), 106 (1.3)
+     - No tile-end load of validity group 19
+     - Both ways, 900 s each
+     - Undecided both ways, no difference found
+   * - Control: the RTL of 1.2 and of 1.3 as it is
+     - none
+     - Both ways
+     - Equivalent, 22 s to 29 s each way
+   * - Control: mutant 3 (1.2), caught by ``random +seed=2``
+     - Bit 0 of the write index of bank 3 cleared when lane 1 does not
+       write bank 3
+     - Both ways
+     - Not equivalent in about 60 s each way, at ``waddr_in[0]`` of bank 3
+       in frame 20
+   * - Control: mutant 27 (1.2), caught by ``axi``
+     - No merge of a later run of the same primitive
+     - Original netlist against mutated RTL, 600 s
+     - Undecided, no difference found
+
+None of the five validity mutants is proved equivalent. The controls show
+that the job proves equal designs and refutes a shallow difference, and
+mutant 27 shows that an undecided result says nothing either way: it is a
+real difference that needs three runs of the pipeline to show, and the
+checker found neither a proof nor a trace in its budget. The same was seen
+with other settings on mutant 22: the whole block (``fmu``) with 900 s,
+``fmu_pipe`` with 1,200 s, unset registers chosen after the reset, and a
+search limited to moved registers all ended undecided. The checker's mode
+that starts both designs from the reset reports a difference even for the
+unmutated block, at ``axi_bresp`` in frame 9. The AXI4-Lite registers are
+reset only at ``clk_axi`` edges, and ``clk_axi`` stops while ``rst_n`` is
+low, so the two designs can show different power-up values there after the
+reset. That mode was not used.
+
+A proof needs this invariant of the original RTL: every open slot has the
+validity bit of its own position set. Under it a set validity bit changes
+no merge, split or close, because ``at_position`` also needs the owner slot
+open at the quad's position. Each of the five mutants only leaves more
+validity bits set than the original, so with the invariant the two designs
+take the same decisions and keep all other state equal. The invariant rests
+on the slot flags, slot positions and validity flip-flops alone, not on what
+the scoreboard macros hold, so comparing the macros at their pins is not
+what stops the proof. It holds in the RTL for these reasons:
+
+* Reset clears every validity bit and every open flag.
+* A slot opens only by an allocation that passes the merge stage, which
+  sets the validity bit of its position in the same cycle. An allocation
+  that a tile end of its own tile follows in the same run closes at once and
+  sets nothing.
+* A slot's position is written only while the slot is free.
+* A validity bit is cleared only by a tile end that passes the merge stage,
+  and the same tile end closes every open slot of that tile slot. A held
+  run (no pass) neither clears nor closes.
+* The flush of version 1.3 only closes slots.
+
+The checker's relation search did not find this invariant in its budget,
+and no hint file stating it was given, because the pages that describe the
+hint format are not installed with the checker. The five
+mutants therefore stay listed as survivors, with the argument above in
+place of a proof.
+
+Write-queue mutants
+'''''''''''''''''''
+
+Mutant 20 never sets ``queue_nearly_full``, and mutant 96 holds bit 0 of the
+read pointer of the write queue of pair 0, side 1 at 1. No run filled a
+write queue to its nearly-full level (more than six of eight entries). In
+``exact_queue`` of ``collide``, the slot of a merge that mutant 96 leaves in
+its queue is read before that entry is used again, and the read takes the
+merge from the queue, so the record is still right.
+
+The case ``write_queue`` follows ``collide`` (``+test=collide
++then=write_queue``). It opens one slot at each of 160 positions (ten rows of
+tile slot 0) behind a full quad, so that slot ``first + j`` holds quad
+``j``. The next primitive then merges into all of them, one macro at a
+time: each group holds quads ``j``, ``j + 16``, ``j + 8`` and ``j + 24``,
+which share slot bits 2:0 and with them one macro, and each run pairs two of
+them on different banks. No lane allocates, so each queue takes two merges a
+cycle and drains one, and twenty merges into one macro in a row hold the
+merge stage at the nearly-full level. The case requires every record of the
+first primitive to be merged and ``RING_STALLS`` to rise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - RTL
+     - ``collide``, then ``write_queue``
+   * - Version 1.4 as it is
+     - pass, merge stage waited 28 cycles
+   * - Mutant 20
+     - fail (20 errors): no wait, merged records lost
+   * - Mutant 96
+     - fail (10 errors): merged records lost
+
+Without the new step ``collide`` passes on both mutants. With mutant 20 the
+queue overflows and overwrites merges that it has not written. With mutant
+96 the queue reads only its odd entries, so merges in the even entries are
+never written and are overwritten when the write pointer wraps. The step adds about 370
+core cycles.

@@ -65,7 +65,7 @@
       "+test=wrap",
       "+test=overdraw",
       "+test=tile_end",
-      "+test=collide",
+      "+test=collide +then=write_queue",
       "+test=timeout +then=flush",
       "+test=axi +start=axi +verilator+rand+reset+2 +then=dispatch_held",
       "+test=reset +start=together +verilator+rand+reset+2"

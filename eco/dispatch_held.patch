@@ -103,7 +103,7 @@ diff -ruN base/tb/fmu_ref_model.sv work/tb/fmu_ref_model.sv
      slot_t     slots[$];
 diff -ruN base/tb/fmu_tb.sv work/tb/fmu_tb.sv
 --- base/tb/fmu_tb.sv	2026-12-24 03:11:43.674058722 +0000
-+++ work/tb/fmu_tb.sv	2026-12-24 03:21:04.688016790 +0000
++++ work/tb/fmu_tb.sv	2026-12-24 05:22:51.009147822 +0000
 @@ -51,6 +51,14 @@
    // Internal quad lanes, which set the throughput figure and the timing rules
    localparam int LANES = fmu_pkg::LANES;
@@ -267,15 +267,17 @@ diff -ruN base/tb/fmu_tb.sv work/tb/fmu_tb.sv
          fail($sformatf("STATUS reserved bits set: %08h", value));
      endtask
  
-@@ -4420,6 +4479,7 @@
+@@ -4419,7 +4478,9 @@
+ 
    endclass
  
++  `include "fmu_tb_queue.svh"
    `include "fmu_tb_flush.svh"
 +  `include "fmu_tb_held.svh"
  
    fmu_tb_runs runs;
  
-@@ -4491,11 +4551,20 @@
+@@ -4491,11 +4552,20 @@
      lanes_valid_total = 0;
      first_accept_after_reset = -1;
      disp_percent = 100;
@@ -296,7 +298,7 @@ diff -ruN base/tb/fmu_tb.sv work/tb/fmu_tb.sv
      attached = 0;
      record_base = 0;
      alloc_run = -1;
-@@ -4511,6 +4580,8 @@
+@@ -4511,6 +4581,8 @@
        hist_backpressure[c] = 0;
        hist_hold[c] = 0;
        hist_busy[c] = 0;
@@ -305,7 +307,7 @@ diff -ruN base/tb/fmu_tb.sv work/tb/fmu_tb.sv
      end
      clear_counts();
      snap_valid_quads = 0;
-@@ -4591,6 +4662,7 @@
+@@ -4591,6 +4663,7 @@
        "axi": runs.test_axi();
        "reset": runs.test_reset();
        "flush": start_flush_test();
@@ -315,7 +317,7 @@ diff -ruN base/tb/fmu_tb.sv work/tb/fmu_tb.sv
          finish_run();
 diff -ruN base/tb/fmu_tb_flush.svh work/tb/fmu_tb_flush.svh
 --- base/tb/fmu_tb_flush.svh	2026-12-24 03:11:43.674377729 +0000
-+++ work/tb/fmu_tb_flush.svh	2026-12-24 03:43:22.339833273 +0000
++++ work/tb/fmu_tb_flush.svh	2026-12-24 05:22:51.011376303 +0000
 @@ -4,6 +4,10 @@
    // that it closes, with dispatch ready and nothing ahead in the ring
    localparam int FLUSH_TO_DISPATCH = 5;
@@ -493,9 +495,11 @@ diff -ruN base/tb/fmu_tb_flush.svh work/tb/fmu_tb_flush.svh
        finish_test();
      endtask
  
-@@ -1059,6 +1208,7 @@
+@@ -1058,7 +1207,9 @@
+     then_test = "";
      $display("[%0d] run %s follows", cycle, name);
      case (name)
++      "write_queue": start_write_queue_test();
        "flush": start_flush_test();
 +      "dispatch_held": start_held_test();
        default: fail($sformatf("unknown test %s", name));
@@ -927,4 +931,100 @@ diff -ruN base/tb/fmu_tb_held.svh work/tb/fmu_tb_held.svh
 +  task start_held_test();
 +    held_runs = new();
 +    held_runs.test_held();
++  endtask
+diff -ruN base/tb/fmu_tb_queue.svh work/tb/fmu_tb_queue.svh
+--- base/tb/fmu_tb_queue.svh	1970-01-01 00:00:00.000000000 +0000
++++ work/tb/fmu_tb_queue.svh	2026-12-24 05:22:51.012299912 +0000
+@@ -0,0 +1,92 @@
++// Write queue runs
++
++  class fmu_tb_queue_runs extends fmu_tb_runs;
++
++    // Rows of open slots, 16 quads a row
++    localparam int QUEUE_ROWS = 10;
++
++    function new();
++      super.new();
++    endfunction
++
++    // Read RING_STALLS through a snapshot
++    task read_ring_stalls(output bit [31:0] value);
++      axi_write(REG_SNAPSHOT, 32'h1);
++      axi_read(REG_RING_STALLS, value);
++    endtask
++
++    // Fill every pending-buffer write queue to its nearly-full level.
++    // Quads j, j + 8, j + 16 and j + 24 of the first primitive take slots with
++    // equal bits 2:0, and so one macro. The merges into them allocate nothing,
++    // so the queue takes two merges a cycle and drains one.
++    task fill_write_queues(bit [23:0] prim);
++      bit [60:0] key;
++      bit [31:0] stalls_before;
++      bit [31:0] stalls_after;
++      int offsets[GROUP_LANES];
++      int lane;
++      int j;
++      key = rand_key();
++      offsets = '{0, 16, 8, 24};
++      wait_model_idle();
++      read_ring_stalls(stalls_before);
++
++      // Open one slot at each position of the first rows, behind a full quad
++      // that keeps the first of them from meeting an empty ring
++      clear_stage();
++      stage[0] = make_quad(1'b0, 15, 15, 16'hFFFF, 24'h200000, 24'h200000, prim, key);
++      lane = 1;
++      for (j = 0; j < 16 * QUEUE_ROWS; j++) begin
++        stage[lane] = make_quad(1'b0, j % 16, j / 16, 16'h000F, 24'h200000, 24'h200000, prim, key);
++        lane++;
++        if (lane == GROUP_LANES) begin
++          push_group(0);
++          lane = 0;
++        end
++      end
++      if (lane > 0)
++        push_group(0);
++
++      // Merge into them one macro after the other, j and j + 16 in one run
++      for (int residue = 0; residue < 8; residue++) begin
++        for (int group = 0; group < QUEUE_ROWS / 2; group++) begin
++          clear_stage();
++          for (lane = 0; lane < GROUP_LANES; lane++) begin
++            j = residue + 32 * group + offsets[lane];
++            stage[lane] = make_quad(1'b0, j % 16, j / 16, 16'h00F0, 24'h200000, 24'h200000, prim + 24'd1, key);
++            expect_merged[record_key(prim, 1'b0, j % 16, j / 16)] = 1;
++          end
++          push_group(0);
++        end
++      end
++      wait_intake_done();
++      wait_cycles(20);
++
++      // Require that the merge stage waited on a queue
++      // The ring holds fewer than 170 slots, so it never waits on the ring here.
++      read_ring_stalls(stalls_after);
++      $display("[%0d] write queues: %0d merges in runs of two into one macro, merge stage waited %0d cycles",
++               cycle, 16 * QUEUE_ROWS, stalls_after - stalls_before);
++      if (stalls_after == stalls_before)
++        fail("merge stage never waited on a full write queue");
++      drain();
++    endtask
++
++    task test_write_queue();
++      expect_merges = 1;
++      exact_bank_stalls = 1;
++      ring_stall_rule = 0;
++      disp_percent = 100;
++      set_config(1'b1, 16'd0, 16'd0);
++      fill_write_queues(24'h500000);
++      finish_test();
++    endtask
++
++  endclass
++
++  fmu_tb_queue_runs queue_runs;
++
++  task start_write_queue_test();
++    queue_runs = new();
++    queue_runs.test_write_queue();
 +  endtask
