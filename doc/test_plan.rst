@@ -798,6 +798,11 @@ until one held a mutant of the field. ``--seed 7`` holds mutant 9,
 before the read, and the ``axi`` run with the directed cases catches it.
 The draws of ``--seed 2`` to ``--seed 6`` hold none.
 
+The table gives these draws with the write-queue case in the bench
+(section Surviving mutants of versions 1.2 and 1.3). Before that case,
+``--seed 3``, ``--seed 4`` and ``--seed 6`` caught only 25 of 30, under the
+limit, and mutants of the write queues were among their survivors.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 22 22 40
@@ -811,30 +816,30 @@ The draws of ``--seed 2`` to ``--seed 6`` hold none.
      - 20 of 20 (2 equivalent)
      - 5, 6
    * - ``--seed 3``
-     - 25 of 30 (2 equivalent), under the limit
+     - 27 of 30 (2 equivalent)
      - 19 of 20 (2 equivalent)
-     - 0, 8, 17, 20, 24, 96
+     - 0, 8, 17, 96
    * - ``--seed 4``
-     - 25 of 30 (2 equivalent), under the limit
-     - 18 of 20
-     - 17, 22, 24, 26, 30, 102, 108
+     - 26 of 30 (2 equivalent)
+     - 19 of 20
+     - 22, 24, 26, 30, 102
    * - ``--seed 5``
-     - 27 of 30
-     - 16 of 20 (2 equivalent)
-     - 4, 17, 18, 92, 96, 97, 103
+     - 28 of 30
+     - 18 of 20 (2 equivalent)
+     - 4, 17, 97, 103
    * - ``--seed 6``
-     - 25 of 30 (3 equivalent), under the limit
+     - 26 of 30 (3 equivalent)
      - 19 of 20 (2 equivalent)
-     - 1, 2, 14, 17, 20, 98
+     - 1, 2, 14, 17, 98
    * - ``--seed 7``
-     - 27 of 30 (1 equivalent)
+     - 28 of 30 (1 equivalent)
      - 18 of 20 (1 equivalent)
-     - 13, 21, 29, 96, 103
+     - 21, 29, 96, 103
 
-The survivors of these draws are all in logic of versions 1.2 and 1.3
-(route, scoreboard validity and forwarding, write queues, slot ageing,
-ring pressure, configuration, the flush's ``axi_hold`` term). No test was
-added for them in version 1.4, and they are not answered here.
+Every draw now meets the limits. The survivors are all in logic of
+versions 1.2 and 1.3 (route, scoreboard validity and forwarding, pending-buffer banks, slot
+ageing, ring pressure, configuration, the flush's ``axi_hold`` term). No
+test was added for them in version 1.4, and they are not answered here.
 
 Surviving mutants of versions 1.2 and 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

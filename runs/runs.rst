@@ -211,3 +211,43 @@ and tap area.
      - 0 router, 0 deck markers beyond a stock block's
      - 8,759.3
      - ``r19_release.rst``
+   * - r20
+     - 1b6f3ad
+     - bench of version 1.4 on the patched RTL: ``lock``, ``design``, ``bench``, ``coverage``, ``mutants``
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``r20_dispatch_held_bench.rst``
+   * - r21
+     - 8ad797d
+     - equivalence checks of the surviving mutants, the write-queue case, ``mutants`` with ``--seed 1``
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``r21_mutant_proofs.rst``
+   * - r22
+     - e3a2586
+     - metal-only round on the layout of version 1.3, GDS; partial and whole sign-off of ``fmu_metal`` before the bench was final, own checks, views
+     - +20.1 (global route of the new path: +85.1)
+     - 0
+     - +4.6
+     - 0 (incremental)
+     - 0 router, 0 deck markers beyond a stock block's
+     - 8,759.3
+     - ``r22_metal_round.rst``
+   * - r23
+     - 8ad797d
+     - whole sign-off of ``fmu_metal`` with ``--record``, own checks
+     - +20.1
+     - 0
+     - +4.6
+     - 0
+     - 0 router, 0 deck markers beyond a stock block's
+     - 8,759.3
+     - ``r23_metal_signoff.rst``

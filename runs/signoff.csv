@@ -27,3 +27,17 @@ fmu_eco,setup_slack_ns,0.020105
 fmu_eco,synth_cells,43931
 fmu_eco,timed_endpoints,48756
 fmu_eco,wire_length_um,539596
+fmu_metal,bench_latency_cycles,9
+fmu_metal,bench_quads_per_lane_cycle,1
+fmu_metal,cell_area_um2,8629.71
+fmu_metal,core_area_um2,21364.9
+fmu_metal,die_area_um2,22657.9
+fmu_metal,excepted_endpoints,0
+fmu_metal,exceptions,2
+fmu_metal,hold_slack_ns,0.004638
+fmu_metal,period_ns,1.136
+fmu_metal,power_mw,44.4008
+fmu_metal,setup_slack_ns,0.020073
+fmu_metal,synth_cells,45154
+fmu_metal,timed_endpoints,48756
+fmu_metal,wire_length_um,539662

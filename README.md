@@ -10,65 +10,71 @@ at 880 MHz, with four scoreboard banks and eight pending-buffer macros.
 Inside, it merges in two lanes (`LANES` = 2): a four-quad group enters the
 lanes over two cycles, and the ports keep their full width.
 
-**Version 1.3** adds a software flush (`CTRL` bit 1, and `STATUS` bit 26
-`pipe_empty` to tell software when to write it) to the released layout of
-version 1.2 as an ECO on its routed database, not as a new run of the flow.
-The RTL and scripts of version 1.2 stay as they were, so `make` still
-rebuilds that layout and checks it against its release before the ECO
-starts. The RTL and bench changes are the patch `eco/flush.patch`, the ECO
-is the script `eco/flush.tcl`, and its sign-off configuration is
-`signoff/fmu_eco.toml` (doc/plan.rst, Version 1.3: flush ECO). Its figures
-come from run r18 (`runs/r18_eco_signoff.rst`), the layout of commit
-5e7fd52. **Version 1.3 is commit 7c67ca7** (tag v1.3): the release run r19
-(`runs/r19_release.rst`) built both versions from a clean clone of it with
-`make signoff` and repeated run r18 (the same final DEF, SIGNOFF OPEN with
-`ir` open for both versions, `record` 16 of 16), then `make views`, `make
-test-views` and `make eco-views`. Version 1.2 is commit a5bbbd9 (runs r14 and r15), version 1.1
-commit edbcc72, version 1.0 commit 7543820; `git checkout` of any of them
-builds it.
+**Version 1.4** adds `STATUS` bit 27 (`dispatch_held`: shader dispatch held
+a record back in the last `clk_axi` period) to the released layout of
+version 1.3 in the metals alone. Every cell of version 1.3 keeps its master
+and its place, fill included, and three of the spare cells that version 1.3
+placed are brought into use. `make` rebuilds version 1.2, checks it against
+its release, applies the flush ECO of version 1.3, checks that against its
+release, and then runs the round. The RTL and bench change is the second
+patch `eco/dispatch_held.patch`, the round is the script
+`eco/dispatch_held.tcl`, and its sign-off configuration is
+`signoff/fmu_metal.toml` (doc/plan.rst, Version 1.4: dispatch-held status,
+metal-only). Its figures come from run r23 (`runs/r23_metal_signoff.rst`), the layout
+of commit 8ad797d.
+
+**Version 1.3** added a software flush (`CTRL` bit 1, and `STATUS` bit 26
+`pipe_empty`) to the released layout of version 1.2 as an ECO on its routed
+database (`eco/flush.patch`, `eco/flush.tcl`, `signoff/fmu_eco.toml`;
+doc/plan.rst, Version 1.3: flush ECO). Version 1.3 is commit 7c67ca7 (tag
+v1.3, runs r18 and r19), version 1.2 commit a5bbbd9 (runs r14 and r15),
+version 1.1 commit edbcc72, version 1.0 commit 7543820; `git checkout` of
+any of them builds it.
 
 ![Layout of the routed block: logic cells between twelve macros at the north and south edges](doc/images/fmu_layout.png)
 
 The picture is made by `make readme-image` (flow/readme_image.tcl) from the
-layout of run r18, with the wiring, the supply grid and the fill cells left
-out. The six macro columns stand in the gaps between the chip's pad
-columns, 25 um apart. The ECO's 840 cells sit in free sites of the
-version 1.2 layout, which is otherwise unchanged.
+layout of run r23, with the wiring, the supply grid and the fill cells left
+out. It is the picture of version 1.3, since version 1.4 moves no cell. The
+six macro columns stand in the gaps between the chip's pad columns, 25 um
+apart.
 
-**The block is not signed off.** The whole sign-off of the ECO (run r18)
-passed every check but `ir`: static IR drop is 3.78% on VDD and 3.38% on
-VSS against 2.5%, the drop of version 1.2, which stands in
-`signoff/pending` for both configurations. `frozen` and `equiv` pass. The
-verdict is SIGNOFF OPEN, not SIGNOFF PASS.
+**The block is not signed off.** The whole sign-off of version 1.4 (run
+r23) passed every check but `ir`: static IR drop is 3.78% on VDD and 3.38%
+on VSS against 2.5%, the drop of version 1.2, which stands in
+`signoff/pending` for all three configurations. `frozen` (with base layers
+and the clock tree) and `equiv` pass. The verdict is SIGNOFF OPEN, not
+SIGNOFF PASS.
 
 ## Targets and results
 
-Figures are from run r18, the ECO's layout (commit 5e7fd52). Run r14 gives
-version 1.2's.
+Figures are from run r23, the layout of version 1.4 (commit 8ad797d). Runs
+r18 and r14 give those of versions 1.3 and 1.2.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup at SS (0.63 V, 100 C), 5% OCV, both modes | slack >= 0 | +20.1 ps (func) | r18, sign-off `slack` |
-| Hold at SS, TT and FF, both modes | slack >= 0 | +4.4 ps (shift, FF) | r18, sign-off `slack` |
-| Goals of version 1.3: setup and hold no smaller than version 1.2's | >= +18.3 / +4.2 ps | +20.1 / +4.4 ps | r18, sign-off `goals` |
-| Goal of version 1.3: power at TT on the sustained workload | <= 44.82 mW (r14 + 1%) | 44.40 mW | r18, sign-off `power`, `goals` |
-| Layout of version 1.2 kept (ports, pins, pin order, outline, placement, clock tree) | unchanged but the added flip-flops | 7 of 7 items | r18, sign-off `frozen` |
-| Layout netlist against the resynthesized RTL of version 1.3 | proved | 10,934 registers | r18, sign-off `equiv` |
-| Insertion delay, `clk` / `clk_axi` | <= 350 / 420 ps | 254.3 / 236.4 ps at SS | r18, `make eco-checks` |
-| Skew, `clk` / `clk_axi` | <= 80 ps | 28.4 / 1.8 ps at SS | r18, `make eco-checks` |
-| Starting utilization | 52% | 50.6% at the held outline (waived, see below), 55.0% routed | floorplan check, r18 `make eco-checks` |
-| Die outline | at most 22,660 um2 (goal) | 171.61 x 132.03 um, 22,658 um2 | r18, sign-off `goals` |
-| SLVT share of logic cells | <= 32% | 13.2% | r18, `make eco-checks` |
-| Static IR drop per rail | <= 2.5% | 3.78% VDD, 3.38% VSS | r18, sign-off `ir` (missed; see below) |
-| Power straps, M6 / M7 tracks | <= 25% | 21.0% / 23.8% | r18, `make eco-checks` |
-| Geometry above M7 | none | none | r18, `make eco-checks`, `make eco-views` |
-| Latency, intake to dispatch | <= 9 cycles | 9 | r18, bench `latency` |
-| Throughput, valid quads per lane per cycle | >= 1.0 | 1.000 | r18, bench `workload` |
-| Placed instances | about 50,000 (estimate) | 55,703 cells, 4,445 taps, 12 macros | r18 |
-| DRC and router checks | no marker beyond a stock block's | 0 | r18, sign-off `drc`, `routing` |
-| Scan shift through every chain | all 8 chains | 8 of 8 pass (35 spare flip-flops exempt) | r18, `make eco-checks` |
-| No unknown control output after reset | none | none | r18, `make eco-checks` |
-| Liberty models against the block | within 1% or 0.5 ps | largest 0.67 ps of 5.39 allowed | r18, `make eco-views` |
+| Setup at SS (0.63 V, 100 C), 5% OCV, both modes | slack >= 0 | +20.1 ps (func) | r23, sign-off `slack` |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +4.6 ps (shift, FF) | r23, sign-off `slack` |
+| Goals of version 1.4: setup and hold no smaller than version 1.2's | >= +18.3 / +4.2 ps | +20.1 / +4.6 ps | r23, sign-off `goals` |
+| Goal of version 1.4: power at TT on the sustained workload | <= 44.84 mW (r18 + 1%) | 44.40 mW | r23, sign-off `power`, `goals` |
+| Layout of version 1.3 kept (ports, pins, pin order, outline, placement, base layers, clock tree) | unchanged | 7 of 7 items, 0 cells added, removed, resized or moved, 9 nets rerouted | r23, sign-off `frozen` |
+| Layout netlist against the resynthesized RTL of version 1.4 | proved | 10,934 registers, 556 outputs | r23, sign-off `equiv` |
+| Hold near its goal, before and after the metal-only round | no path shorter | none shorter (`axi_aresetn` +0.01 ps) | r23, `make metal-checks` |
+| Insertion delay, `clk` / `clk_axi` | <= 350 / 420 ps | 254.2 / 236.4 ps at SS | r23, `make metal-checks` |
+| Skew, `clk` / `clk_axi` | <= 80 ps | 28.4 / 1.8 ps at SS | r23, `make metal-checks` |
+| Starting utilization | 52% | 50.6% at the held outline (waived, see below), 55.0% routed | floorplan check, r23 `make metal-checks` |
+| Die outline | at most 22,660 um2 (goal) | 171.61 x 132.03 um, 22,658 um2 | r23, sign-off `goals` |
+| SLVT share of logic cells | <= 32% | 13.2% | r23, `make metal-checks` |
+| Static IR drop per rail | <= 2.5% | 3.78% VDD, 3.38% VSS | r23, sign-off `ir` (missed; see below) |
+| Power straps, M6 / M7 tracks | <= 25% | 21.0% / 23.8% | r23, `make metal-checks` |
+| Geometry above M7 | none | none | r23, `make metal-checks`, `make metal-views` |
+| Latency, intake to dispatch | <= 9 cycles | 9 | r23, bench `latency` |
+| Throughput, valid quads per lane per cycle | >= 1.0 | 1.000 | r23, bench `workload` |
+| Placed instances | about 50,000 (estimate) | 55,703 cells, 4,445 taps, 12 macros | r23 |
+| DRC and router checks | no marker beyond a stock block's | 0 | r23, sign-off `drc`, `routing` |
+| Scan shift through every chain | all 8 chains | 8 of 8 pass (35 spare flip-flops exempt) | r23, `make metal-checks` |
+| No unknown control output after reset | none | none | r23, `make metal-checks` |
+| Liberty models against the block | within 1% or 0.5 ps | largest 0.67 ps of 5.39 allowed | r23, `make metal-views` |
 
 The drop is analysed with one feed point on each M7 strap under a pad of
 the chip's bump field (VDD and VSS pads each every 50 um, 16 um wide), at
@@ -78,23 +84,29 @@ limit is not relaxed.
 
 ## What is closed and what is open
 
-RTL freeze: the RTL of version 1.2 (rtl/) is frozen at commit 62de1b0, and
-version 1.3's RTL is that RTL with `eco/flush.patch` applied.
+RTL freeze: the RTL of version 1.2 (rtl/) is frozen at commit 62de1b0.
+Version 1.3's RTL is that RTL with `eco/flush.patch` applied, and version
+1.4's adds `eco/dispatch_held.patch`.
 
 Closed: the specification and its review tables (F1 to F5 for version 1.3
-in doc/design_review.rst), the reference models and the benches of both
-versions (coverage 100% of lines and 99.3% and 99.4% of branches; mutants
-28 of 30 and 19 of 20 for version 1.2, 29 of 30 and 19 of 20 for version
-1.3, with flush mutants in the draw), the Murphi models, the constraints
-for both modes, the seven-layer technology derivation and its test, setup
-and hold in both modes at every corner, and two routed GDS: version 1.2
-from `make gds` and version 1.3 from `make eco-layout`, on which every
-sign-off check but `ir` passes. The ECO: the start check against release
-run r15, the edit found from the netlist difference, the flush's cells in
-free sites with only the touched nets rerouted, its two flip-flops stitched
-into the nearest chains, 35 spare-cell clusters listed in
-`eco/spare_cells.tsv`, `frozen` and `equiv` passing, and the hand-off views
-rebuilt from it and checked.
+and F6 to F9 for version 1.4 in doc/design_review.rst), the reference
+models and the benches of all three versions (version 1.4: coverage 100% of
+lines and 99.35% of branches, mutants 29 of 30 and 19 of 20 in the default
+draw and 30 of 30 and 20 of 20 with `--seed 1`), the Murphi models, the
+constraints for both modes, the seven-layer technology derivation and its
+test, setup and hold in both modes at every corner, and three routed GDS:
+version 1.2 from `make gds`, version 1.3 from `make eco-layout` and
+version 1.4 from `make metal-layout`, on which every sign-off check but `ir`
+passes. The metal-only round: the start check against release run r19, the
+bit built from three spare cells with their inputs taken off their tie
+cells, no cell added, removed, resized or moved, 9 nets rerouted, `frozen`
+with base layers and the clock tree and `equiv` passing, no hold path near
+its goal made shorter, the remaining spares listed in
+`eco/spare_cells_remaining.tsv`, and the hand-off views rebuilt from it and
+checked. The flush case that version 1.3 left unreached (a request taken in
+the cycle in which a waiting flush acts) is now driven, and the flush
+behaves as the specification states. The two write-queue mutants of version
+1.3's `--seed 1` draw are caught by a new case.
 
 Open (see `signoff/pending` and `runs/`):
 
@@ -108,15 +120,15 @@ Open (see `signoff/pending` and `runs/`):
   larger netlist. The floorplan check prints this as a waiver with its
   reason and still fails a start above 52%.
 * The hold of `axi_aresetn` in scan shift is a port path whose margin
-  (+4.4 ps at FF) the top's arrival decides; doc/integration.rst (Resets)
+  (+4.6 ps at FF) the top's arrival decides; doc/integration.rst (Resets)
   gives the window that the top must keep. Version 1.2's own hold goal
   (+7.4 ps) stays missed for version 1.2.
-* Mutants that no test reaches stay listed with their argument: three
-  entry-validity mutants of version 1.2's draw, and in version 1.3's two
-  draws two of the same class and two in the pending-buffer write queues
-  (doc/test_plan.rst). None is shown to be equivalent. One flush fault is
-  reached by no case (a request taken in the very cycle in which a waiting
-  flush acts).
+* Five entry-validity mutants (22, 32 and 105 of version 1.2's draw, 23 and
+  106 of version 1.3's, the last two also survivors in version 1.4's
+  default draw) stay listed with their argument. The equivalence checks of
+  `make mutant-proofs` ended undecided on each (run r21), so none is proved
+  equivalent. Further draws of version 1.4 (`--seed 2` to `--seed 7`) leave
+  survivors in logic of versions 1.2 and 1.3 with no test (doc/test_plan.rst).
 * Synthesis gated no register group with a synchronous reset in this
   design (run r13); the cause was not found.
 
@@ -132,19 +144,26 @@ flow through global placement with its design, floorplan and scan checks,
 proves the placed netlist equal to the RTL, and runs the early sign-off
 on the placed design. For version 1.3 it applies the flush patch to a copy,
 runs the sign-off command on that copy's bench, coverage and mutants, and
-runs the early sign-off on its synthesized netlist. It ends with a line
+runs the early sign-off on its synthesized netlist, and does the same for
+version 1.4 with both patches. It ends with a line
 `N passed, M failed`.
 
-`make signoff` builds version 1.2 and its ECO from the committed files and
-runs the whole sign-off and the project's own checks on both: `signoff/fmu.toml`
-on version 1.2, then `signoff/fmu_eco.toml` on version 1.3. The ECO's steps
+`make signoff` builds version 1.2, its ECO and the metal-only round from
+the committed files and runs the whole sign-off and the project's own checks
+on all three: `signoff/fmu.toml` on version 1.2, `signoff/fmu_eco.toml` on
+version 1.3, then `signoff/fmu_metal.toml` on version 1.4. The ECO's steps
 can also run alone: `make eco-source` (the patched copy), `eco-synth` (its
 reference netlist), `eco-start` (version 1.2, checked against its release),
 `eco-layout` (the ECO stage, the final report and the GDS), `eco-checks`
 (utilization, straps, clocks, chains, scan shift and the reset X check on
 the ECO's layout), `eco-test-checks` (the start and chain checks on their
 bad inputs) and `eco-views` (the hand-off views of the ECO's layout and
-their tests).
+their tests). Those of version 1.4 are `metal-source`, `metal-synth`,
+`metal-start` (version 1.3, checked against its release), `metal-layout`,
+`metal-hold` (hold at FF before and after the round), `metal-checks`,
+`metal-test-checks` and `metal-views`. `make mutant-proofs` runs the
+equivalence checks of the surviving mutants (up to two and a half hours, outside CI;
+it fails while any check is undecided).
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`,
 `gds`, `views` (GDS, LEF abstract, Liberty for SS, TT and FF, netlist,
@@ -179,7 +198,7 @@ checker, their versions and the step each runs are listed in
 | `tb/` | testbench and reference model |
 | `model/` | Murphi models of slot ownership and the merge pipeline |
 | `constraints/` | SDC for the functional and shift modes and for the flow |
-| `eco/` | the flush of version 1.3: RTL and bench patch, ECO script, its make rules, the start checksum, the spare-cell list |
+| `eco/` | the flush of version 1.3 and the metal-only change of version 1.4: RTL and bench patches, ECO scripts, their make rules, the start checksums, the spare-cell lists |
 | `flow/` | flow settings and hooks (floorplan, macros, pins, grid, scan, clock tree, repair, hold ECO, views) |
 | `scripts/` | technology derivation, CI, feed points, and the project's own checks |
 | `signoff/` | sign-off configuration, the locked limits, and the pending list |
