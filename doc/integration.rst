@@ -175,11 +175,12 @@ edges, because core-clock flip-flops sample it inside the block.
 In scan shift, ``axi_aresetn`` goes straight to the core-clock flip-flops
 ``u_reset.axi_hold`` and ``u_reset.axi_reset``, so the top's arrival decides
 their hold. The shift constraints count its earliest change from the mean
-``clk`` arrival at the block's registers (input delay 0 ps). In run r18 (the
-layout of version 1.3) these paths keep +4.4 ps of hold at FF, and their
+``clk`` arrival at the block's registers (input delay 0 ps). In run r23 (the
+layout of version 1.4) these paths keep +4.6 ps of hold at FF, and their
 functional setup, which counts from ``clk_axi``, keeps +20.1 ps at SS. The
-top must therefore not let ``axi_aresetn`` change earlier than 4.4 ps before
-the mean ``clk`` arrival at the block in scan shift. The simplest way is to
+top must therefore not let ``axi_aresetn`` change earlier than 4.6 ps before
+the mean ``clk`` arrival at the block in scan shift (4.4 ps for the layout
+of version 1.3, run r18). The simplest way is to
 hold it high, or at a constant level, for the whole of a shift, as a test
 controller does with a reset.
 
@@ -522,9 +523,9 @@ rules that lose an M7 table), each of which the test must find.
 Open items
 ----------
 
-The block is not signed off: the whole sign-off of version 1.3 (run r18,
-the flush ECO on the layout of version 1.2) leaves one item open in
-``signoff/pending``.
+The block is not signed off: the whole sign-off of version 1.4 (run r23,
+the metal-only change on the layout of version 1.3) leaves one item open in
+``signoff/pending``, as that of version 1.3 did (run r18).
 
 .. list-table::
    :header-rows: 1
@@ -533,15 +534,16 @@ the flush ECO on the layout of version 1.2) leaves one item open in
    * - Item
      - Figure and cause
    * - Static IR drop
-     - 3.78% on VDD and 3.38% on VSS against 2.5% (runs r14 and r18),
+     - 3.78% on VDD and 3.38% on VSS against 2.5% (runs r14, r18 and r23),
        worst in logic rows far from a pad column of their net: the other
        net's rows in the channels between the macros, and VSS at the west
        edge (see Power). The macros drop 10 mV at most. Six grid attempts
        were made, three of them under the revised current budget (25% of
        the tracks), and version 1.2 lowered the current.
 
-Setup and hold are met in both modes at every corner (run r18: setup
-+20.1 ps at SS, hold +4.4 ps at FF in scan shift). The views of version
-1.3 come from the layout of run r18 (``make eco-views``), and those of
-version 1.2 from run r14 (``make views``). The runs table gives the
+Setup and hold are met in both modes at every corner (run r23: setup
++20.1 ps at SS, hold +4.6 ps at FF in scan shift). The views of version
+1.4 come from the layout of runs r22 and r23 (``make metal-views``), those
+of version 1.3 from run r18 (``make eco-views``), and those of version 1.2
+from run r14 (``make views``). The runs table gives the
 figures of each layout.
