@@ -61,8 +61,8 @@ Trials
      - not laid out
      - synthesis gates the behind flags (no reset) and loads the history
        by bank write; every group with a synchronous reset stays on the
-       free clock in every form (gatesyn's SEQ-011 counts are the same in
-       all seven builds). A small test module with such a register was
+       free clock in every form (the synthesis log's counts of gated bits
+       are the same in all seven builds). A small test module with such a register was
        gated, so the cause lies in this design's build, and was not found
    * - t27
      - t24's RTL laid out
