@@ -251,3 +251,13 @@ and tap area.
      - 0 router, 0 deck markers beyond a stock block's
      - 8,759.3
      - ``r23_metal_signoff.rst``
+   * - r24
+     - a9e5ae2
+     - GDS of all three versions, whole sign-off of ``fmu``, ``fmu_eco`` and ``fmu_metal``, views, from a clean clone
+     - +20.1 (version 1.4), +20.1 (version 1.3), +23.7 (version 1.2)
+     - 0
+     - +4.6 (version 1.4), +4.4 (version 1.3), +4.2 (version 1.2)
+     - 0
+     - 0 router, 0 deck markers beyond a stock block's
+     - 8,759.3
+     - ``r24_release.rst``

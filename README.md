@@ -20,8 +20,12 @@ release, and then runs the round. The RTL and bench change is the second
 patch `eco/dispatch_held.patch`, the round is the script
 `eco/dispatch_held.tcl`, and its sign-off configuration is
 `signoff/fmu_metal.toml` (doc/plan.rst, Version 1.4: dispatch-held status,
-metal-only). Its figures come from run r23 (`runs/r23_metal_signoff.rst`), the layout
-of commit 8ad797d.
+metal-only). Its figures come from run r23 (`runs/r23_metal_signoff.rst`),
+the layout of commit 8ad797d. **Version 1.4 is commit a9e5ae2** (tag v1.4):
+the release run r24 (`runs/r24_release.rst`) built all three versions from
+a clean clone of it with `make signoff` and repeated run r23 (the same final
+DEF, SIGNOFF OPEN with `ir` open for all three, `record` 16 of 16 each),
+then the views of all three layouts and their tests.
 
 **Version 1.3** added a software flush (`CTRL` bit 1, and `STATUS` bit 26
 `pipe_empty`) to the released layout of version 1.2 as an ECO on its routed
