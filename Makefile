@@ -365,8 +365,6 @@ signoff: $(RESULTS_DIR)/6_final.gds $(POWER_SOURCES) $(MACRO_POWER_VIEWS)
 	@status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml || status=1; \
 	$(MAKE) --no-print-directory utilization straps clocks scan-shift reset-xcheck || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory metal-signoff || status=1; \
 	exit $$status
 
 # Continuous integration: the flow through global placement, its checks, equivalence and early sign-off
@@ -524,9 +522,3 @@ test-own-checks:
 	grep -q "^Reset X check: after edge .* disp_valid" $(OWN_CHECK_DIR)/reset_xcheck_case.log \
 	  || { echo "Bad input reset_skid_valid.sed failed for another reason"; exit 1; }; \
 	echo "Bad input reset_skid_valid.sed found"
-
-# Version 1.3, delivered as an ECO of version 1.2
-include $(PROJECT_DIR)/eco/eco.mk
-
-# Version 1.4, a metal-only change of version 1.3
-include $(PROJECT_DIR)/eco/metal.mk

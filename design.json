@@ -51,7 +51,9 @@
       "tb/fmu_ref_model.sv",
       "tb/fmu_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
@@ -63,9 +65,9 @@
       "+test=wrap",
       "+test=overdraw",
       "+test=tile_end",
-      "+test=collide",
-      "+test=timeout",
-      "+test=axi +start=axi +verilator+rand+reset+2",
+      "+test=collide +then=write_queue",
+      "+test=timeout +then=flush",
+      "+test=axi +start=axi +verilator+rand+reset+2 +then=dispatch_held",
       "+test=reset +start=together +verilator+rand+reset+2"
     ]
   },

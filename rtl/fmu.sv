@@ -57,6 +57,10 @@ module fmu
   logic [1:0]  config_strobe;
   logic        snapshot_copy;
   logic        snapshot_clear;
+  logic        flush_request;
+  logic        flush_take;
+  logic        pipe_empty;
+  logic        dispatch_held;
   logic [6:0][31:0] snapshots;
 
   logic [PQ_PAIRS-1:0][LANES-1:0][1:0]               pq_op;
@@ -111,6 +115,11 @@ module fmu
     .axi_phase(axi_phase)
   );
 
+  // Take a flush request once
+  // The request flop lives on clk_axi and stays high for two core cycles, so only
+  // the first one, where axi_phase is low, is taken.
+  assign flush_take = flush_request & ~axi_phase & ~axi_hold;
+
   // Merge pipeline
   fmu_pipe u_pipe (
     .clk(clk),
@@ -126,6 +135,7 @@ module fmu
     .ring_head(ring_head),
     .retire_busy(retire_busy),
     .queue_nearly_full(queue_nearly_full),
+    .flush_take(flush_take),
     .pq_op(pq_op),
     .pq_slot(pq_slot),
     .pq_coverage(pq_coverage),
@@ -138,7 +148,8 @@ module fmu
     .ev_ring_stall(ev_ring_stall),
     .ring_count(ring_count),
     .intake_held(intake_held),
-    .s3_waiting(s3_waiting)
+    .s3_waiting(s3_waiting),
+    .pipe_empty(pipe_empty)
   );
 
   // Pending buffer and retirement
@@ -205,6 +216,7 @@ module fmu
     .snapshot_clear(snapshot_clear),
     .axi_phase(axi_phase),
     .axi_hold(axi_hold),
+    .dispatch_held(dispatch_held),
     .snapshots(snapshots)
   );
 
@@ -238,12 +250,15 @@ module fmu
     .write_strobe(config_strobe),
     .snapshot_copy(snapshot_copy),
     .snapshot_clear(snapshot_clear),
+    .flush_request(flush_request),
     .merge_enable(merge_enable),
     .depth_tol(depth_tol),
     .idle_timeout(idle_timeout),
     .ring_count(ring_count),
     .intake_held(intake_held),
     .s3_waiting(s3_waiting),
+    .pipe_empty(pipe_empty),
+    .dispatch_held(dispatch_held),
     .snapshots(snapshots)
   );
 

@@ -31,6 +31,7 @@ module fmu_axi_slave (
   output logic [1:0]       write_strobe,
   output logic             snapshot_copy,
   output logic             snapshot_clear,
+  output logic             flush_request,
 
   input  logic             merge_enable,
   input  logic [15:0]      depth_tol,
@@ -38,6 +39,8 @@ module fmu_axi_slave (
   input  logic [8:0]       ring_count,
   input  logic             intake_held,
   input  logic             s3_waiting,
+  input  logic             pipe_empty,
+  input  logic             dispatch_held,
   input  logic [6:0][31:0] snapshots
 );
 
@@ -137,6 +140,15 @@ module fmu_axi_slave (
     end
   end
 
+  // Pulse a flush request for one clk_axi cycle
+  always_ff @(posedge clk_axi) begin
+    if (axi_reset) begin
+      flush_request <= 1'b0;
+    end else begin
+      flush_request <= ctrl_write & axi_wstrb[0] & axi_wdata[1];
+    end
+  end
+
   // Write response
   always_ff @(posedge clk_axi) begin
     if (axi_reset) begin
@@ -175,7 +187,7 @@ module fmu_axi_slave (
       INDEX_CTRL: read_value = {31'd0, merge_enable};
       INDEX_DEPTH_TOL: read_value = {16'd0, depth_tol};
       INDEX_IDLE_TIMEOUT: read_value = {16'd0, idle_timeout};
-      INDEX_STATUS: read_value = {6'd0, s3_waiting, intake_held, 15'd0, ring_count};
+      INDEX_STATUS: read_value = {4'd0, dispatch_held, pipe_empty, s3_waiting, intake_held, 15'd0, ring_count};
       INDEX_SNAPSHOT: read_value = 32'd0;
       INDEX_COUNTERS + 10'd0: read_value = snapshots[0];
       INDEX_COUNTERS + 10'd1: read_value = snapshots[1];

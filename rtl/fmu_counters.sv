@@ -18,6 +18,7 @@ module fmu_counters
   input  logic             snapshot_clear,
   input  logic             axi_phase,
   input  logic             axi_hold,
+  output logic             dispatch_held,
   output logic [6:0][31:0] snapshots
 );
 
@@ -55,6 +56,11 @@ module fmu_counters
       dispatch_stall <= disp_valid & ~disp_ready;
     end
   end
+
+  // Dispatch held back in this core cycle or in the one before, for STATUS
+  // The term of this cycle is the stall register's next value, low while the
+  // block is in reset.
+  assign dispatch_held = dispatch_stall | (~rst & disp_valid & ~disp_ready);
 
   // Collect increments
   assign increments[QUADS_IN] = ev_quads_in;

@@ -16,6 +16,7 @@ module fmu_pipe
   input  logic [7:0]                                  ring_head,
   input  logic                                        retire_busy,
   input  logic                                        queue_nearly_full,
+  input  logic                                        flush_take,
   output logic [PQ_PAIRS-1:0][LANES-1:0][1:0]         pq_op,
   output logic [PQ_PAIRS-1:0][LANES-1:0][7:0]         pq_slot,
   output logic [PQ_PAIRS-1:0][LANES-1:0][15:0]        pq_coverage,
@@ -28,7 +29,8 @@ module fmu_pipe
   output logic                                        ev_ring_stall,
   output logic [8:0]                                  ring_count,
   output logic                                        intake_held,
-  output logic                                        s3_waiting
+  output logic                                        s3_waiting,
+  output logic                                        pipe_empty
 );
 
   logic                                  group_valid;
@@ -45,7 +47,9 @@ module fmu_pipe
   quad_t [LANES-1:0]                     merge_quad;
   entry_t [LANES-1:0]                    merge_entry;
   logic [LANES-1:0][2:0]                 merge_hit;
+  logic                                  read_live;
   logic                                  merge_live;
+  logic                                  flush_waiting;
   logic [2:0]                            merge_live_count;
   logic [1:0][BANKS-1:0]                 history_valid;
   logic [1:0][BANKS-1:0][INDEX_BITS-1:0] history_index;
@@ -74,6 +78,17 @@ module fmu_pipe
 
   assign advance = !stall;
   assign s3_waiting = ev_ring_stall;
+
+  // Report an empty pipeline
+  // A waiting flush counts as work, so that software sees its closes done.
+  always_comb begin
+    pipe_empty = !group_valid && !read_live && !merge_live && !flush_waiting;
+    for (int i = 0; i < LANES; i++) begin
+      if (route_quad[i].valid) begin
+        pipe_empty = 1'b0;
+      end
+    end
+  end
 
   // Intake and lane fields
   fmu_intake u_intake (
@@ -133,6 +148,7 @@ module fmu_pipe
     .merge_quad       (merge_quad),
     .merge_entry      (merge_entry),
     .merge_hit        (merge_hit),
+    .read_live        (read_live),
     .merge_live       (merge_live),
     .merge_live_count (merge_live_count)
   );
@@ -192,13 +208,15 @@ module fmu_pipe
     .position          (position),
     .age_step          (age_step),
     .tile_close        (tile_close),
+    .flush_take        (flush_take),
     .stall             (stall),
     .owner_open        (owner_open),
     .owner_position    (owner_position),
     .owner_behind      (owner_behind),
     .new_slot          (new_slot),
     .pq_close          (pq_close),
-    .ring_count        (ring_count)
+    .ring_count        (ring_count),
+    .flush_waiting     (flush_waiting)
   );
 
   // Write-back and requests

@@ -15,6 +15,7 @@ module fmu_readback
   output quad_t [LANES-1:0]                 merge_quad,
   output entry_t [LANES-1:0]                merge_entry,
   output logic [LANES-1:0][2:0]             merge_hit,
+  output logic                              read_live,
   output logic                              merge_live,
   output logic [2:0]                        merge_live_count
 );
@@ -62,6 +63,8 @@ module fmu_readback
       live_count = live_count + {2'b00, read_quad[i].valid};
     end
   end
+
+  assign read_live = live_count != '0;
 
   // Follow the run through the read
   always_ff @(posedge clk) begin

@@ -20,13 +20,15 @@ module fmu_slot_table
   input  logic [LANES-1:0][POSITION_BITS-1:0] position,
   input  logic [1:0]                          age_step,
   input  logic [TILES-1:0]                    tile_close,
+  input  logic                                flush_take,
   output logic                                stall,
   output logic [LANES-1:0]                    owner_open,
   output logic [LANES-1:0]                    owner_behind,
   output logic [LANES-1:0][POSITION_BITS-1:0] owner_position,
   output logic [LANES-1:0][SLOT_BITS-1:0]     new_slot,
   output logic [SLOTS-1:0]                    pq_close,
-  output logic [8:0]                          ring_count
+  output logic [8:0]                          ring_count,
+  output logic                                flush_waiting
 );
 
   // New slots spread over the words of their low slot bits
@@ -186,6 +188,17 @@ module fmu_slot_table
     end
   end
 
+  // Keep a flush request until the merge stage passes
+  // A run that waits applies only the ring-head close, so a request that arrives
+  // then is held for the first cycle in which the stage passes or is idle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush_waiting <= 1'b0;
+    end else begin
+      flush_waiting <= flush_take || (flush_waiting && !pass);
+    end
+  end
+
   // Gather the closes
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
@@ -198,7 +211,7 @@ module fmu_slot_table
       expire[s] = (age_step == 2'd2) || ((age_step == 2'd1) && behind[s]);
       ended[s] = tile_close[slot_position[s][POSITION_BITS-1]];
       if (pass) begin
-        close[s] = (open[s] && (ended[s] || expire[s] || head_close[s] || idle_close || owner_hit[s])) || (fresh[s] && rotated_close[s % SPREAD]);
+        close[s] = (open[s] && (ended[s] || expire[s] || head_close[s] || idle_close || flush_waiting || owner_hit[s])) || (fresh[s] && (rotated_close[s % SPREAD] || flush_waiting));
       end else begin
         close[s] = open[s] && head_close[s];
       end

@@ -32,32 +32,12 @@ signoff_partial() {
     [ "$status" -eq 0 ]
 }
 
-# Patch and synthesize the flush ECO's RTL, then hold its constraints to the limits
-eco_early() {
-    make --no-print-directory eco-synth || return 1
-    signoff run signoff/fmu_eco.toml --early build/eco/synth/fmu.v | tee build/ci/eco_early.log
-    [ "${PIPESTATUS[0]}" -eq 0 ]
-}
-
-# Patch and synthesize the RTL of the metal-only change, then hold its constraints to the limits
-metal_early() {
-    make --no-print-directory metal-synth || return 1
-    signoff run signoff/fmu_metal.toml --early build/metal/synth/fmu.v | tee build/ci/metal_early.log
-    [ "${PIPESTATUS[0]}" -eq 0 ]
-}
-
 mkdir -p build/ci
 
 step technology make --no-print-directory test-tech test-scripts
 step set-up make --no-print-directory platform macro-power-views
 step function signoff_partial signoff/fmu.toml build/ci/function --only lock,design,bench,coverage,mutants
 step flow make --no-print-directory ci-flow
-step eco-source make --no-print-directory eco-source
-step eco-function signoff_partial signoff/fmu_eco.toml build/ci/eco_function --only lock,design,bench,coverage,mutants
-step eco-early eco_early
-step metal-source make --no-print-directory metal-source
-step metal-function signoff_partial signoff/fmu_metal.toml build/ci/metal_function --only lock,design,bench,coverage,mutants
-step metal-early metal_early
 
 if [ "$failed" -gt 0 ]; then
     echo "missed: ${missed[*]}"

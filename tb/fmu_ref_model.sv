@@ -16,7 +16,8 @@ package fmu_ref_pkg;
     CLOSE_FULL,
     CLOSE_SPLIT,
     CLOSE_PRIMITIVE,
-    CLOSE_TILE_END
+    CLOSE_TILE_END,
+    CLOSE_FLUSH
   } close_reason_e;
 
   typedef struct {
@@ -232,6 +233,29 @@ package fmu_ref_pkg;
     return !difference[23] && (difference >= 24'd2);
   endfunction
 
+  // STATUS bit 27 (dispatch held) as a read sees it
+  class fmu_held_model;
+    bit earlier;
+    bit latest;
+
+    function new();
+      earlier = 0;
+      latest = 0;
+    endfunction
+
+    // Take one core cycle of the dispatch port. A cycle that ends on an edge
+    // at which the block reset acts counts as not held.
+    function void step(bit offered, bit ready, bit logic_reset);
+      earlier = latest;
+      latest = offered && !ready && !logic_reset;
+    endfunction
+
+    // Bit 27 of a read taken on the edge that ends the latest cycle
+    function bit read_value();
+      return earlier || latest;
+    endfunction
+  endclass
+
   class fmu_ref_model;
 
     slot_t     slots[$];
@@ -414,6 +438,23 @@ package fmu_ref_pkg;
         close_slot(id, CLOSE_FULL, index);
       prune_open_list();
       return id;
+    endfunction
+
+    // Close the open slots that a flush reaches, those allocated before slot
+    // first_late. The caller cannot tell on which side of the flush the later
+    // ones fell, and decides them from the records.
+    function void flush(int first_late, output int closed[$]);
+      closed.delete();
+      foreach (open_list[i])
+        if (open_list[i] < first_late && slots[open_list[i]].open) begin
+          slots[open_list[i]].open = 0;
+          slots[open_list[i]].reason = CLOSE_FLUSH;
+          slots[open_list[i]].closer = slots[open_list[i]].quad;
+          slots[open_list[i]].closer_run = -1;
+          closed_now.push_back(open_list[i]);
+          closed.push_back(open_list[i]);
+        end
+      prune_open_list();
     endfunction
 
     // End a tile slot

@@ -51,6 +51,14 @@ module fmu_tb;
   // Internal quad lanes, which set the throughput figure and the timing rules
   localparam int LANES = fmu_pkg::LANES;
 
+  // Rules for disp_ready
+  localparam int READY_RANDOM = 0;
+  localparam int READY_PHASE_HIGH = 1;
+  localparam int READY_PHASE_LOW = 2;
+  localparam int READY_REFUSE_NEW = 3;
+  localparam int READY_PATTERN = 4;
+  localparam int READY_WINDOW = 5;
+
   // Ports
   logic         clk = 1'b0;
   logic         rst_n;
@@ -120,6 +128,7 @@ module fmu_tb;
 
   real   period_ns;
   string test_name;
+  string then_test;
   string start_kind;
   int    seed;
   int    cycle;
@@ -237,6 +246,16 @@ module fmu_tb;
 
   // Dispatch driver
   int disp_percent;
+  int ready_rule;
+  int ready_hold_until;
+  int ready_period;
+  int ready_low;
+  int ready_from;
+  int ready_to;
+
+  // Scan shift, inclusive cycle range with scan_en high
+  int scan_from;
+  int scan_to;
 
   // Configuration registers as written
   bit [31:0] reg_ctrl;
@@ -255,6 +274,7 @@ module fmu_tb;
     bit        merge_enable;
     bit [15:0] depth_tol;
     bit [15:0] idle_timeout;
+    bit        flush;
   } lane_item_t;
   lane_item_t lane_q[$];
   int         quad_cycle[$];
@@ -269,6 +289,7 @@ module fmu_tb;
 
   // Model and records, indexed by allocation since reset
   fmu_ref_model model;
+  fmu_held_model held_model;
   int         rec_intake[$];
   int         rec_enter[$];
   int         rec_group[$];
@@ -290,6 +311,8 @@ module fmu_tb;
   int hist_backpressure[HISTORY];
   int hist_hold[HISTORY];
   bit hist_busy[HISTORY];
+  bit hist_offered[HISTORY];
+  bit hist_held[HISTORY];
   int outstanding_quads;
   int records_total;
   int backpressure_total;
@@ -343,6 +366,14 @@ module fmu_tb;
   bit exact_bank_stalls;
   int ring_stall_rule;
 
+  // Flush writes since the last rst_n, in the order taken
+  bit flush_order = 0;
+  int flush_cycles[$];
+  int flush_dispatched[$];
+  int flush_closed_by[int];
+  bit status_pipe_empty;
+  bit status_dispatch_held;
+
   // AXI4-Lite master
 
   typedef struct {
@@ -365,6 +396,9 @@ module fmu_tb;
   axi_write_t write_q[$];
   axi_read_t  read_q[$];
   axi_write_t write_now;
+  axi_write_t b_write;
+  bit         b_waiting = 0;
+  bit         write_overlap = 0;
   axi_read_t  read_now;
   int         write_state;
   int         read_state;
@@ -608,6 +642,12 @@ module fmu_tb;
       end
     end
 
+    // Try a flush that this slot's run may have met
+    if (flush_could_close(id, window_end)) begin
+      reason = "flush";
+      return 1;
+    end
+
     // Try the idle time-out
     if (rec_timeout[id] != 0) begin
       run = 0;
@@ -659,6 +699,9 @@ module fmu_tb;
     if ((model.slots[id].reason == CLOSE_SPLIT || model.slots[id].reason == CLOSE_PRIMITIVE
          || model.slots[id].reason == CLOSE_TILE_END) && rec_dispatch[id] < closer_cycle + 7)
       require_timing_close(id, rec_dispatch[id], "dispatched before the quad that closes it");
+
+    if (model.slots[id].reason == CLOSE_FLUSH)
+      check_flush_dispatch(id);
 
     // Check directed expectations
     seen = unpack_record(rec_bits[id]);
@@ -734,6 +777,16 @@ module fmu_tb;
     attach_observed();
     while (lane_q.size() > 0) begin
       item = lane_q[0];
+
+      // Hold a lane until its run can have reached the merge stage, so that
+      // every CTRL write that can come before it is known
+      if (flush_order && !final_pass && cycle < item.cycle + item.offset + 4)
+        break;
+      if (item.flush) begin
+        apply_flush(item.index);
+        void'(lane_q.pop_front());
+        continue;
+      end
       if (item.quad.valid && item.quad.coverage != 16'h0) begin
         owner = model.merge_owner(item.quad, item.merge_enable, item.depth_tol);
         merge = 0;
@@ -798,6 +851,9 @@ module fmu_tb;
     model.clear();
     lane_q.delete();
     obs_q.delete();
+    flush_cycles.delete();
+    flush_dispatched.delete();
+    flush_closed_by.delete();
     quad_cycle.delete();
     rec_intake.delete();
     rec_enter.delete();
@@ -843,6 +899,12 @@ module fmu_tb;
     splits_base = model.splits;
     splits_run_base = model.splits_run;
     splits_uncertain = 0;
+  endfunction
+
+  // Cycles of a scan shift, and those after it until the resets held through
+  // it reach the logic. The ports carry no function then.
+  function automatic bit scan_quiet(int c);
+    return c >= scan_from && c <= scan_to + RESET_STAGES + 1;
   endfunction
 
   // Logic held in reset at the edge that ends this cycle
@@ -938,11 +1000,11 @@ module fmu_tb;
       if (s_bvalid === 1'b1) begin
         if ($isunknown(s_bresp) || (s_bresp != RESP_OKAY && s_bresp != RESP_SLVERR))
           fail($sformatf("bresp %b", s_bresp));
-        if (write_state != 2)
+        if (write_state != 2 && !b_waiting)
           fail("bvalid without an accepted write");
         if (b_pending && s_bresp != b_pending_resp)
           fail("bresp changed while waiting");
-      end else if (b_pending && !axi_must_low && write_state == 2 && !b_after_reset) begin
+      end else if (b_pending && !axi_must_low && (write_state == 2 || b_waiting) && !b_after_reset) begin
         fail("bvalid dropped before bready");
       end
       if (s_rvalid === 1'b1) begin
@@ -999,17 +1061,37 @@ module fmu_tb;
   endfunction
 
   function void drive_dispatch();
+    bit new_beat;
+
     // Take nothing before the power-up reset has reached the logic
-    if (cycle <= RESET_STAGES || (logic_in_reset(cycle) && !logic_in_reset(cycle - 1)))
+    if (cycle <= RESET_STAGES || (logic_in_reset(cycle) && !logic_in_reset(cycle - 1)) || scan_quiet(cycle)) begin
       disp_ready = 1'b0;
-    else
-      disp_ready = port_rng.chance(disp_percent);
+      return;
+    end
+
+    // Apply the rule of the run
+    new_beat = s_disp_valid === 1'b1 && !(prev_disp_valid === 1'b1 && !prev_disp_ready);
+    case (ready_rule)
+      READY_PHASE_HIGH: disp_ready = s_axi_phase === 1'b1;
+      READY_PHASE_LOW: disp_ready = s_axi_phase !== 1'b1;
+      READY_REFUSE_NEW: disp_ready = !new_beat;
+      READY_PATTERN: disp_ready = cycle % ready_period >= ready_low;
+      READY_WINDOW: disp_ready = cycle >= ready_from && cycle <= ready_to;
+      default: disp_ready = port_rng.chance(disp_percent);
+    endcase
+    if (cycle < ready_hold_until)
+      disp_ready = 1'b0;
   endfunction
 
   function void abandon_axi();
     if (write_state != 0) begin
       write_done[write_now.id] = 1;
       write_resp[write_now.id] = RESP_ABANDONED;
+    end
+    if (b_waiting) begin
+      write_done[b_write.id] = 1;
+      write_resp[b_write.id] = RESP_ABANDONED;
+      b_waiting = 0;
     end
     if (read_state != 0) begin
       read_done[read_now.id] = 1;
@@ -1042,13 +1124,23 @@ module fmu_tb;
       write_w_done = 1;
       axi_wvalid = 1'b0;
     end
+    if (hs_b && b_waiting) begin
+      b_waiting = 0;
+      axi_bready = 1'b0;
+    end else if (hs_b) begin
+      write_state = 0;
+      axi_bready = 1'b0;
+    end
     if (write_state == 1 && write_aw_done && write_w_done) begin
       write_state = 2;
       write_b_wait = write_now.b_delay;
     end
-    if (hs_b) begin
+
+    // Start the next write while this one waits for its response, on request
+    if (write_overlap && write_state == 2 && !b_waiting && write_q.size() > 0) begin
+      b_write = write_now;
+      b_waiting = 1;
       write_state = 0;
-      axi_bready = 1'b0;
     end
 
     // Take read channel outcomes
@@ -1104,6 +1196,8 @@ module fmu_tb;
         end
       end
     end
+    if (b_waiting)
+      axi_bready = 1'b1;
     if (write_state == 2) begin
       if (write_b_wait > 0 || hold_bready) begin
         if (write_b_wait > 0)
@@ -1203,6 +1297,7 @@ module fmu_tb;
         item.merge_enable = reg_ctrl[0];
         item.depth_tol = reg_depth_tol[15:0];
         item.idle_timeout = reg_idle_timeout[15:0];
+        item.flush = 0;
         lane_q.push_back(item);
         quad_cycle.push_back(cycle + lane_run[lane]);
         quad_index++;
@@ -1284,6 +1379,10 @@ module fmu_tb;
           REG_SNAPSHOT: begin
             read_expect_mask = '1;
           end
+          REG_STATUS: begin
+            read_expect_mask[27] = 1'b1;
+            read_expect_data[27] = held_model.read_value();
+          end
           default: begin
           end
         endcase
@@ -1296,7 +1395,10 @@ module fmu_tb;
       write_expect_any_resp = 0;
       write_expect_resp = register_mapped(write_now.addr) ? RESP_OKAY : RESP_SLVERR;
       case (write_now.addr)
-        REG_CTRL: reg_ctrl = apply_strobe(reg_ctrl, write_now.data, write_now.strb);
+        REG_CTRL: begin
+          reg_ctrl = apply_strobe(reg_ctrl, write_now.data, write_now.strb);
+          note_ctrl_write(write_now.strb[0] && write_now.data[1]);
+        end
         REG_DEPTH_TOL: reg_depth_tol = apply_strobe(reg_depth_tol, write_now.data, write_now.strb);
         REG_IDLE_TIMEOUT: reg_idle_timeout = apply_strobe(reg_idle_timeout, write_now.data, write_now.strb);
         REG_SNAPSHOT: begin
@@ -1312,10 +1414,10 @@ module fmu_tb;
 
     // Check responses
     if (hs_b) begin
-      write_done[write_now.id] = 1;
-      write_resp[write_now.id] = s_bresp;
+      write_done[b_waiting ? b_write.id : write_now.id] = 1;
+      write_resp[b_waiting ? b_write.id : write_now.id] = s_bresp;
       if (!write_expect_any_resp && s_bresp != write_expect_resp)
-        fail($sformatf("write to %03h answered %b, expected %b", write_now.addr, s_bresp, write_expect_resp));
+        fail($sformatf("write to %03h answered %b, expected %b", b_waiting ? b_write.addr : write_now.addr, s_bresp, write_expect_resp));
     end
     if (hs_r) begin
       read_done[read_now.id] = 1;
@@ -1411,7 +1513,7 @@ module fmu_tb;
 
     // Check once the power-up reset has reached the logic
     axi_must_low = logic_in_reset(cycle - 1) || !aresetn_prev || axi_release_edges < 2;
-    if (cycle >= RESET_STAGES)
+    if (cycle >= RESET_STAGES && !scan_quiet(cycle))
       check_ports();
 
     // Drive
@@ -1419,8 +1521,13 @@ module fmu_tb;
     drive_intake();
     drive_dispatch();
     drive_axi();
-    scan_en = 1'b0;
-    scan_in = '0;
+    scan_en = cycle >= scan_from && cycle <= scan_to;
+    scan_in = scan_en ? 8'(port_rng.next()) : 8'd0;
+
+    // Follow the dispatch port for STATUS bit 27
+    hist_offered[cycle] = s_disp_valid === 1'b1 && !scan_quiet(cycle);
+    held_model.step(hist_offered[cycle], disp_ready, logic_in_reset(cycle));
+    hist_held[cycle] = held_model.latest;
 
     // Take handshakes of this cycle
     if (logic_in_reset(cycle) && !logic_in_reset(cycle - 1)) begin
@@ -1447,8 +1554,14 @@ module fmu_tb;
       reg_depth_tol = '0;
       reg_idle_timeout = '0;
     end
-    take_axi();
-    count_cycle();
+    if (scan_quiet(cycle)) begin
+      axi_edge_pending = 0;
+      b_pending = 0;
+      r_pending = 0;
+    end else begin
+      take_axi();
+      count_cycle();
+    end
     if (!logic_in_reset(cycle) && logic_in_reset(cycle - 1)) begin
       reset_release_cycle = cycle;
       first_accept_after_reset = -1;
@@ -1576,8 +1689,8 @@ module fmu_tb;
       for (bit [11:0] a = REG_QUADS_IN; a <= REG_DISPATCH_STALLS; a += 12'h4)
         expect_read(a, 32'h0);
       read_status(occupancy, intake_held, merge_waiting);
-      if (occupancy != 0 || intake_held || merge_waiting)
-        fail($sformatf("STATUS after power-up: occupancy %0d held %0d waiting %0d", occupancy, intake_held, merge_waiting));
+      if (occupancy != 0 || intake_held || merge_waiting || !status_pipe_empty)
+        fail($sformatf("STATUS after power-up: occupancy %0d held %0d waiting %0d pipe_empty %0d", occupancy, intake_held, merge_waiting, status_pipe_empty));
       axi_write(REG_SNAPSHOT, 32'h1);
       for (bit [11:0] a = REG_QUADS_IN; a <= REG_DISPATCH_STALLS; a += 12'h4)
         expect_read(a, 32'h0);
@@ -1714,7 +1827,9 @@ module fmu_tb;
       occupancy = value[8:0];
       intake_held = value[24];
       merge_waiting = value[25];
-      if ((value & ~32'h0300_01FF) != 0)
+      status_pipe_empty = value[26];
+      status_dispatch_held = value[27];
+      if ((value & ~32'h0F00_01FF) != 0)
         fail($sformatf("STATUS reserved bits set: %08h", value));
     endtask
 
@@ -1724,9 +1839,9 @@ module fmu_tb;
       bit intake_held;
       bit merge_waiting;
       read_status(occupancy, intake_held, merge_waiting);
-      if (lane_q.size() != 0 || occupancy != model.slots.size() - attached || intake_held || merge_waiting)
-        fail($sformatf("STATUS occupancy %0d held %0d waiting %0d, expected %0d slots and no stall",
-                       occupancy, intake_held, merge_waiting, model.slots.size() - attached));
+      if (lane_q.size() != 0 || occupancy != model.slots.size() - attached || intake_held || merge_waiting || !status_pipe_empty)
+        fail($sformatf("STATUS occupancy %0d held %0d waiting %0d pipe_empty %0d, expected %0d slots, no stall and an empty pipeline",
+                       occupancy, intake_held, merge_waiting, status_pipe_empty, model.slots.size() - attached));
       else
         $display("[%0d] STATUS occupancy %0d as expected", cycle, occupancy);
     endtask
@@ -1789,6 +1904,8 @@ module fmu_tb;
       check_status_quiet();
       if (expect_merges && total_merges == 0)
         fail("no merge in a run that should merge");
+      if (then_test != "")
+        start_then_test();
       finish_run();
     endtask
 
@@ -3711,7 +3828,7 @@ module fmu_tb;
       expect_read(REG_CTRL, 32'h1);
       expect_read(REG_DEPTH_TOL, 32'h0);
       expect_read(REG_IDLE_TIMEOUT, 32'h0);
-      expect_read(REG_STATUS, 32'h0);
+      expect_read(REG_STATUS, 32'h0400_0000);
       expect_read(REG_SNAPSHOT, 32'h0);
       for (bit [11:0] a = REG_QUADS_IN; a <= REG_DISPATCH_STALLS; a += 12'h4)
         expect_read(a, 32'h0);
@@ -3767,7 +3884,7 @@ module fmu_tb;
       // Write read-only registers
       axi_write(REG_STATUS, 32'hFFFF_FFFF);
       axi_write(REG_MERGES, 32'hFFFF_FFFF);
-      expect_read(REG_STATUS, 32'h0);
+      expect_read(REG_STATUS, 32'h0400_0000);
       expect_read(REG_MERGES, 32'h0);
       expect_read(REG_CTRL, 32'h0);
       $display("[%0d] axi: SLVERR and read-only done", cycle);
@@ -4361,6 +4478,10 @@ module fmu_tb;
 
   endclass
 
+  `include "fmu_tb_queue.svh"
+  `include "fmu_tb_flush.svh"
+  `include "fmu_tb_held.svh"
+
   fmu_tb_runs runs;
 
   // Start
@@ -4373,6 +4494,8 @@ module fmu_tb;
     seed = 1;
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
+    then_test = "";
+    void'($value$plusargs("then=%s", then_test));
     void'($value$plusargs("seed=%d", seed));
     trace_cycles = 0;
     void'($value$plusargs("trace_cycles=%d", trace_cycles));
@@ -4429,11 +4552,20 @@ module fmu_tb;
     lanes_valid_total = 0;
     first_accept_after_reset = -1;
     disp_percent = 100;
+    ready_rule = READY_RANDOM;
+    ready_hold_until = 0;
+    ready_period = 2;
+    ready_low = 1;
+    ready_from = 0;
+    ready_to = 0;
+    scan_from = -100;
+    scan_to = -100;
     reg_ctrl = 32'h1;
     reg_depth_tol = '0;
     reg_idle_timeout = '0;
 
     model = new();
+    held_model = new();
     attached = 0;
     record_base = 0;
     alloc_run = -1;
@@ -4449,6 +4581,8 @@ module fmu_tb;
       hist_backpressure[c] = 0;
       hist_hold[c] = 0;
       hist_busy[c] = 0;
+      hist_offered[c] = 0;
+      hist_held[c] = 0;
     end
     clear_counts();
     snap_valid_quads = 0;
@@ -4528,6 +4662,8 @@ module fmu_tb;
       "timeout": runs.test_timeout();
       "axi": runs.test_axi();
       "reset": runs.test_reset();
+      "flush": start_flush_test();
+      "dispatch_held": start_held_test();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
