@@ -303,7 +303,7 @@ layout was reviewed against the requirements, the plan and the
 specification as built, with a search for failures at limits, errors and
 mode changes. Each fault was checked against the plan and the RTL of
 version 1.2 and fixed in the plan before the RTL was patched. The cases are
-in the flush run of the patched bench (``+test=timeout +then=flush``,
+among the flush cases of the bench (``+test=timeout +then=flush``,
 *Fragment merging unit test plan*, section Flush) unless the table says
 otherwise.
 
@@ -384,7 +384,9 @@ and the spare cells. The first draft held the state in a spare flip-flop
 near the dispatch pins. Each fault was checked against the RTL and the ECO
 of version 1.3 and fixed in the plan before the RTL was patched. The cases
 named below are those of *Fragment merging unit test plan*, section
-Dispatch held (version 1.4).
+Dispatch held. The make targets named for F4 and F8 stand in the commits
+of releases 1.3 and 1.4, where the ECO and the metal-only change are
+built.
 
 .. list-table::
    :header-rows: 1
@@ -404,7 +406,7 @@ Dispatch held (version 1.4).
      - Medium
      - The bit shows the port as it was until the block reset acts, and is
        low after it until a record is held back again (*Fragment merging
-       unit interface*, section Dispatch held (version 1.4)).
+       unit interface*, section Dispatch held).
      - Cases ``rst_n`` with a beat held, ``rst_n`` with ``axi_aresetn`` and
        Reset on the read's cycle, with reads on edges L-2 to L+2.
    * - F7
@@ -448,3 +450,98 @@ Dispatch held (version 1.4).
      - Sign-off ``equiv`` against the resynthesized RTL of version 1.4, and
        the bench on the synthesized and routed netlists (sign-off
        ``gatesim``) with the cases Idle port and Long hold.
+
+Version 2.0: the block laid out again
+-------------------------------------
+
+The plan for version 2.0, which takes the flush and the dispatch-held
+status into the RTL and lays the block out again for a starting
+utilization of 52%, was reviewed against the requirements, the plan and
+the design as built (the plan, the interface, the patches and sign-off
+configurations of versions 1.3 and 1.4, and runs r10, r14 and r23). The
+search was for failures in ordinary operation, at the lock and mode
+changes, and against the outline, pin, drop, strap and power budgets. Each
+fault was checked against those files and fixed in the plan. Runs r28 and
+r29 are the records of the layout runs of version 2.0, the trials and the
+routed sign-off. They are being made now and have no results yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F10
+     - The bench moves into ``tb/`` without its run list. ``design.json``
+       keeps the twelve runs of version 1.2, which all pass and meet the
+       mutant limits, so CI and sign-off pass without running a flush,
+       write-queue or bit-27 case.
+     - High
+     - ``design.json`` takes the twelve runs of version 1.4, with the
+       ``+then`` arguments of the flush, write-queue and dispatch-held
+       cases, in the same change as the bench.
+     - Run r25, whose bench logs name the flush, write-queue and
+       dispatch-held cases as run, and the default, ``--seed 1`` and
+       ``--seed 7`` draws, in which every mutant of the flush logic and
+       of bit 27 is caught (*Fragment merging unit test plan*, section
+       Mutants).
+   * - F11
+     - The limits of ``fmu_eco`` and ``fmu_metal`` leave the lock. Their
+       configurations at the release commits then include limits that are
+       not locked, and ``make signoff`` at 1.3 or 1.4 fails the lock. A
+       die-area goal tightened to the new outline (about 22,070 um²) fails
+       the 22,658 um² of version 1.2.
+     - Medium
+     - Both levels' limits stay locked, and main keeps their copies. The
+       die-area goal stays at 22,660 um² at most, and the floorplan check
+       holds version 2.0 to 52%. While the bench is locked for this
+       version, a rerun of a release fails only on the lock's bench files.
+     - ``signoff lock`` on main with the limits of both released levels
+       kept (the lock item of run r25: 0 of 8 locked files missing or
+       changed).
+   * - F12
+     - The drop classes are different places, and a rail's figure is its
+       worst point, so a budget of 15 mV for their sum asks about 5 mV of
+       classes that read 26.5, 23.7 and 13 to 18 mV, and leaves the macros
+       in no class. At 52% the logic between the macro rows is about 5%
+       denser, and the grid alone cannot reach 2.5% within the strap limit
+       (run r10).
+     - High
+     - Each class, the macros included, is budgeted by its worst point at
+       15 mV per rail at most, with the rise in density included. The plan
+       names for each class the change that brings it to its budget, with
+       its estimate, or says that none within the limits does.
+     - The plan's drop table, the trial record r28, and sign-off ``ir``
+       in the routed run r29.
+   * - F13
+     - The spares count in the starting utilization, but the floorplan
+       check reads the floorplan DEF, before they are placed. 35 clusters
+       are about 31 um², 0.15 points of the 0.2-point window.
+     - Low
+     - The floorplan check adds the area of the spares.
+     - The floorplan check's figure with and without spares (run r27).
+   * - F14
+     - The stitcher takes every scan flop, so spare flops placed before
+       stitching enter the chains with their clock tied, and scan shift
+       fails.
+     - Low
+     - The stitcher skips spare flops by name.
+     - The chain check and the scan shift simulation (run r27).
+   * - F15
+     - Sign-off's drop taken before routing can read low, because the
+       power of that stage carries no routed wire load.
+     - Low
+     - Trials are judged on the global route, with the workload's activity
+       on that stage's netlist, and the routed layout decides.
+     - The trial figures of r28 beside those of r29.
+   * - F16
+     - The goals of ``signoff/fmu.toml`` are those of version 1.2 (power
+       at most 47.6 mW, hold at least +7.4 ps), so a layout at 46 mW
+       would pass.
+     - Low
+     - The goals of version 2.0: power at TT on the sustained workload at
+       most 44.84 mW, setup at least +18.3 ps and hold at least +4.2 ps.
+     - Sign-off ``goals`` in run r29.

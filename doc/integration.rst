@@ -11,8 +11,10 @@ in *Fragment merging unit plan*.
 Figures in this guide name the layout they were measured on. They come from
 run r14, the routed layout of version 1.2 (``runs/``), unless they name run
 r11, the layout of version 1.1; both have the outline 171.612 x 132.030 um,
-the same macro places, pins and grid. Take the outline of your copy from its
-LEF abstract.
+the same macro places, pins and grid. Version 2.0 is laid out again on a
+smaller outline with a new floorplan and grid, and its runs will replace
+these figures. Until then, take the outline of your copy from its LEF
+abstract.
 
 Pins
 ----
@@ -184,11 +186,11 @@ of version 1.3, run r18). The simplest way is to
 hold it high, or at a constant level, for the whole of a shift, as a test
 controller does with a reset.
 
-Flush and the end of a pass (version 1.3)
------------------------------------------
+Ending a render pass
+--------------------
 
-Version 1.3 adds a software flush (*Fragment merging unit interface*,
-sections Registers and Flush). Software ends a render pass as follows:
+Software ends a render pass with a flush (*Fragment merging unit
+interface*, sections Registers and Flush), as follows:
 
 1. Wait until the rasterizer has handed the last group of the pass to the
    block (its last ``rast_valid`` and ``rast_ready`` handshake).
@@ -215,16 +217,16 @@ or with ``wstrb[0]`` low, does not flush. If you flush before bit 26 reads
 example) opens its slots after the flush, and with the time-out off they
 stay open until the next tile end or flush.
 
-Dispatch back-pressure status (version 1.4)
--------------------------------------------
+Dispatch back-pressure
+----------------------
 
-Version 1.4 adds ``STATUS`` bit 27 (``dispatch_held``, *Fragment merging
-unit interface*, section Dispatch held). A read returns it high when shader
-dispatch held back a beat that the block offered in either core cycle of
-the ``clk_axi`` period that ends at the read. Both cycles count, so a
-dispatcher that is ready only in every second cycle, in step with
-``axi_phase``, is seen by every read while beats wait. Bit 24 shows the
-other side, the block holding the rasterizer back. When dispatch holds the
+``STATUS`` bit 27 (``dispatch_held``, *Fragment merging unit interface*,
+section Dispatch held) shows that shader dispatch holds the block back. A
+read returns it high when shader dispatch held back a beat that the block
+offered in either core cycle of the ``clk_axi`` period that ends at the
+read. Both cycles count, so a dispatcher that is ready only in every
+second cycle, in step with ``axi_phase``, is seen by every read while beats
+wait. Bit 24 shows the other side, the block holding the rasterizer back. When dispatch holds the
 block back for long while the rasterizer keeps sending, the ring fills and
 both bits read high.
 
@@ -236,8 +238,7 @@ held cycle. To measure how much dispatch holds the block back, take
 
 After ``rst_n`` the bit reads low until dispatch holds back a new record. A
 read that the reset holds is answered after it with the value of its own
-edge, which can be high. Nothing else changes in version 1.4: no other
-register field, port, latency or throughput.
+edge, which can be high.
 
 Power
 -----
@@ -331,14 +332,33 @@ edge while ``scan_en`` is high, so every register shifts. Hold ``scan_en``
 low in functional operation. ASAP7's scan flop has an inverted output, so
 data can invert along a chain, and the netlist gives the order of each
 chain. In run r11 the chains held 1,366 and 1,367 flops each (10,932 in
-all).
+all). Spare flops are in no chain (see below).
+
+Spare cells
+-----------
+
+The flow places spare-cell clusters in the logic rows, about one for every
+25 um square, so that a later change can be made in the metal layers alone.
+Each cluster contains a NAND2x1, a NOR2x1, two INVx1, an AO21x1, an AO22x1
+and an SDFHx1 scan flop. The AO22x1 serves as a multiplexer, because the
+library has none. Every input is tied low through the cluster's TIELOx1,
+and every output is left open. Note that the SDFHx1 gives only an inverted
+output, as do the NAND, NOR and inverter cells, so a change that needs the
+true value must spend a gate on it.
+
+Spare flops are outside the scan chains. The stitcher and the chain checks
+skip them by name (``spare_*``). The flow writes the list of spare cells
+with their places to ``doc/spare_cells.tsv``. A later metal-only change
+takes its gates from that list and takes their inputs off the tie cell. If
+it brings a spare flop into use, it must stitch that flop into a chain or
+list it as an unscanned flop.
 
 Hand-off views
 --------------
 
 ``make views`` writes every view into ``build/views`` from the final routed
-database, after any ECO stage, and then checks them. Every input is a make
-variable, so you can also write the views of another run's results::
+database, after the hold ECO stage, and then checks them. Every input is a
+make variable, so you can also write the views of another run's results::
 
     make views VIEWS_RESULTS=RESULTS_FOLDER VIEWS_DIR=OUT_FOLDER VIEWS_WORK=SCRATCH_FOLDER
 
@@ -520,12 +540,23 @@ derivation against the full list above, and then damages a copy with each
 case in ``tests/cases/`` (a LEF that keeps V7, one that loses M7, extraction
 rules that lose an M7 table), each of which the test must find.
 
+Releases
+--------
+
+Releases 1.2, 1.3 and 1.4 build from their own commits (a5bbbd9, 7c67ca7
+and a9e5ae2, tagged ``v1.2``, ``v1.3`` and ``v1.4``). Check out the commit
+with ``git checkout`` and run ``make signoff``, which builds and signs off
+every layout up to that release. There, 1.3 is built as an ECO of the
+layout of 1.2 and 1.4 as a metal-only change of 1.3, and the view targets
+of that commit write its views. The locked limits of those two levels stay
+in ``signoff/``, so that a further metal-only change of a released version
+can be signed off from its commit.
+
 Open items
 ----------
 
-The block is not signed off: the whole sign-off of version 1.4 (run r23,
-the metal-only change on the layout of version 1.3) leaves one item open in
-``signoff/pending``, as that of version 1.3 did (run r18).
+The block is not signed off. The whole sign-off of version 1.4 (run r23)
+leaves one item open, as that of version 1.3 did (run r18).
 
 .. list-table::
    :header-rows: 1
@@ -543,7 +574,6 @@ the metal-only change on the layout of version 1.3) leaves one item open in
 
 Setup and hold are met in both modes at every corner (run r23: setup
 +20.1 ps at SS, hold +4.6 ps at FF in scan shift). The views of version
-1.4 come from the layout of runs r22 and r23 (``make metal-views``), those
-of version 1.3 from run r18 (``make eco-views``), and those of version 1.2
-from run r14 (``make views``). The runs table gives the
-figures of each layout.
+1.4 come from the layout of runs r22 and r23, those of version 1.3 from
+run r18, and those of version 1.2 from run r14, each written at its own
+commit. The runs table gives the figures of each layout.

@@ -379,12 +379,9 @@ that wait through the same merge-stage stall act together, as one flush. A
 request taken in the very cycle in which a waiting flush acts does not join
 it. It acts in the next cycle in which the merge stage passes or is idle,
 and closes the slots that are open then and those that the passing run
-allocates. The testbench drives this case with the stage passing one cycle
-before, in and one cycle after the cycle in which the second request is
-taken, and the flush logic of version 1.3 behaves as stated (*Fragment merging unit test
-plan*, section Dispatch held (version 1.4)). A write taken while ``rst_n`` is low, before the
-reset reaches the logic, is dropped with everything else that the reset
-clears, and no flush acts after the reset because of it.
+allocates. A write taken while ``rst_n`` is low, before the reset reaches
+the logic, is dropped with everything else that the reset clears, and no
+flush acts after the reset because of it.
 
 End a render pass as follows:
 
@@ -468,8 +465,8 @@ they are.
      -
      - bits 8:0 slots in the ring (allocated and not yet read for
        dispatch), bit 24 intake held, bit 25 merge stage waiting in this
-       cycle, bit 26 ``pipe_empty``, bit 27 ``dispatch_held`` (version 1.4,
-       section Dispatch held). Bit 24 is high when, in the cycle
+       cycle, bit 26 ``pipe_empty``, bit 27 ``dispatch_held`` (section
+       Dispatch held). Bit 24 is high when, in the cycle
        before, the group at the route stage did not issue its last run. A
        full group of two runs sets it for one cycle. Bit 26 is high when no
        group is held in the intake buffer, no run is at the route, read or
@@ -531,8 +528,8 @@ they are.
 The counters are 32 bits wide, wrap, and live in the core domain. They are
 cleared by ``rst_n``. The snapshot registers are cleared by ``rst_n`` too.
 
-Dispatch held (version 1.4)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Dispatch held
+~~~~~~~~~~~~~
 
 ``STATUS`` bit 27 (``dispatch_held``) shows that shader dispatch holds the
 block back, as bit 24 shows that the block holds the rasterizer back. It is
@@ -552,9 +549,6 @@ taken at edge L+2 shows only the core cycle that ends on edge L+1.
 edge L+1 or L+2 is answered after the reset with the value of its own edge.
 After the reset the bit is low until the block offers a record and dispatch
 holds it back. ``axi_aresetn`` does not change the bit.
-
-Version 1.4 changes no other register field, port, latency or throughput,
-and the flush of version 1.3 is unchanged.
 
 Where requests meet
 -------------------
@@ -606,43 +600,42 @@ Where requests meet
        are high together only when both valids are high and no write
        response is waiting.
    * - A flush and a run that passes the merge stage in the cycle in which
-       it acts (version 1.3)
+       it acts
      - The run merges first. Then every open slot closes, and so does
        every slot that the run allocates. A run one cycle later keeps its
        new slots open.
-   * - A flush and the idle time-out in one cycle (version 1.3)
+   * - A flush and the idle time-out in one cycle
      - Both close the same open slots, once. The flush does not restart
        the time-out count, and a run after it closes on its own time-out.
-   * - A flush and a tile end in the same run (version 1.3)
+   * - A flush and a tile end in the same run
      - The tile end takes effect at its place among the run's lanes, as
        always. A quad before it can merge and a quad after it splits.
        The flush acts after the whole run and closes every slot that is
        left open, the run's new ones included.
-   * - A flush while the run at the merge stage waits (version 1.3)
+   * - A flush while the run at the merge stage waits
      - The request waits, with ``STATUS`` bit 26 low, and acts in the first
        cycle in which the run passes, closing that run's new slots too. It
        is never lost.
-   * - Two flush writes (version 1.3)
+   * - Two flush writes
      - Each write acts as one flush, in its own cycle. Two that wait
        through the same merge-stage stall act once, together.
-   * - A flush write and ``rst_n`` (version 1.3)
+   * - A flush write and ``rst_n``
      - A write that the reset holds is taken after it and flushes then. A
        write taken while ``rst_n`` is low, before the reset reaches the
        logic, is dropped.
-   * - A flush write and ``axi_aresetn`` (version 1.3)
+   * - A flush write and ``axi_aresetn``
      - A write that a ``clk_axi`` edge has taken flushes even when the
        reset then abandons its response. A write that the reset abandons
        before an edge takes it does not flush.
    * - A flush request taken in the cycle in which a waiting flush acts
-       (version 1.3)
      - The waiting flush acts alone. The new request acts in the next
        cycle in which the merge stage passes or is idle.
-   * - A ``STATUS`` read and ``rst_n`` (version 1.4)
+   * - A ``STATUS`` read and ``rst_n``
      - A read at edge L+1 or earlier shows bit 27 of both core cycles of
        its period, and a read at edge L+2 only of the cycle that ends on
        edge L+1. After the reset the bit is low until a record is held
        back.
-   * - A flush written together with a new ``merge_enable`` (version 1.3)
+   * - A flush written together with a new ``merge_enable``
      - The new value applies from the write's edge W as for any ``CTRL``
        write. Runs that leave the merge stage in cycles W+1 and W+2 merge
        under the new value before the flush closes their slots.

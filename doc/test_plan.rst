@@ -23,8 +23,15 @@ builds the bench in Verilator and runs each entry from the project root::
 
 Every run prints its progress, ends with ``BENCH PASS`` or
 ``BENCH FAIL``, and stops itself after 60,000 cycles or 4,000 cycles without
-progress. The whole set takes about 2 s in Verilator. The bench also runs in
-the simulator named in ``tools/README.rst``.
+progress. The whole set takes about 1.5 s in Verilator. The bench also runs
+in the simulator named in ``tools/README.rst``.
+
+The sign-off command allows a bench twelve runs, and the bench has twelve.
+The flush, write-queue and dispatch-held cases therefore follow three of the
+runs through ``+then``, once that run has passed its own final checks:
+``+test=collide +then=write_queue``, ``+test=timeout +then=flush`` and
+``+test=axi +start=axi +verilator+rand+reset+2 +then=dispatch_held``.
+``+test=flush`` and ``+test=dispatch_held`` start those cases alone.
 
 .. list-table::
    :header-rows: 1
@@ -34,6 +41,9 @@ the simulator named in ``tools/README.rst``.
      - Meaning
    * - ``+test=NAME``
      - The run to start (table below).
+   * - ``+then=NAME``
+     - Cases to start after the run's own final checks: ``write_queue``,
+       ``flush`` or ``dispatch_held``.
    * - ``+seed=N``
      - Seed of the stimulus.
    * - ``+start=KIND``
@@ -75,12 +85,15 @@ the simulator named in ``tools/README.rst``.
        whose slot is read while dispatch stops, three merges queued in one
        macro at once, a run held at the merge stage, and two primitives in
        one group. The queued cases run at every slot residue modulo 8, so
-       that each macro sees them.
+       that each macro sees them. Then the write-queue case (section Write
+       queues).
    * - ``timeout``
      - The idle time-out around its limit, and the time-out turned off.
+       Then the flush cases (section Flush).
    * - ``axi``
      - Register access, strobes, ``SLVERR``, counters, snapshots and the
-       depth tolerance edges.
+       depth tolerance edges. Then the dispatch-held cases (section
+       Dispatch held).
    * - ``reset``
      - The reset cases below.
 
@@ -186,131 +199,11 @@ taken in a quiet state is therefore compared exactly, and one taken under
 traffic is held between the quads already dispatched and the quads taken at
 its write.
 
-Mutants
--------
+Flush
+-----
 
-Version 1.2 (RTL of commit 62de1b0) changed the RTL, so sign-off drew its
-mutants anew. The draw depends only on the RTL text, so it is the same in
-every run of this version. Four cases were then added to the bench for the
-seven survivors of run r14, and four of the seven are now caught:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Sign-off mutants
-     - Bench of run r14
-     - Bench with the new cases
-   * - Caught over all modules (limit 26 of 30)
-     - 27 of 30
-     - 28 of 30
-   * - Caught in control logic (limit 14 of 20)
-     - 16 of 20
-     - 19 of 20
-   * - Proved equivalent by sign-off, all and control
-     - 3 and 2
-     - 3 and 2
-
-The sign-off command allows a bench twelve runs and this bench has twelve,
-so the new cases extend existing runs. Together they add about 13,000 core
-cycles, and the twelve runs still take about 1.5 s in Verilator.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 33 55
-
-   * - Mutant
-     - Change
-     - Case and result
-   * - 90 (control)
-     - The reset no longer opens the clock gate of the slot flags of slots
-       80 to 95.
-     - Caught by ``reset``. At the end of the run one slot is opened in every
-       block of 16 slot numbers (slot 16b + 15 - b in block b, so that the
-       226 slots in the ring stay below the pressure level), ``rst_n`` is
-       applied alone for 4 cycles, and every slot number is then taken alone
-       after the record before it has left. A slot that the reset left open
-       is closed by the first quad after the reset, and its closed flag sends
-       a record that holds no quad as soon as the ring head reaches it. The
-       same walk also runs right after the random power-up. It does not show
-       this mutant there, because a random close flag opens the gate by
-       itself.
-   * - 102, 109 (control)
-     - Slot 134 is missing from one lane's owner slot decode. An owner's
-       close no longer closes one slot.
-     - Caught by ``wrap``. Four laps open three slots behind a full quad,
-       close them in the next group by merges or by splits, and require
-       their records within 16 cycles of that group's handshake. The laps
-       close every slot number from both internal lanes. Before, the next
-       primitive closed the slot left open a few cycles later, and the bench
-       compared the records but not when they left.
-   * - 26 (all)
-     - The clock-gate enable of entry validity group 25 (tile slot 1, row
-       9) is stuck at 1.
-     - Caught by ``overdraw``. The earlier argument that an open gate only
-       reloads the values that the group holds was wrong. The next value of
-       a group includes the tile-end clear and the allocations of the run at
-       the merge stage, also while that run is held. A held run that merges
-       ahead of a tile end of its own tile slot then finds its entry cleared
-       and splits. The run keeps the ring two slots short of full with
-       dispatch stopped, holds such a run in every row of both tile slots,
-       lets one beat out and requires the merge.
-   * - 22, 32 (all), 105 (control)
-     - Entry 322 is taken as valid when its validity group loads. Entry 101
-       is set when lane 1 allocates and its tile does not end after it.
-       The tile end of tile slot 1 no longer loads validity group 19
-       (entries 304 to 319).
-     - Survive. Each leaves an entry valid that should be invalid, and no
-       test can show a stale validity bit, for the reason below. The
-       equivalence checks of version 1.4 left each undecided (section
-       Surviving mutants of versions 1.2 and 1.3).
-
-A quad reads its entry's validity only together with the owner slot: it
-merges into the owner, splits from it or closes it only when the owner slot
-is open and was allocated at the quad's own position. Such a slot was
-allocated at that position after the last reset, and that allocation wrote
-the entry and set it valid. An allocation that lies before a tile end in its
-own run closes its slot at once and sets nothing. Every later clear of the
-entry comes from a tile end of its tile slot or from ``rst_n``, and closes
-the slot in the same cycle, and a later allocation at the position makes
-another slot the owner. So whenever the owner is open at the quad's
-position, the entry is valid in the design as written, and a validity bit
-forced to 1 changes no decision.
-
-This is an argument, not a proof, and the three mutants stay listed as
-survivors. Sign-off's own proof did not show them equivalent, and no
-equivalence check of the mutated RTL was run. The argument rests on what the
-scoreboard macros hold, while the equivalence checker compares macros at
-their pins.
-
-Version 1.1
-~~~~~~~~~~~
-
-Three control mutants of version 1.1's sign-off draw survived. Each holds off, for one
-of the two tile slots, the clear of every scoreboard entry of that tile slot
-at its tile end. They are expected to leave every output unchanged, for the
-following reason. A quad merges only into an owner slot that is open and
-was allocated at the quad's own position, every slot of a tile slot closes
-at its tile end, and a slot number reopens only through a new allocation,
-which rewrites the entry of its position in the same cycle.
-
-This argument is not a proof. Runs with up to 20% tile ends and the ring
-wrapping several times gave the same port activity cycle by cycle with and
-without the mutant, at both lane counts. These runs cover only the traffic
-that they drew. No formal proof (for example an equivalence check of the
-mutated RTL against the original) was run, so the three mutants are not
-shown to be equivalent.
-
-Flush (version 1.3)
--------------------
-
-The flush of version 1.3 is tested by the cases below. They run in one
-bench run, ``+test=timeout +then=flush``, which starts the flush cases once
-the time-out run has passed its own final checks. The sign-off command
-allows twelve runs and the bench of version 1.2 already has twelve, so the
-flush cases could not get a run of their own. ``+test=flush`` starts the
-same cases alone. The whole run takes about 0.25 s in Verilator, and all
-twelve runs together about 1.5 s.
+The flush cases run after the time-out run (``+test=timeout +then=flush``).
+Together they take about 0.25 s in Verilator.
 
 The reference model places each flush in stream order. A flush written on
 the edge of cycle W comes before every run that reaches the merge stage by
@@ -462,6 +355,25 @@ drains the tile slots.
      - Record by record against the model, with at least five flushes and
        at least one slot closed by them in the model.
      -
+   * - Request taken as a waiting flush acts
+     - The ring filled to 255 slots with dispatch stopped, a run of
+       ``LANES`` quads waiting at the merge stage and runs of one quad
+       behind it until ``rast_ready`` is low. Two flush writes 4 cycles
+       apart. Dispatch restarts so that the waiting run passes 1 cycle
+       after, in, and 1 cycle before the cycle in which the second
+       request is taken. The bench finds the pass from the first cycle
+       with ``rast_ready`` high again, and repeats a trial at the measured
+       delay until one meets the pass.
+     - The waiting run's slots close. The slot of the run behind it closes
+       when the second request was taken in or after the pass cycle, and
+       stays open when it was taken before, where both requests act as
+       one flush. The run met the pass in its second trial.
+     -
+
+This last case runs after the others, so that their random stimulus does
+not depend on it. The stage passed 2 cycles after ``disp_ready`` rose in
+every trial. The model closes nothing past the waiting run for these two
+flushes, and the case decides the run behind from the records.
 
 Every case was seen to fail on a bad input. Each row below is a copy of the
 RTL or bench with one change.
@@ -508,98 +420,68 @@ RTL or bench with one change.
        alone
      - Tile end alone (a tile slot 0 slot still open, or a tile slot 1 slot
        closed early and not merged)
+   * - A flush request dropped when it is taken in the cycle in which a
+       waiting flush acts (``flush_waiting`` loads the request only while
+       no flush waits)
+     - Request taken as a waiting flush acts (1 error): the run behind
+       still open in the trial that met the pass, and in no other trial or
+       case
 
-Mutants
-~~~~~~~
+Write queues
+------------
 
-The RTL of version 1.3 was drawn by the sign-off command with its default
-seed and with ``--seed 1``. Both draws hold mutants of the flush logic, and
-the bench catches each of them.
+The write-queue case follows ``collide`` (``+test=collide
++then=write_queue``) and fills a pending-buffer write queue to its
+nearly-full level (more than six of eight entries), which no other run
+reaches. It opens one slot at each of 160 positions (ten rows of tile slot
+0) behind a full quad, so that slot ``first + j`` holds quad ``j``. The
+next primitive then merges into all of them, one macro at a time. Each
+group holds quads ``j``, ``j + 16``, ``j + 8`` and ``j + 24``, which share
+slot bits 2:0 and with them one macro, and each run pairs two of them on
+different banks. No lane allocates, so each queue takes two merges a cycle
+and drains one, and twenty merges into one macro in a row hold the merge
+stage at the nearly-full level. The case requires every record of the
+first primitive to be merged and ``RING_STALLS`` to rise. It adds about 370
+core cycles.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 22 22 44
-
-   * - Draw
-     - All modules
-     - Control logic
-     - Flush mutants
-   * - default
-     - 29 of 30 caught (3 more equivalent)
-     - 19 of 20 caught (1 more equivalent)
-     - 14 (``flush_take`` stuck at 1), 15 (``pipe_empty`` inverted), 104
-       (``flush_waiting && !pass`` inverted), all caught
-   * - ``--seed 1``
-     - 29 of 30 caught (1 more equivalent)
-     - 19 of 20 caught
-     - 10 (``~axi_phase`` inverted in ``flush_take``, caught by the flush
-       run), 19 (``pipe_empty`` at the route stage inverted), all caught
-
-No draw took a mutant of ``flush_request`` in the AXI4-Lite slave, of
-``read_live`` or of the flush terms of the close. The bad inputs above cover
-them. Coverage of the run set is 100% of lines (945) and 99.4% of branches
-(306 of 308).
-
-The bench of version 1.3 reached no case of a request taken in the very
-cycle in which a waiting flush acts, dropped instead of acting in the next
-cycle. It needs a merge-stage stall that ends in a chosen cycle, and the
-ports do not show that cycle. The bench of version 1.4 drives it (section
-Dispatch held (version 1.4)) and catches that fault.
-
-Four mutants survive, none in the flush logic:
+The case was seen to fail on two copies of the RTL, each with one change,
+on which ``collide`` alone passes:
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 40 46
+   :widths: 40 60
 
-   * - Mutant
-     - Change
-     - What was reasoned
-   * - 23 (all, default draw)
-     - an entry validity bit of group 20 stuck at 1 at a tile end
-     - the class of the survivors of versions 1.1 and 1.2: a merge needs an
-       open owner slot allocated at the quad's position, a tile end closes
-       every slot of its tile slot, and a slot number opens again only by
-       an allocation, which rewrites the entry. A flush only closes slots,
-       so it opens no new way to them
-   * - 106 (control, default draw)
-     - the tile end of tile slot 1 no longer loads validity group 19
-     - the same class
-   * - 20 (all, ``--seed 1``)
-     - ``queue_nearly_full`` never set
-     - logic of version 1.2. No run of this bench fills a pending-buffer
-       write queue to its nearly-full level, so the merge stage never waits
-       on it. The case ``write_queue`` of version 1.4 catches it
-   * - 96 (control, ``--seed 1``)
-     - bit 0 of the read pointer of one write queue stuck at 1
-     - logic of version 1.2, needs more than one queued merge in that
-       queue at once. The case ``write_queue`` of version 1.4 catches it
+   * - RTL
+     - ``collide``, then ``write_queue``
+   * - As it is
+     - pass, merge stage waited 28 cycles
+   * - ``queue_nearly_full`` never set
+     - fail (20 errors): no wait, merged records lost
+   * - Bit 0 of the read pointer of the write queue of pair 0, side 1
+       held at 1
+     - fail (10 errors): merged records lost
 
-Mutants 0 and 91 of the ``--seed 1`` draw (a tile end that reads the tile
-slot of the slot 16 away, or the inverse of its own) survived the bench of
-version 1.2 and the first flush bench. The case Tile end alone was written
-for them, and they are caught now. Mutant 13 of that draw (a forwarding hit
-of the second history stage inverted) is caught by the flush run too.
+Without the wait the queue overflows and overwrites merges that it has not
+yet written. With the read pointer held, the queue reads only its odd
+entries, so merges in the even entries are never written and are
+overwritten when the write pointer wraps. In ``collide`` alone the slot of
+such a merge is read before its entry is used again, and the read takes
+the merge from the queue, so the record is still right.
 
-Dispatch held (version 1.4)
----------------------------
+Dispatch held
+-------------
 
-Version 1.4 adds ``STATUS`` bit 27 (*Fragment merging unit interface*,
-section Dispatch held (version 1.4)). The reference model follows the dispatch port in
-every core cycle. It counts a cycle as held when ``disp_valid`` is high and
+The reference model follows the dispatch port for ``STATUS`` bit 27
+(*Fragment merging unit interface*, section Dispatch held) in every core
+cycle. It counts a cycle as held when ``disp_valid`` is high and
 ``disp_ready`` low and the block reset does not act on the edge that ends
 it, and it gives a read the OR of the two core cycles of its ``clk_axi``
 period. Every ``STATUS`` read of every run is compared with it, so the
 random, reset and flush runs check the bit too.
 
-The directed cases run in ``dispatch_held``. The sign-off command allows
-twelve runs and the bench has twelve, so it follows the ``axi`` run, whose
-plusargs in ``eco/design_metal.json`` became
-``+test=axi +start=axi +verilator+rand+reset+2 +then=dispatch_held``.
-``+test=dispatch_held`` starts the cases alone. They add about 3,500 core
-cycles to the ``axi`` run. Run them with::
-
-   signoff run signoff/fmu_metal.toml --only lock,design,bench --out OUT_FOLDER
+The directed cases follow the ``axi`` run (``+test=axi +start=axi
++verilator+rand+reset+2 +then=dispatch_held``) and add about 3,500 core
+cycles to it.
 
 .. list-table::
    :header-rows: 1
@@ -668,40 +550,11 @@ in the RTL the shift case only drives the test enable of every clock gate,
 which clocks the ``clk_axi`` side and the counters on every edge. The
 chains themselves are shifted by the project's scan shift simulation of the
 routed netlist. The same bench run on the netlist would shift them too, but
-no gate-level run of this bench was made for version 1.4, and whether the
-sign-off command's gate-level runs let the bench drive ``scan_en`` was not
-checked. No case holds a beat through ``axi_aresetn`` alone. The bit does
+no gate-level run of this bench has been made on a netlist with stitched
+chains of this layout, and whether the sign-off command's gate-level runs
+let the bench drive ``scan_en`` was not checked. No case holds a beat through ``axi_aresetn`` alone. The bit does
 not depend on that reset, and the model check covers the reads of the
 ``axi`` and ``reset`` runs around it.
-
-The flush run gets one more case, placed last so that the random stimulus
-of the cases before it stays as it was. It drives the case that version
-1.3 left unreached.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 44 36
-
-   * - Case
-     - What it drives
-     - What it checks
-   * - Request taken as a waiting flush acts (version 1.3 logic)
-     - The ring filled to 255 slots with dispatch stopped, a run of
-       ``LANES`` quads waiting at the merge stage and runs of one quad
-       behind it until ``rast_ready`` is low. Two flush writes 4 cycles
-       apart. Dispatch restarts so that the waiting run passes 1 cycle
-       after, in, and 1 cycle before the cycle in which the second
-       request is taken. The bench finds the pass from the first cycle
-       with ``rast_ready`` high again, and repeats a trial at the measured
-       delay until one meets the pass.
-     - The waiting run's slots close. The slot of the run behind it closes
-       when the second request was taken in or after the pass cycle, and
-       stays open when it was taken before, where both requests act as
-       one flush. The run met the pass in its second trial.
-
-The stage passed 2 cycles after ``disp_ready`` rose in every trial. The
-model closes nothing past the waiting run for these two flushes, and the
-case decides the run behind from the records.
 
 Every case was seen to fail on a bad input. Each row below is a copy of the
 RTL or the model with one change, run once on all twelve runs. Because the
@@ -731,7 +584,7 @@ show the cases' own checks.
      - ``axi`` with the directed cases, ``overdraw``
      - Idle port, ready with ``axi_phase`` low, alternating ready, both
        ``rst_n`` cases (reads after the reset), scan shift
-   * - Bit 27 inverted (the spare flip-flop's QN, as in the first plan)
+   * - Bit 27 inverted (as from a flop with only an inverted output)
      - All twelve
      - Every case
    * - Bit 27 tied low
@@ -746,128 +599,210 @@ show the cases' own checks.
      - ``axi`` with the directed cases (1 error, reset on the read's
        cycle)
      -
-   * - A flush request dropped when it is taken in the cycle in which a
-       waiting flush acts (``flush_waiting`` loads the request only while
-       no flush waits)
-     - ``timeout`` with flush (1 error)
-     - Request taken as a waiting flush acts: the run behind still open in
-       the trial that met the pass, and in no other trial or case
 
-Results
-~~~~~~~
+Mutants
+-------
 
-Sign-off of the patched RTL of version 1.4 (``signoff run
-signoff/fmu_metal.toml --only lock,design,bench,coverage,mutants -j 4``):
+The sign-off command draws its mutants from the RTL text alone, so the
+default draw is the same in every run of this RTL, and ``--seed N`` gives
+another draw. Run the function checks and a further draw with::
+
+   signoff run signoff/fmu.toml --only lock,design,bench,coverage,mutants --out OUT_FOLDER
+   signoff run signoff/fmu.toml --only mutants --seed 1 --out OUT_FOLDER -j 4
+
+Results of run r25 (the first command, on the RTL and bench of this
+version) and of the ``--seed 1`` and ``--seed 7`` draws, run with the
+second command on the same files:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 44 56
 
    * - Check
-     - Version 1.3
-     - Version 1.4
+     - Result
+   * - Lock
+     - pass, 0 of 8 locked files missing or changed
+   * - Design
+     - pass, 14 of 14 items, 12 bench runs
    * - Bench, twelve runs
-     - pass
-     - pass
+     - pass, about 1.5 s in all
    * - ``FIGURE quads_per_lane_cycle`` and ``latency_cycles``
      - 1.000 and 9
-     - 1.000 and 9
    * - Coverage, lines and branches
-     - 100% (945), 99.4% (306 of 308)
-     - 100% (945), 99.35% (306 of 308)
+     - 100% (945 of 945), 99.35% (306 of 308)
    * - Mutants, default draw, all and control (limits 26 of 30, 14 of 20)
-     - 29 of 30, 19 of 20
-     - 29 of 30, 19 of 20
+     - 29 of 30 (3 more proved equivalent), 19 of 20 (1 more)
    * - Mutants, ``--seed 1``
-     - 29 of 30, 19 of 20
-     - 29 of 30, 19 of 20
+     - 30 of 30 (1 more proved equivalent), 20 of 20
+   * - Mutants, ``--seed 7``
+     - 28 of 30 (1 more proved equivalent), 18 of 20 (1 more)
 
 The two branches not reached are the else of the upper byte strobe of
 ``IDLE_TIMEOUT`` in ``fmu_config`` and the idle count at its limit in
-``fmu_slot_table``. The survivors are those of version 1.3 (23 and 106 in
-the default draw, 20 and 96 with ``--seed 1``), all in logic of version
-1.2.
+``fmu_slot_table``. The draws ``--seed 2`` to ``--seed 6`` were not taken
+on this version.
 
-The default draw and ``--seed 1`` hold no mutant of the new field itself,
-the OR at the counters' output or bit 27 of the slave's read value. The
-default draw holds mutant 4, ``~disp_ready`` inverted at the stall
-register's data input, which feeds ``DISPATCH_STALLS`` and the earlier
-term of bit 27, and the ``bank`` run catches it. Further draws were taken
-until one held a mutant of the field. ``--seed 7`` holds mutant 9,
-``~disp_ready`` stuck at 0 in the OR, so that the bit shows only the cycle
-before the read, and the ``axi`` run with the directed cases catches it.
-The draws of ``--seed 2`` to ``--seed 6`` hold none.
+Flush and dispatch-held mutants
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The table gives these draws with the write-queue case in the bench
-(section Surviving mutants of versions 1.2 and 1.3). Before that case,
-``--seed 3``, ``--seed 4`` and ``--seed 6`` caught only 25 of 30, under the
-limit, and mutants of the write queues were among their survivors.
+Every mutant of the flush logic and of ``STATUS`` bit 27 in the three draws
+is caught. The last column names the run that failed in the report.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 22 22 40
+   :widths: 12 10 48 30
 
    * - Draw
-     - All modules
-     - Control logic
-     - Survivors
-   * - ``--seed 2``
-     - 28 of 30 (1 equivalent)
-     - 20 of 20 (2 equivalent)
-     - 5, 6
-   * - ``--seed 3``
-     - 27 of 30 (2 equivalent)
-     - 19 of 20 (2 equivalent)
-     - 0, 8, 17, 96
-   * - ``--seed 4``
-     - 26 of 30 (2 equivalent)
-     - 19 of 20
-     - 22, 24, 26, 30, 102
-   * - ``--seed 5``
-     - 28 of 30
-     - 18 of 20 (2 equivalent)
-     - 4, 17, 97, 103
-   * - ``--seed 6``
-     - 26 of 30 (3 equivalent)
-     - 19 of 20 (2 equivalent)
-     - 1, 2, 14, 17, 98
+     - Mutant
+     - Change
+     - Failing run
+   * - default
+     - 14
+     - ``flush_take`` stuck at 1
+     - ``bank``
+   * - default
+     - 15
+     - ``pipe_empty`` inverted
+     - ``bank``
+   * - default
+     - 104
+     - ``flush_waiting && !pass`` inverted
+     - ``bank``
+   * - default
+     - 4
+     - ``~disp_ready`` inverted at the stall register's input, which feeds
+       ``DISPATCH_STALLS`` and the earlier term of bit 27
+     - ``bank``
+   * - ``--seed 1``
+     - 10
+     - ``~axi_phase`` inverted in ``flush_take``
+     - ``timeout`` with flush
+   * - ``--seed 1``
+     - 19
+     - the route stage's term of ``pipe_empty`` inverted
+     - ``bank``
    * - ``--seed 7``
-     - 28 of 30 (1 equivalent)
-     - 18 of 20 (1 equivalent)
-     - 21, 29, 96, 103
+     - 8
+     - ``flush_request`` never set (``ctrl_write & axi_wstrb[0] &
+       axi_wdata[1]`` stuck at 0)
+     - ``timeout`` with flush
+   * - ``--seed 7``
+     - 18
+     - ``flush_request & ~axi_phase`` inverted
+     - ``bank``
+   * - ``--seed 7``
+     - 9
+     - ``~disp_ready`` stuck at 0 in bit 27, so that the bit shows only
+       the cycle before the read
+     - ``axi`` with the dispatch-held cases
 
-Every draw now meets the limits. The survivors are all in logic of
-versions 1.2 and 1.3 (route, scoreboard validity and forwarding, pending-buffer banks, slot
-ageing, ring pressure, configuration, the flush's ``axi_hold`` term). No
-test was added for them in version 1.4, and they are not answered here.
+No draw holds a mutant of ``read_live``, of the flush terms of the close
+or of bit 27 in the slave's read value. The bad inputs of sections Flush
+and Dispatch held cover them.
 
-Surviving mutants of versions 1.2 and 1.3
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Cases aimed at single mutants
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Five survivors of the default draws change scoreboard entry validity, and
-two survivors of the ``--seed 1`` draw of version 1.3 change a
-pending-buffer write queue. Each was re-created by hand in a copy of the RTL
-from the sign-off report (number, file, line and change) and checked against
-the signal names in sign-off's mutated netlist. Two of them do less than
-their earlier descriptions say:
+Three runs end with a case written for a mutant that the other cases did
+not show. In run r25 each of these runs is the one that fails on the
+mutant named.
 
-* Mutants 105 (version 1.2) and 106 (version 1.3) drop the tile-end term
-  from the load of validity group 19 alone (entries 304 to 319 of tile slot
-  1). The other 15 groups of that tile slot keep their own copy of the term.
-* Mutant 32 sets entry 101 only in a cycle in which lane 1 allocates and its
-  tile does not end after it. The entry changes only when group 6 loads in
-  that cycle.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
 
-Mutants 22 (version 1.2) and 23 (version 1.3) are the same change: entry
-322 reads as valid in the next value of group 20, unless tile slot 1 ends.
-The patches of the mutations are in ``tools/mutant_proofs``.
+   * - Run
+     - Mutant of the default draw
+     - Case
+   * - ``reset``
+     - 90, the reset no longer opens the clock gate of the slot flags of
+       slots 80 to 95
+     - One slot is opened in every block of 16 slot numbers (slot
+       16b + 15 - b in block b, so that the 226 slots in the ring stay
+       below the pressure level), ``rst_n`` is applied alone for 4
+       cycles, and every slot number is then taken alone after the record
+       before it has left. A slot that the reset left open is closed by
+       the first quad after the reset, and its closed flag sends a record
+       that holds no quad when the ring head reaches it. The same walk
+       runs after the random power-up, where a random close flag opens
+       the gate by itself, so only the walk after ``rst_n`` shows the
+       mutant.
+   * - ``wrap``
+     - 102 and 110, an owner's close that no longer reaches some slot
+       numbers
+     - Four laps open three slots behind a full quad, close them in the
+       next group by merges or by splits, and require their records within
+       16 cycles of that group's handshake. The laps close every slot
+       number from both internal lanes.
+   * - ``overdraw``
+     - 27, the load of validity group 25 (tile slot 1, row 9) stuck at 1
+     - The next value of a validity group includes the tile-end clear and
+       the allocations of the run at the merge stage, also while that run
+       is held. The case keeps the ring two slots short of full with
+       dispatch stopped, holds a run that merges ahead of a tile end of its
+       own tile slot in every row of both tile slots, lets one beat out
+       and requires the merge. With the group loading while the run is
+       held, the entry is cleared and the run splits.
+
+Survivors of the default draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both survivors leave a scoreboard validity bit set that should be clear.
+They are the same changes as the entry-validity survivors of earlier
+releases, whose equivalence checks ended undecided (below). The merge
+logic has not changed since release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 52 34
+
+   * - Mutant
+     - Place and change
+     - Earlier draws
+   * - 23 (all)
+     - ``rtl/fmu_merge.sv`` line 255, ``g_entry[20].valid_word[2]`` stuck
+       at 1 in the next value of the validity bits. Entry 322 reads as
+       valid in the next value of group 20 unless tile slot 1 ends.
+     - Mutant 22 of release 1.2 and 23 of release 1.3
+   * - 106 (control)
+     - ``rtl/fmu_merge.sv`` line 264, ``tile_close[1]`` stuck at 0 in the
+       load of one validity group. The tile end of tile slot 1 no longer
+       loads group 19 (entries 304 to 319), so their validity bits stay
+       set. The other 15 groups of that tile slot keep their own term.
+     - Mutant 105 of release 1.2 and 106 of release 1.3
+
+Mutant 32 of release 1.2 (entry 101 set when lane 1 allocates and its tile
+does not end after it) is of the same class and lies in none of the three
+draws above.
+
+No test can show a validity bit that is set when it should be clear. A
+quad reads its entry's validity only together with the owner slot: it
+merges into the owner, splits from it or closes it only when the owner slot
+is open and was allocated at the quad's own position (``at_position``).
+Such a slot was allocated at that position after the last reset, and that
+allocation wrote the entry and set it valid. An allocation that a tile end
+of its own tile slot follows in the same run closes its slot at once and
+sets nothing. Every later clear of the entry comes from a tile end of its
+tile slot or from ``rst_n``, and closes the slot in the same cycle, and a
+later allocation at the position makes another slot the owner. A flush
+only closes slots, so it opens no new way to an entry. Whenever the owner
+is open at the quad's position, the entry is therefore valid in the design
+as written, and a validity bit held at 1 changes no decision.
+
+This is an argument, not a proof, and the two mutants stay listed as
+survivors. Sign-off's own proof did not decide them within its minute. The
+testbench is frozen for this version, so no test was added for them.
 
 Equivalence checks of the validity mutants
-''''''''''''''''''''''''''''''''''''''''''
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 You run the checks with ``make mutant-proofs`` (``tools/README.rst`` names
-the tools). Each mutant is compared with the RTL of its version at the merge
-pipeline (``fmu_pipe``), both ways: the netlist of the original RTL against
+the tools). The patches of the mutations are in ``tools/mutant_proofs``.
+The checks below were run on the RTL of releases 1.2 and 1.3. The merge
+pipeline (``fmu_pipe``) of the present RTL is that of release 1.3, since the
+dispatch-held status changed only the counters, the AXI4-Lite slave and the
+top, and the checks were not repeated. Each mutant is compared with the RTL
+at ``fmu_pipe``, both ways: the netlist of the original RTL against
 the mutated RTL, and the netlist of the mutated RTL against the original
 RTL. Registers are free, the run starts from four cycles of ``rst`` and
 ``intake_reset``, ``scan_en`` is held at 0, and the scoreboard macros are
@@ -944,50 +879,59 @@ what stops the proof. It holds in the RTL for these reasons:
 * A validity bit is cleared only by a tile end that passes the merge stage,
   and the same tile end closes every open slot of that tile slot. A held
   run (no pass) neither clears nor closes.
-* The flush of version 1.3 only closes slots.
+* A flush only closes slots.
 
 The checker's relation search did not find this invariant in its budget,
 and no hint file stating it was given, because the pages that describe the
-hint format are not installed with the checker. The five
-mutants therefore stay listed as survivors, with the argument above in
-place of a proof.
+hint format are not installed with the checker. The mutants therefore stay
+listed as survivors, with the argument above in place of a proof.
 
-Write-queue mutants
-'''''''''''''''''''
+Survivors of the ``--seed 7`` draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Mutant 20 never sets ``queue_nearly_full``, and mutant 96 holds bit 0 of the
-read pointer of the write queue of pair 0, side 1 at 1. No run filled a
-write queue to its nearly-full level (more than six of eight entries). In
-``exact_queue`` of ``collide``, the slot of a merge that mutant 96 leaves in
-its queue is read before that entry is used again, and the read takes the
-merge from the queue, so the record is still right.
-
-The case ``write_queue`` follows ``collide`` (``+test=collide
-+then=write_queue``). It opens one slot at each of 160 positions (ten rows of
-tile slot 0) behind a full quad, so that slot ``first + j`` holds quad
-``j``. The next primitive then merges into all of them, one macro at a
-time: each group holds quads ``j``, ``j + 16``, ``j + 8`` and ``j + 24``,
-which share slot bits 2:0 and with them one macro, and each run pairs two of
-them on different banks. No lane allocates, so each queue takes two merges a
-cycle and drains one, and twenty merges into one macro in a row hold the
-merge stage at the nearly-full level. The case requires every record of the
-first primitive to be merged and ``RING_STALLS`` to rise.
+The same four numbers survived the ``--seed 7`` draw of release 1.4. None
+lies in the flush logic or bit 27. The twelve runs pass with each of them,
+and the readings below come from the RTL, with no run or proof made for
+them. A test that reaches them would be new, and the testbench is frozen
+for this version.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 12 36 52
 
-   * - RTL
-     - ``collide``, then ``write_queue``
-   * - Version 1.4 as it is
-     - pass, merge stage waited 28 cycles
-   * - Mutant 20
-     - fail (20 errors): no wait, merged records lost
-   * - Mutant 96
-     - fail (10 errors): merged records lost
-
-Without the new step ``collide`` passes on both mutants. With mutant 20 the
-queue overflows and overwrites merges that it has not written. With mutant
-96 the queue reads only its odd entries, so merges in the even entries are
-never written and are overwritten when the write pointer wraps. The step adds about 370
-core cycles.
+   * - Mutant
+     - Place and change
+     - Reading
+   * - 21 (all)
+     - ``rtl/fmu_slot_table.sv`` line 211, ``age_step == 2'd2`` becomes
+       ``age_step == 2'd3``
+     - ``age_step`` is never 3, so a run whose last primitive is two or
+       more past the stage's no longer closes the open slots at once. They
+       are marked behind and close at the next primitive step or by
+       another rule. A difference in the records needs a later quad of the
+       newer primitive at such a slot's position whose previous primitive
+       was one below it, with disjoint coverage and the same state, which
+       would then merge into it.
+   * - 29 (all)
+     - ``rtl/fmu_slot_table.sv`` line 171, one value of ``head_close[s] =
+       ring_low || ring_short`` stuck at 0
+     - The ring-pressure close is lost for one slot number at one of the
+       four places at the ring head. The report does not say which, and it
+       was not traced in the mutated netlist. It shows only when that slot
+       is open at that place under pressure and no other rule closes it.
+   * - 96 (control)
+     - ``rtl/fmu_slot_table.sv`` line 140, the condition that steers one
+       lane's position, close and behind flag into one low-bit word stuck
+       at 1
+     - The report does not name the lane or word. For lane 0 a later lane
+       that allocates into the word overrides it, and otherwise the word
+       reaches only slots that the run reserves but does not open, whose
+       position and behind flag the next allocation writes again. The
+       reading does not cover lane 1.
+   * - 103 (control)
+     - ``rtl/fmu_readback.sv`` line 71, the register of the tile ends ahead
+       of the merge stage's run loads while that stage waits
+     - While the merge stage holds run A, the route stage holds run B, so
+       A takes B's tile ends ahead of its first lane. This differs only
+       when the two runs differ in the tile ends of a set without a valid
+       quad that enter ahead of them.
