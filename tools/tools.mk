@@ -32,7 +32,7 @@ SIM_DUMP_OPTION = -vcd
 # This include is read before the Makefile's first target, so the rules below keep the default goal.
 # The libraries are looked up in a second make, after the platform set-up exists.
 MUTANT_PROOF_DIR = $(PROJECT_DIR)/build/mutant_proofs
-MUTANTS ?= v12_22 v12_32 v12_105 v13_23 v13_106
+MUTANTS ?= v20_23 v20_106
 MUTANT_PROOF_TOP ?= fmu_pipe
 MUTANT_PROOF_BUDGET ?= 900
 MUTANT_PROOF_THREADS ?= 4
@@ -44,7 +44,7 @@ mutant-proofs:
 	@$(MAKE) --no-print-directory mutant-proofs-run
 
 mutant-proofs-run:
-	@PROJECT_DIR=$(PROJECT_DIR) ECO_PATCH=$(ECO_PATCH) PROOF_TOP=$(MUTANT_PROOF_TOP) \
+	@PROJECT_DIR=$(PROJECT_DIR) PROOF_TOP=$(MUTANT_PROOF_TOP) \
 	PROOF_BUDGET=$(MUTANT_PROOF_BUDGET) PROOF_THREADS=$(MUTANT_PROOF_THREADS) \
 	PROOF_LIBS="$(realpath $(SS_LIB_FILES) $(ADDITIONAL_LIBS))" PROOF_RTL="$(notdir $(RTL_FILES))" \
 	$(TOOLS_DIR)/mutant_proofs/prove.sh $(MUTANT_PROOF_DIR) $(MUTANTS)

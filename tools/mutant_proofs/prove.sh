@@ -29,15 +29,12 @@ mkdir -p "$out"
 out=$(cd "$out" && pwd)
 rm -rf "$out"/source_* "$out"/reference_* "$out"/netlist_*
 
-# Copy the RTL of a version: 1.2 as released, 1.3 with the flush patch
+# Copy the RTL of the version in this checkout
 prepare_source() {
   local version=$1 dir=$out/source_$1
   [ -d "$dir/rtl" ] && return 0
   mkdir -p "$dir"
   cp -r "$project/rtl" "$project/tb" "$dir/"
-  if [ "$version" = 1.3 ]; then
-    patch -s -d "$dir" -p1 --forward --no-backup-if-mismatch < "${ECO_PATCH:?}" || return 1
-  fi
 }
 
 # Write a word-level reference of a source folder
@@ -89,7 +86,7 @@ for name in "$@"; do
   echo "Mutant $name: version $version, $patch_file, top $top, $budget s for each direction"
 
   if ! prepare_source "$version"; then
-    echo "  the flush patch does not apply"
+    echo "  the RTL could not be copied"
     failed=1
     continue
   fi
