@@ -8,8 +8,8 @@ include $(TOOLS_DIR)/tools.mk
 # Remove a stage's result when its recipe fails, so that the next run repeats it
 .DELETE_ON_ERROR:
 
-.PHONY: all platform synth floorplan global_place place cts grt route gds elapsed utilization vt_mix straps \
-	clocks power_sources views signoff ci-flow lane-trial equivalence model clean FORCE test-tech ci readme-image macro-power-views test-scripts ir-map feed-currents stage-power power-breakdown power-map
+.PHONY: all platform synth floorplan global_place place cts grt route gds spare-cells elapsed utilization vt_mix straps \
+	clocks power_sources views signoff ci-flow lane-trial equivalence model clean FORCE test-tech ci readme-image macro-power-views test-scripts ir-map feed-currents stage-power power-breakdown power-map stage-ir test-floorplan
 all: place
 
 # Sources
@@ -108,9 +108,12 @@ $(RESULTS_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sha
 
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 
-# Global placement and scan stitching
+# Global placement, spare cells and scan stitching
+GLOBAL_PLACE_HOOKS = $(addprefix $(PROJECT_DIR)/flow/,post_global_place.tcl spares.tcl scan_stitch.tcl)
+SPARE_SETTINGS = $(SPARE_PITCH) $(SPARE_CELLS) $(SPARE_TIE_CELL)
+
 $(STAMP_DIR)/global_place.sha: $(STAMP_DIR)/floorplan.sha FORCE
-	$(call write_stamp,$(STAMP_DIR)/floorplan.sha $(PROJECT_DIR)/flow/scan_stitch.tcl $(PROJECT_DIR)/flow/post_global_place.tcl,)
+	$(call write_stamp,$(STAMP_DIR)/floorplan.sha $(GLOBAL_PLACE_HOOKS),$(SPARE_SETTINGS))
 
 $(RESULTS_DIR)/3_3_place_gp.odb: $(STAMP_DIR)/global_place.sha $(RESULTS_DIR)/2_floorplan.odb
 	$(FLOW_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -173,7 +176,7 @@ cts: $(REPORTS_DIR)/4_cts_clocks.txt
 
 # Global route, judged with no overflow before detailed routing
 $(STAMP_DIR)/grt.sha: $(STAMP_DIR)/cts.sha FORCE
-	$(call write_stamp,$(STAMP_DIR)/cts.sha $(PROJECT_DIR)/flow/pre_grt.tcl,)
+	$(call write_stamp,$(STAMP_DIR)/cts.sha $(PROJECT_DIR)/flow/pre_grt.tcl,$(GRT_LAYER_ADJUSTMENTS))
 
 $(RESULTS_DIR)/5_1_grt.odb: $(STAMP_DIR)/grt.sha $(RESULTS_DIR)/4_cts.odb
 	@rm -f $(REPORTS_DIR)/congestion*.rpt
@@ -232,7 +235,15 @@ $(RESULTS_DIR)/6_final.def: $(RESULTS_DIR)/5_route.odb
 $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.def
 	$(FLOW_MAKE) do-gds
 
-gds: $(RESULTS_DIR)/6_final.gds
+# Places of the spare cells in the final layout, which sign-off holds to the committed copy
+SPARE_LIST = $(RESULTS_DIR)/6_final_spare_cells.tsv
+
+$(SPARE_LIST): $(RESULTS_DIR)/6_final.def $(PROJECT_DIR)/scripts/spare_cells.tcl
+	ODB_FILE=$(RESULTS_DIR)/6_final.odb SPARE_LIST=$@ $(PNR_RUN) $(PROJECT_DIR)/scripts/spare_cells.tcl
+
+spare-cells: $(SPARE_LIST)
+
+gds: $(RESULTS_DIR)/6_final.gds $(SPARE_LIST)
 
 # Run time of each stage
 elapsed:
@@ -361,7 +372,7 @@ test-views:
 	echo "Bad input model_clock_driver.awk found"
 
 # Sign-off: the whole run of the sign-off command and the checks of this project
-signoff: $(RESULTS_DIR)/6_final.gds $(POWER_SOURCES) $(MACRO_POWER_VIEWS)
+signoff: $(RESULTS_DIR)/6_final.gds $(SPARE_LIST) $(POWER_SOURCES) $(MACRO_POWER_VIEWS)
 	@status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml || status=1; \
 	$(MAKE) --no-print-directory utilization straps clocks scan-shift reset-xcheck || status=1; \
@@ -375,6 +386,33 @@ ci-flow: global_place $(MACRO_POWER_VIEWS)
 	$(PNR_CMD) $(PROJECT_DIR)/scripts/check_floorplan.tcl
 	$(MAKE) --no-print-directory equivalence NETLIST=$(RESULTS_DIR)/3_3_place_gp.v
 	signoff run signoff/$(DESIGN_NAME).toml --early $(RESULTS_DIR)/3_3_place_gp.def
+
+# The floorplan check on its bad inputs, each of which it must fail for the reason that the input
+# carries: a floorplan far off every target, the floorplan without its taps (a start below the
+# range), and a spare flop stitched into a chain
+FLOORPLAN_CHECK_RUN = LEF_FILES="$(LEF_FILES)" PLACED_DEF=$(RESULTS_DIR)/3_3_place_gp.def $(PNR_CMD) $(PROJECT_DIR)/scripts/check_floorplan.tcl
+FLOORPLAN_CASES_DIR = $(WORK_HOME)/floorplan_cases
+
+test-floorplan: $(RESULTS_DIR)/3_3_place_gp.odb
+	@mkdir -p $(FLOORPLAN_CASES_DIR)
+	@if FLOORPLAN_DEF=$(PROJECT_DIR)/tests/cases/floorplan_bad.def $(FLOORPLAN_CHECK_RUN) > $(FLOORPLAN_CASES_DIR)/bad.log 2>&1; then \
+	  echo "Bad input floorplan_bad.def was not found"; exit 1; fi; \
+	grep -q "^FAIL: utilization .* outside" $(FLOORPLAN_CASES_DIR)/bad.log \
+	  || { grep "^FAIL" $(FLOORPLAN_CASES_DIR)/bad.log; echo "Bad input floorplan_bad.def failed for another reason"; exit 1; }; \
+	echo "Bad input floorplan_bad.def found"
+	@sed -f $(PROJECT_DIR)/tests/cases/floorplan_without_taps.sed $(RESULTS_DIR)/2_floorplan.def > $(FLOORPLAN_CASES_DIR)/no_taps.def
+	@if FLOORPLAN_DEF=$(FLOORPLAN_CASES_DIR)/no_taps.def $(FLOORPLAN_CHECK_RUN) > $(FLOORPLAN_CASES_DIR)/no_taps.log 2>&1; then \
+	  echo "Bad input floorplan_without_taps.sed was not found"; exit 1; fi; \
+	grep "^FAIL" $(FLOORPLAN_CASES_DIR)/no_taps.log; \
+	grep -q "^FAIL: utilization .* outside" $(FLOORPLAN_CASES_DIR)/no_taps.log \
+	  || { echo "Bad input floorplan_without_taps.sed failed for another reason"; exit 1; }; \
+	echo "Bad input floorplan_without_taps.sed found"
+	@if FLOORPLAN_DEF=$(RESULTS_DIR)/2_floorplan.def CHECK_CASE=$(PROJECT_DIR)/tests/cases/spare_flop_chained.tcl $(FLOORPLAN_CHECK_RUN) \
+	  > $(FLOORPLAN_CASES_DIR)/chained.log 2>&1; then echo "Bad input spare_flop_chained.tcl was not found"; exit 1; fi; \
+	grep "^FAIL" $(FLOORPLAN_CASES_DIR)/chained.log; \
+	grep -q "takes the spare flop" $(FLOORPLAN_CASES_DIR)/chained.log \
+	  || { echo "Bad input spare_flop_chained.tcl failed for another reason"; exit 1; }; \
+	echo "Bad input spare_flop_chained.tcl found"
 
 # Equivalence of a netlist to the RTL, in a real folder with the inputs one level below
 EQUIV_DIR = $(realpath $(WORK_HOME))/equivalence
@@ -480,11 +518,30 @@ stage-power: $(MACRO_POWER_VIEWS)
 	SIM_DUMP_OPTION="$(SIM_DUMP_OPTION)" PNR_CMD="$(PNR_CMD)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	STAGE_ODB=$(RESULTS_DIR)/$(STAGE).odb STAGE_SDC=$(RESULTS_DIR)/$(STAGE).sdc \
 	CELL_MODEL_DIR=$(PLATFORM_DIR)/verilog/stdcell MACRO_MODELS="$(wildcard $(PROJECT_DIR)/rtl/macros/*.sv)" \
-	BENCH_FILES="$(filter %_pkg.sv,$(RTL_FILES)) $(PROJECT_DIR)/tb/fmu_ref_model.sv $(PROJECT_DIR)/tb/fmu_tb.sv" \
+	BENCH_FILES="+incdir+$(PROJECT_DIR)/tb $(filter %_pkg.sv,$(RTL_FILES)) $(PROJECT_DIR)/tb/fmu_ref_model.sv $(PROJECT_DIR)/tb/fmu_tb.sv" \
 	WORKLOAD_ARGS="$(WORKLOAD_ARGS)" VCD_SCOPE=fmu_tb/dut TT_LIB_FILES="$(TT_LIB_FILES)" \
 	MACRO_POWER_LIBS="$(MACRO_POWER_VIEWS)" WORK_DIR=$(WORK_HOME)/stage_power/$(STAGE) \
+	STAGE_IR_DIR="$(STAGE_IR)" POWER_SOURCES=$(STAGE_POWER_SOURCES) MACRO_ESTIMATES="$(MACRO_ESTIMATES)" \
+	MACRO_PIN_POWER=$(MACRO_PIN_POWER) STAGE_PARASITICS="$(STAGE_PARASITICS)" \
 	$(PROJECT_DIR)/scripts/stage_power.sh > $(WORK_HOME)/stage_power_$(STAGE).log 2>&1; \
 	status=$$?; cat $(WORK_HOME)/stage_power_$(STAGE).log; exit $$status
+
+# Static drop of a layout stage on that power: the stage's feed points from the bump plan, the
+# macros at the specification's estimates, then a map of the drop. A judge of the floorplan and
+# grid before the full route; the routed layout's sign-off decides
+STAGE_IR_DIR = $(WORK_HOME)/stage_power/$(STAGE)/ir
+STAGE_POWER_SOURCES = $(WORK_HOME)/stage_power/$(STAGE)_power.toml
+MACRO_ESTIMATES = $(shell sed -n 's/^macro_mw\.\([^ =]*\) *= *\([0-9.]*\).*/\1 \2/p' $(PROJECT_DIR)/signoff/$(DESIGN_NAME).limits.toml)
+MACRO_PIN_POWER ?= 0.15
+STAGE_PARASITICS = $(if $(filter 5_1_grt,$(STAGE)),-global_routing,-placement)
+stage-ir:
+	@mkdir -p $(WORK_HOME)/stage_power
+	LEF_FILES="$(LEF_FILES)" DEF_FILE=$(RESULTS_DIR)/$(STAGE).def OUT_FILE=$(STAGE_POWER_SOURCES) \
+	$(PNR_CMD) $(PROJECT_DIR)/scripts/power_sources.tcl > $(WORK_HOME)/stage_power/$(STAGE)_sources.log 2>&1 \
+		|| { tail $(WORK_HOME)/stage_power/$(STAGE)_sources.log; exit 1; }
+	@grep "^Power sources" $(WORK_HOME)/stage_power/$(STAGE)_sources.log
+	@$(MAKE) --no-print-directory stage-power STAGE_IR=$(STAGE_IR_DIR)
+	python3 $(PROJECT_DIR)/scripts/ir_map.py $(STAGE_IR_DIR)
 
 # Own checks: scan shift through every chain of the routed netlist, and no unknown output after reset
 OWN_CHECK_DIR = $(PROJECT_DIR)/build/own

@@ -53,10 +53,10 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export FLOORPLAN_UTILIZATION = 52
 export DIE_ASPECT_RATIO = 1.3
 export DIE_MARGIN = 2.16
-# The outline of version 1.1 is held, whatever the netlist's area: 473 rows of 3098 sites, a core of
-# 167.292 x 127.71 um and a die of 171.612 x 132.03 um, on which the macros and the grid were placed
-export FLOORPLAN_CORE_ROWS = 473
-export FLOORPLAN_CORE_SITES = 3098
+# The smallest outline of version 1.3's aspect at which the floorplan check, spares included, reads
+# at most 52.0%: 469 rows of 3072 sites, a core of 165.888 x 126.63 um and a die of 170.208 x 130.95 um
+export FLOORPLAN_CORE_ROWS = 469
+export FLOORPLAN_CORE_SITES = 3072
 
 # Scan: plain flops become scan flops after the floorplan, stitched by location after global placement
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
@@ -71,7 +71,7 @@ export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L A Y
 # centre in x, and the die's centre midway between two pad rows in y
 export BUMP_PITCH = 50.0
 export BUMP_PAD_SIZE = 16.0
-export BUMP_VDD_ORIGIN = 10.806 3.515
+export BUMP_VDD_ORIGIN = 10.104 2.975
 
 # Macros: scoreboard banks west of centre, pending-buffer macros east of them, flush with north and
 # south, each in a gap between two pad columns, so the channels are half a bump pitch less a macro
@@ -103,8 +103,10 @@ export PDN_M7_BAND_STRAPS = 6
 export PDN_M7_THIN_STRAP_WIDTH = 0.288
 export PDN_M7_BAND_MARGIN = 0.3
 export PDN_M7_GAP_OFFSET = 1.6
+# The grid script stops above these shares. M7 takes the specification's 25% itself, since the
+# seven bands and six gap pairs need 24.6% of the narrower core; make straps measures the result
 export PDN_M6_TRACK_SHARE = 0.245
-export PDN_M7_TRACK_SHARE = 0.245
+export PDN_M7_TRACK_SHARE = 0.25
 export PDN_MACRO_M6_STRAP_WIDTH = 0.288
 export PDN_MACRO_M6_STRAP_PITCH = 1.536
 export PDN_MACRO_STRAP_REACH = 8.7
@@ -138,6 +140,14 @@ export MAX_ROUTING_LAYER = M7
 export SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export CLOCK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 
+# Spare cells: one cluster at the centre of every 25 um square of logic rows, added after global
+# placement and ahead of the scan stitch, which leaves the flops out by name. The AO22 serves as
+# the multiplexer that the library lacks
+export SPARE_PITCH = 25
+export SPARE_CELLS = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R \
+	AO21x1_ASAP7_75t_R AO22x1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R
+
 # Clock tree: one tree from clk with SLVT buffers, estimated and routed on the upper layers
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export CLOCK_WIRE_LAYER = M5
@@ -163,7 +173,8 @@ export ECO_HOLD_MARGIN = 12
 export ECO_SETUP_MARGIN = 9
 
 # Global route: adjustments by layer, judged with no overflow. M6 and M7 keep no reserve, because
-# their straps already take the tracks that they cover
+# their straps already take the tracks that they cover. M5 keeps 10%, since at 52% one vertical
+# gcell edge of the pending zone's central band came out one track over with 15%
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
-export GRT_LAYER_ADJUSTMENTS = M2 0.2 M3 0.15 M4 0.15 M5 0.15 M6 0 M7 0
+export GRT_LAYER_ADJUSTMENTS = M2 0.2 M3 0.15 M4 0.15 M5 0.1 M6 0 M7 0
 GRT_MAX_OVERFLOW ?= 0

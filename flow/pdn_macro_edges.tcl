@@ -155,17 +155,19 @@ set ::supply_rails $rails
 set ::supply_rail_stacks $rail_stacks
 
 # Tell whether the rail under a stack keeps another stack, besides those already due to be taken
-# off, so that the stack can be taken off
+# off, so that the stack can be taken off. A stack's centre from its M6 pad can differ from its
+# via's origin by a few database units, so centres match within a tolerance
+set ::stack_tolerance [expr {round(0.05 * $dbu)}]
 proc spare_stack { net centre { pending {} } } {
   lassign $centre x y
   foreach rail [dict get $::supply_rails $net] {
     lassign $rail low high rail_y
-    if { $rail_y != $y || $x < $low || $x > $high } {
+    if { abs($rail_y - $y) > $::stack_tolerance || $x < $low || $x > $high } {
       continue
     }
     foreach stack [dict get $::supply_rail_stacks $net] {
       lassign $stack stack_x stack_y
-      if { $stack_y == $y && $stack_x != $x && $stack_x >= $low && $stack_x <= $high \
+      if { abs($stack_y - $y) <= $::stack_tolerance && abs($stack_x - $x) > $::stack_tolerance && $stack_x >= $low && $stack_x <= $high \
         && [lsearch -exact $pending [list $net $stack]] < 0 } {
         return 1
       }

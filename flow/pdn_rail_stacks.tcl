@@ -177,7 +177,82 @@ foreach net [$block getNets] {
       }
     }
   }
+  # Give a rail that the builder left without any stack one to M7 at the first strap of its net
+  # that crosses it, to M6 where a strap of its net lies over it. The builder leaves one out where
+  # the rows' M6 straps reach into a macro row but stop at the macro halos, and such a rail would be
+  # cut off from the grid
+  set full_pattern [list]
+  set stacked [dict create]
+  foreach swire_any [$net getSWires] {
+    foreach wire [$swire_any getWires] {
+      if { [$wire isVia] } {
+        set via [$wire getBlockVia]
+        if { $via != "NULL" && [[$via getBottomLayer] getName] == "M1" } {
+          lassign [$wire getViaXY] via_x via_y
+          dict lappend stacked $via_y $via_x
+        }
+      }
+    }
+  }
+  set lone 0
+  foreach rail $rails {
+    lassign $rail rail_wire rail_lx rail_ly rail_ux rail_uy
+    set y [expr {($rail_ly + $rail_uy) / 2}]
+    set has_stack 0
+    if { [dict exists $stacked $y] } {
+      foreach via_x [dict get $stacked $y] {
+        if { $via_x >= $rail_lx && $via_x <= $rail_ux } {
+          set has_stack 1
+          break
+        }
+      }
+    }
+    if { $has_stack } {
+      continue
+    }
+    foreach column [lsort -integer -index 1 $columns] {
+      set x [expr {([lindex $column 1] + [lindex $column 3]) / 2}]
+      if { [lindex $column 1] < $rail_lx || [lindex $column 3] > $rail_ux } {
+        continue
+      }
+      if { [llength $full_pattern] == 0 } {
+        foreach pattern_rail $rails {
+          lassign $pattern_rail pattern_wire pattern_lx pattern_ly pattern_ux pattern_uy
+          set pattern_y [expr {($pattern_ly + $pattern_uy) / 2}]
+          if { [dict exists $strap_rows $pattern_y] || ![dict exists $stacked $pattern_y] } {
+            continue
+          }
+          set pattern_x [lindex [dict get $stacked $pattern_y] 0]
+          set full_pattern [stack_at $net $pattern_x $pattern_y [$m7 getRoutingLevel]]
+          if { [llength $full_pattern] > 0 } {
+            break
+          }
+        }
+      }
+      set under_strap 0
+      foreach strap $straps {
+        lassign $strap strap_wire strap_lx strap_ly strap_ux strap_uy
+        if { ($strap_ly + $strap_uy) / 2 == $y && $x >= $strap_lx && $x <= $strap_ux } {
+          set under_strap 1
+        }
+      }
+      foreach entry [expr {$under_strap ? $pattern : $full_pattern}] {
+        if { [lindex $entry 0] == "via" } {
+          lassign $entry kind via dx dy
+          odb::dbSBox_create $swire $via [expr {$x + $dx}] [expr {$y + $dy}] STRIPE
+        } else {
+          lassign $entry kind layer lx ly ux uy
+          odb::dbSBox_create $swire $layer [expr {$x + $lx}] [expr {$y + $ly}] [expr {$x + $ux}] [expr {$y + $uy}] DRCFILL
+        }
+      }
+      incr lone
+      puts [format "Power grid: a stack to M7 for the lone %s rail at %.3f um, at x %.3f um" [$net getName] \
+        [expr {double($y) / [$block getDbUnitsPerMicron]}] [expr {double($x) / [$block getDbUnitsPerMicron]}]]
+      break
+    }
+  }
+
   puts "Power grid: [llength $single_cuts] single cuts removed and $net_added via stacks added from the rails under\
-    the M6 straps of [$net getName] ([join $pattern_names { }])"
+    the M6 straps of [$net getName] ([join $pattern_names { }]), $lone stacks for rails that had none"
   incr added $net_added
 }

@@ -2,6 +2,9 @@
 # channels, which only the global placement follows; the legaliser and the repairs take the
 # cells from where it left them, and the fixed taps under the caps stay legal
 
+# Add the spare cells ahead of the stitch, which leaves their flops out by name
+source [file join [file dirname [info script]] spares.tcl]
+
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 set lifted 0

@@ -3,14 +3,22 @@
 set block [ord::get_db_block]
 lassign $::env(SCAN_FLOP_PREFIXES) plain_prefix scan_prefix
 
-# Collect the scan flops with their placed centres
+# Collect the scan flops with their placed centres. Spare flops hold a constant with their clock
+# tied off, so they are left out by name
 set flops [list]
+set spares 0
 foreach inst [$block getInsts] {
-  if { [string match "$scan_prefix*" [[$inst getMaster] getName]] } {
+  if { ![string match "$scan_prefix*" [[$inst getMaster] getName]] } {
+    continue
+  }
+  if { [string match "spare_*" [$inst getName]] } {
+    incr spares
+  } else {
     set box [$inst getBBox]
     lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 }
+puts "Scan stitch: [llength $flops] scan flops, $spares spare flops left out"
 
 # Find the chain ports, one scan_in and one scan_out bit for each chain
 set chain_count 0

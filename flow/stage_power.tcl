@@ -10,7 +10,12 @@ foreach lib $::env(MACRO_POWER_LIBS) {
 read_db $::env(STAGE_ODB)
 read_sdc $::env(STAGE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+estimate_parasitics [expr {[info exists ::env(STAGE_PARASITICS)] ? $::env(STAGE_PARASITICS) : "-placement"}]
 read_vcd -scope $::env(VCD_SCOPE) $::env(STAGE_VCD)
 report_activity_annotation
 report_power
+
+# Drop of the stage on the same power, where asked for
+if { [info exists ::env(STAGE_IR_DIR)] && $::env(STAGE_IR_DIR) ne "" } {
+  source [file join [file dirname [info script]] stage_ir.tcl]
+}

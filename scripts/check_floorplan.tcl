@@ -1,8 +1,8 @@
 # Floorplan and scan check
 
 # Targets of the specification and the plan
-set target_utilization 52.0
-set utilization_tolerance 1.0
+set utilization_low 51.8
+set utilization_high 52.0
 set target_aspect 1.3
 set aspect_tolerance 0.01
 set chain_count 8
@@ -90,11 +90,29 @@ if { $components == 0 } {
   exit 1
 }
 set utilization [expr {100.0 * $cell_area / $core_area}]
-set text [format "utilization at the floorplan %.2f%% (%d instances, core %.2f x %.2f um)" $utilization $components [um [$core dx]] [um [$core dy]]]
+puts [format "  utilization at the floorplan %.2f%% without spares (%d instances, core %.2f x %.2f um)" \
+  $utilization $components [um [$core dx]] [um [$core dy]]]
+
+# Add the spare cells, which the flow places after the floorplan, from the placed design
+set spare_area 0.0
+set spare_count 0
+foreach inst [$block getInsts] {
+  if { [string match "spare_*" [$inst getName]] } {
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    incr spare_count
+  }
+}
+set start [expr {100.0 * ($cell_area + $spare_area) / $core_area}]
+set text [format "utilization at the floorplan %.2f%% with %d spare cells of %.2f um2" $start $spare_count $spare_area]
+if { $start >= $utilization_low && $start <= $utilization_high } {
+  pass "$text, within ${utilization_low}% to ${utilization_high}%"
+} else {
+  fail "$text, outside ${utilization_low}% to ${utilization_high}%"
+}
+
+# A held outline: the core must be exactly its rows and sites
 if { [info exists ::env(FLOORPLAN_CORE_ROWS)] && $::env(FLOORPLAN_CORE_ROWS) ne "" } {
-  # A held outline: the core must be exactly the rows and sites that hold it. It was sized at the
-  # target with an earlier netlist, so a smaller netlist starts below the target; that is written
-  # out as a waiver, and a start above the target's tolerance still fails
   set row [lindex [$block getRows] 0]
   set site [$row getSite]
   set rows [expr {round(double([$core dy]) / [$site getHeight])}]
@@ -104,14 +122,7 @@ if { [info exists ::env(FLOORPLAN_CORE_ROWS)] && $::env(FLOORPLAN_CORE_ROWS) ne 
   } else {
     pass "the core holds the held outline's $rows rows of $sites sites"
   }
-  if { abs($utilization - $target_utilization) <= $utilization_tolerance } {
-    pass $text
-  } elseif { $utilization < $target_utilization } {
-    puts "waived: $text, below ${target_utilization}%, since the outline is held at the size that the target gave an earlier, larger netlist"
-  } else {
-    fail "$text, above ${target_utilization}%"
-  }
-} elseif { abs($utilization - $target_utilization) <= $utilization_tolerance } { pass $text } else { fail "$text, not ${target_utilization}%" }
+}
 
 # Die outline
 set aspect [expr {double([$die dx]) / [$die dy]}]
@@ -409,6 +420,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       break
     }
     set name [$object getName]
+    if { [string match "spare_*" $name] } {
+      fail "chain $chain takes the spare flop $name after $length flops"
+      break
+    }
     if { ![dict exists $flops $name] || [dict get $flops $name] } {
       fail "chain $chain reaches $name twice or a cell that is no scan flop"
       break

@@ -38,6 +38,7 @@ step technology make --no-print-directory test-tech test-scripts
 step set-up make --no-print-directory platform macro-power-views
 step function signoff_partial signoff/fmu.toml build/ci/function --only lock,design,bench,coverage,mutants
 step flow make --no-print-directory ci-flow
+step floorplan-cases make --no-print-directory test-floorplan
 
 if [ "$failed" -gt 0 ]; then
     echo "missed: ${missed[*]}"

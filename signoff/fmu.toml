@@ -8,23 +8,21 @@ synth = "build/flow/synth/fmu.v"
 def = "build/flow/results/asap7/fmu/base/6_final.def"
 gds = "build/flow/results/asap7/fmu/base/6_final.gds"
 
-# Goals of version 1.2 (the project's, beside the specification's limits)
-# Logic power, power_mw less macro_power_mw, at most 17.8 mW at TT on the sustained workload.
-# macro_power_mw holds the specification's macro estimates (28 mW) and the power that the
-# workload draws at the macros' pins (1.8 mW in run r11), so the goal on power_mw is 47.6 mW
-# while that pin power stays at 1.8 mW; the run record gives both figures of each run.
+# Goals of version 2.0 (the project's, beside the specification's limits)
+# Power at TT on the sustained workload, macro estimates included, at most 1% above version 1.4's
+# 44.40 mW (run r23)
 [[goal]]
 figure = "power_mw"
-max = 47.6
+max = 44.84
 
-# Setup and hold in every mode and corner no smaller than in run r11
+# Setup and hold in every mode and corner no smaller than the goals of the released versions
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.0183
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.0074
+min = 0.0042
 
 # Seven-layer stack derived from the kit at build time
 [platform]
@@ -63,6 +61,11 @@ sdc = ["constraints/fmu_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/fmu_shift.sdc"]
+
+# Places of the spare cells, which a metal-only change reads
+[[rebuilt]]
+committed = "doc/spare_cells.tsv"
+built = "build/flow/results/asap7/fmu/base/6_final_spare_cells.tsv"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,4 +1,4 @@
-# Bad floorplan for the floorplan check: square die, MX macro off the core edges, pins on the wrong edge and on M8, a flop without scan, a broken chain
+# Bad floorplan for the floorplan check: square die, a start far outside the utilization range, MX macro off the core edges, a pin on the wrong edge, a flop without scan, a broken chain
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -25,7 +25,7 @@ PINS 3 ;
         + PLACED ( 30000 150 ) N ;
     - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
-        + LAYER M8 ( -12 -150 ) ( 12 150 )
+        + LAYER M5 ( -12 -150 ) ( 12 150 )
         + PLACED ( 31000 150 ) N ;
 END PINS
 NETS 3 ;
