@@ -463,7 +463,7 @@ search was for failures in ordinary operation, at the lock and mode
 changes, and against the outline, pin, drop, strap and power budgets. Each
 fault was checked against those files and fixed in the plan. Runs r28 and
 r29 are the records of the layout runs of version 2.0, the trials and the
-routed sign-off. They are being made now and have no results yet.
+routed sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -514,29 +514,35 @@ routed sign-off. They are being made now and have no results yet.
        15 mV per rail at most, with the rise in density included. The plan
        names for each class the change that brings it to its budget, with
        its estimate, or says that none within the limits does.
-     - The plan's drop table, the trial record r28, and sign-off ``ir``
-       in the routed run r29.
+     - The plan's drop table (Drop budget of version 2.0), the trial record
+       r28, and sign-off ``ir`` in the routed run r29: 3.89% and 4.28%, a
+       miss that stands in ``signoff/pending``.
    * - F13
      - The spares count in the starting utilization, but the floorplan
        check reads the floorplan DEF, before they are placed. 35 clusters
        are about 31 um², 0.15 points of the 0.2-point window.
      - Low
      - The floorplan check adds the area of the spares.
-     - The floorplan check's figure with and without spares (run r27).
+     - The floorplan check's figure with and without spares (run r27:
+       51.73% and 51.87% at the outline of version 2.0), and ``make
+       test-floorplan``.
    * - F14
      - The stitcher takes every scan flop, so spare flops placed before
        stitching enter the chains with their clock tied, and scan shift
        fails.
      - Low
      - The stitcher skips spare flops by name.
-     - The chain check and the scan shift simulation (run r27).
+     - The chain check and the scan shift simulation (runs r27 and r29: 8
+       chains, 35 spare flops exempt), and the bad input
+       ``spare_flop_chained.tcl`` of ``make test-floorplan``.
    * - F15
      - Sign-off's drop taken before routing can read low, because the
        power of that stage carries no routed wire load.
      - Low
      - Trials are judged on the global route, with the workload's activity
        on that stage's netlist, and the routed layout decides.
-     - The trial figures of r28 beside those of r29.
+     - The trial figures of r28 beside those of r29 (T2 at the global
+       route 29.3 and 31.0 mV, routed 27.2 and 29.9 mV).
    * - F16
      - The goals of ``signoff/fmu.toml`` are those of version 1.2 (power
        at most 47.6 mW, hold at least +7.4 ps), so a layout at 46 mW
@@ -544,4 +550,5 @@ routed sign-off. They are being made now and have no results yet.
      - Low
      - The goals of version 2.0: power at TT on the sustained workload at
        most 44.84 mW, setup at least +18.3 ps and hold at least +4.2 ps.
-     - Sign-off ``goals`` in run r29.
+     - Sign-off ``goals`` in run r29: 6 of 6 pass (44.23 mW, +21.1 ps,
+       +10.4 ps).

@@ -261,3 +261,53 @@ and tap area.
      - 0 router, 0 deck markers beyond a stock block's
      - 8,759.3
      - ``r24_release.rst``
+   * - r25
+     - 2aa8313
+     - bench, coverage and mutants of the folded RTL (no layout)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``r25_folded_rtl_function.rst``
+   * - r26
+     - 2aa8313
+     - clock tree, synthesis trial with both resets named
+     - +7.7 (flow, trial), +3.3 (baseline)
+     - 0
+     - -14.8 (flow, trial, before the routed hold ECO)
+     - not run
+     - not run
+     - not run
+     - ``r26_sync_reset_gating.rst``
+   * - r27
+     - 2aa8313
+     - GDS with spare cells, outline of version 1.4
+     - +12.3 (flow)
+     - 0
+     - +10.2 (flow)
+     - 0
+     - 0 router
+     - not read
+     - ``r27_spare_cells.rst``
+   * - r28
+     - 2aa8313
+     - global route of trials T1 to T6 with their stage drop
+     - +11.2 (flow, T1)
+     - 0
+     - not read
+     - 0 (T2 after the M5 reserve; 1 edge before)
+     - not run
+     - not read
+     - ``r28_drop_trials.rst``
+   * - r29
+     - abed49d
+     - whole sign-off of version 2.0 with ``--record``, own checks, views
+     - +21.1
+     - 0
+     - +10.4
+     - 0
+     - 0 router, 0 deck markers beyond a stock block's
+     - 8,568.0
+     - ``r29_signoff.rst``

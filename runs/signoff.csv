@@ -1,18 +1,18 @@
 name,figure,value
 fmu,bench_latency_cycles,9
 fmu,bench_quads_per_lane_cycle,1
-fmu,cell_area_um2,8544.3
-fmu,core_area_um2,21364.9
-fmu,die_area_um2,22657.9
+fmu,cell_area_um2,8568.04
+fmu,core_area_um2,21006.4
+fmu,die_area_um2,22288.7
 fmu,excepted_endpoints,0
 fmu,exceptions,2
-fmu,hold_slack_ns,0.004217
+fmu,hold_slack_ns,0.010399
 fmu,period_ns,1.136
-fmu,power_mw,44.3766
-fmu,setup_slack_ns,0.023662
-fmu,synth_cells,44645
-fmu,timed_endpoints,48748
-fmu,wire_length_um,534169
+fmu,power_mw,44.2348
+fmu,setup_slack_ns,0.021058
+fmu,synth_cells,45154
+fmu,timed_endpoints,48728
+fmu,wire_length_um,520147
 fmu_eco,bench_latency_cycles,9
 fmu_eco,bench_quads_per_lane_cycle,1
 fmu_eco,cell_area_um2,8629.71

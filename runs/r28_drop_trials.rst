@@ -1,0 +1,136 @@
+r28: floorplan and grid trials for the drop of version 2.0
+==========================================================
+
+Each trial ran the flow from synthesis of the RTL of commit 2aa8313 to the
+global route after the clock tree, at 8 threads, and was judged there by
+``make stage-ir STAGE=5_1_grt``. That target writes the stage's feed points
+from the bump plan, runs the sustained workload on the stage's netlist with a
+dump of every net, reads the dump into the router's power report at TT with
+wires estimated from the global route, and solves each supply net with the
+kit's layer resistances (``flow/stage_ir.tcl``), the macros at the
+specification's estimates plus 0.15 mW of pin power. ``scripts/drop_path.py``
+splits a class's worst point along its path: the drop at the nearest feed
+point, along that feed point's M7 strap to the worst point's height, and the
+sideways rest over M6 and the rails. The routed layout's sign-off (run r29)
+decides.
+
+The judge was first run on the final layout of version 1.4 (run r23):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Stage estimate on r23's layout
+     - Sign-off, run r23
+   * - VDD
+     - 29.4 mV at (28.6, 127.7)
+     - 26.5 mV at (29.2, 127.7)
+   * - VSS
+     - 24.2 mV at (2.2, 41.6)
+     - 23.7 mV at (2.2, 41.6)
+
+It finds the same worst points and reads 2 to 11% high. It reads the macros
+at 18 to 24 mV, where sign-off found 8.2 to 10 mV (run r10), so its macro
+figures are not used.
+
+Trial T1: macros under the pad columns
+--------------------------------------
+
+Outline of 52% (469 rows of 3,072 sites after T1's 468 by 3,061), the die's
+centre midway between two pad columns, each macro column under a pad
+column, so that every channel lies a quarter pitch (12.5 um) from a column
+of each net and the outer pads of both nets cover the west and east edges
+in part. Partial bands of two straps stood under the edge pads, a pair of
+narrow straps of each net in each channel, and the macro straps reached
+14 um, across the channel to the neighbouring band.
+
+The first build stopped at the drop solver: a VDD rail in the channel
+between the north scoreboard banks (y 95.85 um) had no stack. The macro-edge
+script took a rail stack as a spare of itself, because a stack's centre from
+its M6 pad and its via origin differ by a few database units; it now matches
+centres within 50 nm (``flow/pdn_macro_edges.tcl``). Trial T1b then read:
+
+::
+
+    VDD: worst 99.3 mV (14.19%) at u_pipe.g_bank\[3\].u_ram.u_macro (47.310, 19.104)
+    VSS: worst 103.4 mV (14.78%) at u_pipe.g_bank\[0\].u_ram.u_macro (22.310, 111.456)
+    Power grid: 123 macro strap ends lengthened ... 125 left out, 95 rail stacks taken off in their way
+
+The macros' own net came straight from the band above them, but their
+other net did not reach them. A macro strap of the other net must cross the
+whole channel to the next band, and the macro straps of both neighbours lie
+at the same heights, so each height becomes one net's M6 line across the
+channel. The rail of the other net under such a line has every stack of the
+channel under the line, so the script leaves the extension out rather than
+cut the rail off. With half of the macros' supply straps unjoined, the
+macros' current also loaded the logic's grid, and VSS in the west rows read
+35 to 39 mV. Rows left empty under each line would free the lines, at about
+a fifth of every channel's rows; that was not tried, for time. T1 was
+dropped.
+
+Trial T2: the grid of version 1.4 on the outline of 52%
+------------------------------------------------------
+
+Macros back in the gaps between the pad columns, a pad column at the die's
+centre (VDD pads at x = 10.104 + 50k and y = 2.975 + 50k um), channels held
+to 30% in global placement, spare cells. Two faults of the smaller outline
+came first:
+
+* The outer bands missed the core by 54 nm on each side, and the grid
+  builder stopped (PDN-0179). At 469 by 3,072 they fit with the margin of
+  0.3 um, and the M7 share limit of the grid script became the
+  specification's 25% (the bands need 24.6% of the narrower core; ``make
+  straps`` reads 24.0% on the routed layout).
+* The grid builder left one VDD rail in the north scoreboard channel
+  without a stack (the rows' M6 straps reach into that macro row and stop at
+  the halos). ``flow/pdn_rail_stacks.tcl`` now gives any rail without a stack
+  one at the first M7 strap of its net that crosses it.
+
+Then one gcell edge of the pending zone's central band came out one track
+over (vertical, capacity 17). The M5 reserve went from 15 to 10%, and the
+global route had no overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class, worst point
+     - r23 sign-off (mV)
+     - T2 stage estimate (mV)
+     - Split: feed, along the strap, sideways (mV)
+   * - VDD in the channels under a VSS column, north
+     - 26.5
+     - 29.3 at (92.3, 126.6)
+     - 0.5, 7.6, 21.1 over 10 um
+   * - VDD in the channels under a VSS column, south
+     - about 24
+     - 26.3 at (127.9, 24.0)
+     - 0.7, 6.1, 19.5
+   * - VSS in the channels under a VDD column
+     - 16 to 20
+     - 19.9 at (52.9, 104.8)
+     - 0.6, 6.7, 12.6
+   * - VSS at the west edge
+     - 23.7
+     - 31.0 at (14.0, 17.8)
+     - 3.7, 2.9, 24.4 over 13 um
+   * - VDD, scoreboard and merge logic
+     - 18
+     - 19.6 at (29.7, 64.0)
+     - 1.4, 2.4, 15.8
+   * - VSS, central rows
+     - 16
+     - 20.3 at (18.5, 45.9)
+     - 3.7, 3.5, 13.1
+
+Logic power at the stage was 14.71 mW. Every class lies above its budget of
+15 mV, and in every class the sideways run over M6 and the rails is most of
+it. The routed figures are in run r29.
+
+Not tried
+---------
+
+Rows left empty under the macro lines of T1, an asymmetric floorplan with
+the macro block half a pitch east (intake 29.5 um, retire 4.5 um), and a
+swap of the y phase, which moves each net's far edge to the other side
+without shortening it. Each trial took about 4 minutes to the global route
+and 2 minutes for the drop.
