@@ -124,12 +124,59 @@ global route had no overflow.
 
 Logic power at the stage was 14.71 mW. Every class lies above its budget of
 15 mV, and in every class the sideways run over M6 and the rails is most of
-it. The routed figures are in run r29.
+it. Routed, T2 is the layout of run r29 (27.2 and 29.9 mV).
+
+Trials T3, T5 and T6: density and the macros' clock buffers
+-----------------------------------------------------------
+
+Each started from T2 and changed one thing that the split of T2 pointed to.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change and its reason
+     - VDD worst (mV)
+     - VSS worst (mV)
+     - Logic (mW)
+   * - T2
+     - (reference)
+     - 29.3 at (92.3, 126.6)
+     - 31.0 at (14.0, 17.8)
+     - 14.71
+   * - T3
+     - channels held to 15% instead of 30%, and the rows between the macro
+       rows west of the first macro column to 30%, to lower the current that
+       runs sideways to the two worst classes
+     - 32.9 at (92.3, 127.7), sideways 25.3
+     - 24.2 at (117.2, 121.0)
+     - 15.10
+   * - T5
+     - T2 with the 24 leaf buffers of the macro clock pins moved along
+       their channel to the pad row of the far net, since in r29 the worst
+       VDD point is such a buffer at the channel's north end
+     - 34.7 at (127.9, 102.9), sideways 34.3
+     - 27.4 at (17.4, 101.5)
+     - 15.41
+   * - T6
+     - T2 with the west rows alone held to 30%
+     - 31.5 at (42.4, 126.6)
+     - 27.3 at (17.4, 101.5)
+     - 15.21
+
+T3 moved the VSS miss off the west edge, but the tighter channels drew
+large repair buffers (``BUFx24``) to the channels' north ends and raised
+VDD there. T5 showed that the run along the strap is the small part: the
+buffers, moved to the pad row, stood 25 um from the VDD columns as before,
+now packed together, and VDD got worse. T6 lowered the VSS miss by 3.7 mV
+and raised VDD by 2.2 mV, and the longer wires of the intake added 0.5 mW,
+so the worst rail did not improve. None was kept; the flow settings are
+those of T2.
 
 Not tried
 ---------
 
-Rows left empty under the macro lines of T1, an asymmetric floorplan with
+Rows left empty (or rails bridged on M3) under the macro lines of T1, an asymmetric floorplan with
 the macro block half a pitch east (intake 29.5 um, retire 4.5 um), and a
 swap of the y phase, which moves each net's far edge to the other side
 without shortening it. Each trial took about 4 minutes to the global route
