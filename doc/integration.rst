@@ -9,12 +9,8 @@ specified in *Fragment merging unit interface*, and the floorplan and clocking
 in *Fragment merging unit plan*.
 
 Figures in this guide name the layout they were measured on. They come from
-run r14, the routed layout of version 1.2 (``runs/``), unless they name run
-r11, the layout of version 1.1; both have the outline 171.612 x 132.030 um,
-the same macro places, pins and grid. Version 2.0 is laid out again on a
-smaller outline with a new floorplan and grid, and its runs will replace
-these figures. Until then, take the outline of your copy from its LEF
-abstract.
+run r29, the routed layout of version 2.0 (``runs/``), on the outline
+170.208 x 130.95 um, unless they name an earlier run.
 
 Pins
 ----
@@ -81,10 +77,10 @@ Clocks
 ``clk`` is the only clock input. It runs at 880 MHz (1136 ps) in functional
 operation and at 100 MHz in scan shift. The block builds one tree from the
 ``clk`` pin. Its targets are at most 350 ps of insertion delay on ``clk``,
-420 ps on ``clk_axi`` and 80 ps of skew in each domain. At SS, run r14 had
-252.5 ps of insertion and 26.9 ps of skew on ``clk``, and 235.6 ps and
-1.2 ps on ``clk_axi`` (run r11: 222.3, 19.0, 217.2 and 2.9 ps). Version
-1.2 has 758 clock-gate cells in the tree, 71 of them groups of flags and
+420 ps on ``clk_axi`` and 80 ps of skew in each domain. At SS, run r29 has
+255.4 ps of insertion and 33.7 ps of skew on ``clk``, and 247.0 ps and
+12.0 ps on ``clk_axi`` (run r14: 252.5, 26.9, 235.6 and 1.2 ps). The block
+has 758 clock-gate cells in the tree (run r14), 71 of them groups of flags and
 counter bits that the RTL gates; the reset opens each of them.
 
 ``clk_axi`` is made inside the block by a clock gate that passes every
@@ -177,12 +173,14 @@ edges, because core-clock flip-flops sample it inside the block.
 In scan shift, ``axi_aresetn`` goes straight to the core-clock flip-flops
 ``u_reset.axi_hold`` and ``u_reset.axi_reset``, so the top's arrival decides
 their hold. The shift constraints count its earliest change from the mean
-``clk`` arrival at the block's registers (input delay 0 ps). In run r23 (the
-layout of version 1.4) these paths keep +4.6 ps of hold at FF, and their
-functional setup, which counts from ``clk_axi``, keeps +20.1 ps at SS. The
-top must therefore not let ``axi_aresetn`` change earlier than 4.6 ps before
-the mean ``clk`` arrival at the block in scan shift (4.4 ps for the layout
-of version 1.3, run r18). The simplest way is to
+``clk`` arrival at the block's registers (input delay 0 ps). In run r29 the
+worst hold of the whole block is +10.4 ps at FF, so these paths keep at
+least that much, and the router's timer on sign-off's extraction at FF reads
++21.1 ps from ``axi_aresetn`` to ``u_reset.axi_reset``. Their functional
+setup, which counts from ``clk_axi``, keeps at least the block's +21.1 ps at
+SS. The top must therefore not let ``axi_aresetn`` change earlier than
+10.4 ps before the mean ``clk`` arrival at the block in scan shift (4.6 ps
+for the layout of version 1.4, run r23). The simplest way is to
 hold it high, or at a constant level, for the whole of a shift, as a test
 controller does with a reset.
 
@@ -254,8 +252,8 @@ assumes this bump plan:
   part of the strap that the pad covers.
 * The block's phase on that field is fixed in the flow's settings
   (``BUMP_VDD_ORIGIN`` in flow/config.mk) before the macros and the grid
-  are placed: a VDD bump centre at (10.806, 3.515) um from the block's
-  origin, and so a VSS bump centre at (35.806, 28.515) um. The macro columns
+  are placed: a VDD bump centre at (10.104, 2.975) um from the block's
+  origin, and so a VSS bump centre at (35.104, 27.975) um. The macro columns
   and the M7 bands stand under that field.
 
 Place every copy of the block at that phase plus a multiple of 50 um in x
@@ -266,15 +264,15 @@ other offset, run the static IR analysis again.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (run r14)
+   * - Figure (run r29)
      - VDD
      - VSS
    * - Pad columns (x, um)
-     - 10.8, 60.8, 110.8, 160.8
-     - 35.8, 85.8, 135.8
+     - 10.1, 60.1, 110.1, 160.1
+     - 35.1, 85.1, 135.1
    * - Pad rows (y, um)
-     - 3.5, 53.5, 103.5
-     - 28.5, 78.5, 128.5
+     - 3.0, 53.0, 103.0
+     - 28.0, 78.0, 128.0
    * - Pads over the block that cover a strap
      - 12
      - 9
@@ -282,17 +280,17 @@ other offset, run the static IR analysis again.
      - 72
      - 54
    * - Current of the rail in the drop analysis
-     - 63.4 mA
-     - 61.8 mA
+     - 63.2 mA
+     - 63.2 mA
    * - Current per pad
-     - 2.2 to 9.4 mA
-     - 3.2 to 11.4 mA
+     - 2.0 to 9.4 mA
+     - 3.6 to 11.5 mA
    * - Current per feed point
-     - 0.08 to 2.82 mA, mean 0.88
-     - 0.43 to 3.13 mA, mean 1.14
+     - 0.07 to 2.76 mA, mean 0.88
+     - 0.47 to 3.03 mA, mean 1.17
    * - Static IR drop, limit 2.5% (17.5 mV)
-     - 3.78% (26.5 mV), missed
-     - 3.38% (23.7 mV), missed
+     - 3.89% (27.2 mV), missed
+     - 4.28% (29.9 mV), missed
 
 The currents come from ``make feed-currents`` on the drop analysis of the
 run. The block does not meet the drop limit. The macros drop 10 mV at most.
@@ -314,8 +312,8 @@ the chip puts a grid level between the bumps and the block, the drops of
 the two levels add, and the block's limit must then be tightened to its
 share and the block checked again.
 
-The power estimate of run r14 is 44.4 mW at TT, of which 14.6 mW is logic
-(20.4 mW in run r11) and 29.8 mW the macros (the estimates below and 1.8 mW
+The power estimate of run r29 is 44.2 mW at TT, of which 14.4 mW is logic
+(14.6 mW in run r14, 20.4 mW in run r11) and 29.8 mW the macros (the estimates below and 1.8 mW
 at their pins). It is an estimate, for two reasons. The SRAM macros have typical-only timing and power views, and their
 power is taken from the specification's estimates of 3.0 mW for each
 scoreboard macro and 2.0 mW for each pending-buffer macro (28 mW for the
@@ -555,8 +553,8 @@ can be signed off from its commit.
 Open items
 ----------
 
-The block is not signed off. The whole sign-off of version 1.4 (run r23)
-leaves one item open, as that of version 1.3 did (run r18).
+The block is not signed off. The whole sign-off of version 2.0 (run r29)
+leaves one item open.
 
 .. list-table::
    :header-rows: 1
@@ -565,15 +563,13 @@ leaves one item open, as that of version 1.3 did (run r18).
    * - Item
      - Figure and cause
    * - Static IR drop
-     - 3.78% on VDD and 3.38% on VSS against 2.5% (runs r14, r18 and r23),
-       worst in logic rows far from a pad column of their net: the other
-       net's rows in the channels between the macros, and VSS at the west
-       edge (see Power). The macros drop 10 mV at most. Six grid attempts
-       were made, three of them under the revised current budget (25% of
-       the tracks), and version 1.2 lowered the current.
+     - 3.89% on VDD and 4.28% on VSS against 2.5% (run r29), worst in logic
+       rows far from a pad column of their net: VDD in the pin channels of
+       the macro rows, which lie under VSS pad columns, and VSS in the rows
+       west of the first macro column (see Power). The trials of run r28
+       are in *Fragment merging unit plan*, Power grid.
 
-Setup and hold are met in both modes at every corner (run r23: setup
-+20.1 ps at SS, hold +4.6 ps at FF in scan shift). The views of version
-1.4 come from the layout of runs r22 and r23, those of version 1.3 from
-run r18, and those of version 1.2 from run r14, each written at its own
-commit. The runs table gives the figures of each layout.
+Setup and hold are met in both modes at every corner (run r29: setup
++21.1 ps at SS, hold +10.4 ps at FF). The views of version 2.0 come from
+the layout of run r29. Releases 1.2, 1.3 and 1.4 write their own views at
+their commits. The runs table gives the figures of each layout.

@@ -615,9 +615,16 @@ With the plan's estimates of 6,500 um² of cells and 2,996 um² of macros:
 * width = 1.3 x 118.5 = 154 um
 
 The core is therefore about 154 x 118 um. The floorplan script computes it
-from the synthesized netlist, so it follows the first synthesis, and the
-floorplan check in CI holds the utilization to 52% within one point. The die
-adds the core margin of the floorplan script on each side.
+from the synthesized netlist, and a fixed outline in rows and sites, where
+set, stands in its place. Version 2.0 sets the smallest outline of the
+aspect of the released versions (1.300) at which the floorplan check reads
+no more than 52.0% with the spare cells: 469 rows of 3,072 sites, a core of
+165.888 x 126.63 um and a die of 170.208 x 130.95 um (22,289 um²). The
+check reads 51.73% at the floorplan (cells with scan flops, taps and
+macros: 7,740.6, 129.6 and 2,996.2 um²) and 51.87% with the 31.13 um² of
+spare cells that the flow adds after global placement, and it fails
+outside 51.8% to 52.0%. The next smaller outline of that aspect reads
+52.09%. The die adds the core margin of 2.16 um on each side.
 
 Macros and zones
 ~~~~~~~~~~~~~~~~
@@ -663,11 +670,11 @@ wide, the pin channels as well as the back-to-back ones.
      - about 17
      - Ring head logic, R1 and R2 registers, dispatch skid buffer. East edge.
 
-The macro columns span 133.4 um of the 167.3 um core, from x = 19.1 um, and
-leave about 17 um on each side for the intake and retire columns, whose
+The macro columns span 133.4 um of the 165.9 um core, from x = 18.4 um, and
+leave about 16 um on each side for the intake and retire columns, whose
 logic also spreads into the central band. The band between the macro rows
-is 127.7 - 2 x 33.60 = 60.5 um high under the scoreboard and
-127.7 - 2 x 28.00 = 71.7 um under the pending buffer.
+is 126.63 - 2 x 33.60 = 59.4 um high under the scoreboard and
+126.63 - 2 x 28.00 = 70.6 um under the pending buffer.
 
 Channels
 ~~~~~~~~
@@ -706,18 +713,25 @@ Pins
    * - ``rast_`` (642)
      - west
      - M4, M6
-     - Spread over the edge, alternating layers, about 0.37 um apart on one
+     - Spread over the edge, alternating layers, about 0.39 um apart on one
        layer. M6 pins fall between the straps.
    * - ``disp_`` (514)
      - east
      - M4, M6
-     - Spread over the edge in the same way, about 0.46 um apart on one
+     - Spread over the edge in the same way, about 0.49 um apart on one
        layer.
    * - ``axi_``, ``axi_phase``, ``clk``, ``rst_n``, ``scan_`` (127)
      - south
      - M5
      - Between the scoreboard and pending-buffer macros (a 16.64 um channel),
        two tracks apart, about 12 um in all.
+
+The west and east edges of version 2.0 are 126.63 um of core, 1.1 um
+shorter than before. At 0.048 um the M4 tracks number 2,638, and the M6
+tracks (0.064 um) 1,978, of which the straps leave about 1,550, so the 321
+intake pins a layer take 12% of the M4 tracks and 21% of the free M6
+tracks, and the 257 dispatch pins a layer less. The south pins keep their
+channel, whose width does not change with the outline.
 
 Power grid
 ----------
@@ -773,16 +787,16 @@ two grids offset by half a pitch in x and y, with 16 um pads. Each M7 strap
 of a pad's net under the pad is one feed point, in the middle of the part
 that the pad covers. The block's phase on that field is fixed in the flow's
 settings (``BUMP_VDD_ORIGIN``) before the macros and the grid are placed:
-VDD pad centres at x = 10.806 + 50k um and y = 3.515 + 50k um, and VSS pad
+VDD pad centres at x = 10.104 + 50k um and y = 2.975 + 50k um, and VSS pad
 centres 25 um further in x and y. In x a pad column stands at the die's
-centre, and the seven pad columns, 25 um apart, lie 10.8 um from each die
-edge. VDD has the columns at 10.8, 60.8, 110.8 and 160.8 um and VSS those
-at 35.8, 85.8 and 135.8 um. In y the die's centre lies midway between two
-pad rows, at 3.5, 28.5, 53.5, 78.5, 103.5 and 128.5 um, VDD first. That
-gives 12 VDD pads and 9 VSS pads over the die, and every copy of the block
-must be placed at this phase plus a multiple of 50 um. Note that with VDD at
-both outer columns, the west and east edges lie 18 to 34 um from a VSS
-column.
+centre (85.104 um), and the seven pad columns, 25 um apart, lie 10.1 um from
+each die edge. VDD has the columns at 10.1, 60.1, 110.1 and 160.1 um and
+VSS those at 35.1, 85.1 and 135.1 um. In y the die's centre lies midway
+between two pad rows, at 3.0, 28.0, 53.0, 78.0, 103.0 and 128.0 um, VDD
+first. That gives 12 VDD pads and 9 VSS pads over the die, and every copy of
+the block must be placed at this phase plus a multiple of 50 um. Note that
+with VDD at both outer columns, the west and east edges lie 25 to 33 um from
+a VSS column.
 
 Arrangement
 ~~~~~~~~~~~
@@ -995,6 +1009,75 @@ limits the drop is the sideways path on M6 described above: the VDD miss
 now sits at the north edge of the channel on the VSS column at 35.8 um, and
 the VSS miss at the west edge, 18 to 34 um from the nearest VSS column.
 Run r14 gives the figures of the release layout.
+
+Drop budget of version 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Version 2.0 lays the block out again at 52%, and its logic between the
+macro rows is about 5% denser than in version 1.4. Each class of drop is
+budgeted by its worst point at 15 mV per rail, which leaves 2.5 mV of the
+17.5 mV limit to later ECOs. A class's worst point splits along its path
+(``scripts/drop_path.py``) into the drop at the nearest feed point, the run
+along that feed point's M7 strap, and the sideways run over M6 and the
+rails. In version 1.4 (run r23) the sideways run is most of every class
+that misses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 9 30 13 13 13
+
+   * - Class, worst point
+     - r23 (mV)
+     - Change named, with its estimate
+     - Trial at the global route (mV)
+     - Routed, r29 (mV)
+     - Budget reached
+   * - VDD rails in the pin channels, under a VSS pad column
+     - 26.5
+     - Macros under the pad columns, so that every channel lies 12.5 um
+       from a column of each net: sideways run halved, about 12 mV (trial
+       T1). Within the grid of 1.4: channels at 15% density instead of
+       30%, about 17 mV (T3)
+     - T1 cut the macros' feed of the other net (99 mV at a macro); T3
+       32.9; T2 29.3
+     - 27.2
+     - no
+   * - VSS rows west of the first macro column, beyond the outer VDD
+       column
+     - 23.7
+     - A phase at which the outer pads of both nets cover the west and
+       east edges in part, which needs the macros under the pad columns
+       (T1). Within the grid of 1.4: those rows at 30% density, about
+       20 mV (T6)
+     - T6 27.3 (VDD rose to 31.5); T2 31.0
+     - 29.9
+     - no
+   * - Scoreboard and merge logic between the bands
+     - 18
+     - None within the limits. The strap shares are at 21.8% and 24.0%,
+       and moving cells towards a pad column of one net moves them away
+       from the other's, which leaves the larger drop as it is. About
+       19 mV with the denser rows
+     - T2 19.6 VDD, 20.3 VSS
+     - 19.2 VDD, 20.3 VSS
+     - no
+   * - Macros
+     - 8.2 to 10 (r10)
+     - None named. Their supply points at the pin edge face the pin
+       channel, under the VSS column, so their VDD shares the first class
+     - not judged (the stage estimate lumps a macro's power at its pins)
+     - 23.6 VDD at bank 2's pin edge, 9.2 VSS
+     - VSS only
+
+No change within the limits brings these classes to their budgets, so
+the floorplan takes the grid of version 1.4 at the new outline, with the
+channels held to 30%, which gave the lowest routed drop of the trials that
+kept the macros fed. Run r28 records the trials and their causes, among them
+the move of the macros' clock buffers to the far net's pad row (T5), which
+made the drop worse, because the sideways run and not the run along the
+strap carries most of it. The routed drop of run r29 is 3.89% on VDD and
+4.28% on VSS, above that of version 1.4 at 50.6% (3.78% and 3.38%), and it
+stands in ``signoff/pending``.
 
 Clock tree
 ----------
@@ -1299,223 +1382,38 @@ clock (1.23 mW); the tree's 1,005 buffers draw 4.09 mW and the 758 gates
 hold fell to +4.2 ps, under the goal of +7.4 ps, on two ``u_reset`` paths
 from ``axi_aresetn`` in scan shift (run r13, The axi_aresetn window).
 
-Version 1.3: flush ECO
-----------------------
+Flush and dispatch-held status
+------------------------------
 
-Version 1.3 adds the software flush (*Fragment merging unit interface*,
-section Flush) to the released layout of version 1.2 as an ECO on its
-routed database, not as a new run of the flow. The RTL and scripts of
-version 1.2 stay as they are, so ``make`` still rebuilds that layout. The
-RTL change is the patch ``eco/flush.patch``, which ``make eco-source``
-applies to a copy in ``build/eco/src``. The ECO stage is the script
-``eco/flush.tcl``, and ``make eco-layout`` runs it.
-
-Start database
-~~~~~~~~~~~~~~
-
-``make eco-start`` rebuilds version 1.2 from the committed files and checks
-that its final DEF has the checksum of release run r15
-(``eco/start_def.md5``) before any ECO step runs. The check was seen to
-fail on a DEF with one component moved (``make eco-test-checks``). The ECO
-then works on a copy of ``6_final.odb`` in ``build/eco/layout``, and the
-flow's final report and GDS steps run on its result.
-
-Finding the edit
-~~~~~~~~~~~~~~~~
-
-The patched RTL is synthesized with the flow's settings
-(``make eco-synth``). That netlist is the reference that sign-off's
-``equiv`` proves the ECO's layout against. The edit was found by comparing
-the next state of every register in the two netlists. Both were simulated
-from the same random register values (1,024 patterns, register names match
-between the netlists, address bits biased low so that register decodes are
-hit). Only the 512 slot flags differed, besides the two new flip-flops.
-``read_data[26]`` differed too, but the random patterns reached it only in
-the proof.
-
-Synthesis spread the flush of the patched RTL over the slots' own gates, so
-the changed cone of the new netlist has no counterpart in the old one. The
-edit is therefore made at the nets of the start layout:
-
-* The request. A ``CTRL`` write with ``wstrb[0]`` and bit 1 high is one AND
-  gate on two existing nets (``axi_wdata[1]`` outside the AXI reset, and the
-  ``CTRL`` write with ``wstrb[0]``), into the new ``clk_axi`` flip-flop
-  ``u_axi.flush_request``. The core flip-flop
-  ``u_pipe.u_slot_table.flush_waiting`` takes it where ``axi_phase`` and
-  ``axi_hold`` are low and keeps it while the merge stage stalls.
-* The close of open slots. The idle close has one net that feeds the close
-  terms of both tile slots and the idle counter. One AND gate gives the
-  two tile-slot terms the flush, and the counter keeps the old net, since a
-  flush does not restart the time-out.
-* The close at allocation. No shared net carries it, because synthesis
-  built it into each slot's gates, and a net that carries it for one slot
-  carries other terms for the next. Trials on the two nets most like it left
-  18 to 31 registers different. The flush therefore enters at each slot's
-  flag inputs. In a cycle where it acts, the open flag loads 0 (an AND gate)
-  and the close flag loads 1 wherever the open flag would have loaded 1
-  (an AND-OR gate). The close of open slots above makes every flag group's
-  clock gate open where this changes a flag. Each of the 16 flag groups
-  takes the stall from the nearest existing net that carries it, and
-  drives its 32 gates from an AND or NOR gate and an inverter.
-* ``STATUS`` bit 26. An AND of the inverted valid flags of the intake
-  buffer and the route, read and merge stages and of the waiting flush,
-  gated with the ``STATUS`` read decode, is ORed into the read value of
-  ``read_data[26]``.
-
-The first decode of ``STATUS`` used a net that the random patterns had
-matched by chance, and sign-off's ``equiv`` failed on ``read_data[26]``. The
-decode was rebuilt from the address nets, and ``equiv`` passed.
-
-The ECO adds 560 cells for the flush and 280 spare cells, removes none, and
-swaps one cell of the start layout for another of its footprint (see
-Timing). The new flip-flops are scan flip-flops. Each is clocked from the
-leaf net of its clock that serves the nearest flip-flop of that clock
-(``clknet_leaf_4`` of ``clk_axi``, ``clknet_leaf_70`` of ``clk``) and is
-stitched into that flip-flop's chain ahead of it, with its scan enable.
-Chains 2 and 3 grow by one flip-flop each (to 1,367 and 1,368). The chain check and
-the scan shift simulation pass on the ECO's layout. The clock tree is
-otherwise unchanged.
-
-Placement and routing
-~~~~~~~~~~~~~~~~~~~~~
-
-The fill is removed, and every cell of the start layout is locked while the
-detailed placer puts the new cells in free sites next to the logic that
-they join. Each slot gate starts halfway between the driver of the slot's
-open-flag input and its flag, and the request cells start at the flip-flops
-that they serve. The largest move in legalization was 4.5 um. Only the nets
-whose pins changed lose their wires (518 nets of the start layout; with the
-new nets, sign-off's ``frozen`` counts 1,570 nets rerouted). The global route runs incrementally, then the detailed route, the
-fill and the supply connection. The detailed route ended with no
-violation.
-
-Timing
-~~~~~~
-
-The ECO is judged on the router's timing at the global route, before the
-detailed route. The first version drove all 32 group gates from one NOR
-gate of the stall and missed setup by 0.55 ns at the flags. Taking the
-stall from a net near each group gave +5.8 ps at the worst flag. Fast
-cells placed halfway between driver and flag moved the flags to +35.9 ps,
-so that the worst paths of the block are again those of ``axi_aresetn``.
-
-The two new sinks and their rerouted leaf nets moved the mean clock
-arrival, from which the port budgets count, by a fraction of a picosecond.
-The shift-mode hold of ``axi_aresetn`` into ``u_reset.axi_hold`` fell from
-+4.2 to +3.9 ps at FF, under the goal of version 1.2. The hold buffer in
-front of that flip-flop takes the LVT cell of its footprint, which gives
-hold +4.4 ps and leaves that path's setup at +20.1 ps.
+The software flush (*Fragment merging unit interface*, section Flush) and
+``STATUS`` bit 27 (section Dispatch held) are part of the RTL. The flush
+request is taken from ``CTRL`` bit 1 on ``clk_axi``, waits in one core-clock
+flip-flop until the merge stage passes, and closes every open slot as an
+idle close does, including the slots that the run in that stage allocates.
+``STATUS`` bit 26 reads the pipeline empty. Bit 27 is the dispatch-stall
+register ``u_counters.dispatch_stall`` ORed with the net at its data input
+(``disp_valid`` and not ``disp_ready`` in the current core cycle), so it
+adds no flip-flop. Versions 1.3 and 1.4 delivered these as an ECO and a
+metal-only change of the layout of version 1.2. Those procedures stay in
+the commits of releases 1.3 and 1.4, where ``make signoff`` rebuilds them.
 
 Spare cells
-~~~~~~~~~~~
+-----------
 
-The same round places a spare cluster in the logic rows at the centre of
-every 25 um square that no macro covers, 35 clusters in all. Each cluster
-holds a two-input NAND and NOR gate, two inverters, an AO21 gate, an AO22
-gate that serves as a 2:1 multiplexer with one of the inverters (the library
-has no multiplexer cell) and a scan flip-flop. A tie-low cell of the
-cluster ties every input, the clock and the scan pins, and the outputs stay
-open. The instances are named ``spare_COLUMN_ROW_INDEX``, and
-``eco/spare_cells.tsv``, written by the ECO, gives each one's cell and
-place for the next change. Sign-off's ``rebuilt`` check holds that file
-equal to the list that the ECO writes.
-
-The spare flip-flops hold a constant, and the chain check and the scan
-shift check exempt them by name. A change that brings one into use stitches
-it into a chain in the same change, or lists it as an unscanned flip-flop.
-``frozen`` counts the spare flip-flops as added clock sinks, so they are
-listed under ``except`` with the two new flip-flops, and ``equiv`` accepts
-them.
-
-Version 1.4: dispatch-held status, metal-only
----------------------------------------------
-
-Version 1.4 adds ``STATUS`` bit 27 (``dispatch_held``, *Fragment merging
-unit interface*, section Registers) to the released layout of version 1.3
-in the metals alone. Every cell of version 1.3 keeps its master and its
-place, fill included, and three spare cells that version 1.3 placed are
-brought into use. The RTL change is the patch ``eco/dispatch_held.patch``,
-which ``make metal-source`` applies to a copy after the flush patch. The
-round is the script ``eco/dispatch_held.tcl``, and ``make metal-layout``
-runs it.
-
-Start database
-~~~~~~~~~~~~~~
-
-``make metal-start`` takes the final database of version 1.3 (version 1.2
-rebuilt and checked, then the flush ECO) and checks its final DEF against
-the checksum of release run r19 (``eco/metal_start_def.md5``). The flush
-ECO is rerun only where that DEF is missing or differs. The check was seen
-to fail on a DEF with one component moved (``make metal-test-checks``).
-
-The change
-~~~~~~~~~~
-
-The held state of the cycle before already exists in the dispatch-stall
-register ``u_counters.dispatch_stall``, and the net at its data input
-carries the same of the current cycle, low while the block is in reset.
-So no flip-flop and no clock sink is added. The register gives only an
-inverted output (QN), so the OR of the two cycles is a NAND gate of the
-register's QN and the inverted data input.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 16 18 50
-
-   * - Spare
-     - Cell
-     - Place (um)
-     - Nets joined
-   * - ``spare_2_1_3``
-     - INVx1
-     - (63.990, 39.150)
-     - A from the stall register's data input (``_35281_``), Y drives
-       ``metal_dispatch_stall_next_n``
-   * - ``spare_2_1_0``
-     - NAND2x1
-     - (64.746, 40.500)
-     - A from the stall register's QN (``_05268_``), B from
-       ``metal_dispatch_stall_next_n``, Y drives ``metal_dispatch_held``
-   * - ``spare_2_0_4``
-     - AO21x1
-     - (64.314, 14.310)
-     - A1 from the ``STATUS`` read decode of version 1.3
-       (``eco_status_read_net``), A2 from ``metal_dispatch_held``, B from
-       bit 27 of the counters' read value (``_29556_``), Y drives
-       ``metal_read_value_27`` into the load-enable gate of
-       ``u_axi.read_data[27]`` (``_62335_``, pin B2)
-
-Cluster ``spare_2_1`` is the one nearest the stall register and
-``spare_2_0`` the one nearest ``read_data[27]``, each about 10 um from it. The
-``STATUS`` decode already includes the AXI reset and the address check,
-and the term joins the read value ahead of the load enable, so bit 27
-loads under the same enable and reset as the other bits. The script takes
-each gate from ``eco/spare_cells.tsv``, checks its cell, its place and that
-every input is still on its cluster's tie cell, and fails if no free spare
-is left. It writes the spares that remain to
-``eco/spare_cells_remaining.tsv``, which sign-off's ``rebuilt`` check holds
-equal to the built list.
-
-The wire between the clusters is 25 um long. The NAND gate drives it with
-an 83 ps slew at SS at the global route, so no inverter pair was needed.
-
-Routing and timing
-~~~~~~~~~~~~~~~~~~
-
-The script takes the three spares' inputs off their tie cells, destroys the
-wires of the nets whose pins changed (the four start nets above and the two
-tie nets), routes the three new nets and those six incrementally on M2 to
-M7, and then runs the detailed route, the filler (which finds no gap) and
-the supply connection. The detailed route ended with no violation, and
-sign-off's ``frozen`` counts 9 nets rerouted, the touched nets alone.
-
-At the global route the new path from the ``disp_ready`` port (570 ps input
-budget) to ``read_data[27]`` had +85.1 ps of setup at SS, and the path from
-the stall register +77.1 ps of hold at FF. No cell was added, so no hold
-path can be mended in the metals. ``make metal-hold`` therefore times hold
-at FF in both modes before and after the change and fails where an endpoint
-within 10 ps of the goal loses more than 0.05 ps. None did, and the
-``axi_aresetn`` paths into ``u_reset`` kept their slack within 0.01 ps.
+A stage of the flow (``flow/spares.tcl``, sourced after global placement
+and ahead of the scan stitch) places one spare-cell cluster at the centre of
+every 25 um square of logic rows, skipping squares that would touch a macro
+or its halo. A cluster holds a two-input NAND and NOR, two inverters, an
+AO21, an AO22 that serves as a multiplexer (the library has none) and an
+``SDFHx1`` scan flip-flop, all of the ``R`` flavour, with every input tied
+low through the cluster's own ``TIELOx1``. Outputs are open. The gates and
+tie nets are kept from repair, and the flip-flop is left free, since its
+clock is tied low and the tree builder does not take it as a sink. The
+stitcher skips the spare flip-flops by name, and the chain check and scan
+shift exempt them by name. On this outline the stage places 35 clusters,
+280 cells and 31.13 um² in all, which the floorplan check adds to the
+starting utilization. ``make spare-cells`` writes their final places, and
+sign-off's ``rebuilt`` check holds ``doc/spare_cells.tsv`` to that list.
 
 Verification plan
 -----------------
