@@ -1038,8 +1038,8 @@ that misses.
        from a column of each net: sideways run halved, about 12 mV (trial
        T1). Within the grid of 1.4: channels at 15% density instead of
        30%, about 17 mV (T3)
-     - T1 cut the macros' feed of the other net (99 mV at a macro); T3
-       32.9; T2 29.3
+     - T1 cut the macros' feed of the other net (99 mV at a macro); T7,
+       T1 with those rails bridged on M3, 30.7; T3 32.9; T2 29.3
      - 27.2
      - no
    * - VSS rows west of the first macro column, beyond the outer VDD
@@ -1072,7 +1072,10 @@ that misses.
 No change within the limits brings these classes to their budgets, so
 the floorplan takes the grid of version 1.4 at the new outline, with the
 channels held to 30%, which gave the lowest routed drop of the trials that
-kept the macros fed. Run r28 records the trials and their causes, among them
+kept the macros fed. With the macros under the pad columns and their feed
+repaired (T7), the worst rail read 30.7 mV against T2's 31.0 mV, because
+the west edge then lies 20 um from a VDD column and the macros draw their
+other net sideways. Run r28 records the trials and their causes, among them
 the move of the macros' clock buffers to the far net's pad row (T5), which
 made the drop worse, because the sideways run and not the run along the
 strap carries most of it. The routed drop of run r29 is 3.89% on VDD and

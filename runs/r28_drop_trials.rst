@@ -173,10 +173,53 @@ and raised VDD by 2.2 mV, and the longer wires of the intake added 0.5 mW,
 so the worst rail did not improve. None was kept; the flow settings are
 those of T2.
 
+Trial T7: T1 again, with its macro feed repaired
+------------------------------------------------
+
+T1's macros lost their other net because a macro strap across a channel
+isolates the other net's rail beneath it. T7 let the extensions take off
+that rail's last stack, and joined the rail on M3 to the rail of its net
+two rows away, whose stack under the same M7 strap stays (the lower part of
+a stack and an M3 bar across the other net's rail), in a worktree of its
+own. The macros stood where T2 has them, and the pads moved half a column
+pitch, so that each macro column lay under a pad column (VDD pads at
+x = 22.604 + 50k um), with partial bands of two straps at the edges, a pair
+of narrow straps in each channel and no density cap::
+
+    Power grid: 176 rails bridged on M3 to the next rail of their net, 0 left without a bridge
+    Power grid: 227 macro strap ends lengthened ... 21 left out, 388 rail stacks taken off in their way
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - T2 (mV)
+     - T7 (mV)
+   * - VDD, worst
+     - 29.3 at (92.3, 126.6), a pin channel under a VSS column
+     - 30.7 at (42.4, 126.6), the east end of the scoreboard's pin channel
+   * - VDD at the west edge
+     - 10.0
+     - 29.4 at (2.2, 115.8), 20 um from the VDD column over the first macro
+   * - VSS, worst
+     - 31.0 at (14.0, 17.8), west edge
+     - 27.8 at scoreboard bank 2, fed sideways over its M6 straps
+   * - Central rows, VDD / VSS
+     - 19.6 / 20.3
+     - 19.1 / 18.8
+
+The macros were fed again, and the channels took current from both nets,
+but the classes changed places: the west edge now lies 20 um from a VDD
+column, the macros under a column of one net draw the other net sideways,
+and the far ends of the channels stay far from the pad rows. The worst
+rail moved from 31.0 to 30.7 mV, within the spread of the other trials, for
+176 M3 bridges and a new edge class, so T7 was not kept. Its scripts are
+not in the repository.
+
 Not tried
 ---------
 
-Rows left empty (or rails bridged on M3) under the macro lines of T1, an asymmetric floorplan with
+An asymmetric floorplan with
 the macro block half a pitch east (intake 29.5 um, retire 4.5 um), and a
 swap of the y phase, which moves each net's far edge to the other side
 without shortening it. Each trial took about 4 minutes to the global route

@@ -311,3 +311,13 @@ and tap area.
      - 0 router, 0 deck markers beyond a stock block's
      - 8,568.0
      - ``r29_signoff.rst``
+   * - r30
+     - ca6bd5c
+     - GDS, whole sign-off and own checks, views, from a clean clone
+     - +21.1
+     - 0
+     - +10.4
+     - 0
+     - 0 router, 0 deck markers beyond a stock block's
+     - 8,568.0
+     - ``r30_release.rst``

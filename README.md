@@ -18,7 +18,11 @@ laid out again on the smallest outline at which the floorplan check reads
 the specification's 52% starting utilization (51.87% with the spare cells),
 170.21 x 130.95 um, with spare-cell clusters placed by the flow for later
 metal-only changes (doc/spare_cells.tsv). The figures below come from run
-r29 (`runs/r29_signoff.rst`), the layout of commit abed49d.
+r29 (`runs/r29_signoff.rst`), the layout of commit abed49d. **Version 2.0
+is commit ca6bd5c** (tag v2.0): the release run r30 (`runs/r30_release.rst`)
+built it from a clean clone with `make signoff` and repeated run r29 (the
+same final DEF, SIGNOFF OPEN with `ir` open, `record` 16 of 16), then the
+views and their tests.
 
 Earlier releases build from their own commits with `git checkout` and
 `make signoff`: version 1.4 is a9e5ae2 (tag v1.4), 1.3 is 7c67ca7 (v1.3),
@@ -94,10 +98,11 @@ Open (see `signoff/pending` and `runs/`):
 * Static IR drop is 3.89% (VDD) and 4.28% (VSS) against 2.5%. The misses
   are VDD in the macro rows' pin channels, which lie under VSS pad
   columns, and VSS west of the first macro column; in both the sideways run
-  over M6 is most of the drop. Six trials at the global route (run r28)
+  over M6 is most of the drop. Seven trials at the global route (run r28)
   found no floorplan, channel or density change within the strap limit
-  that lowers the worst rail; macros under the pad columns cut their feed
-  of the other net (doc/plan.rst, Drop budget of version 2.0). The drop is
+  that lowers the worst rail; macros under the pad columns, with their
+  other net's feed repaired, moved the misses to the west edge and the
+  macros (doc/plan.rst, Drop budget of version 2.0). The drop is
   higher than that of version 1.4 (3.78% and 3.38% at 50.6%).
 * The hold of `axi_aresetn` in scan shift is a port path whose margin the
   top's arrival decides; doc/integration.rst (Resets) gives the window
