@@ -1,7 +1,7 @@
 Test plan
 =========
 
-The fragment merging unit is verified by one self-checking testbench,
+The fragment merging unit is tested by one self-checking testbench,
 ``fmu_tb`` in ``tb/fmu_tb.sv``. It acts as the rasterizer, as shader dispatch
 and as the AXI4-Lite master, and it compares every dispatched record with a
 reference model (``tb/fmu_ref_model.sv``). Both are written from the interface
