@@ -18,7 +18,7 @@ Pins
 Every port is registered at the block boundary, and no combinational path
 crosses the block. Pins are placed by the floorplan, by interface, on the
 edges and layers below. The counts and layers were read back from the
-abstract of run r11.
+abstract of run r29.
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +66,9 @@ abstract of run r11.
      -
 
 The south pins lie between the scoreboard and pending-buffer macros, and
-alternate between M5 and M7 (64 and 63 pins in runs r11 and r14). The block routes
+alternate between M5 and M7 (64 and 63 pins in run r29). The west and east
+pins spread over the 126.63 um of core height, about 0.39 um and 0.49 um
+apart on one layer. The block routes
 signals on M2 to M7 and its power grid on M6 and M7. The abstract blocks M1
 to M7 over the whole outline, so chip-level nets can neither cross the block
 nor drop into it.

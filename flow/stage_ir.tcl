@@ -74,6 +74,7 @@ foreach net_name {VDD VSS} volts [list $voltage 0.0] {
   puts $vsrc [join $points "\n"]
   close $vsrc
   set_pdnsim_net_voltage -net $net_name -voltage $volts
-  analyze_power_grid -net $net_name -vsrc $out/$net_name.vsrc -voltage_file $out/$net_name.voltage.csv
+  analyze_power_grid -net $net_name -vsrc $out/$net_name.vsrc -voltage_file $out/$net_name.voltage.csv \
+    -enable_em -em_outfile $out/$net_name.current.csv
   puts "Stage drop: $net_name fed at [llength $points] points"
 }

@@ -216,6 +216,19 @@ rail moved from 31.0 to 30.7 mV, within the spread of the other trials, for
 176 M3 bridges and a new edge class, so T7 was not kept. Its scripts are
 not in the repository.
 
+Strap shares and feed currents
+------------------------------
+
+The grid script's estimate of the strap shares was 21.6% of the M6 tracks
+in every trial, and 24.6% of the M7 tracks in T2, T3, T5 and T6 (22.8% in
+T1 and T7); ``make straps`` read 21.8% and 24.0% on the routed layout of
+T2 (run r29). The feed currents were read on the routed layouts only (run
+r29: VDD 63.2 mA from 12 pads, 2.0 to 9.4 mA a pad; VSS 63.2 mA from 9
+pads, 3.6 to 11.5 mA a pad). The stage solver's current file, read by
+``make feed-currents`` on T2 and T7, gave totals of 7 to 16 mA against the
+63 mA that the rails carry, because it does not resolve the feed points as
+the routed analysis does, so those figures are not used.
+
 Not tried
 ---------
 
