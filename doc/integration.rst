@@ -347,8 +347,11 @@ output, as do the NAND, NOR and inverter cells, so a change that needs the
 true value must spend a gate on it.
 
 Spare flops are outside the scan chains. The stitcher and the chain checks
-skip them by name (``spare_*``). The flow writes the list of spare cells
-with their places to ``doc/spare_cells.tsv``. A later metal-only change
+skip them by name (``spare_*``). The layout of run r29 holds 35 clusters,
+280 cells and 31.13 um² in all. ``make spare-cells`` writes the list of
+spare cells with their places from the final layout, and
+``doc/spare_cells.tsv`` is the committed copy that sign-off's ``rebuilt``
+check holds to it. A later metal-only change
 takes its gates from that list and takes their inputs off the tie cell. If
 it brings a spare flop into use, it must stitch that flop into a chain or
 list it as an unscanned flop.
