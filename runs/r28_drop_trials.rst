@@ -229,6 +229,23 @@ pads, 3.6 to 11.5 mA a pad). The stage solver's current file, read by
 63 mA that the rails carry, because it does not resolve the feed points as
 the routed analysis does, so those figures are not used.
 
+Moving M6 share to the macro rows
+---------------------------------
+
+In the two worst classes the sideways run lies in the macro rows, on the
+macro straps, while the rows' straps between the macro rows carry the
+central classes, which read about 20 mV. A floorplan-only build (T8) thinned
+the rows' straps from every 3.78 um to every 4.86 um and let the grid
+script choose the densest macro straps within the share. It cannot: the
+macro straps come in whole stripe pitches of 1.536 um, and the script's
+measure of the M6 share read::
+
+    pitch 1.536 share 0.473, pitch 3.072 share 0.311, pitch 4.608 share 0.270, pitch 6.144 share 0.198
+
+so the next denser macro straps take 27.0% of the M6 tracks even with the
+thinner rows' straps, above the specification's 25%, and the grid kept one
+stripe in eight. T8 was not laid out.
+
 Not tried
 ---------
 
