@@ -1200,11 +1200,17 @@
     flush_runs.test_flush();
   endtask
 
-  // Run a second test after the first one's checks
+  // Run the tests listed in +then, in order, after the first one's checks
   task start_then_test();
     string name;
     name = then_test;
     then_test = "";
+    for (int i = 0; i < name.len(); i++)
+      if (name[i] == ",") begin
+        then_test = name.substr(i + 1, name.len() - 1);
+        name = name.substr(0, i - 1);
+        break;
+      end
     $display("[%0d] run %s follows", cycle, name);
     case (name)
       "write_queue": start_write_queue_test();
