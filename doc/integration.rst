@@ -262,6 +262,46 @@ Place every copy of the block at that phase plus a multiple of 50 um in x
 and y, so that each copy sees the same pads over the same straps. At any
 other offset, run the static IR analysis again.
 
+A mirrored or rotated copy sees the same pads over the same straps when a
+VDD bump centre lies at the offset below from the copy's placement point
+(the lower left corner of its outline as placed, as in DEF), plus any
+multiple of 50 um. A VSS bump centre then lies 25 um further in x and y.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - Orientation
+     - VDD bump from the placement point (um)
+     - Why
+   * - R0
+     - (10.104, 2.975)
+     - The phase of the block as drawn.
+   * - MY
+     - (10.104, 2.975)
+     - The die is 170.208 um wide, which is 150 um plus twice 10.104 um, so
+       the pad columns of both nets lie symmetric about the die's vertical
+       centre line and the mirror maps each column of a net onto another.
+   * - MX
+     - (10.104, 27.975)
+     - The die is 130.95 um high, which is 125 um plus twice 2.975 um. The
+       mirror turns the VDD rows at 2.975 um from the south edge into rows
+       at 2.975 um from the north edge, which lie at 27.975 um modulo 50 um
+       from the placement point.
+   * - R180
+     - (10.104, 27.975)
+     - Both mirrors at once.
+
+With a chip's VDD bump field on the 50 um grid through the chip origin, R0
+and MY copies are therefore placed at (39.896 + 50i, 47.025 + 50j) um and MX
+and R180 copies at (39.896 + 50i, 22.025 + 50j) um. At these offsets every
+orientation puts a VDD pad over the same M7 straps of the block, at the same
+places, as R0 does, and the same holds for VSS. These offsets come from the
+die size and the bump phase alone. The static IR analysis was run on the
+block as drawn (R0) only, and no analysis was run on a mirrored or rotated
+copy. The chip must also keep its own routing grid at the block's M5 and M7
+pins, which the offsets above do not ensure.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
