@@ -321,3 +321,13 @@ and tap area.
      - 0 router, 0 deck markers beyond a stock block's
      - 8,568.0
      - ``r30_release.rst``
+   * - r31
+     - ba43775
+     - mutant draws ``--seed 2`` to ``--seed 6`` on the bench of version 2.0 (no layout)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``r31_mutant_draws.rst``
