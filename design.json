@@ -59,15 +59,15 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=random +seed=1",
+      "+test=random +seed=1 +then=route_forwarding",
       "+test=random +seed=2",
-      "+test=bank +start=core +verilator+rand+reset+2",
-      "+test=wrap",
-      "+test=overdraw",
-      "+test=tile_end",
+      "+test=bank +start=core +verilator+rand+reset+2 +then=route_idle_limit",
+      "+test=wrap +then=route_row_validity",
+      "+test=overdraw +then=slot_held_step,slot_head_open,slot_head_pressure,route_held_read",
+      "+test=tile_end +then=slot_held_tile_end,slot_two_past,slot_single,route_folded_ends",
       "+test=collide +then=write_queue",
       "+test=timeout +then=flush",
-      "+test=axi +start=axi +verilator+rand+reset+2 +then=dispatch_held",
+      "+test=axi +start=axi +verilator+rand+reset+2 +then=dispatch_held,route_strobes",
       "+test=reset +start=together +verilator+rand+reset+2"
     ]
   },

@@ -24,8 +24,8 @@ module fmu_tb;
   localparam bit [1:0] RESP_ABANDONED = 2'b11;
 
   // Bench limits
-  localparam int HISTORY = 1 << 16;
-  localparam int CYCLE_LIMIT = 60000;
+  localparam int HISTORY = 1 << 17;
+  localparam int CYCLE_LIMIT = 120000;
   localparam int STALL_LIMIT = 4000;
   localparam int LATENCY_LIMIT = 9;
 
@@ -4481,6 +4481,8 @@ module fmu_tb;
   `include "fmu_tb_queue.svh"
   `include "fmu_tb_flush.svh"
   `include "fmu_tb_held.svh"
+  `include "fmu_tb_slot_rules.svh"
+  `include "fmu_tb_route_data.svh"
 
   fmu_tb_runs runs;
 

@@ -1216,6 +1216,10 @@
       "write_queue": start_write_queue_test();
       "flush": start_flush_test();
       "dispatch_held": start_held_test();
+      "slot_two_past", "slot_head_open", "slot_head_pressure", "slot_single", "slot_held_step",
+      "slot_held_tile_end": start_slot_test(name);
+      "route_folded_ends", "route_row_validity", "route_forwarding", "route_held_read", "route_strobes",
+      "route_idle_limit": start_route_test(name);
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
