@@ -4,6 +4,7 @@ PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(PROJECT_DIR)/flow/config.mk
 TOOLS_DIR := $(PROJECT_DIR)/tools
 include $(TOOLS_DIR)/tools.mk
+include $(PROJECT_DIR)/formal/formal.mk
 
 # Remove a stage's result when its recipe fails, so that the next run repeats it
 .DELETE_ON_ERROR:
