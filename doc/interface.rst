@@ -340,6 +340,13 @@ time-out and the flush depend on timing. The rule for an empty ring gives
 the latency bound: a quad that arrives with no older slot in the ring is
 dispatched 9 cycles after its intake handshake when dispatch is ready.
 
+A slot is free once it has been read for dispatch, so the free slots are 256
+less the count that ``STATUS`` bits 8:0 show. Apart from the ring-head rule,
+a run that waits at the merge stage merges, splits, allocates and closes
+nothing until the cycle in which it passes. The idle count stops at 65,535,
+so a time-out written after a longer idle stretch closes every open slot in
+the first core cycle that sees it.
+
 A tile end also clears every scoreboard entry of that tile slot, so quads
 after it in stream order never merge into quads before it.
 
