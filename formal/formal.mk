@@ -18,4 +18,6 @@ slot-table-proof:
 	$(PROJECT_DIR)/formal/slot_table_equiv.sh $(FORMAL_DIR)/slot_table $(PROJECT_DIR)/formal/rotated_close_lane0.patch equal
 	$(PROJECT_DIR)/formal/slot_table_equiv.sh $(FORMAL_DIR)/slot_table $(PROJECT_DIR)/formal/rotated_close_lane1.patch different
 
+include $(PROJECT_DIR)/formal/route.mk
+
 .DEFAULT_GOAL := $(formal_default_goal)
