@@ -9,7 +9,7 @@ specified in *Fragment merging unit interface*, and the floorplan and clocking
 in *Fragment merging unit plan*.
 
 Figures in this guide name the layout they were measured on. They come from
-run r29, the routed layout of version 2.0 (``runs/``), on the outline
+run r29, the routed layout of versions 2.0 and 2.1 (``runs/``), on the outline
 170.208 x 130.95 um, unless they name an earlier run.
 
 Pins
@@ -586,8 +586,11 @@ rules that lose an M7 table), each of which the test must find.
 Releases
 --------
 
-Releases 1.2, 1.3 and 1.4 build from their own commits (a5bbbd9, 7c67ca7
-and a9e5ae2, tagged ``v1.2``, ``v1.3`` and ``v1.4``). Check out the commit
+Version 2.1 has the RTL, the layout and the views of version 2.0. Only
+its testbench and the documents of its tests changed, and its release run
+rebuilds the final DEF of run r29. Version 2.0 builds from ca6bd5c (tag
+``v2.0``), and releases 1.2, 1.3 and 1.4 from a5bbbd9, 7c67ca7 and a9e5ae2
+(``v1.2``, ``v1.3`` and ``v1.4``). Check out the commit
 with ``git checkout`` and run ``make signoff``, which builds and signs off
 every layout up to that release. There, 1.3 is built as an ECO of the
 layout of 1.2 and 1.4 as a metal-only change of 1.3, and the view targets
@@ -615,6 +618,6 @@ leaves one item open.
        are in *Fragment merging unit plan*, Power grid.
 
 Setup and hold are met in both modes at every corner (run r29: setup
-+21.1 ps at SS, hold +10.4 ps at FF). The views of version 2.0 come from
-the layout of run r29. Releases 1.2, 1.3 and 1.4 write their own views at
++21.1 ps at SS, hold +10.4 ps at FF). The views of versions 2.0 and 2.1
+come from the layout of run r29. Releases 1.2, 1.3 and 1.4 write their own views at
 their commits. The runs table gives the figures of each layout.

@@ -1476,6 +1476,15 @@ valid outputs during and after resets.
      - Idle time-out closes, and a quad reaching S3 when the count would
        expire.
 
+Version 2.1 adds directed cases that follow nine of these runs (the test
+plan lists them). Each mutant that survives a draw of the sign-off command
+(the default draw and ``--seed 1`` to ``--seed 7``) is decided in one of
+three ways: a case written from the interface specification that fails on
+it, a property proof with the open formal tools that it changes no output
+(``make validity-proofs``, ``make slot-table-proof`` and
+``make route-proofs``, outside CI), or a written argument with what was run
+where neither was made. An undecided proof does not count.
+
 The slot ownership between merging and retirement and the S3 forwarding are
 model-checked in Murphi. ``make model`` runs the
 slot protocol model (allocation, merge writes, queued writes, closes, reads,

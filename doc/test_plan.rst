@@ -22,16 +22,45 @@ builds the bench in Verilator and runs each entry from the project root::
    signoff run signoff/fmu.toml --only lock,design,bench --out build/signoff-bench
 
 Every run prints its progress, ends with ``BENCH PASS`` or
-``BENCH FAIL``, and stops itself after 60,000 cycles or 4,000 cycles without
-progress. The whole set takes about 1.5 s in Verilator. The bench also runs
-in the simulator named in ``tools/README.rst``.
+``BENCH FAIL``, and stops itself after 120,000 cycles or 4,000 cycles
+without progress. It keeps the last 131,072 cycles of history, since the
+idle-limit case waits 65,575 cycles. The whole set takes about 4 s in
+Verilator. The bench also runs in the simulator named in
+``tools/README.rst``.
 
 The sign-off command allows a bench twelve runs, and the bench has twelve.
-The flush, write-queue and dispatch-held cases therefore follow three of the
-runs through ``+then``, once that run has passed its own final checks:
-``+test=collide +then=write_queue``, ``+test=timeout +then=flush`` and
-``+test=axi +start=axi +verilator+rand+reset+2 +then=dispatch_held``.
-``+test=flush`` and ``+test=dispatch_held`` start those cases alone.
+The other cases therefore follow nine of the runs through ``+then``, once
+that run has passed its own final checks. ``+then`` takes a comma-separated
+list, which runs in order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Cases that follow it
+   * - ``random``, seed 1
+     - ``route_forwarding``
+   * - ``bank``
+     - ``route_idle_limit``
+   * - ``wrap``
+     - ``route_row_validity``
+   * - ``overdraw``
+     - ``slot_held_step``, ``slot_head_open``, ``slot_head_pressure``,
+       ``route_held_read``
+   * - ``tile_end``
+     - ``slot_held_tile_end``, ``slot_two_past``, ``slot_single``,
+       ``route_folded_ends``
+   * - ``collide``
+     - ``write_queue``
+   * - ``timeout``
+     - ``flush``
+   * - ``axi``
+     - ``dispatch_held``, ``route_strobes``
+
+``+test=flush`` and ``+test=dispatch_held`` start those cases alone. The
+slot cases start at primitive 0x600000 and the route cases at 0x610000 and
+above, so that the primitive does not go back from one case to the next.
 
 .. list-table::
    :header-rows: 1
@@ -41,9 +70,10 @@ runs through ``+then``, once that run has passed its own final checks:
      - Meaning
    * - ``+test=NAME``
      - The run to start (table below).
-   * - ``+then=NAME``
-     - Cases to start after the run's own final checks: ``write_queue``,
-       ``flush`` or ``dispatch_held``.
+   * - ``+then=NAMES``
+     - Cases to start after the run's own final checks, in the order
+       given (sections Flush, Write queues, Dispatch held, Slot closing
+       cases, and Route, data path and register cases).
    * - ``+seed=N``
      - Seed of the stimulus.
    * - ``+start=KIND``
@@ -600,6 +630,160 @@ show the cases' own checks.
        cycle)
      -
 
+Slot closing cases
+------------------
+
+The slot table closes slots by rules that the record comparison alone does
+not pin down, because the bench accepts a close by ring pressure, by the
+time-out or by an empty ring wherever one could have acted. Six directed
+cases therefore check the closing rules and the merge-stage hold exactly.
+They follow the ``overdraw`` and ``tile_end`` runs (section Running the
+bench).
+
+Each case sets ``merge_enable`` to 1 and ``DEPTH_TOL`` and ``IDLE_TIMEOUT``
+to 0, so that no timing rule closes a slot unless the case makes it. Its
+primitive IDs continue from those of the case before it in the run, so
+they never go back. Together the six cases add about 13,000 core cycles
+(about 0.45 s in Verilator).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - Case
+     - What it drives
+     - What it checks
+   * - ``slot_two_past``
+     - 256 laps of five slots, so that the open slot takes every slot
+       number. A full quad and a partial owner of primitive ``p``, then one
+       run with a full quad of ``p + 1`` and one of ``p + 2``, then a quad
+       of ``p + 2`` at the owner's position with disjoint coverage and the
+       same key.
+     - The owner closes when the run two primitives on reaches the merge
+       stage, so the last quad splits and the owner's record is not
+       merged (section Slot closing, and rule 4 of section Merging).
+   * - ``slot_head_open``
+     - 256 laps of five slots. A full quad and four partial slots of one
+       primitive. Once the full quad has left, the four wait at the ring
+       head, with the ring almost empty, for 10 cycles. Then the next
+       primitive arrives at the four positions.
+     - All four merge. A slot at the ring head closes only while fewer
+       than 16 slots are free or the run does not fit (section Slot
+       closing). Every slot number waits at each of the four places at
+       the head.
+   * - ``slot_head_pressure``
+     - Four walks, one for each residue modulo 4 of the first open slot. The
+       ring is filled with 237 partial slots of one primitive. Then 64
+       groups of four more partial quads follow, one at a time, and
+       ``STATUS`` is read after each.
+     - Each group brings the ring to 241 slots, so exactly the four slots at
+       the head close and leave, and ``STATUS`` shows 237 slots again
+       (section Slot closing). Over the four walks every slot number is
+       closed at each of the four places at the head.
+   * - ``slot_single``
+     - 256 laps of three slots. Two full quads of primitive ``p``, a run
+       holding only a partial quad of ``p``, then a quad of ``p + 1`` at
+       its position with disjoint coverage.
+     - The lone slot holds ``p``, one below the quad, so the quad merges
+       (rules 3 and 4 of section Merging).
+   * - ``slot_held_step``
+     - Dispatch stopped and the ring filled to 255 slots of one primitive,
+       with one partial slot in every group of 16 slot numbers, placed far
+       from the ring head. A run of two quads of the next primitive, which
+       merge into two of them, then waits at the merge stage. One beat is
+       let out, and quads of the next primitive follow at the other open
+       positions.
+     - ``STATUS`` bit 25 is high while the run waits. All 16 open slots
+       merge. A run that waits at the merge stage does nothing until it
+       passes, so the slots it finds are still one primitive below it.
+   * - ``slot_held_tile_end``
+     - Dispatch stopped, the ring filled to 254 slots from tile slot 1 and
+       an owner of tile slot 0 opened last. Three groups follow back to
+       back: two full quads, which wait at the merge stage; a tile end of
+       tile slot 0 alone in lane 0, with a quad of the next primitive at
+       the owner's position in lane 2; a plain quad. One beat is let out.
+     - The owner is dispatched unmerged, closed by the tile end, and the
+       quad after the tile end splits. The tile ends of a set without a
+       valid quad take effect before the next run's first lane, however
+       long the run ahead waits (sections Group intake and Slot closing).
+
+Route, data path and register cases
+-----------------------------------
+
+These cases follow six of the runs through ``+then``, after that run's own
+final checks. Each one is written from the interface specification (Fragment
+merging unit interface) and names in its comments the rule that it checks.
+Every record that they produce is also compared with the reference model, as
+in every other case. Together they add about 71,000 core cycles, of which
+65,600 are the idle wait of ``route_idle_limit``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 46
+
+   * - Case
+     - What it drives
+     - What it checks
+   * - ``route_folded_ends``
+     - For each tile slot and each port lane, a group whose only entry in
+       that lane's set is a tile end, once with no valid quad in the group
+       and once with a full quad in the other set. Before it, an open slot
+       in each tile slot. After it, the next primitive at both positions
+       with disjoint coverage.
+     - The slot of the ended tile slot is closed and the next quad splits.
+       The slot of the other tile slot merges. Rule: section Group intake
+       (tile ends of a set without a valid quad) and the tile-end rule of
+       section Slot closing.
+   * - ``route_row_validity``
+     - For each of the 32 rows of both tile slots, a full quad in another
+       row, then 16 partial quads of one primitive across the row, left to
+       right and then right to left, then the next primitive over the whole
+       row.
+     - Every quad of the first primitive merges. Each entry sees
+       allocations at other positions of its row between its own
+       allocation and its merge, which must leave it written. Rule:
+       section Merging, rule 2.
+   * - ``route_forwarding``
+     - For each bank, each coverage bit and a distance of 1 to 4 runs, a
+       quad that covers only that bit, single-run groups on other banks in
+       between, and the next primitive at the same position, covering that
+       bit and one other.
+     - The later quad splits, whether it reads the write from the run
+       ahead, from any place of the write history or from the bank. Rule:
+       section Merging, rule 5, and section Where requests meet (two groups
+       in a row on one position).
+   * - ``route_held_read``
+     - Dispatch stopped and the ring filled to 254 slots. An owner at the
+       largest depth, then a group whose first run of two full quads cannot
+       fit in the ring and whose second run holds a quad of the next
+       primitive in port lane 2, and in a second trial in lane 3. One beat
+       is then let out.
+     - ``STATUS`` shows the merge stage waiting with 255 slots, and no wait
+       after the beat. The quad behind the waiting run merges with the
+       entry that it read before the wait. Rule: section Where requests
+       meet (two groups in a row on one position, however long either
+       group waits).
+   * - ``route_strobes``
+     - ``CTRL``, ``DEPTH_TOL`` and ``IDLE_TIMEOUT``, each written with all
+       16 ``wstrb`` patterns over all zeros and over all ones, with random
+       data (``CTRL`` bit 1 kept low), and read back after each write.
+     - Only the strobed bytes change (96 reads). Rule: section Registers,
+       ``wstrb`` selects bytes of writable registers.
+   * - ``route_idle_limit``
+     - An open slot behind a full quad, with ``IDLE_TIMEOUT`` at 0, then
+       65,575 idle cycles, then ``IDLE_TIMEOUT`` written with 0xFFFF.
+     - No record during the wait. The slot is dispatched exactly 6 cycles
+       after the cycle W that ends on the write's edge, because it closes in
+       W+1. Rule: section Slot closing, the idle time-out rule, and section
+       Where requests meet (the time-out compares its count with
+       ``IDLE_TIMEOUT`` in every core cycle). The case is skipped once its
+       run has failed, so that a failing run does not spend the wait.
+
+Both branches that no run reached in version 2.0 are now reached. The else
+of the upper byte strobe of ``IDLE_TIMEOUT`` is taken by ``route_strobes``,
+and the idle count held at its limit by ``route_idle_limit``. Coverage is 100% of
+lines (945 of 945) and 100% of branches (308 of 308) in run r33.
+
 Mutants
 -------
 
@@ -610,9 +794,9 @@ another draw. Run the function checks and a further draw with::
    signoff run signoff/fmu.toml --only lock,design,bench,coverage,mutants --out OUT_FOLDER
    signoff run signoff/fmu.toml --only mutants --seed 1 --out OUT_FOLDER -j 4
 
-Results of run r25 (the first command, on the RTL and bench of this
-version) and of the ``--seed 1`` and ``--seed 7`` draws, run with the
-second command on the same files:
+Results of run r33, on the RTL of version 2.0 and the bench of version
+2.1 (the first command without ``mutants``, then each draw with the
+second command):
 
 .. list-table::
    :header-rows: 1
@@ -620,33 +804,45 @@ second command on the same files:
 
    * - Check
      - Result
-   * - Lock
-     - pass, 0 of 8 locked files missing or changed
    * - Design
      - pass, 14 of 14 items, 12 bench runs
    * - Bench, twelve runs
-     - pass, about 1.5 s in all
+     - pass, about 4.6 s of simulation in all
    * - ``FIGURE quads_per_lane_cycle`` and ``latency_cycles``
      - 1.000 and 9
    * - Coverage, lines and branches
-     - 100% (945 of 945), 99.35% (306 of 308)
+     - 100% (945 of 945), 100% (308 of 308)
    * - Mutants, default draw, all and control (limits 26 of 30, 14 of 20)
      - 29 of 30 (3 more proved equivalent), 19 of 20 (1 more)
    * - Mutants, ``--seed 1``
-     - 30 of 30 (1 more proved equivalent), 20 of 20
+     - 30 of 30 (1 more), 20 of 20
+   * - Mutants, ``--seed 2``
+     - 29 of 30 (1 more), 20 of 20 (2 more)
+   * - Mutants, ``--seed 3``
+     - 28 of 30 (2 more), 20 of 20 (2 more)
+   * - Mutants, ``--seed 4``
+     - 29 of 30 (2 more), 20 of 20
+   * - Mutants, ``--seed 5``
+     - 29 of 30, 20 of 20 (2 more)
+   * - Mutants, ``--seed 6``
+     - 27 of 30 (3 more), 20 of 20 (2 more)
    * - Mutants, ``--seed 7``
-     - 28 of 30 (1 more proved equivalent), 18 of 20 (1 more)
+     - 30 of 30 (1 more), 19 of 20 (1 more)
 
-The two branches not reached are the else of the upper byte strobe of
-``IDLE_TIMEOUT`` in ``fmu_config`` and the idle count at its limit in
-``fmu_slot_table``. The draws ``--seed 2`` to ``--seed 6`` were not taken
-on this version.
+"More" counts the mutants that the sign-off's own proof found to change no
+output, which it replaces in the draw. Every draw catches at least as many
+as on the bench of version 2.0 (run r31), and no draw has a survivor that
+the bench of version 2.0 did not also leave. Section Survivors of the eight
+draws says what decided each.
 
 Flush and dispatch-held mutants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every mutant of the flush logic and of ``STATUS`` bit 27 in the three draws
-is caught. The last column names the run that failed in the report.
+Every mutant of the flush logic and of ``STATUS`` bit 27 in the default,
+``--seed 1`` and ``--seed 7`` draws is caught. The last column names the
+run that failed in the reports of run r25, on the bench of version 2.0.
+The ``--seed 3`` draw holds a flush mutant that no run catches (mutant 17),
+which section Survivors of the eight draws lists.
 
 .. list-table::
    :header-rows: 1
@@ -744,64 +940,826 @@ mutant named.
        and requires the merge. With the group loading while the run is
        held, the entry is cleared and the run splits.
 
-Survivors of the default draw
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Survivors of the eight draws
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both survivors leave a scoreboard validity bit set that should be clear.
-They are the same changes as the entry-validity survivors of earlier
-releases, whose equivalence checks ended undecided (below). The merge
-logic has not changed since release 1.2.
+On the bench of version 2.0, the eight draws (default, ``--seed 1`` to
+``--seed 7``) left 26 survivors (runs r25 and r31). Each is decided below:
+caught by a case of version 2.1 (run r33 names the failing run), proved to
+change no output (run r32), or listed with its argument and what was run.
+Places and lanes that the reports do not give were read from the mutated
+netlist of each draw (the nets that the mutant's select bit gates).
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 52 34
+   :widths: 11 39 25 25
 
-   * - Mutant
+   * - Draw, mutant
      - Place and change
-     - Earlier draws
-   * - 23 (all)
-     - ``rtl/fmu_merge.sv`` line 255, ``g_entry[20].valid_word[2]`` stuck
-       at 1 in the next value of the validity bits. Entry 322 reads as
-       valid in the next value of group 20 unless tile slot 1 ends.
-     - Mutant 22 of release 1.2 and 23 of release 1.3
-   * - 106 (control)
-     - ``rtl/fmu_merge.sv`` line 264, ``tile_close[1]`` stuck at 0 in the
-       load of one validity group. The tile end of tile slot 1 no longer
-       loads group 19 (entries 304 to 319), so their validity bits stay
-       set. The other 15 groups of that tile slot keep their own term.
-     - Mutant 105 of release 1.2 and 106 of release 1.3
+     - Decided by
+     - Result
+   * - default, 23
+     - ``fmu_merge.sv`` line 255, entry 322 held valid in the next value
+       of group 20
+     - Merge-stage miter (section Proofs of the surviving mutants)
+     - proved equal (r32)
+   * - default, 106
+     - ``fmu_merge.sv`` line 264, the tile end of tile slot 1 no longer
+       loads validity group 19 (entries 304 to 319)
+     - Merge-stage miter
+     - proved equal (r32)
+   * - 2, 5 and 6, 17
+     - ``fmu_pq_ram.sv`` line 14, write clock of the pending-buffer macro
+       of pair 3, side 1 inverted
+     - Argument A
+     - survives
+   * - 2, 6
+     - ``fmu_readback.sv`` line 107, bit 9 of the upper depth of the entry
+       that internal lane 1 keeps for a run held in the read stage inverted
+     - ``route_held_read``
+     - caught by ``overdraw``
+   * - 3, 0
+     - ``fmu_merge.sv`` line 255, entry 504 (tile slot 1, row 15, column 8)
+       cleared whenever its group loads
+     - ``route_row_validity``
+     - caught by ``wrap``
+   * - 3, 8
+     - ``fmu_pq_bank.sv`` line 220, a drained entry of the write queue of
+       pair 3, side 1 keeps its live flag
+     - Argument B
+     - survives
+   * - 3, 17
+     - ``fmu.sv`` line 121, ``~axi_hold`` stuck at 1 in ``flush_take``
+     - Argument C, flush miter undecided (r32)
+     - survives
+   * - 3, 96
+     - ``fmu_merge.sv`` line 255, ``tile_close[1]`` stuck at 1 for entry
+       507, with the effect of 3, 0
+     - ``route_row_validity``
+     - caught by ``wrap``
+   * - 4, 22
+     - ``fmu_route.sv`` line 89, a tile end of tile slot 1 in port lane 3
+       of a set without a valid quad no longer sets its flag
+     - ``route_folded_ends``
+     - caught by ``tile_end``
+   * - 4, 24
+     - ``fmu_slot_table.sv`` line 171, slot 163 closes whenever it is open
+       at the ring head
+     - ``slot_head_open``
+     - caught by ``overdraw``
+   * - 4, 26
+     - Line 171, slot 249 closes whenever the ring head is at 248
+     - ``slot_head_open``
+     - caught by ``overdraw``
+   * - 4, 30
+     - ``fmu_route.sv`` line 162, port lane 2 taken as bank 0 when the
+       read address of bank 0 is chosen
+     - Argument D, route miter undecided (r32)
+     - survives
+   * - 4, 102
+     - ``fmu_slot_table.sv`` line 234, ``window[133]`` stuck at 0 in the
+       load of the behind flags of slots 128 to 143
+     - ``slot_single``
+     - caught by ``tile_end``
+   * - 5, 4
+     - ``fmu_route.sv`` line 162, the read enable of one bank stuck at 1
+       after the terms of port lanes 0 and 1
+     - Argument D, route miter undecided (r32)
+     - survives
+   * - 5, 17
+     - ``fmu_config.sv`` line 34, ``DEPTH_TOL`` bit 12 set by a write with
+       ``wstrb[1]`` low
+     - ``route_strobes``
+     - caught by ``axi``
+   * - 5, 97 and 6, 98
+     - ``fmu_slot_table.sv`` line 211, ``age_step == 2'd2`` stuck at 0 for
+       slots 70 and 57
+     - ``slot_two_past``
+     - caught by ``tile_end``
+   * - 5, 103
+     - Line 234, the behind flags of slots 192 to 207 load while a run
+       waits at the merge stage
+     - ``slot_held_step``
+     - caught by ``overdraw``
+   * - 6, 1
+     - ``fmu_route.sv`` line 185, reset value of the route stage's tile
+       end flags 2'b10 instead of 0
+     - Argument E, route miter undecided (r32)
+     - survives
+   * - 6, 2
+     - ``fmu_merge.sv`` line 255, entry 507 held valid in the next value
+       of group 31
+     - Merge-stage miter
+     - proved equal (r32)
+   * - 6, 14
+     - ``fmu_update.sv`` line 51, bit 11 of the coverage of the second
+       history write for bank 2 held at 0
+     - ``route_forwarding``
+     - caught by ``random`` seed 1
+   * - 7, 21
+     - ``fmu_slot_table.sv`` line 211, ``age_step == 2'd2`` compares with 3
+       for slot 13
+     - ``slot_two_past``
+     - caught by ``tile_end``
+   * - 7, 29
+     - Line 171, the head close of slot 5 stuck at 0 at places 1 and 0
+     - ``slot_head_pressure``
+     - caught by ``overdraw``
+   * - 7, 96
+     - Line 140, lane 0 steers its close into word 0 of ``rotated_close``
+       in every cycle
+     - Slot table equivalence
+     - proved equal (r32)
+   * - 7, 103
+     - ``fmu_readback.sv`` line 71, ``read_end_before`` loads while the
+       merge stage waits
+     - ``slot_held_tile_end``
+     - caught by ``tile_end``
 
-Mutant 32 of release 1.2 (entry 101 set when lane 1 allocates and its tile
-does not end after it) is of the same class and lies in none of the three
-draws above.
+Arguments for the survivors without a proof
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-No test can show a validity bit that is set when it should be clear. A
-quad reads its entry's validity only together with the owner slot: it
-merges into the owner, splits from it or closes it only when the owner slot
-is open and was allocated at the quad's own position (``at_position``).
-Such a slot was allocated at that position after the last reset, and that
-allocation wrote the entry and set it valid. An allocation that a tile end
-of its own tile slot follows in the same run closes its slot at once and
-sets nothing. Every later clear of the entry comes from a tile end of its
-tile slot or from ``rst_n``, and closes the slot in the same cycle, and a
-later allocation at the position makes another slot the owner. A flush
-only closes slots, so it opens no new way to an entry. Whenever the owner
-is open at the quad's position, the entry is therefore valid in the design
-as written, and a validity bit held at 1 changes no decision.
+These readings come from the RTL. No proof decided them, and each mutant
+stays a survivor.
 
-This is an argument, not a proof, and the two mutants stay listed as
-survivors. Sign-off's own proof did not decide them within its minute. The
-testbench is frozen for this version, so no test was added for them.
+A. Write clock of one pending-buffer macro inverted (``--seed 2`` 5,
+``--seed 6`` 17). In the simulation the macro then writes on the falling
+edge inside the cycle, with the address, data and mask of that cycle,
+which come from flip-flops only, so every write lands half a cycle early
+and in the same order. The contents differ only for a read of the same
+word on the rising edge that ends that cycle. A word holds one slot, and a
+slot is read once, after its close, which retirement sees only after the
+write of its allocation or direct merge. The one write that can meet the
+read is the drain of a queued merge into that slot. Then the read also
+claims the queue entry, and the read word is ORed with the merge bits,
+which the early write has already set. The record is the same. A proof
+needs the ring invariant that a slot's allocation never meets a read of
+its word, which the sign-off's unconstrained proof does not have. No
+formal run was made for it.
+
+B. Live flag of a drained queue entry left set (``--seed 3`` 8). The stale
+entry holds the word and coverage of a merge that is already written in
+the macro. Only a read of its own slot can claim it, because a word holds
+one slot, and that read happens once, after the merge. The claim ORs bits
+that the word already holds, and then clears the flag. When the write
+pointer comes back to the entry, a new merge sets the flag anyway, and the
+queue's head flag is read only for entries queued since. No record or
+register changes. A proof needs the same ring invariant as A. No formal
+run was made for it.
+
+C. ``flush_take`` without ``~axi_hold`` (``--seed 3`` 17). The term
+differs only in a cycle with ``flush_request`` high, ``axi_phase`` low and
+``axi_hold`` high. A write is taken only with ``axi_hold`` low, so
+``axi_hold`` must rise in the cycle that ends on the write's edge. That
+needs ``axi_aresetn`` low in that cycle, which *Fragment merging unit
+interface*, section Registers, rules out (it changes only in a core cycle
+that follows a ``clk_axi`` edge), or the block reset. ``clk_axi`` stops
+during the block reset, so the request stays high and the mutant takes it
+in the first cycle after the reset. That flush acts one cycle later, when
+no slot is open and the merge stage allocates nothing, and ``axi_hold``
+still masks every read of ``STATUS``. The miter of two whole blocks with
+the ``axi_aresetn`` rule as an assumption was undecided at 1,800 s (run
+r32).
+
+D. Extra scoreboard reads (``--seed 4`` 30 and ``--seed 5`` 4). Both
+mutants only add a read of a bank that no valid lane of the run uses, at
+the address of another lane. A lane's entry comes from its own bank, which
+its run has enabled at the right address, and a held run keeps the words
+read on its own edge. The words of the extra reads reach the merge stage
+only in lanes without a valid quad, whose entries decide nothing. The
+extra reads change power, not function. The sign-off sets such reads aside
+only for macros with a kit's pin names, and these macros are the project's
+own model. The miters were undecided at 1,200 s (run r32).
+
+E. Reset value of ``route_end_before`` set to 2'b10 (``--seed 6`` 1). The
+flag reaches the merge stage in the second cycle after the reset leaves
+the logic, as a tile end of tile slot 1. Then the reset has cleared every
+validity bit and every open flag, no run can be at the merge stage, and a
+tile end only clears validity bits and closes open slots, so both designs
+hold the same state from the third edge on. The miter was undecided at
+1,200 s by induction and with PDR stopped at 315 s (run r32).
+
+Proofs of the surviving mutants
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The merge stage keeps one validity bit for each of the 512 scoreboard
+entries (``entry_valid`` in ``fmu_merge``), and the slot table keeps an open
+flag and a 9-bit position for each of the 256 pending slots (``open`` and
+``slot_position`` in ``fmu_slot_table``). Mutants 23 and 106 of the default
+draw, mutant 2 of the ``--seed 6`` draw, and mutant 32 of release 1.2
+applied to this RTL, only leave validity bits set that the RTL clears. The argument above says that such a
+bit changes no decision as long as every open slot has the validity bit of
+its own position set. The equivalence checks left the three mutants
+undecided (on the RTL of version 2.0 too, run r32), so they are decided
+here by property proofs by induction with
+the open formal tools (SymbiYosys, Yosys with its SystemVerilog front end,
+and Yices through ``yosys-smtbmc``).
+
+What is proved
+^^^^^^^^^^^^^^
+
+The proofs work on ``fmu_pipe``. The rest of the block is the same in the
+original and in the mutants. Note that it does more than consume the
+pipeline's outputs: it drives ``ring_head``, ``retire_busy``,
+``queue_nearly_full`` and ``flush_take`` back into the pipeline. These
+inputs are left free, so the proofs hold for any retirement, pending buffer
+and flush request, which is stronger than the block needs but also loses
+the ring accounting of the retirement (see below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Name
+     - Property
+   * - Invariant
+     - After the first reset, every open slot ``s`` whose position is not
+       0 has ``entry_valid[slot_position[s]]`` set.
+   * - Lane form
+     - After the first reset, for each lane ``i``, when ``owner_open[i]``
+       is set, ``owner_position[i]`` equals ``position[i]`` and the position
+       is not 0, ``entry_valid[position[i]]`` is set. This is the form in
+       which the merge stage reads the invariant.
+   * - Mutant miter
+     - Fed the same inputs, the mutated merge stage gives the same outputs
+       as the original in every cycle. Its ``merge_prim`` equals the
+       original's, its validity bits equal the original's outside the
+       entries that the mutation touches, and inside them they are a
+       superset of the original's.
+
+The invariant as the argument states it, without the exemption of position
+0, is not inductive at this cut and is not proved. With a free ring head it
+can fail (see "Validity bits held at 1" below). The mutants touch entries
+322, 101 and 304 to 319, never entry 0, so the form with the exemption is
+all that their miters need.
+
+Harness and cuts
+^^^^^^^^^^^^^^^^
+
+You find the harness in ``formal/``. ``validity_invariant.sv`` wraps
+``fmu_pipe`` for the invariant, and ``validity_miter.sv`` for the miters.
+The following is cut or modelled:
+
+* The four scoreboard banks (``fmu_sb_ram``) are cut at their pins. Their
+  instances are removed and ``read_data`` is a free input in every cycle.
+  This covers every behaviour of the macro, including a read and a write of
+  one address on the same edge, but leaves out every fact about what an
+  entry holds (for example that the owner field of an entry names the slot
+  allocated there). Neither the invariant nor the miters rely on such a
+  fact, because the invariant is about flops of the slot table and the
+  merge stage only.
+* The clock gates (``ICGx1_ASAP7_75t_R`` behind ``fmu_clock_gate``) are
+  modelled as enable flops. The 32 validity groups and the 16 groups of
+  open and close flags load only in a cycle in which their gate enable is
+  high, and hold their value otherwise. With one clock and ``scan_en`` held
+  at 0 this is exact: the gate's latch is transparent while ``clk`` is low
+  and closed while it is high, so the gated flops see a rising edge exactly
+  when the enable was high before the edge of ``clk``, and enable glitches
+  while ``clk`` is high never reach them. The script checks that exactly 64
+  flops (96 in the miter) sit behind gates and that every other flop runs on
+  ``clk``. Note that the gating matters here: the validity groups load only
+  when the stage passes, and mutant 106 works by removing one group's load.
+* The inputs of ``fmu_pipe`` other than the resets and ``scan_en`` are free
+  in every cycle, including the configuration (``merge_enable``,
+  ``depth_tol``, ``idle_timeout``).
+
+The assumptions are these, and no other:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Signal
+     - Assumption
+   * - ``rst_n``
+     - Low in the first three cycles, free afterwards, so resets in
+       mid-traffic are covered.
+   * - ``rst``, ``intake_reset``
+     - Built as in ``fmu_reset``: two flops from ``rst_n``, and
+       ``intake_reset`` is the OR of both. The two flops start asserted, so
+       ``rst`` is high in cycles 0 to 4.
+   * - ``scan_en``
+     - Held at 0.
+   * - Scoreboard ``read_data``
+     - Free. In the miter there is one pipeline and one set of macro pins.
+   * - Merge stage state in the miter
+     - Both merge stages start from the same power-up state
+       (``merge_prim`` and the validity flops), because they model the same
+       flops.
+
+Lemmas
+^^^^^^
+
+Every lemma is asserted and proved in the runs below. The miter takes the
+lane form as an assumption only because the slot runs prove it. The invariant
+over all 256 slots did not finish as one induction (900 s with all slots,
+1,200 s with 16), so it is proved one slot per run. Each slot's property is
+1-inductive together with the merge-stage count below, and the invariant is
+the conjunction of the 256 runs. Each run also proves the lane form for the
+lanes whose owner is its own slot, so the 256 runs together prove the lane
+form for every owner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Lemma
+     - Statement
+     - Proved in
+   * - Reset sequence
+     - From cycle 1 on, a reset has been seen. ``reset_meta`` is high up to
+       cycle 3 and ``rst`` up to cycle 4.
+     - Every run
+   * - Merge stage count
+     - ``merge_live_count`` equals the number of valid lanes in
+       ``merge_quad``, and ``merge_live`` is set exactly when that number is
+       not 0.
+     - Every slot run
+   * - Slot ``s`` (256 runs)
+     - The invariant for slot ``s``.
+     - Its own run
+   * - Lane form for slot ``s``
+     - The lane form for lanes whose ``owner`` is ``s``.
+     - The run of slot ``s``
+
+The count lemma came from the first counterexample to induction: with a
+count of 0 and two allocating lanes, no slot took a position, and a fresh
+slot opened at a stale one.
+
+The miter is built at the merge stage. A stand-in module named
+``fmu_merge`` holds the original merge stage and the mutated one, both fed
+from the same pipeline. The pipeline takes the original's outputs. The
+miter asserts that both stages give the same outputs, and assumes the lane
+form in the original (proved by the slot runs). This proves the comparison
+of two whole pipelines: if the mutated stage gives the original's outputs
+for every sequence of inputs that the original pipeline produces, a
+pipeline built with the mutated stage gets the same stage inputs in every
+cycle, so its ports, its scoreboard macro pins (``read_enable``,
+``read_address``, ``bank_write_enable``, ``history_index[0]``,
+``history_entry[0]``) and every flop outside the merge stage equal the
+original's. The state inside the stage is compared by the miter itself. A
+miter of two whole ``fmu_pipe`` copies was tried first. It found a
+counterexample to induction (an unreachable start of the reset sequence)
+only after 9 minutes, and its next run was stopped undecided, because the
+solver has to rediscover the equality of two copies of the whole
+pipeline.
+
+Results of run r32
+^^^^^^^^^^^^^^^^^^
+
+All proofs use ``smtbmc`` with Yices. The time is the wall time of each
+``sby`` run, including the front end (about 10 s a run). Run r32 took
+1,635 s with two runs at a time, and every counted proof gave its expected
+result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 8 16 32
+
+   * - Proof
+     - Mode
+     - Depth
+     - Time
+     - Result
+   * - Invariant and lane form, slots 0 to 255 (256 runs)
+     - Induction
+     - 1
+     - 9.0 s to 14.1 s each, 3,014 s in all
+     - PASS, all 256
+   * - Miter, mutant 23 (entry 322 held)
+     - Induction
+     - 1
+     - 21.0 s
+     - PASS
+   * - Miter, mutant 106 (no tile-end load of group 19)
+     - Induction
+     - 1
+     - 21.2 s
+     - PASS
+   * - Miter, mutant 32 of release 1.2 (entry 101 set by lane 1)
+     - Induction
+     - 1
+     - 19.3 s
+     - PASS
+   * - Miter, ``--seed 6`` mutant 2 (entry 507 held), run alone with
+       ``--only miter_m507`` after the main run
+     - Induction
+     - 1
+     - 26.1 s
+     - PASS
+   * - Bad input, invariant
+     - BMC
+     - 14
+     - 137.7 s
+     - FAIL at step 11, trace
+   * - Bad input, miter
+     - BMC
+     - 14
+     - 25.4 s
+     - FAIL at step 11, trace
+   * - Invariant without the exemption, slot 1 (reported only)
+     - Induction
+     - 1
+     - 12.7 s
+     - Undecided, induction fails at depth 1
+   * - Miter, all validity bits set (reported only)
+     - Induction
+     - 1
+     - 15.6 s
+     - Undecided, induction fails at depth 1
+
+Mutants 23, 106, 32 and ``--seed 6`` mutant 2 are therefore decided: they
+change no output of ``fmu_pipe``, no scoreboard macro pin and no flop
+outside the validity bits, for any input sequence under the assumptions
+above, and so no output of the block. The sign-off's draws still list
+them as survivors, because its own proof does not reach them.
+
+Validity bits held at 1
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The mutant ``formal/entry_valid_ones.patch`` sets every bit of
+``entry_valid_next``, so every validity group holds ones once it has
+loaded. Its miter is not decided. The counterexample to induction has lane
+0 at position 0 with its owner slot open at position 0 while the original's
+``entry_valid[0]`` is clear, so ``owner_close`` differs. That state comes
+from the case that the exemption covers: when a run reserves two slots
+(``window``) and one lane merges, the slot that it leaves free takes
+position 0 (``rotated_position`` is 0 for it). In the block that slot
+should never be open, because the ring count keeps the tail away from open
+slots, but that is not proved. With ``ring_head`` free the count can be
+made to read empty while slots are open, and after 255 allocations of one
+primitive the tail comes round to a slot that is still open, which then
+takes position 0. The counterexample to the invariant without the exemption
+(slot 1, tail at 0, one lane merging and one allocating) is this step. No
+trace from reset was run for it, since it needs more than 128 cycles.
+
+So it is not proved that the validity bits never change an output, and
+neither the specification nor the review table calls them redundant. They
+are 512 flip-flops behind 32 clock gates, which drew 0.022 mW and 0.012 mW
+of the block's 44.24 mW in run r29 (the next-value and read logic is not
+counted there). Proving
+it needs the invariant without the exemption, at a cut that includes the
+retirement (``fmu_retire``) and the dispatch stage that returns its
+credits. One attempt at that cut, with the pending buffer's read data and
+``queue_nearly_full`` free, was made. Its counterexamples led to lemmas on
+the ring count (``tail`` equals ``head_seen`` plus ``used``, and
+``occupied`` is at most 256), the retirement pointers (``candidate[1]``
+follows ``candidate[0]``, ``ring_head`` plus the issued count equals
+``candidate[0]``, the taken flags match the issued slots), the credits
+(credits plus the beats held from R0 to the dispatch skid buffer equal 5)
+and every slot's place in the ring (open, closed and closing slots lie
+between the ring head and the tail, open ones at or after the issued
+slots). With these lemmas asserted for all 256 slots the induction did not
+finish in 900 s, so that cut is undecided and is not part of
+``make validity-proofs``.
+
+Bad input
+^^^^^^^^^
+
+``formal/entry_322_cleared.patch`` clears bit 322 of ``entry_valid_next``
+after the allocations, which breaks the invariant. Both checks fail with a
+trace from reset, at step 11:
+
+* ``rst`` is high in steps 0 to 4 and the intake is ready from step 6.
+* A group is taken in step 6 and reaches the merge stage in step 10, where
+  lane 0 allocates slot 0 at position 322 and lane 1 slot 1 at position
+  368.
+* In step 11 slots 0 and 1 are open, ``entry_valid`` holds only bit 368,
+  and the invariant fails for slot 0. In the miter the original's bit 322
+  is set and the mutant's is not, so the superset check fails.
+
+How to run
+^^^^^^^^^^
+
+You start the proofs with ``make validity-proofs``. They run outside CI
+and take about 30 minutes on four cores, with two ``sby`` runs at a time.
+The script ``formal/run_proofs.py`` copies ``rtl/`` under
+``build/formal/sources`` for each mutant and applies its patch (the
+patches of mutants 23, 106 and 32 are those in ``tools/mutant_proofs``,
+and that of ``--seed 6`` mutant 2 is ``formal/entry_507_held.patch``),
+writes one ``.sby`` file per proof under ``build/formal/proofs``, and runs
+each with its own time limit. It prints each result as it finishes and
+writes ``build/formal/results.txt``. It exits non-zero unless every
+counted proof gives its expected result: PASS for the slot runs and the
+four mutant miters, and FAIL with a trace for the two bad-input checks.
+The two runs marked as reported only are listed but not counted.
+Counterexample traces are written as VCD next to each proof.
+
+Slot table steering
+^^^^^^^^^^^^^^^^^^^
+
+Mutant 96 of the ``--seed 7`` draw changes only ``rotated_close[0]``, which
+takes lane 0's close in every cycle in which lane 1 does not steer into
+word 0. ``rotated_close`` is read in one place, the term ``fresh[s] &&
+rotated_close[s % 2]`` of the close of slot ``s``. A slot is fresh only
+when it is ``tail + c`` with ``c`` below the number of allocating lanes,
+and exactly one allocating lane has order ``c``, which steers into word
+``(tail + c) mod 2``. So whenever an even slot is fresh, either lane 1
+steers into word 0 and overrides lane 0 as in the design, or lane 0 does,
+and the mutated condition then has the original's value.
+
+``make slot-table-proof`` decides it. ``formal/slot_table_equiv.sh``
+applies the source form of the mutation (``formal/rotated_close_lane0.patch``)
+to a copy of ``fmu_slot_table``, reads both into Yosys, turns the gated
+flops into enable flops as above, matches the registers and outputs by name
+and proves every matched point with ``equiv_simple``. ``rotated_close``
+itself is left unmatched, since the mutation sits on it. With the registers
+matched this proves the next value of every register and every output equal
+for any state and any inputs, which needs no invariant. In run r32 all
+7,440 points were proved in 43 s. The control patch
+(``formal/rotated_close_lane1.patch``), in which lane 1 overrides word 0 in
+every cycle, leaves 128 close bits unproved, and the script fails when it is
+asked to prove it equal.
+
+Route stage and flush request
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Four survivors of the draws sit in the route stage (``fmu_route``) and in
+the flush request of the top level (``fmu``). None of them changes the
+function that the interface specification describes, by the readings
+below. Each one is written as a source patch of the RTL, and a miter runs
+the original and the patched design side by side on the same inputs. Run
+r32 ran every miter and a control for each. The proofs did not finish
+within their time limits, so the four mutants stay listed as survivors
+with an argument (see "Results of run r32").
+
+The mutants
+"""""""""""
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Draw and mutant
+     - Patch in ``formal/``
+     - Source form
+   * - ``--seed 4`` mutant 30
+     - ``route_bank0_lane2.patch``
+     - In the read address select of ``fmu_route``, the bank compare of
+       port lane 2 is taken as true for bank 0. A valid lane 2 in the run
+       enables bank 0 and sets its address, unless lane 3 of the same set
+       uses bank 0 and overrides it.
+   * - ``--seed 5`` mutant 4
+     - ``route_bank2_enable.patch``
+     - ``bank_used[2]`` is set after the terms of port lanes 0 and 1, so
+       bank 2 is read on every edge that the route stage passes. Its
+       address is unchanged.
+   * - ``--seed 6`` mutant 1
+     - ``route_end_reset.patch``
+     - The reset value of ``route_end_before`` is ``2'b10`` instead of 0.
+   * - ``--seed 3`` mutant 17
+     - ``flush_take_hold.patch``
+     - ``flush_take`` is ``flush_request & ~axi_phase``, without
+       ``~axi_hold``.
+
+The lane and bank of the two bank mutants were read from the sign-off's
+mutated netlists (``mutated.v`` of each draw). There, the select bit of the
+mutant's number (``on[30]`` and ``on[4]`` of ``signoff_select``) is ORed
+into one term of the bank select chain:
+
+* ``--seed 4``, ``on[30]``: it is ORed into ``!{qy[0], qx[0]}`` of the
+  intake register bits 327 and 323, which are ``qy[0]`` and ``qx[0]`` of
+  port lane 2. The gated term selects the index bits of lane 2 into the
+  address chain that ends in the lowest 7 bits of ``read_address`` (bank 0)
+  and sets the lowest bit of ``read_enable``, before the term of lane 3.
+* ``--seed 5``, ``on[4]``: it is ORed into the OR of the lane 0 and lane 1
+  terms for bank 2 (compares with ``2'h2`` on the bits of lanes 0 and 1).
+  The lane 2 and lane 3 terms are ORed in after it, and the result is bit 2
+  of ``read_enable``.
+
+Why they should change no output
+""""""""""""""""""""""""""""""""
+
+The two bank mutants only add reads. A bank that a valid lane of the run
+uses is enabled by the original at that lane's address, and the mutant
+reads it at the same address. The extra read goes to a bank that no valid
+lane of the run uses, so its word reaches the merge stage only in a lane
+without a valid quad. A held run keeps the words read on its own edge,
+because the read stage takes them on the first stalled edge.
+
+With the reset value ``2'b10``, the route stage holds a tile end of tile
+slot 1 during the reset and for the first cycle after it. Right after the
+reset the merge stage holds no live run, so the pipeline does not stall, and
+the flag reaches the merge stage one edge later, with the run that the reset
+cleared. No slot is open and no validity bit is set then, and a tile end
+only clears validity bits and closes open slots.
+
+The flush mutant differs only in a cycle with ``flush_request`` high,
+``axi_phase`` low and ``axi_hold`` high. The write that sets the request is
+taken only with ``axi_hold`` low, so ``axi_hold`` must rise in the cycle
+that ends on that ``clk_axi`` edge. This needs one of the following:
+
+* ``axi_aresetn`` falls in that cycle. The interface specification, section
+  Registers, says that ``axi_aresetn`` changes only in a core cycle that
+  follows a ``clk_axi`` edge, which rules this out.
+* The block reset acts on that edge. ``clk_axi`` then stops and the request
+  stays high until the first cycle after the reset, where the mutant takes
+  it. The flush acts one cycle later, when no slot is open, the merge stage
+  allocates nothing and ``axi_hold`` still masks every read of ``STATUS``.
+
+Harness and cuts
+""""""""""""""""
+
+You find the harness in ``formal/``. ``route_miter.sv`` holds two copies of
+``fmu_pipe`` for the route mutants, and ``flush_miter.sv`` two copies of
+``fmu`` for the flush mutant, because the difference reaches ``STATUS``
+through ``pipe_empty`` and the AXI4-Lite slave. The mutant copy takes the
+patched module under the name ``mutant_fmu_route`` (in ``mutant_fmu_pipe``)
+or ``mutant_fmu``. Every other module is shared.
+
+* Clock gates are blackboxes, and the flops behind them become enable
+  flops, with ``prepare_cut.ys`` of the validity proofs.
+* The scoreboard banks (``fmu_sb_ram``) and, in ``flush_miter.sv``, the
+  pending buffer macros (``fmu_pq_ram``) are replaced by models
+  (``route_scoreboard_model.sv``, ``flush_pending_model.sv``) that keep
+  only the read data register. On each enabled read it takes a free word.
+* The two copies stand for one chip, so they start from one power-up state
+  and their macros hold the same words at power-up. A ghost flag per macro
+  stays set while every write so far has been the same in both copies. When
+  it is set and both copies read the same address on the same edge, their
+  read data is assumed equal, since the macro returns the word before any
+  write on that edge. Every other read gets its own free word. This is how
+  the extra reads of the bank mutants are handled, and it holds without
+  relying on any assertion of the miter.
+* Every input of the level is free in every cycle. For ``fmu_pipe`` this
+  includes ``ring_head``, ``retire_busy``, ``queue_nearly_full``,
+  ``flush_take`` and the configuration.
+
+Assumptions
+"""""""""""
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Assumption
+     - Where
+   * - ``rst_n`` is low in the first three cycles (``fmu_pipe``) or four
+       cycles (``fmu``), and free after that. The two reset flops start
+       asserted, as after ``rst_n`` has been low for two edges at power-up.
+     - Both miters. What the blocks do before the reset reaches them is not
+       compared.
+   * - ``scan_en`` is 0.
+     - Both miters.
+   * - One power-up state for both copies, and the macro read rule above.
+     - Both miters (model, not an input rule).
+   * - ``axi_aresetn`` does not change from a cycle with ``axi_phase`` low
+       into the next cycle with ``axi_phase`` high. This follows from the
+       rule of the interface specification, section Registers.
+     - ``flush_miter.sv`` for ``--seed 3`` mutant 17 only (``AXI_RESET_RULE``).
+
+What is asserted
+""""""""""""""""
+
+The miters assert that every output of the level is the same in both
+copies in every cycle. The proofs by induction also assert that every pair
+of flops is equal, with these exceptions, which get a relation instead:
+
+* Bank mutants: the original's enabled banks are enabled in the mutant at
+  the same address, a valid lane in the route stage has its bank enabled, a
+  valid lane in the read stage has the same read data (fresh run) or held
+  word (held run) in both copies, and a valid lane in the merge stage has
+  the same entry.
+* Reset value mutant: ``route_end_before`` differs exactly by bit 1 in the
+  cycle after a reset edge, ``read_end_before`` exactly by bit 1 in the
+  cycle after that, and in both cycles the original has no open slot, no
+  validity bit set and no valid quad in the read and merge stages.
+* Flush mutant: ``flush_waiting`` may be set in the mutant alone in the
+  second cycle after a reset edge. Further assertions tie ``axi_phase`` to
+  the divider's gate enable and the sampled ``axi_aresetn`` to the port,
+  state that a request can meet a held AXI side only in the cycle after a
+  reset edge, and that in the two cycles after a reset edge no slot is
+  open, the merge and read stages hold no valid quad and ``axi_hold`` is
+  high.
+
+Results of run r32
+""""""""""""""""""
+
+The runs used at most four solver processes at a time, except in the first
+seconds of the first three proofs, where their base cases ran beside their
+induction steps. Times are the wall time of each ``sby`` run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 14 8 14 32
+
+   * - Proof
+     - Engine
+     - Depth
+     - Time
+     - Result
+   * - ``--seed 4`` mutant 30, ``fmu_pipe``
+     - smtbmc Yices
+     - 1
+     - 1,202 s
+     - Undecided: base case passed, induction step timed out
+   * - ``--seed 5`` mutant 4, ``fmu_pipe``
+     - smtbmc Yices
+     - 1
+     - 1,202 s
+     - Undecided: base case passed, induction step timed out
+   * - ``--seed 6`` mutant 1, ``fmu_pipe``
+     - smtbmc Yices
+     - 1
+     - 1,202 s
+     - Undecided: base case passed, induction step timed out
+   * - ``--seed 6`` mutant 1, ``fmu_pipe``
+     - abc pdr
+     - none
+     - 315 s, stopped
+     - Undecided: every output timed out in frame 1
+   * - ``--seed 3`` mutant 17, ``fmu``
+     - smtbmc Yices
+     - 1
+     - 1,802 s
+     - Undecided: base case passed, induction step timed out
+   * - Control, bank 1 read at the wrong address
+     - abc bmc3
+     - 16
+     - 902 s
+     - Not seen: no trace up to step 12, timed out in step 13
+   * - Control, lane 0 of the route stage valid after reset
+     - abc bmc3
+     - 12
+     - 213 s
+     - FAIL at step 1 on ``pipe_empty``, trace
+   * - Control, flush mutant without the ``axi_aresetn`` rule
+     - abc bmc3
+     - 24
+     - 902 s
+     - Not seen: no trace up to step 15, timed out in step 16
+
+An earlier form of the reset value proof at depth 4, with the reset path
+taken from ``fmu_reset`` and no empty-pipeline assertions, was stopped
+after 25 minutes without a result in either the base case or the
+induction step.
+
+The proofs are not a pass, and two of the three controls did not reach a
+trace within their limits, so the bank and flush miters have not yet been
+seen to fail on a bad input. The reset value control did fail as expected.
+At depth 1 the induction step of two whole
+pipelines is a single query over about 30,000 cells, and Yices did not
+finish it in 20 minutes (30 minutes for ``fmu``). The base cases pass,
+which only shows that the assertions hold after the first reset.
+
+Controls
+""""""""
+
+Each control is a patch that does change an output, run as a bounded check
+of the output assertions only, so that its trace ends on a port of the
+level.
+
+* ``route_bank1_address.patch`` reads bank 1 at the address of its own lane
+  with bit 0 inverted. The valid lane then takes a word of another entry.
+  A trace needs an allocation at a position and a later quad at the same
+  position that reads the entry instead of forwarding it, which is deeper
+  than the 12 steps reached.
+* ``route_valid_reset.patch`` makes the reset value of lane 0's ``valid``
+  flag in the route stage 1. The trace shows ``pipe_empty`` low in the
+  mutant in the first cycle after the reset edge, with an empty pipeline
+  in the original.
+* The flush mutant without the ``AXI_RESET_RULE`` assumption lets
+  ``axi_aresetn`` fall in the cycle that ends on the ``clk_axi`` edge that
+  takes the flush write, so the mutant flushes and the original does not.
+  A trace at the ports needs an open slot, a taken write and the dispatch
+  of the slot that the flush closes, which is deeper than the 15 steps
+  reached.
+
+How to run it
+"""""""""""""
+
+Run ``make route-proofs``. It calls ``formal/route_proofs.py``, which copies
+the RTL for each patch, lists the flops of the doubled module with Yosys,
+writes the flop comparisons and the ``sby`` files, and runs two proofs at a
+time. Results go to ``build/formal_route/results.txt``, and the script
+exits non-zero unless every proof and control gives its expected result,
+so it fails today: the proofs end undecided and two controls give no trace.
+A whole run takes about 1.5 hours.
+Use ``--only`` with a name prefix (``d_``, ``e_``, ``c_``, ``control_``) to
+run a subset.
+
+What remains
+""""""""""""
+
+The four mutants stay listed with the argument above. A proof that may
+finish in time shares the state that the assertions prove equal, instead of
+asking the solver to carry two copies of it: the mutant copy reads the
+original's flops wherever the pair is asserted equal, and the miter checks
+the next-state values of those pairs. Only the flops with a relation then
+stay doubled.
 
 Equivalence checks of the validity mutants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The property proofs above stand in for these checks, which the equivalence
+checker left undecided.
+
+
 You run the checks with ``make mutant-proofs`` (``tools/README.rst`` names
 the tools). The patches of the mutations are in ``tools/mutant_proofs``.
-The checks below were run on the RTL of releases 1.2 and 1.3. The merge
-pipeline (``fmu_pipe``) of the present RTL is that of release 1.3, since the
-dispatch-held status changed only the counters, the AXI4-Lite slave and the
-top, and the checks were not repeated. Each mutant is compared with the RTL
+The checks below were run on the RTL of releases 1.2 and 1.3 (run r21),
+and those of mutants 23 and 106 again on the RTL of version 2.0 (run
+r32). Each mutant is compared with the RTL
 at ``fmu_pipe``, both ways: the netlist of the original RTL against
 the mutated RTL, and the netlist of the mutated RTL against the original
 RTL. Registers are free, the run starts from four cycles of ``rst`` and
@@ -831,6 +1789,11 @@ fails when any way ends otherwise.
      - No tile-end load of validity group 19
      - Both ways, 900 s each
      - Undecided both ways, no difference found
+   * - 23 and 106 (2.0)
+     - As above, on the RTL of version 2.0
+     - Both ways, 900 s each, two threads
+     - Undecided both ways (677 s to 727 s to the budget), no difference
+       found
    * - Control: the RTL of 1.2 and of 1.3 as it is
      - none
      - Both ways
@@ -883,55 +1846,7 @@ what stops the proof. It holds in the RTL for these reasons:
 
 The checker's relation search did not find this invariant in its budget,
 and no hint file stating it was given, because the pages that describe the
-hint format are not installed with the checker. The mutants therefore stay
-listed as survivors, with the argument above in place of a proof.
-
-Survivors of the ``--seed 7`` draw
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The same four numbers survived the ``--seed 7`` draw of release 1.4. None
-lies in the flush logic or bit 27. The twelve runs pass with each of them,
-and the readings below come from the RTL, with no run or proof made for
-them. A test that reaches them would be new, and the testbench is frozen
-for this version.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 36 52
-
-   * - Mutant
-     - Place and change
-     - Reading
-   * - 21 (all)
-     - ``rtl/fmu_slot_table.sv`` line 211, ``age_step == 2'd2`` becomes
-       ``age_step == 2'd3``
-     - ``age_step`` is never 3, so a run whose last primitive is two or
-       more past the stage's no longer closes the open slots at once. They
-       are marked behind and close at the next primitive step or by
-       another rule. A difference in the records needs a later quad of the
-       newer primitive at such a slot's position whose previous primitive
-       was one below it, with disjoint coverage and the same state, which
-       would then merge into it.
-   * - 29 (all)
-     - ``rtl/fmu_slot_table.sv`` line 171, one value of ``head_close[s] =
-       ring_low || ring_short`` stuck at 0
-     - The ring-pressure close is lost for one slot number at one of the
-       four places at the ring head. The report does not say which, and it
-       was not traced in the mutated netlist. It shows only when that slot
-       is open at that place under pressure and no other rule closes it.
-   * - 96 (control)
-     - ``rtl/fmu_slot_table.sv`` line 140, the condition that steers one
-       lane's position, close and behind flag into one low-bit word stuck
-       at 1
-     - The report does not name the lane or word. For lane 0 a later lane
-       that allocates into the word overrides it, and otherwise the word
-       reaches only slots that the run reserves but does not open, whose
-       position and behind flag the next allocation writes again. The
-       reading does not cover lane 1.
-   * - 103 (control)
-     - ``rtl/fmu_readback.sv`` line 71, the register of the tile ends ahead
-       of the merge stage's run loads while that stage waits
-     - While the merge stage holds run A, the route stage holds run B, so
-       A takes B's tile ends ahead of its first lane. This differs only
-       when the two runs differ in the tile ends of a set without a valid
-       quad that enter ahead of them.
+hint format are not installed with the checker. The property proofs
+(section Proofs of the surviving mutants) prove the invariant with the
+position 0 exemption, which none of these mutants touches, and decide
+mutants 23, 106 and 32 under it.

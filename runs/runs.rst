@@ -331,3 +331,23 @@ and tap area.
      - not run
      - not run
      - ``r31_mutant_draws.rst``
+   * - r32
+     - a906977
+     - property proofs of the surviving mutants with the open formal tools, and the equivalence checks of version 2.0 (no layout)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``r32_mutant_proofs.rst``
+   * - r33
+     - ff4148f
+     - lock, design, bench and coverage of the bench of version 2.1, and its eight mutant draws (no layout)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``r33_bench_cases.rst``
