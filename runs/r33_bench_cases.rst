@@ -69,7 +69,7 @@ Coverage went from 99.35% of branches (306 of 308) to 100% (308 of 308):
 and ``route_idle_limit`` holds the idle count at its limit. Lines stay at
 100% (945 of 945). Throughput and latency are unchanged.
 
-Sixteen of the 26 survivors of run r31 are caught, each by the run that
+Fifteen of the 26 survivors of run r31 are caught, each by the run that
 carries its case, as ``mutants.csv`` of each draw names it:
 
 .. list-table::
@@ -89,7 +89,7 @@ carries its case, as ``mutants.csv`` of each draw names it:
    * - ``axi`` with its cases
      - 5, 17
 
-No draw lost a catch, and no new survivor appeared. The ten survivors left
+No draw lost a catch, and no new survivor appeared. The eleven survivors left
 change no output by the readings in the test plan. The proofs of run r32
 decide some of them; the others stay listed with their argument (test plan,
 section Survivors of the eight draws).
