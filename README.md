@@ -10,26 +10,33 @@ at 880 MHz, with four scoreboard banks and eight pending-buffer macros.
 Inside, it merges in two lanes (`LANES` = 2): a four-quad group enters the
 lanes over two cycles, and the ports keep their full width.
 
-**Version 2.0** is the next tape-out of the block. Its RTL holds the
-software flush (`CTRL` bit 1, `STATUS` bit 26 `pipe_empty`) and the
-dispatch-held status (`STATUS` bit 27), which versions 1.3 and 1.4 added to
-the layout of version 1.2 as an ECO and a metal-only change. The block is
-laid out again on the smallest outline at which the floorplan check reads
-the specification's 52% starting utilization (51.87% with the spare cells),
-170.21 x 130.95 um, with spare-cell clusters placed by the flow for later
-metal-only changes (doc/spare_cells.tsv). The figures below come from run
-r29 (`runs/r29_signoff.rst`), the layout of commit abed49d. **Version 2.0
-is commit ca6bd5c** (tag v2.0): the release run r30 (`runs/r30_release.rst`)
-built it from a clean clone with `make signoff` and repeated run r29 (the
-same final DEF, SIGNOFF OPEN with `ir` open, `record` 16 of 16), then the
-views and their tests.
+**Version 2.1** is version 2.0 with a stronger testbench. Its RTL, flow and
+layout are those of version 2.0 (RTL frozen at 2aa8313, layout of run r29).
+Every mutant that survived the sign-off's eight mutant draws on the bench
+of version 2.0 (the default draw and `--seed 1` to `--seed 7`, runs r25 and
+r31) is now decided: 15 of the 26 are caught by new directed cases (run
+r33), 4 are proved to change no output with the open formal tools (the
+entry-validity mutants and one slot-table mutant, run r32), and 7 are
+listed with their argument and what was run, since four miters ended
+undecided and three had no proof run (doc/test_plan.rst, Survivors of the
+eight draws). Branch coverage is
+100%. The integration notes give the bump offset of a mirrored or rotated
+copy. Version 2.1 is tagged v2.1 (local).
+
+Version 2.0 (commit ca6bd5c, tag v2.0) laid the block out again on the
+smallest outline at which the floorplan check reads the specification's 52%
+starting utilization (51.87% with the spare cells), 170.21 x 130.95 um,
+with the software flush (`CTRL` bit 1, `STATUS` bit 26 `pipe_empty`) and
+the dispatch-held status (`STATUS` bit 27) in its RTL and spare-cell
+clusters placed by the flow for later metal-only changes
+(doc/spare_cells.tsv). The layout figures below come from its run r29
+(`runs/r29_signoff.rst`), the layout of commit abed49d.
 
 Earlier releases build from their own commits with `git checkout` and
-`make signoff`: version 1.4 is a9e5ae2 (tag v1.4), 1.3 is 7c67ca7 (v1.3),
-1.2 is a5bbbd9 (v1.2), 1.1 is edbcc72 and 1.0 is 7543820. Versions 1.3 and
-1.4 build there as an ECO and a metal-only round on the rebuilt layout of
-version 1.2. The testbench of this version is locked, so a rerun of an
-earlier release now differs from the lock only in its bench files.
+`make signoff`: version 2.0 is ca6bd5c (tag v2.0), 1.4 is a9e5ae2 (v1.4),
+1.3 is 7c67ca7 (v1.3), 1.2 is a5bbbd9 (v1.2), 1.1 is edbcc72 and 1.0 is
+7543820. Versions 1.3 and 1.4 build there as an ECO and a metal-only round
+on the rebuilt layout of version 1.2.
 
 ![Layout of the routed block: logic cells between twelve macros at the north and south edges](doc/images/fmu_layout.png)
 
@@ -45,7 +52,9 @@ SIGNOFF OPEN, not SIGNOFF PASS.
 
 ## Targets and results
 
-Figures are from run r29, the layout of commit abed49d.
+Layout figures are from run r29, the layout of commit abed49d, which
+version 2.1 keeps. Bench, coverage and mutant figures are from run r33,
+the bench of version 2.1.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -64,6 +73,8 @@ Figures are from run r29, the layout of commit abed49d.
 | Geometry above M7 | none | none | r29, `make straps`, `make views` |
 | Latency, intake to dispatch | <= 9 cycles | 9 | r29, bench `latency` |
 | Throughput, valid quads per lane per cycle | >= 1.0 | 1.000 | r29, bench `workload` |
+| Coverage of the RTL, lines and branches | >= 90% | 100% / 100% (308 of 308 branches) | r33, sign-off `coverage` |
+| Mutants caught, default draw, all and control | >= 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (the two survivors proved equal, r32) | r33, sign-off `mutants` |
 | Placed instances | about 50,000 (estimate) | 54,942 cells (taps and 280 spare cells included), 12 macros | r29 |
 | DRC and router checks | no marker beyond a stock block's | 0 | r29, sign-off `drc`, `routing` |
 | Scan shift through every chain | all 8 chains | 8 of 8 pass (35 spare flip-flops exempt) | r29, `make scan-shift` |
@@ -78,20 +89,21 @@ limit is not relaxed.
 
 ## What is closed and what is open
 
-RTL freeze: the RTL of version 2.0 (rtl/) is frozen at commit 2aa8313, the
-RTL of version 1.2 with the flush and dispatch-held patches applied.
+RTL freeze: the RTL of versions 2.0 and 2.1 (rtl/) is frozen at commit
+2aa8313, the RTL of version 1.2 with the flush and dispatch-held patches
+applied.
 
 Closed: the specification and its review tables (F1 to F16 in
-doc/design_review.rst), the reference model and the bench (locked for this
-version; coverage 100% of lines and 99.35% of branches, mutants 29 of 30
-and 19 of 20 in the default draw, 30 of 30 and 20 of 20 with `--seed 1`,
-every mutant of the flush and of bit 27 caught in the default, `--seed 1`
-and `--seed 7` draws, run r25), the Murphi models, the constraints for both
-modes, the seven-layer technology derivation and its test, the outline at
-52% with the floorplan check and its bad inputs, the spare cells and their
-list, setup and hold in both modes at every corner, the goals of version
-2.0, the routed GDS on which every sign-off check but `ir` passes, and the
-hand-off views with their checks.
+doc/design_review.rst), the reference model and the bench (coverage 100%
+of lines and branches, every draw at or above the figures of version 2.0,
+run r33), the decision of every survivor of the eight mutant draws (cases,
+proofs or a written argument, doc/test_plan.rst), the Murphi models, the
+constraints for both modes, the seven-layer technology derivation and its
+test, the outline at 52% with the floorplan check and its bad inputs, the
+spare cells and their list, setup and hold in both modes at every corner,
+the goals of version 2.0, the routed GDS on which every sign-off check but
+`ir` passes, the hand-off views with their checks, and the bump offsets of
+mirrored and rotated copies (doc/integration.rst, Power).
 
 Open (see `signoff/pending` and `runs/`):
 
@@ -103,14 +115,22 @@ Open (see `signoff/pending` and `runs/`):
   that lowers the worst rail; macros under the pad columns, with their
   other net's feed repaired, moved the misses to the west edge and the
   macros (doc/plan.rst, Drop budget of version 2.0). The drop is
-  higher than that of version 1.4 (3.78% and 3.38% at 50.6%).
+  higher than that of version 1.4 (3.78% and 3.38% at 50.6%). Only the
+  block as drawn (R0) was analysed.
 * The hold of `axi_aresetn` in scan shift is a port path whose margin the
   top's arrival decides; doc/integration.rst (Resets) gives the window
   (at least 10.4 ps in run r29).
-* Two entry-validity mutants of the default draw (23 and 106) and four of
-  the `--seed 7` draw survive; the bench is locked for this version, so
-  they stay listed with their argument (doc/test_plan.rst). The
-  equivalence checks of run r21 ended undecided, and none is proved.
+* Seven survivors of the eight draws are not decided by a case or a
+  proof: the extra scoreboard reads (`--seed 4` 30, `--seed 5` 4), the
+  route stage's tile-end reset value (`--seed 6` 1) and the flush request
+  without `~axi_hold` (`--seed 3` 17), whose miters ended undecided (run
+  r32, `make route-proofs` fails), and the pending-buffer write clock
+  (`--seed 2` 5, `--seed 6` 17) and a stale queue live flag (`--seed 3`
+  8), for which no proof was run. Each is listed with its argument in
+  doc/test_plan.rst.
+* The entry-validity invariant is proved with slot position 0 exempt, and
+  the miter with every validity bit set is undecided, so it is not proved
+  that the validity bits never change an output (run r32).
 * Synthesis leaves the plain forms of entry validity and the closed flags
   ungated in the whole block, for a cause not found (run r26); the RTL's
   clock-gate wrappers stand in.
@@ -130,8 +150,12 @@ on the placed design, and runs the floorplan check on its bad inputs. It ends wi
 
 `make signoff` builds the layout from the committed files and runs the
 whole sign-off (`signoff/fmu.toml`) and the project's own checks.
-`make mutant-proofs` runs the equivalence checks of the surviving mutants
-(up to an hour, outside CI; it fails while any check is undecided).
+`make validity-proofs` (about half an hour), `make slot-table-proof` and
+`make route-proofs` run the property proofs of the surviving mutants with
+the open formal tools, outside CI; each fails unless every proof gives its
+expected result, a failing case included. `make mutant-proofs` runs the
+equivalence checker on the validity mutants, which it leaves undecided (up
+to an hour, outside CI).
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`,
 `gds`, `views` (GDS, LEF abstract, Liberty for SS, TT and FF, netlist,
@@ -158,6 +182,8 @@ project's Tcl hooks, KLayout for the GDS merge and the DRC deck, and the
 ASAP7 kit. Synthesis, the router, the simulator and the equivalence
 checker, their versions and the step each runs are listed in
 `tools/README.rst`. The Murphi models need the Debian package `rumur`.
+The property proofs in `formal/` need SymbiYosys, Yosys with its
+SystemVerilog front end and Yices; CI does not run them.
 
 ## Contents
 
@@ -172,5 +198,6 @@ checker, their versions and the step each runs are listed in
 | `signoff/` | sign-off configuration, the locked limits, and the pending list |
 | `doc/` | specification, plan, review table, test plan, models, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
+| `formal/` | property proofs of surviving mutants with the open formal tools |
 | `tools/` | everything that names a tool |
 | `tests/` | tests of the project's scripts and their bad inputs |
