@@ -351,3 +351,13 @@ and tap area.
      - not run
      - not run
      - ``r33_bench_cases.rst``
+   * - r34
+     - 29cd5f2
+     - GDS, whole sign-off and own checks, views, from a clean clone (release of version 2.1)
+     - +21.1
+     - 0
+     - +10.4
+     - 0
+     - 0 router, 0 deck markers beyond a stock block's
+     - 8,568.0
+     - ``r34_release.rst``

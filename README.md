@@ -21,7 +21,10 @@ listed with their argument and what was run, since four miters ended
 undecided and three had no proof run (doc/test_plan.rst, Survivors of the
 eight draws). Branch coverage is
 100%. The integration notes give the bump offset of a mirrored or rotated
-copy. Version 2.1 is tagged v2.1 (local).
+copy. **Version 2.1 is commit 29cd5f2** (tag v2.1, local): the release
+run r34 (`runs/r34_release.rst`) built it from a clean clone with `make
+signoff`, rebuilt run r29's final DEF and repeated its sign-off (SIGNOFF
+OPEN with `ir` open, `record` 16 of 16), then the views and their tests.
 
 Version 2.0 (commit ca6bd5c, tag v2.0) laid the block out again on the
 smallest outline at which the floorplan check reads the specification's 52%
@@ -45,15 +48,15 @@ layout of run r29, with the wiring, the supply grid and the fill cells left
 out. The six macro columns stand in the gaps between the chip's pad
 columns, 25 um apart.
 
-**The block is not signed off.** The whole sign-off of version 2.0 (run
-r29) passed every check but `ir`: static IR drop is 3.89% on VDD and 4.28%
+**The block is not signed off.** The whole sign-off of versions 2.0 and
+2.1 (runs r29 and r34) passed every check but `ir`: static IR drop is 3.89% on VDD and 4.28%
 on VSS against 2.5%, which stands in `signoff/pending`. The verdict is
 SIGNOFF OPEN, not SIGNOFF PASS.
 
 ## Targets and results
 
-Layout figures are from run r29, the layout of commit abed49d, which
-version 2.1 keeps. Bench, coverage and mutant figures are from run r33,
+Layout figures are from run r29, the layout of commit abed49d, which the
+release run r34 of version 2.1 rebuilt with the same figures. Bench, coverage and mutant figures are from run r33,
 the bench of version 2.1.
 
 | Target | Limit | Result | Source |
