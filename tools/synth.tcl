@@ -57,7 +57,13 @@ if {[info exists ::env(SYNTH_POWER_WEIGHT)] && $::env(SYNTH_POWER_WEIGHT) ne "" 
   lappend synth_args -power $::env(SYNTH_POWER_WEIGHT)
 }
 
-read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SYNTH_SDC_FILE)
+# The constraints folder is readable too, since a grade's constraints in a folder below it read the
+# shared settings from there
+set sdc_read_dirs [list -read_dir $::env(SDC_HELPER_DIR)]
+if {[info exists ::env(SYNTH_CONSTRAINTS_DIR)]} {
+  lappend sdc_read_dirs -read_dir $::env(SYNTH_CONSTRAINTS_DIR)
+}
+read_sdc {*}$sdc_read_dirs $::env(SYNTH_SDC_FILE)
 
 synthesize {*}$synth_args
 write_hints $out/hints
