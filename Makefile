@@ -16,7 +16,7 @@ all: place
 # Sources
 RTL_ALL := $(wildcard $(PROJECT_DIR)/rtl/*.sv)
 RTL_FILES ?= $(filter %_pkg.sv,$(RTL_ALL)) $(filter-out %_pkg.sv,$(RTL_ALL))
-SDC_INPUTS = $(sort $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.sdc))
+SDC_INPUTS = $(sort $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.sdc) $(PROJECT_DIR)/constraints/fmu_common.sdc)
 SCAN_OUT_PORTS = $(SCAN_OUT_PORT)
 RESET_PORTS = rst_n axi_aresetn
 
@@ -76,7 +76,7 @@ $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha
 
 synth: $(SYNTH_NETLIST)
 
-SYNTH_ENV = SYNTH_SDC_FILE=$(SDC_FILE) SYNTH_LIB_FILES="$(SS_LIB_FILES)" SYNTH_MACRO_LIB_FILES="$(ADDITIONAL_LIBS)" \
+SYNTH_ENV = SYNTH_SDC_FILE=$(SDC_FILE) SYNTH_CONSTRAINTS_DIR=$(PROJECT_DIR)/constraints SYNTH_LIB_FILES="$(SS_LIB_FILES)" SYNTH_MACRO_LIB_FILES="$(ADDITIONAL_LIBS)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE_CELLS)" SYNTH_CLOCK_GATE=$(CLOCK_GATE_CELL) \
 	TECH_LEF=$(TECH_LEF_FILE) SYNTH_LEF_FILES="$(CELL_LEF_FILES) $(ADDITIONAL_LEFS)"
 
@@ -94,11 +94,11 @@ lane-trial: $(PLATFORM_CONFIG)
 	@echo "Trial synthesis at $(TRIAL_LANES) lanes: $(TRIAL_DIR)/cell_usage.txt"
 
 # Floorplan: macros, taps, power grid, pins and the scan swap
-FLOORPLAN_HOOKS = $(addprefix $(PROJECT_DIR)/flow/,config.mk floorplan.tcl scan_swap.tcl macros.tcl taps.tcl pdn.tcl \
+FLOORPLAN_HOOKS = $(addprefix $(PROJECT_DIR)/flow/,config.mk repair_settings.tcl floorplan.tcl scan_swap.tcl macros.tcl taps.tcl pdn.tcl \
 	post_pdn.tcl pdn_rail_stacks.tcl pdn_macro_edges.tcl pdn_via_pads.tcl pins.tcl place_sparse.tcl)
 
 $(STAMP_DIR)/floorplan.sha: $(SYNTH_NETLIST) FORCE
-	$(call write_stamp,$(SYNTH_NETLIST) $(SDC_INPUTS) $(FLOORPLAN_HOOKS) $(LEF_FILES),$(PLATFORM_DIR) $(FLOW_DONT_USE_CELLS) $(PLACE_SPARSE_DENSITY))
+	$(call write_stamp,$(SYNTH_NETLIST) $(SDC_INPUTS) $(FLOORPLAN_HOOKS) $(LEF_FILES),$(PLATFORM_DIR) $(FLOW_DONT_USE_CELLS) $(PLACE_SPARSE_DENSITY) $(REPAIR_OPT_CONFIG) $(SETUP_SLACK_MARGIN))
 
 $(RESULTS_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sha
 	@mkdir -p $(RESULTS_DIR)
@@ -157,7 +157,7 @@ $(RESULTS_DIR)/4_cts.odb: $(STAMP_DIR)/cts.sha $(RESULTS_DIR)/3_place.odb
 
 # Insertion delay and skew by domain, one session for each corner: database, constraints, SPEF, report.
 # The functional constraints are read as sign-off reads them, with the port delays of each corner
-CLOCK_CONSTRAINTS = $(PROJECT_DIR)/constraints/$(DESIGN_NAME)_func.sdc
+CLOCK_CONSTRAINTS = $(CONSTRAINTS_DIR)/$(DESIGN_NAME)_func.sdc
 
 define clock_report
 	@rm -f $(4)
@@ -302,7 +302,7 @@ views: $(VIEWS_GDS)
 	@rm -rf $(VIEWS_DIR) $(VIEWS_WORK) && mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
 	@echo "Views of $(VIEWS_ODB) into $(VIEWS_DIR)"
 	@for mode in $(VIEW_MODES); do \
-	  VIEW=sdc MODE=$$mode SDC_FILE=$(PROJECT_DIR)/constraints/$(DESIGN_NAME)_$$mode.sdc LIB_FILES="$(SLOW_LIB_FILES)" \
+	  VIEW=sdc MODE=$$mode SDC_FILE=$(CONSTRAINTS_DIR)/$(DESIGN_NAME)_$$mode.sdc LIB_FILES="$(SLOW_LIB_FILES)" \
 	  $(VIEWS_RUN) > $(VIEWS_WORK)/sdc_$$mode.log 2>&1 || { tail $(VIEWS_WORK)/sdc_$$mode.log; exit 1; }; \
 	  grep "^Views" $(VIEWS_WORK)/sdc_$$mode.log; \
 	done
@@ -580,3 +580,17 @@ test-own-checks:
 	grep -q "^Reset X check: after edge .* disp_valid" $(OWN_CHECK_DIR)/reset_xcheck_case.log \
 	  || { echo "Bad input reset_skid_valid.sed failed for another reason"; exit 1; }; \
 	echo "Bad input reset_skid_valid.sed found"
+
+# Worst setup paths of a stage by group, at the slow corner with the grade's functional
+# constraints: the trial of a grade before its RTL changes, and after them
+PATH_GROUP_STAGE ?= 5_1_grt
+PATH_GROUP_REPORT = $(REPORTS_DIR)/$(PATH_GROUP_STAGE)_groups.txt
+.PHONY: path-groups
+path-groups:
+	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	@LIB_FILES="$(SLOW_LIB_FILES)" ODB_FILE=$(RESULTS_DIR)/$(PATH_GROUP_STAGE).odb \
+	SDC_FILE=$(CONSTRAINTS_DIR)/$(DESIGN_NAME)_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) REPORT_FILE=$(PATH_GROUP_REPORT) \
+	PARASITICS=$(if $(filter 5_1_grt,$(PATH_GROUP_STAGE)),-global_routing,-placement) \
+	$(PNR_CMD) $(PROJECT_DIR)/scripts/path_groups.tcl > $(LOG_DIR)/path_groups_$(PATH_GROUP_STAGE).log 2>&1 \
+		|| { tail -20 $(LOG_DIR)/path_groups_$(PATH_GROUP_STAGE).log; exit 1; }
+	@sed -n '1,18p' $(PATH_GROUP_REPORT)

@@ -9,10 +9,21 @@ export DESIGN_NICKNAME = fmu
 export PLATFORM = asap7
 # The seven-layer set-up is derived at build time; the flow stops where it is missing
 export PLATFORM_DIR = $(PROJECT_DIR)/build/platform/asap7_7m
+# Speed grade: the 880 MHz grade by default. GRADE=fast takes the 1.0 GHz grade's constraints
+# (constraints/fast) and builds into a folder of its own
+export GRADE ?=
+ifeq ($(GRADE),fast)
+CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints/fast
+export WORK_HOME ?= $(PROJECT_DIR)/build/fast
+else ifeq ($(GRADE),)
+CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
 export WORK_HOME ?= $(PROJECT_DIR)/build/flow
+else
+$(error GRADE is empty for the 880 MHz grade or fast for the 1.0 GHz grade, not $(GRADE))
+endif
 export FLOW_VARIANT ?= base
 export NUM_CORES ?= 8
-export SDC_FILE ?= $(PROJECT_DIR)/constraints/fmu_flow.sdc
+export SDC_FILE ?= $(CONSTRAINTS_DIR)/fmu_flow.sdc
 export SDC_HELPER_DIR = /opt/signoff
 
 # Libraries: setup at SS, hold at FF, LVT first so that flops and clock buffers are LVT
@@ -158,14 +169,14 @@ export CTS_MAX_SKEW = 40
 # Repair behind the tree, with the constraints read again (times in ps)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export FLOW_CONSTRAINTS = $(PROJECT_DIR)/constraints/fmu_flow.sdc
-export SHIFT_CONSTRAINTS = $(PROJECT_DIR)/constraints/fmu_shift.sdc
+export FLOW_CONSTRAINTS = $(CONSTRAINTS_DIR)/fmu_flow.sdc
+export SHIFT_CONSTRAINTS = $(CONSTRAINTS_DIR)/fmu_shift.sdc
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
 # Hold ECO on the routed database, judged in each mode of sign-off at both corners
-export ECO_MODES = func $(PROJECT_DIR)/constraints/fmu_func.sdc shift $(SHIFT_CONSTRAINTS)
+export ECO_MODES = func $(CONSTRAINTS_DIR)/fmu_func.sdc shift $(SHIFT_CONSTRAINTS)
 export ECO_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
 export ECO_MAX_CELLS_PER_PIN = 6
 # The ECO pads every pin under 12 ps of hold while setup keeps 9 ps, both in the flow's timer
@@ -178,3 +189,14 @@ export ECO_SETUP_MARGIN = 9
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
 export GRT_LAYER_ADJUSTMENTS = M2 0.2 M3 0.15 M4 0.15 M5 0.1 M6 0 M7 0
 GRT_MAX_OVERFLOW ?= 0
+
+# Repair of the 1.0 GHz grade, run B of its trial: setup repair at high effort with cell area
+# priced low against period, and a wider setup margin; the swap of threshold voltages is part of
+# every setup repair. FAST_REPAIR=0 keeps the repair of the 880 MHz grade (run A)
+ifeq ($(GRADE),fast)
+export FAST_REPAIR ?= 1
+ifeq ($(FAST_REPAIR),1)
+export REPAIR_OPT_CONFIG = -effort high -area_per_period 10
+export SETUP_SLACK_MARGIN = 10
+endif
+endif

@@ -1,5 +1,7 @@
 # Timing repair behind the clock tree
 
+source [file join [file dirname [info script]] repair_settings.tcl]
+
 # Read the constraints again, so that port delays follow the mean clock arrival of the tree.
 # The functional constraints become mode func, which keeps the slow and fast scenes of the session
 set ::clock_tree_built 1

@@ -2,6 +2,8 @@
 # channels, which only the global placement follows; the legaliser and the repairs take the
 # cells from where it left them, and the fixed taps under the caps stay legal
 
+source [file join [file dirname [info script]] repair_settings.tcl]
+
 # Add the spare cells ahead of the stitch, which leaves their flops out by name
 source [file join [file dirname [info script]] spares.tcl]
 

@@ -1,5 +1,7 @@
 # Scan flop swap
 
+source [file join [file dirname [info script]] repair_settings.tcl]
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 lassign $::env(SCAN_FLOP_PREFIXES) plain_prefix scan_prefix

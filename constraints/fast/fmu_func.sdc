@@ -1,0 +1,70 @@
+# Functional timing of the 1.0 GHz grade
+
+set constraints_dir [file dirname [file normalize [info script]]]
+
+# Core clock
+create_clock -name clk -period 1000 [get_ports clk]
+
+# Find the divider's clock gate by its path, with any hierarchy separator
+set divider_output {}
+foreach cell [get_cells -hierarchical *u_icg] {
+    if {[regexp {^u_clock_div\\?[/._]u_gate\\?[/._]u_icg$} [get_full_name $cell]]} {
+        foreach pin [get_pins -of_objects $cell] {
+            if {[regexp {[/.]GCLK$} [get_full_name $pin]]} {
+                lappend divider_output $pin
+            }
+        }
+    }
+}
+if {[llength $divider_output] != 1} {
+    error "fmu_func.sdc: expected one u_clock_div/u_gate/u_icg/GCLK, found [llength $divider_output]"
+}
+
+# AXI4-Lite clock, every second pulse of clk passed by the gate
+create_generated_clock -name clk_axi -source [get_ports clk] -edges {1 2 5} $divider_output
+
+# Propagate the clocks once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Hold scan_en low: the chains shift only in shift mode, which has its own constraints
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname $constraints_dir] fmu_common.sdc]
+
+# Count port delays from the mean clock arrival at the registers
+set core_clock [at_mean_arrival clk]
+set axi_clock [at_mean_arrival clk_axi]
+
+# Rasterizer intake
+set_input_delay {*}$core_clock -max 510 $rast_inputs
+set_input_delay {*}$core_clock -min 0 $rast_inputs
+set_output_delay {*}$core_clock -max 510 $rast_outputs
+set_output_delay {*}$core_clock -min 0 $rast_outputs
+
+# Shader dispatch
+set_input_delay {*}$core_clock -max 570 $disp_inputs
+set_input_delay {*}$core_clock -min 0 $disp_inputs
+set_output_delay {*}$core_clock -max 570 $disp_outputs
+set_output_delay {*}$core_clock -min 0 $disp_outputs
+
+# AXI4-Lite, reset included, on the divided clock
+set_input_delay {*}$axi_clock -max 910 $axi_inputs
+set_input_delay {*}$axi_clock -min 0 $axi_inputs
+set_output_delay {*}$axi_clock -max 910 $axi_outputs
+set_output_delay {*}$axi_clock -min 0 $axi_outputs
+
+# Divided clock phase
+set_output_delay {*}$core_clock -max 570 $phase_output
+set_output_delay {*}$core_clock -min 0 $phase_output
+
+# Block reset
+set_input_delay {*}$core_clock -max 510 $reset_input
+set_input_delay {*}$core_clock -min 0 $reset_input
+
+# Scan ports
+set_input_delay {*}$core_clock -max 510 $scan_inputs
+set_input_delay {*}$core_clock -min 0 $scan_inputs
+set_output_delay {*}$core_clock -max 570 $scan_outputs
+set_output_delay {*}$core_clock -min 0 $scan_outputs
