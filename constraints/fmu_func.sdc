@@ -55,6 +55,20 @@ set_input_delay {*}$axi_clock -min 0 $axi_inputs
 set_output_delay {*}$axi_clock -max 910 $axi_outputs
 set_output_delay {*}$axi_clock -min 0 $axi_outputs
 
+# axi_aresetn into the first flop of the core-clock synchronizer of the AXI4-Lite reset. The flop
+# samples the port at every core edge, but its value acts only while the block reset holds clk_axi
+# stopped (interface specification, section Resets), where the port has no clk_axi edge to be
+# timed against; the second flop takes the metastability of a sample at a core edge in the middle
+# of a clk_axi period. The bound is a whole clk_axi period from the port's clk_axi edge, input
+# delay included, as for the port's paths into the clk_axi flops; the hold check stays. The bench
+# asserts that the synchronizer sets the pending AXI4-Lite reset only while the block reset holds
+set aresetn_sync_data [get_pins -quiet -hierarchical -filter "direction == input" *aresetn_sync_meta*/D]
+if {[llength $aresetn_sync_data] != 1} {
+    error "fmu_func.sdc: expected one D pin of the axi_aresetn synchronizer, found [llength $aresetn_sync_data]"
+}
+set_max_delay -ignore_clock_latency -from [get_ports axi_aresetn] -to $aresetn_sync_data \
+    [get_property [get_clocks clk_axi] period]
+
 # Divided clock phase
 set_output_delay {*}$core_clock -max 570 $phase_output
 set_output_delay {*}$core_clock -min 0 $phase_output

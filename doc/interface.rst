@@ -63,7 +63,9 @@ Ports
      - in
      - ``clk_axi``
      - Reset of the AXI4-Lite slave and the configuration registers,
-       synchronous, active low. Sampled by a core-clock flip-flop.
+       synchronous, active low. Taken at the ``clk_axi`` edges, and by a
+       core-clock synchronizer while ``rst_n`` holds ``clk_axi`` stopped
+       (section Resets).
    * - ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[11:0]``
      - in, out, in
      - ``clk_axi``
@@ -111,6 +113,15 @@ AXI4-Lite ports at the right edges. All AXI4-Lite ports are timed against
 ``clk_axi``. ``clk_axi`` does not run while ``rst_n`` is low. If ``rst_n`` is
 first sampled high at core edge E, the ``clk_axi`` rising edges are at core
 edges E+3, E+5, E+7 and so on.
+
+Every path between an AXI4-Lite port and a register of the block is timed
+over a whole ``clk_axi`` period (version 2.2): the inputs, ``axi_aresetn``
+among them, go to ``clk_axi`` flip-flops, and every output, each ready and
+valid included, comes from one. No AXI4-Lite port meets a core edge in the
+middle of a ``clk_axi`` period, and no AXI4-Lite input reaches an output
+without a flip-flop between them. The one input that a core-clock flip-flop
+also samples is ``axi_aresetn``, through a two-flip-flop synchronizer whose
+value acts only while ``rst_n`` holds ``clk_axi`` stopped (section Resets).
 
 Quad lane
 ---------
@@ -436,8 +447,9 @@ The AXI4-Lite slave decodes ``addr[11:2]``. Accesses with ``addr[1:0]`` not
 zero, and accesses to addresses not listed, get ``SLVERR`` (``2'b10``), read
 as zero and change nothing. ``wstrb`` selects bytes of writable registers. A write to a read-only
 register and a read of ``SNAPSHOT`` get ``OKAY`` and change nothing.
-``axi_aresetn`` changes only in a core cycle that follows a ``clk_axi``
-edge, as every input on ``clk_axi`` does.
+While ``clk_axi`` runs, ``axi_aresetn`` changes only in a core cycle that
+follows a ``clk_axi`` edge, as every input on ``clk_axi`` does (section
+Resets).
 Reset values apply after ``axi_aresetn``. ``rst_n`` leaves the registers as
 they are.
 
@@ -633,7 +645,9 @@ Where requests meet
    * - A flush write and ``axi_aresetn``
      - A write that a ``clk_axi`` edge has taken flushes even when the
        reset then abandons its response. A write that the reset abandons
-       before an edge takes it does not flush.
+       before an edge takes it does not flush, and neither does a write
+       whose handshake falls on the first ``clk_axi`` edge that samples
+       ``axi_aresetn`` low (section Resets).
    * - A flush request taken in the cycle in which a waiting flush acts
      - The waiting flush acts alone. The new request acts in the next
        cycle in which the merge stage passes or is idle.
@@ -650,7 +664,9 @@ Where requests meet
 Resets
 ------
 
-Both resets are synchronous and active low. Hold both low together at power-up.
+Both resets are synchronous and active low. Both are low at power-up, and
+``axi_aresetn`` may be released before, with or after ``rst_n``
+(version 2.2).
 
 .. list-table::
    :header-rows: 1
@@ -672,17 +688,63 @@ Both resets are synchronous and active low. Hold both low together at power-up.
        ``disp_valid`` is low after edge L+2, and a beat taken at edge L+2 is
        delivered. If ``rst_n`` is first sampled high at core edge E,
        the last reset edge is E+1 and ``rast_ready`` is high after edge E+2.
-       ``disp_valid`` stays low until a new record is ready. ``clk_axi`` stops. The AXI4-Lite slave keeps its state, but all
-       its ready and valid outputs are low until two ``clk_axi`` edges after
-       release, so a transfer accepted before the reset completes
-       afterwards with its original response.
+       ``disp_valid`` stays low until a new record is ready. ``clk_axi`` stops
+       after edge L+1 or L+2, whichever is a ``clk_axi`` edge. The AXI4-Lite
+       slave keeps its state, but all its ready and valid outputs are low
+       after the last ``clk_axi`` edge before the clock stops, and stay low
+       until two ``clk_axi`` edges after release (E+3 and E+5) have passed,
+       so a transfer accepted before the reset completes afterwards with its
+       original response. A handshake on that last edge completes.
    * - ``axi_aresetn``
      - 2 core cycles
-     - Resets the AXI4-Lite slave and the configuration registers. Its
-       ready and valid outputs are low while it is asserted and until two
-       ``clk_axi`` edges with both resets released have passed. Taken
-       correctly also while ``rst_n`` is low and ``clk_axi`` is stopped.
-       Outstanding transfers are abandoned, as AXI allows.
+     - Resets the AXI4-Lite slave and the configuration registers.
+       Outstanding transfers are abandoned, as AXI allows. See below for
+       when it is taken and when the outputs close and open.
+
+``axi_aresetn`` while ``clk_axi`` runs (version 2.2). It changes only in a
+core cycle that follows a ``clk_axi`` edge, as every input on ``clk_axi``
+does, and it is taken at the next ``clk_axi`` edge, a whole ``clk_axi``
+period later. A pulse therefore starts in the first core cycle of a
+``clk_axi`` period and lasts at least one ``clk_axi`` period (2 core cycles);
+no pulse starts in the second core cycle of a period, and a longer pulse
+lasts a whole number of periods. The first ``clk_axi`` edge that samples the
+port low resets the AXI4-Lite side and closes its ready and valid outputs,
+which are low after that edge while the port stays low, and until two
+``clk_axi`` edges that sample it high have passed. A ready or valid output
+that was high before that first edge stays high up to it, so a master may
+see a handshake complete on it. Such a handshake is abandoned like every
+other outstanding transfer: a write is not performed, nothing is read, and
+no response is given. This replaces the rule of versions 2.0 and 2.1, which
+closed the outputs at the core edge in the middle of the period, from a
+core-clock copy of the port; that path leaves too little of the period at
+1.0 GHz. The rule follows AXI, where both sides take the reset at the same
+edge.
+
+``axi_aresetn`` while ``clk_axi`` is stopped (version 2.2). From the core
+edge at which ``rst_n`` is first sampled low (L) until the first ``clk_axi``
+edge after its release (E+3), ``axi_aresetn`` may change at any core edge.
+A core-clock synchronizer of two flip-flops samples it at every core edge,
+and its value acts only while either stage of the block reset is set. A
+pulse is taken if it is low at two consecutive core edges at which ``rst_n``
+is also sampled low (between L and E-1), or if it is still low at the first
+``clk_axi`` edge after release. The reset then acts at that edge, E+3: the
+AXI4-Lite side is reset there, its outputs stay low, and they open after
+E+5, the second ``clk_axi`` edge after release. A pulse that ends within the
+reset while meeting neither condition has no defined effect. Version 2.1
+took a pulse of two core cycles anywhere in the block reset; the two edges
+are now edges at which ``rst_n`` is low, since the synchronizer's first
+sample in a pulse may be lost.
+
+Power-up. With both resets low for at least two core edges at which both
+are sampled low, the AXI4-Lite side is reset at E+3 whichever reset is
+released first, since the synchronizer keeps the reset that it took until
+that edge. If ``axi_aresetn`` is still low at E+3, the outputs open after
+the second ``clk_axi`` edge that samples it high.
+
+Block reset and the AXI4-Lite outputs. The ready and valid outputs close
+from the first stage of the block reset: the ``clk_axi`` edge at L+1 or
+L+2, whichever comes, leaves them low, so none stays high while the clock
+is stopped.
 
 No port accepts a transfer while the logic behind it is in reset. A reset
 shorter than its minimum length has no defined effect.

@@ -45,7 +45,8 @@ module fmu
   logic clk_axi;
   logic axi_reset;
   logic axi_hold;
-  logic [4:0] axi_output_open;
+  logic reset_first;
+  logic axi_reset_pending;
 
   logic        merge_enable;
   logic [15:0] depth_tol;
@@ -102,9 +103,9 @@ module fmu
     .axi_phase(axi_phase),
     .rst(rst),
     .intake_reset(intake_reset),
-    .axi_reset(axi_reset),
-    .axi_hold(axi_hold),
-    .axi_output_open(axi_output_open)
+    .reset_first(reset_first),
+    .axi_reset_pending(axi_reset_pending),
+    .axi_hold(axi_hold)
   );
 
   fmu_clock_div u_clock_div (
@@ -223,9 +224,10 @@ module fmu
   // AXI4-Lite side
   fmu_axi_slave u_axi (
     .clk_axi(clk_axi),
+    .axi_aresetn(axi_aresetn),
+    .axi_reset_pending(axi_reset_pending),
+    .reset_first(reset_first),
     .axi_reset(axi_reset),
-    .axi_hold(axi_hold),
-    .axi_output_open(axi_output_open),
     .axi_awvalid(axi_awvalid),
     .axi_awready(axi_awready),
     .axi_awaddr(axi_awaddr),

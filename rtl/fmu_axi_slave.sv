@@ -1,10 +1,16 @@
 // AXI4-Lite register slave
+//
+// Every ready and valid output is a clk_axi flop, and axi_aresetn acts at the
+// clk_axi edges, so each port path is timed over a whole clk_axi period. A
+// handshake on the first clk_axi edge that samples axi_aresetn low is
+// abandoned with every other outstanding transfer.
 
 module fmu_axi_slave (
   input  logic             clk_axi,
-  input  logic             axi_reset,
-  input  logic             axi_hold,
-  input  logic [4:0]       axi_output_open,
+  input  logic             axi_aresetn,
+  input  logic             axi_reset_pending,
+  input  logic             reset_first,
+  output logic             axi_reset,
 
   input  logic             axi_awvalid,
   output logic             axi_awready,
@@ -76,19 +82,46 @@ module fmu_axi_slave (
   logic        read_known;
   logic [31:0] read_value;
 
-  // Mask outputs while held
-  assign axi_awready = write_ready & axi_output_open[0];
-  assign axi_wready = write_ready & axi_output_open[1];
-  assign axi_bvalid = write_response_valid & axi_output_open[2];
+  logic        release_hold;
+  logic [1:0]  release_edges;
+  logic        output_open;
+  logic        write_response_shown;
+  logic        read_response_shown;
+
+  // Reset the AXI4-Lite side from the port at its clk_axi edges, or from a
+  // reset that the core took while clk_axi was stopped
+  assign axi_reset = ~axi_aresetn | axi_reset_pending;
+
+  // Count clk_axi edges with both resets released
+  // The ready and valid outputs open after the second. A reset taken while
+  // clk_axi was stopped acts at the first edge after release, which counts.
+  assign release_hold = ~axi_aresetn | reset_first;
+
+  always_ff @(posedge clk_axi) begin
+    if (release_hold) begin
+      release_edges <= 2'd0;
+    end else if (axi_reset_pending) begin
+      release_edges <= 2'd1;
+    end else if (release_edges != 2'd2) begin
+      release_edges <= release_edges + 2'd1;
+    end
+  end
+
+  assign output_open = ~release_hold & ~axi_reset_pending & (release_edges != 2'd0);
+
+  // Drive each ready and valid output from a flop
+  assign axi_awready = write_ready;
+  assign axi_wready = write_ready;
+  assign axi_bvalid = write_response_shown;
   assign axi_bresp = write_response;
-  assign axi_arready = read_ready & axi_output_open[3];
-  assign axi_rvalid = read_response_valid & axi_output_open[4];
+  assign axi_arready = read_ready;
+  assign axi_rvalid = read_response_shown;
   assign axi_rdata = read_data;
   assign axi_rresp = read_response;
 
   // Write handshakes
-  assign write_accept = write_ready & axi_awvalid & axi_wvalid & ~axi_hold;
-  assign write_response_taken = write_response_valid & axi_bready & ~axi_hold;
+  assign write_accept = write_ready & axi_awvalid & axi_wvalid;
+  assign write_response_taken = write_response_shown & axi_bready;
   assign write_response_next = write_accept | (write_response_valid & ~write_response_taken);
 
   // Raise write ready after both valids
@@ -96,7 +129,7 @@ module fmu_axi_slave (
     if (axi_reset) begin
       write_ready <= 1'b0;
     end else begin
-      write_ready <= axi_awvalid & axi_wvalid & ~write_accept & ~write_response_next;
+      write_ready <= output_open & axi_awvalid & axi_wvalid & ~write_accept & ~write_response_next;
     end
   end
 
@@ -150,12 +183,16 @@ module fmu_axi_slave (
   end
 
   // Write response
+  // The response is kept through a block reset and shown again once the
+  // outputs open.
   always_ff @(posedge clk_axi) begin
     if (axi_reset) begin
       write_response_valid <= 1'b0;
+      write_response_shown <= 1'b0;
       write_response <= RESPONSE_OKAY;
     end else begin
       write_response_valid <= write_response_next;
+      write_response_shown <= write_response_next & output_open;
       if (write_accept) begin
         write_response <= write_known ? RESPONSE_OKAY : RESPONSE_SLVERR;
       end
@@ -163,8 +200,8 @@ module fmu_axi_slave (
   end
 
   // Read handshakes
-  assign read_accept = read_ready & axi_arvalid & ~axi_hold;
-  assign read_response_taken = read_response_valid & axi_rready & ~axi_hold;
+  assign read_accept = read_ready & axi_arvalid;
+  assign read_response_taken = read_response_shown & axi_rready;
   assign read_response_next = read_accept | (read_response_valid & ~read_response_taken);
 
   // Raise read ready after valid
@@ -172,7 +209,7 @@ module fmu_axi_slave (
     if (axi_reset) begin
       read_ready <= 1'b0;
     end else begin
-      read_ready <= axi_arvalid & ~read_accept & ~read_response_next;
+      read_ready <= output_open & axi_arvalid & ~read_accept & ~read_response_next;
     end
   end
 
@@ -204,10 +241,12 @@ module fmu_axi_slave (
   always_ff @(posedge clk_axi) begin
     if (axi_reset) begin
       read_response_valid <= 1'b0;
+      read_response_shown <= 1'b0;
       read_response <= RESPONSE_OKAY;
       read_data <= 32'd0;
     end else begin
       read_response_valid <= read_response_next;
+      read_response_shown <= read_response_next & output_open;
       if (read_accept) begin
         read_response <= read_known ? RESPONSE_OKAY : RESPONSE_SLVERR;
         read_data <= read_known ? read_value : 32'd0;

@@ -1,4 +1,10 @@
 // Reset control
+//
+// Every path between an AXI4-Lite port and a register is timed over a whole clk_axi period: the
+// AXI4-Lite side takes axi_aresetn at its own clk_axi edges (fmu_axi_slave), and no core-clock
+// register samples the port for it while clk_axi runs. While the block reset holds clk_axi
+// stopped, a core-clock synchronizer takes the port instead and leaves a pending AXI4-Lite reset,
+// which the AXI4-Lite side takes at the first clk_axi edge after release.
 
 module fmu_reset (
   input  logic clk,
@@ -7,17 +13,15 @@ module fmu_reset (
   input  logic axi_phase,
   output logic rst,
   output logic intake_reset,
-  output logic axi_reset,
-  output logic axi_hold,
-  output logic [4:0] axi_output_open
+  output logic reset_first,
+  output logic axi_reset_pending,
+  output logic axi_hold
 );
 
   logic reset_meta;
-  logic aresetn_sampled;
-  logic released;
-  logic [1:0] release_edges;
-  logic release_done;
-  logic hold_next;
+  logic reset_window;
+  logic aresetn_sync_meta;
+  logic aresetn_sync;
 
   // Register block reset twice
   always_ff @(posedge clk) begin
@@ -30,57 +34,42 @@ module fmu_reset (
   // is taken on the edge at which the logic behind it is reset.
   assign intake_reset = reset_meta | rst;
 
-  // Sample AXI reset in core domain
+  // First stage of the block reset, for the AXI4-Lite side
+  // The last clk_axi edge before the clock stops can come before the second
+  // stage is set, so the ready and valid outputs close from the first.
+  assign reset_first = reset_meta;
+
+  // Take axi_aresetn while the block reset holds
+  // The first flop samples the port at every core edge. Its value acts only
+  // in the reset window, where clk_axi has no edge for the port to be timed
+  // against; the constraints hold the path to a whole clk_axi period, and the
+  // second flop takes the metastability of a sample in the middle of one.
   always_ff @(posedge clk) begin
-    aresetn_sampled <= axi_aresetn;
+    aresetn_sync_meta <= axi_aresetn;
+    aresetn_sync <= aresetn_sync_meta;
   end
 
-  // Count clk_axi edges after release
-  assign released = ~rst & aresetn_sampled;
+  assign reset_window = reset_meta | rst;
 
+  // Keep a pending AXI4-Lite reset until a clk_axi edge after release takes it
   always_ff @(posedge clk) begin
-    if (!released) begin
-      release_edges <= 2'd0;
-    end else if (axi_phase && release_edges != 2'd2) begin
-      release_edges <= release_edges + 2'd1;
+    if (reset_window && !aresetn_sync) begin
+      axi_reset_pending <= 1'b1;
+    end else if (axi_phase && !reset_window) begin
+      axi_reset_pending <= 1'b0;
     end
   end
 
-  assign release_done = released & axi_phase & (release_edges == 2'd1);
-
-  // Hold AXI side in reset
-  // Set straight from the port as well as from the sampled copy, so the AXI
-  // side sees the request at the first clk_axi edge with axi_aresetn low.
+  // Hold requests of the AXI4-Lite side out of the core
+  // Set through the block reset and until the first clk_axi edge after it, so
+  // that a request flop that froze over the reset, or that nothing reset since
+  // power-up, acts only once that edge has written it.
   always_ff @(posedge clk) begin
-    if (!axi_aresetn || !aresetn_sampled) begin
-      axi_reset <= 1'b1;
-    end else if (release_done) begin
-      axi_reset <= 1'b0;
+    if (reset_window) begin
+      axi_hold <= 1'b1;
+    end else if (axi_phase) begin
+      axi_hold <= 1'b0;
     end
-  end
-
-  // Mask AXI handshakes
-  always_comb begin
-    if (!axi_aresetn || !aresetn_sampled || rst) begin
-      hold_next = 1'b1;
-    end else if (release_done) begin
-      hold_next = 1'b0;
-    end else begin
-      hold_next = axi_hold;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    axi_hold <= hold_next;
-  end
-
-  // Open each AXI ready and valid output from a flop of its own
-  // axi_aresetn must clear these outputs at a core edge in the middle of a
-  // clk_axi period, which leaves the path about 190 ps. Each copy therefore
-  // drives only the gate at its pin and is placed beside it, and it holds
-  // the inverse of axi_hold so that the gate needs no inverter.
-  always_ff @(posedge clk) begin
-    axi_output_open <= {5{~hold_next}};
   end
 
 endmodule
