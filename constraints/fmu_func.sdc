@@ -60,8 +60,9 @@ set_output_delay {*}$axi_clock -min 0 $axi_outputs
 # stopped (interface specification, section Resets), where the port has no clk_axi edge to be
 # timed against; the second flop takes the metastability of a sample at a core edge in the middle
 # of a clk_axi period. The bound is a whole clk_axi period from the port's clk_axi edge, input
-# delay included, as for the port's paths into the clk_axi flops; the hold check stays. The bench
-# asserts that the synchronizer sets the pending AXI4-Lite reset only while the block reset holds
+# delay included, as for the port's paths into the clk_axi flops; the hold check stays. A property
+# proof (make reset-window-proof) shows that the pending AXI4-Lite reset is set only while the
+# block reset holds, and cleared only at a clk_axi edge
 set aresetn_sync_data [get_pins -quiet -hierarchical -filter "direction == input" *aresetn_sync_meta*/D]
 if {[llength $aresetn_sync_data] != 1} {
     error "fmu_func.sdc: expected one D pin of the axi_aresetn synchronizer, found [llength $aresetn_sync_data]"

@@ -20,4 +20,26 @@ slot-table-proof:
 
 include $(PROJECT_DIR)/formal/route.mk
 
+# The axi_aresetn synchronizer acts only inside the block reset, which the functional constraints'
+# bound on its input path relies on. The proof must hold on the RTL and fail on a copy whose
+# synchronizer sets the pending reset outside that window
+RESET_WINDOW_DIR = $(FORMAL_DIR)/reset_window
+RESET_WINDOW_BAD = s/if (reset_window \&\& !aresetn_sync)/if (!aresetn_sync)/
+
+.PHONY: reset-window-proof
+reset-window-proof:
+	@rm -rf $(RESET_WINDOW_DIR) && mkdir -p $(RESET_WINDOW_DIR)/bad_rtl
+	sed '$(RESET_WINDOW_BAD)' $(PROJECT_DIR)/rtl/fmu_reset.sv > $(RESET_WINDOW_DIR)/bad_rtl/fmu_reset.sv
+	@! cmp -s $(PROJECT_DIR)/rtl/fmu_reset.sv $(RESET_WINDOW_DIR)/bad_rtl/fmu_reset.sv \
+		|| { echo "Reset window proof: the bad input changed nothing"; exit 1; }
+	sed -e 's#@RTL_RESET@#$(PROJECT_DIR)/rtl/fmu_reset.sv#' -e 's#@FORMAL@#$(PROJECT_DIR)/formal#' \
+		$(PROJECT_DIR)/formal/reset_window.sby > $(RESET_WINDOW_DIR)/rtl.sby
+	sed -e 's#@RTL_RESET@#$(RESET_WINDOW_DIR)/bad_rtl/fmu_reset.sv#' -e 's#@FORMAL@#$(PROJECT_DIR)/formal#' \
+		$(PROJECT_DIR)/formal/reset_window.sby > $(RESET_WINDOW_DIR)/bad.sby
+	cd $(RESET_WINDOW_DIR) && sby -f rtl.sby > rtl.log 2>&1; tail -1 $(RESET_WINDOW_DIR)/rtl.log
+	@grep -q "DONE (PASS" $(RESET_WINDOW_DIR)/rtl.log || { echo "Reset window proof: FAIL on the RTL"; exit 1; }
+	cd $(RESET_WINDOW_DIR) && sby -f bad.sby > bad.log 2>&1; tail -1 $(RESET_WINDOW_DIR)/bad.log
+	@grep -q "DONE (FAIL" $(RESET_WINDOW_DIR)/bad.log || { echo "Reset window proof: the bad input was not found"; exit 1; }
+	@echo "Reset window proof: PASS on the RTL, bad input found"
+
 .DEFAULT_GOAL := $(formal_default_goal)
