@@ -3,7 +3,8 @@
 set constraints_dir [file dirname [file normalize [info script]]]
 
 # Core clock
-create_clock -name clk -period 1000 [get_ports clk]
+set clock_period 1000
+create_clock -name clk -period $clock_period [get_ports clk]
 
 # Find the divider's clock gate by its path, with any hierarchy separator
 set divider_output {}
@@ -57,18 +58,17 @@ set_output_delay {*}$axi_clock -min 0 $axi_outputs
 
 # axi_aresetn into the first flop of the core-clock synchronizer of the AXI4-Lite reset. The flop
 # samples the port at every core edge, but its value acts only while the block reset holds clk_axi
-# stopped (interface specification, section Resets), where the port has no clk_axi edge to be
-# timed against; the second flop takes the metastability of a sample at a core edge in the middle
-# of a clk_axi period. The bound is a whole clk_axi period from the port's clk_axi edge, input
-# delay included, as for the port's paths into the clk_axi flops; the hold check stays. A property
-# proof (make reset-window-proof) shows that the pending AXI4-Lite reset is set only while the
-# block reset holds, and cleared only at a clk_axi edge
+# stopped (interface specification, section Resets), where the port has no clk_axi edge to be timed
+# against; the second flop takes the metastability of a sample at a core edge in the middle of a
+# clk_axi period. The bound is a whole clk_axi period (two core periods) from the port's clk_axi
+# edge, input delay included, as for the port's paths into the clk_axi flops; the hold check stays.
+# A property proof (make reset-window-proof) shows that the pending AXI4-Lite reset is set only
+# while the block reset holds, and cleared only at a clk_axi edge
 set aresetn_sync_data [get_pins -quiet -hierarchical -filter "direction == input" *aresetn_sync_meta*/D]
 if {[llength $aresetn_sync_data] != 1} {
     error "fmu_func.sdc: expected one D pin of the axi_aresetn synchronizer, found [llength $aresetn_sync_data]"
 }
-set_max_delay -ignore_clock_latency -from [get_ports axi_aresetn] -to $aresetn_sync_data \
-    [get_property [get_clocks clk_axi] period]
+set_max_delay -ignore_clock_latency -from [get_ports axi_aresetn] -to $aresetn_sync_data [expr {2 * $clock_period}]
 
 # Divided clock phase
 set_output_delay {*}$core_clock -max 570 $phase_output
