@@ -220,6 +220,192 @@ of the design starts from a random value. In the simulator of
 start of module ``fmu``. The bench judges no output before the reset has
 reached the logic.
 
+AXI4-Lite resets of version 2.2
+-------------------------------
+
+In version 2.2 the AXI4-Lite side takes ``axi_aresetn`` at its own
+``clk_axi`` edges, and every ready and valid output comes from a ``clk_axi``
+flip-flop. While ``rst_n`` holds ``clk_axi`` stopped, a core-clock
+synchronizer takes the port and leaves a pending reset for the first
+``clk_axi`` edge after release (E+3). The cases below follow the reset run
+(``+test=reset +start=together +verilator+rand+reset+2``) through ``+then``
+and live in ``tb/fmu_tb_resets.svh``. You can also run any of them alone
+with ``+test=NAME``. Together they add about 0.1 s to the run.
+
+In the tables, L is the core edge at which ``rst_n`` is first sampled low
+and E the edge at which it is first sampled high again (Fragment merging
+unit interface, section Resets).
+
+Reset placed on a handshake
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench places these resets from the cycle that follows a ``clk_axi``
+edge, once the ports show that a handshake on the chosen channel will fall
+on the next ``clk_axi`` edge (H). With ``axi_aresetn`` alone the port falls
+in that cycle, so H is the first ``clk_axi`` edge that samples it low. For
+the other phase ``rst_n`` is first sampled low at the edge before H and
+``axi_aresetn`` at H itself, so H is also the last ``clk_axi`` edge before
+the clock stops. The bench fails the case if the handshake did not fall on
+H.
+
+New cases
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 32 36 16
+
+   * - Case
+     - What it drives
+     - What it checks (interface section)
+     - Run
+   * - ``resets_edge``
+     - A handshake on H in each channel (write address and data, write
+       response, read address, read data), in both phases, and in mid-period
+       a ``SNAPSHOT`` copy and clear and a flush write on H.
+     - The transfer is abandoned, no response follows, the registers read
+       their reset values, the snapshot is neither copied nor cleared and
+       the open slot stays open. The first read after release returns the
+       reset value (Resets, Where requests meet).
+     - ``reset``
+   * - ``resets_core_edge``
+     - ``rst_n`` alone, first sampled low one core edge before a handshake
+       (which then falls on the last ``clk_axi`` edge L+1) or at the
+       handshake's own edge (the next step falls on L+2), in each channel.
+     - The outputs are low after the last ``clk_axi`` edge, the transfer
+       ends after the reset with its own response and data, and the first
+       read after release returns the written value (Resets).
+     - ``reset``
+   * - ``resets_inside``
+     - ``axi_aresetn`` low at exactly two consecutive edges with ``rst_n``
+       low: L+3, L+4, L+6 and L+7 of a 9-cycle ``rst_n``, L and L+2 of a
+       4-cycle ``rst_n`` (its minimum), and L+2 or L+3 of a 26-cycle
+       ``rst_n`` so that the port is released 20 cycles before ``rst_n``.
+       Both ``clk_axi`` phases at L, configuration written before, a write
+       response waiting in some.
+     - Registers at reset values, the waiting response abandoned with no
+       stray response, outputs low until after E+5, and the first read after
+       release correct (Resets).
+     - ``reset``
+   * - ``resets_late``
+     - ``axi_aresetn`` from E-1 or E to E+3, so that at most one edge with
+       ``rst_n`` low samples it. Then a pulse from E-1 to E+1.
+     - The first two are taken at E+3: registers at reset values, outputs
+       low until after E+7, first read correct. The last has no defined
+       effect, and no outcome of it is checked (Resets).
+     - ``reset``
+   * - ``resets_minimum``
+     - ``axi_aresetn`` for one ``clk_axi`` period with a write response
+       waiting, and for one period from E+4, the first cycle in which it may
+       change once ``clk_axi`` runs again.
+     - The waiting ``bvalid`` stays high up to the first ``clk_axi`` edge
+       that samples the reset, the response is abandoned, registers at reset
+       values, first read correct (Resets).
+     - ``reset``
+
+Power-up with ``axi_aresetn`` released before ``rst_n`` from a random start
+is the existing power-up of the ``axi`` run (``+start=axi``, released 20
+cycles earlier) and of the reset run (``+start=together``, released two
+edges earlier). Both release the port at the same core-edge parity. The
+other parity is covered only from a known state, by the 26-cycle case of
+``resets_inside``.
+
+Changed checks and cases
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Check or case
+     - Rule that changed
+   * - AXI4-Lite ready and valid low while the reset holds
+     - The outputs close at the first ``clk_axi`` edge that samples
+       ``axi_aresetn`` low, not at the core edge after it falls, and at the
+       ``clk_axi`` edge that follows an edge with ``rst_n`` sampled low (L+1
+       or L+2), not at L+2. They open after two ``clk_axi`` edges that sample
+       both resets released, as before.
+   * - AXI4-Lite master
+     - The master takes ``axi_aresetn`` at the same ``clk_axi`` edge as the
+       slave, or at once while ``clk_axi`` is stopped. Until then it drives
+       the transfers that it has started and starts no new one. A handshake
+       on that edge is abandoned: no register copy is updated, no response
+       is recorded, and no flush or snapshot is placed.
+   * - Register copy of the bench
+     - Reset values apply from the ``clk_axi`` edge that samples
+       ``axi_aresetn`` low, or while ``rst_n`` holds the logic.
+   * - ``axi_aresetn`` changes only after a ``clk_axi`` edge (bench fault)
+     - From the edge at which ``rst_n`` is first sampled low to E+3 the port
+       may change at any core edge.
+
+No existing case changed. The flush case with ``axi_aresetn`` two cycles
+after the write's valid rises still expects no flush, now because the
+handshake falls on the first ``clk_axi`` edge that samples the reset.
+
+Failing evidence
+~~~~~~~~~~~~~~~~
+
+Each case was run alone against the RTL of version 2.1 and against copies
+of the current RTL with one change each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Case
+     - RTL or mutant
+     - Message
+   * - ``resets_edge``
+     - Version 2.1
+     - ``bench fault: axi_aresetn in mid-period on a write address and data
+       handshake: reset taken at 32 with handshakes 00000, planned at 32 with
+       11000``
+   * - ``resets_edge``
+     - ``axi_reset`` from the pending reset alone
+     - ``bvalid without an accepted write``
+   * - ``resets_core_edge``
+     - Version 2.1
+     - ``AXI4-Lite ready or valid high while its reset holds: awready 0
+       wready 0 bvalid 1 arready 0 rvalid 0``
+   * - ``resets_core_edge``
+     - Outputs closed from the second stage of ``rst_n``
+     - As above
+   * - ``resets_core_edge``
+     - Release count starting at one
+     - As above
+   * - ``resets_inside``
+     - Version 2.1
+     - As above
+   * - ``resets_inside``
+     - Pending reset cleared at the first core edge out of the reset window
+       instead of a ``clk_axi`` edge
+     - ``read of 004 returned 00001357, expected 00000000``
+   * - ``resets_inside``
+     - Outputs closed from the second stage of ``rst_n``
+     - ``AXI4-Lite ready or valid high while its reset holds``
+   * - ``resets_late``
+     - ``axi_reset`` from the pending reset alone
+     - ``read of 004 returned 00001357, expected 00000000``
+   * - ``resets_minimum``
+     - Version 2.1
+     - ``bvalid dropped before bready``
+   * - ``resets_minimum``
+     - ``axi_reset`` from the pending reset alone
+     - ``bvalid without an accepted write``
+
+``resets_late`` passes on version 2.1, whose rule for a port still low at
+E+3 was the same.
+
+A mutant that narrows the synchronizer window to the second stage of
+``rst_n`` passes every case. Under the stimulus that the specification
+allows it cannot be seen at the ports: a pulse that meets either condition
+leaves the synchronizer low in cycles where both stages are set, so any
+of the first stage, the second stage or both set the pending reset at the
+same edge. Release-count mutants that only open the outputs earlier after
+``axi_aresetn`` are not seen either, because a master may not raise valid
+before the first ``clk_axi`` edge that samples the port high. Early opening
+after ``rst_n`` is caught through a waiting response.
+
 Counters under traffic
 ----------------------
 

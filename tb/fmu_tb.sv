@@ -23,6 +23,16 @@ module fmu_tb;
   localparam bit [1:0] RESP_SLVERR = 2'b10;
   localparam bit [1:0] RESP_ABANDONED = 2'b11;
 
+  // Channels and resets of a reset placed on a handshake
+  localparam int CHANNEL_WRITE = 1;
+  localparam int CHANNEL_RESPONSE = 2;
+  localparam int CHANNEL_READ = 3;
+  localparam int CHANNEL_READ_DATA = 4;
+  localparam int TRIGGER_AXI = 0;
+  localparam int TRIGGER_AXI_AT_EDGE = 1;
+  localparam int TRIGGER_CORE_BEFORE = 2;
+  localparam int TRIGGER_CORE_AT = 3;
+
   // Bench limits
   localparam int HISTORY = 1 << 17;
   localparam int CYCLE_LIMIT = 120000;
@@ -215,6 +225,9 @@ module fmu_tb;
   logic [511:0] prev_disp_data;
   int           axi_release_edges;
   bit           axi_must_low;
+  bit           axi_master_reset;
+  int           reset_edge_cycle;
+  bit [4:0]     reset_edge_handshakes;
   int           reset_release_cycle;
   int           core_reset_cycle;
 
@@ -224,6 +237,12 @@ module fmu_tb;
   int aresetn_from;
   int aresetn_to;
   int rst_on_write;
+
+  // Reset placed on a handshake that the bench sees coming at the next
+  // clk_axi edge, from a cycle that follows a clk_axi edge
+  int trigger_channel;
+  int trigger_kind;
+  int trigger_cycle;
 
   // Intake driver
   typedef struct {
@@ -914,6 +933,13 @@ module fmu_tb;
     return !hist_rst[edge_cycle - RESET_STAGES];
   endfunction
 
+  // rst_n sampled low at the edge that ends this cycle
+  function automatic bit rst_sampled_low(int edge_cycle);
+    if (edge_cycle < 0)
+      return 1;
+    return !hist_rst[edge_cycle];
+  endfunction
+
   // Port checks, every cycle
 
   function void check_beat(logic [511:0] data);
@@ -1036,8 +1062,11 @@ module fmu_tb;
       rst_now = 0;
       $display("[%0d] rst_n on the edge of a SNAPSHOT write", cycle);
     end
-    // Keep axi_aresetn on clk_axi while that clock runs
-    if (aresetn_now != aresetn_prev && !logic_in_reset(cycle - 2) && !phase_prev)
+    // Keep axi_aresetn on clk_axi while that clock runs. From the edge that
+    // first samples rst_n low until the first clk_axi edge after release, it
+    // may change at any core edge.
+    if (aresetn_now != aresetn_prev && !logic_in_reset(cycle - 2) && !rst_sampled_low(cycle) && !rst_sampled_low(cycle - 1)
+        && !phase_prev)
       fail("bench fault: axi_aresetn changed in a cycle that does not follow a clk_axi edge");
     rst_n = rst_now;
     axi_aresetn = aresetn_now;
@@ -1114,7 +1143,7 @@ module fmu_tb;
   endfunction
 
   // One step of the master after a clk_axi edge, or while clk_axi stands
-  function void axi_step();
+  function void axi_step(bit may_start);
     // Take write channel outcomes
     if (hs_aw) begin
       write_aw_done = 1;
@@ -1137,7 +1166,7 @@ module fmu_tb;
     end
 
     // Start the next write while this one waits for its response, on request
-    if (write_overlap && write_state == 2 && !b_waiting && write_q.size() > 0) begin
+    if (write_overlap && write_state == 2 && !b_waiting && write_q.size() > 0 && may_start) begin
       b_write = write_now;
       b_waiting = 1;
       write_state = 0;
@@ -1159,8 +1188,8 @@ module fmu_tb;
     hs_ar = 0;
     hs_r = 0;
 
-    // Start new transfers
-    if (write_state == 0 && write_q.size() > 0) begin
+    // Start new transfers, none while axi_aresetn is low
+    if (write_state == 0 && write_q.size() > 0 && may_start) begin
       write_now = write_q.pop_front();
       write_state = 1;
       write_aw_done = 0;
@@ -1168,7 +1197,7 @@ module fmu_tb;
       write_aw_wait = write_now.aw_delay;
       write_w_wait = write_now.w_delay;
     end
-    if (read_state == 0 && read_q.size() > 0) begin
+    if (read_state == 0 && read_q.size() > 0 && may_start) begin
       read_now = read_q.pop_front();
       read_state = 1;
       read_ar_wait = read_now.ar_delay;
@@ -1237,15 +1266,71 @@ module fmu_tb;
       axi_araddr = 12'(port_rng.next());
   endfunction
 
+  // The master takes axi_aresetn as the slave does: at the first clk_axi edge
+  // that samples it low, or at once while rst_n holds clk_axi stopped. Until
+  // that edge it drives the transfers that it has started, and starts none.
   function void drive_axi();
-    if (!aresetn_now) begin
+    if (axi_master_reset || (!aresetn_now && logic_in_reset(cycle - 1))) begin
       abandon_axi();
+      axi_master_reset = !aresetn_now;
       return;
     end
     if (axi_edge_pending || logic_in_reset(cycle - 1)) begin
       axi_edge_pending = 0;
-      axi_step();
+      axi_step(aresetn_now);
     end
+  endfunction
+
+  // Handshake at the next clk_axi edge on a channel, as the ports stand
+  function automatic bit handshake_next(int channel);
+    case (channel)
+      CHANNEL_WRITE: return axi_awvalid && axi_wvalid && s_awready === 1'b1 && s_wready === 1'b1;
+      CHANNEL_RESPONSE: return axi_bready && s_bvalid === 1'b1;
+      CHANNEL_READ: return axi_arvalid && s_arready === 1'b1;
+      CHANNEL_READ_DATA: return axi_rready && s_rvalid === 1'b1;
+      default: return 0;
+    endcase
+  endfunction
+
+  // Place the reset of a directed case around the handshake at the next
+  // clk_axi edge H. TRIGGER_AXI drives axi_aresetn low from this cycle for
+  // one clk_axi period, so that H is its first clk_axi edge. The others drive
+  // rst_n for 4 cycles: TRIGGER_AXI_AT_EDGE from this cycle, with axi_aresetn
+  // first sampled low at H, TRIGGER_CORE_BEFORE from this cycle alone, so
+  // that H is the last clk_axi edge, and TRIGGER_CORE_AT from the next, so
+  // that rst_n is first sampled low at H.
+  function void drive_trigger();
+    if (trigger_channel == 0 || s_axi_phase === 1'b1 || !phase_prev || logic_in_reset(cycle) || !rst_now || !aresetn_now)
+      return;
+    if (!handshake_next(trigger_channel))
+      return;
+    trigger_cycle = cycle;
+    trigger_channel = 0;
+    case (trigger_kind)
+      TRIGGER_AXI: begin
+        aresetn_from = cycle;
+        aresetn_to = cycle + 1;
+      end
+      TRIGGER_AXI_AT_EDGE: begin
+        rst_from = cycle;
+        rst_to = cycle + 3;
+        aresetn_from = cycle + 1;
+        aresetn_to = cycle + 2;
+      end
+      TRIGGER_CORE_BEFORE: begin
+        rst_from = cycle;
+        rst_to = cycle + 3;
+      end
+      default: begin
+        rst_from = cycle + 1;
+        rst_to = cycle + 4;
+      end
+    endcase
+    rst_now = !(cycle >= rst_from && cycle <= rst_to);
+    aresetn_now = !(cycle >= aresetn_from && cycle <= aresetn_to);
+    rst_n = rst_now;
+    axi_aresetn = aresetn_now;
+    hist_rst[cycle] = rst_now;
   endfunction
 
   // Handshakes
@@ -1352,6 +1437,26 @@ module fmu_tb;
     hs_r = axi_rready && s_rvalid === 1'b1;
     if (hs_aw != hs_w)
       fail("write address and write data taken on different edges");
+
+    // Abandon every handshake on the first clk_axi edge that samples axi_aresetn low
+    if (!aresetn_now) begin
+      if (!axi_master_reset) begin
+        reset_edge_cycle = cycle;
+        reset_edge_handshakes = {hs_aw, hs_w, hs_b, hs_ar, hs_r};
+        if (reset_edge_handshakes != '0)
+          $display("[%0d] axi_aresetn taken on the edge of a handshake: aw %0d w %0d b %0d ar %0d r %0d, abandoned",
+                   cycle, hs_aw, hs_w, hs_b, hs_ar, hs_r);
+      end
+      axi_master_reset = 1;
+      hs_aw = 0;
+      hs_w = 0;
+      hs_b = 0;
+      hs_ar = 0;
+      hs_r = 0;
+      b_pending = 0;
+      r_pending = 0;
+      return;
+    end
 
     // Expect the value before a write on the same edge
     if (hs_ar) begin
@@ -1512,7 +1617,7 @@ module fmu_tb;
                cycle, rst_prev, aresetn_prev, s_rast_ready, s_disp_valid, s_axi_phase, s_awready, s_wready, s_bvalid, s_arready, s_rvalid);
 
     // Check once the power-up reset has reached the logic
-    axi_must_low = logic_in_reset(cycle - 1) || !aresetn_prev || axi_release_edges < 2;
+    axi_must_low = logic_in_reset(cycle - 1) || axi_release_edges < 2;
     if (cycle >= RESET_STAGES && !scan_quiet(cycle))
       check_ports();
 
@@ -1521,6 +1626,7 @@ module fmu_tb;
     drive_intake();
     drive_dispatch();
     drive_axi();
+    drive_trigger();
     scan_en = cycle >= scan_from && cycle <= scan_to;
     scan_in = scan_en ? 8'(port_rng.next()) : 8'd0;
 
@@ -1549,7 +1655,7 @@ module fmu_tb;
       reg_depth_tol = '0;
       reg_idle_timeout = '0;
     end
-    if (!aresetn_now) begin
+    if (!aresetn_now && (s_axi_phase === 1'b1 || logic_in_reset(cycle))) begin
       reg_ctrl = 32'h1;
       reg_depth_tol = '0;
       reg_idle_timeout = '0;
@@ -1577,11 +1683,15 @@ module fmu_tb;
       finish_run();
     end
 
-    // Roll over
-    if (logic_in_reset(cycle) || !aresetn_now)
+    // Count clk_axi edges with both resets released. The AXI4-Lite outputs
+    // close at a clk_axi edge that samples axi_aresetn low or that follows
+    // an edge at which rst_n was sampled low.
+    if (logic_in_reset(cycle) || (s_axi_phase === 1'b1 && (!aresetn_now || rst_sampled_low(cycle - 1))))
       axi_release_edges = 0;
     else if (s_axi_phase === 1'b1)
       axi_release_edges++;
+
+    // Roll over
     rst_prev = rst_now;
     aresetn_prev = aresetn_now;
     phase_prev = (s_axi_phase === 1'b1);
@@ -4483,6 +4593,7 @@ module fmu_tb;
   `include "fmu_tb_held.svh"
   `include "fmu_tb_slot_rules.svh"
   `include "fmu_tb_route_data.svh"
+  `include "fmu_tb_resets.svh"
 
   fmu_tb_runs runs;
 
@@ -4533,6 +4644,9 @@ module fmu_tb;
     prev_disp_data = '0;
     axi_release_edges = 0;
     axi_must_low = 1;
+    axi_master_reset = 0;
+    reset_edge_cycle = -1;
+    reset_edge_handshakes = '0;
     reset_release_cycle = -1;
     core_reset_cycle = 0;
     // Hold both resets from the first edge. The power-up kinds shorten one or
@@ -4543,6 +4657,9 @@ module fmu_tb;
     aresetn_from = -10;
     aresetn_to = start_kind == "core" ? HISTORY : start_kind == "both" ? 2 : 0;
     rst_on_write = 0;
+    trigger_channel = 0;
+    trigger_kind = TRIGGER_AXI;
+    trigger_cycle = -1;
 
     offering = 0;
     offer_data = '0;
@@ -4666,6 +4783,7 @@ module fmu_tb;
       "reset": runs.test_reset();
       "flush": start_flush_test();
       "dispatch_held": start_held_test();
+      "resets_edge", "resets_core_edge", "resets_inside", "resets_late", "resets_minimum": start_reset_test(test_name);
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();

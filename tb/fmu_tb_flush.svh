@@ -1220,6 +1220,7 @@
       "slot_held_tile_end": start_slot_test(name);
       "route_folded_ends", "route_row_validity", "route_forwarding", "route_held_read", "route_strobes",
       "route_idle_limit": start_route_test(name);
+      "resets_edge", "resets_core_edge", "resets_inside", "resets_late", "resets_minimum": start_reset_test(name);
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
