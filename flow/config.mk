@@ -64,10 +64,12 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export FLOORPLAN_UTILIZATION = 52
 export DIE_ASPECT_RATIO = 1.3
 export DIE_MARGIN = 2.16
-# The smallest outline of version 1.3's aspect at which the floorplan check, spares included, reads
-# at most 52.0%: 469 rows of 3072 sites, a core of 165.888 x 126.63 um and a die of 170.208 x 130.95 um
-export FLOORPLAN_CORE_ROWS = 469
-export FLOORPLAN_CORE_SITES = 3072
+# The smallest outline of version 1.3's aspect (1.300) at which the floorplan check, spares included,
+# reads at most 52.0%: 470 rows of 3079 sites, a core of 166.266 x 126.9 um and a die of
+# 170.586 x 131.22 um. Version 2.2's netlist reads 52.10% on the outline of version 2.0 (469 rows of
+# 3072 sites), one row and seven sites less
+export FLOORPLAN_CORE_ROWS = 470
+export FLOORPLAN_CORE_SITES = 3079
 
 # Scan: plain flops become scan flops after the floorplan, stitched by location after global placement
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
@@ -82,7 +84,7 @@ export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L A Y
 # centre in x, and the die's centre midway between two pad rows in y
 export BUMP_PITCH = 50.0
 export BUMP_PAD_SIZE = 16.0
-export BUMP_VDD_ORIGIN = 10.104 2.975
+export BUMP_VDD_ORIGIN = 10.293 3.11
 
 # Macros: scoreboard banks west of centre, pending-buffer macros east of them, flush with north and
 # south, each in a gap between two pad columns, so the channels are half a bump pitch less a macro
@@ -92,6 +94,7 @@ export PENDING_MACRO = fakeregfile_64x64
 export MACRO_PIN_LAYER = M4
 export MACRO_PIN_ACCESS_LAYER = M5
 export MACRO_PIN_TRACK_GAP = 0.018
+export MACRO_PIN_WIDTH = 0.024
 export MACRO_CHANNEL = 16.64
 export MACRO_ZONE_GAP = 16.64
 export MACRO_ROWS_HALO_X = 1.0

@@ -49,6 +49,23 @@ proc place_pair { block names x y } {
   set shift [expr {(([lindex $tracks 0] - $gap - $pin_edge) % $track_pitch + $track_pitch) % $track_pitch}]
   set x [expr {$x + double($shift) / $dbu}]
 
+  # Step the pair right by whole access-layer pitches while a track of the pin layer's other
+  # direction runs inside the last pin width of the mirrored macro's pin edge. On the outline of
+  # version 2.2 such a track 9 nm inside the scoreboard macros' edge left the router 214
+  # violations at their pins; on the outline of version 2.0 it lay 33 nm inside
+  set pin_layer [[[ord::get_db] getTech] findLayer $::env(MACRO_PIN_LAYER)]
+  set cross_tracks [[$block findTrackGrid $pin_layer] getGridX]
+  set cross_pitch [expr {[lindex $cross_tracks 1] - [lindex $cross_tracks 0]}]
+  set clear [expr {round($::env(MACRO_PIN_WIDTH) * $dbu)}]
+  for {set tries 0} {$tries < $cross_pitch} {incr tries} {
+    set edge [expr {round(($x + $width) * $dbu)}]
+    set inside [expr {(($edge - [lindex $cross_tracks 0]) % $cross_pitch + $cross_pitch) % $cross_pitch}]
+    if { $inside >= $clear } {
+      break
+    }
+    set x [expr {$x + double($track_pitch) / $dbu}]
+  }
+
   foreach name $names orient {MY R0} offset [list 0 [expr {$width + $::env(MACRO_CHANNEL)}]] {
     set macro_y $y
     place_macro -macro_name $name -location [list [expr {$x + $offset}] $macro_y] -orientation $orient
