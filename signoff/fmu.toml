@@ -67,6 +67,13 @@ sdc = ["constraints/fmu_shift.sdc"]
 committed = "doc/spare_cells.tsv"
 built = "build/flow/results/asap7/fmu/base/6_final_spare_cells.tsv"
 
+# The core-clock synchronizer that takes axi_aresetn while the block reset stops clk_axi
+[[crossing]]
+scheme = "synchroniser"
+from = ["axi_aresetn"]
+to = ["u_reset.aresetn_sync_meta"]
+reason = "two flip-flops on clk take axi_aresetn while the block reset holds clk_axi stopped, and only the second stage's value sets the pending AXI4-Lite reset (interface specification, section Resets); the constraints bound the port's path to the first stage by a clk_axi period and make reset-window-proof shows that the pending reset is set only inside the block reset"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
