@@ -552,3 +552,101 @@ routed sign-off.
        most 44.84 mW, setup at least +18.3 ps and hold at least +4.2 ps.
      - Sign-off ``goals`` in run r29: 6 of 6 pass (44.23 mW, +21.1 ps,
        +10.4 ps).
+
+Version 2.2: the AXI4-Lite side for a 1.0 GHz grade
+---------------------------------------------------
+
+The plan for a second speed grade at 1.0 GHz, whose RTL changes are made in
+version 2.2, was reviewed against the requirements, the plan, the proposed
+limits of the fast grade and the released interface, reset and clock RTL,
+constraints and run records. The search was for failures against the
+budgets and the timing at the new clock, at resets and at mode changes.
+Each fault was checked against those files and fixed in the plan and the
+limits before the RTL was changed. Run r35 holds the trials at 1.0 GHz,
+run r36 the bench and its mutant draws, and run r37 the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F17
+     - With ``axi_aresetn`` taken at ``clk_axi`` edges alone, a pulse
+       inside ``rst_n`` meets no ``clk_axi`` edge, an ``axi_aresetn``
+       released before ``rst_n`` at power-up is already high at the first
+       edge after release, and a pulse of two core cycles starting in the
+       second half of a period is sampled 55 ps after it arrives.
+     - High
+     - A core-clock synchronizer takes the port while either stage of the
+       block reset is set and leaves a pending reset for the first
+       ``clk_axi`` edge after release. While ``clk_axi`` runs the port
+       changes only after a ``clk_axi`` edge, and its minimum is one
+       ``clk_axi`` period; while it is stopped a pulse must be low at two
+       consecutive edges with ``rst_n`` low, or still low at E+3
+       (*Fragment merging unit interface*, section Resets).
+     - Cases ``resets_inside``, ``resets_late`` and ``resets_minimum`` of
+       the reset run, the power-ups of the ``axi`` and ``reset`` runs, the
+       four-state reset check, and ``make reset-window-proof`` for the
+       synchronizer's bound in the constraints.
+   * - F18
+     - Timed over a whole period, a ready or valid output that is high
+       before the first ``clk_axi`` edge with ``axi_aresetn`` low stays high
+       up to it, so a master can complete a handshake there while the slave
+       takes its reset.
+     - High
+     - Such a handshake is abandoned like every outstanding transfer: no
+       write, no read, no response. Every output stays a flip-flop, and no
+       port-to-port path is added. The interface states the rule and that
+       it replaces the mid-period close of versions 2.0 and 2.1.
+     - Case ``resets_edge`` (a handshake on that edge in each of the four
+       channels, with a ``SNAPSHOT`` and a flush write, in both phases) and
+       the outputs-low check of every run.
+   * - F19
+     - The fast grade's limits kept the macro power of 880 MHz, which reads
+       the macros' share low by the ratio of the clocks.
+     - High
+     - ``signoff/fmu_fast.limits.toml`` sets 3.41 and 2.28 mW.
+     - Sign-off ``power`` and ``ir`` of the fast grade, with version 3.0.
+       Not run in version 2.2.
+   * - F20
+     - A mask for ``rst_n`` taken from the second stage of the block reset
+       leaves the outputs open after the last ``clk_axi`` edge when that
+       edge comes before the second stage is set.
+     - Medium
+     - The outputs close from the first stage (``u_reset.reset_meta``), so
+       the edge at L+1 or L+2 leaves them low.
+     - Case ``resets_core_edge`` (``rst_n`` first sampled low in each phase
+       with a transfer in each channel), seen to fail on a copy that closes
+       from the second stage.
+   * - F21
+     - ``disp_ready`` into the ``STATUS`` bit 27 register took 446 ps in
+       run r22, more than the 395 ps that 1.0 GHz leaves.
+     - Low
+     - A group of the trial, changed only if short.
+     - Run r35: +85.9, +112.5 and +96.2 ps at runs A, B and C, so the path
+       is kept.
+   * - F22
+     - A floor of about 1,115 ps for the AXI4-Lite paths was a slack taken
+       for a floor.
+     - Low
+     - The plan gives 190 ps and 55 ps on each side of the mid-period edge,
+       of which run r29 used about 170 ps.
+     - Run r35: the AXI4-Lite group misses by 61.9 and 69.6 ps at runs A
+       and B and meets by 383.5 ps at run C.
+   * - F23
+     - The fast grade's limits carry no outline goal.
+     - Low
+     - The goal joins them when version 3.0 starts, from the trial's cell
+       area at 52%.
+     - Sign-off ``goals`` of the fast grade, with version 3.0.
+   * - F24
+     - The SLVT share of run r29 was counted over logic cells, and the
+       limit counts instances.
+     - Low
+     - Shares are stated with what they count.
+     - Run r35 gives SLVT over all standard cells (17.5%, 20.5% and 19.7%),
+       and ``make vt_mix`` on each layout.

@@ -144,9 +144,11 @@ Resets
 
 Both resets are synchronous and active low, so ``clk`` must run while they
 are asserted. At power-up, start ``clk``, assert both resets together and
-hold them for at least 4 core cycles, then release them. The effect of each
-reset alone is specified in *Fragment merging unit interface*, section
-Resets.
+hold them for at least 4 core cycles, then release them in either order.
+The effect of each reset is specified in *Fragment merging unit
+interface*, section Resets, and the rules below are the ones that the top
+must keep. L is the core edge at which ``rst_n`` is first sampled low and E
+the one at which it is first sampled high again.
 
 .. list-table::
    :header-rows: 1
@@ -158,33 +160,66 @@ Resets.
    * - ``rst_n``
      - 4 core cycles
      - Quads and records in flight are lost. ``rast_ready`` is high two core
-       edges after release. ``clk_axi`` stops, and the AXI4-Lite ready and
-       valid outputs stay low until two ``clk_axi`` edges after release. A
-       transfer accepted before the reset is then answered with its original
-       response.
+       edges after release. ``clk_axi`` stops after L+1 or L+2, and the
+       AXI4-Lite ready and valid outputs are low after that last
+       ``clk_axi`` edge and until two ``clk_axi`` edges after release (E+3
+       and E+5). A transfer accepted before the reset is then answered with
+       its original response.
    * - ``axi_aresetn``
-     - 2 core cycles
-     - The AXI4-Lite slave and the configuration registers are reset, and
-       outstanding transfers are abandoned. It takes effect also while
-       ``rst_n`` is low.
+     - one ``clk_axi`` period (2 core cycles) while ``clk_axi`` runs
+     - The AXI4-Lite slave and the configuration registers are reset at the
+       first ``clk_axi`` edge that samples the port low, and outstanding
+       transfers are abandoned, a handshake on that edge included. The
+       ready and valid outputs open after two ``clk_axi`` edges that sample
+       it high.
 
-No port accepts a transfer while the logic behind it is in reset. Drive
-``axi_aresetn`` like the other ``axi_`` inputs, changing only at ``clk_axi``
-edges, because core-clock flip-flops sample it inside the block.
+Drive ``axi_aresetn`` like the other ``axi_`` inputs while ``clk_axi`` runs:
+it changes only in a core cycle that follows a ``clk_axi`` edge. From L
+until the first ``clk_axi`` edge after release (E+3) it may change at any
+core edge. A pulse there is taken if it is low at two consecutive core edges
+at which ``rst_n`` is also sampled low, or if it is still low at E+3, and the
+AXI4-Lite side is then reset at E+3. This is how an ``axi_aresetn`` released
+before ``rst_n`` at power-up takes effect.
 
-In scan shift, ``axi_aresetn`` goes straight to the core-clock flip-flops
-``u_reset.axi_hold`` and ``u_reset.axi_reset``, so the top's arrival decides
-their hold. The shift constraints count its earliest change from the mean
-``clk`` arrival at the block's registers (input delay 0 ps). In run r29 the
-worst hold of the whole block is +10.4 ps at FF, so these paths keep at
-least that much, and the router's timer on sign-off's extraction at FF reads
-+21.1 ps from ``axi_aresetn`` to ``u_reset.axi_reset``. Their functional
-setup, which counts from ``clk_axi``, keeps at least the block's +21.1 ps at
-SS. The top must therefore not let ``axi_aresetn`` change earlier than
-10.4 ps before the mean ``clk`` arrival at the block in scan shift (4.6 ps
-for the layout of version 1.4, run r23). The simplest way is to
-hold it high, or at a constant level, for the whole of a shift, as a test
-controller does with a reset.
+From version 2.2 every path between an AXI4-Lite port and a register of the
+block is timed over a whole ``clk_axi`` period, and every ready and valid
+output comes from a ``clk_axi`` flip-flop. The block has no path from an
+input port to an output port. Up to version 2.1 the outputs were closed by
+core-clock flip-flops at the core edge in the middle of a ``clk_axi``
+period, which leaves too little of the period at 1.0 GHz.
+
+The one path from ``axi_aresetn`` into a core-clock flip-flop is the first
+stage of the synchronizer above (``u_reset.aresetn_sync_meta``). The
+constraints bound it by a maximum delay of one ``clk_axi`` period from the
+port, input delay included, and keep its hold check. In run r37 that bound
+holds with +945.6 ps at SS. The other paths from ``axi_aresetn`` go to
+``clk_axi`` flip-flops and count from ``clk_axi`` in ``func``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 30 30
+
+   * - Mode
+     - Launch and capture
+     - Setup window (run r37, SS)
+     - Hold window (run r37, FF)
+   * - ``func``
+     - ``clk_axi`` to ``clk_axi``, and the bound into the synchronizer
+     - the port's 910 ps budget, with +945.6 ps left into the synchronizer
+     - +36.0 ps into ``u_axi.release_edges[0]``
+   * - ``shift``
+     - ``clk`` at 10 ns to ``clk`` (every register sees every edge)
+     - the 40% budget of 4,000 ps, with +5,404 ps left
+     - +23.9 ps into ``u_axi.release_edges[0]``
+
+In scan shift ``axi_aresetn`` goes straight to flip-flops that ``clk``
+clocks at every edge, so the top's arrival decides their hold. The shift
+constraints count its earliest change from the mean ``clk`` arrival at the
+block's registers (input delay 0 ps). The top must therefore not let
+``axi_aresetn`` change earlier than 23.9 ps before the mean ``clk`` arrival
+at the block in scan shift (run r37; 10.4 ps for the layout of versions 2.0
+and 2.1, run r29). The simplest way is to hold it high, or at a constant
+level, for the whole of a shift, as a test controller does with a reset.
 
 Ending a render pass
 --------------------
@@ -254,8 +289,9 @@ assumes this bump plan:
   part of the strap that the pad covers.
 * The block's phase on that field is fixed in the flow's settings
   (``BUMP_VDD_ORIGIN`` in flow/config.mk) before the macros and the grid
-  are placed: a VDD bump centre at (10.104, 2.975) um from the block's
-  origin, and so a VSS bump centre at (35.104, 27.975) um. The macro columns
+  are placed: a VDD bump centre at (10.293, 3.11) um from the block's
+  origin, and so a VSS bump centre at (35.293, 28.11) um (version 2.2; (10.104,
+  2.975) um on the outline of versions 2.0 and 2.1). The macro columns
   and the M7 bands stand under that field.
 
 Place every copy of the block at that phase plus a multiple of 50 um in x
@@ -275,26 +311,26 @@ multiple of 50 um. A VSS bump centre then lies 25 um further in x and y.
      - VDD bump from the placement point (um)
      - Why
    * - R0
-     - (10.104, 2.975)
+     - (10.293, 3.11)
      - The phase of the block as drawn.
    * - MY
-     - (10.104, 2.975)
-     - The die is 170.208 um wide, which is 150 um plus twice 10.104 um, so
+     - (10.293, 3.11)
+     - The die is 170.586 um wide, which is 150 um plus twice 10.293 um, so
        the pad columns of both nets lie symmetric about the die's vertical
        centre line and the mirror maps each column of a net onto another.
    * - MX
-     - (10.104, 27.975)
-     - The die is 130.95 um high, which is 125 um plus twice 2.975 um. The
-       mirror turns the VDD rows at 2.975 um from the south edge into rows
-       at 2.975 um from the north edge, which lie at 27.975 um modulo 50 um
+     - (10.293, 28.11)
+     - The die is 131.22 um high, which is 125 um plus twice 3.11 um. The
+       mirror turns the VDD rows at 3.11 um from the south edge into rows
+       at 3.11 um from the north edge, which lie at 28.11 um modulo 50 um
        from the placement point.
    * - R180
-     - (10.104, 27.975)
+     - (10.293, 28.11)
      - Both mirrors at once.
 
 With a chip's VDD bump field on the 50 um grid through the chip origin, R0
-and MY copies are therefore placed at (39.896 + 50i, 47.025 + 50j) um and MX
-and R180 copies at (39.896 + 50i, 22.025 + 50j) um. At these offsets every
+and MY copies are therefore placed at (39.707 + 50i, 46.89 + 50j) um and MX
+and R180 copies at (39.707 + 50i, 21.89 + 50j) um. At these offsets every
 orientation puts a VDD pad over the same M7 straps of the block, at the same
 places, as R0 does, and the same holds for VSS. These offsets come from the
 die size and the bump phase alone. The static IR analysis was run on the

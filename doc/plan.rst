@@ -459,6 +459,19 @@ the phase given in *Fragment merging unit interface*, section Clocks.
 Clock uncertainty is 35 ps for setup and 8 ps for hold on both clocks in both
 modes.
 
+A second speed grade runs the same RTL with ``clk`` at 1.000 ns, ``clk_axi``
+at 2.000 ns and scan shift at 10 ns, with the port budgets, uncertainty and
+tree limits unchanged. Its constraints are in ``constraints/fast``, arranged
+as those of the 880 MHz grade, and ``make GRADE=fast`` builds its flow into
+a folder of its own, with a stronger setup repair (``set_opt_config -effort
+high -area_per_period 10`` and a 10 ps setup margin; ``FAST_REPAIR=0`` keeps
+the repair of the 880 MHz grade). ``make GRADE=fast path-groups`` groups the
+worst setup paths of a stage by the part of the design that they cross. Run
+r35 is the trial through global route: on the RTL of version 2.1 only the
+AXI4-Lite port paths miss by more than 50 ps, which version 2.2 changes
+(section Resets), and on the RTL of version 2.2 every group is within 50 ps
+of the period. That grade is not yet signed off.
+
 Modes
 -----
 
@@ -501,17 +514,33 @@ The AXI4-Lite side is on ``clk_axi``, which has no edges while ``rst_n`` is
 low, so it cannot take a synchronous reset from ``rst_n``. ``rst_n`` alone
 therefore leaves it as it is. Its state freezes with the stopped clock, and a
 transfer accepted before the reset is answered afterwards with its original
-response. Two core-clock flip-flops handle the AXI4-Lite reset.
+response. From version 2.2 every path between an AXI4-Lite port and a
+register is timed over a whole ``clk_axi`` period, so that the same RTL can
+run at 1.0 GHz, where the core edge in the middle of a period leaves 55 ps on
+each side of it.
 
-* The reset request is set while ``axi_aresetn`` is low (from the port and
-  from its sampled copy) and cleared two ``clk_axi`` edges after both resets
-  are released. It drives the synchronous reset of the AXI4-Lite slave and
-  the configuration registers, so ``axi_aresetn`` takes effect even when it
-  is asserted during ``rst_n``.
-* The hold is set while either reset is asserted and cleared at the same
-  time as the request. It forces the AXI4-Lite ready and valid outputs low,
-  so no transfer is accepted while that side is in reset or its clock is
-  stopped.
+* ``axi_aresetn`` is the synchronous reset of the AXI4-Lite slave and the
+  configuration registers, taken at the ``clk_axi`` edges. A handshake on
+  the first edge that samples it low is abandoned with the other
+  outstanding transfers.
+* While either stage of the block reset is set, a two-flip-flop
+  synchronizer on ``clk`` takes the port and sets a pending reset, which the
+  AXI4-Lite side takes at the first ``clk_axi`` edge after release (E+3). A
+  pulse inside ``rst_n``, and an ``axi_aresetn`` released before ``rst_n``
+  at power-up, therefore reset that side. The constraints bound the
+  synchronizer's input path to a ``clk_axi`` period, and a property proof
+  (``make reset-window-proof``) shows that it acts only inside the block
+  reset.
+* Every ready and valid output is a ``clk_axi`` flip-flop. Its next value is
+  forced low from the first stage of the block reset, so the last
+  ``clk_axi`` edge before the clock stops (L+1 or L+2) leaves it low, and
+  until a count of two ``clk_axi`` edges with both resets released. The
+  slave's own response state is kept apart from the outputs and survives
+  the block reset.
+* A core-clock hold, set through the block reset and cleared at the first
+  ``clk_axi`` edge after it, keeps the flush and snapshot requests, whose
+  flip-flops freeze with ``clk_axi``, out of the core until that edge has
+  written them.
 
 Port timing budgets
 -------------------
@@ -542,17 +571,17 @@ uncertainty, less the setup time of the capturing register for an input.
      - 1,136
      - 570
      - 531
-   * - ``axi_`` to and from ``clk_axi`` registers
+   * - ``axi_`` to and from ``clk_axi`` registers, ``axi_aresetn``
+       included
      - ``clk_axi``
      - 2,272
      - 910
      - 1,327
-   * - ``axi_aresetn`` to the reset flops, hold flop to ``axi_`` ready and
-       valid outputs
-     - ``clk_axi`` at the port, ``clk`` inside
-     - 1,136
+   * - ``axi_aresetn`` to the first flop of its synchronizer
+     - bound to a ``clk_axi`` period
+     - 2,272
      - 910
-     - 191
+     - 1,362
    * - ``axi_phase`` out
      - ``clk``
      - 1,136
@@ -574,11 +603,11 @@ uncertainty, less the setup time of the capturing register for an input.
      - 4,000
      - 5,965
 
-Note the fourth row. A path between an AXI4-Lite port and a core-clock
-register is timed from one ``clk`` edge to the next, so it keeps only 191 ps
-inside the block. The ``axi_aresetn`` sampling and request flops and the hold
-flop are therefore placed beside the south pins, and the AND that masks the
-ready and valid outputs sits next to the output pins.
+Up to version 2.1 a path between an AXI4-Lite port and a core-clock
+register was timed from one ``clk`` edge to the next and kept only 191 ps
+inside the block (55 ps at 1.0 GHz). From version 2.2 no such path exists.
+The synchronizer's bound is a maximum delay of one ``clk_axi`` period from
+the port, which leaves the inside about 1,360 ps less the flop's setup.
 
 With ``-min`` at 0, an input can change at the mean clock arrival. A port
 register whose clock arrives later than the mean needs that difference plus
@@ -616,15 +645,16 @@ With the plan's estimates of 6,500 um² of cells and 2,996 um² of macros:
 
 The core is therefore about 154 x 118 um. The floorplan script computes it
 from the synthesized netlist, and a fixed outline in rows and sites, where
-set, stands in its place. Version 2.0 sets the smallest outline of the
-aspect of the released versions (1.300) at which the floorplan check reads
-no more than 52.0% with the spare cells: 469 rows of 3,072 sites, a core of
-165.888 x 126.63 um and a die of 170.208 x 130.95 um (22,289 um²). The
-check reads 51.73% at the floorplan (cells with scan flops, taps and
-macros: 7,740.6, 129.6 and 2,996.2 um²) and 51.87% with the 31.13 um² of
-spare cells that the flow adds after global placement, and it fails
-outside 51.8% to 52.0%. The next smaller outline of that aspect reads
-52.09%. The die adds the core margin of 2.16 um on each side.
+set, stands in its place. The outline is the smallest of the aspect of the
+released versions (1.300) at which the floorplan check reads no more than
+52.0% with the spare cells, and the check fails outside 51.8% to 52.0%. For
+version 2.0 that was 469 rows of 3,072 sites (51.87% with the spares). The
+netlist of version 2.2 reads 52.10% there, so version 2.2 takes the next
+outline of that aspect: 470 rows of 3,079 sites, a core of 166.266 x
+126.9 um and a die of 170.586 x 131.22 um (22,384 um²), where the check
+reads 51.72% at the floorplan and 51.87% with the 31.13 um² of spare cells
+that the flow adds after global placement. The die adds the core margin of
+2.16 um on each side.
 
 Macros and zones
 ~~~~~~~~~~~~~~~~
@@ -787,13 +817,13 @@ two grids offset by half a pitch in x and y, with 16 um pads. Each M7 strap
 of a pad's net under the pad is one feed point, in the middle of the part
 that the pad covers. The block's phase on that field is fixed in the flow's
 settings (``BUMP_VDD_ORIGIN``) before the macros and the grid are placed:
-VDD pad centres at x = 10.104 + 50k um and y = 2.975 + 50k um, and VSS pad
-centres 25 um further in x and y. In x a pad column stands at the die's
-centre (85.104 um), and the seven pad columns, 25 um apart, lie 10.1 um from
-each die edge. VDD has the columns at 10.1, 60.1, 110.1 and 160.1 um and
-VSS those at 35.1, 85.1 and 135.1 um. In y the die's centre lies midway
-between two pad rows, at 3.0, 28.0, 53.0, 78.0, 103.0 and 128.0 um, VDD
-first. That gives 12 VDD pads and 9 VSS pads over the die, and every copy of
+VDD pad centres at x = 10.293 + 50k um and y = 3.11 + 50k um, and VSS pad
+centres 25 um further in x and y (version 2.2; 10.104 and 2.975 um on the
+outline of version 2.0). In x a pad column stands at the die's centre
+(85.293 um), and the seven pad columns, 25 um apart, lie 10.3 um from each
+die edge. VDD has the columns at 10.3, 60.3, 110.3 and 160.3 um and VSS
+those at 35.3, 85.3 and 135.3 um. In y the die's centre lies midway between
+two pad rows, at 3.1, 28.1, 53.1, 78.1, 103.1 and 128.1 um, VDD first. That gives 12 VDD pads and 9 VSS pads over the die, and every copy of
 the block must be placed at this phase plus a multiple of 50 um. Note that
 with VDD at both outer columns, the west and east edges lie 25 to 33 um from
 a VSS column.

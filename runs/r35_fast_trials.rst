@@ -30,8 +30,8 @@ propagated tree and wires estimated from the global route
        of threshold voltages is part of every setup repair
      - ``make GRADE=fast NUM_CORES=4 grt``
    * - C
-     - 687dd3c with the bound of fc13189 as amended in the commit of this
-       record, RTL of version 2.2
+     - 687dd3c with the synchronizer's bound as written in 96ab97f, RTL of
+       version 2.2
      - as B
      - ``make GRADE=fast NUM_CORES=6 grt``
 

@@ -39,6 +39,7 @@ step set-up make --no-print-directory platform macro-power-views
 step function signoff_partial signoff/fmu.toml build/ci/function --only lock,design,bench,coverage,mutants
 step flow make --no-print-directory ci-flow
 step floorplan-cases make --no-print-directory test-floorplan
+step reset-window make --no-print-directory reset-window-proof
 
 if [ "$failed" -gt 0 ]; then
     echo "missed: ${missed[*]}"
