@@ -1175,8 +1175,10 @@ netlist of each draw (the nets that the mutant's select bit gates).
      - Argument B
      - survives
    * - 3, 17
-     - ``fmu.sv`` line 121, ``~axi_hold`` stuck at 1 in ``flush_take``
-     - Argument C, flush miter undecided (r32)
+     - ``fmu.sv`` line 122, ``~axi_hold`` stuck at 1 in ``flush_take``
+       (line 121 in version 2.1)
+     - Argument C, flush miter undecided (r32 on version 2.1, r36 on
+       version 2.2)
      - survives
    * - 3, 96
      - ``fmu_merge.sv`` line 255, ``tile_close[1]`` stuck at 1 for entry
@@ -1293,19 +1295,31 @@ queue's head flag is read only for entries queued since. No record or
 register changes. A proof needs the same ring invariant as A. No formal
 run was made for it.
 
-C. ``flush_take`` without ``~axi_hold`` (``--seed 3`` 17). The term
-differs only in a cycle with ``flush_request`` high, ``axi_phase`` low and
-``axi_hold`` high. A write is taken only with ``axi_hold`` low, so
-``axi_hold`` must rise in the cycle that ends on the write's edge. That
-needs ``axi_aresetn`` low in that cycle, which *Fragment merging unit
-interface*, section Registers, rules out (it changes only in a core cycle
-that follows a ``clk_axi`` edge), or the block reset. ``clk_axi`` stops
-during the block reset, so the request stays high and the mutant takes it
-in the first cycle after the reset. That flush acts one cycle later, when
-no slot is open and the merge stage allocates nothing, and ``axi_hold``
-still masks every read of ``STATUS``. The miter of two whole blocks with
-the ``axi_aresetn`` rule as an assumption was undecided at 1,800 s (run
-r32).
+C. ``flush_take`` without ``~axi_hold`` (``--seed 3`` 17). In version 2.2
+``axi_hold`` is a core flip-flop that is set while either stage of the block
+reset is set and cleared at the first ``clk_axi`` edge after it. The term
+therefore differs only in a cycle with ``flush_request`` high, ``axi_phase``
+low and ``axi_hold`` high, and ``axi_hold`` meets a low ``axi_phase`` only
+while ``rst`` is set or in the first cycle after it. In a cycle of ``rst``
+the slot table clears the waiting flush in both designs, so the only flush
+that the mutant adds is taken in that first cycle. It waits for one cycle,
+in which no slot is open, the read and merge stages hold no quad and the
+merge stage passes, so it closes nothing and is cleared. The one port that
+it could reach is ``STATUS`` bit 26 through ``pipe_empty``, and no read is
+taken on the ``clk_axi`` edge at the end of that cycle. The read ready flop
+was closed at the last ``clk_axi`` edge before the clock stopped, because
+the first stage of the block reset was already set there, or else a pending
+AXI4-Lite reset clears the read on that edge. The mask no longer depends on
+``axi_aresetn``, so the rule of section Registers on when ``axi_aresetn``
+changes is not needed. The argument does rely on the minimum length of
+``rst_n``. After a pulse of one core edge the first stage of the reset is
+clear again at the last ``clk_axi`` edge, a read of ``STATUS`` is accepted
+on the next edge and shows the extra flush (see the controls below).
+
+In version 2.1 ``axi_hold`` was also set from ``axi_aresetn``, and the
+argument rested on the rule of section Registers on when that port
+changes. The miter of version 2.1 is described below with the other route
+stage proofs (run r32).
 
 D. Extra scoreboard reads (``--seed 4`` 30 and ``--seed 5`` 4). Both
 mutants only add a read of a bank that no valid lane of the run uses, at
@@ -1667,7 +1681,10 @@ below. Each one is written as a source patch of the RTL, and a miter runs
 the original and the patched design side by side on the same inputs. Run
 r32 ran every miter and a control for each. The proofs did not finish
 within their time limits, so the four mutants stay listed as survivors
-with an argument (see "Results of run r32").
+with an argument (see "Results of run r32"). The flush miter below is that
+of version 2.1. Version 2.2 changed the logic behind ``axi_hold``, and its
+flush miter, assumptions and results are in "Flush miter of version 2.2".
+The route stage's RTL did not change, so its miters and results stand.
 
 The mutants
 """""""""""
@@ -1933,6 +1950,138 @@ asking the solver to carry two copies of it: the mutant copy reads the
 original's flops wherever the pair is asserted equal, and the miter checks
 the next-state values of those pairs. Only the flops with a relation then
 stay doubled.
+
+Flush miter of version 2.2
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The miter ``flush_miter.sv`` holds two copies of ``fmu`` on the same inputs
+and asserts that every output is the same in both in every cycle. The proof
+by induction also asserts that every pair of flip-flops is equal, except
+``flush_waiting``, which may be set in the mutant alone in the second cycle
+after the end of ``rst``. The harness, the cuts and the macro models are
+those of the route stage proofs.
+
+Assumptions
+"""""""""""
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Assumption
+     - Rule
+   * - Both reset flip-flops start asserted, and ``rst_n`` is low in the
+       first four cycles.
+     - Power-up of the harness, as in version 2.1.
+   * - Every later ``rst_n`` pulse lasts at least 4 core edges
+       (``RESET_LENGTH_RULE``).
+     - Fragment merging unit interface, section Resets: the minimum length
+       of ``rst_n`` is 4 core cycles, and a shorter reset has no defined
+       effect.
+   * - ``axi_aresetn`` is low in the first two cycles, together with
+       ``rst_n`` (``POWER_UP_RULE``).
+     - Fragment merging unit interface, section Resets: both resets are low
+       at power-up, for at least two core edges at which both are sampled
+       low.
+   * - ``scan_en`` is 0, both copies start from one power-up state, and the
+       macro read rule of the route stage proofs applies.
+     - Model, as in version 2.1.
+
+The assumption of version 2.1 that ``axi_aresetn`` keeps its value into a
+cycle that ends on a ``clk_axi`` edge (``AXI_RESET_RULE``) is removed.
+
+Lemmas
+""""""
+
+Every lemma is asserted on the original copy and proved with the miter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Lemma
+     - Statement
+   * - Clock divider
+     - From cycle 1 on, ``axi_phase`` equals the gate enable of
+       ``fmu_clock_div``. In the cycle after a cycle of ``rst``,
+       ``axi_phase`` is low.
+   * - Reset length
+     - The count of consecutive low ``rst_n`` edges is at most 4, is not 0
+       exactly when ``reset_meta`` is set, and ``rst`` is set when the count
+       is 2 or more. In the first cycle of ``rst``, ``reset_meta`` is still
+       set.
+   * - Hold window
+     - ``axi_hold`` high with ``axi_phase`` low only while ``rst`` is set or
+       in the first cycle after it.
+   * - Power-up reset
+     - In cycles 1 and 2 the stages of the ``axi_aresetn`` synchronizer are
+       low.
+   * - Read closed
+     - From cycle 3 on, in a cycle of ``rst`` with ``axi_phase`` low, in the
+       first cycle after ``rst`` and in the second, the read ready flop is
+       low or an AXI4-Lite reset is pending.
+   * - Empty pipeline
+     - In the two cycles after a cycle of ``rst``, no slot is open, the read
+       and merge stages hold no valid quad, the original has no waiting
+       flush and ``axi_hold`` is high. In the first of them the route stage
+       holds no valid quad.
+
+Controls
+""""""""
+
+Each control is the same mutant, run as a bounded check of the output
+assertions with one assumption removed, so that its trace ends on a port.
+
+* Without ``RESET_LENGTH_RULE``, ``rst_n`` is low at one core edge. The
+  first stage of the reset is clear again at the next ``clk_axi`` edge,
+  which takes a flush write and raises the read ready flop. The mutant takes
+  the flush in the cycle after ``rst``, and a read of ``STATUS`` on the next
+  edge returns bit 26 low in the mutant.
+* Without ``POWER_UP_RULE``, ``axi_aresetn`` is high at power-up, and the
+  request and read ready flops keep their power-up values through the reset.
+  The mutant takes the power-up request after the reset, and the read on
+  the first ``clk_axi`` edge (E+3) shows it.
+
+Results
+"""""""
+
+The proofs were run (run r36) with ``python3 formal/route_proofs.py --only
+c_seed3_m17,control_c`` on two proofs at a time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 14 8 14 32
+
+   * - Proof
+     - Engine
+     - Depth
+     - Time
+     - Result
+   * - ``--seed 3`` mutant 17, ``fmu``
+     - smtbmc Yices
+     - 1
+     - 1,802 s
+     - Undecided: base case passed, induction step timed out
+   * - Control, ``rst_n`` pulse of one edge
+     - abc bmc3
+     - 16
+     - 350 s
+     - FAIL at step 14 on ``axi_rdata``, trace
+   * - Control, ``axi_aresetn`` high at power-up
+     - abc bmc3
+     - 10
+     - 259 s
+     - FAIL at step 8 on ``axi_rdata``, trace
+
+The proof is not a pass, so the mutant stays a survivor with this argument.
+Both controls fail as expected, so the miter can see the extra flush at the
+ports. Earlier forms of the lemmas failed the induction step within 4
+minutes, on states that are not reachable (a reset count above 4, and a
+cycle 2 without the block reset). With the lemmas above the induction step
+gave no counterexample and did not finish within 1,800 s.
+
+``make route-proofs`` runs these with the route stage proofs and writes
+``build/formal_route/results.txt``.
 
 Equivalence checks of the validity mutants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

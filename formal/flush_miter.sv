@@ -21,19 +21,22 @@ module flush_miter (
 
   logic [2:0] cycle = '0;
   logic [1:0] rst_history = '0;
-  logic       phase_before = 1'b0;
-  logic       aresetn_before = 1'b0;
+  logic [2:0] low_edges = 3'd2;
 
-  // Hold rst_n low for its minimum length
+  // Count cycles and follow the block reset
   always_ff @(posedge clk) begin
     if (cycle != 3'd7) begin
       cycle <= cycle + 3'd1;
     end
     rst_history <= {rst_history[0], u_original.rst};
-    phase_before <= u_original.axi_phase;
-    aresetn_before <= axi_aresetn;
+    if (rst_n) begin
+      low_edges <= 3'd0;
+    end else if (low_edges != 3'd4) begin
+      low_edges <= low_edges + 3'd1;
+    end
   end
 
+  // Hold rst_n low at power-up
   always_comb begin
     if (cycle < 3'd4) begin
       assume (!rst_n);
@@ -49,13 +52,25 @@ module flush_miter (
     end
   end
 
-`ifdef AXI_RESET_RULE
-  // Keep axi_aresetn steady into a cycle that ends on a clk_axi edge
-  // Interface, section Registers: axi_aresetn changes only in a core cycle that
-  // follows a clk_axi edge. This is the part of that rule that the proof needs.
+`ifdef RESET_LENGTH_RULE
+  // Keep every rst_n pulse at its minimum length
+  // Interface, section Resets: rst_n lasts at least 4 core cycles, and a shorter
+  // reset has no defined effect. low_edges starts at 2 for the two edges that the
+  // power-up state stands for.
   always_comb begin
-    if ((cycle != 3'd0) && !phase_before && u_original.axi_phase) begin
-      assume (axi_aresetn == aresetn_before);
+    if ((low_edges != 3'd0) && (low_edges != 3'd4)) begin
+      assume (!rst_n);
+    end
+  end
+`endif
+
+`ifdef POWER_UP_RULE
+  // Hold axi_aresetn low with rst_n at power-up
+  // Interface, section Resets: both resets are low at power-up, for at least two
+  // core edges at which both are sampled low.
+  always_comb begin
+    if (cycle < 3'd2) begin
+      assume (!axi_aresetn);
     end
   end
 `endif
@@ -243,20 +258,59 @@ module flush_miter (
 
   `include "state.svh"
 
-  // Follow the clock divider and the AXI reset sampling
+  // Follow the clock divider
+  // axi_phase and the gate enable load the same value, and the clock stops in
+  // the cycle after every cycle of rst.
   always_comb begin
     if (cycle != 3'd0) begin
       assert (u_original.axi_phase == u_original.u_clock_div.gate_enable);
-      assert (u_original.u_reset.aresetn_sampled == aresetn_before);
-      assert (u_original.axi_hold || u_original.u_reset.aresetn_sampled);
-      assert (!u_original.axi_phase || !phase_before);
+    end
+    if (rst_history[0]) begin
+      assert (!u_original.axi_phase);
     end
   end
 
-  // Show that only a reset lets a request meet a held AXI side
+  // Follow the length of the block reset
   always_comb begin
-    if ((cycle != 3'd0) && u_original.flush_request && !u_original.axi_phase && u_original.axi_hold) begin
-      assert (rst_history[0]);
+    assert (low_edges <= 3'd4);
+    assert (u_original.u_reset.reset_meta == (low_edges != 3'd0));
+    if (low_edges >= 3'd2) begin
+      assert (u_original.rst);
+    end
+    if (u_original.rst && !rst_history[0]) begin
+      assert (u_original.u_reset.reset_meta);
+    end
+  end
+
+  // Show that axi_hold meets a low axi_phase only in or just after rst
+  always_comb begin
+    if (u_original.axi_hold && !u_original.axi_phase) begin
+      assert (u_original.rst || rst_history[0]);
+    end
+  end
+
+  // Follow the AXI4-Lite reset taken at power-up
+  always_comb begin
+    if (cycle < 3'd5) begin
+      assert (u_original.rst && u_original.u_reset.reset_meta);
+    end
+    if (cycle == 3'd1) begin
+      assert (!u_original.u_reset.aresetn_sync_meta);
+    end
+    if (cycle == 3'd2) begin
+      assert (!u_original.u_reset.aresetn_sync);
+    end
+  end
+
+  // Show that no read is taken from the reset until the first clk_axi edge after it
+  // The read ready flop is closed from the first stage of the block reset, or a
+  // pending AXI4-Lite reset clears the read on that edge. At power-up the flop
+  // holds its power-up value, which only the pending reset covers.
+  always_comb begin
+    if (cycle >= 3'd3) begin
+      if ((u_original.rst && !u_original.axi_phase) || rst_history[0] || (rst_history == 2'b10)) begin
+        assert (!u_original.u_axi.read_ready || u_original.u_reset.axi_reset_pending);
+      end
     end
   end
 
@@ -273,7 +327,6 @@ module flush_miter (
       end
     end
     if (rst_history[0]) begin
-      assert (u_original.u_reset.release_edges == 2'd0);
       for (int i = 0; i < 2; i++) begin
         assert (!u_original.u_pipe.route_quad[i].valid);
       end

@@ -76,11 +76,12 @@ MUTANTS = {
                       "g_bank[3].u_ram.read_data"]),
     "end_reset": ("pipe", "route_end_reset.patch", "fmu_route.sv", ["END_RESET"],
                   ["u_route.route_end_before", "u_readback.read_end_before"]),
-    "take_hold": ("block", "flush_take_hold.patch", "fmu.sv", ["AXI_RESET_RULE"],
+    "take_hold": ("block", "flush_take_hold.patch", "fmu.sv", ["RESET_LENGTH_RULE", "POWER_UP_RULE"],
                   ["u_pipe.u_slot_table.flush_waiting"]),
     "bank1_address": ("pipe", "route_bank1_address.patch", "fmu_route.sv", [], []),
     "valid_reset": ("pipe", "route_valid_reset.patch", "fmu_route.sv", [], []),
-    "take_hold_no_rule": ("block", "flush_take_hold.patch", "fmu.sv", [], []),
+    "take_hold_short_reset": ("block", "flush_take_hold.patch", "fmu.sv", ["POWER_UP_RULE"], []),
+    "take_hold_power_up": ("block", "flush_take_hold.patch", "fmu.sv", ["RESET_LENGTH_RULE"], []),
 }
 
 # Proofs: name, mutant, mode, depth, time limit in seconds and the expected result.
@@ -92,7 +93,8 @@ PROOFS = [
     ("c_seed3_m17", "take_hold", "prove", "smtbmc yices", 1, 1800, "PASS"),
     ("control_d_bank1_address", "bank1_address", "bmc", "abc bmc3", 16, 900, "FAIL"),
     ("control_e_valid_reset", "valid_reset", "bmc", "abc bmc3", 12, 900, "FAIL"),
-    ("control_c_no_rule", "take_hold_no_rule", "bmc", "abc bmc3", 24, 900, "FAIL"),
+    ("control_c_short_reset", "take_hold_short_reset", "bmc", "abc bmc3", 16, 900, "FAIL"),
+    ("control_c_power_up", "take_hold_power_up", "bmc", "abc bmc3", 10, 900, "FAIL"),
 ]
 
 LOG = []

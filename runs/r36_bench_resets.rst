@@ -93,5 +93,22 @@ pending reset ignored in the output-open term) and ``--seed 3`` 10 (the
 read-accept term of ``read_ready`` stuck at 1) were proved equivalent by
 the sign-off's own check.
 
+The block-level flush miter of ``--seed 3`` 17 was restated for the new
+reset logic and run again with ``python3 formal/route_proofs.py --only
+c_seed3_m17,control_c`` (output folder outside the repository)::
+
+    c_seed3_m17            smtbmc Yices, depth 1   1,802 s   undecided (induction step timed out)
+    control_c_short_reset  abc bmc3, depth 16        350 s   FAIL at step 14 on axi_rdata, trace
+    control_c_power_up     abc bmc3, depth 10        259 s   FAIL at step 8 on axi_rdata, trace
+
+The proof is not a pass, so the mutant stays listed with its argument (test
+plan, Flush miter of version 2.2). The ``axi_aresetn`` rule that version
+2.1 assumed is no longer needed. The miter now assumes the minimum length
+of ``rst_n`` and the power-up rule of the interface specification, and
+each control, which drops one of them, shows the extra flush at
+``axi_rdata``. Two earlier forms of the lemmas failed the induction step on
+unreachable states within 4 minutes and were corrected.
+
 Not run here: the whole sign-off (run r37) and the proofs of the survivors
-whose RTL did not change.
+whose RTL did not change (``make validity-proofs``, ``make
+slot-table-proof`` and the route stage miters cover only the pipeline).

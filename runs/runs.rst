@@ -361,3 +361,23 @@ and tap area.
      - 0 router, 0 deck markers beyond a stock block's
      - 8,568.0
      - ``r34_release.rst``
+   * - r35
+     - e7ce68d, 687dd3c
+     - global route of the 1.0 GHz grade, runs A and B (RTL of version 2.1) and C (RTL of version 2.2); path groups at SS
+     - A -61.9, B -69.6, C -12.8 (at 1,000 ps)
+     - A -887.5, B -762.9, C -92.6 (sum of the groups that miss)
+     - not run
+     - 0 gcell edges in each
+     - not run
+     - not recorded
+     - ``r35_fast_trials.rst``
+   * - r36
+     - 966937e
+     - lock, design, bench and coverage of the bench of version 2.2, and its eight mutant draws (no layout)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``r36_bench_resets.rst``
