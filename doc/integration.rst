@@ -8,9 +8,11 @@ runs on one 880 MHz clock and has one supply. Behaviour at the ports is
 specified in *Fragment merging unit interface*, and the floorplan and clocking
 in *Fragment merging unit plan*.
 
-Figures in this guide name the layout they were measured on. They come from
-run r29, the routed layout of versions 2.0 and 2.1 (``runs/``), on the outline
-170.208 x 130.95 um, unless they name an earlier run.
+Figures in this guide name the layout they were measured on. Those that name
+run r37 come from the routed layout of version 2.2 (``runs/``), on the
+outline 170.586 x 131.22 um. The others come from run r29, the routed layout
+of versions 2.0 and 2.1, on the outline 170.208 x 130.95 um, unless they
+name an earlier run.
 
 Pins
 ----
@@ -79,9 +81,9 @@ Clocks
 ``clk`` is the only clock input. It runs at 880 MHz (1136 ps) in functional
 operation and at 100 MHz in scan shift. The block builds one tree from the
 ``clk`` pin. Its targets are at most 350 ps of insertion delay on ``clk``,
-420 ps on ``clk_axi`` and 80 ps of skew in each domain. At SS, run r29 has
-255.4 ps of insertion and 33.7 ps of skew on ``clk``, and 247.0 ps and
-12.0 ps on ``clk_axi`` (run r14: 252.5, 26.9, 235.6 and 1.2 ps). The block
+420 ps on ``clk_axi`` and 80 ps of skew in each domain. At SS, run r37 has
+240.2 ps of insertion and 27.4 ps of skew on ``clk``, and 227.4 ps and
+6.1 ps on ``clk_axi`` (run r29: 255.4, 33.7, 247.0 and 12.0 ps). The block
 has 758 clock-gate cells in the tree (run r14), 71 of them groups of flags and
 counter bits that the RTL gates; the reset opens each of them.
 
@@ -342,15 +344,15 @@ pins, which the offsets above do not ensure.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (run r29)
+   * - Figure (run r37)
      - VDD
      - VSS
    * - Pad columns (x, um)
-     - 10.1, 60.1, 110.1, 160.1
-     - 35.1, 85.1, 135.1
+     - 10.3, 60.3, 110.3, 160.3
+     - 35.3, 85.3, 135.3
    * - Pad rows (y, um)
-     - 3.0, 53.0, 103.0
-     - 28.0, 78.0, 128.0
+     - 3.1, 53.1, 103.1
+     - 28.1, 78.1, 128.1
    * - Pads over the block that cover a strap
      - 12
      - 9
@@ -358,21 +360,23 @@ pins, which the offsets above do not ensure.
      - 72
      - 54
    * - Current of the rail in the drop analysis
-     - 63.2 mA
-     - 63.2 mA
+     - 63.5 mA
+     - 63.5 mA
    * - Current per pad
-     - 2.0 to 9.4 mA
-     - 3.6 to 11.5 mA
+     - 2.0 to 9.8 mA
+     - 3.5 to 11.3 mA
    * - Current per feed point
-     - 0.07 to 2.76 mA, mean 0.88
-     - 0.47 to 3.03 mA, mean 1.17
+     - 0.08 to 2.95 mA, mean 0.88
+     - 0.38 to 3.07 mA, mean 1.18
    * - Static IR drop, limit 2.5% (17.5 mV)
-     - 3.89% (27.2 mV), missed
-     - 4.28% (29.9 mV), missed
+     - 4.30% (30.1 mV), missed (3.89% in run r29)
+     - 4.63% (32.4 mV), missed (4.28% in run r29)
 
 The currents come from ``make feed-currents`` on the drop analysis of the
-run. The block does not meet the drop limit. The macros drop 10 mV at most.
-The worst points are logic rows far from a pad column of their net: rows of
+run. The block does not meet the drop limit. The worst points of run r37
+are two clock leaf buffers, one in a macro row's pin channel at the north
+edge and one west of the first macro column. In run r29 they were logic
+rows far from a pad column of their net: rows of
 the other net in the channels between the macros, whose current leaves the
 channel through one strap of that net, and VSS at the west edge, which lies
 18 to 34 um from the nearest VSS pad column. Three grid attempts were made
@@ -390,8 +394,9 @@ the chip puts a grid level between the bumps and the block, the drops of
 the two levels add, and the block's limit must then be tightened to its
 share and the block checked again.
 
-The power estimate of run r29 is 44.2 mW at TT, of which 14.4 mW is logic
-(14.6 mW in run r14, 20.4 mW in run r11) and 29.8 mW the macros (the estimates below and 1.8 mW
+The power estimate of run r37 is 44.4 mW at TT (44.2 mW in run r29, of
+which 14.4 mW is logic; 14.6 mW in run r14, 20.4 mW in run r11), and
+29.8 mW of it the macros (the estimates below and 1.8 mW
 at their pins). It is an estimate, for two reasons. The SRAM macros have typical-only timing and power views, and their
 power is taken from the specification's estimates of 3.0 mW for each
 scoreboard macro and 2.0 mW for each pending-buffer macro (28 mW for the
@@ -575,10 +580,13 @@ in run r14:
      - 308.71
      - 3.08
 
-For the ``axi_`` ports the comparison takes its setup figure at
-``axi_aresetn``. It is the ``axi_`` input with the least setup slack,
-because its core-clock flip-flops capture it one ``clk`` cycle after the
-``clk_axi`` edge that launches it. In run r14,
+For the ``axi_`` ports the comparison takes its setup figure at the ``axi_``
+input with the least setup slack. In run r37 that is ``axi_araddr[9]``
+(725.05 ps for the block and the model at SS), since every ``axi_`` input
+is now captured by a ``clk_axi`` flip-flop a whole ``clk_axi`` period
+after the edge that launches it. Up to version 2.1 it was ``axi_aresetn``,
+whose core-clock flip-flops captured it one ``clk`` cycle after that edge.
+In run r14,
 ``build/views_work/compare_SS.log`` gives this figure as -53.20 ps for the
 block and for the model (-24.96 ps in run r11, -23.1 ps in the release run
 r09 of version 1.0).
@@ -622,22 +630,32 @@ rules that lose an M7 table), each of which the test must find.
 Releases
 --------
 
-Version 2.1 has the RTL, the layout and the views of version 2.0. Only
-its testbench and the documents of its tests changed, and its release run
-rebuilds the final DEF of run r29. Version 2.0 builds from ca6bd5c (tag
-``v2.0``), and releases 1.2, 1.3 and 1.4 from a5bbbd9, 7c67ca7 and a9e5ae2
-(``v1.2``, ``v1.3`` and ``v1.4``). Check out the commit
-with ``git checkout`` and run ``make signoff``, which builds and signs off
-every layout up to that release. There, 1.3 is built as an ECO of the
-layout of 1.2 and 1.4 as a metal-only change of 1.3, and the view targets
-of that commit write its views. The locked limits of those two levels stay
-in ``signoff/``, so that a further metal-only change of a released version
-can be signed off from its commit.
+Version 2.2 changes the AXI4-Lite side and its resets (section Resets) and
+is laid out again on an outline one row and seven sites larger than that of
+versions 2.0 and 2.1, with the bump phase at the new die's centre (section
+Power). Its views come from the layout of run r37. Version 2.1 builds from
+29cd5f2 (tag ``v2.1``) and version 2.0 from ca6bd5c (``v2.0``), both with
+the layout of run r29, and releases 1.2, 1.3 and 1.4 from a5bbbd9, 7c67ca7
+and a9e5ae2 (``v1.2``, ``v1.3`` and ``v1.4``). Check out the commit with
+``git checkout`` and run ``make signoff``, which builds and signs off every
+layout up to that release. There, 1.3 is built as an ECO of the layout of
+1.2 and 1.4 as a metal-only change of 1.3, and the view targets of that
+commit write its views. The locked limits of those two levels stay in
+``signoff/``, so that a further metal-only change of a released version can
+be signed off from its commit.
+
+A copy of version 2.2 must be placed at the bump offsets of this version
+(section Power), which differ from those of versions 2.0 and 2.1 by
+0.189 um in x and 0.135 um in y. The reset rules of section Resets replace
+those of version 2.1 where they differ: the outputs close at the first
+``clk_axi`` edge that samples ``axi_aresetn`` low, a handshake on that edge
+is abandoned, and a pulse of ``axi_aresetn`` while ``clk_axi`` is stopped
+must be low at two core edges at which ``rst_n`` is also low.
 
 Open items
 ----------
 
-The block is not signed off. The whole sign-off of version 2.0 (run r29)
+The block is not signed off. The whole sign-off of version 2.2 (run r37)
 leaves one item open.
 
 .. list-table::
@@ -647,13 +665,14 @@ leaves one item open.
    * - Item
      - Figure and cause
    * - Static IR drop
-     - 3.89% on VDD and 4.28% on VSS against 2.5% (run r29), worst in logic
-       rows far from a pad column of their net: VDD in the pin channels of
-       the macro rows, which lie under VSS pad columns, and VSS in the rows
-       west of the first macro column (see Power). The trials of run r28
+     - 4.30% on VDD and 4.63% on VSS against 2.5% (run r37; 3.89% and 4.28%
+       in run r29), worst at two clock leaf buffers: VDD in a macro row's
+       pin channel at the north edge, which lies under a VSS pad column, and
+       VSS west of the first macro column (see Power). The trials of run r28
        are in *Fragment merging unit plan*, Power grid.
 
-Setup and hold are met in both modes at every corner (run r29: setup
-+21.1 ps at SS, hold +10.4 ps at FF). The views of versions 2.0 and 2.1
-come from the layout of run r29. Releases 1.2, 1.3 and 1.4 write their own views at
-their commits. The runs table gives the figures of each layout.
+Setup and hold are met in both modes at every corner (run r37: setup
++43.2 ps at SS, hold +10.9 ps at FF). The views of version 2.2 come from
+the layout of run r37, and those of versions 2.0 and 2.1 from run r29.
+Releases 1.2, 1.3 and 1.4 write their own views at their commits. The runs
+table gives the figures of each layout.

@@ -381,3 +381,13 @@ and tap area.
      - not run
      - not run
      - ``r36_bench_resets.rst``
+   * - r37
+     - 19ece13
+     - GDS, whole sign-off and own checks, views (version 2.2 on the outline of 470 rows of 3,079 sites)
+     - +43.2
+     - 0
+     - +10.9
+     - 0
+     - 0 router, 0 deck markers beyond a stock block's
+     - 8,657.3
+     - ``r37_signoff.rst``

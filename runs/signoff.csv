@@ -1,18 +1,19 @@
 name,figure,value
 fmu,bench_latency_cycles,9
 fmu,bench_quads_per_lane_cycle,1
-fmu,cell_area_um2,8568.04
-fmu,core_area_um2,21006.4
-fmu,die_area_um2,22288.7
-fmu,excepted_endpoints,0
-fmu,exceptions,2
-fmu,hold_slack_ns,0.010399
+fmu,cell_area_um2,8657.25
+fmu,core_area_um2,21099.2
+fmu,die_area_um2,22384.3
+fmu,excepted_endpoints,1
+fmu,exceptions,3
+fmu,hold_slack_ns,0.010939
+fmu,max_delays_ns,2.272
 fmu,period_ns,1.136
-fmu,power_mw,44.2348
-fmu,setup_slack_ns,0.021058
-fmu,synth_cells,45154
-fmu,timed_endpoints,48728
-fmu,wire_length_um,520147
+fmu,power_mw,44.4273
+fmu,setup_slack_ns,0.043235
+fmu,synth_cells,45881
+fmu,timed_endpoints,48748
+fmu,wire_length_um,526448
 fmu_eco,bench_latency_cycles,9
 fmu_eco,bench_quads_per_lane_cycle,1
 fmu_eco,cell_area_um2,8629.71
