@@ -391,3 +391,13 @@ and tap area.
      - 0 router, 0 deck markers beyond a stock block's
      - 8,657.3
      - ``r37_signoff.rst``
+   * - r38
+     - 017929a
+     - GDS, whole sign-off and own checks, views, from a clean clone (release of version 2.2)
+     - +43.2
+     - 0
+     - +10.9
+     - 0
+     - 0 router, 0 deck markers beyond a stock block's
+     - 8,657.3
+     - ``r38_release.rst``

@@ -32,8 +32,10 @@ by the rule of version 2.0 (51.87% with the spare cells, 170.59 x
 131.22 um), with the bump phase at the die's centre. The fast grade's
 constraints are in `constraints/fast` (`make GRADE=fast`); it is not
 closed, and version 3.0 is planned to close and sign it off as a level of
-its own. Version 2.2 is tagged
-v2.2 (local).
+its own. **Version 2.2 is commit 017929a** (tag v2.2, local): the release
+run r38 (`runs/r38_release.rst`) built it from a clean clone with `make
+signoff`, rebuilt run r37's final DEF and repeated its sign-off (SIGNOFF
+OPEN with `ir` open, `record` 17 of 17), then the views and their tests.
 
 Earlier releases build from their own commits with `git checkout` and
 `make signoff`: version 2.1 is 29cd5f2 (tag v2.1), 2.0 is ca6bd5c (v2.0),
@@ -56,7 +58,8 @@ SIGNOFF OPEN, not SIGNOFF PASS.
 
 ## Targets and results
 
-Layout and sign-off figures are from run r37, the layout of commit 19ece13.
+Layout and sign-off figures are from run r37, the layout of commit 19ece13,
+which the release run r38 of commit 017929a rebuilt with the same figures.
 Mutant figures are from run r36, the bench of version 2.2.
 
 | Target | Limit | Result | Source |
