@@ -102,3 +102,10 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 9
+
+# Outline at 52% starting utilization of the fast grade's own netlist: its floorplan reads
+# 10,944 um2 of cells, taps and macros and 31 um2 of spares; the smallest die of aspect 1.3 at
+# 52.0% is about 171 x 131.5 um (22,473 um2), and 1% is left for the netlist's change in closure
+[[goal]]
+figure = "die_area_um2"
+max = 22700
