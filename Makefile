@@ -94,7 +94,7 @@ lane-trial: $(PLATFORM_CONFIG)
 	@echo "Trial synthesis at $(TRIAL_LANES) lanes: $(TRIAL_DIR)/cell_usage.txt"
 
 # Floorplan: macros, taps, power grid, pins and the scan swap
-FLOORPLAN_HOOKS = $(addprefix $(PROJECT_DIR)/flow/,config.mk repair_settings.tcl floorplan.tcl scan_swap.tcl macros.tcl taps.tcl pdn.tcl \
+FLOORPLAN_HOOKS = $(addprefix $(PROJECT_DIR)/flow/,config.mk repair_settings.tcl floorplan.tcl scan_swap.tcl gate_vt.tcl macros.tcl taps.tcl pdn.tcl \
 	post_pdn.tcl pdn_rail_stacks.tcl pdn_macro_edges.tcl pdn_via_pads.tcl pins.tcl place_sparse.tcl)
 
 $(STAMP_DIR)/floorplan.sha: $(SYNTH_NETLIST) FORCE
@@ -268,7 +268,7 @@ clocks: $(REPORTS_DIR)/6_final_clocks.txt
 	@cat $<
 
 # Feed points for the drop analysis, from the bump plan
-POWER_SOURCES = $(PROJECT_DIR)/signoff/$(DESIGN_NAME).power.toml
+POWER_SOURCES = $(PROJECT_DIR)/signoff/$(LEVEL).power.toml
 
 $(POWER_SOURCES): $(FINAL_DEF) $(PROJECT_DIR)/scripts/power_sources.tcl
 	LEF_FILES="$(LEF_FILES)" DEF_FILE=$(FINAL_DEF) OUT_FILE=$@ $(PNR_CMD) $(PROJECT_DIR)/scripts/power_sources.tcl
@@ -282,8 +282,8 @@ VIEWS_ODB ?= $(VIEWS_RESULTS)/6_final.odb
 VIEWS_DEF ?= $(VIEWS_RESULTS)/6_final.def
 VIEWS_NETLIST ?= $(VIEWS_RESULTS)/6_final.v
 VIEWS_GDS ?= $(VIEWS_RESULTS)/6_final.gds
-VIEWS_DIR ?= $(PROJECT_DIR)/build/views
-VIEWS_WORK ?= $(PROJECT_DIR)/build/views_work
+VIEWS_DIR ?= $(PROJECT_DIR)/build/views$(GRADE_SUFFIX)
+VIEWS_WORK ?= $(PROJECT_DIR)/build/views_work$(GRADE_SUFFIX)
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
 VIEW_INTERFACES = rast_ disp_ axi_ rst_n
@@ -372,10 +372,20 @@ test-views:
 	  || { echo "Bad input model_clock_driver.awk failed for another reason"; exit 1; }; \
 	echo "Bad input model_clock_driver.awk found"
 
-# Sign-off: the whole run of the sign-off command and the checks of this project
-signoff: $(RESULTS_DIR)/6_final.gds $(SPARE_LIST) $(POWER_SOURCES) $(MACRO_POWER_VIEWS)
+# Sign-off of both levels, the 880 MHz grade (fmu) and then the 1.0 GHz grade (fmu_fast), each by
+# the whole run of the sign-off command and the checks of this project. The second make starts
+# from the grade's own folders, so the exported settings of the first are dropped
+.PHONY: signoff-level
+signoff:
 	@status=0; \
-	signoff run signoff/$(DESIGN_NAME).toml || status=1; \
+	env -u GRADE -u WORK_HOME -u SDC_FILE $(MAKE) --no-print-directory GRADE= signoff-level || status=1; \
+	env -u GRADE -u WORK_HOME -u SDC_FILE $(MAKE) --no-print-directory GRADE=fast signoff-level || status=1; \
+	exit $$status
+
+signoff-level: $(RESULTS_DIR)/6_final.gds $(SPARE_LIST) $(POWER_SOURCES) $(MACRO_POWER_VIEWS)
+	@echo "Sign-off of level $(LEVEL) from $(WORK_HOME)"
+	@status=0; \
+	signoff run signoff/$(LEVEL).toml || status=1; \
 	$(MAKE) --no-print-directory utilization straps clocks scan-shift reset-xcheck || status=1; \
 	exit $$status
 
@@ -386,7 +396,7 @@ ci-flow: global_place $(MACRO_POWER_VIEWS)
 	LEF_FILES="$(LEF_FILES)" FLOORPLAN_DEF=$(RESULTS_DIR)/2_floorplan.def PLACED_DEF=$(RESULTS_DIR)/3_3_place_gp.def \
 	$(PNR_CMD) $(PROJECT_DIR)/scripts/check_floorplan.tcl
 	$(MAKE) --no-print-directory equivalence NETLIST=$(RESULTS_DIR)/3_3_place_gp.v
-	signoff run signoff/$(DESIGN_NAME).toml --early $(RESULTS_DIR)/3_3_place_gp.def
+	signoff run signoff/$(LEVEL).toml --early $(RESULTS_DIR)/3_3_place_gp.def
 
 # The floorplan check on its bad inputs, each of which it must fail for the reason that the input
 # carries: a floorplan far off every target, the floorplan without its taps (a start below the
@@ -491,8 +501,8 @@ test-scripts:
 	  echo "Bad input power_table_bad found by $$script"; \
 	done
 
-IR_DIR ?= $(PROJECT_DIR)/build/signoff/$(DESIGN_NAME)/ir
-SIGNOFF_DIR ?= $(PROJECT_DIR)/build/signoff/$(DESIGN_NAME)
+IR_DIR ?= $(PROJECT_DIR)/build/signoff/$(LEVEL)/ir
+SIGNOFF_DIR ?= $(PROJECT_DIR)/build/signoff/$(LEVEL)
 
 # Power of the last sign-off by module, cell class, clock gate and register group, and its density
 # on the drop map's grid: reading aids for power recovery
@@ -513,7 +523,7 @@ feed-currents:
 # Power of a layout stage on the workload (a clock-tree stage by default): the stage's netlist runs
 # the bench's workload test, and the router's power report reads the dump at the typical corner
 STAGE ?= 4_cts
-WORKLOAD_ARGS = +test=workload +period_ns=1.136
+WORKLOAD_ARGS = +test=workload +period_ns=$(CLOCK_PERIOD_NS)
 stage-power: $(MACRO_POWER_VIEWS)
 	@SIM_CMD="$(SIM_CMD)" SIM_CELL_OPTIONS="$(SIM_CELL_OPTIONS)" SIM_TOP_OPTION="$(SIM_TOP_OPTION)" \
 	SIM_DUMP_OPTION="$(SIM_DUMP_OPTION)" PNR_CMD="$(PNR_CMD)" PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -532,7 +542,7 @@ stage-power: $(MACRO_POWER_VIEWS)
 # grid before the full route; the routed layout's sign-off decides
 STAGE_IR_DIR = $(WORK_HOME)/stage_power/$(STAGE)/ir
 STAGE_POWER_SOURCES = $(WORK_HOME)/stage_power/$(STAGE)_power.toml
-MACRO_ESTIMATES = $(shell sed -n 's/^macro_mw\.\([^ =]*\) *= *\([0-9.]*\).*/\1 \2/p' $(PROJECT_DIR)/signoff/$(DESIGN_NAME).limits.toml)
+MACRO_ESTIMATES = $(shell sed -n 's/^macro_mw\.\([^ =]*\) *= *\([0-9.]*\).*/\1 \2/p' $(PROJECT_DIR)/signoff/$(LEVEL).limits.toml)
 MACRO_PIN_POWER ?= 0.15
 STAGE_PARASITICS = $(if $(filter 5_1_grt,$(STAGE)),-global_routing,-placement)
 stage-ir:
@@ -545,7 +555,7 @@ stage-ir:
 	python3 $(PROJECT_DIR)/scripts/ir_map.py $(STAGE_IR_DIR)
 
 # Own checks: scan shift through every chain of the routed netlist, and no unknown output after reset
-OWN_CHECK_DIR = $(PROJECT_DIR)/build/own
+OWN_CHECK_DIR = $(PROJECT_DIR)/build/own$(GRADE_SUFFIX)
 SCAN_NETLIST ?= $(RESULTS_DIR)/6_final.v
 SIM_ENV = SIM_CMD="$(SIM_CMD)" SIM_CELL_OPTIONS="$(SIM_CELL_OPTIONS)" SIM_TOP_OPTION="$(SIM_TOP_OPTION)" \
 	MACRO_MODELS="$(wildcard $(PROJECT_DIR)/rtl/macros/*.sv)"
@@ -591,6 +601,7 @@ path-groups:
 	@LIB_FILES="$(SLOW_LIB_FILES)" ODB_FILE=$(RESULTS_DIR)/$(PATH_GROUP_STAGE).odb \
 	SDC_FILE=$(CONSTRAINTS_DIR)/$(DESIGN_NAME)_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) REPORT_FILE=$(PATH_GROUP_REPORT) \
 	PARASITICS=$(if $(filter 5_1_grt,$(PATH_GROUP_STAGE)),-global_routing,-placement) \
+	CLOCKS=$(if $(filter 2_% 3_%,$(PATH_GROUP_STAGE)),ideal,propagated) \
 	$(PNR_CMD) $(PROJECT_DIR)/scripts/path_groups.tcl > $(LOG_DIR)/path_groups_$(PATH_GROUP_STAGE).log 2>&1 \
 		|| { tail -20 $(LOG_DIR)/path_groups_$(PATH_GROUP_STAGE).log; exit 1; }
 	@sed -n '1,18p' $(PATH_GROUP_REPORT)

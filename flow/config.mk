@@ -10,17 +10,23 @@ export PLATFORM = asap7
 # The seven-layer set-up is derived at build time; the flow stops where it is missing
 export PLATFORM_DIR = $(PROJECT_DIR)/build/platform/asap7_7m
 # Speed grade: the 880 MHz grade by default. GRADE=fast takes the 1.0 GHz grade's constraints
-# (constraints/fast) and builds into a folder of its own
+# (constraints/fast) and builds into a folder of its own. Each grade is a sign-off level of its own
+# (signoff/LEVEL.toml) with the core clock's period in ns
 export GRADE ?=
 ifeq ($(GRADE),fast)
 CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints/fast
 export WORK_HOME ?= $(PROJECT_DIR)/build/fast
+LEVEL = fmu_fast
+CLOCK_PERIOD_NS = 1.000
 else ifeq ($(GRADE),)
 CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
 export WORK_HOME ?= $(PROJECT_DIR)/build/flow
+LEVEL = fmu
+CLOCK_PERIOD_NS = 1.136
 else
 $(error GRADE is empty for the 880 MHz grade or fast for the 1.0 GHz grade, not $(GRADE))
 endif
+GRADE_SUFFIX = $(if $(GRADE),_$(GRADE))
 export FLOW_VARIANT ?= base
 export NUM_CORES ?= 8
 export SDC_FILE ?= $(CONSTRAINTS_DIR)/fmu_flow.sdc
@@ -202,4 +208,21 @@ ifeq ($(FAST_REPAIR),1)
 export REPAIR_OPT_CONFIG = -effort high -area_per_period 10
 export SETUP_SLACK_MARGIN = 10
 endif
+
+# Outline of the 1.0 GHz grade by the rule of version 2.0: the smallest outline of aspect 1.300 at
+# which the floorplan check reads at most 52.0% with the spare cells. Its netlist reads 52.02% on
+# the outline of the 880 MHz grade, so it takes the next one: 471 rows of 3,085 sites, a core of
+# 166.59 x 127.17 um and a die of 170.91 x 131.49 um
+export FLOORPLAN_CORE_ROWS = 471
+export FLOORPLAN_CORE_SITES = 3085
+# The bump phase stays at the die's centre: a pad column at x = 85.455 um, and the centre midway
+# between a VDD and a VSS pad row at y = 65.745 um
+export BUMP_VDD_ORIGIN = 10.455 3.245
+
+# The slot table's sixteen clock gates take the SLVT gate of the same footprint (flow/gate_vt.tcl).
+# Run r35 found the S3 misses at their enables, whose clock arrives about 110 ps before the
+# flip-flops': a tree on trial C's placement put their clock pins about 30 ps later, and their
+# setup is about 20 ps shorter
+export CLOCK_GATE_FAST_PATTERN = u_pipe.u_slot_table.g_flags*u_gate/u_icg
+export CLOCK_GATE_FAST_MASTER = ICGx1_ASAP7_75t_SL
 endif

@@ -81,3 +81,6 @@ foreach inst [$block getInsts] {
 if { [llength $plain] > 0 } {
   utl::error FLW 903 "Flops without a scan twin: [lrange $plain 0 9]"
 }
+
+# The threshold voltage of the clock gates that the configuration names, in the same stage
+source [file join [file dirname [info script]] gate_vt.tcl]

@@ -36,10 +36,25 @@ mkdir -p build/ci
 
 step technology make --no-print-directory test-tech test-scripts
 step set-up make --no-print-directory platform macro-power-views
+# The 1.0 GHz grade's flow through global placement runs beside the steps below, in its own
+# build folder, and counts as a step once it ends
+echo "== flow-fast: make --no-print-directory GRADE=fast ci-flow (beside the next steps, log in build/ci/flow-fast.log)"
+make --no-print-directory GRADE=fast ci-flow > build/ci/flow-fast.log 2>&1 &
+fast_pid=$!
+
 step function signoff_partial signoff/fmu.toml build/ci/function --only lock,design,bench,coverage,mutants
 step flow make --no-print-directory ci-flow
 step floorplan-cases make --no-print-directory test-floorplan
 step reset-window make --no-print-directory reset-window-proof
+
+fast_done() {
+    wait "$fast_pid"
+    local status=$?
+    grep -E "^(Design check|Floorplan check|Equivalence|PASS|FAIL|OPEN|SIGNOFF)|: FAIL" build/ci/flow-fast.log
+    [ "$status" -eq 0 ] || tail -20 build/ci/flow-fast.log
+    return "$status"
+}
+step flow-fast fast_done
 
 if [ "$failed" -gt 0 ]; then
     echo "missed: ${missed[*]}"

@@ -5,16 +5,19 @@
 # from the global route. The worst path into each endpoint is taken once and put into the first
 # group whose rule it matches, in the order below. Each group gets its worst slack, its total
 # negative slack and the count of endpoints that miss, and the report lists the worst paths of
-# each group. Environment: LIB_FILES, ODB_FILE, SDC_FILE, PLATFORM_DIR, REPORT_FILE, and
-# PARASITICS (-global_routing or -placement).
+# each group. Environment: LIB_FILES, ODB_FILE, SDC_FILE, PLATFORM_DIR, REPORT_FILE,
+# PARASITICS (-global_routing or -placement), and CLOCKS (ideal before the tree).
 
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(ODB_FILE)
-set ::clock_tree_built 1
+# Clocks are ideal before the tree (CLOCKS=ideal) and propagated from the tree's stage on
+set ::clock_tree_built [expr {![info exists ::env(CLOCKS)] || $::env(CLOCKS) ne "ideal"}]
 read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+if { $::clock_tree_built } {
+  set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics $::env(PARASITICS)
 
