@@ -591,6 +591,20 @@ test-own-checks:
 	  || { echo "Bad input reset_skid_valid.sed failed for another reason"; exit 1; }; \
 	echo "Bad input reset_skid_valid.sed found"
 
+# Setup and hold windows of axi_aresetn on the final layout: func at SS and FF, shift at FF, one
+# session for each, with the grade's constraints and the parasitics of PORT_WINDOW_SPEF_DIR (the
+# flow's own by default; a sign-off run's parasitics folder holds one SPEF a corner)
+PORT_WINDOW_SPEF_DIR ?=
+.PHONY: port-windows
+port-windows: $(FINAL_DEF)
+	@status=0; for case in "func SS" "func FF" "shift FF"; do set -- $$case; mode=$$1; corner=$$2; \
+	  case $$corner in SS) libs="$(SLOW_LIB_FILES)" ;; FF) libs="$(FAST_LIB_FILES)" ;; esac; \
+	  CORNER=$$corner MODE=$$mode LIB_FILES="$$libs" ODB_FILE=$(RESULTS_DIR)/6_final.odb SPEF_FILE=$(if $(PORT_WINDOW_SPEF_DIR),$(PORT_WINDOW_SPEF_DIR)/$$corner.spef,$(RESULTS_DIR)/6_final.spef) \
+	  SDC_FILE=$(CONSTRAINTS_DIR)/$(DESIGN_NAME)_$$mode.sdc PORT=axi_aresetn BOUND_TO=u_reset.aresetn_sync_meta\$$_DFF_P_/D \
+	  $(PNR_CMD) $(PROJECT_DIR)/scripts/port_windows.tcl > $(LOG_DIR)/port_windows_$$mode_$$corner.log 2>&1 || status=1; \
+	  grep -E "^Port window|^FAIL|^Error" $(LOG_DIR)/port_windows_$$mode_$$corner.log; \
+	done; exit $$status
+
 # Worst setup paths of a stage by group, at the slow corner with the grade's functional
 # constraints: the trial of a grade before its RTL changes, and after them
 PATH_GROUP_STAGE ?= 5_1_grt

@@ -199,13 +199,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
 export GRT_LAYER_ADJUSTMENTS = M2 0.2 M3 0.15 M4 0.15 M5 0.1 M6 0 M7 0
 GRT_MAX_OVERFLOW ?= 0
 
-# Repair of the 1.0 GHz grade, run B of its trial: setup repair at high effort with cell area
-# priced low against period, and a wider setup margin; the swap of threshold voltages is part of
-# every setup repair. FAST_REPAIR=0 keeps the repair of the 880 MHz grade (run A)
+# Repair of the 1.0 GHz grade: setup repair at high effort and a wider setup margin; the swap of
+# threshold voltages is part of every setup repair. Run B of its trial also priced cell area low
+# against period (-area_per_period 10), which version 3.0 drops for power. FAST_REPAIR=0 keeps the
+# repair of the 880 MHz grade (run A)
 ifeq ($(GRADE),fast)
 export FAST_REPAIR ?= 1
 ifeq ($(FAST_REPAIR),1)
-export REPAIR_OPT_CONFIG = -effort high -area_per_period 10
+export REPAIR_OPT_CONFIG = -effort high
 export SETUP_SLACK_MARGIN = 10
 endif
 
@@ -225,4 +226,10 @@ export BUMP_VDD_ORIGIN = 10.455 3.245
 # setup is about 20 ps shorter
 export CLOCK_GATE_FAST_PATTERN = u_pipe.u_slot_table.g_flags*u_gate/u_icg
 export CLOCK_GATE_FAST_MASTER = ICGx1_ASAP7_75t_SL
+
+# Power of the 1.0 GHz grade. With the trial's repair (area priced low against period) the layout
+# drew 50.90 mW against the goal of 50.5 mW, 0.57 mW of it more logic power a cycle than the
+# 880 MHz grade. Setup repair at high effort with area at its stock price drew 50.60 mW, and a tree
+# of BUFx4 and BUFx8 alone, without the BUFx12f whose internal power was 2.6 mW, 50.20 mW
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
 endif

@@ -65,7 +65,14 @@ set share [expr {100.0 * [dict get $counts SLVT] / $cells}]
 puts [format "  %d logic cells: LVT %d, RVT %d, SLVT %d, other %d; %d taps, %d fill and decap, %d macros" \
   $cells [dict get $counts LVT] [dict get $counts RVT] [dict get $counts SLVT] [dict get $counts other] \
   [dict get $counts taps] [dict get $counts fill] [dict get $counts macros]]
-set text [format "SLVT is %.1f%% of the logic cells" $share]
+# The specification's limit counts instances. Logic cells are judged, the smallest count and so
+# the largest share; the shares of the placed instances (taps and macros added) and of every
+# instance (fill and decap too) are given beside it
+set placed [expr {$cells + [dict get $counts taps] + [dict get $counts macros]}]
+set every [expr {$placed + [dict get $counts fill]}]
+puts [format "  SLVT share: %.1f%% of %d logic cells, %.1f%% of %d placed instances without fill and decap, %.1f%% of all %d instances" \
+  $share $cells [expr {100.0 * [dict get $counts SLVT] / $placed}] $placed [expr {100.0 * [dict get $counts SLVT] / $every}] $every]
+set text [format "SLVT is %.1f%% of the logic cells, the largest of the three shares" $share]
 if { $share > $slvt_limit } {
   puts "FAIL: $text, limit ${slvt_limit}%"
   puts "Cell check: 1 failures"
