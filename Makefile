@@ -606,7 +606,7 @@ port-windows: $(FINAL_DEF)
 	done; exit $$status
 
 # Worst setup paths of a stage by group, at the slow corner with the grade's functional
-# constraints: the trial of a grade before its RTL changes, and after them
+# constraints (the final layout with its extracted parasitics): the trial of a grade before its RTL changes, and after them
 PATH_GROUP_STAGE ?= 5_1_grt
 PATH_GROUP_REPORT = $(REPORTS_DIR)/$(PATH_GROUP_STAGE)_groups.txt
 .PHONY: path-groups
@@ -614,7 +614,7 @@ path-groups:
 	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
 	@LIB_FILES="$(SLOW_LIB_FILES)" ODB_FILE=$(RESULTS_DIR)/$(PATH_GROUP_STAGE).odb \
 	SDC_FILE=$(CONSTRAINTS_DIR)/$(DESIGN_NAME)_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) REPORT_FILE=$(PATH_GROUP_REPORT) \
-	PARASITICS=$(if $(filter 5_1_grt,$(PATH_GROUP_STAGE)),-global_routing,-placement) \
+	PARASITICS=$(if $(filter 5_1_grt,$(PATH_GROUP_STAGE)),-global_routing,$(if $(filter 6_final,$(PATH_GROUP_STAGE)),$(RESULTS_DIR)/6_final.spef,-placement)) \
 	CLOCKS=$(if $(filter 2_% 3_%,$(PATH_GROUP_STAGE)),ideal,propagated) \
 	$(PNR_CMD) $(PROJECT_DIR)/scripts/path_groups.tcl > $(LOG_DIR)/path_groups_$(PATH_GROUP_STAGE).log 2>&1 \
 		|| { tail -20 $(LOG_DIR)/path_groups_$(PATH_GROUP_STAGE).log; exit 1; }

@@ -6,7 +6,8 @@
 # group whose rule it matches, in the order below. Each group gets its worst slack, its total
 # negative slack and the count of endpoints that miss, and the report lists the worst paths of
 # each group. Environment: LIB_FILES, ODB_FILE, SDC_FILE, PLATFORM_DIR, REPORT_FILE,
-# PARASITICS (-global_routing or -placement), and CLOCKS (ideal before the tree).
+# PARASITICS (-global_routing, -placement, or the routed layout's SPEF), and CLOCKS (ideal before
+# the tree).
 
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
@@ -19,7 +20,11 @@ if { $::clock_tree_built } {
   set_propagated_clock [all_clocks]
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics $::env(PARASITICS)
+if { [file exists $::env(PARASITICS)] } {
+  read_spef $::env(PARASITICS)
+} else {
+  estimate_parasitics $::env(PARASITICS)
+}
 
 # Groups. The worst path into each endpoint goes to the first group whose rule it matches, in the
 # order below; an endpoint at the enable of a clock gate that synthesis added (outside the
