@@ -649,4 +649,27 @@ run r36 the bench and its mutant draws, and run r37 the release.
      - Low
      - Shares are stated with what they count.
      - Run r35 gives SLVT over all standard cells (17.5%, 20.5% and 19.7%),
-       and ``make vt_mix`` on each layout.
+       and ``make vt_mix`` on each layout. From version 3.0 ``make vt_mix``
+       states the share of logic cells, of placed instances without fill
+       and decap, and of all instances, and judges the first, the largest
+       (run r39: 21.2%, 19.7% and 9.9% on the first fast layout; the final
+       layout's in run r41).
+   * - F25
+     - The AXI4-Lite ready and valid outputs are ``clk_axi`` flip-flops,
+       and the block reset stops ``clk_axi`` after L+1 or L+2. At power-up
+       no ``clk_axi`` edge need come before it stops, so the flip-flops keep
+       their power-up value until E+3, against the rule that they are low
+       while the reset holds (and, for ``bvalid`` and ``rvalid``, the
+       AXI4-Lite rule for a slave in reset). Found by the sign-off
+       command's gate-level runs of the 1.0 GHz grade's synthesized netlist
+       in run r40 (seed 2: ``awready`` and ``wready`` high at cycles 2 to 6).
+       The RTL runs and the 880 MHz grade's netlists pass only because
+       their flip-flops power up otherwise.
+     - High
+     - Not made in version 3.0, whose RTL is that of version 2.2 and whose
+       880 MHz layout stays that of version 2.2. The cure changes the reset
+       of the ``clk_axi`` side at power-up (for example ``clk_axi`` running
+       until the AXI4-Lite side has taken a reset), with the interface's
+       clock and reset rules, the bench's checks of them and both layouts.
+     - Open: ``signoff/pending`` lists the gate-level runs of the fast
+       grade's synthesized netlist.

@@ -461,16 +461,29 @@ modes.
 
 A second speed grade runs the same RTL with ``clk`` at 1.000 ns, ``clk_axi``
 at 2.000 ns and scan shift at 10 ns, with the port budgets, uncertainty and
-tree limits unchanged. Its constraints are in ``constraints/fast``, arranged
-as those of the 880 MHz grade, and ``make GRADE=fast`` builds its flow into
-a folder of its own, with a stronger setup repair (``set_opt_config -effort
-high -area_per_period 10`` and a 10 ps setup margin; ``FAST_REPAIR=0`` keeps
-the repair of the 880 MHz grade). ``make GRADE=fast path-groups`` groups the
-worst setup paths of a stage by the part of the design that they cross. Run
-r35 is the trial through global route: on the RTL of version 2.1 only the
-AXI4-Lite port paths miss by more than 50 ps, which version 2.2 changes
-(section Resets), and on the RTL of version 2.2 every group is within 50 ps
-of the period. That grade is not yet signed off.
+tree limits unchanged. It is the sign-off level ``fmu_fast``
+(``signoff/fmu_fast.toml``, with its own design description
+``design_fast.json`` for the clock), and ``make GRADE=fast`` builds it from
+``constraints/fast`` into a folder of its own. Run r35 is the trial through
+global route of version 2.2. Version 3.0 closes the grade with these
+settings of its own (``flow/config.mk``, the block under ``GRADE=fast``):
+
+* the outline of its own netlist by the rule of version 2.0, 470 rows of
+  3,080 sites (section Core size), with the bump phase at the die's centre;
+* the slot table's sixteen clock gates in SLVT (``flow/gate_vt.tcl``): the
+  tree clocks a gate about 110 ps before its flip-flops, and the SLVT gate
+  of the same footprint needs 30.9 ps of setup where the RVT gate needed
+  70.1 ps, which closed S3 (run r39);
+* setup repair at high effort (``set_opt_config -effort high``) with a
+  10 ps setup margin; run r35's pricing of area against period
+  (``-area_per_period 10``) drew 0.3 mW more;
+* a clock tree of BUFx4 and BUFx8 only, without BUFx12f, for power (run
+  r39: 50.60 to 50.20 mW at TT, insertion delay 295.0 ps at SS).
+
+``FAST_REPAIR=0`` keeps the repair of the 880 MHz grade. ``make GRADE=fast
+path-groups`` groups the worst setup paths of a stage by the part of the
+design that they cross (run r39 at placement, the tree, global route and the
+final layout).
 
 Modes
 -----
@@ -655,6 +668,17 @@ outline of that aspect: 470 rows of 3,079 sites, a core of 166.266 x
 reads 51.72% at the floorplan and 51.87% with the 31.13 um² of spare cells
 that the flow adds after global placement. The die adds the core margin of
 2.16 um on each side.
+
+The 1.0 GHz grade sizes its own outline by the same rule from its own
+netlist. With its repair settings that netlist reads 52.01% with the spare
+cells on the outline of the 880 MHz grade and 51.66% on the next of
+version 2.0's steps (471 rows of 3,085 sites), below the check's window.
+One site more than the 880 MHz grade's outline, 470 rows of 3,080 sites
+(aspect 1.3004), is the smallest outline of aspect 1.300 that reads 52.0%
+or less: a core of 166.32 x 126.9 um and a die of 170.64 x 131.22 um
+(22,391 um², at most 22,700 um² by its limits), where the check reads
+51.85% at the floorplan and 52.00% with the spare cells (run r39). Its bump
+phase is again at the die's centre: a VDD pad centre at (10.32, 3.11) um.
 
 Macros and zones
 ~~~~~~~~~~~~~~~~
@@ -1146,7 +1170,11 @@ the mean arrival of their domain, as the port budgets assume.
 Threshold voltages
 ------------------
 
-SLVT cells make at most 32% of the instances. LVT is unrestricted. Synthesis
+SLVT cells make at most 32% of the instances. LVT is unrestricted. The
+project's check (``make vt_mix``) judges the share of the logic cells, which
+leave out taps, macros, fill and decap and so give the largest share of the
+three that it states (logic cells, placed instances without fill and decap,
+and all instances). Synthesis
 lists LVT first, so the flip-flops and clock buffers are LVT, and SLVT is
 kept for the paths that need it. The Vt mix is measured by the project's own
 script and recorded in the runs table.

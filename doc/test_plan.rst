@@ -21,6 +21,12 @@ builds the bench in Verilator and runs each entry from the project root::
 
    signoff run signoff/fmu.toml --only lock,design,bench --out build/signoff-bench
 
+The 1.0 GHz grade runs the same bench from ``design_fast.json``, whose only
+differences are the core clock's period (1.000 ns, which the sign-off
+command passes as ``+period_ns``) and the functional constraints; its bench,
+coverage and mutants run under ``signoff/fmu_fast.toml`` in the same way.
+The bench of version 2.2 is unchanged in version 3.0.
+
 Every run prints its progress, ends with ``BENCH PASS`` or
 ``BENCH FAIL``, and stops itself after 120,000 cycles or 4,000 cycles
 without progress. It keeps the last 131,072 cycles of history, since the

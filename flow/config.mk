@@ -211,14 +211,16 @@ export SETUP_SLACK_MARGIN = 10
 endif
 
 # Outline of the 1.0 GHz grade by the rule of version 2.0: the smallest outline of aspect 1.300 at
-# which the floorplan check reads at most 52.0% with the spare cells. Its netlist reads 52.02% on
-# the outline of the 880 MHz grade, so it takes the next one: 471 rows of 3,085 sites, a core of
-# 166.59 x 127.17 um and a die of 170.91 x 131.49 um
-export FLOORPLAN_CORE_ROWS = 471
-export FLOORPLAN_CORE_SITES = 3085
-# The bump phase stays at the die's centre: a pad column at x = 85.455 um, and the centre midway
-# between a VDD and a VSS pad row at y = 65.745 um
-export BUMP_VDD_ORIGIN = 10.455 3.245
+# which the floorplan check reads at most 52.0% with the spare cells. With the repair settings
+# below its netlist reads 52.01% on the 880 MHz grade's outline (470 rows of 3,079 sites) and
+# 51.66% on the next of version 2.0's steps (471 rows of 3,085 sites), below the check's 51.8%.
+# One site more, 470 rows of 3,080 sites (aspect 1.3004), reads 51.99%: a core of 166.32 x
+# 126.9 um and a die of 170.64 x 131.22 um
+export FLOORPLAN_CORE_ROWS = 470
+export FLOORPLAN_CORE_SITES = 3080
+# The bump phase stays at the die's centre: a pad column at x = 85.32 um, and the centre midway
+# between a VDD and a VSS pad row at y = 65.61 um
+export BUMP_VDD_ORIGIN = 10.32 3.11
 
 # The slot table's sixteen clock gates take the SLVT gate of the same footprint (flow/gate_vt.tcl).
 # Run r35 found the S3 misses at their enables, whose clock arrives about 110 ps before the
