@@ -464,7 +464,7 @@ ci:
 	$(PROJECT_DIR)/scripts/ci.sh
 
 # Small picture of the final layout for the README
-README_IMAGE = $(PROJECT_DIR)/doc/images/fmu_layout.png
+README_IMAGE = $(PROJECT_DIR)/doc/images/fmu$(GRADE_SUFFIX)_layout.png
 readme-image: $(FINAL_DEF)
 	@mkdir -p $(dir $(README_IMAGE))
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" DEF_FILE=$(FINAL_DEF) IMAGE_FILE=$(README_IMAGE) IMAGE_PIXELS=600 \

@@ -610,8 +610,10 @@ run r36 the bench and its mutant draws, and run r37 the release.
        the macros' share low by the ratio of the clocks.
      - High
      - ``signoff/fmu_fast.limits.toml`` sets 3.41 and 2.28 mW.
-     - Sign-off ``power`` and ``ir`` of the fast grade, with version 3.0.
-       Not run in version 2.2.
+     - Sign-off ``power`` and ``ir`` of the fast grade: runs r40 and r41
+       read the macros at 3.41 and 2.28 mW (31.9 mW for the twelve, and
+       1.8 mW at their pins); power 50.01 mW in run r41, and the drop of
+       5.15% and 4.36% includes the macros' share.
    * - F20
      - A mask for ``rst_n`` taken from the second stage of the block reset
        leaves the outputs open after the last ``clk_axi`` edge when that
@@ -642,7 +644,9 @@ run r36 the bench and its mutant draws, and run r37 the release.
      - Low
      - The goal joins them when version 3.0 starts, from the trial's cell
        area at 52%.
-     - Sign-off ``goals`` of the fast grade, with version 3.0.
+     - Sign-off ``goals`` of the fast grade: the die-area goal of at most
+       22,700 um² passed with 22,473 um² in run r40 (471 rows of 3,085
+       sites) and with 22,391 um² in run r41 (470 rows of 3,080 sites).
    * - F24
      - The SLVT share of run r29 was counted over logic cells, and the
        limit counts instances.
@@ -652,8 +656,24 @@ run r36 the bench and its mutant draws, and run r37 the release.
        and ``make vt_mix`` on each layout. From version 3.0 ``make vt_mix``
        states the share of logic cells, of placed instances without fill
        and decap, and of all instances, and judges the first, the largest
-       (run r39: 21.2%, 19.7% and 9.9% on the first fast layout; the final
-       layout's in run r41).
+       (run r39: 21.2%, 19.7% and 9.9% on the layout on 471 rows, and
+       17.3%, 16.0% and 7.9% on the final layout on 470 rows).
+
+Version 3.0: found by the 1.0 GHz grade's sign-off
+--------------------------------------------------
+
+The whole sign-off of the 1.0 GHz grade found one fault of the RTL of
+version 2.2, which both grades share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Fault
+     - Severity
+     - Fix, or reason for none
+     - Covered by
    * - F25
      - The AXI4-Lite ready and valid outputs are ``clk_axi`` flip-flops,
        and the block reset stops ``clk_axi`` after L+1 or L+2. At power-up

@@ -18,19 +18,38 @@ Outline
 On the outline of the 880 MHz grade the plan reads the fast netlist at
 52.02% with the spare cells, above the window of the floorplan check. By the
 rule of version 2.0 (the smallest outline of aspect 1.300 that reads 52.0%
-or less) it takes the next outline: 471 rows of 3,085 sites, a core of
-166.59 x 127.17 um and a die of 170.91 x 131.49 um (22,473 um², goal at most
-22,700 um²). The floorplan check of ``make GRADE=fast ci-flow`` read::
+or less) it first took the next of version 2.0's steps: 471 rows of 3,085
+sites, a die of 170.91 x 131.49 um, VDD pad centre at (10.455, 3.245) um.
+With the trial's repair settings the floorplan check of ``make GRADE=fast
+ci-flow`` read there::
 
       utilization at the floorplan 51.66% without spares (51322 instances, core 166.59 x 127.17 um)
     pass: utilization at the floorplan 51.80% with 280 spare cells of 31.13 um2, within 51.8% to 52.0%
 
-The bump phase stays at the die's centre: the VDD pad centre moves to
-(10.455, 3.245) um, the pad column at x = 85.455 um and the centre midway
-between a VDD and a VSS pad row. Pin sides and layers, the macro columns in
-the gaps of the bump field, the macro pin-edge step, the grid, the spare
-cells and the scan chains are those of version 2.0 (``flow/config.mk``, one
-block under ``GRADE=fast``).
+The floorplan stage repairs timing with the grade's repair settings, so the
+change of those settings for power (below) moved the netlist at the
+floorplan. The first CI run of the fast grade's flow (commit 72d5adf, clean
+clone) then failed the check on that outline::
+
+    FAIL: utilization at the floorplan 51.66% with 280 spare cells of 31.13 um2, outside 51.8% to 52.0%
+
+On the 880 MHz grade's outline (470 rows of 3,079 sites) the same netlist
+reads 52.01%, above the window. The outline was sized again: 470 rows of
+3,080 sites (aspect 1.3004, so 1.300 to the rule's three places) is the
+smallest outline of aspect 1.300 that reads 52.0% or less, a core of
+166.32 x 126.9 um and a die of 170.64 x 131.22 um (22,391 um², goal at most
+22,700 um²)::
+
+      utilization at the floorplan 51.85% without spares (51317 instances, core 166.32 x 126.90 um)
+    pass: utilization at the floorplan 52.00% with 280 spare cells of 31.13 um2, within 51.8% to 52.0%
+
+The bump phase stays at the die's centre: the VDD pad centre at (10.32,
+3.11) um, a pad column at x = 85.32 um and the centre midway between a VDD
+and a VSS pad row. Pin sides and layers, the macro columns in the gaps of
+the bump field, the macro pin-edge step, the grid, the spare cells and the
+scan chains are those of version 2.0 (``flow/config.mk``, one block under
+``GRADE=fast``). Run r40 signed off the layout on 471 rows of 3,085 sites;
+run r41 signs off the final layout on 470 rows of 3,080 sites.
 
 S3 at the slot table's clock gates
 ----------------------------------
@@ -74,17 +93,18 @@ still gets a buffer behind it and gains no more. ``flow/gate_vt.tcl`` swaps
 the sixteen gates after the floorplan (``CLOCK_GATE_FAST_PATTERN``,
 ``CLOCK_GATE_FAST_MASTER``), under ``GRADE=fast`` only. No logic changed.
 
-On the final layout the worst S3 path ends at such a gate with +33.7 ps: the
-gate's clock arrives at 172.3 ps against 283.1 ps at the launching
-flip-flop, so the lead is still about 110 ps, and the setup time is 30.9 ps
-where it was 70.1 ps. The gain on the final layout is therefore the shorter
-setup time; the later clock pin seen on the scratch tree is matched by a
-later tree as a whole.
+On the final layout (470 rows of 3,080 sites) the worst S3 path ends at
+such a gate with +43.6 ps: the gate's clock arrives at 188.6 ps against
+280.9 ps at the launching flip-flop (``u_pipe.u_slot_table.head_seen[1]``),
+a lead of 92 ps, and the setup time is 38.0 ps where it was 70.1 ps. On the
+layout on 471 rows the lead was 111 ps and the setup 30.9 ps (+33.7 ps).
+Most of the gain is the shorter setup time; the later clock pin seen on the
+scratch tree is partly matched by a later tree as a whole.
 
 Power
 -----
 
-The first layout with the gate swap and the trial's repair (``set_opt_config
+The first layout (471 rows) with the gate swap and the trial's repair (``set_opt_config
 -effort high -area_per_period 10``, setup margin 10 ps, tree of BUFx4,
 BUFx8 and BUFx12f) met timing, but drew 50.90 mW at TT against the goal of
 50.5 mW (``signoff run signoff/fmu_fast.toml --only
@@ -95,7 +115,7 @@ leaves little beyond equal energy a cycle. By cell class (``make
 power-breakdown``) logic drew 6.14 mW against 5.57 mW for version 2.2
 scaled; clock tree, flip-flops and gates matched the scaling.
 
-Each trial below rebuilt from the floorplan with one change and was judged by
+Each trial below, on 471 rows of 3,085 sites, rebuilt from the floorplan with one change and was judged by
 ``signoff run --only power,slack`` on its own configuration copy (the same
 limits and feed points, the trial's files):
 
@@ -158,14 +178,15 @@ not be used: the bench fails on the netlist in four states, since the
 AXI4-Lite ready and valid flip-flops are unknown from power-up until the
 first ``clk_axi`` edge (see the README's open items).
 
-Path groups of the chosen layout
---------------------------------
+Path groups of the final layout
+-------------------------------
 
 ``make GRADE=fast path-groups PATH_GROUP_STAGE=S`` at SS with the functional
-constraints of the grade: ideal clocks at placement, the propagated tree
-from the tree's stage on, placement estimates at the tree's stage, the global
-route's at global route and the flow's extracted SPEF at the final layout.
-WNS in ps (TNS where negative):
+constraints of the grade, on the final layout (470 rows of 3,080 sites):
+ideal clocks at placement, the propagated tree from the tree's stage on,
+placement estimates at the tree's stage, the global route's at global route
+and the flow's extracted SPEF at the final layout. WNS in ps (TNS where
+negative):
 
 .. list-table::
    :header-rows: 1
@@ -177,91 +198,94 @@ WNS in ps (TNS where negative):
      - Global route
      - Final
    * - axi_port
-     - +389.3
-     - +279.8
-     - +288.3
-     - +287.8
+     - +378.6
+     - +283.8
+     - +294.2
+     - +296.3
    * - disp_ready_bit27
-     - +134.0
-     - +81.6
-     - +99.8
-     - +106.4
+     - +108.9
+     - +72.4
+     - +84.0
+     - +85.0
    * - block_reset
-     - +215.7
-     - +203.1
-     - +220.7
-     - +222.5
+     - +238.9
+     - +198.2
+     - +223.8
+     - +241.9
    * - clock_crossing
-     - -19.9 (-24.2)
-     - +81.6
-     - +99.8
-     - +106.4
+     - +108.9
+     - +72.4
+     - +84.0
+     - +85.0
    * - s2_macro_read
-     - +372.2
+     - +389.6
+     - +409.6
+     - +402.1
      - +404.7
-     - +402.4
-     - +389.8
    * - intake
-     - -29.1 (-29.1)
-     - +41.8
-     - +30.9
-     - +49.8
+     - -70.7 (-70.7)
+     - +49.5
+     - +49.3
+     - +57.4
    * - route
-     - +2.2
-     - +47.1
-     - +54.0
-     - +73.2
+     - -82.3 (-136.2)
+     - +49.5
+     - +61.5
+     - +70.6
    * - s2_read
-     - +125.7
-     - +83.5
-     - +126.6
-     - +104.5
+     - +142.6
+     - +131.3
+     - +101.1
+     - +114.7
    * - s3_merge
-     - -45.0 (-1,356.8)
-     - +7.6
-     - +13.1
-     - +33.7
+     - -143.0 (-153,634.7)
+     - +31.8
+     - +28.4
+     - +43.6
    * - retire
-     - -18.2 (-76.1)
-     - +39.6
-     - +42.0
-     - +57.9
+     - -17.0 (-85.2)
+     - +36.5
+     - +30.4
+     - +53.2
    * - counters
-     - +48.1
-     - +64.0
-     - +86.3
-     - +104.1
+     - +36.3
+     - +67.7
+     - +69.5
+     - +72.5
    * - scan_path
-     - +342.1
-     - +264.0
-     - +224.9
-     - +236.9
+     - +339.9
+     - +252.0
+     - +244.5
+     - +248.6
    * - other
-     - +168.4
-     - +114.8
-     - +132.3
-     - +143.0
+     - +144.7
+     - +145.4
+     - +156.7
+     - +157.0
 
 The placement column is before the tree's repair, with ideal clocks and
 35 ps of uncertainty. Worst paths by stage:
 
-* Placement: ``u_pipe.u_readback.merge_quad[301]`` to
-  ``u_pipe.u_slot_table.used[7]`` (-45.0 ps), then ``merge_hit[0]`` to
-  ``u_pipe.u_update.history_entry[228]``.
-* Tree: ``u_pipe.u_update.history_entry[163]`` to the enable of
-  ``u_pipe.u_slot_table.g_flags[13].u_gate/u_icg`` (+7.6 ps).
-* Final: ``u_pipe.u_readback.merge_quad[297]`` to the enable of
-  ``g_flags[10].u_gate/u_icg`` (+33.7 ps); intake ``last_prim[1]`` to
-  ``last_ok`` (+49.8 ps); retire ``disp_ready`` to ``u_retire.credits[2]``
-  (+57.9 ps).
+* Placement: ``u_pipe.u_readback.merge_hit[3]`` to
+  ``u_pipe.u_slot_table.used[7]`` (-143.0 ps); intake ``u_skid.out_data[630]``
+  to ``u_pipe.u_intake.last_ok`` (-70.7 ps); route ``u_skid.out_data[532]``
+  to ``u_pipe.u_route.route_quad[154]`` (-82.3 ps).
+* Tree: ``u_pipe.u_update.history_entry[87]`` to the enable of
+  ``u_pipe.u_slot_table.g_flags[0].u_gate/u_icg`` (+31.8 ps).
+* Global route: the same start to the enable of ``g_flags[10]`` (+28.4 ps).
+* Final: ``u_pipe.u_slot_table.head_seen[1]`` to the enable of
+  ``g_flags[12].u_gate/u_icg`` (+43.6 ps); intake ``u_skid.out_data[236]``
+  to ``last_ok`` (+57.4 ps); retire ``u_retire.ring_head[1]`` to the
+  enable of ``clockgate$_683`` (+53.2 ps).
 
-The hold ECO inserted 39 cells; the flow's own timer then read setup
-+36.19 ps at SS and hold +12.02 ps at FF.
+The hold ECO inserted 88 cells; the flow's own timer then read setup
++43.61 ps at SS and hold +12.01 ps at FF. On the layout on 471 rows the
+final S3 group read +33.7 ps, intake +49.8 ps and retire +57.9 ps.
 
 Clock tree and cells
 --------------------
 
-``make GRADE=fast clocks`` (flow SPEF):
+``make GRADE=fast clocks`` on the final layout (flow SPEF):
 
 .. list-table::
    :header-rows: 1
@@ -276,31 +300,31 @@ Clock tree and cells
    * - SS
      - clk
      - 10,876
-     - 295.0
-     - 250.7
-     - 44.3
+     - 313.8
+     - 267.8
+     - 46.0
    * - SS
      - clk_axi
      - 80
-     - 279.4
-     - 275.8
-     - 3.5
+     - 283.0
+     - 278.4
+     - 4.6
    * - TT
      - clk
      - 10,876
-     - 214.5
-     - 185.0
-     - 29.4
+     - 231.3
+     - 198.4
+     - 32.9
    * - FF
      - clk
      - 10,876
-     - 169.5
-     - 146.4
-     - 23.1
+     - 186.6
+     - 160.6
+     - 26.0
 
-``make GRADE=fast vt_mix``: cells 9,000.6 um², taps 129.3 um², macros
-2,996.2 um², 57.2% of the core routed. 59,601 logic cells: LVT 6,122,
-RVT 40,872, SLVT 12,607. SLVT is 21.2% of the logic cells, 19.7% of the
-64,048 placed instances without fill and decap, and 9.9% of all 127,707
-instances; the limit of 32% of instances is judged on the first, the
-largest share.
+``make GRADE=fast vt_mix`` on the final layout: cells 8,871.1 um², taps
+129.2 um², macros 2,996.2 um², 56.8% of the core routed. 57,633 logic cells:
+LVT 6,912, RVT 40,765, SLVT 9,956. SLVT is 17.3% of the logic cells, 16.0%
+of the 62,075 placed instances without fill and decap, and 7.9% of all
+125,990 instances; the limit of 32% of instances is judged on the first, the
+largest share. (The layout on 471 rows: 21.2%, 19.7% and 9.9%.)

@@ -401,3 +401,23 @@ and tap area.
      - 0 router, 0 deck markers beyond a stock block's
      - 8,657.3
      - ``r38_release.rst``
+   * - r39
+     - 872c508, 8020f44
+     - GDS, own checks, views (1.0 GHz grade: gate, power and outline trials; final layout on 470 rows of 3,080 sites)
+     - +43.6 (path groups on the flow's SPEF)
+     - 0
+     - +12.0 (flow's timer, FF)
+     - 0 gcell edges
+     - 0 router
+     - 9,000.3
+     - ``r39_fast_layout.rst``
+   * - r40
+     - 8e55f48
+     - GDS, whole sign-off of ``fmu_fast`` (layout on 471 rows of 3,085 sites; gate-level runs fail, F25)
+     - +39.4
+     - 0
+     - +9.9
+     - 0 gcell edges
+     - 0 router, 0 deck markers beyond a stock block's
+     - 9,129.9
+     - ``r40_fast_signoff_first.rst``
