@@ -14,6 +14,92 @@ outline 170.586 x 131.22 um. The others come from run r29, the routed layout
 of versions 2.0 and 2.1, on the outline 170.208 x 130.95 um, unless they
 name an earlier run.
 
+From version 3.0 the block comes in two speed grades with the same RTL,
+ports and behaviour. Sections Pins to Open items below describe the 880 MHz
+grade; section Speed grades gives what differs for the 1.0 GHz grade, whose
+figures name runs r39 and r41 (outline 170.64 x 131.22 um).
+
+Speed grades
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - 
+     - 880 MHz grade (level ``fmu``)
+     - 1.0 GHz grade (level ``fmu_fast``)
+   * - A cluster whose ``clk`` runs at
+     - up to 880 MHz (1,136 ps)
+     - above 880 MHz and up to 1.0 GHz (1,000 ps)
+   * - ``clk_axi``; scan shift
+     - 2,272 ps; 10 ns
+     - 2,000 ps; 10 ns
+   * - Port budgets, uncertainty, tree limits
+     - section Port timing budgets
+     - the same figures, unscaled
+   * - Outline (die)
+     - 170.586 x 131.22 um, 22,384 um² (470 rows of 3,079 sites)
+     - 170.64 x 131.22 um, 22,391 um² (470 rows of 3,080 sites)
+   * - Pins
+     - section Pins
+     - the same edges, layers and counts, spread over the same core height
+   * - VDD bump from the placement point, R0 and MY
+     - (10.293, 3.11) um
+     - (10.32, 3.11) um
+   * - VDD bump from the placement point, MX and R180
+     - (10.293, 28.11) um
+     - (10.32, 28.11) um
+   * - Placement points on a chip field through the chip origin
+     - R0, MY (39.707 + 50i, 46.89 + 50j); MX, R180 (39.707 + 50i,
+       21.89 + 50j) um
+     - R0, MY (39.68 + 50i, 46.89 + 50j); MX, R180 (39.68 + 50i,
+       21.89 + 50j) um
+   * - Insertion delay and skew at SS, ``clk``
+     - 240.2 ps, 27.4 ps (run r37)
+     - 313.8 ps, 46.0 ps (run r39, final layout)
+   * - Insertion delay and skew at SS, ``clk_axi``
+     - 227.4 ps, 6.1 ps (run r37)
+     - 283.0 ps, 4.6 ps (run r39)
+   * - Power at TT, sustained workload
+     - 44.43 mW, of which 28.0 mW the macro estimates (run r37)
+     - 50.01 mW, of which 31.9 mW the macro estimates (run r41)
+   * - Rail current in the drop analysis; per pad
+     - 63.5 mA; VDD 2.0 to 9.8 mA, VSS 3.5 to 11.3 mA (run r37)
+     - 71.4 mA; VDD 2.2 to 10.7 mA, VSS 4.0 to 12.9 mA (run r41)
+   * - Static IR drop (limit 2.5%)
+     - 4.30% VDD, 4.63% VSS, missed (run r37)
+     - 5.15% VDD, 4.36% VSS, missed (run r41)
+   * - ``axi_aresetn`` in ``func``: setup, the bound into the synchronizer
+     - +516.9 ps at SS against the 910 ps budget; bound +945.0 ps at SS
+     - +451.8 ps at SS against the 910 ps budget; bound +576.6 ps at SS
+   * - ``axi_aresetn`` hold, ``func`` and ``shift`` at FF
+     - +24.3 ps and +23.8 ps into ``u_axi.release_edges[0]``
+     - +22.0 ps and +27.0 ps into ``u_axi.snapshot_copy``
+   * - Views
+     - ``make views`` into ``build/views``
+     - ``make GRADE=fast views`` into ``build/views_fast``, the same files
+       and checks
+
+The ``axi_aresetn`` figures come from ``make port-windows`` (one session a
+mode and corner) on each grade's sign-off parasitics: run r37's for the
+880 MHz grade and run r41's for the 1.0 GHz grade. The top must not let
+``axi_aresetn`` change earlier than the hold figure before the mean ``clk``
+arrival at the block (section Resets). Run r37's record gave +36.0 ps for
+the hold in ``func`` at FF; ``make port-windows`` reads +24.3 ps on the same
+parasitics, and that figure stands here.
+
+The 1.0 GHz grade's bump field, feed points and drop analysis follow
+section Power with its own offsets; its macro estimates are 3.41 mW for a
+scoreboard bank and 2.28 mW for a pending-buffer macro (31.9 mW for the
+twelve), the 880 MHz figures scaled by the clock ratio. Its layout takes the
+slot table's sixteen clock gates in SLVT and a tree of BUFx4 and BUFx8
+(*Fragment merging unit plan*, Clocking). Both grades share the open item
+of review row F25: at power-up the AXI4-Lite ready and valid outputs can
+keep their power-up value until the first ``clk_axi`` edge after release
+(E+3), so a master must not take them as low before that edge; section Open
+items gives the sign-off finding.
+
 Pins
 ----
 
@@ -208,7 +294,8 @@ holds with +945.6 ps at SS. The other paths from ``axi_aresetn`` go to
    * - ``func``
      - ``clk_axi`` to ``clk_axi``, and the bound into the synchronizer
      - the port's 910 ps budget, with +945.6 ps left into the synchronizer
-     - +36.0 ps into ``u_axi.release_edges[0]``
+     - +24.3 ps into ``u_axi.release_edges[0]`` (``make port-windows`` on
+       run r37's parasitics; run r37's record gave +36.0 ps)
    * - ``shift``
      - ``clk`` at 10 ns to ``clk`` (every register sees every edge)
      - the 40% budget of 4,000 ps, with +5,404 ps left
@@ -630,6 +717,15 @@ rules that lose an M7 table), each of which the test must find.
 Releases
 --------
 
+Version 3.0 adds the 1.0 GHz grade (section Speed grades) with the RTL and
+bench of version 2.2. The 880 MHz grade keeps the layout and views of
+version 2.2 (the same final DEF, rebuilt by the release run). ``make
+signoff`` at the release commit builds and signs off both levels, and
+``make views`` and ``make GRADE=fast views`` write each grade's views into
+``build/views`` and ``build/views_fast``. A copy of the 1.0 GHz grade is
+0.054 um wider than one of the 880 MHz grade, so its bump offsets differ by
+0.027 um in x.
+
 Version 2.2 changes the AXI4-Lite side and its resets (section Resets) and
 is laid out again on an outline one row and seven sites larger than that of
 versions 2.0 and 2.1, with the bump phase at the new die's centre (section
@@ -655,8 +751,7 @@ must be low at two core edges at which ``rst_n`` is also low.
 Open items
 ----------
 
-The block is not signed off. The whole sign-off of version 2.2 (run r37)
-leaves one item open.
+Neither grade is signed off.
 
 .. list-table::
    :header-rows: 1
@@ -664,15 +759,31 @@ leaves one item open.
 
    * - Item
      - Figure and cause
-   * - Static IR drop
+   * - Static IR drop, 880 MHz
      - 4.30% on VDD and 4.63% on VSS against 2.5% (run r37; 3.89% and 4.28%
        in run r29), worst at two clock leaf buffers: VDD in a macro row's
        pin channel at the north edge, which lies under a VSS pad column, and
        VSS west of the first macro column (see Power). The trials of run r28
        are in *Fragment merging unit plan*, Power grid.
+   * - Static IR drop, 1.0 GHz
+     - 5.15% on VDD and 4.36% on VSS against 2.5% (run r41), worst in the
+       same places: VDD at the north edge under a VSS pad column (78.8,
+       125.6 um), VSS west of the first macro column (17.0, 96.7 um).
+   * - Power-up of the AXI4-Lite outputs (review row F25), both grades
+     - The ready and valid outputs are ``clk_axi`` flip-flops, and the block
+       reset stops ``clk_axi``. At power-up no ``clk_axi`` edge need come
+       before it stops, so they can keep their power-up value until E+3.
+       The sign-off command's gate-level runs of the 1.0 GHz grade fail on
+       it (runs r40 and r41); those of the 880 MHz grade pass only because
+       its flip-flops power up otherwise. Until a version changes the RTL,
+       the chip must not take the block's AXI4-Lite ready or valid outputs
+       as meaningful before the first ``clk_axi`` edge after the release of
+       a power-up reset (E+3), and must not start a transfer before then.
 
-Setup and hold are met in both modes at every corner (run r37: setup
-+43.2 ps at SS, hold +10.9 ps at FF). The views of version 2.2 come from
-the layout of run r37, and those of versions 2.0 and 2.1 from run r29.
-Releases 1.2, 1.3 and 1.4 write their own views at their commits. The runs
-table gives the figures of each layout.
+Setup and hold are met in both modes at every corner for both grades (run
+r37: setup +43.2 ps at SS, hold +10.9 ps at FF; run r41: setup +53.0 ps at
+SS, hold +10.5 ps (FF)). The views of version 2.2 and of the 880 MHz grade of
+version 3.0 come from the layout of run r37, those of the 1.0 GHz grade from
+that of run r41, and those of versions 2.0 and 2.1 from run r29. Releases
+1.2, 1.3 and 1.4 write their own views at their commits. The runs table
+gives the figures of each layout.

@@ -421,3 +421,13 @@ and tap area.
      - 0 router, 0 deck markers beyond a stock block's
      - 9,129.9
      - ``r40_fast_signoff_first.rst``
+   * - r41
+     - 8020f44
+     - GDS, whole sign-off of ``fmu_fast``, own checks, views (final layout on 470 rows of 3,080 sites)
+     - +53.0
+     - 0
+     - +10.5
+     - 0 gcell edges
+     - 0 router, 0 deck markers beyond a stock block's
+     - 9,000.3
+     - ``r41_fast_signoff.rst``

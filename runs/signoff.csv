@@ -28,6 +28,21 @@ fmu_eco,setup_slack_ns,0.020105
 fmu_eco,synth_cells,43931
 fmu_eco,timed_endpoints,48756
 fmu_eco,wire_length_um,539596
+fmu_fast,bench_latency_cycles,9
+fmu_fast,bench_quads_per_lane_cycle,1
+fmu_fast,cell_area_um2,8871.08
+fmu_fast,core_area_um2,21106
+fmu_fast,die_area_um2,22391.4
+fmu_fast,excepted_endpoints,1
+fmu_fast,exceptions,3
+fmu_fast,hold_slack_ns,0.010485
+fmu_fast,max_delays_ns,2
+fmu_fast,period_ns,1
+fmu_fast,power_mw,50.0081
+fmu_fast,setup_slack_ns,0.053005
+fmu_fast,synth_cells,46244
+fmu_fast,timed_endpoints,48748
+fmu_fast,wire_length_um,543088
 fmu_metal,bench_latency_cycles,9
 fmu_metal,bench_quads_per_lane_cycle,1
 fmu_metal,cell_area_um2,8629.71

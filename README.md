@@ -10,57 +10,64 @@ at 880 MHz, with four scoreboard banks and eight pending-buffer macros.
 Inside, it merges in two lanes (`LANES` = 2): a four-quad group enters the
 lanes over two cycles, and the ports keep their full width.
 
-**Version 2.2** makes the RTL ready for a second speed grade at 1.0 GHz
-and is released on the 880 MHz grade. At 1.0 ns the structure of version
-2.1, which took `axi_aresetn` into core flip-flops at the core edge in the
-middle of a `clk_axi` period and closed the AXI4-Lite ready and valid
-outputs from them, leaves 55 ps on each side of that edge. The trials at
-1.0 GHz (run r35) missed by more than 50 ps only there, by 61.9 and
-69.6 ps. In version 2.2
-every AXI4-Lite port path is timed over a whole `clk_axi` period:
-`axi_aresetn` is taken at the `clk_axi` edges, a core-clock synchronizer
-takes it while `rst_n` holds `clk_axi` stopped (so a pulse inside `rst_n`,
-or an `axi_aresetn` released before `rst_n`, resets the AXI4-Lite side at
-the first `clk_axi` edge after release), every ready and valid output is a
-`clk_axi` flip-flop closed from the first stage of the block reset, and a
-handshake on the first `clk_axi` edge that samples `axi_aresetn` low is
-abandoned. doc/interface.rst (Clocks, Resets) states the changed rules, the
-bench has five new reset cases, and at 1.0 GHz every path group is within
-50 ps of the period (run r35, trial C). The changed netlist reads 52.10% on
-the outline of version 2.0, so the outline grew by one row and seven sites
-by the rule of version 2.0 (51.87% with the spare cells, 170.59 x
-131.22 um), with the bump phase at the die's centre. The fast grade's
-constraints are in `constraints/fast` (`make GRADE=fast`); it is not
-closed, and version 3.0 is planned to close and sign it off as a level of
-its own. **Version 2.2 is commit 017929a** (tag v2.2, local): the release
-run r38 (`runs/r38_release.rst`) built it from a clean clone with `make
-signoff`, rebuilt run r37's final DEF and repeated its sign-off (SIGNOFF
-OPEN with `ir` open, `record` 17 of 17), then the views and their tests.
+**Version 3.0** closes the second speed grade: the same RTL and bench as
+version 2.2, hardened and signed off a second time at 1.0 GHz as the level
+`fmu_fast` (`signoff/fmu_fast.toml`, `design_fast.json`, `make
+GRADE=fast`, results in `build/fast`), beside the 880 MHz level `fmu`,
+whose layout stays that of version 2.2 (the same final DEF, MD5
+7246ad53...). The fast grade has its own outline by the rule of version 2.0
+(470 rows of 3,080 sites, 170.64 x 131.22 um, 52.00% at the floorplan with
+the spare cells), the slot table's sixteen clock gates in SLVT, which took
+their setup time from 70.1 to 38.0 ps and closed the S3 paths that missed in
+the trials, setup repair at high effort and a clock tree of BUFx4 and BUFx8,
+which kept power under the goal of 50.5 mW (runs r39 to r41). `make
+signoff` builds and signs off both levels, and CI takes the fast grade's
+flow through global placement and its early sign-off. **Version 3.0 is
+released from the commit that carries this paragraph** (tag v3.0, local);
+its release run r42 builds it from a clean clone with `make signoff`,
+`make views` and `make GRADE=fast views`, and the next commit names the
+release commit and the run's figures.
+
+The whole sign-off of the fast grade found a fault of the RTL of version
+2.2 (review row F25): the AXI4-Lite ready and valid outputs are `clk_axi`
+flip-flops, the block reset stops `clk_axi`, and at power-up they can keep
+their power-up value until the first `clk_axi` edge after release. The
+sign-off command's gate-level runs of the fast grade's synthesized netlist
+show it with their seed 2 (`awready` and `wready` high while the reset
+holds). The cure changes the RTL of both grades and so the 880 MHz layout,
+which this version keeps, so it is not made in version 3.0 and stands open.
 
 Earlier releases build from their own commits with `git checkout` and
-`make signoff`: version 2.1 is 29cd5f2 (tag v2.1), 2.0 is ca6bd5c (v2.0),
+`make signoff`: version 2.2 is 017929a (tag v2.2), 2.1 is 29cd5f2 (tag v2.1), 2.0 is ca6bd5c (v2.0),
 1.4 is a9e5ae2 (v1.4), 1.3 is 7c67ca7 (v1.3), 1.2 is a5bbbd9 (v1.2), 1.1 is
 edbcc72 and 1.0 is 7543820. Versions 2.0 and 2.1 share the layout of run
 r29. Versions 1.3 and 1.4 build there as an ECO and a metal-only round on
 the rebuilt layout of version 1.2.
 
 ![Layout of the routed block: logic cells between twelve macros at the north and south edges](doc/images/fmu_layout.png)
+![Layout of the 1.0 GHz grade](doc/images/fmu_fast_layout.png)
 
-The picture is made by `make readme-image` (flow/readme_image.tcl) from the
-layout of run r37, with the wiring, the supply grid and the fill cells left
-out. The six macro columns stand in the gaps between the chip's pad
-columns, 25 um apart.
+The pictures are made by `make readme-image` and `make GRADE=fast
+readme-image` (flow/readme_image.tcl) from the layouts of runs r37 (880 MHz,
+first) and r41 (1.0 GHz), with the wiring, the supply grid and the fill
+cells left out. The six macro columns stand in the gaps between the chip's
+pad columns, 25 um apart.
 
-**The block is not signed off.** The whole sign-off of version 2.2 (run
-r37) passed every check but `ir`: static IR drop is 4.30% on VDD and 4.63%
-on VSS against 2.5%, which stands in `signoff/pending`. The verdict is
-SIGNOFF OPEN, not SIGNOFF PASS.
+**Neither grade is signed off.** The 880 MHz level `fmu` passes every
+check but `ir` (static IR drop 4.30% on VDD and 4.63% on VSS against 2.5%),
+SIGNOFF OPEN in run r37 and again in the release run. The 1.0 GHz level
+`fmu_fast` passes every check but `ir` (5.15% on VDD and 4.36% on VSS against 2.5%) and `gatesim`
+(review row F25, above). Both items stand in `signoff/pending`; the
+verdict of each level is SIGNOFF OPEN at best, not SIGNOFF PASS.
 
 ## Targets and results
 
+### 880 MHz grade (level `fmu`)
+
 Layout and sign-off figures are from run r37, the layout of commit 19ece13,
-which the release run r38 of commit 017929a rebuilt with the same figures.
-Mutant figures are from run r36, the bench of version 2.2.
+which the release run r38 (commit 017929a) rebuilt with the same final
+DEF, as does version 3.0's release run r42. Mutant figures are from run
+r36, the bench of version 2.2.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -88,6 +95,36 @@ Mutant figures are from run r36, the bench of version 2.2.
 | Liberty models against the block | within 1% or 0.5 ps | largest 0.73 ps of 4.06 allowed | r37, `make views` |
 | AXI4-Lite port paths at 1.0 GHz, global route | within 50 ps of the period | +383.5 ps | r35, trial C |
 
+### 1.0 GHz grade (level `fmu_fast`)
+
+Layout and sign-off figures are from run r41, the whole sign-off of the
+layout built at commit 8020f44 (final DEF MD5 e8de5a66...), which version
+3.0's release run r42 rebuilds. Path groups and trials are in run r39.
+
+| Target | Limit | Result | Source |
+|---|---|---|---|
+| Setup at SS, 5% OCV, both modes, `clk` at 1.000 ns | slack >= 0 | +53.0 ps | r41, sign-off `slack` |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +10.5 ps (FF) | r41, sign-off `slack` |
+| Goal of version 3.0: hold | >= +4.2 ps | +10.5 ps (FF) | r41, sign-off `goals` |
+| Goal of version 3.0: power at TT on the sustained workload, macros at 3.41 and 2.28 mW | <= 50.5 mW | 50.01 mW | r41, sign-off `power`, `goals` |
+| Die area (goal of the limits) | <= 22,700 um2 | 170.64 x 131.22 um, 22,391 um2 | r41, sign-off `goals` |
+| Starting utilization | 52% (51.8% to 52.0%) | 52.00% with spare cells (51.85% without), 56.8% routed | floorplan check (CI), `make GRADE=fast utilization` |
+| Insertion delay, `clk` / `clk_axi` | <= 350 / 420 ps | 313.8 / 283.0 ps at SS | r39, `make GRADE=fast clocks` |
+| Skew, `clk` / `clk_axi` | <= 80 ps | 46.0 / 4.6 ps at SS | r39, `make GRADE=fast clocks` |
+| SLVT share of instances | <= 32% | 17.3% of 57,633 logic cells (16.0% of placed instances, 7.9% of all instances) | r39, `make GRADE=fast vt_mix` |
+| Static IR drop per rail | <= 2.5% | 5.15% on VDD and 4.36% on VSS against 2.5% | r41, sign-off `ir` (missed) |
+| Power straps, M6 / M7 tracks | <= 25% | 21.4% / 24.0% | `make GRADE=fast straps` |
+| Geometry above M7 | none | none | `make GRADE=fast straps`, `make GRADE=fast views` |
+| Gate-level runs of the bench | pass | fail at power-up (F25) | r41, sign-off `gatesim` (open) |
+| Layout netlist against the RTL | proved | pass | r41, sign-off `equiv`, `rtl` |
+| Latency and throughput | <= 9 cycles, >= 1.0 | 9, 1.000 | r41, bench |
+| Coverage, lines and branches | >= 90% | 100% / 100% | r41, sign-off `coverage` |
+| Mutants, default draw | >= 26 of 30, 14 of 20 | as `fmu` | r41, sign-off `mutants` |
+| DRC and router checks | no marker beyond a stock block's | 0 | r41, sign-off `drc`, `routing` |
+| Scan shift through every chain | all 8 chains | 8 of 8 pass | `make GRADE=fast scan-shift` |
+| No unknown control output after reset | none | none | `make GRADE=fast reset-xcheck` |
+| Liberty models against the block | within 1% or 0.5 ps | largest 0.41 ps of 3.03 allowed | `make GRADE=fast views` |
+
 The drop is analysed with one feed point on each M7 strap under a pad of
 the chip's bump field (VDD and VSS pads each every 50 um, 16 um wide), at
 the phase that the flow fixes before the grid (doc/plan.rst, Power grid).
@@ -97,36 +134,52 @@ limit is not relaxed.
 ## What is closed and what is open
 
 Closed: the specification and its review tables (F1 to F24 in
-doc/design_review.rst), the reference model and the bench (coverage 100%
-of lines and branches, every draw at the figures of version 2.1, run r36),
-the reset rules of version 2.2 with their cases, the decision of every
-survivor of the eight mutant draws (cases, proofs or a written argument,
-doc/test_plan.rst), the Murphi models, the constraints of both grades and
-both modes, the trials of the 1.0 GHz grade, the seven-layer technology
-derivation and its test, the outline at 52% with the floorplan check and
-its bad inputs, the spare cells and their list, setup and hold in both
-modes at every corner, the goals of version 2.0, the routed GDS on which
-every sign-off check but `ir` passes, the hand-off views with their
-checks, and the bump offsets of mirrored and rotated copies
-(doc/integration.rst, Power).
+doc/design_review.rst, F19 and F23 covered by runs r40 and r41), the
+reference model and the bench (coverage 100% of lines and branches, every
+draw at the figures of version 2.1, run r36), the reset rules of version
+2.2 with their cases, the decision of every survivor of the eight mutant
+draws (cases, proofs or a written argument, doc/test_plan.rst), the Murphi
+models, the constraints of both grades and both modes, the seven-layer
+technology derivation and its test, each grade's outline at 52% with the
+floorplan check and its bad inputs, the spare cells and their lists, setup
+and hold in both modes at every corner for both grades, the goals of
+version 2.0 (880 MHz) and of version 3.0 (1.0 GHz: power, hold, die area),
+the routed GDS of each grade, the hand-off views of each grade with their
+checks, and the bump offsets of mirrored and rotated copies of each
+(doc/integration.rst, Speed grades and Power).
 
 Open (see `signoff/pending` and `runs/`):
 
-* Static IR drop is 4.30% (VDD) and 4.63% (VSS) against 2.5%, worse than
-  the 3.89% and 4.28% of versions 2.0 and 2.1 (run r29). The worst points
-  are two clock leaf buffers: VDD in a macro row's pin channel at the north
-  edge, which lies under a VSS pad column, and VSS west of the first macro
-  column. The causes are those of version 2.0: in both the sideways run
-  over M6 is most of the drop, and seven trials at the global route (run
-  r28) found no floorplan, channel or density change within the strap
+* Review row F25, found in version 3.0 (runs r40 and r41): at power-up the
+  AXI4-Lite ready and valid outputs, which are `clk_axi` flip-flops, can
+  keep their power-up value until the first `clk_axi` edge after the block
+  reset's release, since that reset stops `clk_axi`. The sign-off
+  command's gate-level runs of the 1.0 GHz grade fail on it (the bench
+  sees `awready`, `wready` and `arready` high while the reset holds), and
+  `gatesim` of `fmu_fast` stands in `signoff/pending`. The 880 MHz
+  grade's runs pass only because its flip-flops power up otherwise; the
+  fault is in the RTL of both grades. The cure changes that RTL and the
+  880 MHz layout, which this version keeps, so it is not made. Four-state
+  runs of the workload on a layout netlist (`make stage-power`) fail on
+  the same outputs, so that reading aid cannot be used on version 2.2 and
+  later netlists.
+* Static IR drop of the 880 MHz grade is 4.30% (VDD) and 4.63% (VSS)
+  against 2.5%, worse than the 3.89% and 4.28% of versions 2.0 and 2.1
+  (run r29), and that of the 1.0 GHz grade is 5.15% on VDD and 4.36% on VSS against 2.5% (run r41).
+  The worst points are of the classes on record: VDD at clock leaf buffers
+  in a macro row's pin channel at the north edge, which lies under a VSS
+  pad column, and VSS west of the first macro column. In both the sideways
+  run over M6 is most of the drop, and seven trials at the global route
+  (run r28) found no floorplan, channel or density change within the strap
   limit that lowers the worst rail (doc/plan.rst, Drop budget of version
-  2.0). Only the block as drawn (R0) was analysed.
-* The 1.0 GHz grade is not closed: at global route its S3 group misses by
-  12.8 ps at the slot table's clock gates (run r35, trial C). Version 3.0
-  closes and signs it off.
+  2.0). The 1.0 GHz grade's tree of BUFx4 and BUFx8 raised its VDD drop
+  against a tree with BUFx12f (run r40: 5.76% against 4.79% in run r39's
+  trial), which drew 50.90 mW against the power goal of 50.5 mW. Only the
+  block as drawn (R0) was analysed.
 * The hold of `axi_aresetn` in scan shift is a port path whose margin the
-  top's arrival decides; doc/integration.rst (Resets) gives the window
-  (at least 23.9 ps in run r37).
+  top's arrival decides; doc/integration.rst (Resets, Speed grades) gives
+  the window of each grade (+23.8 ps for the 880 MHz grade on run r37's
+  parasitics, +27.0 ps in shift and +22.0 ps in func for the 1.0 GHz grade on run r41's).
 * Seven survivors of the eight draws are not decided by a case or a
   proof: the extra scoreboard reads (`--seed 4` 30, `--seed 5` 4), the
   route stage's tile-end reset value (`--seed 6` 1) and the flush request
@@ -151,13 +204,16 @@ It derives the seven-layer set-up, runs its test, runs the sign-off
 command on the design description, the bench, coverage and the mutants, takes the
 flow through global placement with its design, floorplan and scan checks,
 proves the placed netlist equal to the RTL, and runs the early sign-off
-on the placed design, runs the floorplan check on its bad inputs and the
+on the placed design, for each grade (the 1.0 GHz grade's beside the other
+steps), runs the floorplan check on its bad inputs and the
 property proof of the `axi_aresetn` synchronizer's window (`make
 reset-window-proof`, with its bad input). It ends with a line
 `N passed, M failed`.
 
-`make signoff` builds the layout from the committed files and runs the
-whole sign-off (`signoff/fmu.toml`) and the project's own checks.
+`make signoff` builds both layouts from the committed files and runs, for
+each level in turn, the whole sign-off (`signoff/fmu.toml`, then
+`signoff/fmu_fast.toml`) and the project's own checks. `make views` and
+`make GRADE=fast views` write each grade's hand-off views.
 `make validity-proofs` (about half an hour), `make slot-table-proof` and
 `make route-proofs` run the property proofs of the surviving mutants with
 the open formal tools, outside CI; each fails unless every proof gives its
@@ -181,10 +237,12 @@ trials), `path-groups` (a stage's worst setup paths at SS grouped by the
 part of the design that they cross), `spare-cells` (the list of spare cells) and `test-floorplan`. Results go to `build/`, which you can
 make a link to a cache folder; every result is rebuilt from committed
 files. The flow runs at `NUM_CORES` threads (8 by default), and its
-results repeat exactly at a fixed count. `GRADE=fast` builds every target
-for the 1.0 GHz grade from `constraints/fast` into `build/fast`
-(`FAST_REPAIR=0` keeps the repair of the 880 MHz grade); its sign-off
-configuration joins with version 3.0.
+results repeat exactly at a fixed count (the 880 MHz layout rebuilt at 2
+and at 8 threads gave the same final DEF in version 3.0). `GRADE=fast`
+builds every target for the 1.0 GHz grade from `constraints/fast` into
+`build/fast`, with its own views, own checks and sign-off level
+(`FAST_REPAIR=0` keeps the repair of the 880 MHz grade); `make
+port-windows` gives a grade's `axi_aresetn` windows.
 
 ## Tools
 
@@ -207,7 +265,7 @@ SystemVerilog front end and Yices; CI does not run them.
 | `constraints/` | SDC for the functional and shift modes and for the flow; `constraints/fast` for the 1.0 GHz grade |
 | `flow/` | flow settings and hooks (floorplan, macros, pins, grid, spare cells, scan, clock tree, repair, hold ECO, views) |
 | `scripts/` | technology derivation, CI, feed points, and the project's own checks |
-| `signoff/` | sign-off configuration, the locked limits, and the pending list |
+| `signoff/` | sign-off configurations of both levels, the locked limits, and the pending list |
 | `doc/` | specification, plan, review table, test plan, models, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
 | `formal/` | property proofs of surviving mutants with the open formal tools |
