@@ -412,6 +412,26 @@ same edge. Release-count mutants that only open the outputs earlier after
 before the first ``clk_axi`` edge that samples the port high. Early opening
 after ``rst_n`` is caught through a waiting response.
 
+Listed miss of version 3.0: the gate-level runs at power-up
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command runs every bench entry on the synthesized and the
+layout netlist with random power-up values (its ``gatesim`` check). On the
+1.0 GHz grade (runs r40 and r41) every such run fails at cycles 2 to 6 of
+the power-up reset, on the bench's own check that no AXI4-Lite ready or
+valid output is high while its reset holds: ``awready`` and ``wready``
+(seed 2, synthesized netlist) and also ``arready`` (seed 3, layout
+netlist) power up high and stay high, because their ``clk_axi``
+flip-flops see no ``clk_axi`` edge before the block reset stops that clock
+(review row F25). The RTL runs pass with their power-up values (zeros, or
+Verilator's random values in the three runs that ask for them), and the
+880 MHz grade's netlists pass with the same seeds because their flip-flops
+power up otherwise; why the random RTL runs escape was not looked into. The check is
+right and the RTL is at fault; the runs stay in as a listed miss, pending
+in ``signoff/pending`` (``fmu_fast:gatesim:*``), until a version changes
+the ``clk_axi`` reset at power-up. No bench case was added for it, since
+the bench of version 2.2 is held for version 3.0.
+
 Counters under traffic
 ----------------------
 
