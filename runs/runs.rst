@@ -431,3 +431,13 @@ and tap area.
      - 0 router, 0 deck markers beyond a stock block's
      - 9,000.3
      - ``r41_fast_signoff.rst``
+   * - r42
+     - 83e8d36
+     - GDS of both levels, whole sign-off of each and own checks, views, from a clean clone (release of version 3.0)
+     - +43.2 (``fmu``), +53.0 (``fmu_fast``)
+     - 0
+     - +10.9, +10.5
+     - 0 gcell edges
+     - 0 router, 0 deck markers beyond a stock block's
+     - 8,657.3; 9,000.3
+     - ``r42_release.rst``

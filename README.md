@@ -23,10 +23,12 @@ the trials, setup repair at high effort and a clock tree of BUFx4 and BUFx8,
 which kept power under the goal of 50.5 mW (runs r39 to r41). `make
 signoff` builds and signs off both levels, and CI takes the fast grade's
 flow through global placement and its early sign-off. **Version 3.0 is
-released from the commit that carries this paragraph** (tag v3.0, local);
-its release run r42 builds it from a clean clone with `make signoff`,
-`make views` and `make GRADE=fast views`, and the next commit names the
-release commit and the run's figures.
+commit 83e8d36** (tag v3.0, local): the release run r42
+(`runs/r42_release.rst`) built it from a clean clone with `make signoff`,
+`make views` and `make GRADE=fast views`, rebuilt the final DEF of each
+level (`fmu` as in version 2.2, `fmu_fast` as in run r41) and repeated both
+sign-offs with the same figures (SIGNOFF OPEN for each, `record` 17 of 17
+for each), then each grade's views and their tests.
 
 The whole sign-off of the fast grade found a fault of the RTL of version
 2.2 (review row F25): the AXI4-Lite ready and valid outputs are `clk_axi`
@@ -54,19 +56,21 @@ cells left out. The six macro columns stand in the gaps between the chip's
 pad columns, 25 um apart.
 
 **Neither grade is signed off.** The 880 MHz level `fmu` passes every
-check but `ir` (static IR drop 4.30% on VDD and 4.63% on VSS against 2.5%),
-SIGNOFF OPEN in run r37 and again in the release run. The 1.0 GHz level
-`fmu_fast` passes every check but `ir` (5.15% on VDD and 4.36% on VSS against 2.5%) and `gatesim`
-(review row F25, above). Both items stand in `signoff/pending`; the
-verdict of each level is SIGNOFF OPEN at best, not SIGNOFF PASS.
+check but `ir` (static IR drop 4.30% on VDD and 4.63% on VSS against
+2.5%): SIGNOFF OPEN in run r37 and again in the release runs r38 and r42.
+The 1.0 GHz level `fmu_fast` passes every check but `ir` (5.15% on VDD and
+4.36% on VSS against 2.5%) and `gatesim` (review row F25, above): SIGNOFF
+FAIL in run r41, where `gatesim` of the layout netlist was not yet listed,
+and SIGNOFF OPEN in the release run r42. Every open item stands in
+`signoff/pending`; neither verdict is SIGNOFF PASS.
 
 ## Targets and results
 
 ### 880 MHz grade (level `fmu`)
 
 Layout and sign-off figures are from run r37, the layout of commit 19ece13,
-which the release run r38 (commit 017929a) rebuilt with the same final
-DEF, as does version 3.0's release run r42. Mutant figures are from run
+which the release runs r38 (commit 017929a) and r42 (commit 83e8d36)
+rebuilt with the same final DEF and figures. Mutant figures are from run
 r36, the bench of version 2.2.
 
 | Target | Limit | Result | Source |
@@ -98,8 +102,8 @@ r36, the bench of version 2.2.
 ### 1.0 GHz grade (level `fmu_fast`)
 
 Layout and sign-off figures are from run r41, the whole sign-off of the
-layout built at commit 8020f44 (final DEF MD5 e8de5a66...), which version
-3.0's release run r42 rebuilds. Path groups and trials are in run r39.
+layout built at commit 8020f44 (final DEF MD5 e8de5a66...), which the
+release run r42 (commit 83e8d36) rebuilt with the same figures. Path groups and trials are in run r39.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
