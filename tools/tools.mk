@@ -24,6 +24,8 @@ SIM_EXE ?= poppy
 SIM_CMD = $(SIM_EXE) sim --threads 3
 SIM_CELL_OPTIONS = -nospecify
 SIM_TOP_OPTION = --top
+# Two-state run of one module from a random start state; the script puts the start's number for SEED
+SIM_RANDOM_START_OPTION = --two-state=random:SEED --two-state-module
 
 # A dump of every net of a run, for the power of a layout stage
 SIM_DUMP_OPTION = -vcd
