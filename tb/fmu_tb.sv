@@ -39,8 +39,13 @@ module fmu_tb;
   localparam int STALL_LIMIT = 4000;
   localparam int LATENCY_LIMIT = 9;
 
+  // Tile slots of the scoreboard
+  localparam int TILES = 2;
+
   // rst_n is registered twice inside the block before it reaches the logic
   localparam int RESET_STAGES = 2;
+  // First cycle whose outputs the power-up reset has set from any start state
+  localparam int POWER_UP_EDGES = RESET_STAGES + 2;
 
   // Core cycles of an AXI4-Lite transfer that the reset sweep covers, from the
   // cycle in which valid rises to past the response handshake
@@ -220,6 +225,8 @@ module fmu_tb;
   bit           aresetn_now;
   bit           aresetn_prev;
   bit           phase_prev;
+  logic [4:0]   prev_axi_controls;
+  logic [35:0]  prev_axi_data;
   logic         prev_disp_valid;
   bit           prev_disp_ready;
   logic [511:0] prev_disp_data;
@@ -1000,6 +1007,21 @@ module fmu_tb;
     if (!logic_in_reset(cycle - 1) && logic_in_reset(cycle - 2))
       assert (s_rast_ready === 1'b1) else fail("rast_ready not high in the first cycle after the reset leaves the logic");
 
+    // Check that the AXI4-Lite ready and valid outputs change only at clk_axi
+    // edges once the power-up reset has closed them, and that any AXI4-Lite
+    // output that changes at a core edge that is not a clk_axi edge has no
+    // clk_axi edge at the next core edge either (interface, section Clocks). The
+    // constraints time the flop that closes the outputs through the block reset
+    // over a whole clk_axi period, which holds only while this does.
+    if (cycle >= POWER_UP_EDGES && !scan_quiet(cycle - 1) && !phase_prev) begin
+      if ({s_awready, s_wready, s_bvalid, s_arready, s_rvalid} !== prev_axi_controls)
+        fail($sformatf("AXI4-Lite ready or valid output changed at a core edge that is not a clk_axi edge: awready %b wready %b bvalid %b arready %b rvalid %b, before %b",
+                       s_awready, s_wready, s_bvalid, s_arready, s_rvalid, prev_axi_controls));
+      if ({s_bresp, s_rdata, s_rresp} !== prev_axi_data && s_axi_phase !== 1'b0)
+        fail($sformatf("AXI4-Lite data output changed at a core edge that is not a clk_axi edge, one core cycle before a clk_axi edge: bresp %b rdata %h rresp %b",
+                       s_bresp, s_rdata, s_rresp));
+    end
+
     // Check AXI4-Lite held in reset
     if (axi_must_low)
       assert ({s_awready, s_wready, s_bvalid, s_arready, s_rvalid} === 5'b0)
@@ -1695,6 +1717,8 @@ module fmu_tb;
     rst_prev = rst_now;
     aresetn_prev = aresetn_now;
     phase_prev = (s_axi_phase === 1'b1);
+    prev_axi_controls = {s_awready, s_wready, s_bvalid, s_arready, s_rvalid};
+    prev_axi_data = {s_bresp, s_rdata, s_rresp};
     prev_disp_valid = s_disp_valid;
     prev_disp_ready = disp_ready;
     prev_disp_data = s_disp_data;
@@ -2834,18 +2858,114 @@ module fmu_tb;
 
     // Runs
 
-    // Sustained strips in stamps, dispatch always ready
-    task test_workload();
-      int edges[$];
-      int tiles;
-      int best_first;
-      int best_last;
-      int run_first;
-      int best_groups;
-      int run_groups;
+    // Longest run of groups with all four lanes valid among groups first to last
+    function automatic int longest_full_run(int first, int last, output int run_first, output int run_last);
+      int best;
+      int length;
+      int start;
+      best = 0;
+      length = 0;
+      start = first;
+      run_first = first;
+      run_last = first;
+      for (int g = first; g <= last && g < group_full.size(); g++) begin
+        if (group_full[g]) begin
+          if (length == 0)
+            start = g;
+          length++;
+          if (length > best) begin
+            best = length;
+            run_first = start;
+            run_last = g;
+          end
+        end else begin
+          length = 0;
+        end
+      end
+      return best;
+    endfunction
+
+    // Throughput over a run of full groups, and the merges in it
+    // Each group counts against the cycles since the handshake before it, so that
+    // a group taken over several cycles counts whole. The first two groups of the
+    // run are left out, because the intake skid buffer can take the second one a
+    // cycle early after an idle intake.
+    function automatic real interval_figure(string name, int run_first, int run_last, int run_groups, bit require_mix);
+      int first;
+      int groups;
       int interval_quads;
       int interval_cycles;
       int interval_merges;
+      real figure;
+      first = run_first + 2;
+      groups = run_groups - 2;
+      interval_quads = GROUP_LANES * (groups - 1);
+      interval_cycles = group_cycle[run_last] - group_cycle[first];
+      if (interval_cycles < 1)
+        interval_cycles = 1;
+      figure = real'(interval_quads) / (real'(LANES) * interval_cycles);
+      $display("[%0d] workload: %s, interval of %0d full groups from cycle %0d to %0d, %0.3f quads per lane and cycle",
+               cycle, name, groups, group_cycle[first], group_cycle[run_last], figure);
+      if (groups < 32)
+        fail($sformatf("workload %s: interval of %0d full groups is too short to measure", name, groups));
+      // List the handshakes in the interval that came late
+      if (figure < 1.0)
+        for (int g = first; g < run_last; g++)
+          if (group_cycle[g + 1] - group_cycle[g] > GROUP_LANES / LANES)
+            $display("[%0d] workload: %s, group %0d of the interval taken %0d cycles after the one before",
+                     cycle, name, g + 1 - first, group_cycle[g + 1] - group_cycle[g]);
+      // Require merges and allocations in the interval where the stream allows both
+      interval_merges = 0;
+      for (int g = first + 1; g <= run_last; g++)
+        if (group_merges.exists(g))
+          interval_merges += group_merges[g];
+      $display("[%0d] workload: %s, %0d of the %0d quads in the interval merged", cycle, name, interval_merges, interval_quads);
+      if (require_mix && (interval_merges == 0 || interval_merges == interval_quads))
+        fail($sformatf("workload %s: interval has %0d merges among %0d quads, not a mix of merges and allocations", name, interval_merges, interval_quads));
+      if (figure < 1.0)
+        fail($sformatf("workload %s: intake took %0d full groups in %0d cycles on %0d lanes with every lane valid, stamps on four banks and dispatch ready",
+                       name, groups - 1, interval_cycles, LANES));
+      return figure;
+    endfunction
+
+    // Full-screen triangles: each primitive covers every quad position of both
+    // tile slots once, twice as many quads as the ring holds, in aligned 2x2
+    // stamps row by row in tile slot 0 and then in tile slot 1. Every quad covers
+    // one sample, a different one for each primitive, at one depth, under one key.
+    function void full_screen(int triangles);
+      bit [23:0] first;
+      bit [60:0] key;
+      first = gen_prim;
+      key = rand_key();
+      for (int t = 0; t < triangles; t++)
+        for (int tile = 0; tile < TILES; tile++)
+          for (int row = 0; row < 8; row++)
+            for (int column = 0; column < 8; column++) begin
+              clear_stage();
+              for (int lane = 0; lane < GROUP_LANES; lane++)
+                stage[lane] = make_quad(tile[0], 2 * column + lane % 2, 2 * row + lane / 2, 16'h0001 << (t % 16),
+                                        24'h300000, 24'h300000, first + t[23:0], key);
+              push_group(0);
+            end
+      gen_prim = first + triangles[23:0] + 24'd2;
+    endfunction
+
+    // Sustained strips in stamps, then full-screen triangles, dispatch always
+    // ready. The figure is the lower of the two intervals' throughputs. The power
+    // window of the sign-off ends at workload_strips_end_ns, after the strips have
+    // drained, as the whole run did before the triangles were added.
+    task test_workload();
+      int edges[$];
+      int tiles;
+      int strip_first;
+      int strip_last;
+      int strip_groups;
+      int screen_first;
+      int screen_last;
+      int screen_groups;
+      int screen_start;
+      real strips;
+      real screen;
       real figure;
       real share;
 
@@ -2877,63 +2997,51 @@ module fmu_tb;
         $display("[%0d] workload: %0d groups left, %0d records, %0d merged", cycle, intake_q.size(), total_records, total_merges);
       end
       wait_intake_done();
+      wait_model_idle();
+      strip_groups = longest_full_run(0, group_full.size() - 1, strip_first, strip_last);
+      $display("FIGURE workload_strips_end_ns %0d", int'($realtime));
 
-      // Find the longest run of groups with all four lanes valid
-      best_groups = 0;
-      run_groups = 0;
-      run_first = 0;
-      best_first = 0;
-      best_last = 0;
-      for (int g = 0; g < group_full.size(); g++) begin
-        if (group_full[g]) begin
-          if (run_groups == 0)
-            run_first = g;
-          run_groups++;
-          if (run_groups > best_groups) begin
-            best_groups = run_groups;
-            best_first = run_first;
-            best_last = g;
-          end
-        end else begin
-          run_groups = 0;
-        end
+      // Six full-screen triangles back to back, behind a group of tile ends of both
+      // tile slots, which takes no full group, and ahead of another
+      clear_stage();
+      for (int tile = 0; tile < TILES; tile++)
+        stage[tile] = tile_end_lane(tile[0]);
+      push_group(0);
+      screen_start = group_full.size() + intake_q.size();
+      full_screen(6);
+      $display("[%0d] workload: %0d groups of full-screen triangles queued", cycle, intake_q.size());
+      clear_stage();
+      for (int tile = 0; tile < TILES; tile++)
+        stage[tile] = tile_end_lane(tile[0]);
+      push_group(0);
+      while (intake_q.size() > 0) begin
+        wait_cycles(500);
+        $display("[%0d] workload: %0d groups left, %0d records, %0d merged", cycle, intake_q.size(), total_records, total_merges);
       end
-      // Count each group against the cycles since the handshake before it, so
-      // that a group taken over several cycles counts whole. The first two groups
-      // of the run are left out, because the intake skid buffer can take the
-      // second one a cycle early after an idle intake.
-      best_first += 2;
-      best_groups -= 2;
-      interval_quads = GROUP_LANES * (best_groups - 1);
-      interval_cycles = group_cycle[best_last] - group_cycle[best_first];
-      if (interval_cycles < 1)
-        interval_cycles = 1;
-      figure = real'(interval_quads) / (real'(LANES) * interval_cycles);
+      wait_intake_done();
+      wait_model_idle();
+      screen_groups = longest_full_run(screen_start, group_full.size() - 1, screen_first, screen_last);
+      if (screen_first != screen_start || screen_groups != 6 * TILES * 64)
+        fail($sformatf("workload: the full-screen triangles gave a run of %0d full groups from group %0d, expected %0d from group %0d",
+                       screen_groups, screen_first, 6 * TILES * 64, screen_start));
+
+      strips = interval_figure("strips", strip_first, strip_last, strip_groups, 1);
+      // A full-screen primitive holds more quads than the ring, so the ring-head rule
+      // closes each of its slots before the next primitive reaches its position, and
+      // nothing merges
+      screen = interval_figure("full-screen triangles", screen_first, screen_last, screen_groups, 0);
+      figure = strips < screen ? strips : screen;
       share = real'(lanes_valid_total) / real'(lanes_offered_total);
-      $display("[%0d] workload: interval of %0d full groups from cycle %0d to %0d", cycle, best_groups, group_cycle[best_first], group_cycle[best_last]);
       $display("FIGURE quads_per_lane_cycle %0.3f", figure);
       $display("valid lane share %0.3f over %0d groups", share, group_full.size());
-      if (best_groups < 32)
-        fail($sformatf("workload interval of %0d full groups is too short to measure", best_groups));
-      // List the handshakes in the interval that came late
-      if (figure < 1.0)
-        for (int g = best_first; g < best_last; g++)
-          if (group_cycle[g + 1] - group_cycle[g] > GROUP_LANES / LANES)
-            $display("[%0d] workload: group %0d of the run taken %0d cycles after the one before",
-                     cycle, g + 1 - best_first, group_cycle[g + 1] - group_cycle[g]);
+      finish_test();
+    endtask
 
-      // Require merges and allocations in the interval
-      wait_model_idle();
-      interval_merges = 0;
-      for (int g = best_first + 1; g <= best_last; g++)
-        if (group_merges.exists(g))
-          interval_merges += group_merges[g];
-      $display("[%0d] workload: %0d of the %0d quads in the interval merged", cycle, interval_merges, interval_quads);
-      if (interval_merges == 0 || interval_merges == interval_quads)
-        fail($sformatf("workload interval has %0d merges among %0d quads, not a mix of merges and allocations", interval_merges, interval_quads));
-      if (figure < 1.0)
-        fail($sformatf("intake took %0d full groups in %0d cycles on %0d lanes with every lane valid, stamps on four banks and dispatch ready",
-                       best_groups - 1, interval_cycles, LANES));
+    // Power-up alone: both resets from the first edge, the ports checked from the
+    // first stage of the block reset, and every register read once both resets are
+    // released (runs.power_up). Run from many random start states by make
+    // power-up-starts.
+    task test_power_up();
       finish_test();
     endtask
 
@@ -4639,6 +4747,8 @@ module fmu_tb;
     aresetn_now = 0;
     aresetn_prev = 0;
     phase_prev = 0;
+    prev_axi_controls = '0;
+    prev_axi_data = '0;
     prev_disp_valid = 1'b0;
     prev_disp_ready = 0;
     prev_disp_data = '0;
@@ -4781,6 +4891,7 @@ module fmu_tb;
       "timeout": runs.test_timeout();
       "axi": runs.test_axi();
       "reset": runs.test_reset();
+      "power_up": runs.test_power_up();
       "flush": start_flush_test();
       "dispatch_held": start_held_test();
       "resets_edge", "resets_core_edge", "resets_inside", "resets_late", "resets_minimum": start_reset_test(test_name);

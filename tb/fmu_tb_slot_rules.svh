@@ -3,7 +3,10 @@
   class fmu_tb_slot_runs extends fmu_tb_runs;
 
     // Occupancy that the pressure walk keeps between its groups
-    localparam int PRESSURE_BASE = 237;
+    // Slots at the ring head that close under pressure (interface, section
+    // Slot closing), and the open slots that a pressure walk keeps in the ring
+    localparam int HEAD_WINDOW = 8;
+    localparam int PRESSURE_BASE = RING_SLOTS - 15 - HEAD_WINDOW;
 
     // Ring occupancy that holds a run of LANES quads at the merge stage
     localparam int RING_HOLD = RING_SLOTS - 1;
@@ -167,11 +170,12 @@
       $display("[%0d] open head: %0d laps of four open slots at the ring head merged", cycle, RING_SLOTS);
     endtask
 
-    // Pressure walk (interface, section Slot closing): the four slots at the
+    // Pressure walk (interface, section Slot closing): the eight slots at the
     // ring head close while fewer than 16 slots are free. The ring holds
-    // PRESSURE_BASE open slots, and each group of four more brings it to 241,
-    // so exactly the four slots at the head close and leave. The walk goes once
-    // round the ring, with the first open slot on the given residue modulo 4.
+    // PRESSURE_BASE open slots, and each lap of two groups of four more brings
+    // it to 241, so exactly the eight slots at the head close and leave. The
+    // walk goes once round the ring, with the first open slot on the given
+    // residue modulo 8.
     task pressure_walk(int residue);
       bit [60:0] key;
       bit [23:0] prim;
@@ -181,7 +185,7 @@
       bit intake_held;
       bit merge_waiting;
       int laps;
-      align_ring((residue + 3) % 4, slot_prim);
+      align_ring((residue + HEAD_WINDOW - 1) % HEAD_WINDOW, slot_prim, HEAD_WINDOW);
       prim = slot_prim;
       key = rand_key();
 
@@ -207,28 +211,30 @@
       if (occupancy != PRESSURE_BASE)
         fail($sformatf("pressure walk: ring holds %0d open slots, expected %0d", occupancy, PRESSURE_BASE));
 
-      // Push the ring over 240 four slots at a time
+      // Push the ring over 240 eight slots at a time
       laps = 0;
-      for (int lap = 0; lap < RING_SLOTS / 4; lap++) begin
-        clear_stage();
-        for (int k = 0; k < GROUP_LANES; k++) begin
-          stage[k] = quad_at(next, 16'h0F0F, prim, key);
-          next++;
+      for (int lap = 0; lap < RING_SLOTS / HEAD_WINDOW; lap++) begin
+        for (int g = 0; g < HEAD_WINDOW / GROUP_LANES; g++) begin
+          clear_stage();
+          for (int k = 0; k < GROUP_LANES; k++) begin
+            stage[k] = quad_at(next, 16'h0F0F, prim, key);
+            next++;
+          end
+          push_group(0);
         end
-        push_group(0);
         wait_intake_done();
         wait_cycles(12);
         read_status(occupancy, intake_held, merge_waiting);
         if (occupancy != PRESSURE_BASE) begin
-          fail($sformatf("pressure walk: ring holds %0d slots after 4 more reached %0d, expected the four head slots to close under pressure and leave (Slot closing; head at slot %0d)",
-                         occupancy, PRESSURE_BASE + 4, attached % RING_SLOTS));
+          fail($sformatf("pressure walk: ring holds %0d slots after %0d more reached %0d, expected the %0d head slots to close under pressure and leave (Slot closing; head at slot %0d)",
+                         occupancy, HEAD_WINDOW, PRESSURE_BASE + HEAD_WINDOW, HEAD_WINDOW, attached % RING_SLOTS));
           break;
         end
         laps++;
       end
       slot_prim = prim + 24'd2;
       drain();
-      $display("[%0d] pressure walk: first open slot on residue %0d, %0d groups of head closes", cycle, residue, laps);
+      $display("[%0d] pressure walk: first open slot on residue %0d, %0d laps of head closes", cycle, residue, laps);
     endtask
 
     // Lone slot (interface, section Merging, rules 3 and 4): a slot opened by a
@@ -423,7 +429,7 @@
     task test_head_pressure();
       start_case("pressure walk");
       expect_merges = 0;
-      for (int residue = 0; residue < 4; residue++)
+      for (int residue = 0; residue < HEAD_WINDOW; residue++)
         pressure_walk(residue);
       finish_test();
     endtask
