@@ -35,6 +35,9 @@ module fmu_slot_table
   localparam int SPREAD_BITS = $clog2(LANES);
   localparam int SPREAD = 1 << SPREAD_BITS;
 
+  // Slots at the ring head that close under pressure
+  localparam int HEAD_WINDOW = 4 * LANES;
+
   // An open slot is at most one primitive behind the merge stage, because it closes
   // when it falls two behind.
   logic [SLOTS-1:0]                 open;
@@ -163,10 +166,15 @@ module fmu_slot_table
   end
 
   // Close at the ring head under pressure
+  // A slot closed in cycle t can be taken by R0 at t+1, and the ring head passes the slots of a
+  // beat in the cycle after their read. In cycle t the head lags R0's next slot by at most the
+  // LANES slots issued at t-1 and not yet read, so the slots that R0 takes at t+1 lie within
+  // 3*LANES of the head of cycle t. The window covers them with LANES to spare, so while the
+  // pressure lasts R0 can take LANES slots in every cycle, as fast as the lanes allocate.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       head_close[s] = 1'b0;
-      for (int c = 0; c < 4; c++) begin
+      for (int c = 0; c < HEAD_WINDOW; c++) begin
         if (head_hot[(s - c + SLOTS) % SLOTS]) begin
           head_close[s] = ring_low || ring_short;
         end
