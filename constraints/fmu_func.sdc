@@ -70,6 +70,34 @@ if {[llength $aresetn_sync_data] != 1} {
 }
 set_max_delay -ignore_clock_latency -from [get_ports axi_aresetn] -to $aresetn_sync_data [expr {2 * $clock_period}]
 
+# The core-clock flop that closes the AXI4-Lite outputs through the block reset (u_reset,
+# axi_outputs_open) changes only at the core edge after the block reset's second stage is set
+# (L+2), after which clk_axi has no edge until the first one after release (E+3), and at E+3, a
+# clk_axi edge (interface specification, section Resets). Each change at an output therefore has
+# a whole clk_axi period before a clk_axi edge samples it, and its paths to the outputs are timed
+# over one from the core edge that launches them, as the clk_axi flops' own; the hold check stays
+# at that edge. The bench asserts at the ports that an output changes at a core edge that is not a
+# clk_axi edge only where the next core edge is not one either
+set outputs_open_flop {}
+foreach cell [get_cells -hierarchical *axi_outputs_open*] {
+    if {[regexp {^u_reset\\?[/._]axi_outputs_open} [get_full_name $cell]]} {
+        lappend outputs_open_flop $cell
+    }
+}
+if {[llength $outputs_open_flop] != 1} {
+    error "[file tail [info script]]: expected one flop of u_reset axi_outputs_open, found [llength $outputs_open_flop]"
+}
+# Start from the flop's clock pin where the cell has one, so that the exception stays when the
+# flow swaps the flop for a scan flop of the same name
+set outputs_open_start $outputs_open_flop
+foreach pin [get_pins -of_objects $outputs_open_flop] {
+    if {[regexp {[/.]CLK$} [get_full_name $pin]]} {
+        set outputs_open_start $pin
+    }
+}
+set_multicycle_path -setup -start 2 -from $outputs_open_start -to $axi_outputs
+set_multicycle_path -hold -start 1 -from $outputs_open_start -to $axi_outputs
+
 # Divided clock phase
 set_output_delay {*}$core_clock -max 570 $phase_output
 set_output_delay {*}$core_clock -min 0 $phase_output

@@ -47,6 +47,7 @@ module fmu
   logic axi_hold;
   logic reset_first;
   logic axi_reset_pending;
+  logic axi_outputs_open;
 
   logic        merge_enable;
   logic [15:0] depth_tol;
@@ -105,7 +106,8 @@ module fmu
     .intake_reset(intake_reset),
     .reset_first(reset_first),
     .axi_reset_pending(axi_reset_pending),
-    .axi_hold(axi_hold)
+    .axi_hold(axi_hold),
+    .axi_outputs_open(axi_outputs_open)
   );
 
   fmu_clock_div u_clock_div (
@@ -227,6 +229,7 @@ module fmu
     .axi_aresetn(axi_aresetn),
     .axi_reset_pending(axi_reset_pending),
     .reset_first(reset_first),
+    .outputs_open(axi_outputs_open),
     .axi_reset(axi_reset),
     .axi_awvalid(axi_awvalid),
     .axi_awready(axi_awready),

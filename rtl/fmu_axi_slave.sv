@@ -1,15 +1,19 @@
 // AXI4-Lite register slave
 //
-// Every ready and valid output is a clk_axi flop, and axi_aresetn acts at the
-// clk_axi edges, so each port path is timed over a whole clk_axi period. A
-// handshake on the first clk_axi edge that samples axi_aresetn low is
-// abandoned with every other outstanding transfer.
+// Every output is a clk_axi flop gated by the core-clock flop that closes the
+// outputs through the block reset (fmu_reset). That flop changes only at the
+// edge after the block reset's second stage is set, after which no clk_axi edge
+// comes before release, and at the first clk_axi edge after release, so each
+// port path is timed over a whole clk_axi period. axi_aresetn acts at the
+// clk_axi edges. A handshake on the first clk_axi edge that samples axi_aresetn
+// low is abandoned with every other outstanding transfer.
 
 module fmu_axi_slave (
   input  logic             clk_axi,
   input  logic             axi_aresetn,
   input  logic             axi_reset_pending,
   input  logic             reset_first,
+  input  logic             outputs_open,
   output logic             axi_reset,
 
   input  logic             axi_awvalid,
@@ -109,15 +113,17 @@ module fmu_axi_slave (
 
   assign output_open = ~release_hold & ~axi_reset_pending & (release_edges != 2'd0);
 
-  // Drive each ready and valid output from a flop
-  assign axi_awready = write_ready;
-  assign axi_wready = write_ready;
-  assign axi_bvalid = write_response_shown;
-  assign axi_bresp = write_response;
-  assign axi_arready = read_ready;
-  assign axi_rvalid = read_response_shown;
-  assign axi_rdata = read_data;
-  assign axi_rresp = read_response;
+  // Drive each output from a flop, closed through the block reset
+  // Outside the block reset and its power-up the gate is open wherever a ready
+  // or valid flop is high, so the handshakes below take the flops alone.
+  assign axi_awready = write_ready & outputs_open;
+  assign axi_wready = write_ready & outputs_open;
+  assign axi_bvalid = write_response_shown & outputs_open;
+  assign axi_bresp = write_response & {2{outputs_open}};
+  assign axi_arready = read_ready & outputs_open;
+  assign axi_rvalid = read_response_shown & outputs_open;
+  assign axi_rdata = read_data & {32{outputs_open}};
+  assign axi_rresp = read_response & {2{outputs_open}};
 
   // Write handshakes
   assign write_accept = write_ready & axi_awvalid & axi_wvalid;

@@ -4,7 +4,8 @@
 // AXI4-Lite side takes axi_aresetn at its own clk_axi edges (fmu_axi_slave), and no core-clock
 // register samples the port for it while clk_axi runs. While the block reset holds clk_axi
 // stopped, a core-clock synchronizer takes the port instead and leaves a pending AXI4-Lite reset,
-// which the AXI4-Lite side takes at the first clk_axi edge after release.
+// which the AXI4-Lite side takes at the first clk_axi edge after release. A core-clock flop closes
+// the AXI4-Lite outputs through the block reset, whatever state the clk_axi flops powered up in.
 
 module fmu_reset (
   input  logic clk,
@@ -15,7 +16,8 @@ module fmu_reset (
   output logic intake_reset,
   output logic reset_first,
   output logic axi_reset_pending,
-  output logic axi_hold
+  output logic axi_hold,
+  output logic axi_outputs_open
 );
 
   logic reset_meta;
@@ -70,6 +72,18 @@ module fmu_reset (
     end else if (axi_phase) begin
       axi_hold <= 1'b0;
     end
+  end
+
+  // Close the AXI4-Lite outputs through the block reset
+  // The clk_axi flops behind them close at a clk_axi edge, and at power-up the block reset can
+  // stop clk_axi before any edge comes, so they may keep their power-up value until E+3. This
+  // flop closes the outputs from the edge after the second stage is set, L+2, whatever state
+  // the flops powered up in, and opens them at the first clk_axi edge after release, E+3, where
+  // the flops behind them are closed or reset. After L+2 no clk_axi edge comes before E+3, and
+  // E+3 is a clk_axi edge, so every change that this flop makes at the outputs has a whole
+  // clk_axi period before a clk_axi edge samples it.
+  always_ff @(posedge clk) begin
+    axi_outputs_open <= ~rst & (axi_outputs_open | axi_phase);
   end
 
 endmodule
