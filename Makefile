@@ -562,16 +562,24 @@ SIM_ENV = SIM_CMD="$(SIM_CMD)" SIM_CELL_OPTIONS="$(SIM_CELL_OPTIONS)" SIM_TOP_OP
 SCAN_STITCH_LOG ?= $(LOG_DIR)/3_3_place_gp.log
 SCAN_SHIFT_ENV = $(SIM_ENV) NETLIST=$(SCAN_NETLIST) STITCH_LOG=$(SCAN_STITCH_LOG) \
 	CELL_MODEL_DIR=$(PLATFORM_DIR)/verilog/stdcell
+# The reset X check takes a clock gate model that passes no edge while its enable is unknown
 RESET_XCHECK_ENV = $(SIM_ENV) RTL_FILES="$(RTL_FILES)" \
+	CLOCK_GATE_MODEL=$(PROJECT_DIR)/scripts/reset_xcheck_icg.sv
+# Power-up from random start states: the bench's power_up run with the kit's clock gate
+POWER_UP_STARTS_ENV = $(SIM_ENV) RTL_FILES="$(RTL_FILES)" SIM_RANDOM_START_OPTION="$(SIM_RANDOM_START_OPTION)" \
+	BENCH_FILES="$(PROJECT_DIR)/tb/fmu_ref_model.sv $(PROJECT_DIR)/tb/fmu_tb.sv" BENCH_INC=$(PROJECT_DIR)/tb \
 	CLOCK_GATE_MODEL=$(firstword $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_*.v) missing-clock-gate-model)
 
-.PHONY: scan-shift reset-xcheck test-own-checks
+.PHONY: scan-shift reset-xcheck power-up-starts test-own-checks
 
 scan-shift:
 	@$(SCAN_SHIFT_ENV) WORK_DIR=$(OWN_CHECK_DIR)/scan_shift $(PROJECT_DIR)/scripts/scan_shift.sh
 
 reset-xcheck:
 	@$(RESET_XCHECK_ENV) WORK_DIR=$(OWN_CHECK_DIR)/reset_xcheck $(PROJECT_DIR)/scripts/reset_xcheck.sh
+
+power-up-starts: $(PLATFORM_CONFIG)
+	@$(POWER_UP_STARTS_ENV) WORK_DIR=$(OWN_CHECK_DIR)/power_up_starts $(PROJECT_DIR)/scripts/power_up_starts.sh
 
 # Each check on its bad input, which it must fail on the bench's own finding
 test-own-checks:
@@ -590,6 +598,13 @@ test-own-checks:
 	grep -q "^Reset X check: after edge .* disp_valid" $(OWN_CHECK_DIR)/reset_xcheck_case.log \
 	  || { echo "Bad input reset_skid_valid.sed failed for another reason"; exit 1; }; \
 	echo "Bad input reset_skid_valid.sed found"
+	@if $(POWER_UP_STARTS_ENV) WORK_DIR=$(OWN_CHECK_DIR)/power_up_starts_case STARTS=16 $(PROJECT_DIR)/scripts/power_up_starts.sh \
+	  --case $(PROJECT_DIR)/tests/cases/outputs_open_held.sed > $(OWN_CHECK_DIR)/power_up_starts_case.log 2>&1; then \
+	  echo "Bad input outputs_open_held.sed was not found"; exit 1; fi; \
+	grep -E "^Power-up starts: .*(failed|FAIL)" $(OWN_CHECK_DIR)/power_up_starts_case.log | head -4; \
+	grep -q "^Power-up starts: .* failed: .*AXI4-Lite ready or valid high while its reset holds" $(OWN_CHECK_DIR)/power_up_starts_case.log \
+	  || { echo "Bad input outputs_open_held.sed failed for another reason"; exit 1; }; \
+	echo "Bad input outputs_open_held.sed found"
 
 # Setup and hold windows of axi_aresetn on the final layout: func at SS and FF, shift at FF, one
 # session for each, with the grade's constraints and the parasitics of PORT_WINDOW_SPEF_DIR (the
