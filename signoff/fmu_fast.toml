@@ -21,6 +21,11 @@ max = 50.5
 figure = "hold_slack_ns"
 min = 0.0042
 
+# Power on the workload's strips: the window ends where the strips have drained, as the whole
+# workload run did before its full-screen triangles were added, so the power goals keep their basis
+[power]
+to_ns = "workload_strips_end_ns"
+
 # Seven-layer stack derived from the kit at build time
 [platform]
 lef = [
