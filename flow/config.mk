@@ -32,7 +32,9 @@ export NUM_CORES ?= 8
 export SDC_FILE ?= $(CONSTRAINTS_DIR)/fmu_flow.sdc
 export SDC_HELPER_DIR = /opt/signoff
 
-# Libraries: setup at SS, hold at FF, LVT first so that flops and clock buffers are LVT
+# Libraries: setup at SS, hold at FF, every Vt. LVT first makes it the platform's primary Vt, which
+# gives its default tie, fill, tap and buffer cells; the scan flops and the clock tree's buffers are
+# named in their stages below
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
