@@ -46,6 +46,7 @@ step function signoff_partial signoff/fmu.toml build/ci/function --only lock,des
 step flow make --no-print-directory ci-flow
 step floorplan-cases make --no-print-directory test-floorplan
 step reset-window make --no-print-directory reset-window-proof
+step power-up make --no-print-directory reset-xcheck power-up-starts
 
 fast_done() {
     wait "$fast_pid"
