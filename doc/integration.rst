@@ -319,15 +319,17 @@ interface*, sections Registers and Flush), as follows:
 1. Wait until the rasterizer has handed the last group of the pass to the
    block (its last ``rast_valid`` and ``rast_ready`` handshake).
 2. Read ``STATUS`` until bit 26 (``pipe_empty``) reads 1. The bit is high
-   when no group waits in the intake buffer, no run is in the route, read
-   or merge stage, and no flush waits.
+   when no group waits in the intake buffer, no run with a valid quad is in
+   the route, read or merge stage, and no flush waits. The tile ends of the
+   last group act before any flush that you write after such a read, also
+   when the group holds no valid quad.
 3. Write ``CTRL`` with bit 1 set, ``wstrb[0]`` high and bit 0 at the
    ``merge_enable`` that you want (``0x3`` keeps merging on).
 
 Every slot that is still open then closes, and the records of the pass
 leave in ring order as fast as dispatch takes them, without waiting for
-``IDLE_TIMEOUT`` or a tile end. ``STATUS`` bits 8:0 read 0 once the last of
-them has been read for dispatch.
+``IDLE_TIMEOUT`` or a tile end. ``STATUS`` bits 8:0 read 0 from the second
+cycle after the last of them has been read for dispatch.
 
 A flush written while a pass is still in flight loses nothing. It closes
 the slots that are open when it acts, and every slot that the run passing

@@ -36,7 +36,8 @@ Ports
    * - ``rast_valid``
      - in
      - ``clk``
-     - A quad group is offered on ``rast_data``.
+     - A quad group is offered on ``rast_data``. Once ``rast_valid`` is
+       high, ``rast_valid`` and ``rast_data`` must hold until the handshake.
    * - ``rast_ready``
      - out
      - ``clk``
@@ -191,11 +192,20 @@ lanes 2 and 3.
 
 Only a set that holds a valid quad takes cycles of its own, and a quad that
 is treated as empty counts as no quad. The tile ends of a set without a valid
-quad enter with the first run of the next set of the group that holds one,
-and they take effect before that run's first lane, which is their place in
-stream order. When no later set of the group holds a valid quad, all the
-remaining tile ends of the group enter together in one cycle. A group with
-no valid quad and no tile end still takes one cycle.
+quad enter with the first run of the next set of the group that holds one.
+When no later set of the group holds a valid quad, all the remaining tile
+ends of the group enter together in one cycle, as a run without a quad. A
+group with no valid quad and no tile end still takes one cycle.
+
+Tile ends that enter with a later run in this way take effect one cycle
+before that run reaches the merge stage, right after the run ahead of it
+passes that stage, which is the same place in stream order. For the first
+run of a group that nothing holds, that is 3 cycles after the group's
+handshake. For example, with a slot of tile slot 0 open, a group taken in
+cycle 0 that holds only a tile end of tile slot 0 closes the slot in cycle 3,
+and with dispatch ready and no record ahead the slot is dispatched in cycle
+8. A tile end in a set with a valid quad takes effect with its run, at
+its place among the run's lanes.
 
 Quads that meet on one scoreboard bank are serialized. A set takes one cycle
 for each run of its lanes without a repeated bank, in lane order, where only
@@ -336,12 +346,15 @@ slot closes, in stream order with the merges:
   reaches the merge stage;
 * when its tile slot ends (``tile_end``);
 * when it is allocated while the ring holds no other slot that has not been
-  dispatched, counting slots allocated earlier in the same run;
-* when it is one of the four slots at the ring head while fewer than 16 slots
-  are free, or while the run at the merge stage has more valid lanes than
-  there are free slots;
-* when the merge stage has seen no valid quad for ``IDLE_TIMEOUT``
-  consecutive cycles (all open slots close; 0 disables the time-out);
+  dispatched, counting slots allocated earlier in the same run. This counts
+  the slots in the ring and the records read from it that have not been
+  handed to dispatch, and a record counts up to and including the cycle of
+  its dispatch handshake;
+* when it is one of the four slots at the ring head while fewer than 16
+  slots are free, or while the run at the merge stage has more valid lanes
+  than there are free slots;
+* in the ``IDLE_TIMEOUT``-th consecutive cycle without a valid quad at the
+  merge stage (all open slots close; 0 disables the time-out);
 * when a flush acts (section Flush). Every open slot closes, and so does
   every slot that the run passing the merge stage in that cycle allocates,
   after that run's merges.
@@ -351,12 +364,13 @@ time-out and the flush depend on timing. The rule for an empty ring gives
 the latency bound: a quad that arrives with no older slot in the ring is
 dispatched 9 cycles after its intake handshake when dispatch is ready.
 
-A slot is free once it has been read for dispatch, so the free slots are 256
-less the count that ``STATUS`` bits 8:0 show. Apart from the ring-head rule,
-a run that waits at the merge stage merges, splits, allocates and closes
-nothing until the cycle in which it passes. The idle count stops at 65,535,
-so a time-out written after a longer idle stretch closes every open slot in
-the first core cycle that sees it.
+A slot is free once it has been read for dispatch. The free slots of a cycle
+are 256 less the slots that were allocated and not yet read for dispatch at
+the end of the cycle before, which ``STATUS`` bits 8:0 show one cycle later.
+Apart from the ring-head rule, a run that waits at the merge stage merges,
+splits, allocates and closes nothing until the cycle in which it passes. The
+idle count stops at 65,535, so a time-out written after a longer idle stretch
+closes every open slot in the first core cycle that sees it.
 
 A tile end also clears every scoreboard entry of that tile slot, so quads
 after it in stream order never merge into quads before it.
@@ -382,13 +396,15 @@ leaves every later run alone. A run that nothing holds reaches the merge
 stage 4 cycles after the intake handshake of its group, one more cycle for
 each run ahead of it in the group, and one more for each cycle that its
 group waits in the skid buffer. A group taken in cycle W-1 or later is
-therefore always after the flush.
+therefore always after the flush. The tile ends that enter with its first
+run act one cycle ahead of that run (section Group intake), so for a group
+taken in cycle W-1 they can act in the flush's own cycle. Because the flush
+only closes slots, the result is the same as if they acted after it.
 
 A flush only closes slots. It allocates nothing, dispatches nothing out of
 ring order, clears no scoreboard entry and counts nothing, and it changes
-neither the latency nor the throughput. A slot that closes in cycle t is
-dispatched in cycle t+5 when no record is ahead of it in the ring and
-``disp_ready`` is high.
+neither the latency nor the throughput. Its slots are dispatched as any
+closed slot is (section Latency and throughput).
 
 Each write that the slave takes gives one flush. Because the slave takes a
 write at most on every second ``clk_axi`` edge, two flush writes are at
@@ -421,10 +437,22 @@ Ordering and flow control
   the stream order of their first quads.
 * A group enters in runs, one a cycle, as section Group intake gives, and
   ``rast_ready`` is low while a second group waits behind it.
-* The merge stage holds its run while it cannot fit in the ring (see above)
-  or while the write queue of a pending-buffer macro is nearly full.
+* The merge stage holds a run with a valid quad while the run cannot fit in
+  the ring (section Slot closing) or while a pending-buffer write queue holds
+  more than six merges at the start of the cycle.
 * ``disp_valid`` stays high until ``disp_ready`` takes the beat, and the beat
   does not change while it waits.
+
+The pending buffer is eight macros in four pairs, and each macro takes one
+write a cycle. The writes of a run are made in the cycle after the run passes
+the merge stage. An allocation into slot ``s`` writes both macros of pair
+``s mod 4``, and a merge into slot ``s`` writes one of them, the half that bit
+2 of ``s`` selects. A merge waits in its macro's queue when that macro has an
+allocation write in that cycle or holds queued merges, or when an earlier
+lane of the same run merges into the same macro. A queue writes one merge in
+each cycle without an allocation write on its macro. A read for dispatch
+takes a queued merge of its slot along, and that entry leaves the queue in
+its turn without a write.
 
 Latency and throughput
 ----------------------
@@ -435,10 +463,27 @@ meets no bank conflict or merge-stage hold has its dispatch handshake in cycle
 a set of tile ends alone takes no cycle ahead of a valid quad of its group,
 and a group of tile ends alone takes one cycle.
 
+A slot that closes in cycle t is dispatched in cycle t+5 when no record is
+ahead of it in the ring and ``disp_ready`` is high. In general, the retire
+stage takes the oldest slot of the ring that it has not yet taken, and the
+next slot with it if that one has closed too. It takes them in the cycle
+after the first slot's close at the earliest, and only while fewer than five
+beats are taken and not yet handed to dispatch. A dispatch handshake frees
+its place from the next cycle. The slots taken together form one beat. They
+are read from the pending buffer in the next cycle in which the stage behind
+the macros is free, and they leave the ring at that read. The beat is offered
+on ``disp_valid`` 3 cycles after the read when nothing ahead of it waits.
+
 With every lane valid, stamps on four banks and dispatch always ready, a group
 takes ``4/LANES`` cycles rounded up, two cycles with ``LANES`` = 2, and the
 next group follows without a gap. That is one quad per internal lane per
-cycle.
+cycle. It holds only while merges do not meet on one pending-buffer macro.
+Runs that each merge twice into one macro (owner slots 8 apart) fill its
+write queue (section Ordering and flow control), and the merge stage then
+waits until the queue drains. For example, when primitive P owns slots 8
+apart at the four quads of each of seven aligned stamps and primitive P+1
+covers those stamps with every lane valid and dispatch ready, the groups are
+taken 5 and 3 cycles apart after about seven runs.
 
 Registers
 ---------
@@ -447,6 +492,12 @@ The AXI4-Lite slave decodes ``addr[11:2]``. Accesses with ``addr[1:0]`` not
 zero, and accesses to addresses not listed, get ``SLVERR`` (``2'b10``), read
 as zero and change nothing. ``wstrb`` selects bytes of writable registers. A write to a read-only
 register and a read of ``SNAPSHOT`` get ``OKAY`` and change nothing.
+``axi_awready`` and ``axi_wready`` are high together after the first
+``clk_axi`` edge that samples both ``axi_awvalid`` and ``axi_wvalid`` high and
+leaves no write response waiting. ``axi_arready`` is high after the first
+edge that samples ``axi_arvalid`` high and leaves no read response waiting.
+``axi_bvalid`` or ``axi_rvalid`` is high after the edge that takes the
+transfer.
 While ``clk_axi`` runs, ``axi_aresetn`` changes only in a core cycle that
 follows a ``clk_axi`` edge, as every input on ``clk_axi`` does (section
 Resets).
@@ -483,25 +534,35 @@ they are.
      - RO
      -
      - bits 8:0 slots in the ring (allocated and not yet read for
-       dispatch), bit 24 intake held, bit 25 merge stage waiting in this
-       cycle, bit 26 ``pipe_empty``, bit 27 ``dispatch_held`` (section
-       Dispatch held). Bit 24 is high when, in the cycle
-       before, the group at the route stage did not issue its last run. A
-       full group of two runs sets it for one cycle. Bit 26 is high when no
-       group is held in the intake buffer, no run is at the route, read or
-       merge stage and no flush waits. A lone group of n runs taken in cycle
-       c holds it low in cycles c+1 to c+3+n, and a flush written on the
-       edge of cycle W with nothing in the pipeline holds it low in cycle
-       W+2. Bits 8:0 and 24 to 26 are those of the core cycle that ends on
-       the ``clk_axi`` edge that takes the read.
+       dispatch), bit 24 intake held, bit 25 merge stage waited in the
+       cycle before, bit 26 ``pipe_empty``, bit 27 ``dispatch_held``
+       (section Dispatch held). Let R be the core cycle that ends on the
+       ``clk_axi`` edge that takes the read. Bits 8:0 give the ring as it
+       stood at the end of cycle R-2: a slot counts from the second cycle
+       after its run passes the merge stage, and no longer from the second
+       cycle after it is read for dispatch. Bit 24 is high when, in cycle
+       R-1, the group at the route stage did not issue its last run. A
+       full group of two runs sets it for one cycle. Bit 25 is high when
+       the merge stage waited in cycle R-1. Bit 26 is that of cycle R. It
+       is high when no group is held in the intake buffer, no run with a
+       valid quad is at the route, read or merge stage and no flush waits.
+       A lone group taken in cycle c holds it low in cycles c+1 to c+3+n,
+       where n counts its runs up to the last one with a valid quad, and
+       in cycle c+1 alone when it has no valid quad. Its tile ends still
+       act by cycle c+3+n, or in cycle c+3 when it has no valid quad, so
+       before any flush written after a read that shows the bit high. A
+       flush written on the edge of cycle W with nothing in the pipeline
+       holds the bit low in cycle W+2.
    * - 0x010
      - ``SNAPSHOT``
      - WO
      -
-     - Writing bit 0 copies all counters into their snapshot registers, with
-       the events up to the core cycle that ends on the ``clk_axi`` edge that
-       takes the write. Writing bit 1 clears the counters in the same
-       cycle, after the copy. Reads zero.
+     - Let W be the core cycle that ends on the ``clk_axi`` edge that takes
+       the write. Writing bit 0 copies all counters into their snapshot
+       registers, with the events up to cycle W-1. Writing bit 1 clears the
+       counters in the same cycle, after the copy, and the events of cycle
+       W count after the clear, so nothing is lost or counted twice. Reads
+       zero.
    * - 0x020
      - ``QUADS_IN``
      - RO
@@ -523,9 +584,12 @@ they are.
      - ``SPLITS``
      - RO
      -
-     - Snapshot of quads whose position's owner slot was open, at this
-       position, when their run reached the merge stage, and that did not
-       merge.
+     - Snapshot of quads that did not merge although their position's
+       entry, valid at the quad's place in stream order, named a slot that
+       was allocated at this position and was open at the start of the cycle
+       in which the run passed the merge stage. A quad after a tile end of
+       its tile is not counted, and a quad whose owner an earlier lane of
+       its run closes is counted.
    * - 0x030
      - ``BANK_STALLS``
      - RO
@@ -596,12 +660,15 @@ Where requests meet
        is written in a later cycle in which the macro is free.
    * - Retirement and a queued merge of one slot
      - The read takes the queued merge from the queue, so the record always
-       includes the merge and the queued write is dropped.
+       includes the merge. The queue entry leaves in its turn without a
+       write.
    * - AXI4-Lite read and write of one register on one edge
      - The read returns the value before the write.
    * - A counter read while it counts
-     - The snapshot holds the values of the cycle of the ``SNAPSHOT`` write;
-       the counters go on counting.
+     - The copy holds the events up to cycle W-1, where W ends on the
+       ``clk_axi`` edge that takes the ``SNAPSHOT`` write, and the counters
+       go on counting. A clear in the same write keeps the events of cycle
+       W, which count after it, so nothing is lost or counted twice.
    * - ``SNAPSHOT`` and ``rst_n`` in one cycle
      - ``rst_n`` wins; counters and snapshots are zero.
    * - A write to ``CTRL``, ``DEPTH_TOL`` or ``IDLE_TIMEOUT`` while a
@@ -615,9 +682,8 @@ Where requests meet
        time-out compares its count with ``IDLE_TIMEOUT`` in every core
        cycle.
    * - Write address and write data
-     - Both are taken in the same cycle; ``axi_awready`` and ``axi_wready``
-       are high together only when both valids are high and no write
-       response is waiting.
+     - Both are taken at the same edge, with ``axi_awready`` and
+       ``axi_wready`` high together (section Registers).
    * - A flush and a run that passes the merge stage in the cycle in which
        it acts
      - The run merges first. Then every open slot closes, and so does
@@ -694,7 +760,8 @@ Both resets are synchronous and active low. Both are low at power-up, and
        after the last ``clk_axi`` edge before the clock stops, and stay low
        until two ``clk_axi`` edges after release (E+3 and E+5) have passed,
        so a transfer accepted before the reset completes afterwards with its
-       original response. A handshake on that last edge completes.
+       original response. A handshake on that last edge completes, unless
+       that edge samples ``axi_aresetn`` low.
    * - ``axi_aresetn``
      - 2 core cycles
      - Resets the AXI4-Lite slave and the configuration registers.

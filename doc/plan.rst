@@ -210,7 +210,8 @@ of a quad that meets no contention, with its intake handshake in cycle 0.
      - Scoreboard write-back (one write a bank) and pending-buffer writes.
    * - R0
      - 6
-     - Up to four closed head slots read from the pending buffer.
+     - Up to ``LANES`` (two) closed head slots, taken in the cycle before,
+       read from the pending buffer.
    * - R1
      - 7
      - Read data registered.
@@ -346,10 +347,11 @@ and an allocation writes both.
 
 The eight macros are eight write ports. A run with ``a`` allocations and
 ``m`` merges asks for ``2a + m`` macro writes, at most four with two lanes.
-Allocations are written directly and never wait. A merge is written
-directly when its macro has no allocation write and an empty queue in that
-cycle. Otherwise it waits in a queue of depth 8 for that macro, which drains
-one entry in each cycle in which the macro has no direct write. A run adds
+The writes are made in S4. Allocations are written directly and never wait.
+A merge is written directly when its macro has no allocation write and an
+empty queue in that cycle and no earlier lane of the run merges into it.
+Otherwise it waits in a queue of depth 8 for that macro, which writes one
+entry in each cycle in which the macro has no allocation write. A run adds
 at most ``LANES - 1`` entries to one queue, one with two lanes, and two more
 runs can still add theirs after S3 sees the level. S3 therefore waits while
 any queue holds more than ``8 - 2 (LANES - 1)`` entries, six with two lanes.
@@ -360,8 +362,10 @@ never get its port. With two lanes consecutive runs of allocations use
 alternate pairs, so a queue drains at least every other cycle. Retirement
 takes a queued merge along when it reads the slot in either case. The
 bank looks up its queue for the slot at R0, ORs the queued coverage and
-``second`` bits into the record as it leaves the macro, and drops the queue
-entry, so it can never land on the slot after the slot is reused.
+``second`` bits into the record as it leaves the macro, and marks the queue
+entry claimed. A claimed entry leaves the queue in its turn without a write,
+also in a cycle with an allocation write, so it can never land on the slot
+after the slot is reused. It counts in the queue's level until it leaves.
 
 As an example, a merge into slot 40 (pair 0) in the same run as the
 allocation of slot 52 (pair 0) finds both macros of pair 0 taken by slot 52.
@@ -380,33 +384,42 @@ it.
 The rules that depend on timing are implemented as follows.
 
 * Empty ring. A slot closes at its allocation when ``tail`` equals the ring
-  head, no record is between R0 and the dispatch handshake, and no earlier
-  lane of the same run has allocated. Only such a quad is covered by the
-  9-cycle latency bound. Other slots stay open and can merge.
+  head, no record that R0 has read still waits for its dispatch handshake,
+  and no earlier lane of the same run has allocated. A record counts up to
+  and including the cycle of its handshake (``u_retire.retire_busy``). Only
+  such a quad is covered by the 9-cycle latency bound. Other slots stay open
+  and can merge.
 * Ring pressure. The free count is 256 minus the slots in the ring. While
   fewer than 16 slots are free, or fewer than the valid lanes of the S3
   run, S3 closes the open slots among the four at the ring head. The run
   waits while fewer slots are free than it has valid lanes. Closes still
   apply in a waiting cycle, but no merge, allocation or write does.
 * Idle time-out. A 16-bit counter counts consecutive cycles with no valid
-  quad in S3. When it reaches ``IDLE_TIMEOUT`` (non-zero), all open slots
-  close and the count restarts. A cycle with a valid quad restarts the
+  quad in S3. All open slots close in the ``IDLE_TIMEOUT``-th such cycle
+  (non-zero), and the count restarts. A cycle with a valid quad restarts the
   count, so a time-out never meets a merge in one cycle.
 * Tile end. A ``tile_end`` flag in lane ``i`` closes every open slot of that
   tile slot after lanes 0 to ``i`` of the run, including slots just
   allocated by them, and clears the tile slot's 256 entry-valid bits. Lanes
-  after ``i`` see no entry of that tile slot.
+  after ``i`` see no entry of that tile slot. The tile ends of a lane set
+  without a valid quad travel as flags with the next run of the group and
+  act in S3 one cycle ahead of it, after the run then in S3, which is the
+  same place in stream order.
 
 Retirement and ordering
 -----------------------
 
-R0 takes, from the ring head, up to ``LANES`` (two) consecutive slots that
-are closed, and stops at the first slot that is not. It reads both macros of
-each pair and takes any queued merge of those slots along, as the pending
-buffer section describes. R0 reads only when the retire stages and the
-dispatch skid buffer have room for the records (a credit count), so
-back-pressure on ``disp_ready`` never loses a record. R1 registers the read
-data and R2 packs the records, oldest first, into the dispatch skid buffer.
+R0 takes the oldest slot that it has not yet taken, and the next one with it
+if that one has closed too, in the S4 cycle of the first slot's close at the
+earliest. It takes a beat only while fewer than five beats are taken and not
+yet dispatched (a credit count, which a dispatch handshake returns for the
+next cycle), so back-pressure on ``disp_ready`` never loses a record. In the
+next cycle in which the macro outputs can move on to R1, R0 reads both
+macros of each pair and takes any queued merge of those slots along, as the
+pending buffer section describes. The ring head passes the slots in the
+cycle after that read. R1 registers the read data and R2 packs the records,
+oldest first, into the dispatch skid buffer, which offers the beat three
+cycles after the read when nothing waits ahead of it.
 
 Records leave in the order in which their slots were allocated, which is the
 stream order of their first quads. *Fragment merging unit interface*, section
