@@ -94,11 +94,7 @@ section Power with its own offsets; its macro estimates are 3.41 mW for a
 scoreboard bank and 2.28 mW for a pending-buffer macro (31.9 mW for the
 twelve), the 880 MHz figures scaled by the clock ratio. Its layout takes the
 slot table's sixteen clock gates in SLVT and a tree of BUFx4 and BUFx8
-(*Fragment merging unit plan*, Clocking). Both grades share the open item
-of review row F25: at power-up the AXI4-Lite ready and valid outputs can
-keep their power-up value until the first ``clk_axi`` edge after release
-(E+3), so a master must not take them as low before that edge; section Open
-items gives the sign-off finding.
+(*Fragment merging unit plan*, Clocking).
 
 Pins
 ----
@@ -252,7 +248,9 @@ the one at which it is first sampled high again.
        AXI4-Lite ready and valid outputs are low after that last
        ``clk_axi`` edge and until two ``clk_axi`` edges after release (E+3
        and E+5). A transfer accepted before the reset is then answered with
-       its original response.
+       its original response. Every AXI4-Lite output is low from L+2 to
+       E+3, at power-up too, whatever state the flip-flops start in, so
+       ``axi_bresp``, ``axi_rdata`` and ``axi_rresp`` read zero there.
    * - ``axi_aresetn``
      - one ``clk_axi`` period (2 core cycles) while ``clk_axi`` runs
      - The AXI4-Lite slave and the configuration registers are reset at the
@@ -269,12 +267,14 @@ at which ``rst_n`` is also sampled low, or if it is still low at E+3, and the
 AXI4-Lite side is then reset at E+3. This is how an ``axi_aresetn`` released
 before ``rst_n`` at power-up takes effect.
 
-From version 2.2 every path between an AXI4-Lite port and a register of the
-block is timed over a whole ``clk_axi`` period, and every ready and valid
-output comes from a ``clk_axi`` flip-flop. The block has no path from an
-input port to an output port. Up to version 2.1 the outputs were closed by
-core-clock flip-flops at the core edge in the middle of a ``clk_axi``
-period, which leaves too little of the period at 1.0 GHz.
+Every path between an AXI4-Lite port and a register of the block is timed
+over a whole ``clk_axi`` period. Every AXI4-Lite output comes from a
+``clk_axi`` flip-flop, gated by a core-clock flip-flop
+(``u_reset.axi_outputs_open``) that closes the outputs from L+2 and opens
+them at E+3. It changes at no other edge, and ``clk_axi`` has no edge
+between the two, so its paths to the outputs are timed over a whole
+``clk_axi`` period as well. The block has no path from an input port to an
+output port.
 
 The one path from ``axi_aresetn`` into a core-clock flip-flop is the first
 stage of the synchronizer above (``u_reset.aresetn_sync_meta``). The
@@ -771,16 +771,6 @@ Neither grade is signed off.
      - 5.15% on VDD and 4.36% on VSS against 2.5% (run r41), worst in the
        same places: VDD at the north edge under a VSS pad column (78.8,
        125.6 um), VSS west of the first macro column (17.0, 96.7 um).
-   * - Power-up of the AXI4-Lite outputs (review row F25), both grades
-     - The ready and valid outputs are ``clk_axi`` flip-flops, and the block
-       reset stops ``clk_axi``. At power-up no ``clk_axi`` edge need come
-       before it stops, so they can keep their power-up value until E+3.
-       The sign-off command's gate-level runs of the 1.0 GHz grade fail on
-       it (runs r40 and r41); those of the 880 MHz grade pass only because
-       its flip-flops power up otherwise. Until a version changes the RTL,
-       the chip must not take the block's AXI4-Lite ready or valid outputs
-       as meaningful before the first ``clk_axi`` edge after the release of
-       a power-up reset (E+3), and must not start a transfer before then.
 
 Setup and hold are met in both modes at every corner for both grades (run
 r37: setup +43.2 ps at SS, hold +10.9 ps at FF; run r41: setup +53.0 ps at

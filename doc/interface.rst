@@ -11,8 +11,8 @@ block from it alone.
 The rasterizer port carries a group of four quads, one in each of four port
 lanes. Inside, the block has two quad lanes (``LANES`` = 2), so a group of
 four valid quads passes into the pipeline in two cycles. Every port is
-registered at the block boundary, and every ready signal comes straight from
-a flip-flop.
+registered at the block boundary, and every ready signal comes from
+flip-flops, with no input in its path.
 
 Ports
 -----
@@ -116,13 +116,17 @@ first sampled high at core edge E, the ``clk_axi`` rising edges are at core
 edges E+3, E+5, E+7 and so on.
 
 Every path between an AXI4-Lite port and a register of the block is timed
-over a whole ``clk_axi`` period (version 2.2): the inputs, ``axi_aresetn``
-among them, go to ``clk_axi`` flip-flops, and every output, each ready and
-valid included, comes from one. No AXI4-Lite port meets a core edge in the
-middle of a ``clk_axi`` period, and no AXI4-Lite input reaches an output
-without a flip-flop between them. The one input that a core-clock flip-flop
-also samples is ``axi_aresetn``, through a two-flip-flop synchronizer whose
-value acts only while ``rst_n`` holds ``clk_axi`` stopped (section Resets).
+over a whole ``clk_axi`` period. The inputs, ``axi_aresetn`` among them, go
+to ``clk_axi`` flip-flops. Every AXI4-Lite output comes from a ``clk_axi``
+flip-flop, closed through the block reset by a core-clock flip-flop that
+changes only at core edges L+2 and E+3 (section Resets). ``clk_axi`` has no
+edge between the two, so the paths from that flip-flop to the outputs have a
+whole ``clk_axi`` period as well. No AXI4-Lite port is timed against a core
+edge in the middle of a ``clk_axi`` period, and no AXI4-Lite input reaches an
+output without a flip-flop between them. The one input that a core-clock
+flip-flop also samples is ``axi_aresetn``, through a two-flip-flop
+synchronizer whose value acts only while ``rst_n`` holds ``clk_axi`` stopped
+(section Resets).
 
 Quad lane
 ---------
@@ -350,7 +354,7 @@ slot closes, in stream order with the merges:
   the slots in the ring and the records read from it that have not been
   handed to dispatch, and a record counts up to and including the cycle of
   its dispatch handshake;
-* when it is one of the four slots at the ring head while fewer than 16
+* when it is one of the eight slots at the ring head while fewer than 16
   slots are free, or while the run at the merge stage has more valid lanes
   than there are free slots;
 * in the ``IDLE_TIMEOUT``-th consecutive cycle without a valid quad at the
@@ -477,13 +481,15 @@ on ``disp_valid`` 3 cycles after the read when nothing ahead of it waits.
 With every lane valid, stamps on four banks and dispatch always ready, a group
 takes ``4/LANES`` cycles rounded up, two cycles with ``LANES`` = 2, and the
 next group follows without a gap. That is one quad per internal lane per
-cycle. It holds only while merges do not meet on one pending-buffer macro.
-Runs that each merge twice into one macro (owner slots 8 apart) fill its
-write queue (section Ordering and flow control), and the merge stage then
-waits until the queue drains. For example, when primitive P owns slots 8
-apart at the four quads of each of seven aligned stamps and primitive P+1
-covers those stamps with every lane valid and dispatch ready, the groups are
-taken 5 and 3 cycles apart after about seven runs.
+cycle. The rate also holds for primitives larger than the ring, because the
+ring-head rule frees slots as fast as the lanes allocate them. It holds only
+while merges do not meet on one pending-buffer macro. Runs that each merge
+twice into one macro (owner slots 8 apart) fill its write queue (section
+Ordering and flow control), and the merge stage then waits until the queue
+drains. For example, when primitive P owns slots 8 apart at the four quads
+of each of seven aligned stamps and primitive P+1 covers those stamps with
+every lane valid and dispatch ready, the groups are taken 5 and 3 cycles
+apart after about seven runs.
 
 Registers
 ---------
@@ -761,7 +767,9 @@ Both resets are synchronous and active low. Both are low at power-up, and
        until two ``clk_axi`` edges after release (E+3 and E+5) have passed,
        so a transfer accepted before the reset completes afterwards with its
        original response. A handshake on that last edge completes, unless
-       that edge samples ``axi_aresetn`` low.
+       that edge samples ``axi_aresetn`` low. Every AXI4-Lite output,
+       ``axi_bresp``, ``axi_rdata`` and ``axi_rresp`` included, is low from
+       edge L+2 to edge E+3.
    * - ``axi_aresetn``
      - 2 core cycles
      - Resets the AXI4-Lite slave and the configuration registers.
@@ -806,12 +814,17 @@ Power-up. With both resets low for at least two core edges at which both
 are sampled low, the AXI4-Lite side is reset at E+3 whichever reset is
 released first, since the synchronizer keeps the reset that it took until
 that edge. If ``axi_aresetn`` is still low at E+3, the outputs open after
-the second ``clk_axi`` edge that samples it high.
+the second ``clk_axi`` edge that samples it high. Whatever state the
+flip-flops power up in, every AXI4-Lite output is low from edge L+2 at the
+latest, and the ready and valid outputs open no earlier than after E+5.
 
-Block reset and the AXI4-Lite outputs. The ready and valid outputs close
-from the first stage of the block reset: the ``clk_axi`` edge at L+1 or
-L+2, whichever comes, leaves them low, so none stays high while the clock
-is stopped.
+Block reset and the AXI4-Lite outputs. The ready and valid flip-flops close
+from the first stage of the block reset, so the ``clk_axi`` edge at L+1 or
+L+2, whichever comes, leaves them low. From edge L+2 until edge E+3 a
+core-clock flip-flop holds every AXI4-Lite output low, whatever state the
+flip-flops powered up in, so no output is high while the clock is stopped.
+In normal operation only ``axi_bresp``, ``axi_rdata`` and ``axi_rresp``
+change at L+2, to zero.
 
 No port accepts a transfer while the logic behind it is in reset. A reset
 shorter than its minimum length has no defined effect.

@@ -391,9 +391,15 @@ The rules that depend on timing are implemented as follows.
   and can merge.
 * Ring pressure. The free count is 256 minus the slots in the ring. While
   fewer than 16 slots are free, or fewer than the valid lanes of the S3
-  run, S3 closes the open slots among the four at the ring head. The run
-  waits while fewer slots are free than it has valid lanes. Closes still
-  apply in a waiting cycle, but no merge, allocation or write does.
+  run, S3 closes the open slots among the eight (``4 * LANES``) at the ring
+  head. A slot closed in cycle t is taken by R0 at t+1 at the earliest, read
+  at t+2, and passed by the ring head one cycle after its read. R0 takes up
+  to ``LANES`` (two) slots a cycle, so the slots that it takes at t+1 lie
+  within ``3 * LANES`` of the head of cycle t, and a window of ``4 * LANES``
+  slots lets R0 take two slots in every cycle of the pressure, as fast as
+  the lanes allocate. The run waits while fewer slots are free than it has
+  valid lanes. Closes still apply in a waiting cycle, but no merge,
+  allocation or write does.
 * Idle time-out. A 16-bit counter counts consecutive cycles with no valid
   quad in S3. All open slots close in the ``IDLE_TIMEOUT``-th such cycle
   (non-zero), and the count restarts. A cycle with a valid quad restarts the
@@ -559,10 +565,22 @@ each side of it.
   reset.
 * Every ready and valid output is a ``clk_axi`` flip-flop. Its next value is
   forced low from the first stage of the block reset, so the last
-  ``clk_axi`` edge before the clock stops (L+1 or L+2) leaves it low, and
-  until a count of two ``clk_axi`` edges with both resets released. The
-  slave's own response state is kept apart from the outputs and survives
-  the block reset.
+  ``clk_axi`` edge before the clock stops (L+1 or L+2) leaves it low, and it
+  stays low until a count of two ``clk_axi`` edges with both resets
+  released. The slave's own response state is kept apart from the outputs
+  and survives the block reset.
+* Every AXI4-Lite output is its ``clk_axi`` flip-flop ANDed with
+  ``u_reset.axi_outputs_open``, a core-clock flip-flop that falls at the
+  edge after the second stage of the block reset is set (L+2) and rises at
+  the first ``clk_axi`` edge after release (E+3). At power-up the block
+  reset can stop ``clk_axi`` before any edge has written the flip-flops
+  behind the outputs, and this gate closes the outputs from L+2 whatever
+  state they powered up in. After L+2 ``clk_axi`` has no edge until E+3, so
+  each change of the gate has a whole ``clk_axi`` period before a
+  ``clk_axi`` edge samples it, and the constraints time its paths to the
+  outputs over one. In normal operation the ready and valid outputs are
+  already low at L+2, so only ``axi_bresp``, ``axi_rdata`` and
+  ``axi_rresp`` change there, to zero.
 * A core-clock hold, set through the block reset and cleared at the first
   ``clk_axi`` edge after it, keeps the flush and snapshot requests, whose
   flip-flops freeze with ``clk_axi``, out of the core until that edge has
@@ -629,9 +647,11 @@ uncertainty, less the setup time of the capturing register for an input.
      - 4,000
      - 5,965
 
-Up to version 2.1 a path between an AXI4-Lite port and a core-clock
-register was timed from one ``clk`` edge to the next and kept only 191 ps
-inside the block (55 ps at 1.0 GHz). From version 2.2 no such path exists.
+No path between an AXI4-Lite port and a core-clock register is timed from
+one ``clk`` edge to the next, which would keep only 191 ps inside the block
+(55 ps at 1.0 GHz). The paths from ``u_reset.axi_outputs_open`` to the
+AXI4-Lite outputs are timed over a whole ``clk_axi`` period from the core
+edge that launches them, a multicycle whose reason the constraints give.
 The synchronizer's bound is a maximum delay of one ``clk_axi`` period from
 the port, which leaves the inside about 1,360 ps less the flop's setup.
 
