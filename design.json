@@ -68,7 +68,7 @@
       "+test=collide +then=write_queue",
       "+test=timeout +then=flush",
       "+test=axi +start=axi +verilator+rand+reset+2 +then=dispatch_held,route_strobes",
-      "+test=reset +start=together +verilator+rand+reset+2 +then=resets_edge,resets_core_edge,resets_inside,resets_late,resets_minimum"
+      "+test=reset +start=together +verilator+rand+reset+2 +verilator+seed+12 +then=resets_edge,resets_core_edge,resets_inside,resets_late,resets_minimum"
     ]
   },
   "spec": "doc/interface.rst",
