@@ -308,7 +308,7 @@ views: $(VIEWS_GDS)
 	done
 	@if grep -nE "^[[:space:]]*source|/opt/|at_mean_arrival|mean_clock_arrival" $(VIEWS_DIR)/*.sdc; then \
 	  echo "Views: FAIL, the constraints above are not flat"; exit 1; fi
-	sed '/^set_driving_cell/d' $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc > $(VIEW_MODEL_SDC)
+	sed '/^set_driving_cell/d' $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc | cat - $(PROJECT_DIR)/constraints/views/$(DESIGN_NAME)_model.sdc > $(VIEW_MODEL_SDC)
 	@VIEW=lef LIB_FILES="$(SLOW_LIB_FILES)" READBACK_SDC=$(VIEWS_DIR)/$(DESIGN_NAME)_shift.sdc \
 	  $(VIEWS_RUN) > $(VIEWS_WORK)/lef.log 2>&1 || { tail $(VIEWS_WORK)/lef.log; exit 1; }
 	@grep "^Views" $(VIEWS_WORK)/lef.log
