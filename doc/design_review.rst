@@ -659,11 +659,12 @@ run r36 the bench and its mutant draws, and run r37 the release.
        (run r39: 21.2%, 19.7% and 9.9% on the layout on 471 rows, and
        17.3%, 16.0% and 7.9% on the final layout on 470 rows).
 
-Version 3.0: found by the 1.0 GHz grade's sign-off
---------------------------------------------------
+Versions 3.0 and 3.1: faults of the RTL of both grades
+------------------------------------------------------
 
-The whole sign-off of the 1.0 GHz grade found one fault of the RTL of
-version 2.2, which both grades share.
+The whole sign-off of the 1.0 GHz grade found F25 in the RTL of version 2.2,
+and a workload of primitives larger than the ring found F26. Version 3.1
+mends both in the RTL that the two grades share.
 
 .. list-table::
    :header-rows: 1
@@ -686,10 +687,22 @@ version 2.2, which both grades share.
        The RTL runs and the 880 MHz grade's netlists pass only because
        their flip-flops power up otherwise.
      - High
-     - Not made in version 3.0, whose RTL is that of version 2.2 and whose
-       880 MHz layout stays that of version 2.2. The cure changes the reset
-       of the ``clk_axi`` side at power-up (for example ``clk_axi`` running
-       until the AXI4-Lite side has taken a reset), with the interface's
-       clock and reset rules, the bench's checks of them and both layouts.
-     - Open: ``signoff/pending`` lists the gate-level runs of the fast
-       grade's synthesized netlist.
+     - Fixed in version 3.1: a core-clock flip-flop gates every AXI4-Lite
+       output, closing them from L+2 until the first ``clk_axi`` edge after
+       release whatever state the flip-flops powered up in (interface,
+       sections Clocks and Resets).
+     - ``make power-up-starts`` (256 random starts), ``make reset-xcheck``
+       with its clock gate that passes no edge on an unknown enable, and the
+       sign-off's gate-level runs of both grades (runs r43 and r44).
+   * - F26
+     - Under ring pressure the ring-head rule closed the four slots at the
+       ring head, and a head slot closed in cycle t leaves the ring count at
+       t+3, so the rule freed four slots in three cycles while the lanes
+       allocate two a cycle. A primitive larger than the ring ran at 0.69
+       of the rated throughput (full-screen triangles), and random streams
+       of stamps with primitives of a few hundred quads at 0.77.
+     - High
+     - Fixed in version 3.1: the eight slots at the ring head close (the
+       plan, Ring pressure, derives the size).
+     - The workload's full-screen triangles (1.000) and the eight-slot
+       ``slot_head_pressure`` walk.

@@ -9,15 +9,15 @@ specified in *Fragment merging unit interface*, and the floorplan and clocking
 in *Fragment merging unit plan*.
 
 Figures in this guide name the layout they were measured on. Those that name
-run r37 come from the routed layout of version 2.2 (``runs/``), on the
-outline 170.586 x 131.22 um. The others come from run r29, the routed layout
-of versions 2.0 and 2.1, on the outline 170.208 x 130.95 um, unless they
-name an earlier run.
+run r43 come from the routed layout of version 3.1 (``runs/``), on the
+outline 170.586 x 131.22 um. Figures that name an earlier run come from an
+earlier layout and are given beside the current ones for comparison, or
+where no later run measured them.
 
-From version 3.0 the block comes in two speed grades with the same RTL,
-ports and behaviour. Sections Pins to Open items below describe the 880 MHz
-grade; section Speed grades gives what differs for the 1.0 GHz grade, whose
-figures name runs r39 and r41 (outline 170.64 x 131.22 um).
+The block comes in two speed grades with the same RTL, ports and behaviour.
+Sections Pins to Open items below describe the 880 MHz grade; section Speed
+grades gives what differs for the 1.0 GHz grade, whose figures name run r44
+(outline 170.64 x 131.22 um).
 
 Speed grades
 ------------
@@ -56,38 +56,51 @@ Speed grades
      - R0, MY (39.68 + 50i, 46.89 + 50j); MX, R180 (39.68 + 50i,
        21.89 + 50j) um
    * - Insertion delay and skew at SS, ``clk``
-     - 240.2 ps, 27.4 ps (run r37)
-     - 313.8 ps, 46.0 ps (run r39, final layout)
+     - 236.4 ps, 29.6 ps (run r43)
+     - 313.2 ps, 43.6 ps (run r44)
    * - Insertion delay and skew at SS, ``clk_axi``
-     - 227.4 ps, 6.1 ps (run r37)
-     - 283.0 ps, 4.6 ps (run r39)
-   * - Power at TT, sustained workload
-     - 44.43 mW, of which 28.0 mW the macro estimates (run r37)
-     - 50.01 mW, of which 31.9 mW the macro estimates (run r41)
+     - 223.0 ps, 8.5 ps (run r43)
+     - 292.3 ps, 4.5 ps (run r44)
+   * - Power at TT, sustained workload's strips
+     - 44.60 mW, of which 28.0 mW the macro estimates (run r43)
+     - 50.11 mW, of which 31.9 mW the macro estimates (run r44)
    * - Rail current in the drop analysis; per pad
-     - 63.5 mA; VDD 2.0 to 9.8 mA, VSS 3.5 to 11.3 mA (run r37)
-     - 71.4 mA; VDD 2.2 to 10.7 mA, VSS 4.0 to 12.9 mA (run r41)
+     - 63.7 mA; VDD 1.9 to 9.8 mA, VSS 3.5 to 11.4 mA (run r43)
+     - 71.6 mA; VDD 2.3 to 10.6 mA, VSS 4.0 to 12.9 mA (run r44)
    * - Static IR drop (limit 2.5%)
-     - 4.30% VDD, 4.63% VSS, missed (run r37)
-     - 5.15% VDD, 4.36% VSS, missed (run r41)
+     - 4.45% VDD, 5.75% VSS, missed (run r43)
+     - 5.62% VDD, 4.19% VSS, missed (run r44)
    * - ``axi_aresetn`` in ``func``: setup, the bound into the synchronizer
-     - +516.9 ps at SS against the 910 ps budget; bound +945.0 ps at SS
-     - +451.8 ps at SS against the 910 ps budget; bound +576.6 ps at SS
+     - +537.2 ps at SS against the 910 ps budget; bound +938.5 ps at SS
+     - +460.0 ps at SS against the 910 ps budget; bound +569.5 ps at SS
    * - ``axi_aresetn`` hold, ``func`` and ``shift`` at FF
-     - +24.3 ps and +23.8 ps into ``u_axi.release_edges[0]``
-     - +22.0 ps and +27.0 ps into ``u_axi.snapshot_copy``
+     - +20.7 ps and +25.4 ps into ``u_axi.release_edges[0]``
+     - +29.3 ps and +27.3 ps into ``u_axi.read_response_valid``
+   * - The flip-flop that closes the AXI4-Lite outputs, to the outputs at SS:
+       clock to output, earliest and latest; setup and hold slack
+     - 384.2 and 543.3 ps; +989.1 and +171.7 ps (run r43)
+     - 423.7 and 584.4 ps; +733.6 and +137.0 ps (run r44)
    * - Views
      - ``make views`` into ``build/views``
      - ``make GRADE=fast views`` into ``build/views_fast``, the same files
        and checks
 
 The ``axi_aresetn`` figures come from ``make port-windows`` (one session a
-mode and corner) on each grade's sign-off parasitics: run r37's for the
-880 MHz grade and run r41's for the 1.0 GHz grade. The top must not let
+mode and corner) on each grade's sign-off parasitics: run r43's for the
+880 MHz grade and run r44's for the 1.0 GHz grade. The top must not let
 ``axi_aresetn`` change earlier than the hold figure before the mean ``clk``
-arrival at the block (section Resets). Run r37's record gave +36.0 ps for
-the hold in ``func`` at FF; ``make port-windows`` reads +24.3 ps on the same
-parasitics, and that figure stands here.
+arrival at the block (section Resets).
+
+The timing models (``make views``) leave out the paths of the flip-flop
+that closes the AXI4-Lite outputs through the block reset, since the model
+writer takes no exception that names an end. Those paths change an output
+only at L+2, after which ``clk_axi`` has no edge until E+3, and at E+3, a
+``clk_axi`` edge, and the constraints time them over a whole ``clk_axi``
+period. Their figures above come from the block with its flat functional
+constraints and the views' SS parasitics. Time them at the top against
+the same rule, or check that the model's arcs cover them: the earliest
+lies above the model's early arcs of the ``clk_axi`` flip-flops, and the
+latest leaves the setup slack given.
 
 The 1.0 GHz grade's bump field, feed points and drop analysis follow
 section Power with its own offsets; its macro estimates are 3.41 mW for a
@@ -163,9 +176,9 @@ Clocks
 ``clk`` is the only clock input. It runs at 880 MHz (1136 ps) in functional
 operation and at 100 MHz in scan shift. The block builds one tree from the
 ``clk`` pin. Its targets are at most 350 ps of insertion delay on ``clk``,
-420 ps on ``clk_axi`` and 80 ps of skew in each domain. At SS, run r37 has
-240.2 ps of insertion and 27.4 ps of skew on ``clk``, and 227.4 ps and
-6.1 ps on ``clk_axi`` (run r29: 255.4, 33.7, 247.0 and 12.0 ps). The block
+420 ps on ``clk_axi`` and 80 ps of skew in each domain. At SS, run r43 has
+236.4 ps of insertion and 29.6 ps of skew on ``clk``, and 223.0 ps and
+8.5 ps on ``clk_axi`` (run r37: 240.2, 27.4, 227.4 and 6.1 ps). The block
 has 758 clock-gate cells in the tree (run r14), 71 of them groups of flags and
 counter bits that the RTL gates; the reset opens each of them.
 
@@ -279,8 +292,8 @@ output port.
 The one path from ``axi_aresetn`` into a core-clock flip-flop is the first
 stage of the synchronizer above (``u_reset.aresetn_sync_meta``). The
 constraints bound it by a maximum delay of one ``clk_axi`` period from the
-port, input delay included, and keep its hold check. In run r37 that bound
-holds with +945.6 ps at SS. The other paths from ``axi_aresetn`` go to
+port, input delay included, and keep its hold check. In run r43 that bound
+holds with +938.5 ps at SS. The other paths from ``axi_aresetn`` go to
 ``clk_axi`` flip-flops and count from ``clk_axi`` in ``func``.
 
 .. list-table::
@@ -289,25 +302,24 @@ holds with +945.6 ps at SS. The other paths from ``axi_aresetn`` go to
 
    * - Mode
      - Launch and capture
-     - Setup window (run r37, SS)
-     - Hold window (run r37, FF)
+     - Setup window (run r43, SS)
+     - Hold window (run r43, FF)
    * - ``func``
      - ``clk_axi`` to ``clk_axi``, and the bound into the synchronizer
-     - the port's 910 ps budget, with +945.6 ps left into the synchronizer
-     - +24.3 ps into ``u_axi.release_edges[0]`` (``make port-windows`` on
-       run r37's parasitics; run r37's record gave +36.0 ps)
+     - the port's 910 ps budget, with +938.5 ps left into the synchronizer
+     - +20.7 ps into ``u_axi.release_edges[0]`` (``make port-windows`` on
+       run r43's parasitics)
    * - ``shift``
      - ``clk`` at 10 ns to ``clk`` (every register sees every edge)
-     - the 40% budget of 4,000 ps, with +5,404 ps left
-     - +23.9 ps into ``u_axi.release_edges[0]``
+     - the 40% budget of 4,000 ps, with +5,579.7 ps left at FF
+     - +25.4 ps into ``u_axi.release_edges[0]``
 
 In scan shift ``axi_aresetn`` goes straight to flip-flops that ``clk``
 clocks at every edge, so the top's arrival decides their hold. The shift
 constraints count its earliest change from the mean ``clk`` arrival at the
 block's registers (input delay 0 ps). The top must therefore not let
-``axi_aresetn`` change earlier than 23.9 ps before the mean ``clk`` arrival
-at the block in scan shift (run r37; 10.4 ps for the layout of versions 2.0
-and 2.1, run r29). The simplest way is to hold it high, or at a constant
+``axi_aresetn`` change earlier than 25.4 ps before the mean ``clk`` arrival
+at the block in scan shift (run r43; 23.9 ps in run r37, version 2.2). The simplest way is to hold it high, or at a constant
 level, for the whole of a shift, as a test controller does with a reset.
 
 Ending a render pass
@@ -433,7 +445,7 @@ pins, which the offsets above do not ensure.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (run r37)
+   * - Figure (run r43)
      - VDD
      - VSS
    * - Pad columns (x, um)
@@ -449,22 +461,24 @@ pins, which the offsets above do not ensure.
      - 72
      - 54
    * - Current of the rail in the drop analysis
-     - 63.5 mA
-     - 63.5 mA
+     - 63.7 mA
+     - 63.7 mA
    * - Current per pad
-     - 2.0 to 9.8 mA
-     - 3.5 to 11.3 mA
+     - 1.9 to 9.8 mA
+     - 3.5 to 11.4 mA
    * - Current per feed point
-     - 0.08 to 2.95 mA, mean 0.88
-     - 0.38 to 3.07 mA, mean 1.18
+     - 0.07 to 2.97 mA, mean 0.88
+     - 0.36 to 3.09 mA, mean 1.18
    * - Static IR drop, limit 2.5% (17.5 mV)
-     - 4.30% (30.1 mV), missed (3.89% in run r29)
-     - 4.63% (32.4 mV), missed (4.28% in run r29)
+     - 4.45% (31.2 mV), missed (4.30% in run r37)
+     - 5.75% (40.3 mV), missed (4.63% in run r37)
 
 The currents come from ``make feed-currents`` on the drop analysis of the
-run. The block does not meet the drop limit. The worst points of run r37
-are two clock leaf buffers, one in a macro row's pin channel at the north
-edge and one west of the first macro column. In run r29 they were logic
+run. The block does not meet the drop limit. The worst points of run r43
+are a buffer in the south macro row's pin channel under a VSS pad column
+(VDD, 142.2, 24.6 um) and a clock leaf buffer west of the first macro
+column (VSS, 17.1, 11.9 um); in run r37 they were two clock leaf buffers,
+in the north row's channel and west of the first column. In run r29 they were logic
 rows far from a pad column of their net: rows of
 the other net in the channels between the macros, whose current leaves the
 channel through one strap of that net, and VSS at the west edge, which lies
@@ -483,14 +497,14 @@ the chip puts a grid level between the bumps and the block, the drops of
 the two levels add, and the block's limit must then be tightened to its
 share and the block checked again.
 
-The power estimate of run r37 is 44.4 mW at TT (44.2 mW in run r29, of
-which 14.4 mW is logic; 14.6 mW in run r14, 20.4 mW in run r11), and
-29.8 mW of it the macros (the estimates below and 1.8 mW
+The power estimate of run r43 is 44.6 mW at TT (44.4 mW in run r37, 44.2 mW
+in run r29, of which 14.4 mW is logic; 14.6 mW in run r14, 20.4 mW in run
+r11), and 29.8 mW of it the macros (the estimates below and 1.8 mW
 at their pins). It is an estimate, for two reasons. The SRAM macros have typical-only timing and power views, and their
 power is taken from the specification's estimates of 3.0 mW for each
 scoreboard macro and 2.0 mW for each pending-buffer macro (28 mW for the
 twelve). The logic's power is sign-off's estimate at TT, with the activity
-of the sustained workload of the testbench.
+of the sustained workload of the testbench up to the end of its strips.
 
 Scan
 ----
@@ -583,7 +597,9 @@ constraints, which free ``scan_en``, are not a view.
 
 Each view is checked as it is written. The figures below are from the views
 of run r11; the views of run r14 passed the same checks (40 layers, the
-same pins, largest model difference 0.67 ps of 5.38 allowed).
+same pins, largest model difference 0.67 ps of 5.38 allowed), and so did
+those of runs r43 and r44 (largest model difference 0.34 ps of 5.47 allowed
+and 0.64 ps of 3.83 allowed).
 
 .. list-table::
    :header-rows: 1
@@ -623,6 +639,9 @@ Using the timing models
 The models are written in one session for each corner, with only that
 corner loaded, from the ``func`` constraints without their driving cells. A
 driving cell on the clock port would otherwise be counted into every arc.
+The model constraints also leave out the flip-flop that closes the
+AXI4-Lite outputs through the block reset (section Speed grades gives its
+figures).
 Every arc is related to the ``clk`` pin.
 
 * Setup and hold arcs include the block's 5% timing derate, and no clock
@@ -670,8 +689,8 @@ in run r14:
      - 3.08
 
 For the ``axi_`` ports the comparison takes its setup figure at the ``axi_``
-input with the least setup slack. In run r37 that is ``axi_araddr[9]``
-(725.05 ps for the block and the model at SS), since every ``axi_`` input
+input with the least setup slack. In run r43 that is ``axi_araddr[9]``
+(757.56 ps for the block and the model at SS), since every ``axi_`` input
 is now captured by a ``clk_axi`` flip-flop a whole ``clk_axi`` period
 after the edge that launches it. Up to version 2.1 it was ``axi_aresetn``,
 whose core-clock flip-flops captured it one ``clk`` cycle after that edge.
@@ -719,6 +738,12 @@ rules that lose an M7 table), each of which the test must find.
 Releases
 --------
 
+Version 3.1 changes the RTL of both grades, the ring-head rule under ring
+pressure and the AXI4-Lite outputs through the block reset (section Resets),
+and lays out both again on the outlines of version 3.0, at the same bump
+offsets. Its views come from the layouts of runs r43 and r44. Version 3.0
+builds from 83e8d36 (tag ``v3.0``).
+
 Version 3.0 adds the 1.0 GHz grade (section Speed grades) with the RTL and
 bench of version 2.2. The 880 MHz grade keeps the layout and views of
 version 2.2 (the same final DEF, rebuilt by the release run). ``make
@@ -762,20 +787,22 @@ Neither grade is signed off.
    * - Item
      - Figure and cause
    * - Static IR drop, 880 MHz
-     - 4.30% on VDD and 4.63% on VSS against 2.5% (run r37; 3.89% and 4.28%
-       in run r29), worst at two clock leaf buffers: VDD in a macro row's
-       pin channel at the north edge, which lies under a VSS pad column, and
-       VSS west of the first macro column (see Power). The trials of run r28
-       are in *Fragment merging unit plan*, Power grid.
+     - 4.45% on VDD and 5.75% on VSS against 2.5% (run r43; 4.30% and 4.63%
+       in run r37), worst in the places on record: VDD in a macro row's pin
+       channel under a VSS pad column, and VSS at a clock leaf buffer west
+       of the first macro column (see Power). The trials of run r28 are in
+       *Fragment merging unit plan*, Power grid.
    * - Static IR drop, 1.0 GHz
-     - 5.15% on VDD and 4.36% on VSS against 2.5% (run r41), worst in the
-       same places: VDD at the north edge under a VSS pad column (78.8,
-       125.6 um), VSS west of the first macro column (17.0, 96.7 um).
+     - 5.62% on VDD and 4.19% on VSS against 2.5% (run r44; 5.15% and 4.36%
+       in run r41), worst in the same places: VDD at the north edge under a
+       VSS pad column (91.8, 125.0 um), VSS west of the first macro column
+       (17.4, 16.2 um).
 
 Setup and hold are met in both modes at every corner for both grades (run
-r37: setup +43.2 ps at SS, hold +10.9 ps at FF; run r41: setup +53.0 ps at
-SS, hold +10.5 ps (FF)). The views of version 2.2 and of the 880 MHz grade of
-version 3.0 come from the layout of run r37, those of the 1.0 GHz grade from
-that of run r41, and those of versions 2.0 and 2.1 from run r29. Releases
+r43: setup +41.3 ps at SS, hold +9.3 ps at FF; run r44: setup +52.4 ps at
+SS, hold +10.8 ps at FF). The views of version 3.1 come from the layouts of
+runs r43 and r44, those of version 2.2 and of the 880 MHz grade of version
+3.0 from the layout of run r37, those of the 1.0 GHz grade of version 3.0
+from that of run r41, and those of versions 2.0 and 2.1 from run r29. Releases
 1.2, 1.3 and 1.4 write their own views at their commits. The runs table
 gives the figures of each layout.

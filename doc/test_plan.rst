@@ -25,7 +25,6 @@ The 1.0 GHz grade runs the same bench from ``design_fast.json``, whose only
 differences are the core clock's period (1.000 ns, which the sign-off
 command passes as ``+period_ns``) and the functional constraints; its bench,
 coverage and mutants run under ``signoff/fmu_fast.toml`` in the same way.
-The bench of version 2.2 is unchanged in version 3.0.
 
 Every run prints its progress, ends with ``BENCH PASS`` or
 ``BENCH FAIL``, and stops itself after 120,000 cycles or 4,000 cycles
@@ -97,8 +96,9 @@ above, so that the primitive does not go back from one case to the next.
    * - Run
      - What it covers
    * - ``workload``
-     - Triangle strips in 2x2 stamps with dispatch always ready. Prints the
-       throughput figure.
+     - Triangle strips in 2x2 stamps with dispatch always ready, then six
+       full-screen triangles back to back (section Figures). Prints the
+       throughput figure and the end of the strips.
    * - ``latency``
      - Lone quads and full groups at an empty ring, quads behind a set with
        only a tile end, and 17 partial quads kept open behind a record that
@@ -132,16 +132,35 @@ above, so that the primitive does not go back from one case to the next.
        Dispatch held).
    * - ``reset``
      - The reset cases below.
+   * - ``power_up``
+     - The power-up alone, with the ports checked from the first cycles of
+       the reset and every register read after it. Not a sign-off run:
+       ``make power-up-starts`` runs it from random start states (section
+       Power-up from random start states).
 
 Figures
 -------
 
-``FIGURE quads_per_lane_cycle`` is the number of valid quads divided by
-``LANES`` times the cycles, over the longest stretch of groups in which every
-port lane is valid. Each group counts against the cycles since the handshake
-before it, and the first two groups of the stretch are left out because the
-intake skid buffer can take the second one a cycle early. The bench fails the
-run below 1.0, and also when the stretch holds no merge or no allocation.
+``FIGURE quads_per_lane_cycle`` is the lower of two throughputs, each the
+number of valid quads divided by ``LANES`` times the cycles over a stretch
+of groups in which every port lane is valid. The first stretch is the
+longest one among the strips. The second is six full-screen triangles:
+primitives that each cover every quad position of both tile slots once, in
+128 aligned 2x2 stamps row by row, every quad with one sample (a different
+one for each primitive) and one depth under one key, 768 groups in all.
+Each primitive holds twice as many quads as the ring, so the stretch runs on
+the ring-head rule alone. Each group counts against the cycles since the
+handshake before it, and the first two groups of a stretch are left out
+because the intake skid buffer can take the second one a cycle early. The
+bench fails the run when either stretch is below 1.0, and when the strips'
+stretch holds no merge or no allocation. The full-screen triangles cannot
+merge, since the ring-head rule closes every slot before the next primitive
+reaches its position.
+
+``FIGURE workload_strips_end_ns`` is the time at which the strips have
+drained. The sign-off's power is taken over the workload run up to it
+(``[power]`` in the level's configuration), so the full-screen triangles
+are not in the power figure.
 
 ``FIGURE latency_cycles`` is the worst count of cycles from the intake
 handshake to the dispatch handshake over quads with partial and with full
@@ -412,25 +431,54 @@ same edge. Release-count mutants that only open the outputs earlier after
 before the first ``clk_axi`` edge that samples the port high. Early opening
 after ``rst_n`` is caught through a waiting response.
 
-Listed miss of version 3.0: the gate-level runs at power-up
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Power-up from random start states
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off command runs every bench entry on the synthesized and the
-layout netlist with random power-up values (its ``gatesim`` check). On the
-1.0 GHz grade (runs r40 and r41) every such run fails at cycles 2 to 6 of
-the power-up reset, on the bench's own check that no AXI4-Lite ready or
-valid output is high while its reset holds: ``awready`` and ``wready``
-(seed 2, synthesized netlist) and also ``arready`` (seed 3, layout
-netlist) power up high and stay high, because their ``clk_axi``
-flip-flops see no ``clk_axi`` edge before the block reset stops that clock
-(review row F25). The RTL runs pass with their power-up values (zeros, or
-Verilator's random values in the three runs that ask for them), and the
-880 MHz grade's netlists pass with the same seeds because their flip-flops
-power up otherwise; why the random RTL runs escape was not looked into. The check is
-right and the RTL is at fault; the runs stay in as a listed miss, pending
-in ``signoff/pending`` (``fmu_fast:gatesim:*``), until a version changes
-the ``clk_axi`` reset at power-up. No bench case was added for it, since
-the bench of version 2.2 is held for version 3.0.
+Three checks look at the AXI4-Lite outputs at power-up, where the block
+reset can stop ``clk_axi`` before any of its edges has closed them.
+
+``make power-up-starts`` (scripts/power_up_starts.sh) runs the bench's
+``power_up`` run in each of the four power-up kinds from 64 random start
+states of every flip-flop, latch and memory of the block, with the kit's
+clock gate, 256 runs in about 20 s. Each must pass the bench's port checks,
+among them that every AXI4-Lite ready and valid output is low from the
+first cycles of the reset until two ``clk_axi`` edges after release, and
+the register reads after it.
+
+``make reset-xcheck`` simulates in four states with a clock gate model of
+the project's (scripts/reset_xcheck_icg.sv): a latch that holds an unknown
+value passes no edge, so a flip-flop behind a gate whose enable has never
+been known stays unknown. With the kit's model an unknown enable gave the
+gated clock an edge from 0 to unknown, which the ``clk_axi`` flip-flops took
+as a rising edge and reset on, so the check could not see this case.
+
+The bench checks at the ports that the AXI4-Lite ready and valid outputs
+change only at ``clk_axi`` edges once the power-up reset has closed them,
+and that an AXI4-Lite output which changes at another core edge has no
+``clk_axi`` edge at the next one. This backs the multicycle exception of the
+flip-flop that closes the outputs through the block reset (the functional
+constraints of both grades).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - On the RTL of version 3.0
+   * - ``make power-up-starts``
+     - 24 of 256 runs fail, in every kind from starts 13, 22, 37, 46, 56
+       and 60 (from start 13, ``arready`` high at cycles 2 to 6 of the reset).
+       Its bad input, the closing flip-flop held open
+       (tests/cases/outputs_open_held.sed), fails 4 of 64 in ``make
+       test-own-checks``.
+   * - ``make reset-xcheck``
+     - Fails: every AXI4-Lite output unknown after edges 3 to 7, inside the
+       reset and until the first ``clk_axi`` edge after release.
+   * - Workload, full-screen triangles
+     - 0.687 quads per lane and cycle; from the 70th group on a group is
+       taken every 3 cycles.
+   * - ``slot_head_pressure``
+     - 237 slots left after each lap, where 233 are expected.
 
 Counters under traffic
 ----------------------
@@ -884,14 +932,14 @@ they never go back. Together the six cases add about 13,000 core cycles
        closing). Every slot number waits at each of the four places at
        the head.
    * - ``slot_head_pressure``
-     - Four walks, one for each residue modulo 4 of the first open slot. The
-       ring is filled with 237 partial slots of one primitive. Then 64
-       groups of four more partial quads follow, one at a time, and
-       ``STATUS`` is read after each.
-     - Each group brings the ring to 241 slots, so exactly the four slots at
-       the head close and leave, and ``STATUS`` shows 237 slots again
-       (section Slot closing). Over the four walks every slot number is
-       closed at each of the four places at the head.
+     - Eight walks, one for each residue modulo 8 of the first open slot.
+       The ring is filled with 233 partial slots of one primitive. Then 32
+       laps of two groups of four more partial quads follow, and ``STATUS``
+       is read after each lap.
+     - Each lap brings the ring to 241 slots, so exactly the eight slots at
+       the head close and leave, and ``STATUS`` shows 233 slots again
+       (section Slot closing). Over the eight walks every slot number is
+       closed at each of the eight places at the head.
    * - ``slot_single``
      - 256 laps of three slots. Two full quads of primitive ``p``, a run
        holding only a partial quad of ``p``, then a quad of ``p + 1`` at

@@ -441,3 +441,23 @@ and tap area.
      - 0 router, 0 deck markers beyond a stock block's
      - 8,657.3; 9,000.3
      - ``r42_release.rst``
+   * - r43
+     - df39a6d
+     - GDS, whole sign-off of ``fmu``, own checks, views (version 3.1: ring-head window of eight, AXI4-Lite outputs closed through the block reset)
+     - +41.3
+     - 0
+     - +9.3
+     - 0 gcell edges
+     - 0 router, 0 deck markers beyond a stock block's
+     - 8,629.3
+     - ``r43_signoff.rst``
+   * - r44
+     - df39a6d
+     - GDS, whole sign-off of ``fmu_fast``, own checks, views (version 3.1)
+     - +52.4
+     - 0
+     - +10.8
+     - 0 gcell edges
+     - 0 router, 0 deck markers beyond a stock block's
+     - 8,811.3
+     - ``r44_fast_signoff.rst``
