@@ -457,7 +457,11 @@ change only at ``clk_axi`` edges once the power-up reset has closed them,
 and that an AXI4-Lite output which changes at another core edge has no
 ``clk_axi`` edge at the next one. This backs the multicycle exception of the
 flip-flop that closes the outputs through the block reset (the functional
-constraints of both grades).
+constraints of both grades). ``make reset-window-proof`` also proves at
+``fmu_reset`` that the flip-flop opens only at a core edge that ends a
+cycle with ``axi_phase`` high and the second reset stage clear, and closes
+only behind that stage; with the flip-flop opened by the reset alone its
+first assertion fails at step 0.
 
 .. list-table::
    :header-rows: 1

@@ -12,6 +12,7 @@ module reset_window (
   logic reset_first;
   logic axi_reset_pending;
   logic axi_hold;
+  logic axi_outputs_open;
 
   fmu_reset u_reset (.*);
 
@@ -20,12 +21,26 @@ module reset_window (
   logic window_before;
   logic phase_before;
   logic pending_before;
+  logic rst_before;
+  logic open_before;
 
   always_ff @(posedge clk) begin
     past_valid <= 1'b1;
     window_before <= reset_first | rst;
     phase_before <= axi_phase;
     pending_before <= axi_reset_pending;
+    rst_before <= rst;
+    open_before <= axi_outputs_open;
+  end
+
+  // The output gate opens only at a clk_axi edge and closes only behind the second reset stage
+  always_comb begin
+    if (past_valid && axi_outputs_open && !open_before) begin
+      assert (phase_before && !rst_before);
+    end
+    if (past_valid && !axi_outputs_open && open_before) begin
+      assert (rst_before);
+    end
   end
 
   // Outside the block reset the synchronizer leaves the pending reset alone
