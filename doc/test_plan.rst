@@ -461,7 +461,7 @@ constraints of both grades). ``make reset-window-proof`` also proves at
 ``fmu_reset`` that the flip-flop opens only at a core edge that ends a
 cycle with ``axi_phase`` high and the second reset stage clear, and closes
 only behind that stage; with the flip-flop opened by the reset alone its
-first assertion fails at step 0.
+first assertion fails.
 
 .. list-table::
    :header-rows: 1
