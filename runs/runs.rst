@@ -461,3 +461,13 @@ and tap area.
      - 0 router, 0 deck markers beyond a stock block's
      - 8,811.3
      - ``r44_fast_signoff.rst``
+   * - r45
+     - 6908c98
+     - GDS of both levels, whole sign-off of each and own checks, views, from a clean clone (release of version 3.1)
+     - +41.3 (``fmu``), +52.4 (``fmu_fast``)
+     - 0
+     - +9.3, +10.8
+     - 0 gcell edges
+     - 0 router, 0 deck markers beyond a stock block's
+     - 8,629.3; 8,811.3
+     - ``r45_release.rst``

@@ -34,8 +34,13 @@ cells). `make power-up-starts` runs the bench's power-up from 256 random
 start states, and `make reset-xcheck` now takes a clock gate model that
 passes no edge on an unknown enable; both fail on the RTL of version 3.0
 and pass here, and CI runs them. **Version 3.1 is commit 6908c98** (tag
-v3.1, local); the release run r45 (`runs/r45_release.rst`) builds it from a
-clean clone with `make signoff` and both grades' views.
+v3.1, local): the release run r45 (`runs/r45_release.rst`) built it from a
+clean clone with `make signoff`, `make views` and `make GRADE=fast views`
+in 65 minutes, rebuilt the final DEF of each level (as in runs r43 and r44)
+and repeated both sign-offs with the same figures (SIGNOFF OPEN for each,
+`record` 19 of 19 for each), then each grade's views and their tests. The
+later commits change the reset window proof's harness, the documents and
+the records only.
 
 Earlier releases build from their own commits with `git checkout` and
 `make signoff`: version 3.0 is 83e8d36 (tag v3.0), 2.2 is 017929a (tag
@@ -59,17 +64,18 @@ pad columns, 25 um apart.
 sign-off command but `ir`: static IR drop 4.45% on VDD and 5.75% on VSS for
 the 880 MHz level `fmu` (run r43), 5.62% and 4.19% for the 1.0 GHz level
 `fmu_fast` (run r44), against 2.5%. Both whole runs gave SIGNOFF OPEN with
-28 checks passed. The drop stands in `signoff/pending`; neither verdict is
-SIGNOFF PASS.
+28 checks passed, and so did the release run r45. The drop stands in
+`signoff/pending`; neither verdict is SIGNOFF PASS.
 
 ## Targets and results
 
 ### 880 MHz grade (level `fmu`)
 
 Layout and sign-off figures are from run r43, the whole sign-off of the
-layout built at commit df39a6d (final DEF MD5 b5dc1d3c...), which the flow
-rebuilt with the same DEF at 6908c98. Mutant figures are from the partial
-run of r43 after the bench's reset run took its new start (commit 7fcb0ba).
+layout built at commit df39a6d (final DEF MD5 b5dc1d3c...), which the
+release run r45 (commit 6908c98) rebuilt with the same DEF and figures.
+Mutant figures are from the partial run of r43 after the bench's reset run
+took its new start (commit 7fcb0ba), which run r45 repeated.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -90,7 +96,7 @@ run of r43 after the bench's reset run took its new start (commit 7fcb0ba).
 | Latency, intake to dispatch | <= 9 cycles | 9 | r43, bench `latency` |
 | Throughput, valid quads per lane per cycle, strips and full-screen triangles | >= 1.0 | 1.000 | r43, bench `workload` |
 | Coverage of the RTL, lines and branches | >= 90% | 100% / 100% | r43, sign-off `coverage` |
-| Mutants caught, default draw, all and control | >= 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (the two survivors proved equal on the unchanged merge stage, r32) | r43 (partial run at 7fcb0ba), sign-off `mutants` |
+| Mutants caught, default draw, all and control | >= 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (the two survivors proved equal on the unchanged merge stage, r32) | r43 (partial run at 7fcb0ba), r45, sign-off `mutants` |
 | Placed instances | about 50,000 (estimate) | 55,541 logic cells (280 spare cells included) and 4,430 taps, 12 macros; 45,614 cells after synthesis | r43, `make vt_mix`, sign-off `size` |
 | DRC and router checks | no marker beyond a stock block's | 0 | r43, sign-off `drc`, `routing` |
 | Scan shift through every chain | all 8 chains | 8 of 8 pass (35 spare flip-flops exempt) | r43, `make scan-shift` |
@@ -101,9 +107,10 @@ run of r43 after the bench's reset run took its new start (commit 7fcb0ba).
 ### 1.0 GHz grade (level `fmu_fast`)
 
 Layout and sign-off figures are from run r44, the whole sign-off of the
-layout built at commit df39a6d (final DEF MD5 e8c8159a...), which the flow
-rebuilt with the same DEF at 6908c98. Its mutants ran before the reset
-run's new start, as the 880 MHz level's whole run did.
+layout built at commit df39a6d (final DEF MD5 e8c8159a...), which the
+release run r45 (commit 6908c98) rebuilt with the same DEF and figures.
+Its mutants ran before the reset run's new start; run r45 repeated them
+with it.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -123,7 +130,7 @@ run's new start, as the 880 MHz level's whole run did.
 | Layout netlist against the RTL | proved | pass | r44, sign-off `equiv`, `rtl` |
 | Latency and throughput | <= 9 cycles, >= 1.0 | 9, 1.000 | r44, bench |
 | Coverage, lines and branches | >= 90% | 100% / 100% | r44, sign-off `coverage` |
-| Mutants, default draw | >= 26 of 30, 14 of 20 | 28 of 30, 19 of 20 in r44, before the reset run's new start; as `fmu` after it | r44, sign-off `mutants` |
+| Mutants, default draw | >= 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (28 of 30 in r44, before the reset run's new start) | r45, sign-off `mutants` |
 | DRC and router checks | no marker beyond a stock block's | 0 | r44, sign-off `drc`, `routing` |
 | Scan shift through every chain | all 8 chains | 8 of 8 pass | r44, `make GRADE=fast scan-shift` |
 | No unknown control output after reset | none | none | r44, `make GRADE=fast reset-xcheck` |
