@@ -474,9 +474,13 @@ next slot with it if that one has closed too. It takes them in the cycle
 after the first slot's close at the earliest, and only while fewer than five
 beats are taken and not yet handed to dispatch. A dispatch handshake frees
 its place from the next cycle. The slots taken together form one beat. They
-are read from the pending buffer in the next cycle in which the stage behind
-the macros is free, and they leave the ring at that read. The beat is offered
-on ``disp_valid`` 3 cycles after the read when nothing ahead of it waits.
+are read from the pending buffer in the first cycle after the take in which
+fewer than four beats are read and not yet handed to dispatch (a handshake
+frees its place from the next cycle), and they leave the ring at that read.
+With ``disp_ready`` low, five beats taken and four read, a handshake in cycle
+h lets the fifth be read in cycle h+1, and its slots are free for the merge
+stage in cycle h+2. The beat is offered on ``disp_valid`` 3 cycles after
+the read when nothing ahead of it waits.
 
 With every lane valid, stamps on four banks and dispatch always ready, a group
 takes ``4/LANES`` cycles rounded up, two cycles with ``LANES`` = 2, and the
@@ -486,10 +490,7 @@ ring-head rule frees slots as fast as the lanes allocate them. It holds only
 while merges do not meet on one pending-buffer macro. Runs that each merge
 twice into one macro (owner slots 8 apart) fill its write queue (section
 Ordering and flow control), and the merge stage then waits until the queue
-drains. For example, when primitive P owns slots 8 apart at the four quads
-of each of seven aligned stamps and primitive P+1 covers those stamps with
-every lane valid and dispatch ready, the groups are taken 5 and 3 cycles
-apart after about seven runs.
+drains.
 
 Registers
 ---------

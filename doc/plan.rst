@@ -419,9 +419,11 @@ R0 takes the oldest slot that it has not yet taken, and the next one with it
 if that one has closed too, in the S4 cycle of the first slot's close at the
 earliest. It takes a beat only while fewer than five beats are taken and not
 yet dispatched (a credit count, which a dispatch handshake returns for the
-next cycle), so back-pressure on ``disp_ready`` never loses a record. In the
-next cycle in which the macro outputs can move on to R1, R0 reads both
-macros of each pair and takes any queued merge of those slots along, as the
+next cycle), so back-pressure on ``disp_ready`` never loses a record. The
+macro outputs, R1 and the two-beat dispatch skid buffer hold four beats. In
+the first cycle after the take in which fewer than four beats are read and
+not yet handed to dispatch (a handshake frees its place from the next
+cycle), R0 reads both macros of each pair and takes any queued merge of those slots along, as the
 pending buffer section describes. The ring head passes the slots in the
 cycle after that read. R1 registers the read data and R2 packs the records,
 oldest first, into the dispatch skid buffer, which offers the beat three

@@ -10,37 +10,32 @@ at 880 MHz, with four scoreboard banks and eight pending-buffer macros.
 Inside, it merges in two lanes (`LANES` = 2): a four-quad group enters the
 lanes over two cycles, and the ports keep their full width.
 
-**Version 3.1** mends two faults of the RTL that both speed grades share,
-and lays out and signs off both grades again (runs r43 and r44):
+**Version 3.1** is laid out and signed off in both speed grades (runs r43
+and r44):
 
-* Under ring pressure the slot table now closes the eight slots at the ring
-  head, not four (review row F26). A primitive larger than the ring ran at
-  0.69 of the rated throughput, because a head slot closed in cycle t
-  leaves the ring only at t+3; eight keep the retire stage taking two slots
-  a cycle. The sustained workload adds six full-screen triangles, which run
-  at 1.000 quads per lane and cycle.
+* Under ring pressure the slot table closes the eight slots at the ring head
+  (review row F26), so the retire stage takes two slots a cycle and a
+  primitive larger than the ring keeps the rated throughput: the sustained
+  workload's six full-screen triangles run at 1.000 quads per lane and
+  cycle.
 * A core-clock flip-flop (`u_reset.axi_outputs_open`) closes every AXI4-Lite
   output from the core edge after the block reset's second stage (L+2)
   until the first `clk_axi` edge after release (E+3), whatever state the
-  flip-flops power up in (review row F25). The `clk_axi` flip-flops behind
-  the outputs close only at a `clk_axi` edge, and at power-up the block
-  reset could stop `clk_axi` before any came. Both grades' functional
-  constraints time the flip-flop's paths to the outputs over a whole
-  `clk_axi` period, with the reason and a port assertion of the bench.
+  flip-flops power up in (review row F25). Both grades' functional
+  constraints time its paths to the outputs over a whole `clk_axi` period,
+  with the reason and a port assertion of the bench.
 
-Both layouts keep their outlines of versions 2.2 and 3.0, which the
-repaired netlists fit (51.83% and 51.91% at the floorplan with the spare
-cells). `make power-up-starts` runs the bench's power-up from 256 random
-start states, and `make reset-xcheck` now takes a clock gate model that
-passes no edge on an unknown enable; both fail on the RTL of version 3.0
-and pass here, and CI runs them. **Version 3.1 is commit 6908c98** (tag
-v3.1, local): the release run r45 (`runs/r45_release.rst`) built it from a
-clean clone with `make signoff`, `make views` and `make GRADE=fast views`
-in 65 minutes, rebuilt the final DEF of each level (as in runs r43 and r44)
-and repeated both sign-offs with the same figures (SIGNOFF OPEN for each,
-`record` 19 of 19 for each), then each grade's views and their tests. The
-later commits change the reset window proof's harness, the documents and
-the records only.
+The netlists fill the two outlines to 51.83% and 51.91% at the floorplan,
+with the spare cells. `make power-up-starts` runs the bench's power-up from
+256 random start states, and `make reset-xcheck` takes a clock gate model
+that passes no edge on an unknown enable; CI runs both.
+**Version 3.1 is commit 6908c98** (tag v3.1, local): the release run r45
+(`runs/r45_release.rst`) built it from a clean clone with `make signoff`,
+`make views` and `make GRADE=fast views` in 65 minutes, rebuilt the final
+DEF of each level (as in runs r43 and r44) and repeated both sign-offs with
+the same figures (SIGNOFF OPEN for each, `record` 19 of 19 for each), then
+each grade's views and their tests. The later commits change the reset
+window proof's harness, the documents and the records only.
 
 Earlier releases build from their own commits with `git checkout` and
 `make signoff`: version 3.0 is 83e8d36 (tag v3.0), 2.2 is 017929a (tag
