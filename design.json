@@ -63,7 +63,7 @@
       "+test=random +seed=2",
       "+test=bank +start=core +verilator+rand+reset+2 +then=route_idle_limit",
       "+test=wrap +then=route_row_validity",
-      "+test=overdraw +then=slot_held_step,slot_head_open,slot_head_pressure,route_held_read",
+      "+test=overdraw +then=slot_held_step,slot_head_open,slot_head_pressure,slot_pressure_edge,route_held_read",
       "+test=tile_end +then=slot_held_tile_end,slot_two_past,slot_single,route_folded_ends",
       "+test=collide +then=write_queue",
       "+test=timeout +then=flush",

@@ -1216,8 +1216,8 @@
       "write_queue": start_write_queue_test();
       "flush": start_flush_test();
       "dispatch_held": start_held_test();
-      "slot_two_past", "slot_head_open", "slot_head_pressure", "slot_single", "slot_held_step",
-      "slot_held_tile_end": start_slot_test(name);
+      "slot_two_past", "slot_head_open", "slot_head_pressure", "slot_pressure_edge", "slot_single",
+      "slot_held_step", "slot_held_tile_end": start_slot_test(name);
       "route_folded_ends", "route_row_validity", "route_forwarding", "route_held_read", "route_strobes",
       "route_idle_limit": start_route_test(name);
       "resets_edge", "resets_core_edge", "resets_inside", "resets_late", "resets_minimum": start_reset_test(name);

@@ -237,6 +237,66 @@
       $display("[%0d] pressure walk: first open slot on residue %0d, %0d laps of head closes", cycle, residue, laps);
     endtask
 
+    // Pressure edge (interface, section Slot closing): the slots at the ring
+    // head close while fewer than 16 slots are free, so with exactly 16 free
+    // they stay open. The ring is filled with 240 partial slots of one
+    // primitive behind a full quad that meets the empty ring. STATUS must show
+    // all 240 once the intake is done, and the next primitive must then merge
+    // into each of the eight slots at the head.
+    task pressure_edge();
+      bit [60:0] key;
+      bit [23:0] prim;
+      int next;
+      int lane;
+      int occupancy;
+      bit intake_held;
+      bit merge_waiting;
+      prim = slot_prim;
+      key = rand_key();
+
+      // Sixteen free: the full quad leaves, the 240 partial slots stay
+      clear_stage();
+      stage[0] = quad_at(0, 16'hFFFF, prim, key);
+      next = 1;
+      lane = 1;
+      while (next <= RING_SLOTS - 16) begin
+        stage[lane] = quad_at(next, 16'h0F0F, prim, key);
+        next++;
+        lane++;
+        if (lane == GROUP_LANES) begin
+          push_group(0);
+          clear_stage();
+          lane = 0;
+        end
+      end
+      if (lane > 0)
+        push_group(0);
+      wait_intake_done();
+      wait_cycles(16);
+      read_status(occupancy, intake_held, merge_waiting);
+      if (occupancy != RING_SLOTS - 16)
+        fail($sformatf("pressure edge: ring holds %0d slots, expected all %0d open slots to stay with 16 free (Slot closing: the head slots close only while fewer than 16 are free)",
+                       occupancy, RING_SLOTS - 16));
+
+      // The next primitive merges into the eight slots at the head
+      clear_stage();
+      lane = 0;
+      for (int k = 1; k <= HEAD_WINDOW; k++) begin
+        stage[lane] = quad_at(k, 16'hF0F0, prim + 24'd1, key);
+        expect_merged[key_at(prim, k)] = 1;
+        lane++;
+        if (lane == GROUP_LANES) begin
+          push_group(0);
+          clear_stage();
+          lane = 0;
+        end
+      end
+      wait_intake_done();
+      slot_prim = prim + 24'd2;
+      drain();
+      $display("[%0d] pressure edge: %0d slots in the ring with 16 free, the eight head slots merged", cycle, occupancy);
+    endtask
+
     // Lone slot (interface, section Merging, rules 3 and 4): a slot opened by a
     // run of one quad of the stage's own primitive holds that primitive, so the
     // next primitive merges into it. Three slots a lap, so that the lone slot
@@ -434,6 +494,12 @@
       finish_test();
     endtask
 
+    task test_pressure_edge();
+      start_case("pressure edge");
+      pressure_edge();
+      finish_test();
+    endtask
+
     task test_single();
       start_case("lone slot");
       single_laps();
@@ -465,6 +531,7 @@
       "slot_two_past": slot_runs.test_two_past();
       "slot_head_open": slot_runs.test_head_open();
       "slot_head_pressure": slot_runs.test_head_pressure();
+      "slot_pressure_edge": slot_runs.test_pressure_edge();
       "slot_single": slot_runs.test_single();
       "slot_held_step": slot_runs.test_held_step();
       "slot_held_tile_end": slot_runs.test_held_tile_end();
