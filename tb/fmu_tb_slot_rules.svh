@@ -294,7 +294,7 @@
       wait_intake_done();
       slot_prim = prim + 24'd2;
       drain();
-      $display("[%0d] pressure edge: %0d slots in the ring with 16 free, the eight head slots merged", cycle, occupancy);
+      $display("[%0d] pressure edge: %0d slots in the ring with 16 free, merges sent to the eight head slots", cycle, occupancy);
     endtask
 
     // Lone slot (interface, section Merging, rules 3 and 4): a slot opened by a
