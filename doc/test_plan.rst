@@ -29,8 +29,8 @@ coverage and mutants run under ``signoff/fmu_fast.toml`` in the same way.
 Every run prints its progress, ends with ``BENCH PASS`` or
 ``BENCH FAIL``, and stops itself after 120,000 cycles or 4,000 cycles
 without progress. It keeps the last 131,072 cycles of history, since the
-idle-limit case waits 65,575 cycles. The whole set takes about 4 s in
-Verilator. The bench also runs in the simulator named in
+idle-limit case waits 65,575 cycles. The whole set took 5.2 s of
+simulation in Verilator in run r46 (``rtl_simulation_s``). The bench also runs in the simulator named in
 ``tools/README.rst``.
 
 The sign-off command allows a bench twelve runs, and the bench has twelve.
@@ -52,7 +52,7 @@ list, which runs in order.
      - ``route_row_validity``
    * - ``overdraw``
      - ``slot_held_step``, ``slot_head_open``, ``slot_head_pressure``,
-       ``route_held_read``
+       ``slot_pressure_edge``, ``route_held_read``
    * - ``tile_end``
      - ``slot_held_tile_end``, ``slot_two_past``, ``slot_single``,
        ``route_folded_ends``
@@ -899,7 +899,7 @@ Slot closing cases
 
 The slot table closes slots by rules that the record comparison alone does
 not pin down, because the bench accepts a close by ring pressure, by the
-time-out or by an empty ring wherever one could have acted. Six directed
+time-out or by an empty ring wherever one could have acted. Seven directed
 cases therefore check the closing rules and the merge-stage hold exactly.
 They follow the ``overdraw`` and ``tile_end`` runs (section Running the
 bench).
@@ -907,8 +907,8 @@ bench).
 Each case sets ``merge_enable`` to 1 and ``DEPTH_TOL`` and ``IDLE_TIMEOUT``
 to 0, so that no timing rule closes a slot unless the case makes it. Its
 primitive IDs continue from those of the case before it in the run, so
-they never go back. Together the six cases add about 13,000 core cycles
-(about 0.45 s in Verilator).
+they never go back. Together the seven cases add about 13,400 core cycles
+(about 0.5 s in Verilator).
 
 .. list-table::
    :header-rows: 1
@@ -944,6 +944,16 @@ they never go back. Together the six cases add about 13,000 core cycles
        the head close and leave, and ``STATUS`` shows 233 slots again
        (section Slot closing). Over the eight walks every slot number is
        closed at each of the eight places at the head.
+   * - ``slot_pressure_edge``
+     - A full quad that meets the empty ring, then 240 partial quads of
+       the same primitive, so that exactly 16 slots are free. ``STATUS``
+       is read 16 cycles after the intake is done. Then the next primitive
+       arrives at the positions of the eight slots at the ring head, with
+       disjoint coverage and the same key.
+     - ``STATUS`` shows all 240 slots, and all eight merge: with 16 slots
+       free the head slots stay open (section Slot closing). With
+       ``slot_head_pressure``, which shows them closing with 15 free, it
+       pins the pressure level from both sides. About 370 core cycles.
    * - ``slot_single``
      - 256 laps of three slots. Two full quads of primitive ``p``, a run
        holding only a partial quad of ``p``, then a quad of ``p + 1`` at
@@ -1203,6 +1213,45 @@ mutant named.
        own tile slot in every row of both tile slots, lets one beat out
        and requires the merge. With the group loading while the run is
        held, the entry is cleared and the run splits.
+
+The pressure level
+~~~~~~~~~~~~~~~~~~
+
+The slot table raises its pressure flag (``ring_low`` in
+``fmu_slot_table.sv``) while more than 240 slots are in the ring, that is
+while fewer than 16 are free. A copy of the RTL whose flag rises at more
+than 239 passed all twelve runs of the bench before ``slot_pressure_edge``
+was written: the pressure walk goes from 233 to 241 slots in each lap, and
+a head closed at 240 slots ends the lap at the same 233. The case fills the
+ring to exactly 240 slots and requires them to stay.
+
+In run r46 the bench was built in Verilator with the sign-off command's
+options on copies of the RTL with one change each at the two levels of the
+slot table, and all twelve runs were run with ``+verilator+seed+1``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Runs that fail, and the first error
+   * - None
+     - none; all twelve pass
+   * - ``ring_low`` at more than 239 slots
+     - ``overdraw``, in ``slot_pressure_edge``: ``ring holds 232 slots,
+       expected all 240 open slots to stay with 16 free``; the eight head
+       records then leave unmerged. The bench before the case passes all
+       twelve runs.
+   * - ``ring_low`` at more than 241 slots
+     - ``overdraw``, in ``slot_head_pressure``: ``ring holds 241 slots
+       after 8 more reached 241``
+   * - ``ring_short`` at more than 255 (slots plus the run's valid lanes)
+     - ``overdraw``, in ``route_held_read``: ``merge stage still waiting
+       after one beat``
+   * - ``ring_short`` at more than 257
+     - ``overdraw``, ``tile_end``, ``collide`` and ``timeout``; the first
+       in ``overdraw``: ``STATUS occupancy 257`` with a run of two waiting
+       at 255 slots
 
 Survivors of the eight draws
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

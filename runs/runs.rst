@@ -471,3 +471,13 @@ and tap area.
      - 0 router, 0 deck markers beyond a stock block's
      - 8,629.3; 8,811.3
      - ``r45_release.rst``
+   * - r46
+     - 820dceb
+     - lock, design, bench, coverage and mutants of both levels with the bench case ``slot_pressure_edge``, and the bench on copies of the RTL with the ring pressure levels moved (no layout)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``r46_pressure_edge.rst``
