@@ -481,3 +481,13 @@ and tap area.
      - not run
      - not run
      - ``r46_pressure_edge.rst``
+   * - r47
+     - 0a75bb5
+     - GDS of both levels, whole sign-off of each and own checks, from a clean clone (version 3.1 with the bench case ``slot_pressure_edge``)
+     - +41.3 (``fmu``), +52.4 (``fmu_fast``)
+     - 0
+     - +9.3, +10.8
+     - 0 gcell edges
+     - 0 router, 0 deck markers beyond a stock block's
+     - 8,629.3; 8,811.3
+     - ``r47_release.rst``

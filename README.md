@@ -34,8 +34,15 @@ that passes no edge on an unknown enable; CI runs both.
 `make views` and `make GRADE=fast views` in 65 minutes, rebuilt the final
 DEF of each level (as in runs r43 and r44) and repeated both sign-offs with
 the same figures (SIGNOFF OPEN for each, `record` 19 of 19 for each), then
-each grade's views and their tests. The later commits change the reset
-window proof's harness, the documents and the records only.
+each grade's views and their tests. Commit 0a75bb5 adds the bench case
+`slot_pressure_edge`, which holds the ring at exactly 16 free slots and
+requires the slots at the ring head to stay open (doc/test_plan.rst, The
+pressure level). The release run r47 (`runs/r47_release.rst`) repeated
+`make signoff` from a clean clone of 0a75bb5: the same final DEFs and
+figures, SIGNOFF OPEN for each level with only `ir` open, the gate-level
+runs 24 of 24 on each with the new case. It did not rebuild the views,
+whose inputs the bench does not change. The commits after 0a75bb5 change
+the documents and the records only.
 
 Earlier releases build from their own commits with `git checkout` and
 `make signoff`: version 3.0 is 83e8d36 (tag v3.0), 2.2 is 017929a (tag
@@ -70,7 +77,9 @@ Layout and sign-off figures are from run r43, the whole sign-off of the
 layout built at commit df39a6d (final DEF MD5 b5dc1d3c...), which the
 release run r45 (commit 6908c98) rebuilt with the same DEF and figures.
 Mutant figures are from the partial run of r43 after the bench's reset run
-took its new start (commit 7fcb0ba), which run r45 repeated.
+took its new start (commit 7fcb0ba), which run r45 repeated, and which run
+r46 (partial) and the release run r47 repeated with the case
+`slot_pressure_edge`.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -79,7 +88,7 @@ took its new start (commit 7fcb0ba), which run r45 repeated.
 | Goals of version 2.0: setup and hold | >= +18.3 / +4.2 ps | +41.3 / +9.3 ps | r43, sign-off `goals` |
 | Goal of version 2.0: power at TT on the sustained workload's strips | <= 44.84 mW | 44.60 mW | r43, sign-off `power`, `goals` |
 | Layout netlist against the RTL | proved | pass | r43, sign-off `equiv`, `rtl` |
-| Gate-level runs of the bench, both netlists | pass | 24 of 24 | r43, sign-off `gatesim` |
+| Gate-level runs of the bench, both netlists | pass | 24 of 24 | r43, r47 (with `slot_pressure_edge`), sign-off `gatesim` |
 | Insertion delay, `clk` / `clk_axi` | <= 350 / 420 ps | 236.4 / 223.0 ps at SS | r43, `make clocks` |
 | Skew, `clk` / `clk_axi` | <= 80 ps | 29.6 / 8.5 ps at SS | r43, `make clocks` |
 | Starting utilization | 52% (51.8% to 52.0%) | 51.83% with spare cells (51.69% without), 55.7% routed | floorplan check (CI), `make utilization` |
@@ -91,7 +100,7 @@ took its new start (commit 7fcb0ba), which run r45 repeated.
 | Latency, intake to dispatch | <= 9 cycles | 9 | r43, bench `latency` |
 | Throughput, valid quads per lane per cycle, strips and full-screen triangles | >= 1.0 | 1.000 | r43, bench `workload` |
 | Coverage of the RTL, lines and branches | >= 90% | 100% / 100% | r43, sign-off `coverage` |
-| Mutants caught, default draw, all and control | >= 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (the two survivors proved equal on the unchanged merge stage, r32) | r43 (partial run at 7fcb0ba), r45, sign-off `mutants` |
+| Mutants caught, default draw, all and control | >= 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (the two survivors proved equal on the unchanged merge stage, r32) | r43 (partial run at 7fcb0ba), r45, r46, r47, sign-off `mutants` |
 | Placed instances | about 50,000 (estimate) | 55,541 logic cells (280 spare cells included) and 4,430 taps, 12 macros; 45,614 cells after synthesis | r43, `make vt_mix`, sign-off `size` |
 | DRC and router checks | no marker beyond a stock block's | 0 | r43, sign-off `drc`, `routing` |
 | Scan shift through every chain | all 8 chains | 8 of 8 pass (35 spare flip-flops exempt) | r43, `make scan-shift` |
@@ -121,11 +130,11 @@ with it.
 | Static IR drop per rail | <= 2.5% | 5.62% on VDD and 4.19% on VSS | r44, sign-off `ir` (missed) |
 | Power straps, M6 / M7 tracks | <= 25% | 21.4% / 24.0% | r44, `make GRADE=fast straps` |
 | Geometry above M7 | none | none | `make GRADE=fast straps`, `make GRADE=fast views` |
-| Gate-level runs of the bench, both netlists | pass | 24 of 24 | r44, sign-off `gatesim` |
+| Gate-level runs of the bench, both netlists | pass | 24 of 24 | r44, r47 (with `slot_pressure_edge`), sign-off `gatesim` |
 | Layout netlist against the RTL | proved | pass | r44, sign-off `equiv`, `rtl` |
 | Latency and throughput | <= 9 cycles, >= 1.0 | 9, 1.000 | r44, bench |
 | Coverage, lines and branches | >= 90% | 100% / 100% | r44, sign-off `coverage` |
-| Mutants, default draw | >= 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (28 of 30 in r44, before the reset run's new start) | r45, sign-off `mutants` |
+| Mutants, default draw | >= 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (28 of 30 in r44, before the reset run's new start) | r45, r46, r47, sign-off `mutants` |
 | DRC and router checks | no marker beyond a stock block's | 0 | r44, sign-off `drc`, `routing` |
 | Scan shift through every chain | all 8 chains | 8 of 8 pass | r44, `make GRADE=fast scan-shift` |
 | No unknown control output after reset | none | none | r44, `make GRADE=fast reset-xcheck` |
